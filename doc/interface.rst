@@ -1,0 +1,713 @@
+=========================================================
+Tiered-Memory Region Manager: Interface Specification
+=========================================================
+
+1 Design as seen from the ports
+===============================
+
+The tiered-memory region manager (``trm``) takes 64 B host requests from the
+CXL.mem transaction layer on its west edge, translates each host page to a
+device location, and passes the request to the DRAM controller front end on
+its east edge. A page lives either in a 4 KB frame of the uncompressed region or
+in a run of 256 B chunks of the compressed region. The block moves pages
+between the regions through a compression engine on its north edge. Software
+configures it and keeps its free lists through a register port on the south
+edge, which runs on its own clock.
+
+On a remap hit the block takes one request per cycle and sends it on 6 cycles
+later. A request that misses waits inside the block while the block fetches
+the page's entry from a table in DRAM. Every channel except the register port
+is valid/ready, and every bus is a packed vector. Bytes are little-endian on
+every bus, so byte *i* of a 512-bit line is ``data[8i+7:8i]`` with byte enable
+``be[i]``.
+
+The block has 3,024 signal pins in the interfaces below.
+
+==================================== ===== =========== =====
+Interface                            Edge  Clock       Pins
+==================================== ===== =========== =====
+Host request, write data, read       west  ``clk``     1,174
+response
+
+Memory request, write data, read     east  ``clk``     1,176
+response
+
+Compression engine and ``cmp_abort`` north ``clk``     520
+
+Register port                        south ``reg_clk`` 84
+
+Clocks, resets and test              south             70
+==================================== ===== =========== =====
+
+2 Transfer rules
+================
+
+A valid/ready channel transfers at a rising edge of its clock at which valid
+and ready are both 1. A valid that has been offered is never withdrawn, and its
+payload stays stable until it transfers. The only exception is a reset, which
+clears the valid (section 10). Valid never depends combinationally on ready.
+Every output of the block leaves a register, and every input is registered
+at its edge, so no combinational path runs from an input pin to an output pin.
+
+3 Host interface
+================
+
+3.1 Ports
+---------
+
+The host request channel carries reads and writes. Its ports are listed below.
+
+=================== === ===== ==== ======= ======================================================
+Port                Dir Width Edge Clock   Description
+=================== === ===== ==== ======= ======================================================
+``host_req_valid``  in  1     west ``clk`` Request offered.
+
+``host_req_ready``  out 1     west ``clk`` Request accepted. Low during reset and the init sweep.
+
+``host_req_addr``   in  46    west ``clk`` Byte address. Bits 5 to 0 are ignored.
+
+``host_req_tag``    in  16    west ``clk`` Returned with the read response.
+
+``host_req_opcode`` in  2     west ``clk`` Bit 0 is 1 for a write and 0 for a read. Bit 1 is
+                                           reserved and ignored.
+=================== === ===== ==== ======= ======================================================
+
+The write data of a host write travels on its own channel, listed below.
+
+================= === ===== ==== ======= =========================================================
+Port              Dir Width Edge Clock   Description
+================= === ===== ==== ======= =========================================================
+``host_wr_valid`` in  1     west ``clk`` Write data offered. Asserted with ``host_req_valid`` of a
+                                         write and never otherwise.
+
+``host_wr_ready`` out 1     west ``clk`` Equal to ``host_req_ready``.
+
+``host_wr_data``  in  512   west ``clk`` Line data.
+
+``host_wr_be``    in  64    west ``clk`` Byte enables.
+================= === ===== ==== ======= =========================================================
+
+The block answers each host read on the response channel below.
+
+================== === ===== ==== ======= ==================
+Port               Dir Width Edge Clock   Description
+================== === ===== ==== ======= ==================
+``host_rsp_valid`` out 1     west ``clk`` Response offered.
+``host_rsp_ready`` in  1     west ``clk`` Response accepted.
+``host_rsp_tag``   out 16    west ``clk`` Tag of the read.
+``host_rsp_data``  out 512   west ``clk`` Line data.
+================== === ===== ==== ======= ==================
+
+3.2 Host transfers
+------------------
+
+A read is one transfer on ``host_req``. A write is a transfer on ``host_req``
+and one on ``host_wr`` at the same edge. A write with all 64 byte enables set
+is a full write, and any other is a partial write. Writes are posted and get no
+response. Every read gets exactly one response, with its tag and the line's
+data. Reads of different lines may be answered in any order. Reads and writes
+of one line take effect in host order, so a read returns the data of the last
+earlier write to its line, merged byte by byte over all earlier writes.
+
+``host_req_ready`` is a registered credit. It is low for single cycles in
+which the remap macros are taken by a fill or an entry update, and while the
+block has no free replay, output or response entry to reserve. With the block
+ready, no misses and no migration, it stays high. A request to a page whose
+entry is cached transfers on ``mem_req`` 6 cycles after it transferred on
+``host_req``, when ``mem_req_ready`` is high and nothing waits ahead of it.
+
+4 Memory interface
+==================
+
+4.1 Ports
+---------
+
+The memory request channel carries host requests after translation and the
+block's own requests. Its ports are listed below.
+
+================== === ===== ==== ======= ========================================================
+Port               Dir Width Edge Clock   Description
+================== === ===== ==== ======= ========================================================
+``mem_req_valid``  out 1     east ``clk`` Request offered.
+
+``mem_req_ready``  in  1     east ``clk`` Request accepted.
+
+``mem_req_addr``   out 46    east ``clk`` Device byte address of a 64 B line. Bits 5 to 0 are 0.
+
+``mem_req_tag``    out 17    east ``clk`` Bit 16 is 0 for a host request (bits 15 to 0 are the
+                                          host's tag) and 1 for an internal request (section 4.4).
+
+``mem_req_opcode`` out 2     east ``clk`` 0 is a read and 1 a write.
+================== === ===== ==== ======= ========================================================
+
+The write data channel toward memory is listed below.
+
+================ === ===== ==== ======= ====================
+Port             Dir Width Edge Clock   Description
+================ === ===== ==== ======= ====================
+``mem_wr_valid`` out 1     east ``clk`` Write data offered.
+``mem_wr_ready`` in  1     east ``clk`` Write data accepted.
+``mem_wr_data``  out 512   east ``clk`` Line data.
+``mem_wr_be``    out 64    east ``clk`` Byte enables.
+================ === ===== ==== ======= ====================
+
+The front end answers reads on the response channel below.
+
+================= === ===== ==== ======= ==================
+Port              Dir Width Edge Clock   Description
+================= === ===== ==== ======= ==================
+``mem_rsp_valid`` in  1     east ``clk`` Response offered.
+``mem_rsp_ready`` out 1     east ``clk`` Response accepted.
+``mem_rsp_tag``   in  17    east ``clk`` Tag of the read.
+``mem_rsp_data``  in  512   east ``clk`` Line data.
+================= === ===== ==== ======= ==================
+
+4.2 Write channel rule
+----------------------
+
+The write request and the write data are independent channels. Write data
+transfers on ``mem_wr`` in the order of the write requests on ``mem_req``, and
+each beat may transfer before, with or after its request. The front end pairs
+the *k*\ th write data beat with the *k*\ th write request. A host write
+carries the host's byte enables, and the block's own writes carry the byte
+enables given in section 4.4.
+
+4.3 Order and responses
+-----------------------
+
+The front end keeps the order of requests to one line, reads and writes alike.
+It answers every read exactly once, in any order across lines. ``mem_rsp``
+carries responses to reads only. A response with ``mem_rsp_tag[16]`` = 0 is
+forwarded to the host as ``host_rsp`` with bits 15 to 0 as its tag. The block
+sends a host request to memory only in host order for its line (section 11).
+
+4.4 Internal requests
+---------------------
+
+Internal requests, which the block makes itself, have ``mem_req_tag[16]`` = 1,
+with the fields below.
+
+===== ===== ======================================================================================
+Bits  Field Values
+===== ===== ======================================================================================
+15    Epoch Current reset epoch (section 10.1)
+
+14:12 Kind  0 table fetch, 1 migration line read, 2 migration write, 3 table write
+
+11:0  Index Miss status register number (kind 0), line index in the page or run (kinds 1 and 2), 0
+            (kind 3)
+===== ===== ======================================================================================
+
+The traffic of each kind is described below. F is a frame number, R a chunk
+pointer, *n* a chunk count and *l* a line index.
+
+=================== ====== ================================== ======================================
+Kind                Opcode Address                            Data
+=================== ====== ================================== ======================================
+Table fetch         read   ``TABLE_BASE + (p >> 3) * 64`` for none
+                           page *p*
+
+Migration line read read   ``{F, l, 6'b0}`` for a demotion,   none
+                           ``R*256 + j*64`` for a promotion
+                           (*j* < 4\ *n*)
+
+Migration write     write  ``R*256 + j*64`` for a demotion    all 64 byte enables set
+                           result, ``{F, l, 6'b0}`` for a
+                           promotion write-out
+
+Table write         write  ``TABLE_BASE + (p >> 3) * 64``     the 8 B entry in bytes ``8*p[2:0]`` to
+                                                              ``8*p[2:0]+7``, only those 8 byte
+                                                              enables set
+=================== ====== ================================== ======================================
+
+A host write that a demotion also sends to the old frame, or that a promotion
+also sends to the new frame, is the host's own request with its own tag and
+byte enables.
+
+5 Compression engine interface
+==============================
+
+5.1 Ports
+---------
+
+The block sends one page stream at a time to the compression engine and takes
+the engine's output back. The ports are listed below.
+
+================ === ===== ===== ======= =========================================================
+Port             Dir Width Edge  Clock   Description
+================ === ===== ===== ======= =========================================================
+``cmp_tx_valid`` out 1     north ``clk`` Beat offered to the engine.
+
+``cmp_tx_ready`` in  1     north ``clk`` Beat accepted.
+
+``cmp_tx_data``  out 256   north ``clk`` Beat data.
+
+``cmp_tx_last``  out 1     north ``clk`` Last beat of the stream.
+
+``cmp_tx_op``    out 1     north ``clk`` 0 compress, 1 decompress. Constant over a stream.
+
+``cmp_rx_valid`` in  1     north ``clk`` Output beat offered.
+
+``cmp_rx_ready`` out 1     north ``clk`` Output beat accepted.
+
+``cmp_rx_data``  in  256   north ``clk`` Output beat data.
+
+``cmp_rx_last``  in  1     north ``clk`` Last output beat.
+
+``cmp_abort``    out 1     north ``clk`` Registered. While 1 the engine clears its stream (section
+                                         5.3).
+================ === ===== ===== ======= =========================================================
+
+5.2 Streams
+-----------
+
+The engine carries one stream at a time, in order. Its output comes back in
+order and ends with ``cmp_rx_last``. The block sends no beat of a new stream
+before the previous stream's ``cmp_rx_last`` has transferred. A stream of a
+cancelled demotion is still sent to its last beat, and its output is accepted
+and discarded.
+
+A compress stream (``cmp_tx_op`` = 0) is exactly 128 beats, one 4 KB page sent
+in line order. Line *l* of the page is beats 2\ *l* (bytes 0 to 31 of the
+line) and 2\ *l*\+1 (bytes 32 to 63). Its output may have any length of at
+least one beat. The block accepts every output beat, and it treats more than
+128 beats as an overrun.
+
+A decompress stream (``cmp_tx_op`` = 1) is the chunk run of the page, 8 beats
+for each of its *n* chunks. The engine must ignore input past the end of its
+compressed data, because the last chunk is padded with undefined bytes. The
+output must be exactly 128 beats in the line order above, and any other length
+fails the promotion.
+
+5.3 Abort
+---------
+
+``cmp_abort`` is 1 from a core reset until the block is ready again, at least
+256 cycles. While it is 1 the engine discards the stream in progress and all
+output not yet transferred, and neither offers output nor accepts beats. The
+block holds ``cmp_tx_valid`` and ``cmp_rx_ready`` low while ``cmp_abort`` is 1,
+and starts no stream before it has fallen. The engine must be empty when
+``cmp_abort`` falls. The engine is never reset by ``rst_n``.
+
+6 Register port
+===============
+
+6.1 Ports
+---------
+
+The register port is a four-phase request/acknowledge handshake on
+``reg_clk``, asynchronous to ``clk``. Its ports are listed below.
+
+============= === ===== ===== =========== ========================================
+Port          Dir Width Edge  Clock       Description
+============= === ===== ===== =========== ========================================
+``reg_req``   in  1     south ``reg_clk`` Access requested.
+``reg_ack``   out 1     south ``reg_clk`` Access done.
+``reg_write`` in  1     south ``reg_clk`` 1 for a write, 0 for a read.
+``reg_addr``  in  16    south ``reg_clk`` Byte address. Bits 1 and 0 are ignored.
+``reg_wdata`` in  32    south ``reg_clk`` Write data.
+``reg_rdata`` out 32    south ``reg_clk`` Read data, valid while ``reg_ack`` is 1.
+============= === ===== ===== =========== ========================================
+
+6.2 Handshake
+-------------
+
+The requester raises ``reg_req`` with ``reg_addr``, ``reg_write`` and
+``reg_wdata`` stable, and holds them while ``reg_req`` is high. The block
+performs the access exactly once in the ``clk`` domain, drives ``reg_rdata``
+for a read and raises ``reg_ack``. The requester then drops ``reg_req``, and
+the block drops ``reg_ack``. The next request may start once ``reg_ack`` is
+low. ``reg_rdata`` is stable while ``reg_ack`` is 1. The latency is not fixed,
+because the request and the acknowledgement each cross two synchronizer
+stages. A read returns the value that the register holds just before the
+``clk`` edge at which the access is performed, and a write takes effect at that
+edge.
+
+7 Clock, reset and test ports
+=============================
+
+The remaining ports are listed below.
+
+============= === ===== ===== ===== =============================================================
+Port          Dir Width Edge  Clock Description
+============= === ===== ===== ===== =============================================================
+``clk``       in  1     south       Core clock, 1.25 ns.
+
+``rst_n``     in  1     south async Core reset, active low.
+
+``reg_clk``   in  1     south       Register port clock, 10 ns, asynchronous to ``clk``.
+
+``reg_rst_n`` in  1     south async Register port reset, active low.
+
+``scan_en``   in  1     south       Scan shift enable. 0 in functional mode.
+
+``test_mode`` in  1     south       Test mode. Makes each synchronized reset follow its pin. 0 in
+                                    functional mode.
+
+``scan_in``   in  32    south       Scan chain inputs. Chain 31 is on ``reg_clk``.
+
+``scan_out``  out 32    south       Scan chain outputs. 0 in the RTL.
+============= === ===== ===== ===== =============================================================
+
+8 Formats
+=========
+
+8.1 Host address
+----------------
+
+A host address divides into the fields below.
+
+====== =============== =====================
+Field  Bits            Use
+====== =============== =====================
+Page   ``addr[45:12]`` 34-bit page number
+Tag    ``addr[45:20]`` 26-bit remap tag
+Set    ``addr[19:12]`` one of 256 remap sets
+Line   ``addr[11:6]``  line in the page
+Offset ``addr[5:0]``   ignored
+====== =============== =====================
+
+8.2 Remap entry
+---------------
+
+Each page has a 64-bit remap entry, laid out as below. Bits not listed are 0.
+
+===== ============= ===============================================================
+Bits  Field         Meaning
+===== ============= ===============================================================
+63    mapped        1 if the entry gives the location, 0 if the page maps to itself
+62    compressed    1 if the page is in the compressed region
+61:58 count         number of chunks, 1 to 15 (compressed pages only)
+37:0  chunk pointer device address >> 8 of the first chunk (compressed pages)
+33:0  frame         device address >> 12 of the frame (uncompressed pages)
+===== ============= ===============================================================
+
+An entry with ``mapped`` = 0 maps the page to the frame equal to its page
+number, so a zeroed table is the identity. A hit on an uncompressed page
+translates the address to ``{frame, addr[11:6], 6'b0}``. An access to a
+compressed page is served only from or after the page's promotion.
+
+8.3 Table in DRAM
+-----------------
+
+The entry of page *p* lies at ``TABLE_BASE + p*8``, little-endian. A table
+fetch reads the whole 64 B line at ``TABLE_BASE + (p >> 3)*64`` and takes
+entry ``p[2:0]`` from it. An entry update writes that line with only its 8 byte
+enables set. The block caches entries write-through, so the table is always
+current except for a change in the output queue, and software may read it.
+
+8.4 Chunk runs
+--------------
+
+Chunk pointers on the run free list are 4 KB aligned (the low 4 bits 0), and
+each run is 16 chunks. A compressed page of *n* chunks occupies chunks R to
+R+\ *n*\-1 of its run. Chunk *c* holds output beats 8\ *c* to 8\ *c*\+7, and
+the 64 B line at ``R*256 + j*64`` holds beats 2\ *j* (bytes 0 to 31) and
+2\ *j*\+1.
+
+9 Registers
+===========
+
+9.1 Register map
+----------------
+
+Registers are 32 bits wide at the byte addresses below. An unlisted address
+reads 0 and ignores writes. A write-only register reads 0, and a write to a
+read-only register is ignored. Every register is reset by ``rst_n`` to the
+value given, and none by ``reg_rst_n``. The write-only registers hold no
+readable state and have no reset value.
+
+======= =============== ====== ========== ==========================================================
+Address Name            Access Reset      Fields
+======= =============== ====== ========== ==========================================================
+0x00    ID              RO     0x54524D01 identification
+
+0x04    CTRL            RW     0          [0] auto_migrate, [1] decay_enable
+
+0x08    STATUS          RO     0          [0] ready (init sweep done), [1] migration active, [2]
+                                          promotion held (no free frame or release space), [3] frame
+                                          list empty, [4] run list empty, [5] release queue not
+                                          empty, [6] last promotion failed, [7] engine abort
+                                          (``cmp_abort``)
+
+0x0C    TABLE_BASE_LO   RW     0          [31:6] table device address bits 31 to 6
+
+0x10    TABLE_BASE_HI   RW     0          [13:0] table device address bits 45 to 32
+
+0x14    THRESHOLDS      RW     0x04C0     [7:0] hot threshold, [15:8] cold threshold
+
+0x18    CHUNK_LIMIT     RW     15         [3:0] most chunks a demotion result may take, 0 abandons
+                                          every demotion
+
+0x1C    DECAY_PERIOD    RW     0          cycles of ``clk`` between decay sweeps, 0 for none
+
+0x20    FRAME_PUSH_LO   WO                frame number bits 31 to 0
+
+0x24    FRAME_PUSH_HI   WO                [1:0] frame number bits 33 and 32. The write pushes the
+                                          frame.
+
+0x28    RUN_PUSH_LO     WO                chunk pointer bits 31 to 0 of a 16-chunk run
+
+0x2C    RUN_PUSH_HI     WO                [5:0] chunk pointer bits 37 to 32. The write pushes the
+                                          run.
+
+0x30    LIST_COUNT      RO     0          [7:0] free frames, [15:8] free runs, [23:16] release
+                                          entries
+
+0x34    RELEASE_LO      RO     0          head release entry, address bits 31 to 0
+
+0x38    RELEASE_HI      RO     0          [5:0] address bits 37 to 32, [19:16] count, [31] valid.
+                                          The read pops the entry.
+
+0x3C    MIGRATE_LO      RW     0          page number bits 31 to 0
+
+0x40    MIGRATE_HI      WO                [1:0] page number bits 33 and 32, [31] direction (1
+                                          demote, 0 promote). The write requests the migration.
+
+0x44    HIT_COUNT       RO     0          remap hits, wrapping
+
+0x48    MISS_COUNT      RO     0          remap misses, wrapping
+
+0x4C    MIGRATION_COUNT RO     0          [15:0] completed, [31:16] cancelled, abandoned or failed,
+                                          each wrapping
+======= =============== ====== ========== ==========================================================
+
+9.2 Register behaviour
+----------------------
+
+The ready bit of STATUS rises when the init sweep after a core reset is done.
+STATUS bit 6 is set by a failed promotion and cleared by the next completed
+one. HIT_COUNT and MISS_COUNT count each host request once, at its first
+lookup, as a hit if its page is cached and a miss otherwise. Replays are not
+counted.
+
+The frame and run free lists hold 8 entries each. A write of FRAME_PUSH_HI
+pushes the frame formed from it and the last FRAME_PUSH_LO value. A push to a
+full list is dropped. RUN_PUSH works in the same way. The release queue holds
+8 entries. An entry's address is a frame number when its count is 0 and a
+chunk pointer otherwise. A read of RELEASE_HI pops the head entry if there is
+one. When the queue is empty both RELEASE_LO and RELEASE_HI read 0, so bit
+31 is clear, and nothing is popped.
+
+A write of MIGRATE_HI requests a migration of the page formed from it and
+MIGRATE_LO. One manual request is pending at a time, and a new write replaces
+it. The engine drops a request for a page in the wrong state (a demotion of a
+compressed page, a promotion of an uncompressed one). A manual request is
+taken before any other. A running migration is never interrupted by a
+register write.
+
+TABLE_BASE may be changed only while no host request is in the block. A
+change with requests in flight has no defined outcome.
+
+10 Resets
+=========
+
+10.1 Core reset
+---------------
+
+``rst_n`` is asynchronous at the pin and synchronized in the ``clk`` domain for
+both assertion and release. The ports close at the third rising edge of
+``clk`` after ``rst_n`` falls (the fourth if the synchronizer resolves late).
+At that edge every ready and valid output of the ``clk`` domain is cleared,
+and ``cmp_abort`` is set. A transfer can still happen at that edge, and the
+request it carries is treated like every other request accepted before the
+reset. ``rst_n`` must be low for at least three ``clk`` cycles.
+
+After the release the memory response and host response channels reopen as
+soon as the logic is out of reset, so that the host reads still outstanding at
+memory are answered. The host request channel stays closed for the init sweep
+of 256 cycles. ``host_req_ready`` and STATUS bit 0 rise, and ``cmp_abort``
+falls, when the sweep is done. The outcome for every request accepted before
+the reset is given below.
+
+=================================== ============================================================
+Request at the reset                Outcome
+=================================== ============================================================
+Host read transferred on            Answered on ``host_rsp`` after the reset.
+``mem_req``, response not yet
+transferred on ``mem_rsp``
+
+Host read whose response is held    Discarded.
+inside the block
+
+Host request not yet transferred on Discarded, reads and writes alike.
+``mem_req``
+
+Internal read outstanding at memory Response discarded (old epoch).
+
+Running migration                   Abandoned. The table in DRAM holds the new entry only if the
+                                    switch's table write had transferred.
+
+Compression stream                  Discarded by the engine on ``cmp_abort``.
+
+Register access in flight           Performed once after the reset ends, then acknowledged.
+=================================== ============================================================
+
+The block toggles its one-bit reset epoch at each core reset and discards a
+response to an internal read that carries the other epoch. An internal read
+must therefore be answered before the second core reset after it.
+
+10.2 Register port reset
+------------------------
+
+``reg_rst_n`` is synchronized in the ``reg_clk`` domain in the same way and
+resets only the register port handshake. The registers keep their values, and
+the ``clk`` domain runs on. An access in flight when ``reg_rst_n`` asserts is
+performed at most once and is not acknowledged. ``reg_ack`` is cleared, and
+the requester holds ``reg_req`` low while it is in reset. After the release a
+new request is served normally, including one raised in the first cycle.
+
+10.3 Test mode
+--------------
+
+In test mode (``test_mode`` = 1) each synchronized reset follows its pin
+directly, without the synchronizer delay.
+
+11 Requests that meet
+=====================
+
+The cases below cover every place where two requests can meet on one address
+or one resource. For each, the outcome is given, or it is stated that the
+order is free.
+
+11.1 Same line from host and replay
+-----------------------------------
+
+A new host request to a page that has an outstanding miss, or a request waiting
+in replay, joins the replay queue behind the waiting requests. This includes a
+request that was already in the pipeline when the fill landed. Replays enter
+the pipeline ahead of new host requests. Requests to one line therefore reach
+memory or the page buffer in host order. Replays of one page keep their order.
+Requests to different pages may pass each other, and their order is free.
+
+11.2 Host write and engine on one buffer line
+---------------------------------------------
+
+The engine takes no action on a line (its read from memory, its send to the
+compression engine, its write-out) while a host write to that line is between
+the redirect check and the buffer or memory access, three cycles. An engine
+action and a host write that reach one line in the same cycle are ordered with
+the engine first.
+
+During a demotion, a write to a line whose read is in flight waits in replay
+until the line has arrived, and then merges into the buffer and goes to the
+old frame. A write to a line that has arrived but not gone to the compression
+engine merges and goes to the old frame. A write to a line already sent,
+including one sent in the same cycle, goes to the old frame and cancels the
+demotion, so the page stays uncompressed with the write in place.
+
+During a promotion, a write to a line in the buffer merges there and goes to
+the new frame with its byte enables. The line's write-out waits for it, so the
+new frame holds the write either way. A write to a line not yet in the buffer
+waits in replay.
+
+11.3 Fill and switch
+--------------------
+
+The remap entry and the redirect state change at one edge. Requests to the
+page that are in the pipeline at that edge are replayed and see the new entry.
+A table fetch for the page that is outstanding at the switch has its response
+replaced by the new entry, so a fill never installs the old location. A fill
+of another page never evicts the migrating page. The table write of the switch
+leaves through the in-order output queue, so any later fetch of that table
+line returns the new entry. A fetch sent earlier for another page of the
+same table line uses only its own entry, which the switch does not change.
+
+11.4 Decay and increment
+------------------------
+
+A decay and an increment of one counter word in flight together apply the
+decay first, so the counter becomes ``(old >> 1) + 1``, saturated at 255. No
+increment is lost and the host is never stalled. A demotion candidate query
+may or may not see an increment of the same word that is still in flight, and
+that order is free.
+
+11.5 Register access and a running migration
+--------------------------------------------
+
+A register write takes effect at its ``clk`` edge. A change of CTRL, the
+thresholds or DECAY_PERIOD applies to decisions made after that edge, and a
+running migration goes on. CHUNK_LIMIT is read when the demotion result is
+complete (at ``cmp_rx_last``). A write of MIGRATE_HI during a migration leaves
+the request pending until the migration ends. A read of STATUS, LIST_COUNT or
+a counter shows the state of the edge at which it is performed (section 6.2).
+
+11.6 Two writes to one line
+---------------------------
+
+Two writes to one line take effect in host order, and where their byte enables
+overlap the later write's bytes remain. Both are sent to memory, in order. On
+the migrating page a second buffer access less than four cycles after the first
+is replayed, and it still merges after the first.
+
+11.7 Read after write of one line
+---------------------------------
+
+A read returns the data of the last earlier write to its line. If the write
+waits in replay, the read waits behind it. If the line is in the page buffer,
+the read is served from the buffer after the write has merged. Otherwise the
+write reaches memory first and the front end keeps their order.
+
+11.8 Host access to a compressed page while another migration runs
+------------------------------------------------------------------
+
+The access waits in replay, and the page's promotion is requested. If the
+running migration is a demotion that has not begun writing its run, it is
+cancelled only when a free frame and a free release entry are available for
+the promotion. Otherwise it runs to its end, and the promotion follows. A
+running promotion of another page is never cancelled. While the access waits
+it holds its replay entry, so enough such accesses hold ``host_req_ready`` low
+until a promotion completes.
+
+11.9 Manual request and automatic candidate
+-------------------------------------------
+
+When the engine is free, the pending manual request is taken first, then a
+promotion needed by a waiting host access, then a promotion candidate, then a
+demotion candidate (the candidates only in automatic mode). A request or
+candidate for a page in the wrong state when it is taken, for instance because
+the other source has already migrated it, is dropped.
+
+11.10 Free list push while a migration pops
+-------------------------------------------
+
+A push and a pop of one free list at the same edge both take effect. The pop
+takes the head and the push adds at the tail. A push is dropped only when the
+list holds 8 entries and no pop happens at that edge. A frame pushed into an
+empty list can be popped from the next edge on.
+
+11.11 Release pop while a migration pushes
+------------------------------------------
+
+A migration pushes only into release entries it reserved when it started, so
+a push never finds the queue full. A pop and a push at the same edge both take
+effect, and the pushed entry is never the one popped. A push never changes the
+head of a queue that is not empty. Software must therefore check that the
+queue is not empty (STATUS bit 5 or LIST_COUNT) before it reads RELEASE_LO and
+then RELEASE_HI, so that both halves belong to one entry.
+
+11.12 Host and block requests on the memory channel
+---------------------------------------------------
+
+Host requests and internal requests share one in-order output queue. When both have
+a request ready the arbiter alternates between them. A migration's first
+memory request leaves after every request to its page that was checked before
+the migration became active. Across different lines the order is free.
+
+12 Open items
+=============
+
+The items below are to be settled from the RTL.
+
+- Queue depths. The output queue and the host response queue, which decide
+  how long ``host_req_ready`` stays high under backpressure.
+- Buffer phase alignment. The phase within four cycles at which host buffer
+  accesses and replays of the migrating page are placed (section 11.6).
+- Unpaired memory write at a core reset. A core reset can close the memory
+  ports after one half of a write has transferred and not the other (section
+  4.2), after which the front end would pair the wrong data with the next
+  write request. The rule that completes or cancels the half is open.
+- Host responses held inside the block at a core reset. Section 10.1 discards
+  them, to be confirmed against the host interface RTL.
+- Register port latency. The typical number of ``reg_clk`` cycles from
+  ``reg_req`` to ``reg_ack``.
