@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# tools.mk : synthesis, layout, simulation and equivalence commands
+# ------------------------------------------------------------------------------
+# Included by the top Makefile. Every command and option of gatesyn, laypnr,
+# poppy and eqcheck stands here; the Makefile names only the variables.
+
+THREADS       ?= 8
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+SYNTH_EXE     := gatesyn
+PNR_EXE       := /usr/local/bin/laypnr
+SIM4_EXE      := poppy
+EQUIV_EXE     := eqcheck
+VERILATOR_EXE := verilator
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# $(call synthesize,TOP,RTL FILES,SDC,OUT DIR): netlist OUT/trm.v, stages for
+# the equivalence check in OUT/stages, reports in OUT/reports.
+define synthesize
+mkdir -p $(4)/stages $(4)/reports
+TRM_TOP=$(1) TRM_RTL="$(abspath $(2))" TRM_SDC=$(abspath $(3)) \
+TRM_NETLIST=$(abspath $(4))/$(1).v TRM_STAGES=$(abspath $(4))/stages \
+TRM_REPORTS=$(abspath $(4))/reports TRM_THREADS=$(THREADS) \
+$(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+grep -E '^(cells|registers|area|worst slack)' $(4)/synth.log
+endef
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+# $(call layout,WORK DIR,NETLIST,TARGETS): the layout flow's make targets.
+define layout
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
+    SYNTH_NETLIST_FILES=$(abspath $(2)) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+    $(3)
+endef
+
+# $(call layout_def,ODB,DEF): a DEF of a saved layout.
+define layout_def
+ODB=$(abspath $(1)) DEF=$(abspath $(2)) $(PNR_EXE) -exit tools/write_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+# $(call verilate,TOP,FILES,INCLUDES,OUT DIR): the bench as a Verilator binary.
+define verilate
+$(VERILATOR_EXE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+    --top-module $(1) $(addprefix -I,$(3)) -Mdir $(4) -o $(1) $(2) > $(4).log 2>&1 || { tail -30 $(4).log; exit 1; }
+endef
+
+# $(call simulate4,TOP,FILES,SEED): a four-state run of the bench.
+define simulate4
+$(SIM4_EXE) sim --top $(1) --seed $(3) $(2)
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# $(call equivalence,TOP,RTL FILES,ODB,STAGES,WORK DIR): the layout's netlist
+# against the RTL, in functional mode, without the scan outputs.
+define equivalence
+TOP=$(1) RTL="$(abspath $(2))" ODB=$(abspath $(3)) STAGES=$(abspath $(4)) \
+WORK=$(abspath $(5)) THREADS=$(THREADS) PNR_EXE=$(PNR_EXE) SYNTH_EXE=$(SYNTH_EXE) \
+EQUIV_EXE=$(EQUIV_EXE) PLATFORM_DIR=$(PLATFORM_DIR) bash tools/equiv.sh
+endef
