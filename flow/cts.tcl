@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------------------
+# cts.tcl : clock gates, macro clock pins and clock wires before the tree
+# ------------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------------------
+# Clock wires
+# ------------------------------------------------------------------------------
+# The tree's upper levels are routed on M6 and M7, its leaf nets mostly on M5.
+# M7 is the block's top routing layer.
+set_wire_rc -clock -layer M5
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
+
+# ------------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which clocks them well
+# before the registers that feed them. Their clock pins are taken off here and
+# hung on their unit's register tree once it is built (post_cts.tcl).
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {![get_property $pin is_clock]} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Unit clock gates at the root
+# ------------------------------------------------------------------------------
+# Every clock gate driven straight from a clock port is a unit gate. They
+# stand in a row of pairs around the core centre, where the trunk ends.
+set core   [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set gate_pitch_x [expr {round(3.0 * $dbu)}]
+set gate_pitch_y [expr {round(2 * 0.27 * $dbu)}]
+
+set unit_gates {}
+foreach port {clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[get_property [get_cells $name] is_clock_gate]} {
+            lappend unit_gates $name
+        }
+    }
+}
+
+# Each gate drives the top of its unit's tree, so it is upsized. The tree
+# builder would move the gates toward their loads, so they are fixed.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set count [llength $unit_gates]
+set index 0
+foreach name [lsort $unit_gates] {
+    set column [expr {$index / 2 - $count / 4}]
+    set row    [expr {$index % 2}]
+    set inst [$block findInst $name]
+    $inst swapMaster $gate_master
+    $inst setLocation [expr {$centre_x + $column * $gate_pitch_x}] \
+                      [expr {$centre_y + $row * $gate_pitch_y}]
+    $inst setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+foreach name $unit_gates {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+puts "cts: $count unit clock gates placed at the root"

@@ -1,0 +1,229 @@
+# ------------------------------------------------------------------------------
+# post_cts.tcl : macro clock pins, constraints on the tree, timing repair
+# ------------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Latest clock arrival at a pin, in ps.
+proc arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# Clock pins of the registers and macros of one clock.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# ------------------------------------------------------------------------------
+# Candidate nets for each macro clock pin
+# ------------------------------------------------------------------------------
+# A macro clock pin may join any net of the tree below its own unit's gate,
+# which is the net that it left before the tree was built.
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [get_cells [$inst getName]]
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[tree_nets [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc driver_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc distance {iterm_a iterm_b} {
+    lassign [$iterm_a getAvgXY] found_a xa ya
+    lassign [$iterm_b getAvgXY] found_b xb yb
+    return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock pins back on the tree
+# ------------------------------------------------------------------------------
+# A macro clock pin loads a net as much as fifty registers do, so each pin gets
+# a buffer of its own beside it. The buffer first joins the nearest net of its
+# unit's tree, so that the macro is timed, and then the net from which the pin
+# is clocked 20 to 40 ps ahead of the mean arrival at the registers that drive
+# the macro's inputs. That early clock covers the macro's hold time without
+# delay cells. Nets whose drivers stand beyond reach of the pin are passed by,
+# because their long wires would slow the rest of the tree.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set reach   [expr {120.0 * $dbu}]
+set early_min 20.0
+set early_max 40.0
+set early_aim [expr {($early_min + $early_max) / 2}]
+
+# Candidates of every pin come first, so that no pin is offered the buffer of
+# another.
+set macro_pins {}
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set candidates {}
+    foreach net [tree_nets [$block findNet $net_name]] {
+        set driver [net_driver $net]
+        lappend candidates [list $net $driver [distance $iterm $driver]]
+    }
+    set within {}
+    foreach candidate [lsort -real -index 2 $candidates] {
+        if {[lindex $candidate 2] <= $reach || [llength $within] < 5} {
+            lappend within $candidate
+        }
+    }
+    dict set macro_pins "$inst_name/$pin_name" [dict create iterm $iterm candidates $within best {}]
+}
+
+foreach name [dict keys $macro_pins] {
+    set iterm [dict get $macro_pins $name iterm]
+    $iterm connect [lindex [dict get $macro_pins $name candidates] 0 0]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set base [string map {. _ / _} $name]
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name] \
+                    -location $location -buffer_name ${base}_buffer -net_name $base]
+    dict set macro_pins $name input [[$block findInst [get_full_name $buffer]] findITerm A]
+}
+estimate_parasitics -placement
+
+# Aim of each pin, from the registers that start paths into its macro.
+foreach name [dict keys $macro_pins] {
+    set inst_name [file dirname $name]
+    set inputs {}
+    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set launch {}
+    foreach path [find_timing_paths -to $inputs -path_delay max -endpoint_path_count 1 \
+                      -group_path_count [llength $inputs]] {
+        set start [get_cells -of_objects [get_property $path startpoint]]
+        foreach pin [get_pins -of_objects $start] {
+            if {[get_property $pin is_clock]} {
+                lappend launch [arrival $pin]
+            }
+        }
+    }
+    if {![llength $launch]} {
+        error "post_cts: no register drives $inst_name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+    dict set macro_pins $name launch $mean
+}
+
+# Each round tries, for every pin still outside the window, the net whose
+# driver's arrival comes nearest to the aim. The buffer is taken to add what
+# it added on the net last tried, and its input wire about 0.25 ps a micron.
+set wire_delay 0.25
+set rounds 4
+for {set round 0} {$round <= $rounds} {incr round} {
+    set open 0
+    foreach name [dict keys $macro_pins] {
+        set input [dict get $macro_pins $name input]
+        set current [$input getNet]
+        set added [expr {[arrival [get_pins $name]] - [arrival [driver_pin [net_driver $current]]]}]
+        set miss [expr {[dict get $macro_pins $name launch] - [arrival [get_pins $name]] - $early_aim}]
+        set best [dict get $macro_pins $name best]
+        if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+            dict set macro_pins $name best [list $current $miss]
+        }
+        if {abs($miss) <= ($early_max - $early_min) / 2 || $round == $rounds} continue
+
+        set aim [expr {[dict get $macro_pins $name launch] - $early_aim - $added}]
+        set here [distance $input [net_driver $current]]
+        set choice $current
+        set choice_miss Inf
+        foreach candidate [dict get $macro_pins $name candidates] {
+            lassign $candidate net driver length
+            set promise [expr {[arrival [driver_pin $driver]] + $wire_delay * ($length - $here) / $dbu}]
+            set candidate_miss [expr {abs($promise - $aim)}]
+            if {$net ne $current && $candidate_miss < $choice_miss} {
+                set choice $net
+                set choice_miss $candidate_miss
+            }
+        }
+        $input connect $choice
+        incr open
+    }
+    if {!$open} break
+    estimate_parasitics -placement
+}
+
+foreach name [dict keys $macro_pins] {
+    set input [dict get $macro_pins $name input]
+    $input connect [lindex [dict get $macro_pins $name best] 0]
+    set_dont_touch [get_cells [[$input getInst] getName]]
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, which only
+# the built tree gives, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------------------
+proc report_clock_arrivals {file_name} {
+    upvar macro_pins macro_pins
+    set report [open $file_name w]
+    set sinks [clock_sinks clk]
+    set times [lmap pin $sinks {arrival $pin}]
+    set latest   [tcl::mathfunc::max {*}$times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    puts $report [format "%-40s %8s %8s %8s" "clk, slow corner" earliest latest skew]
+    puts $report [format "%-40s %8.1f %8.1f %8.1f" "registers and macros ([llength $sinks])" \
+                      $earliest $latest [expr {$latest - $earliest}]]
+    puts $report ""
+    puts $report [format "%-40s %8s %8s %8s" "macro clock pin" arrival launch early]
+    foreach name [lsort [dict keys $macro_pins]] {
+        set time [arrival [get_pins $name]]
+        set launch [dict get $macro_pins $name launch]
+        puts $report [format "%-40s %8.1f %8.1f %8.1f" $name $time $launch [expr {$launch - $time}]]
+    }
+    close $report
+}
+
+report_clock_arrivals $::env(REPORTS_DIR)/4_clock_tree.rpt
+puts [exec cat $::env(REPORTS_DIR)/4_clock_tree.rpt]
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] slack.tcl]
+report_corner_slack post_cts
+report_clock_arrivals $::env(REPORTS_DIR)/4_clock_tree.rpt
+
+write_def $::env(RESULTS_DIR)/4_cts.def

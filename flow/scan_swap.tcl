@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------------------
+# scan_swap.tcl : flops to scan flops after the floorplan
+# ------------------------------------------------------------------------------
+# Every DFFHQN flop but the synchronizers' becomes the RVT SDFH flop of the
+# same drive, whose scan enable is joined to scan_en. The floorplan's timing
+# repair may have given a flop LVT, which the swap takes back. Scan inputs are
+# joined by the chain stitching after global placement. SDFH has no Q, which
+# is why synthesis maps registers to DFFHQN only.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set scan_en [[$block findBTerm scan_en] getNet]
+if {$scan_en eq "NULL"} {
+    error "scan_swap: scan_en drives nothing"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match DFFHQNx* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+
+# The twin has two more pins, so each flop is made anew under its own name.
+set swapped  0
+set excluded 0
+foreach inst $flops {
+    set name [$inst getName]
+    regexp {^DFFHQNx(\d)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> drive
+    set unscanned 0
+    foreach pattern $::env(SCAN_UNSCANNED) {
+        if {[string match $pattern $name]} {
+            set unscanned 1
+        }
+    }
+    if {$unscanned} {
+        incr excluded
+        continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_R] $name]
+    foreach {pin net} $nets {
+        [$twin findITerm $pin] connect $net
+    }
+    [$twin findITerm SE] connect $scan_en
+    incr swapped
+}
+
+set left {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] && ![string match DFFHQN* $master]} {
+        lappend left "[$inst getName] ($master)"
+    }
+}
+if {[llength $left]} {
+    error "scan_swap: [llength $left] flops have no scan twin, such as [lindex $left 0]"
+}
+puts "scan_swap: $swapped flops swapped to scan flops, $excluded synchronizer flops left unscanned"

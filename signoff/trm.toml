@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------------------
+# trm.toml : sign-off configuration of the block trm
+# ------------------------------------------------------------------------------
+include = "signoff/trm.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/trm/synth/trm.v"
+def   = "build/trm/layout/results/asap7/trm/base/6_final.def"
+gds   = "build/trm/layout/results/asap7/trm/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/trm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/trm_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+# The locked budgets bind the functional interfaces. Scan ports, and every
+# port in shift mode, keep at least a 0.5 ns budget, and every port has the
+# same driver and load.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ------------------------------------------------------------------------------
+# SRAM macros and their simulation models
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 32 chains after global placement"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_q", "u_regs.access_done_q"]
+reason = "register port handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.address_q", "u_regs.write_q", "u_regs.wdata_q", "u_regs.rdata_core_q"]
+reason = "held stable by the four-phase handshake while the synchronized request or done level is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is asserted and released through the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the synchronized resets follow their pins, which the tester holds during shift"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"
