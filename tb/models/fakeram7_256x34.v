@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram7_256x34.v
+// Simulation model of the 256x34 single-port SRAM macro
+// ============================================================================
+
+module fakeram7_256x34 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [33:0] wd_in,
+  output reg  [33:0] rd_out
+);
+
+  reg [33:0] mem [0:255];
+
+  // Read returns the word as it was before a write at the same edge
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,1864 @@
+// ============================================================================
+// trm_tb.sv  -  self-checking top-level testbench of trm
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module trm_tb;
+
+  import trm_codec::*;
+  import trm_ref_model::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam bit [15:0] REG_ID              = 16'h00;
+  localparam bit [15:0] REG_CTRL            = 16'h04;
+  localparam bit [15:0] REG_STATUS          = 16'h08;
+  localparam bit [15:0] REG_TABLE_BASE_LO   = 16'h0C;
+  localparam bit [15:0] REG_TABLE_BASE_HI   = 16'h10;
+  localparam bit [15:0] REG_THRESHOLDS      = 16'h14;
+  localparam bit [15:0] REG_CHUNK_LIMIT     = 16'h18;
+  localparam bit [15:0] REG_DECAY_PERIOD    = 16'h1C;
+  localparam bit [15:0] REG_FRAME_PUSH_LO   = 16'h20;
+  localparam bit [15:0] REG_FRAME_PUSH_HI   = 16'h24;
+  localparam bit [15:0] REG_RUN_PUSH_LO     = 16'h28;
+  localparam bit [15:0] REG_RUN_PUSH_HI     = 16'h2C;
+  localparam bit [15:0] REG_LIST_COUNT      = 16'h30;
+  localparam bit [15:0] REG_RELEASE_LO      = 16'h34;
+  localparam bit [15:0] REG_RELEASE_HI      = 16'h38;
+  localparam bit [15:0] REG_MIGRATE_LO      = 16'h3C;
+  localparam bit [15:0] REG_MIGRATE_HI      = 16'h40;
+  localparam bit [15:0] REG_HIT_COUNT       = 16'h44;
+  localparam bit [15:0] REG_MISS_COUNT      = 16'h48;
+  localparam bit [15:0] REG_MIGRATION_COUNT = 16'h4C;
+
+  localparam bit [31:0] ID_VALUE = 32'h5452_4D01;
+
+  localparam int STATUS_READY      = 0;
+  localparam int STATUS_MIGRATING  = 1;
+  localparam int STATUS_HELD       = 2;
+  localparam int STATUS_NO_FRAME   = 3;
+  localparam int STATUS_NO_RUN     = 4;
+  localparam int STATUS_RELEASE    = 5;
+  localparam int STATUS_FAILED     = 6;
+  localparam int STATUS_ABORT      = 7;
+
+  localparam int SWEEP_CYCLES = 256;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+  real         period_ns;
+  real         reg_phase_ns;
+  string       test;
+  int unsigned seed;
+
+  logic         clk;
+  logic         rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [45:0]  host_req_addr;
+  logic [15:0]  host_req_tag;
+  logic [1:0]   host_req_opcode;
+  logic         host_wr_valid;
+  logic         host_wr_ready;
+  logic [511:0] host_wr_data;
+  logic [63:0]  host_wr_be;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready;
+  logic [15:0]  host_rsp_tag;
+  logic [511:0] host_rsp_data;
+
+  logic         mem_req_valid;
+  logic         mem_req_ready;
+  logic [45:0]  mem_req_addr;
+  logic [16:0]  mem_req_tag;
+  logic [1:0]   mem_req_opcode;
+  logic         mem_wr_valid;
+  logic         mem_wr_ready;
+  logic [511:0] mem_wr_data;
+  logic [63:0]  mem_wr_be;
+  logic         mem_rsp_valid;
+  logic         mem_rsp_ready;
+  logic [16:0]  mem_rsp_tag;
+  logic [511:0] mem_rsp_data;
+
+  logic         cmp_tx_valid;
+  logic         cmp_tx_ready;
+  logic [255:0] cmp_tx_data;
+  logic         cmp_tx_last;
+  logic         cmp_tx_op;
+  logic         cmp_rx_valid;
+  logic         cmp_rx_ready;
+  logic [255:0] cmp_rx_data;
+  logic         cmp_rx_last;
+  logic         cmp_abort;
+
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+
+  logic         armed;
+
+  trm dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_addr   (host_req_addr),
+    .host_req_tag    (host_req_tag),
+    .host_req_opcode (host_req_opcode),
+    .host_wr_valid   (host_wr_valid),
+    .host_wr_ready   (host_wr_ready),
+    .host_wr_data    (host_wr_data),
+    .host_wr_be      (host_wr_be),
+    .host_rsp_valid  (host_rsp_valid),
+    .host_rsp_ready  (host_rsp_ready),
+    .host_rsp_tag    (host_rsp_tag),
+    .host_rsp_data   (host_rsp_data),
+    .mem_req_valid   (mem_req_valid),
+    .mem_req_ready   (mem_req_ready),
+    .mem_req_addr    (mem_req_addr),
+    .mem_req_tag     (mem_req_tag),
+    .mem_req_opcode  (mem_req_opcode),
+    .mem_wr_valid    (mem_wr_valid),
+    .mem_wr_ready    (mem_wr_ready),
+    .mem_wr_data     (mem_wr_data),
+    .mem_wr_be       (mem_wr_be),
+    .mem_rsp_valid   (mem_rsp_valid),
+    .mem_rsp_ready   (mem_rsp_ready),
+    .mem_rsp_tag     (mem_rsp_tag),
+    .mem_rsp_data    (mem_rsp_data),
+    .cmp_tx_valid    (cmp_tx_valid),
+    .cmp_tx_ready    (cmp_tx_ready),
+    .cmp_tx_data     (cmp_tx_data),
+    .cmp_tx_last     (cmp_tx_last),
+    .cmp_tx_op       (cmp_tx_op),
+    .cmp_rx_valid    (cmp_rx_valid),
+    .cmp_rx_ready    (cmp_rx_ready),
+    .cmp_rx_data     (cmp_rx_data),
+    .cmp_rx_last     (cmp_rx_last),
+    .cmp_abort       (cmp_abort),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata)
+  );
+
+  trm_tb_host u_host (
+    .clk             (clk),
+    .active          (armed),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_addr   (host_req_addr),
+    .host_req_tag    (host_req_tag),
+    .host_req_opcode (host_req_opcode),
+    .host_wr_valid   (host_wr_valid),
+    .host_wr_ready   (host_wr_ready),
+    .host_wr_data    (host_wr_data),
+    .host_wr_be      (host_wr_be),
+    .host_rsp_valid  (host_rsp_valid),
+    .host_rsp_ready  (host_rsp_ready),
+    .host_rsp_tag    (host_rsp_tag),
+    .host_rsp_data   (host_rsp_data)
+  );
+
+  trm_tb_memory u_memory (
+    .clk            (clk),
+    .active         (armed),
+    .mem_req_valid  (mem_req_valid),
+    .mem_req_ready  (mem_req_ready),
+    .mem_req_addr   (mem_req_addr),
+    .mem_req_tag    (mem_req_tag),
+    .mem_req_opcode (mem_req_opcode),
+    .mem_wr_valid   (mem_wr_valid),
+    .mem_wr_ready   (mem_wr_ready),
+    .mem_wr_data    (mem_wr_data),
+    .mem_wr_be      (mem_wr_be),
+    .mem_rsp_valid  (mem_rsp_valid),
+    .mem_rsp_ready  (mem_rsp_ready),
+    .mem_rsp_tag    (mem_rsp_tag),
+    .mem_rsp_data   (mem_rsp_data)
+  );
+
+  trm_tb_compressor u_engine (
+    .clk          (clk),
+    .active       (armed),
+    .cmp_tx_valid (cmp_tx_valid),
+    .cmp_tx_ready (cmp_tx_ready),
+    .cmp_tx_data  (cmp_tx_data),
+    .cmp_tx_last  (cmp_tx_last),
+    .cmp_tx_op    (cmp_tx_op),
+    .cmp_rx_valid (cmp_rx_valid),
+    .cmp_rx_ready (cmp_rx_ready),
+    .cmp_rx_data  (cmp_rx_data),
+    .cmp_rx_last  (cmp_rx_last),
+    .cmp_abort    (cmp_abort)
+  );
+
+  trm_tb_register_port u_register (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .active    (armed),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  initial begin
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(reg_phase_ns);
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // The cycle count moves on the falling edge, so every process sees the same
+  // number at a rising edge: the number of that edge.
+  always @(negedge clk)
+    cycle++;
+
+  // ==========================================================================
+  // Core reset windows
+  // ==========================================================================
+  // The pin is synchronized over two edges and the port registers clear at the
+  // third, so transfers may still happen at the first three edges after the
+  // fall. The logic is out of reset two edges after the rise.
+  longint reset_fall_edge;
+  longint reset_rise_edge;
+  bit     reset_released;
+  bit     waiting_ready;
+  longint ready_edge;
+
+  function automatic longint next_edge();
+    return clk ? cycle + 1 : cycle;
+  endfunction
+
+  function automatic bit ports_quiet();
+    return armed && cycle >= reset_fall_edge + 3 && (!reset_released || cycle <= reset_rise_edge + 2);
+  endfunction
+
+  // The pin moves only through these two tasks.
+  task automatic assert_core_reset();
+    reset_fall_edge = next_edge();
+    reset_released = 1'b0;
+    waiting_ready = 1'b1;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    reset_rise_edge = next_edge();
+    reset_released = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Port monitors
+  // ==========================================================================
+  // Values sampled a quarter period after an edge must still be there at the
+  // next edge: block outputs change only on the clock.
+  logic [1435:0] core_outputs_snapshot;
+  bit            core_outputs_snapped;
+  logic [32:0]   register_outputs_snapshot;
+  bit            register_outputs_snapped;
+
+  function automatic logic [1435:0] core_outputs();
+    return {host_req_ready, host_wr_ready, host_rsp_valid, host_rsp_tag, host_rsp_data,
+            mem_req_valid, mem_req_addr, mem_req_tag, mem_req_opcode,
+            mem_wr_valid, mem_wr_data, mem_wr_be, mem_rsp_ready,
+            cmp_tx_valid, cmp_tx_data, cmp_tx_last, cmp_tx_op, cmp_rx_ready, cmp_abort};
+  endfunction
+
+  always @(posedge clk) begin
+    if (armed && core_outputs_snapped && core_outputs() !== core_outputs_snapshot)
+      scoreboard.fail("a clk-domain output changed between clock edges");
+    core_outputs_snapped = 1'b0;
+    #(period_ns * 0.25);
+    core_outputs_snapshot = core_outputs();
+    core_outputs_snapped = 1'b1;
+  end
+
+  always @(posedge reg_clk) begin
+    if (armed && register_outputs_snapped && {reg_ack, reg_rdata} !== register_outputs_snapshot)
+      scoreboard.fail("a reg_clk-domain output changed between clock edges");
+    register_outputs_snapped = 1'b0;
+    #(2.5);
+    register_outputs_snapshot = {reg_ack, reg_rdata};
+    register_outputs_snapped = 1'b1;
+  end
+
+  // Held offers, quiet ports in reset, abort to the engine
+  logic          previous_rsp_offer;
+  logic [527:0]  previous_rsp;
+  logic          previous_req_offer;
+  logic [64:0]   previous_req;
+  logic          previous_wr_offer;
+  logic [575:0]  previous_wr;
+  logic          previous_tx_offer;
+  logic [257:0]  previous_tx;
+  longint        quiet_violations;
+
+  always @(posedge clk) begin
+    bit host_req_transfer;
+    bit host_rsp_transfer;
+    bit mem_req_transfer;
+    bit mem_wr_transfer;
+    bit mem_rsp_transfer;
+    bit cmp_tx_transfer;
+    bit cmp_rx_transfer;
+    string ports;
+    if (armed) begin
+      if ($isunknown({host_req_ready, host_wr_ready, host_rsp_valid, mem_req_valid, mem_wr_valid,
+                      mem_rsp_ready, cmp_tx_valid, cmp_rx_ready, cmp_abort}))
+        scoreboard.fail($sformatf("a valid, ready or abort output is unknown: host_req_ready %b host_wr_ready %b host_rsp_valid %b mem_req_valid %b mem_wr_valid %b mem_rsp_ready %b cmp_tx_valid %b cmp_rx_ready %b cmp_abort %b",
+                       host_req_ready, host_wr_ready, host_rsp_valid, mem_req_valid, mem_wr_valid, mem_rsp_ready,
+                       cmp_tx_valid, cmp_rx_ready, cmp_abort));
+      if (scan_out !== 32'd0)
+        scoreboard.fail("scan_out is not 0 in functional mode");
+
+      host_req_transfer = host_req_valid && host_req_ready === 1'b1;
+      host_rsp_transfer = host_rsp_valid === 1'b1 && host_rsp_ready;
+      mem_req_transfer  = mem_req_valid === 1'b1 && mem_req_ready;
+      mem_wr_transfer   = mem_wr_valid === 1'b1 && mem_wr_ready;
+      mem_rsp_transfer  = mem_rsp_valid && mem_rsp_ready === 1'b1;
+      cmp_tx_transfer   = cmp_tx_valid === 1'b1 && cmp_tx_ready;
+      cmp_rx_transfer   = cmp_rx_valid && cmp_rx_ready === 1'b1;
+
+      if (ports_quiet()) begin
+        if (host_req_transfer || host_rsp_transfer || mem_req_transfer || mem_wr_transfer
+            || mem_rsp_transfer || cmp_tx_transfer || cmp_rx_transfer) begin
+          quiet_violations++;
+          ports = "";
+          if (host_req_transfer) ports = {ports, "host_req "};
+          if (host_rsp_transfer) ports = {ports, "host_rsp "};
+          if (mem_req_transfer)  ports = {ports, "mem_req "};
+          if (mem_wr_transfer)   ports = {ports, "mem_wr "};
+          if (mem_rsp_transfer)  ports = {ports, "mem_rsp "};
+          if (cmp_tx_transfer)   ports = {ports, "cmp_tx "};
+          if (cmp_rx_transfer)   ports = {ports, "cmp_rx "};
+          scoreboard.fail($sformatf("%stransfers %0d edges after rst_n fell, while its logic is in reset", ports,
+                                    cycle - reset_fall_edge));
+        end
+        if (cmp_abort !== 1'b1)
+          scoreboard.fail("cmp_abort is low during a core reset");
+      end
+
+      if (waiting_ready && reset_released && cycle > reset_rise_edge + 2) begin
+        if (cmp_abort !== 1'b1 && host_req_ready !== 1'b1)
+          scoreboard.fail("cmp_abort falls before the block is ready");
+        if (host_req_ready === 1'b1) begin
+          if (cycle < reset_rise_edge + longint'(SWEEP_CYCLES))
+            scoreboard.fail($sformatf("host_req_ready rises %0d edges after reset, before the tag sweep can end",
+                           cycle - reset_rise_edge));
+          waiting_ready = 1'b0;
+          ready_edge = cycle;
+        end
+      end
+      if (!waiting_ready && cycle > ready_edge + 4 && cmp_abort === 1'b1)
+        scoreboard.fail("cmp_abort stays high after the block is ready");
+      if (cmp_abort === 1'b1 && mem_req_transfer && mem_req_tag[16] && mem_req_tag[14:12] == 3'd1)
+        scoreboard.fail("a migration reads memory while cmp_abort is high");
+      if (cmp_abort === 1'b1 && (cmp_tx_valid !== 1'b0 || cmp_rx_ready !== 1'b0))
+        scoreboard.fail("cmp_tx_valid or cmp_rx_ready is high while cmp_abort is high");
+
+      // An offer is held, unchanged, until it transfers.
+      if (!ports_quiet() && !(cycle == reset_fall_edge + 3)) begin
+        if (previous_rsp_offer && (host_rsp_valid !== 1'b1 || {host_rsp_tag, host_rsp_data} !== previous_rsp))
+          scoreboard.fail("host_rsp offer withdrawn or changed before it transferred");
+        if (previous_req_offer && (mem_req_valid !== 1'b1
+            || {mem_req_addr, mem_req_tag, mem_req_opcode} !== previous_req))
+          scoreboard.fail("mem_req offer withdrawn or changed before it transferred");
+        if (previous_wr_offer && (mem_wr_valid !== 1'b1 || {mem_wr_data, mem_wr_be} !== previous_wr))
+          scoreboard.fail("mem_wr offer withdrawn or changed before it transferred");
+        if (previous_tx_offer && (cmp_tx_valid !== 1'b1 || {cmp_tx_data, cmp_tx_last, cmp_tx_op} !== previous_tx))
+          scoreboard.fail("cmp_tx offer withdrawn or changed before it transferred");
+      end
+      previous_rsp_offer = host_rsp_valid === 1'b1 && !host_rsp_transfer;
+      previous_rsp = {host_rsp_tag, host_rsp_data};
+      previous_req_offer = mem_req_valid === 1'b1 && !mem_req_transfer;
+      previous_req = {mem_req_addr, mem_req_tag, mem_req_opcode};
+      previous_wr_offer = mem_wr_valid === 1'b1 && !mem_wr_transfer;
+      previous_wr = {mem_wr_data, mem_wr_be};
+      previous_tx_offer = cmp_tx_valid === 1'b1 && !cmp_tx_transfer && cmp_abort !== 1'b1;
+      previous_tx = {cmp_tx_data, cmp_tx_last, cmp_tx_op};
+    end
+  end
+
+  // ==========================================================================
+  // Transfer trace (+trace)
+  // ==========================================================================
+  bit trace;
+
+  always @(posedge clk)
+    if (trace && armed) begin
+      if (host_req_valid && host_req_ready === 1'b1)
+        $display("%0d host_req %s addr %h tag %h be %h", cycle, host_req_opcode[0] ? "write" : "read",
+                 host_req_addr, host_req_tag, host_wr_be);
+      if (host_rsp_valid === 1'b1 && host_rsp_ready)
+        $display("%0d host_rsp tag %h data %h", cycle, host_rsp_tag, host_rsp_data[63:0]);
+      if (mem_req_valid === 1'b1 && mem_req_ready)
+        $display("%0d mem_req %s addr %h tag %h", cycle, mem_req_opcode[0] ? "write" : "read", mem_req_addr,
+                 mem_req_tag);
+      if (mem_wr_valid === 1'b1 && mem_wr_ready)
+        $display("%0d mem_wr be %h data %h", cycle, mem_wr_be, mem_wr_data[63:0]);
+      if (mem_rsp_valid && mem_rsp_ready === 1'b1)
+        $display("%0d mem_rsp tag %h data %h", cycle, mem_rsp_tag, mem_rsp_data[63:0]);
+      if (cmp_tx_valid === 1'b1 && cmp_tx_ready)
+        $display("%0d cmp_tx op %b last %b data %h", cycle, cmp_tx_op, cmp_tx_last, cmp_tx_data[63:0]);
+      if (cmp_rx_valid && cmp_rx_ready === 1'b1)
+        $display("%0d cmp_rx last %b data %h", cycle, cmp_rx_last, cmp_rx_data[63:0]);
+    end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  longint watchdog_cycles;
+
+  always @(posedge clk)
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+      scoreboard.fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      $finish;
+    end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  bit [31:0] table_base_lo;
+  bit [31:0] table_base_hi;
+  bit [31:0] frame_push_lo;
+  bit [31:0] run_push_lo;
+
+  task automatic write_register(bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit completed;
+    u_register.access(1'b1, address, data, unused, completed);
+    if (!completed)
+      scoreboard.fail($sformatf("register write to %h did not complete", address));
+    case (address)
+      REG_TABLE_BASE_LO: table_base_lo = data;
+      REG_TABLE_BASE_HI: table_base_hi = data;
+      REG_CHUNK_LIMIT:   scoreboard.chunk_limit = int'(data[3:0]);
+      REG_FRAME_PUSH_LO: frame_push_lo = data;
+      REG_FRAME_PUSH_HI: scoreboard.frame_pushed({data[1:0], frame_push_lo});
+      REG_RUN_PUSH_LO:   run_push_lo = data;
+      REG_RUN_PUSH_HI:   scoreboard.run_pushed({data[5:0], run_push_lo});
+      default: ;
+    endcase
+    scoreboard.table_base = {table_base_hi[13:0], table_base_lo[31:6], 6'd0};
+  endtask
+
+  task automatic read_register(bit [15:0] address, output bit [31:0] data);
+    bit completed;
+    u_register.access(1'b0, address, 32'd0, data, completed);
+    if (!completed)
+      scoreboard.fail($sformatf("register read of %h did not complete", address));
+  endtask
+
+  task automatic expect_register(bit [15:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask))
+      scoreboard.fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data,
+                     expected, mask));
+  endtask
+
+  task automatic configure(bit [31:0] control);
+    write_register(REG_TABLE_BASE_LO, TABLE_BASE[31:0]);
+    write_register(REG_TABLE_BASE_HI, {18'd0, TABLE_BASE[45:32]});
+    write_register(REG_CTRL, control);
+  endtask
+
+  task automatic push_frame(bit [33:0] frame);
+    write_register(REG_FRAME_PUSH_LO, frame[31:0]);
+    write_register(REG_FRAME_PUSH_HI, {30'd0, frame[33:32]});
+  endtask
+
+  task automatic push_run(bit [37:0] run);
+    write_register(REG_RUN_PUSH_LO, run[31:0]);
+    write_register(REG_RUN_PUSH_HI, {26'd0, run[37:32]});
+  endtask
+
+  task automatic request_migration(bit [33:0] page, bit demote);
+    scoreboard.manual_request(page, demote);
+    write_register(REG_MIGRATE_LO, page[31:0]);
+    write_register(REG_MIGRATE_HI, {demote, 29'd0, page[33:32]});
+  endtask
+
+  // Pops the release queue until it is empty. The count is read first, so
+  // that both halves of an entry are read from one head.
+  task automatic drain_release(output release_t entries[$]);
+    bit [31:0] counts;
+    bit [31:0] low;
+    bit [31:0] high;
+    release_t entry;
+    entries.delete();
+    for (int i = 0; i < 20; i++) begin
+      read_register(REG_LIST_COUNT, counts);
+      if (counts[23:16] == 8'd0)
+        return;
+      read_register(REG_RELEASE_LO, low);
+      read_register(REG_RELEASE_HI, high);
+      if (!high[31]) begin
+        scoreboard.fail("RELEASE_HI reads an empty queue after LIST_COUNT showed an entry");
+        return;
+      end
+      entry.address = {high[5:0], low};
+      entry.count = int'(high[20:16]);
+      entries.push_back(entry);
+      scoreboard.release_popped(entry.address, entry.count);
+    end
+    scoreboard.fail("release queue never empties");
+  endtask
+
+  function automatic bit has_release(release_t entries[$], bit [37:0] address, int unsigned count);
+    foreach (entries[i])
+      if (entries[i].address == address && entries[i].count == count)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Pages
+  // ==========================================================================
+  function automatic bit [33:0] host_page(int index);
+    return HOST_PAGE_BASE + 34'(index);
+  endfunction
+
+  function automatic bit [33:0] frame_number(int index);
+    return FRAME_BASE + 34'(index);
+  endfunction
+
+  function automatic bit [37:0] run_pointer(int index);
+    return RUN_BASE + 38'(index * 16);
+  endfunction
+
+  function automatic bit [45:0] line_address(bit [33:0] page, int line);
+    return {page, 6'(line), 6'd0};
+  endfunction
+
+  function automatic void backdoor_write(bit [39:0] line, line_t data);
+    scoreboard.device_write(line, data, '1);
+  endfunction
+
+  function automatic void backdoor_entry(bit [33:0] page, bit [63:0] entry);
+    scoreboard.load_entry(page, entry);
+  endfunction
+
+  // Uncompressed page in a frame; frame equal to the page leaves it unmapped.
+  function automatic void setup_page(bit [33:0] page, bit [33:0] frame, int kind, bit [31:0] pattern);
+    scoreboard.load_page(page, frame, kind, pattern);
+  endfunction
+
+  function automatic int unsigned setup_compressed_page(bit [33:0] page, bit [37:0] run, int kind,
+                                                        bit [31:0] pattern);
+    return scoreboard.load_compressed_page(page, run, kind, pattern);
+  endfunction
+
+  // ==========================================================================
+  // Host traffic
+  // ==========================================================================
+  function automatic line_t random_line();
+    line_t value;
+    for (int w = 0; w < 16; w++)
+      value[w*32 +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic byte_enable_t random_enables(bit partial);
+    byte_enable_t enables;
+    if (!partial)
+      return '1;
+    enables = {$urandom, $urandom};
+    if (enables == '1 || enables == '0)
+      enables[$urandom % 64] = ~enables[$urandom % 64];
+    if (enables == '0)
+      enables[0] = 1'b1;
+    return enables;
+  endfunction
+
+  function automatic bit [15:0] host_read(bit [33:0] page, int line);
+    return u_host.send(line_address(page, line), 1'b0, '0, '0);
+  endfunction
+
+  function automatic bit [15:0] host_write(bit [33:0] page, int line, bit partial);
+    return u_host.send(line_address(page, line), 1'b1, random_line(), random_enables(partial));
+  endfunction
+
+  // Random requests over a set of pages.
+  function automatic void host_mix(bit [33:0] pages[$], int count, int write_percent, int partial_percent);
+    bit [33:0] page;
+    for (int i = 0; i < count; i++) begin
+      page = pages[$urandom % pages.size()];
+      if (($urandom % 100) < write_percent)
+        void'(host_write(page, $urandom % 64, ($urandom % 100) < partial_percent));
+      else
+        void'(host_read(page, $urandom % 64));
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_host(int timeout, string what);
+    int waited;
+    waited = 0;
+    while (u_host.busy() || scoreboard.outstanding_count() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        scoreboard.fail($sformatf("%s: %0d host requests still open after %0d cycles, the first %s", what,
+                                  scoreboard.outstanding_count(), timeout, scoreboard.first_outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_switch(longint mark, int timeout, string what);
+    int waited;
+    waited = 0;
+    while (scoreboard.migrations_switched <= mark) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        scoreboard.fail($sformatf("%s: no switch after %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status_bit(int bit_index, bit value, int timeout, string what);
+    bit [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[bit_index] == value)
+        return;
+      wait_cycles(16);
+      waited += 16;
+      if (waited > timeout) begin
+        scoreboard.fail($sformatf("%s: STATUS[%0d] is not %0d after %0d cycles", what, bit_index, value, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_memory_idle(int timeout);
+    int waited;
+    waited = 0;
+    while (!u_memory.idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        scoreboard.fail("memory model never drains");
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle(string what);
+    wait_host(20000, what);
+    wait_status_bit(STATUS_MIGRATING, 1'b0, 20000, what);
+    wait_memory_idle(2000);
+  endtask
+
+  // ==========================================================================
+  // Reset sequences
+  // ==========================================================================
+  task automatic wait_ready(int timeout);
+    int waited;
+    waited = 0;
+    while (host_req_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        scoreboard.fail("the block never becomes ready after reset");
+        return;
+      end
+    end
+  endtask
+
+  // rst_n alone, asserted and released between clock edges.
+  task automatic pulse_core_reset(int low_cycles);
+    // Reset edges stay clear of the falling edge, where the cycle count moves.
+    @(posedge clk);
+    #(period_ns * (0.42 + 0.05 * ($urandom % 10)));
+    assert_core_reset();
+    while (!(cycle >= reset_fall_edge + 3))
+      @(posedge clk);
+    @(negedge clk);
+    u_memory.discard_unpaired();
+    scoreboard.core_reset();
+    table_base_lo = 0;
+    table_base_hi = 0;
+    wait_cycles(low_cycles);
+    #(period_ns * (0.42 + 0.05 * ($urandom % 10)));
+    release_core_reset();
+  endtask
+
+  task automatic power_on();
+    assert_core_reset();
+    reg_rst_n = 1'b0;
+    wait_cycles(4);
+    armed = 1'b1;
+    wait_cycles(12);
+    reg_rst_n = 1'b1;
+    #(period_ns * 0.45);
+    release_core_reset();
+    wait_ready(SWEEP_CYCLES * 4);
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+  longint migration_demote_cycles;
+  longint migration_promote_cycles;
+
+  task automatic timed_migration(bit [33:0] page, bit demote, int timeout, output longint cycles);
+    longint mark;
+    mark = scoreboard.migrations_switched;
+    request_migration(page, demote);
+    wait_switch(mark, timeout, demote ? "demotion" : "promotion");
+    cycles = scoreboard.migration_switch_cycle - scoreboard.migration_start_cycle;
+  endtask
+
+  // ==========================================================================
+  // Background host load
+  // ==========================================================================
+  bit        load_running;
+  bit [33:0] load_pages[$];
+  int        load_write_percent;
+  int        load_partial_percent;
+  int        load_depth;
+
+  task automatic run_load();
+    while (load_running) begin
+      if (u_host.queue.size() < load_depth)
+        host_mix(load_pages, 1, load_write_percent, load_partial_percent);
+      else
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic start_load(bit [33:0] pages[$], int write_percent, int partial_percent);
+    load_pages = pages;
+    load_write_percent = write_percent;
+    load_partial_percent = partial_percent;
+    if (load_depth == 0)
+      load_depth = 4;
+    load_running = 1'b1;
+    fork
+      run_load();
+    join_none
+  endtask
+
+  task automatic stop_load();
+    load_running = 1'b0;
+    @(posedge clk);
+  endtask
+
+  task automatic warm(bit [33:0] pages[$]);
+    foreach (pages[i])
+      void'(host_read(pages[i], i % 64));
+    wait_host(20000, "warm-up");
+    wait_memory_idle(2000);
+  endtask
+
+  task automatic expect_counts(bit [31:0] completed, bit [31:0] cancelled, string what);
+    expect_register(REG_MIGRATION_COUNT, 32'hFFFF_FFFF, {cancelled[15:0], completed[15:0]}, what);
+  endtask
+
+  // ==========================================================================
+  // workload: sustained remap hits
+  // ==========================================================================
+  task automatic test_workload();
+    bit [33:0] pages[$];
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
+    longint base;
+    longint start_cycle;
+    longint end_cycle;
+    longint start_count;
+    longint end_count;
+    real    start_ns;
+    real    end_ns;
+    real    gbps;
+    longint worst;
+    longint burst_end;
+    localparam int BURST = 4000;
+
+    for (int i = 0; i < 32; i++) begin
+      pages.push_back(host_page(i * 7));
+      setup_page(pages[i], frame_number(100 + i), 3, 32'(i));
+    end
+    warm(pages);
+    read_register(REG_HIT_COUNT, hits_before);
+    read_register(REG_MISS_COUNT, misses_before);
+
+    // One request offered every cycle
+    u_host.gap_percent = 0;
+    base = u_host.accepted;
+    host_mix(pages, BURST, 50, 10);
+    while (!(u_host.accepted - base >= 200))
+      @(posedge clk);
+    start_cycle = cycle;
+    start_count = u_host.accepted;
+    start_ns = $realtime;
+    burst_end = longint'(BURST) - 200;
+    while (!(u_host.accepted - base >= burst_end))
+      @(posedge clk);
+    end_cycle = cycle;
+    end_count = u_host.accepted;
+    end_ns = $realtime;
+    gbps = 64.0 * real'(end_count - start_count) / (real'(end_cycle - start_cycle) * period_ns);
+    wait_host(20000, "workload");
+    wait_memory_idle(2000);
+    $display("FIGURE hit_gbps %0.2f", gbps);
+    $display("FIGURE load_start_ns %0.1f", start_ns);
+    $display("FIGURE load_end_ns %0.1f", end_ns);
+    $display("workload: %0d requests in %0d cycles, host held %0d cycles", end_count - start_count,
+             end_cycle - start_cycle, u_host.stalled);
+
+    read_register(REG_HIT_COUNT, hits_after);
+    read_register(REG_MISS_COUNT, misses_after);
+    if (hits_after - hits_before != BURST)
+      scoreboard.fail($sformatf("HIT_COUNT moved by %0d over %0d hits", hits_after - hits_before, BURST));
+    if (misses_after != misses_before)
+      scoreboard.fail($sformatf("MISS_COUNT moved by %0d over a burst of hits", misses_after - misses_before));
+
+    // Latency of a lone hit
+    worst = 0;
+    for (int i = 0; i < 8; i++) begin
+      void'(host_read(pages[i], 5 + i));
+      wait_host(1000, "latency");
+      wait_cycles(20);
+      if (scoreboard.last_hit_latency > worst)
+        worst = scoreboard.last_hit_latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  // ==========================================================================
+  // idle: nothing after initialisation
+  // ==========================================================================
+  task automatic test_idle();
+    longint memory_before;
+    longint engine_before;
+    longint responses_before;
+    real    start_ns;
+    wait_cycles(300);
+    memory_before = u_memory.reads_seen + u_memory.writes_seen;
+    engine_before = u_engine.input_beats + u_engine.output_beats;
+    responses_before = u_host.responses;
+    start_ns = $realtime;
+    wait_cycles(2400);
+    $display("FIGURE idle_start_ns %0.1f", start_ns);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (u_memory.reads_seen + u_memory.writes_seen != memory_before
+        || u_engine.input_beats + u_engine.output_beats != engine_before
+        || u_host.responses != responses_before)
+      scoreboard.fail("the idle block moved data");
+
+    // The register port still answers after a long idle period.
+    expect_register(REG_ID, '1, ID_VALUE, "ID after idle");
+    expect_register(REG_STATUS, 32'h0000_00C7, 32'h0000_0001, "STATUS after idle");
+  endtask
+
+  // ==========================================================================
+  // miss_full: misses with a full replay queue
+  // ==========================================================================
+  task automatic test_miss_full();
+    bit [33:0] pages[$];
+    bit [33:0] same_set[$];
+    bit [31:0] misses;
+    longint stalled_before;
+
+    u_memory.table_latency = 250;
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 40;
+    for (int i = 0; i < 40; i++) begin
+      pages.push_back(host_page(200 + i * 3));
+      if (i % 2 == 0)
+        setup_page(pages[i], frame_number(200 + i), 3, 32'(i + 1000));
+      else
+        setup_page(pages[i], pages[i], 3, 32'(i + 1000));
+    end
+    for (int k = 0; k < 8; k++) begin
+      same_set.push_back(host_page(9 + 256 * k));
+      setup_page(same_set[k], frame_number(300 + k), 3, 32'(k + 2000));
+    end
+
+    // Stream to one uncached page, then to many
+    stalled_before = u_host.stalled;
+    u_host.gap_percent = 0;
+    for (int i = 0; i < 40; i++)
+      if (i % 3 == 0)
+        void'(host_write(pages[0], i % 8, i % 2 == 1));
+      else
+        void'(host_read(pages[0], i % 8));
+    host_mix(pages, 600, 40, 30);
+    host_mix(same_set, 200, 40, 30);
+    wait_host(40000, "miss_full");
+    if (u_host.stalled == stalled_before)
+      scoreboard.fail("the replay queue never filled: the host was never held");
+    $display("miss_full: host held %0d cycles", u_host.stalled - stalled_before);
+
+    // Write then read of one line while its entry is being fetched
+    u_memory.table_latency = 60;
+    for (int k = 0; k < 8; k++) begin
+      void'(host_write(same_set[k], 3, 1'b1));
+      void'(host_read(same_set[k], 3));
+      void'(host_write(same_set[k], 3, 1'b0));
+      void'(host_read(same_set[k], 3));
+    end
+    wait_host(20000, "miss ordering");
+    read_register(REG_MISS_COUNT, misses);
+    if (misses == 0)
+      scoreboard.fail("MISS_COUNT stays 0 over misses");
+    settle("miss_full");
+  endtask
+
+  // ==========================================================================
+  // migrate_quiet: one demotion and one promotion with no other traffic
+  // ==========================================================================
+  task automatic test_migrate_quiet();
+    bit [33:0] page;
+    release_t entries[$];
+    longint demote_cycles;
+    longint promote_cycles;
+    page = host_page(40);
+    setup_page(page, frame_number(1), 105, 32'd77);
+    warm('{page});
+    push_run(run_pointer(0));
+    push_frame(frame_number(2));
+    wait_cycles(50);
+
+    timed_migration(page, 1'b1, 4000, demote_cycles);
+    settle("demotion");
+    drain_release(entries);
+    if (!has_release(entries, {4'd0, frame_number(1)}, 0) || !has_release(entries, run_pointer(0) + 6, 10)
+        || entries.size() != 2)
+      scoreboard.fail("demotion releases other entries than the old frame and ten chunks");
+    expect_counts(1, 0, "after the demotion");
+
+    timed_migration(page, 1'b0, 4000, promote_cycles);
+    settle("promotion");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(0), 6) || entries.size() != 1)
+      scoreboard.fail("promotion releases other entries than its six chunks");
+    expect_counts(2, 0, "after the promotion");
+
+    for (int l = 0; l < 64; l++)
+      void'(host_read(page, l));
+    for (int l = 0; l < 64; l += 5)
+      void'(host_write(page, l, l % 2 == 1));
+    for (int l = 0; l < 64; l += 5)
+      void'(host_read(page, l));
+    wait_host(5000, "reads after migration");
+
+    $display("FIGURE demotion_cycles %0d", demote_cycles);
+    $display("FIGURE promotion_cycles %0d", promote_cycles);
+    $display("FIGURE migration_cycles %0d", demote_cycles > promote_cycles ? demote_cycles : promote_cycles);
+  endtask
+
+  // ==========================================================================
+  // migrate_loaded: the same under full host load
+  // ==========================================================================
+  task automatic test_migrate_loaded();
+    bit [33:0] pages[$];
+    bit [33:0] same_set[$];
+    bit [33:0] page;
+    release_t entries[$];
+    longint demote_cycles;
+    longint promote_cycles;
+    longint mark;
+    longint offered_before;
+    longint accepted_before;
+    longint offered;
+    longint window;
+
+    page = host_page(41);
+    setup_page(page, frame_number(3), 104, 32'd78);
+    for (int i = 0; i < 24; i++) begin
+      pages.push_back(host_page(60 + i));
+      setup_page(pages[i], frame_number(400 + i), 3, 32'(i + 3000));
+    end
+    for (int k = 1; k <= 6; k++) begin
+      same_set.push_back(host_page(41 + 256 * k));
+      setup_page(same_set[k-1], frame_number(500 + k), 3, 32'(k + 4000));
+    end
+    warm(pages);
+    warm('{page});
+    push_run(run_pointer(1));
+    push_frame(frame_number(4));
+
+    // Writes to the high lines of the page run up to the start of the
+    // demotion, so some are still in the pipeline when it begins.
+    u_host.gap_percent = 0;
+    load_depth = 3;
+    start_load(pages, 50, 20);
+    mark = scoreboard.migrations_started;
+    fork
+      request_migration(page, 1'b1);
+    join_none
+    while (scoreboard.migrations_started == mark) begin
+      if (u_host.queue.size() < 2)
+        void'(host_write(page, 40 + $urandom % 24, $urandom % 2 == 1));
+      @(posedge clk);
+    end
+    host_mix(same_set, 12, 30, 0);
+    mark = scoreboard.migrations_switched;
+    offered_before = u_host.accepted + u_host.stalled;
+    accepted_before = u_host.accepted;
+    wait_switch(mark, 20000, "loaded demotion");
+    demote_cycles = scoreboard.migration_switch_cycle - scoreboard.migration_start_cycle;
+    window = cycle - scoreboard.migration_start_cycle;
+    offered = u_host.accepted + u_host.stalled - offered_before;
+    $display("migrate_loaded: host offered a request in %0d of %0d cycles of the demotion and %0d were taken",
+             offered, window, u_host.accepted - accepted_before);
+    if (offered * 10 < window * 9)
+      scoreboard.fail("the host load during the demotion is not full");
+
+    // Promotion with the page in the load again
+    load_pages.push_back(page);
+    timed_migration(page, 1'b0, 20000, promote_cycles);
+    host_mix(same_set, 12, 30, 0);
+    wait_cycles(200);
+    stop_load();
+    settle("migrate_loaded");
+    drain_release(entries);
+    if (entries.size() != 3)
+      scoreboard.fail($sformatf("%0d release entries after a demotion and a promotion, expected 3", entries.size()));
+    expect_counts(2, 0, "after the loaded migrations");
+
+    $display("migrate_loaded: demotion %0d cycles, promotion %0d cycles, %0d host requests",
+             demote_cycles, promote_cycles, u_host.accepted);
+    $display("FIGURE migration_loaded_cycles %0d", demote_cycles > promote_cycles ? demote_cycles : promote_cycles);
+  endtask
+
+  // ==========================================================================
+  // merge_cancel: merges, a cancel, overruns, close buffer accesses
+  // ==========================================================================
+  task automatic test_merge_cancel();
+    bit [33:0] merged;
+    bit [33:0] cancelled;
+    bit [33:0] dense;
+    bit [33:0] long_page;
+    bit [33:0] promoted;
+    bit [33:0] fetched;
+    release_t entries[$];
+    longint mark;
+    longint started;
+    longint reads_before;
+    longint streams_before;
+    longint switch_queue;
+    bit [31:0] status;
+
+    merged = host_page(50);
+    cancelled = host_page(51);
+    fetched = host_page(54);
+    setup_page(fetched, frame_number(15), 102, 32'd54);
+    dense = host_page(52);
+    long_page = host_page(53);
+    setup_page(merged, frame_number(10), 103, 32'd50);
+    setup_page(cancelled, frame_number(11), 103, 32'd51);
+    setup_page(dense, frame_number(12), 3, 32'd52);
+    setup_page(long_page, frame_number(13), 110, 32'd53);
+    warm('{merged, cancelled, dense, long_page});
+    for (int r = 0; r < 4; r++)
+      push_run(run_pointer(10 + r));
+
+    // Merges: line 8 is held in memory, so lines 9 to 63 wait in page A.
+    u_memory.hold_line[{frame_number(10), 6'd8}] = 1'b1;
+    mark = scoreboard.migrations_switched;
+    reads_before = u_memory.requests_by_kind[1];
+    request_migration(merged, 1'b1);
+    while (!(u_memory.requests_by_kind[1] - reads_before >= 64))
+      @(posedge clk);
+    wait_cycles(100);
+    for (int l = 20; l < 28; l++)
+      void'(host_write(merged, l, 1'b1));
+    void'(host_write(merged, 30, 1'b0));
+    void'(host_write(merged, 8, 1'b1));
+    void'(host_read(merged, 20));
+    void'(host_read(merged, 8));
+    void'(host_read(merged, 45));
+    for (int l = 20; l < 28; l += 2)
+      void'(host_write(merged, l, 1'b1));
+    wait_cycles(150);
+    u_memory.release_holds();
+    wait_switch(mark, 5000, "demotion with merges");
+    settle("merges");
+    drain_release(entries);
+    expect_counts(1, 0, "after the merged demotion");
+
+    // Cancel: a write to line 0 after it went to the engine
+    u_memory.hold_line[{frame_number(11), 6'd40}] = 1'b1;
+    mark = scoreboard.migrations_switched;
+    streams_before = u_engine.streams;
+    request_migration(cancelled, 1'b1);
+    while (!(u_engine.streams > streams_before && u_engine.stream_input.size() >= 2))
+      @(posedge clk);
+    void'(host_write(cancelled, 0, 1'b1));
+    wait_cycles(100);
+    u_memory.release_holds();
+    void'(host_read(cancelled, 0));
+    settle("cancel");
+    if (scoreboard.migrations_switched != mark)
+      scoreboard.fail("a write to a line already sent did not cancel the demotion");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(11), 16))
+      scoreboard.fail("the cancelled demotion did not return its run");
+    expect_counts(1, 1, "after the cancel");
+
+    // Overrun of the page and of the chunk limit
+    mark = scoreboard.migrations_switched;
+    request_migration(dense, 1'b1);
+    wait_cycles(100);
+    settle("overrun");
+    write_register(REG_CHUNK_LIMIT, 32'd8);
+    request_migration(long_page, 1'b1);
+    wait_cycles(100);
+    settle("chunk limit");
+    write_register(REG_CHUNK_LIMIT, 32'd15);
+    if (scoreboard.migrations_switched != mark)
+      scoreboard.fail("a demotion that does not fit switched");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(12), 16) || !has_release(entries, run_pointer(13), 16))
+      scoreboard.fail("abandoned demotions did not return their runs");
+    expect_counts(1, 3, "after the overruns");
+    void'(host_read(dense, 1));
+    void'(host_read(long_page, 2));
+    wait_host(5000, "reads after overruns");
+
+    // Partial writes to one line of page B every other cycle, while the
+    // promotion must still finish.
+    push_frame(frame_number(14));
+    promoted = merged;
+    mark = scoreboard.migrations_switched;
+    u_host.gap_percent = 50;
+    request_migration(promoted, 1'b0);
+    while (!(scoreboard.migration_active && scoreboard.migration_lines_written.exists(0)))
+      @(posedge clk);
+    for (int i = 0; i < 500; i++)
+      if (i % 8 == 7)
+        void'(host_read(promoted, 0));
+      else
+        void'(host_write(promoted, 0, 1'b1));
+    wait_switch(mark, 6000, "promotion under close partial writes");
+    switch_queue = longint'(u_host.queue.size());
+    if (switch_queue == 0)
+      scoreboard.fail("the promotion finished only after the close writes stopped");
+    $display("merge_cancel: promotion switched with %0d host requests still queued", switch_queue);
+    u_host.gap_percent = 0;
+    settle("close writes");
+    drain_release(entries);
+    expect_counts(2, 3, "after the promotion");
+    for (int l = 0; l < 64; l++)
+      void'(host_read(promoted, l));
+    wait_host(5000, "reads after promotion");
+
+    // Fill and switch: a host miss on the migrating page has its table fetch
+    // held until after the switch, so the fill must carry the new entry.
+    push_run(run_pointer(14));
+    mark = scoreboard.migrations_switched;
+    started = scoreboard.migrations_started;
+    request_migration(fetched, 1'b1);
+    while (scoreboard.migrations_started == started)
+      @(posedge clk);
+    u_memory.hold_line[scoreboard.table_line(fetched)] = 1'b1;
+    for (int l = 0; l < 4; l++)
+      void'(host_read(fetched, l));
+    wait_switch(mark, 6000, "demotion with a held fetch of its page");
+    wait_cycles(20);
+    u_memory.release_holds();
+    push_frame(frame_number(16));
+    wait_host(8000, "reads whose fetch crossed the switch");
+    settle("fill and switch");
+    drain_release(entries);
+    expect_counts(4, 3, "after the fill and switch");
+  endtask
+
+  // ==========================================================================
+  // reset_core: rst_n alone in mid-traffic and mid-stream
+  // ==========================================================================
+  bit [31:0] crossing_read;
+  bit        crossing_done;
+
+  task automatic crossing_write();
+    bit [31:0] unused;
+    u_register.access(1'b1, REG_THRESHOLDS, 32'h0000_3A22, unused, crossing_done);
+  endtask
+
+  // Host reads of an unmapped page are offered across the reset, so the
+  // request held at the port is one that a cleared table base translates
+  // correctly.
+  task automatic offer_through_reset(bit [33:0] page);
+    int waited;
+    stop_load();
+    u_host.paused = 1'b1;
+    u_host.drop_queue();
+    waited = 0;
+    while (u_host.host_req_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        scoreboard.fail("the block never takes the host request before the core reset");
+        break;
+      end
+    end
+    for (int i = 0; i < 12; i++)
+      void'(host_read(page, i));
+    u_host.paused = 1'b0;
+    wait_cycles(4);
+  endtask
+
+  // The request still offered must transfer at the first ready edge.
+  // TABLE_BASE is written back once the block is empty again.
+  task automatic restart_after_core_reset(bit [33:0] first_page);
+    u_host.paused = 1'b1;
+    u_host.drop_queue();
+    while (!reset_released)
+      @(posedge clk);
+    if (!u_host.host_req_valid) begin
+      u_host.paused = 1'b0;
+      void'(host_read(first_page, 1));
+      while (!u_host.host_req_valid)
+        @(posedge clk);
+      u_host.paused = 1'b1;
+    end
+    wait_ready(SWEEP_CYCLES * 4);
+    @(posedge clk);
+    if (u_host.last_accept != ready_edge)
+      scoreboard.fail($sformatf("the first access transferred at edge %0d, the block was ready at edge %0d",
+                                u_host.last_accept, ready_edge));
+    wait_host(4000, "first access after the core reset");
+    configure(32'd0);
+    u_host.paused = 1'b0;
+  endtask
+
+  task automatic test_reset_core();
+    bit [33:0] pages[$];
+    bit [33:0] fresh[$];
+    bit [33:0] demoted;
+    bit [33:0] second;
+    bit [33:0] identity_page;
+    release_t entries[$];
+    longint mark;
+    longint streams_before;
+    longint aborts_before;
+
+    demoted = host_page(70);
+    second = host_page(71);
+    identity_page = host_page(72);
+    setup_page(demoted, frame_number(20), 104, 32'd70);
+    setup_page(second, frame_number(21), 102, 32'd71);
+    setup_page(identity_page, identity_page, 3, 32'd72);
+    for (int i = 0; i < 12; i++) begin
+      pages.push_back(host_page(80 + i));
+      setup_page(pages[i], frame_number(600 + i), 3, 32'(i + 5000));
+      fresh.push_back(host_page(120 + i));
+      setup_page(fresh[i], frame_number(650 + i), 3, 32'(i + 6000));
+    end
+    pages.push_back(demoted);
+    warm(pages);
+    void'(pages.pop_back());
+    push_run(run_pointer(20));
+
+    // Reset while the engine returns the compressed page
+    u_engine.output_gap_percent = 85;
+    u_memory.table_latency = 200;
+    streams_before = u_engine.streams;
+    aborts_before = u_engine.aborts;
+    start_load(pages, 40, 30);
+    request_migration(demoted, 1'b1);
+    while (!(u_engine.streams > streams_before && !u_engine.input_open && u_engine.input_done
+             && u_engine.stream_output.size() >= 3))
+      @(posedge clk);
+    host_mix(fresh, 8, 30, 0);
+    u_memory.hold_kind[0] = 1'b1;
+    u_memory.hold_host = 1'b1;
+    wait_cycles(30);
+    offer_through_reset(identity_page);
+    fork
+      begin
+        while (!(rst_n === 1'b0))
+          @(posedge clk);
+        while (!(cycle >= reset_fall_edge + 3))
+          @(posedge clk);
+        crossing_write();
+      end
+    join_none
+    pulse_core_reset(16);
+    fork
+      begin
+        wait_cycles(40);
+        u_memory.release_holds();
+      end
+    join_none
+    restart_after_core_reset(identity_page);
+    while (!(crossing_done))
+      @(posedge clk);
+    expect_register(REG_THRESHOLDS, 32'h0000_FFFF, 32'h0000_3A22, "write in flight across the core reset");
+    expect_register(REG_STATUS, 32'h0000_0081, 32'h0000_0001, "STATUS after the core reset");
+    expect_register(REG_LIST_COUNT, 32'h00FF_FFFF, 32'd0, "lists after the core reset");
+    if (u_engine.aborts == aborts_before)
+      scoreboard.fail("the engine was never told to drop its stream");
+    u_engine.output_gap_percent = 0;
+    u_memory.table_latency = 0;
+
+    // A new demotion after the reset must not take the old output.
+    push_run(run_pointer(21));
+    start_load(pages, 40, 30);
+    host_mix(fresh, 12, 30, 0);
+    mark = scoreboard.migrations_switched;
+    request_migration(second, 1'b1);
+    wait_switch(mark, 8000, "demotion after a core reset");
+    stop_load();
+    settle("after the first core reset");
+    drain_release(entries);
+
+    // Reset after 60 beats of a compress stream
+    push_run(run_pointer(22));
+    u_engine.input_ready_percent = 50;
+    streams_before = u_engine.streams;
+    aborts_before = u_engine.aborts;
+    start_load(pages, 40, 30);
+    request_migration(demoted, 1'b1);
+    while (!(u_engine.streams > streams_before && u_engine.stream_input.size() >= 60))
+      @(posedge clk);
+    offer_through_reset(identity_page);
+    pulse_core_reset(10);
+    restart_after_core_reset(identity_page);
+    if (u_engine.aborts == aborts_before)
+      scoreboard.fail("the engine was never told to drop the open stream");
+    u_engine.input_ready_percent = 100;
+    push_run(run_pointer(23));
+    start_load(pages, 40, 30);
+    mark = scoreboard.migrations_switched;
+    request_migration(demoted, 1'b1);
+    wait_switch(mark, 8000, "demotion after a reset mid-stream");
+    stop_load();
+    for (int l = 0; l < 64; l += 9)
+      void'(host_read(demoted, l));
+    push_frame(frame_number(22));
+    settle("after the second core reset");
+    drain_release(entries);
+  endtask
+
+  // ==========================================================================
+  // reset_reg: reg_rst_n alone in mid-access
+  // ==========================================================================
+  task automatic reg_reset_during_access(bit write, bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit completed;
+    fork
+      u_register.access(write, address, data, unused, completed);
+    join_none
+    while (!(reg_req))
+      @(posedge clk);
+    repeat ($urandom % 3 + 1) @(posedge reg_clk);
+    #(1.3 + 0.7 * ($urandom % 10));
+    reg_rst_n = 1'b0;
+    repeat (6) @(posedge reg_clk);
+    #(2.1 + 0.5 * ($urandom % 10));
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_reg();
+    bit [33:0] pages[$];
+    bit [31:0] value;
+    longint accepted_before;
+    for (int i = 0; i < 16; i++) begin
+      pages.push_back(host_page(90 + i));
+      setup_page(pages[i], frame_number(700 + i), 3, 32'(i + 7000));
+    end
+    warm(pages);
+    write_register(REG_THRESHOLDS, 32'h0000_1020);
+    write_register(REG_DECAY_PERIOD, 32'h0000_0100);
+    write_register(REG_CTRL, 32'h0000_0000);
+    start_load(pages, 40, 20);
+
+    // A write cut short, then a read right after the reset ends
+    accepted_before = u_host.accepted;
+    reg_reset_during_access(1'b1, REG_DECAY_PERIOD, 32'h0000_0055);
+    expect_register(REG_THRESHOLDS, '1, 32'h0000_1020, "first access after reg_rst_n");
+    read_register(REG_DECAY_PERIOD, value);
+    if (value != 32'h100 && value != 32'h55)
+      scoreboard.fail($sformatf("write cut by reg_rst_n leaves DECAY_PERIOD at %h", value));
+    if (u_host.accepted == accepted_before)
+      scoreboard.fail("host traffic stopped during a reset of the register port");
+
+    // A read cut short, then a read of another register
+    reg_reset_during_access(1'b0, REG_ID, 32'd0);
+    expect_register(REG_THRESHOLDS, '1, 32'h0000_1020, "read after a cut read");
+    expect_register(REG_ID, '1, ID_VALUE, "ID after reg_rst_n");
+
+    // A cut write of CTRL, then its value is either old or new
+    reg_reset_during_access(1'b1, REG_CHUNK_LIMIT, 32'h0000_0009);
+    read_register(REG_CHUNK_LIMIT, value);
+    if (value[3:0] != 4'd15 && value[3:0] != 4'd9)
+      scoreboard.fail($sformatf("write cut by reg_rst_n leaves CHUNK_LIMIT at %h", value));
+    scoreboard.chunk_limit = int'(value[3:0]);
+    expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS after reg_rst_n");
+    stop_load();
+    settle("reset_reg");
+  endtask
+
+  // ==========================================================================
+  // regs: registers, free lists, release queue, manual migration
+  // ==========================================================================
+  task automatic test_regs();
+    bit [33:0] compressed_page;
+    bit [33:0] other_compressed;
+    bit [33:0] demoted;
+    bit [33:0] slow;
+    bit [33:0] fill_pages[$];
+    bit [33:0] third_compressed;
+    bit [31:0] hits;
+    bit [31:0] misses;
+    release_t entries[$];
+    bit [31:0] value;
+    bit [31:0] unused;
+    bit completed;
+    longint mark;
+    longint started;
+    bit [15:0] held_tag;
+    int chunks;
+
+    // Reset values and masks
+    expect_register(REG_ID, '1, ID_VALUE, "ID");
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, '1, ID_VALUE, "ID after a write");
+    expect_register(REG_CTRL, '1, 32'h0, "CTRL reset value");
+    expect_register(REG_STATUS, 32'h0000_00FF, 32'h0000_0019, "STATUS after reset");
+    expect_register(REG_THRESHOLDS, 32'h0000_FFFF, 32'h0000_04C0, "THRESHOLDS reset value");
+    expect_register(REG_CHUNK_LIMIT, 32'h0000_000F, 32'h0000_000F, "CHUNK_LIMIT reset value");
+    expect_register(REG_DECAY_PERIOD, '1, 32'h0, "DECAY_PERIOD reset value");
+    expect_register(REG_LIST_COUNT, 32'h00FF_FFFF, 32'h0, "LIST_COUNT reset value");
+    expect_register(REG_RELEASE_HI, 32'h8000_0000, 32'h0, "RELEASE_HI when empty");
+    expect_register(REG_HIT_COUNT, '1, 32'h0, "HIT_COUNT reset value");
+    expect_register(REG_MISS_COUNT, '1, 32'h0, "MISS_COUNT reset value");
+    expect_register(REG_MIGRATION_COUNT, '1, 32'h0, "MIGRATION_COUNT reset value");
+    for (int a = 'h50; a < 'h60; a += 4)
+      expect_register(16'(a), '1, 32'h0, "unlisted address");
+    write_register(16'h50, 32'hFFFF_FFFF);
+    expect_register(16'h50, '1, 32'h0, "unlisted address after a write");
+    expect_register(16'hFFFC, '1, 32'h0, "top address");
+    expect_register(16'h0002, '1, ID_VALUE, "ID through an unaligned address");
+
+    write_register(REG_CTRL, '1);
+    expect_register(REG_CTRL, '1, 32'h3, "CTRL mask");
+    write_register(REG_CTRL, 32'h0);
+    write_register(REG_THRESHOLDS, '1);
+    expect_register(REG_THRESHOLDS, '1, 32'h0000_FFFF, "THRESHOLDS mask");
+    write_register(REG_THRESHOLDS, 32'h0000_04C0);
+    write_register(REG_CHUNK_LIMIT, '1);
+    expect_register(REG_CHUNK_LIMIT, '1, 32'h0000_000F, "CHUNK_LIMIT mask");
+    write_register(REG_DECAY_PERIOD, 32'hA5A5_5A5A);
+    expect_register(REG_DECAY_PERIOD, '1, 32'hA5A5_5A5A, "DECAY_PERIOD");
+    write_register(REG_DECAY_PERIOD, 32'h0);
+    write_register(REG_MIGRATE_LO, 32'h1234_5678);
+    expect_register(REG_MIGRATE_LO, '1, 32'h1234_5678, "MIGRATE_LO");
+    write_register(REG_TABLE_BASE_LO, '1);
+    write_register(REG_TABLE_BASE_HI, '1);
+    expect_register(REG_TABLE_BASE_LO, '1, 32'hFFFF_FFC0, "TABLE_BASE_LO mask");
+    expect_register(REG_TABLE_BASE_HI, '1, 32'h0000_3FFF, "TABLE_BASE_HI mask");
+    configure(32'd0);
+    expect_register(REG_TABLE_BASE_LO, '1, {TABLE_BASE[31:6], 6'd0}, "TABLE_BASE_LO");
+    expect_register(REG_TABLE_BASE_HI, '1, {18'd0, TABLE_BASE[45:32]}, "TABLE_BASE_HI");
+
+    // Pages
+    compressed_page = host_page(130);
+    other_compressed = host_page(131);
+    demoted = host_page(132);
+    slow = host_page(133);
+    chunks = setup_compressed_page(compressed_page, run_pointer(30), 102, 32'd130);
+    void'(setup_compressed_page(other_compressed, run_pointer(31), 105, 32'd131));
+    third_compressed = host_page(134);
+    void'(setup_compressed_page(third_compressed, run_pointer(41), 101, 32'd134));
+    setup_page(demoted, frame_number(30), 103, 32'd132);
+    setup_page(slow, frame_number(31), 104, 32'd133);
+    for (int i = 0; i < 4; i++) begin
+      fill_pages.push_back(host_page(140 + i));
+      setup_page(fill_pages[i], frame_number(40 + i), 101 + i, 32'(140 + i));
+    end
+    warm('{demoted, slow});
+
+    // Counters: one hit or miss for each request at its first lookup
+    read_register(REG_HIT_COUNT, hits);
+    read_register(REG_MISS_COUNT, misses);
+    for (int l = 0; l < 3; l++)
+      void'(host_read(demoted, 10 + l));
+    void'(host_read(host_page(135), 0));
+    wait_host(4000, "counter reads");
+    expect_register(REG_HIT_COUNT, '1, hits + 3, "three hits");
+    expect_register(REG_MISS_COUNT, '1, misses + 1, "one miss");
+
+    // A promotion with no free frame is held, and a demotion still finishes.
+    push_run(run_pointer(32));
+    held_tag = host_read(compressed_page, 7);
+    wait_cycles(200);
+    wait_status_bit(STATUS_HELD, 1'b1, 2000, "promotion without a frame");
+    expect_register(REG_STATUS, 32'h0000_0018, 32'h0000_0008, "frame list empty, run list not");
+    if (!scoreboard.tag_busy(int'(held_tag)))
+      scoreboard.fail("a read of a compressed page was answered with no frame to promote it into");
+    mark = scoreboard.migrations_switched;
+    request_migration(demoted, 1'b1);
+    wait_switch(mark, 6000, "demotion while a promotion waits for a frame");
+    wait_status_bit(STATUS_MIGRATING, 1'b0, 4000, "demotion end");
+    expect_counts(1, 0, "demotion not cancelled by a held promotion");
+    expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0020, "release queue not empty");
+    expect_register(REG_LIST_COUNT, 32'h00FF_0000, 32'h0002_0000, "two release entries");
+    drain_release(entries);
+    if (!has_release(entries, {4'd0, frame_number(30)}, 0) || entries.size() != 2)
+      scoreboard.fail("the demotion released other entries than its frame and spare chunks");
+    mark = scoreboard.migrations_switched;
+    push_frame(frame_number(30));
+    wait_switch(mark, 6000, "held promotion after a frame is pushed");
+    wait_host(4000, "held read");
+    settle("held promotion");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(30), chunks) || entries.size() != 1)
+      scoreboard.fail("the promotion released other entries than its run");
+
+    // With a frame free, an access to a compressed page cancels a demotion.
+    push_run(run_pointer(33));
+    push_frame(frame_number(32));
+    u_engine.input_ready_percent = 10;
+    started = scoreboard.migrations_started;
+    request_migration(slow, 1'b1);
+    while (!(scoreboard.migrations_started > started))
+      @(posedge clk);
+    wait_cycles(20);
+    mark = scoreboard.migrations_switched;
+    void'(host_read(other_compressed, 3));
+    wait_switch(mark, 8000, "promotion that cancels a demotion");
+    u_engine.input_ready_percent = 100;
+    settle("cancel by promotion");
+    if (scoreboard.migration_page != other_compressed)
+      scoreboard.fail("the switch after the cancel is not the promotion");
+    expect_counts(3, 1, "demotion cancelled by a promotion");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(33), 16))
+      scoreboard.fail("the cancelled demotion did not return its run");
+
+    // Wrong-state requests are dropped.
+    started = scoreboard.migrations_started;
+    request_migration(slow, 1'b0);
+    wait_cycles(300);
+    request_migration(demoted, 1'b1);
+    wait_cycles(300);
+    if (scoreboard.migrations_started != started)
+      scoreboard.fail("a migration request for a page in the wrong state was taken");
+    expect_register(REG_STATUS, 32'h0000_0002, 32'h0, "no migration after wrong-state requests");
+
+    // A new request replaces one held for want of a frame.
+    request_migration(demoted, 1'b0);
+    wait_cycles(200);
+    if (scoreboard.migrations_started != started)
+      scoreboard.fail("a promotion started with no free frame");
+    push_run(run_pointer(34));
+    mark = scoreboard.migrations_switched;
+    request_migration(slow, 1'b1);
+    wait_switch(mark, 6000, "replacing request");
+    if (scoreboard.migration_page != slow)
+      scoreboard.fail("the replaced request was taken");
+    settle("replacing request");
+    drain_release(entries);
+
+    // A full release queue holds a promotion.
+    for (int i = 0; i < 4; i++)
+      push_run(run_pointer(35 + i));
+    for (int i = 0; i < 4; i++) begin
+      mark = scoreboard.migrations_switched;
+      request_migration(fill_pages[i], 1'b1);
+      wait_switch(mark, 6000, "filling the release queue");
+      wait_status_bit(STATUS_MIGRATING, 1'b0, 4000, "release fill");
+    end
+    expect_register(REG_LIST_COUNT, 32'h00FF_0000, 32'h0008_0000, "full release queue");
+    push_frame(frame_number(33));
+    started = scoreboard.migrations_started;
+    held_tag = host_read(third_compressed, 0);
+    wait_cycles(300);
+    wait_status_bit(STATUS_HELD, 1'b1, 2000, "promotion held by a full release queue");
+    if (scoreboard.migrations_started != started || !scoreboard.tag_busy(int'(held_tag)))
+      scoreboard.fail("a promotion ran with a full release queue");
+    mark = scoreboard.migrations_switched;
+    read_register(REG_RELEASE_LO, value);
+    read_register(REG_RELEASE_HI, unused);
+    scoreboard.release_popped({unused[5:0], value}, int'(unused[20:16]));
+    wait_switch(mark, 6000, "promotion after one release entry was read");
+    wait_host(4000, "held read");
+    settle("release queue");
+    drain_release(entries);
+    if (entry_is_compressed(scoreboard.entry_of(demoted)) != 1'b1)
+      scoreboard.fail("the replaced promotion request ran");
+
+    // Failed promotion: a run that decodes to fewer than 128 beats
+    backdoor_write({run_pointer(40), 2'b00}, {256'd0, 256'h8000_0000_0000_0000_0000_0000_0000_0000_0000_0000_0000_0000_0000_0000_0000_FFFF});
+    backdoor_write({run_pointer(40), 2'b01}, '0);
+    backdoor_write({run_pointer(40), 2'b10}, '0);
+    backdoor_write({run_pointer(40), 2'b11}, '0);
+    backdoor_entry(host_page(150), entry_compressed(run_pointer(40), 1));
+    scoreboard.page_known[host_page(150)] = 1'b1;
+    scoreboard.mapping[host_page(150)] = entry_compressed(run_pointer(40), 1);
+    push_frame(frame_number(34));
+    mark = scoreboard.migrations_switched;
+    request_migration(host_page(150), 1'b0);
+    wait_cycles(600);
+    settle("failed promotion");
+    if (scoreboard.migrations_switched != mark)
+      scoreboard.fail("a promotion with a short engine output switched");
+    expect_register(REG_STATUS, 32'h0000_0040, 32'h0000_0040, "promotion failed flag");
+    drain_release(entries);
+    if (!has_release(entries, {4'd0, frame_number(34)}, 0))
+      scoreboard.fail("the failed promotion did not return its frame");
+
+    // Lists hold eight entries and drop the rest.
+    for (int i = 0; i < 9; i++)
+      push_run(run_pointer(60 + i));
+    read_register(REG_LIST_COUNT, value);
+    if (value[15:8] != 8'd8)
+      scoreboard.fail($sformatf("run list holds %0d after nine pushes", value[15:8]));
+    for (int i = 0; i < 9; i++)
+      push_frame(frame_number(60 + i));
+    read_register(REG_LIST_COUNT, value);
+    if (value[7:0] != 8'd8)
+      scoreboard.fail($sformatf("frame list holds %0d after nine pushes", value[7:0]));
+    expect_register(REG_STATUS, 32'h0000_0018, 32'h0, "lists not empty");
+  endtask
+
+  // ==========================================================================
+  // backpressure: every ready input low at random
+  // ==========================================================================
+  task automatic test_backpressure();
+    bit [33:0] pages[$];
+    bit [33:0] demoted;
+    bit [33:0] compressed_page;
+    release_t entries[$];
+    longint mark;
+
+    u_memory.request_ready_percent = 55;
+    u_memory.write_ready_percent = 45;
+    u_memory.readies_tied = 1'b0;
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 60;
+    u_host.response_ready_percent = 40;
+    u_host.gap_percent = 20;
+    u_engine.input_ready_percent = 50;
+    u_engine.output_gap_percent = 40;
+    u_engine.output_latency = 5;
+
+    demoted = host_page(160);
+    compressed_page = host_page(161);
+    setup_page(demoted, frame_number(50), 106, 32'd160);
+    void'(setup_compressed_page(compressed_page, run_pointer(50), 107, 32'd161));
+    for (int i = 0; i < 20; i++) begin
+      pages.push_back(host_page(170 + i + (i % 4 == 0 ? 256 : 0)));
+      setup_page(pages[i], i % 3 == 0 ? pages[i] : frame_number(800 + i), 3, 32'(i + 8000));
+    end
+    push_run(run_pointer(51));
+    push_frame(frame_number(51));
+    push_frame(frame_number(52));
+
+    host_mix(pages, 300, 40, 40);
+    mark = scoreboard.migrations_switched;
+    request_migration(demoted, 1'b1);
+    host_mix(pages, 300, 40, 40);
+    wait_switch(mark, 20000, "demotion under backpressure");
+    mark = scoreboard.migrations_switched;
+    void'(host_read(compressed_page, 9));
+    void'(host_write(compressed_page, 9, 1'b1));
+    void'(host_read(compressed_page, 9));
+    host_mix(pages, 300, 40, 40);
+    wait_switch(mark, 20000, "promotion under backpressure");
+    mark = scoreboard.migrations_switched;
+    request_migration(demoted, 1'b0);
+    host_mix('{demoted}, 40, 50, 50);
+    wait_switch(mark, 20000, "promotion back under backpressure");
+    settle("backpressure");
+    drain_release(entries);
+    $display("backpressure: %0d requests, %0d held cycles", u_host.accepted, u_host.stalled);
+  endtask
+
+  // ==========================================================================
+  // random: mixed traffic and migrations
+  // ==========================================================================
+  bit [33:0] random_pool[$];
+  int        random_runs;
+  int        random_frames;
+
+  task automatic keep_lists();
+    release_t entries[$];
+    bit [31:0] counts;
+    drain_release(entries);
+    foreach (entries[i])
+      if (entries[i].count == 0 && entries[i].address[37:34] == 4'd0)
+        push_frame(entries[i].address[33:0]);
+    read_register(REG_LIST_COUNT, counts);
+    for (int i = int'(counts[15:8]); i < 3; i++)
+      push_run(run_pointer(100 + random_runs++));
+    read_register(REG_LIST_COUNT, counts);
+    for (int i = int'(counts[7:0]); i < 2; i++)
+      push_frame(frame_number(1000 + random_frames++));
+  endtask
+
+  task automatic test_random();
+    bit [33:0] page;
+    int kind;
+    int rounds;
+    random_runs = 0;
+    random_frames = 0;
+    rounds = 14;
+
+    u_memory.latency_min = 2 + $urandom % 6;
+    u_memory.latency_max = u_memory.latency_min + $urandom % 80;
+    u_memory.request_ready_percent = 60 + $urandom % 41;
+    u_memory.write_ready_percent = 60 + $urandom % 41;
+    u_memory.readies_tied = $urandom % 2 == 1;
+    u_host.response_ready_percent = 50 + $urandom % 51;
+    u_host.gap_percent = $urandom % 50;
+    u_engine.input_ready_percent = 50 + $urandom % 51;
+    u_engine.output_gap_percent = $urandom % 40;
+    write_register(REG_THRESHOLDS, {16'd0, 8'(2 + $urandom % 30), 8'(1 + $urandom % 4)});
+    write_register(REG_DECAY_PERIOD, 32'(200 + $urandom % 400));
+    write_register(REG_CTRL, {30'd0, 1'b1, seed[1]});
+
+    for (int i = 0; i < 28; i++) begin
+      page = host_page(i < 6 ? 17 + 256 * i : 180 + i);
+      random_pool.push_back(page);
+      kind = $urandom % 10;
+      if (kind < 3)
+        void'(setup_compressed_page(page, run_pointer(200 + i), 101 + $urandom % 12, 32'(i + 9000)));
+      else if (kind < 5)
+        setup_page(page, page, 100 + $urandom % 17, 32'(i + 9000));
+      else
+        setup_page(page, frame_number(900 + i), kind == 9 ? 3 : 100 + $urandom % 14, 32'(i + 9000));
+    end
+    keep_lists();
+
+    for (int r = 0; r < rounds; r++) begin
+      host_mix(random_pool, 80 + $urandom % 120, 35, 40);
+      case ($urandom % 4)
+        0: request_migration(random_pool[$urandom % random_pool.size()], 1'b1);
+        1: request_migration(random_pool[$urandom % random_pool.size()], 1'b0);
+        default: ;
+      endcase
+      wait_cycles(100 + $urandom % 300);
+      keep_lists();
+    end
+    write_register(REG_CTRL, 32'd0);
+    for (int i = 0; i < 10; i++) begin
+      if (!u_host.busy() && scoreboard.outstanding_count() == 0)
+        break;
+      wait_cycles(1500);
+      keep_lists();
+    end
+    settle("random");
+    keep_lists();
+    $display("random: %0d host requests, %0d migrations switched of %0d started", u_host.accepted,
+             scoreboard.migrations_switched, scoreboard.migrations_started);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    cycle = 0;
+    scoreboard = new();
+    scoreboard.initialise();
+    armed = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_fall_edge = 0;
+    reset_rise_edge = 0;
+    reset_released = 1'b0;
+    waiting_ready = 1'b1;
+    ready_edge = 0;
+    core_outputs_snapped = 1'b0;
+    register_outputs_snapped = 1'b0;
+    previous_rsp_offer = 1'b0;
+    previous_req_offer = 1'b0;
+    previous_wr_offer = 1'b0;
+    previous_tx_offer = 1'b0;
+    quiet_violations = 0;
+    table_base_lo = 0;
+    table_base_hi = 0;
+    frame_push_lo = 0;
+    run_push_lo = 0;
+    migration_demote_cycles = 0;
+    migration_promote_cycles = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    scoreboard.verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    reg_phase_ns = 0.37 + 0.7 * ($urandom % 10);
+    watchdog_cycles = 60000;
+
+    power_on();
+    configure(32'd0);
+
+    case (test)
+      "workload":       test_workload();
+      "idle":           test_idle();
+      "miss_full":      test_miss_full();
+      "migrate_quiet":  test_migrate_quiet();
+      "migrate_loaded": test_migrate_loaded();
+      "merge_cancel":   test_merge_cancel();
+      "reset_core":     test_reset_core();
+      "reset_reg":      test_reset_reg();
+      "regs":           test_regs();
+      "backpressure":   test_backpressure();
+      "random":         test_random();
+      default:          scoreboard.fail($sformatf("unknown test %s", test));
+    endcase
+
+    scoreboard.final_check();
+    if (scoreboard.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", scoreboard.failures);
+    $finish;
+  end
+
+endmodule
