@@ -1,7 +1,11 @@
 # ------------------------------------------------------------------------------
-# checks-tools.mk : simulator command of the project's own checks
+# checks-tools.mk : simulator commands of the project's own checks
 # ------------------------------------------------------------------------------
-# Included after tools.mk. XCHECK_SIM takes a file list as its last argument.
+# Included after tools.mk. Each command takes a file list as its last
+# argument. The power runs start from a random two-state register state, as
+# the sign-off's gate-level runs do, and time no cell.
 
 XCHECK_SEED ?= 1
 XCHECK_SIM  ?= $(SIM4_EXE) sim --top trm_xcheck_tb --seed $(XCHECK_SEED) --threads 4 -f
+POWER_SIM   ?= $(SIM4_EXE) sim --top trm_power_dump --seed 1 --threads 4 -nospecify \
+               --two-state=random:1 --two-state-module trm -f

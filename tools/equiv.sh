@@ -9,6 +9,7 @@
 set -euo pipefail
 
 work=$(realpath -m "$WORK")
+rm -rf "$work/in"
 mkdir -p "$work/in"
 cd "$work"
 
@@ -29,9 +30,24 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
+parameter_args=()
+for assignment in ${PARAMETERS:-}; do
+    parameter_args+=(-G "$assignment")
+done
 # shellcheck disable=SC2086
-$SYNTH_EXE ref --top "$TOP" "${lib_args[@]}" --remove-port scan_out \
+$SYNTH_EXE ref --top "$TOP" "${lib_args[@]}" "${parameter_args[@]}" --remove-port scan_out \
     --findings in/findings.txt -o in/ref.v $RTL > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
+
+# A read past the end of an array is an x of the RTL, and the check cannot
+# prove such a read unreachable, so it ends undecided. The RTL must give the
+# array 2^n entries or keep the index inside it.
+if grep -q 'SV-276' ref.log; then
+    echo "equiv: the RTL reads past the end of an array, which leaves the check undecided:"
+    grep 'SV-276' ref.log | sed 's/^/  /'
+fi
+
+# Hints: the stages and clock gates of the synthesis run
+cp -r "$STAGES" in/hints
 
 # Layout netlist without taps and scan outputs
 cat > in/netlist.tcl <<TCL
@@ -59,8 +75,9 @@ $PNR_EXE -exit in/netlist.tcl > netlist.log 2>&1 || { tail -20 netlist.log; exit
     echo "clock: ['clk', 'reg_clk']"
     echo "constants: {scan_en: 0}"
     echo "control_rule: off"
+    echo "hints: ['in/hints']"
     echo "threads: $THREADS"
-    echo "budget_wall_s: 1800"
+    echo "budget_wall_s: 900"
     echo "report_json: 'report.json'"
     echo "log_file: 'equiv.log'"
 } > job.yaml

@@ -62,6 +62,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates
+# Banks with a load enable get the clock gate that the RTL uses for its unit
+# gates, in place of a hold multiplexer. Synthesis ties the test enable of the
+# gates that it adds low, so the scan insertion of the layout must join them
+# to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
 # The replay queue holds REPLAY_DEPTH lines of write data in flops (up to
 # 24 x 512 bits in one array), which is over the default limit.
 set_memory_limit 65536
@@ -69,7 +76,11 @@ set_memory_limit 65536
 # ------------------------------------------------------------------------------
 # Design and constraints
 # ------------------------------------------------------------------------------
-read_rtl -top $top $rtl_files
+set parameters {}
+foreach assignment $::env(TRM_PARAMETERS) {
+    lappend parameters -parameter $assignment
+}
+read_rtl -top $top {*}$parameters $rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -83,3 +94,5 @@ report_cell_usage -flat > $reports/cell_usage.rpt
 report_design_area > $reports/area.rpt
 report_checks -path_count 20 > $reports/checks.rpt
 write_netlist -flat $netlist
+write_hints $stages
+write_register_record -flat $reports/registers.tsv

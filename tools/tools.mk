@@ -7,6 +7,10 @@
 THREADS       ?= 8
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 
+# Top parameters as NAME=VALUE words (REPLAY_DEPTH=8), for synthesis and the
+# equivalence reference alike. Empty keeps the RTL's defaults.
+PARAMETERS    ?=
+
 # ------------------------------------------------------------------------------
 # Tools
 # ------------------------------------------------------------------------------
@@ -19,13 +23,14 @@ VERILATOR_EXE := verilator
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-# $(call synthesize,TOP,RTL FILES,SDC,OUT DIR): netlist OUT/trm.v, stages for
-# the equivalence check in OUT/stages, reports in OUT/reports.
+# $(call synthesize,TOP,RTL FILES,SDC,OUT DIR): netlist OUT/trm.v, stages and
+# hints for the equivalence check in OUT/stages, reports in OUT/reports.
 define synthesize
+rm -rf $(4)/stages
 mkdir -p $(4)/stages $(4)/reports
 TRM_TOP=$(1) TRM_RTL="$(abspath $(2))" TRM_SDC=$(abspath $(3)) \
 TRM_NETLIST=$(abspath $(4))/$(1).v TRM_STAGES=$(abspath $(4))/stages \
-TRM_REPORTS=$(abspath $(4))/reports TRM_THREADS=$(THREADS) \
+TRM_REPORTS=$(abspath $(4))/reports TRM_THREADS=$(THREADS) TRM_PARAMETERS="$(PARAMETERS)" \
 $(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 grep -E '^(cells|registers|area|worst slack)' $(4)/synth.log
 endef
@@ -55,9 +60,11 @@ $(VERILATOR_EXE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
     --top-module $(1) $(addprefix -I,$(3)) -Mdir $(4) -o $(1) $(2) > $(4).log 2>&1 || { tail -30 $(4).log; exit 1; }
 endef
 
-# $(call simulate4,TOP,FILES,SEED): a four-state run of the bench.
+# $(call simulate4,TOP,FILE LIST,SEED): a four-state run of the bench. The
+# epoch flop has no reset, so it alone starts from a random two-state value,
+# as the hardware powers up.
 define simulate4
-$(SIM4_EXE) sim --top $(1) --seed $(3) $(2)
+$(SIM4_EXE) sim --two-state=random:$(3) --two-state-module trm_epoch --top $(1) --seed $(3) -f $(2)
 endef
 
 # ------------------------------------------------------------------------------
@@ -67,6 +74,6 @@ endef
 # against the RTL, in functional mode, without the scan outputs.
 define equivalence
 TOP=$(1) RTL="$(abspath $(2))" ODB=$(abspath $(3)) STAGES=$(abspath $(4)) \
-WORK=$(abspath $(5)) THREADS=$(THREADS) PNR_EXE=$(PNR_EXE) SYNTH_EXE=$(SYNTH_EXE) \
+WORK=$(abspath $(5)) THREADS=$(THREADS) PARAMETERS="$(PARAMETERS)" PNR_EXE=$(PNR_EXE) SYNTH_EXE=$(SYNTH_EXE) \
 EQUIV_EXE=$(EQUIV_EXE) PLATFORM_DIR=$(PLATFORM_DIR) bash tools/equiv.sh
 endef
