@@ -183,8 +183,10 @@ module trm_replay
   // masked by the pending flags at S4.
   logic [REPLAY_DEPTH-1:0] s4_older_q;
 
+  // Indexes past the last entry read zero, so that a depth that is not a
+  // power of two leaves no undefined read.
   always_ff @(posedge gated_clk) begin
-    s4_older_q <= older_q[s3_index];
+    s4_older_q <= (int'(s3_index) < REPLAY_DEPTH) ? older_q[s3_index] : '0;
   end
 
   assign s4_older_pending = |(s4_older_q & pending_q);
@@ -463,10 +465,10 @@ module trm_replay
   end
 
   // Write data read ports: buffer merges and the memory write data register
-  assign buffer_data = data_q[buffer_data_index];
-  assign buffer_be   = be_q[buffer_data_index];
-  assign memory_data = data_q[memory_data_index];
-  assign memory_be   = be_q[memory_data_index];
+  assign buffer_data = (int'(buffer_data_index) < REPLAY_DEPTH) ? data_q[buffer_data_index] : '0;
+  assign buffer_be   = (int'(buffer_data_index) < REPLAY_DEPTH) ? be_q[buffer_data_index] : '0;
+  assign memory_data = (int'(memory_data_index) < REPLAY_DEPTH) ? data_q[memory_data_index] : '0;
+  assign memory_be   = (int'(memory_data_index) < REPLAY_DEPTH) ? be_q[memory_data_index] : '0;
 
   // ==========================================================================
   // Miss status register state
