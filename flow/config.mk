@@ -46,8 +46,8 @@ export FLOORPLAN_ASPECT         = 1.25
 export FLOORPLAN_MARGIN         = 2.16
 export FLOORPLAN_EDGE_KEEPOUT   = 15.0
 export FLOORPLAN_WAY_CHANNEL    = 8.0
-export FLOORPLAN_HEAT_CHANNEL   = 10.0
-export FLOORPLAN_BUFFER_CHANNEL = 20.0
+export FLOORPLAN_HEAT_CHANNEL   = 16.0
+export FLOORPLAN_BUFFER_CHANNEL = 30.0
 export FLOORPLAN_ENTRY_WIDTH    = 10.0
 
 export POST_SYNTH_TCL      = $(FLOW_DIR)/sdc_check.tcl
@@ -72,7 +72,6 @@ export SCAN_UNSCANNED      = *stage1_q* *stage2_q*
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY       = 0.60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 
@@ -98,3 +97,4 @@ export SKIP_REPORT_METRICS   = 1
 # Routing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

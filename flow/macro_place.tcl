@@ -4,12 +4,16 @@
 # The remap ways stand in a row on the south edge, each tag macro mirrored
 # against its entry macro across the way's compare channel, with the clock and
 # register port entry in the gap at the centre. Neighbouring ways abut on
-# their sides without pins. The heat counter banks form a
-# 2 x 2 cluster in the north-west and the page buffer one north of centre
-# toward the east, both with their pin edges facing a shared channel. No macro
+# their sides without pins. The heat counter banks form a 2 x 2 cluster in the
+# north-west and the page buffer one north of centre toward the east. No macro
 # comes within FLOORPLAN_EDGE_KEEPOUT of the west or east edge, which belong
 # to the port registers. Every macro pin is on the left edge of its LEF view,
 # so a mirrored (MY) macro faces right.
+#
+# The heat and buffer clusters are not mirrored: every pin edge faces west,
+# so the left column faces the logic and the right column faces the channel
+# between the columns. Facing pin edges put two pins on most M4 tracks of a
+# 20 um channel, and the routed trial left 762 pin-access violations there.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -87,13 +91,13 @@ for {set way 0} {$way < 4} {incr way} {
 # Heat counter banks, north-west
 # ------------------------------------------------------------------------------
 lassign [macro_size fakeregfile_128x64] heat_w heat_h
-set left  [expr {$core_x0 + $keepout}]
+set left  [expr {$core_x0 + $keepout + $heat_channel}]
 set right [expr {$left + $heat_w + $heat_channel}]
 set upper [expr {$core_y1 - $heat_h}]
 set lower [expr {$upper - $heat_h - $row_gap}]
-put_macro [find_macro fakeregfile_128x64 *bank0*] $left  $upper MY
+put_macro [find_macro fakeregfile_128x64 *bank0*] $left  $upper R0
 put_macro [find_macro fakeregfile_128x64 *bank1*] $right $upper R0
-put_macro [find_macro fakeregfile_128x64 *bank2*] $left  $lower MY
+put_macro [find_macro fakeregfile_128x64 *bank2*] $left  $lower R0
 put_macro [find_macro fakeregfile_128x64 *bank3*] $right $lower R0
 
 # ------------------------------------------------------------------------------
@@ -105,9 +109,9 @@ set right [expr {$core_x1 - $keepout - $buf_w}]
 set left  [expr {$right - $buf_channel - $buf_w}]
 set upper [expr {$core_y1 - $buf_h}]
 set lower [expr {$upper - $buf_h - $row_gap}]
-put_macro [find_macro fakeram7_64x256 *buf_a_lo*] $left  $upper MY
+put_macro [find_macro fakeram7_64x256 *buf_a_lo*] $left  $upper R0
 put_macro [find_macro fakeram7_64x256 *buf_a_hi*] $right $upper R0
-put_macro [find_macro fakeram7_64x256 *buf_b_lo*] $left  $lower MY
+put_macro [find_macro fakeram7_64x256 *buf_b_lo*] $left  $lower R0
 put_macro [find_macro fakeram7_64x256 *buf_b_hi*] $right $lower R0
 
 # ------------------------------------------------------------------------------

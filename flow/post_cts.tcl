@@ -4,21 +4,16 @@
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# Latest clock arrival at a pin, in ps.
-proc arrival {pin} {
-    return [get_property $pin arrival_max_rise]
-}
+source [file join [file dirname [info script]] reports.tcl]
 
-# Clock pins of the registers and macros of one clock.
-proc clock_sinks {clock} {
-    set sinks {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
-            lappend sinks $pin
-        }
-    }
-    return $sinks
-}
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, which only
+# the built tree gives, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Candidate nets for each macro clock pin
@@ -110,28 +105,7 @@ estimate_parasitics -placement
 
 # Aim of each pin, from the registers that start paths into its macro.
 foreach name [dict keys $macro_pins] {
-    set inst_name [file dirname $name]
-    set inputs {}
-    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
-        if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
-            lappend inputs $pin
-        }
-    }
-    set launch {}
-    foreach path [find_timing_paths -to $inputs -path_delay max -endpoint_path_count 1 \
-                      -group_path_count [llength $inputs]] {
-        set start [get_cells -of_objects [get_property $path startpoint]]
-        foreach pin [get_pins -of_objects $start] {
-            if {[get_property $pin is_clock]} {
-                lappend launch [arrival $pin]
-            }
-        }
-    }
-    if {![llength $launch]} {
-        error "post_cts: no register drives $inst_name"
-    }
-    set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-    dict set macro_pins $name launch $mean
+    dict set macro_pins $name launch [launch_arrival [file dirname $name]]
 }
 
 # Each round tries, for every pin still outside the window, the net whose
@@ -180,37 +154,8 @@ foreach name [dict keys $macro_pins] {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Constraints on the built tree
-# ------------------------------------------------------------------------------
-# Port budgets count from the mean clock arrival at the registers, which only
-# the built tree gives, so the constraints are read again before repair.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
 # Clock report
 # ------------------------------------------------------------------------------
-proc report_clock_arrivals {file_name} {
-    upvar macro_pins macro_pins
-    set report [open $file_name w]
-    set sinks [clock_sinks clk]
-    set times [lmap pin $sinks {arrival $pin}]
-    set latest   [tcl::mathfunc::max {*}$times]
-    set earliest [tcl::mathfunc::min {*}$times]
-    puts $report [format "%-40s %8s %8s %8s" "clk, slow corner" earliest latest skew]
-    puts $report [format "%-40s %8.1f %8.1f %8.1f" "registers and macros ([llength $sinks])" \
-                      $earliest $latest [expr {$latest - $earliest}]]
-    puts $report ""
-    puts $report [format "%-40s %8s %8s %8s" "macro clock pin" arrival launch early]
-    foreach name [lsort [dict keys $macro_pins]] {
-        set time [arrival [get_pins $name]]
-        set launch [dict get $macro_pins $name launch]
-        puts $report [format "%-40s %8.1f %8.1f %8.1f" $name $time $launch [expr {$launch - $time}]]
-    }
-    close $report
-}
-
 report_clock_arrivals $::env(REPORTS_DIR)/4_clock_tree.rpt
 puts [exec cat $::env(REPORTS_DIR)/4_clock_tree.rpt]
 
@@ -222,8 +167,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] slack.tcl]
-report_corner_slack post_cts
+report_corner_slack cts
 report_clock_arrivals $::env(REPORTS_DIR)/4_clock_tree.rpt
 
 write_def $::env(RESULTS_DIR)/4_cts.def

@@ -64,3 +64,53 @@ if {[llength $left]} {
     error "scan_swap: [llength $left] flops have no scan twin, such as [lindex $left 0]"
 }
 puts "scan_swap: $swapped flops swapped to scan flops, $excluded synchronizer flops left unscanned"
+
+# ------------------------------------------------------------------------------
+# Test enable of inferred clock gates
+# ------------------------------------------------------------------------------
+# Synthesis ties the SE pin of the gates that it infers low. Each is joined to
+# scan_en here, so that gated flops keep their clock while the chains shift,
+# and the tie cells that drove them are removed.
+set joined 0
+set freed  {}
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set se  [$inst findITerm SE]
+    set net [$se getNet]
+    if {$net eq "NULL" || $net eq $scan_en} {
+        continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {!$tied} {
+        error "scan_swap: the test enable of [$inst getName] is driven by logic"
+    }
+    $se disconnect
+    $se connect $scan_en
+    incr joined
+    lappend freed $net
+}
+
+set removed 0
+foreach net [lsort -unique $freed] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+            incr removed
+        }
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan_swap: $joined clock gate test enables joined to scan_en, $removed tie cells removed"

@@ -30,12 +30,8 @@ set pin_plan {
 set macro_plan {
     {fakeram7_256x34    *tag_way*  MY}
     {fakeram_256x64     *entry_way* R0}
-    {fakeregfile_128x64 *bank0*    MY}
-    {fakeregfile_128x64 *bank1*    R0}
-    {fakeregfile_128x64 *bank2*    MY}
-    {fakeregfile_128x64 *bank3*    R0}
-    {fakeram7_64x256    *buf_*_lo* MY}
-    {fakeram7_64x256    *buf_*_hi* R0}
+    {fakeregfile_128x64 *bank*     R0}
+    {fakeram7_64x256    *buf_*     R0}
 }
 
 set failures 0
