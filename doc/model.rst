@@ -1,0 +1,301 @@
+==================================================
+Tiered-Memory Region Manager: Protocol Models
+==================================================
+
+1 Models
+========
+
+The ordering and replay rules of the region manager are model-checked with
+two Murphi models in ``model/``. The message model (``trm_messages.m``) treats
+each request, response and beat as a message and each unit as a state
+machine that must expect every message it receives. The pipeline model
+(``trm_pipeline.m``) steps S0 to S5 one clock edge at a time with the replay
+queue, the miss status register, the remap way, the migration slot and its
+per-line state, and only the stalls and bypasses that the Block Specification
+states. Both models check four properties.
+
+=========== ====================================================================================
+Property    Checked as
+=========== ====================================================================================
+Ownership   Each page owns exactly the location its entry names. A cached entry equals the
+            current entry. A request goes only to a location its page owns or has reserved.
+Data        A read returns the data of the last earlier write to its line in host order. Page A
+            holds every write that reached the old frame before its line went to the engine.
+Order       Requests to one line leave the block in host order (Block Specification, section 4,
+            rules 1 to 8).
+Deadlock    Once the host stops, every held request completes. A state with requests held from
+            which no step changes anything is an error.
+=========== ====================================================================================
+
+``make model`` (``make -C model``) builds the verifiers with Rumur, compiles
+them with ``-O2 -mcx16`` and runs them on two threads. It fails when a model
+reports an error, does not finish in 300 s, or cannot be built. The build
+folder is ``/var/cache/trm-build/model`` unless ``BUILD`` is given. The runs
+are not part of CI.
+
+Every design decision that a model depends on is a constant that is true in
+the design. ``make -C model hazards`` reverses each decision in turn and fails
+unless the model then reports a counterexample, so each check is seen to fail
+once.
+
+2 Message model
+===============
+
+2.1 Contents
+------------
+
+The model holds two pages of one line each, a frame and a run for each, and
+two host requests in the block at a time. Page 0 starts in frame 0 and page 1
+compressed in run 3, so both directions of migration and a pending promotion
+against a running demotion are reached. The agents and their messages are
+listed below.
+
+================= ==================================================================================
+Agent             Messages and state
+================= ==================================================================================
+Host              Read, full write and partial write. Each write flips the line's data so that a
+                  lost write is visible. A read carries the data it must return.
+Pipeline          Accept, decision at S3, issue at S5. A write has a window between S3 and S5 in
+                  which the engine may act, a read leaves at its decision.
+Replay queue      Entries in host order. A replayed request keeps its entry until it passes S3.
+Remap cache       One entry a page, one miss status register a page. A fill may evict the other
+                  page unless it migrates.
+Memory queue      One in-order queue for host and engine requests, with independent request and
+                  write-data channels (scope 3).
+Front end         Pairs the *k*-th write request with the *k*-th data beat. Keeps the order of
+                  requests to one address. Answers table fetches and line reads with the epoch they
+                  were sent with.
+Migration engine  Demotion (line read, send, collect, run write, switch, table write), promotion
+                  (run read, send, collect in page B, write-out, switch), cancel, abandon, failure
+                  on a short output or an overrun.
+Compression       One stream, one beat a line, output in order. Discards its beats while
+engine            ``cmp_abort`` is 1.
+Software          Recycles released locations into the free lists.
+Core reset        Discards what the block holds, toggles the epoch, raises ``cmp_abort``,
+                  abandons the migration and clears the lists.
+================= ==================================================================================
+
+A table response for a free miss register, a line response that no migration
+expects or that belongs to another migration, an engine beat with no open
+stream and a write data beat paired with another request are each an error.
+
+2.2 Scopes
+----------
+
+All traffic and every migration together do not finish in five minutes, so
+the model runs in three scopes, each exhaustive for its traffic.
+
+===== ================================================================ ================================
+Scope Host traffic                                                     Adds
+===== ================================================================ ================================
+1     Page 0 reads, full writes and partial writes. Page 1 untouched.  Merges, cancels, overruns,
+                                                                       both directions of page 0
+2     Reads of both pages                                              Pending promotion against a
+                                                                       running demotion, fills that
+                                                                       evict the other page
+3     Page 0 reads and full writes                                     Core resets, split memory
+                                                                       writes, ``cmp_abort``, epoch
+===== ================================================================ ================================
+
+2.3 What it leaves out
+----------------------
+
+- More than one line a page, and the line order of a stream.
+- Responses of different lines passing each other (the front end holds one
+  request).
+- The length of a compressed result, which is only fits or does not fit.
+- Ways, sets, victims and heat counters. The pipeline model covers the way
+  record.
+- Cycle timing. The S3 to S5 window of a write is open for as long as the
+  model likes, but a switch waits until no decided request of its page is
+  left, which the pipeline model checks cycle by cycle.
+- Software that reuses a location while a request to it is still in the
+  memory queue.
+- A second core reset while a read of the earlier epoch is unanswered.
+
+3 Pipeline model
+================
+
+3.1 Contents
+------------
+
+The model holds the six stage registers, a replay queue of depth 2 (the
+credit), one miss status register, one set with one way, a memory queue of 3
+entries and two memory reads outstanding. The host offers, at each edge, a
+read, full write or partial write to line 0 of page 0, a read of line 1 of
+page 0, a read of page 1 or nothing. Page 0 is demoted while it is
+uncompressed and promoted when an access finds it compressed. Memory
+transfers and responses come at any edge. The engine's line steps take the
+first edge on which they are allowed, and the start and end of a stream come
+at any edge.
+
+The tag macros are read at the S1 to S2 edge. A fill and the switch own the
+macros for one edge, S0 and the replay queue are held out one edge before, so
+S1 is empty when the macros are written. Host buffer accesses use page A or
+page B at S4 (a served read, the read of a partial write) and at S5 (the
+merged write). A line response waits in a register for an edge on which the
+host does not use page A.
+
+3.2 What it leaves out
+----------------------
+
+- Data values. Order is checked by the number of older requests to each line,
+  and page A by a flag per line.
+- Page 1 writes and page 0 line 1 writes, and more than two requests at a time.
+- A four-way set. With one way, a miss of page 1 while page 0 migrates cached
+  waits in replay, which a set with free ways never needs.
+- Run writes, the length check and resets, which the message model covers.
+- Engine delays on its line steps (``cmp_tx_ready``) other than those that
+  the host, the memory and the rules cause.
+
+4 Rules for the specification
+=============================
+
+Each rule below was decided while the models were written, and each model
+depends on it. The constant names the decision in the model, and ``hazards``
+reverses it.
+
+=== =============================================================================== =============================
+No. Rule                                                                            Model constant
+=== =============================================================================== =============================
+D1  The engine holds back each action on a line while a host write to that line is  ``HOLD_ENGINE_ON_WRITE``
+    in S3, S4 or S5: its line read, its send, the page B read of a write-out and    (both)
+    the queue entry that follows it. S3 sees the per-line state that an engine
+    action at the same edge leaves.
+D2  The switch acts on every line of the page. It takes the macro port only when no ``HOLD_SWITCH_ON_WRITE``
+    host write to the page is in S3 to S5.
+D3  A write to a line already sent cancels a demotion up to the edge at which the   message model
+    switch takes the macro port. Later writes are replayed by the switch and find
+    the page compressed.
+D4  At the switch edge the requests of the page in S2 to S4 go to replay. S1 is     ``REPLAY_AT_SWITCH``
+    empty at that edge, because S0 and the replay queue were held out one edge
+    before.
+D5  A request whose page has an older entry in the replay queue, waiting or         ``JOIN_WAITING_REPLAY``
+    re-entered, goes to replay without allocating a miss status register. This
+    covers a request whose tag read went stale when a fill landed.
+D6  The oldest waiting entry of a page re-enters only when no younger entry of the  both models
+    page is in S1 to S4. An entry sent back keeps its place in the queue.
+D7  A waiting request of a compressed page re-enters to ask for its promotion when  pipeline model
+    none is pending or running.
+D8  A fill of the migrating page records its way in the slot.                       ``RECORD_FILL_WAY``
+D9  Every request in S0 to S5 and every waiting replay entry holds an output queue  pipeline model
+    entry. Engine requests and table fetches take an entry only beyond these. The
+    switch holds one for its table write from the edge before it. The credit and
+    the engine count the same entries at the same edge.
+D10 Host buffer accesses to the migrating page are decided at S3 at least 4 cycles  ``SPACE_HOST_ACCESSES``
+    apart. The engine then waits at most 2 edges for a buffer macro. A replay that
+    needs the buffer re-enters when at most 3 cycles of the spacing remain.
+D11 A line response waits for page A in a one-line register, at most 2 edges, and   pipeline model
+    ``mem_rsp_ready`` is low while the register is full.
+D12 A host write to a line whose write-out has read page B but has not yet entered  ``WRITE_WAITS_WRITE_OUT``
+    the output queue goes to replay. At one edge an engine queue entry goes ahead
+    of the one from S5.
+D13 Page B serves reads and takes merges only after ``cmp_rx_last`` of a promotion  ``SERVE_AFTER_LENGTH_CHECK``
+    has ended an output of exactly 128 beats. Until then every access to the page
+    waits in replay. Write-outs to the new frame still follow the lines as they
+    complete.
+D14 The next migration starts only when every line read of the last one has been    ``DRAIN_BEFORE_NEXT``
+    answered, because a line read's tag names only its line.
+D15 The switch replaces the response of a table fetch of the page still in flight.  ``REPLACE_FETCH``
+D16 Internal reads carry the epoch, and a response of another epoch is discarded.   ``TAG_EPOCH``
+D17 At a core reset the memory interface keeps offering the missing half of a write ``COMPLETE_SPLIT_WRITE``
+    whose request or data has already transferred, until it transfers. This is the
+    one port that is not cleared by the reset.
+D18 A migration posts its release entries when its table write has transferred on   ``RELEASE_AFTER_TABLE_WRITE``
+    ``mem_req``, not at the switch.
+D19 The compression engine must hold no beat of an old stream when ``cmp_abort``    ``WAIT_FOR_ENGINE_ABORT``
+    falls. It therefore discards its stream and output within the 256 cycles of the
+    invalidation sweep.
+D20 A pending promotion cancels a demotion only before the run write begins, and    message model
+    only with a free frame and a release entry outside the demotion's own
+    reservation.
+D21 A core reset during a promotion that has passed its length check loses the      message model
+    writes merged into page B and the new frame, unless the table write of its
+    switch has transferred. A core reset during a demotion loses no data, because
+    the old frame stays complete.
+=== =============================================================================== =============================
+
+Rule 5 of the Block Specification, section 4 (the first engine request waits
+until S4 and S5 hold no request of the page), adds nothing once D1 holds: the
+line read of a line waits for every write to it in S3 to S5, and a read
+decided before the activation goes to the old frame, which stays complete. The
+pipeline model shows no counterexample without it. D13 replaces the serving of
+page B line by line (section 5.3), and D17 closes the open item on an unpaired
+memory write at a core reset (Design Review, section 5).
+
+5 Findings and bench tests
+==========================
+
+Each counterexample below is what a model reports when the named rule is
+reversed, or what it reported before the rule was added. Each is written as
+a stimulus for the bench, with the run that takes it and the result that must
+be seen. Page P is a page of the set under test, L one of its lines.
+
+=== ===================================================================== ================================
+No. Stimulus                                                              Expected result
+=== ===================================================================== ================================
+T1  ``merge_cancel``: read P to cache it. Start a demotion of P by        The read returns the write (the
+    register. Hold line 0's memory response until a full write to P line  merge happened before the send,
+    0 is in S2, then return it with ``cmp_tx_ready`` high. Let the        or the demotion was cancelled).
+    demotion finish, then read P line 0 (D1).
+T2  ``merge_cancel``: demote P with no other traffic. Issue a partial     No write reaches the old frame
+    write to P at each cycle from 8 cycles before to 2 after the edge at  after the table write, and the
+    which the table write enters the memory queue, one run per offset     last read returns every write.
+    (D2, D3).
+T3  ``migrate_loaded``: as T2 with reads of P at each offset (D4).        No host request to the old frame
+                                                                          follows the table write.
+T4  ``miss_full``: full write to uncached P line 0. Hold the table fetch  One table fetch, one fill, and
+    response until a read of P line 0 is in S1, then return it (D5).      the read returns the write.
+T5  ``merge_cancel``: two partial writes to P in S2 to S4 at the edge of  Both writes complete through a
+    the demotion switch, with no other traffic (D7).                      promotion of P.
+T6  ``migrate_loaded``: evict P by misses to its set, start a demotion of The access after the switch
+    P by register, read P during the demotion so that it is filled, then  finds P compressed and starts a
+    read P after the switch (D8).                                         promotion.
+T7  ``backpressure``: during a demotion hold ``mem_req_ready`` low with   No request is lost and no stage
+    the replay queue full of requests to the migrating page, then release after S0 stalls.
+    it one cycle in two (D9).
+T8  ``migrate_loaded``: during a demotion, a read of an arrived line of P The second access is replayed,
+    followed one cycle later by a partial write to another arrived line   and the engine is never off the
+    (D10).                                                                buffer for more than 2 edges.
+T9  ``merge_cancel``: promotion of P. Hold ``mem_req_ready`` low while    The new frame ends with the
+    the engine reads line L of page B for its write-out, and have a       write.
+    partial write to L reach S3 in the next cycle (D12).
+T10 ``merge_cancel``: promotion of P with an overrun (129 beats). Write P The promotion fails, the write
+    line L after line L's beats have arrived and before the last beat.    waits for the next promotion,
+    Then read L (D13).                                                    and the read returns it.
+T11 ``merge_cancel``: start a demotion of P and hold its line reads at    Q's promotion starts only after
+    memory. Read compressed page Q with a free frame, which cancels the   P's line reads are answered, and
+    demotion. Return P's line reads after the cancel (D14).               Q's data is right.
+T12 ``merge_cancel``: miss on P near the end of P's demotion. Hold the    The fill installs the run, and
+    table fetch response until after the switch, then read P (D15).       the read starts a promotion.
+T13 ``reset_core``: ``rst_n`` while a demotion's line reads are at        The old-epoch responses are
+    memory. Answer them after the reset (D16).                            dropped without error.
+T14 ``reset_core``: hold ``mem_wr_ready`` low while a write request       The data of the old request
+    transfers, then ``rst_n``. Raise ``mem_wr_ready`` after the reset.    pairs with it, and the next
+    Repeat with ``mem_req_ready`` held low and the data first (D17).      write pairs correctly.
+T15 ``reset_core``: finish a demotion with ``mem_req_ready`` low so that  No release entry is visible
+    the table write waits. Read RELEASE_HI, then ``rst_n`` before the     before the table write
+    table write transfers, then read the page (D18).                      transfers, and the read returns
+                                                                          the data of the old frame.
+T16 ``reset_core``: ``rst_n`` while the compression model holds output    The first migration after the
+    beats of a demotion (D19).                                            reset receives only its own
+                                                                          beats.
+=== ===================================================================== ================================
+
+6 Results
+=========
+
+The runs of ``make model`` on two threads are listed below. Building the four
+verifiers and running them took 4 minutes 49 seconds in all.
+
+===================== ========= ======== ==========
+Run                   States    Time (s) Result
+===================== ========= ======== ==========
+Message model scope 1 5,649,914 77       no error
+Message model scope 2 1,406,632 18       no error
+Message model scope 3 3,919,284 56       no error
+Pipeline model        2,239,105 85       no error
+===================== ========= ======== ==========
+
+Each of the 8 decisions of the message model and the 7 of the pipeline model
+gives a counterexample when it is reversed (``make -C model hazards``).
