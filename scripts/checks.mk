@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------------------
+# checks.mk : the project's own checks beside the sign-off
+# ------------------------------------------------------------------------------
+# Included by the top Makefile after tools/checks-tools.mk. Each check prints
+# one PASS or FAIL line with its figure and fails the target on a miss.
+
+CHECK_DIR     ?= build/checks
+CHECK_RESULTS ?= build/trm/layout/results/asap7/trm/base
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_DEF     ?= $(CHECK_RESULTS)/6_final.def
+CHECK_SPEF    ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_SDC     ?= constraints/trm_func.sdc
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+CHECK_LAYOUT   = CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF)
+CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+.PHONY: check-scan check-x check-sram-clock check-clock check-cells check-power \
+        checks check-selftest
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+check-scan:
+	scripts/scan_shift_sim --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan
+
+check-x:
+	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck $(CHECK_DIR)/xcheck $(CHECK_X_NETLIST)
+
+check-sram-clock:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	    log=$(CHECK_DIR)/sram_clock_$$corner.log; \
+	    CHECK_CORNER=$$corner CHECK_REPORT=$(CHECK_DIR)/sram_clock_$$corner.rpt $(CHECK_LAYOUT) \
+	        $(CHECK_OPENROAD) scripts/sram_clock_report.tcl > $$log 2>&1 || status=1; \
+	    grep '^sram_clock_report: \(PASS\|FAIL\)' $$log \
+	        || { echo "sram_clock_report: FAIL no verdict at the $$corner corner"; tail -5 $$log; status=1; }; \
+	done; exit $$status
+
+check-clock:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	    log=$(CHECK_DIR)/clock_$$corner.log; \
+	    CHECK_CORNER=$$corner $(CHECK_LAYOUT) $(CHECK_OPENROAD) scripts/clock_check.tcl > $$log 2>&1 || status=1; \
+	    grep '^clock_check: \(pass\|PASS\|FAIL\)' $$log \
+	        || { echo "clock_check: FAIL no verdict at the $$corner corner"; tail -5 $$log; status=1; }; \
+	done; exit $$status
+
+check-cells:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	log=$(CHECK_DIR)/cell_mix.log; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) $(CHECK_OPENROAD) scripts/cell_mix_check.tcl > $$log 2>&1 || status=1; \
+	grep '^cell_mix_check:' $$log || { echo "cell_mix_check: FAIL no verdict"; tail -5 $$log; status=1; }; \
+	exit $$status
+
+check-power:
+	POWER_SIM="$(POWER_SIM)" scripts/power_ratio $(CHECK_DIR)/power $(CHECK_NETLIST) $(CHECK_DEF) \
+	    $(CHECK_SDC) $(CHECK_SPEF)
+
+checks: check-scan check-x check-sram-clock check-clock check-cells check-power
+
+# ------------------------------------------------------------------------------
+# Self test
+# ------------------------------------------------------------------------------
+# Every check must fail on its bad input in tests/cases.
+SELFTEST_DIR    := $(CHECK_DIR)/selftest
+SELFTEST_LAYOUT  = CHECK_CORNER=slow CHECK_ESTIMATE=1 CHECK_DEF=tests/cases/clock_bad.def \
+                   CHECK_SDC=tests/cases/clock_bad.sdc
+
+# $(call must_fail,NAME,COMMAND): passes when COMMAND fails with a FAIL line.
+define must_fail
+@mkdir -p $(SELFTEST_DIR); \
+if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+    echo "selftest: FAIL $(1) passed its bad input"; exit 1; \
+elif grep -q ': FAIL' $(SELFTEST_DIR)/$(1).log; then \
+    echo "selftest: pass $(1) failed its bad input: $$(grep -m 1 ': FAIL' $(SELFTEST_DIR)/$(1).log)"; \
+else \
+    echo "selftest: FAIL $(1) stopped without a verdict"; tail -5 $(SELFTEST_DIR)/$(1).log; exit 1; \
+fi
+endef
+
+check-selftest:
+	$(call must_fail,scan,scripts/scan_shift_sim --netlist tests/cases/scan_bad.v --work $(SELFTEST_DIR)/scan --extra 64)
+	$(call must_fail,scan_missing,scripts/scan_shift_sim --netlist tests/cases/none.v --work $(SELFTEST_DIR)/scan)
+	$(call must_fail,xcheck,XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck $(SELFTEST_DIR)/xcheck tests/cases/xcheck_bad_trm.sv)
+	$(call must_fail,sram_clock,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/sram_clock_report.tcl)
+	$(call must_fail,clock,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/clock_check.tcl)
+	$(call must_fail,clock_missing,CHECK_DEF=tests/cases/none.def $(CHECK_OPENROAD) scripts/clock_check.tcl)
+	$(call must_fail,cells,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/cell_mix_check.tcl)
+	$(call must_fail,power,POWER_SIM="$(POWER_SIM)" scripts/power_ratio $(SELFTEST_DIR)/power \
+	    tests/cases/xcheck_bad_trm.sv tests/cases/clock_bad.def tests/cases/clock_bad.sdc)
