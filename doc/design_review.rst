@@ -10,8 +10,10 @@ requirements alone. The review worked concrete cases through the design step
 by step, recomputed its area, pin, timing, clock and power budgets, and reports
 only faults that a failing case shows. The specification was then fixed. A
 second review of the fixed specification found five more cases, listed as S1
-to S5. Every finding rated high or medium is covered by a bench run
-(``test=NAME``), a protocol model or a layout run.
+to S5. Findings made later, in the RTL, the protocol models and the layout
+runs, are listed in section 5. The last column names the testbench run
+(``test=NAME``), protocol model or layout run that checks each case, or says
+that none does yet.
 
 2 Findings of the first review
 ==============================
@@ -29,10 +31,10 @@ R1  high     Sixteen reads to one uncached page fill the    The credit reserves 
              fill's replays need S1, so the pipeline        S4.
              deadlocks.
 
-R2  high     A partial write to line 9 of a page in         The engine holds back any action on a line     ``test=merge_cancel``,
-             demotion finds at S3 that the line has not     while a host write to it is in S3 to S5, and   pipeline model
-             gone to the compression engine, and the engine S3 counts an engine action in the same cycle
-             sends it in that cycle. The write merges       as done. A partial write is a read and a write
+R2  high     A partial write to line 9 of a page in         The engine holds back any action on a line     ``test=merge_cancel``
+             demotion finds at S3 that the line has not     while a host write to it is in S3 to S6, and   (merges and a cancel, not
+             gone to the compression engine, and the engine S3 counts an engine action in the same cycle   timed to the race),
+             sends it in that cycle. The write merges       as done. A partial write is a read and a write pipeline model
              without a cancel, and the compressed page      on consecutive edges.
              lacks it. The promotion write-out has the same
              race.
@@ -44,9 +46,9 @@ R3  high     A demotion of page P becomes active while a    Host and engine requ
              line without the write.
 
 R4  high     P is in way 2 when its migration starts.       The migrating page's way is never a victim.    ``test=migrate_loaded``
-             Misses in the same set evict P and put page Q  The slot records the way, or that the page is  (misses to the set of the
-             in way 2. The switch writes P's new entry into not cached, and a fill of the page updates the migrating page), message
-             way 2, and Q is translated to P's chunks.      record.                                        model
+             Misses in the same set evict P and put page Q  The RTL finds that way by tag compare at S3,   (misses to the set of the
+             in way 2. The switch writes P's new entry into so the switch writes the way that holds the    migrating page)
+             way 2, and Q is translated to P's chunks.      page, or none (row M4).
 
 R5  medium   A page with a decayed count is read once       Demotion candidates are remap victims with     ``test=random`` (automatic
              through. Its first access makes it a demotion  cold counts, never a page being accessed.      mode)
@@ -86,25 +88,30 @@ R10 high     The host sends partial writes every cycle to   The engine has every
              cycle it also fills every memory request slot. reports migration time with and without host
              The engine's requests are never sent.          load.
 
-R11 medium   With the SRAM clock 40 ps after the launching  SRAM clock pins arrive 20 to 40 ps before the  clock tree run (SRAM
-             flop, hold at the fast corner needs 40 + 55 +  flops that drive them, within the 80 ps skew   insertion delay report,
-             8 ps against about 40 ps of flop clock to      limit.                                         hold at the fast corner)
+R11 medium   With the SRAM clock 40 ps after the launching  SRAM clock pins arrive 20 to 40 ps before the  run 02 on the first
+             flop, hold at the fast corner needs 40 + 55 +  flops that drive them, within the 80 ps skew   floorplan (hold +15.0 ps
+             8 ps against about 40 ps of flop clock to      limit.                                         at the fast corner, 11 of
+                                                                                                           16 macros 20 to 40 ps
+                                                                                                           early); not covered yet
+                                                                                                           on the current floorplan
              output. That is 63 ps short at each of the
              2,104 SRAM input pins.
 
-R12 not a    The full insertion delay was counted against   None needed. Port budgets count from the mean  placement run (port
-    fault    the 680 ps memory output budget.               clock arrival at the port registers, so the    budgets)
+R12 not a    The full insertion delay was counted against   None needed. Port budgets count from the mean  run 03 (placement with
+    fault    the 680 ps memory output budget.               clock arrival at the port registers, so the    the port budgets)
                                                             insertion delay cancels. The specification now
                                                             states this and allows at most one buffer
                                                             between an output register and its pin.
 
-R13 medium   A root at the south edge, a 310 um trunk and a A trunk on M6 and M7 with large buffers to a   clock tree run
-             unit gate and a bank gate in series come to    root at the core centre, one gate in series on
+R13 medium   A root at the south edge, a 310 um trunk and a A trunk on M6 and M7 with large buffers to a   run 02 on the first
+             unit gate and a bank gate in series come to    root at the core centre, one gate in series on floorplan (341.9 ps);
+                                                                                                           not covered yet on the
+                                                                                                           current floorplan
              about 310 ps ideal and 340 to 390 ps in        every path, and a budget per level.
              practice, against the 350 ps limit.
 
-R14 low      The outline was sized from Liberty areas       The outline uses LEF footprints, which give a  placement run
-             (11,384 um2) instead of LEF footprints (11,657 core of about 187 by 234 um at the first       (utilization)
+R14 low      The outline was sized from Liberty areas       The outline uses LEF footprints, which give a  run 03 (53.82% after the
+             (11,384 um2) instead of LEF footprints (11,657 core of about 187 by 234 um at the first       floorplan)
              um2), so the true utilization would exceed     estimate.
              54%.
 
@@ -145,24 +152,24 @@ S2  high     ``rst_n`` alone is asserted while the engine   The registered outpu
              written, and frees the good frame.
 
 S3  high     ``rst_n`` falls just before an edge while      Reset assertion is synchronized as well as     ``test=reset_core``,
-             ``mem_req_valid`` and ``mem_req_ready`` are    release. Each unit clears its port ready and   ``test=reset_reg``,
-             high. The direct gate drops ``mem_req_valid``  valid registers at the first edge with         clock-domain crossing
-             inside the front end's setup window, so some   ``reset_in`` high and resets its other logic   check
+             ``mem_req_valid`` and ``mem_req_ready`` are    release. Each unit clears its port ready and   ``test=reset_reg``. The
+             high. The direct gate drops ``mem_req_valid``  valid registers at the first edge with         crossing check is not run
+             inside the front end's setup window, so some   ``reset_in`` high and resets its other logic   yet.
              of its flops see a transfer and others do not. one edge later. No pin gates a port directly.
 
-S4  high     The frame list is empty and a read of          A pending promotion cancels a demotion only    ``test=merge_cancel``
-             compressed page P waits for its promotion.     when a free frame and a release entry are      (empty frame list)
-             Software starts a demotion of another page to  already available for it.
+S4  high     The frame list is empty and a read of          A pending promotion cancels a demotion only    ``test=regs`` (empty frame
+             compressed page P waits for its promotion.     when a free frame and at least two release     list, demotion not
+             Software starts a demotion of another page to  entries are available.                         cancelled)
              free a frame, but P's pending access cancels
              it before it writes its run. Every later
              demotion ends the same way, and the host
              hangs.
 
-S5  high     During a promotion the host sends partial      Host buffer accesses to the migrating page are ``test=migrate_loaded``
-             writes to line 0 of page B every other cycle.  spaced at least four cycles apart, and a       (partial writes to one
-             The merges take every edge of page B's macros, closer one is replayed. Replays of the         arrived line)
-             so the engine never stores a beat, and line    migrating page re-enter phase-aligned. The
-             0's write-out is always blocked by a write in  engine keeps two of every four buffer edges.
+S5  high     During a promotion the host sends partial      The host reads the buffer for the migrating    ``test=merge_cancel``
+             writes to line 0 of page B every other cycle.  page only at phase 0 of a four-cycle count and (partial writes to line 0
+             The merges take every edge of page B's macros, merges at phase 1. A request at another phase  of page B during a
+             so the engine never stores a beat, and line    is replayed, and replays reach S4 at phase 3.  promotion)
+             0's write-out is always blocked by a write in  The engine keeps phases 2 and 3.
              S3 to S5.
 === ======== ============================================== ============================================== ==========================
 
@@ -174,18 +181,113 @@ which forced ready and valid low directly from the pin. R8's case now runs as
 follows. The ports stop cleanly at one clock edge, one edge before the logic
 behind them is reset, and a transfer at that edge is clean for both sides.
 Requests that the block accepted before then, including the writes of R8's
-case, are discarded or answered by the reset rules of the block specification,
-section 2.4. The host sees no transfer that is half taken, and the writes are
-lost by rule, not by accident.
+case, are discarded or answered by the reset rules of the TRM Block
+Specification, section 2.4. The host sees no transfer that is half taken, and
+the writes are lost by rule, not by accident. A write whose request and data
+were split by the reset is the one case that the block cannot close by itself
+(row A1).
 
-5 Open items
-============
+5 Findings after the review
+===========================
 
-The items below are not yet closed.
+5.1 RTL
+-------
 
-- Protocol model results. Each counterexample of the two protocol models is to
-  be entered here with the bench test made from it.
-- Unpaired memory write at a core reset. A core reset can fall between the
-  transfer of a write's request and that of its data, which S1 allows to
-  separate. The front end would then pair the next write's data with the old
-  request. Its severity and fix are open.
+The findings below were made in the RTL and its testbench runs. The weaknesses
+W1 to W4 are open.
+
+=== ======== ============================================== ============================================== ==========================
+No. Severity Failing case                                   Fix                                            Covered by
+=== ======== ============================================== ============================================== ==========================
+A1  high     A write's request transfers while              Integration rule: the front end's write        not covered yet (no run
+             ``mem_wr_ready`` is low, and ``rst_n`` then    pairing is reset with the block's ``rst_n``.   forces a split write at a
+             closes the ports before the data transfers.    The block keeps no pairing state, because      core reset; the memory
+             The front end pairs the next write's data with such state is undefined at power-up and would  model applies the rule at
+             the old request. Keeping the owed half across  offer a stray half-write in the first reset.   every reset)
+             the reset instead makes the block offer a
+             random half-write after power-up.
+
+W1  high     A promotion of P merges a host write into line None yet. Serving page B only after a good     not covered yet (model
+             L of page B and sends it to the new frame F.   ``cmp_rx_last``, as the protocol models do,    test T10)
+             The engine then returns 129 beats, the         would close it (row M2).
+             promotion fails, F is released and the entry
+             still names the run, so the write is lost.
+
+W2  medium   During a demotion of P the host writes line 3  None yet.                                      not covered yet
+             of P every fourth cycle. Each write holds line
+             3 out of the compression stream while it is in
+             S3 to S6 or waits in replay, and the stream is
+             in line order, so the demotion makes no
+             progress while the writes go on and no other
+             migration can start.
+
+W3  medium   At ``REPLAY_DEPTH`` = 10 the random run with   ``REPLAY_DEPTH`` is 12, at which every run     run 03 (testbench at
+             seed 1 deadlocks, and at 8 the core reset run  passes. The faults at 10 and 8 are being       depths 16, 12, 10 and 8);
+             fails, although both depths are accepted.      fixed.                                         the regular runs use 12
+                                                                                                           only
+
+W4  medium   A page migrates in 291 cycles (demotion) and   None yet.                                      ``test=migrate_quiet``,
+             379 cycles (promotion) with no other traffic,                                                 ``test=migrate_loaded``
+             and in 448 cycles under full host load,                                                       (they print the figures)
+             against the target of about 200.
+=== ======== ============================================== ============================================== ==========================
+
+5.2 Protocol models against the RTL
+-----------------------------------
+
+The protocol models rest on decisions (TRM Protocol Models, section 4) of
+which the RTL implements some differently. Each difference is listed below,
+with the model test (TRM Protocol Models, section 5) that would show its
+effect on the RTL.
+
+=== ======== ============================================== ============================================== ==========================
+No. Severity Failing case                                   Fix                                            Covered by
+=== ======== ============================================== ============================================== ==========================
+M1  medium   Model decision D17 keeps offering the missing  The models' third scope is read as the         not covered yet (model
+             half of a split write at a core reset. The RTL integration rule of row A1. The message model  test T14, as changed for
+             closes both memory channels with every other   is not rerun with it.                          the rule)
+             port, so the model's result for that scope
+             does not cover the RTL.
+
+M2  high     Model decision D13 serves page B only after a  As W1.                                         not covered yet (model
+             good ``cmp_rx_last``. The RTL serves each line                                                test T10)
+             as it arrives, which loses merged writes when
+             the promotion fails (W1).
+
+M3  medium   Model decision D18 posts release entries when  None yet. Posting the entries after the table  not covered yet (model
+             the table write has transferred. The RTL       write has transferred would close it.          test T15)
+             pushes them in the cycles after the switch.
+             With ``mem_req_ready`` low the table write
+             waits, software reads the old frame F from
+             RELEASE_HI, and ``rst_n`` then falls. The
+             table in DRAM still maps the page to F, which
+             software holds as free.
+
+M4  low      Model decision D8 records the migrating page's None needed. The tag compare finds the way     ``test=migrate_loaded``
+             way in the slot and updates it on a fill. The  that the page holds at the switch edge, which  (page cached at the start);
+             RTL finds the way by tag compare at S3, which  is what the record was for.                    model test T6 (page evicted
+             the models do not check.                                                                      before the start) not
+                                                                                                           covered yet
+
+M5  not a    The models find that rule 5 (the engine waits  None needed. The RTL keeps the wait, 4 cycles  ``test=migrate_loaded``
+    fault    for requests checked before activation) adds   before the first line read of every            (writes to the page up to
+             nothing once rule 4 holds.                     migration.                                     the start)
+=== ======== ============================================== ============================================== ==========================
+
+5.3 Layout
+----------
+
+The layout finding below was made in the routing trial (run 02).
+
+=== ======== ============================================== ============================================== ==========================
+No. Severity Failing case                                   Fix                                            Covered by
+=== ======== ============================================== ============================================== ==========================
+L1  high     The first floorplan mirrored the low-half      No heat or buffer macro is mirrored, so every  floorplan check in CI
+             buffer macros and one heat column so that two  pin edge faces west. The left columns face the (orientation); routing not
+             pin edges faced each channel. A buffer macro   logic and each right column a channel of its   covered yet (no routing
+             has 522 pins on 46.8 um, so two facing edges   own, 30 um for the buffer and 16 um for the    run since the change)
+             put two pins on most M4 tracks of the 20 um    heat banks, whose cluster also stands 16 um
+             channel. Detailed routing left 762             from the west keep-out. The remap ways keep
+             violations, 620 of them on M4, and 1,583       their mirrored pairs.
+             tracks of overflow.
+=== ======== ============================================== ============================================== ==========================

@@ -109,12 +109,26 @@ data. Reads of different lines may be answered in any order. Reads and writes
 of one line take effect in host order, so a read returns the data of the last
 earlier write to its line, merged byte by byte over all earlier writes.
 
-``host_req_ready`` is a registered credit. It is low for single cycles in
-which the remap macros are taken by a fill or an entry update, and while the
-block has no free replay, output or response entry to reserve. With the block
-ready, no misses and no migration, it stays high. A request to a page whose
-entry is cached transfers on ``mem_req`` 6 cycles after it transferred on
-``host_req``, when ``mem_req_ready`` is high and nothing waits ahead of it.
+``host_req_ready`` is a registered credit, whose exact rule is given in the
+TRM Block Specification, section 3.3. It is low in the cases below.
+
+- During a core reset and the init sweep that follows it.
+- For single cycles in which a fill, an entry update or a replay takes the
+  remap macros.
+- Every other cycle while a table fetch or a migration request waits for the
+  memory request channel.
+- In the cycle after a request to the migrating page is accepted, so such
+  requests are accepted at most every other cycle.
+- While the replay queue (``REPLAY_DEPTH`` = 12 entries), the memory output
+  queue (8) or the memory write-data queue (16) would have no room for
+  another request.
+
+No entry is reserved for a host response. A response that the host does not
+take holds the memory response input of 2 entries, and ``mem_rsp_ready`` is
+low while that input is full. With the block ready, no misses and no
+migration, ``host_req_ready`` stays high. A request to a page whose entry is
+cached transfers on ``mem_req`` 6 cycles after it transferred on ``host_req``,
+when ``mem_req_ready`` is high and nothing waits ahead of it.
 
 4 Memory interface
 ==================
@@ -194,8 +208,9 @@ Bits  Field Values
 
 14:12 Kind  0 table fetch, 1 migration line read, 2 migration write, 3 table write
 
-11:0  Index Miss status register number (kind 0), line index in the page or run (kinds 1 and 2), 0
-            (kind 3)
+11:0  Index Kind 0: the miss status register number, or for the engine's own fetch bit 11 set and
+            bits 10 to 8 the entry's slot ``p[2:0]``. Kinds 1 and 2: the line index in the page or
+            run. Kind 3: 0.
 ===== ===== ======================================================================================
 
 The traffic of each kind is described below. F is a frame number, R a chunk
@@ -314,14 +329,19 @@ Port          Dir Width Edge  Clock       Description
 
 The requester raises ``reg_req`` with ``reg_addr``, ``reg_write`` and
 ``reg_wdata`` stable, and holds them while ``reg_req`` is high. The block
-performs the access exactly once in the ``clk`` domain, drives ``reg_rdata``
-for a read and raises ``reg_ack``. The requester then drops ``reg_req``, and
-the block drops ``reg_ack``. The next request may start once ``reg_ack`` is
-low. ``reg_rdata`` is stable while ``reg_ack`` is 1. The latency is not fixed,
-because the request and the acknowledgement each cross two synchronizer
-stages. A read returns the value that the register holds just before the
-``clk`` edge at which the access is performed, and a write takes effect at that
-edge.
+accepts an access at a ``reg_clk`` edge at which ``reg_req`` is high,
+``reg_ack`` is low, no access is open, the done level of the previous access
+has fallen and the port is not in reset. It captures the address, the write
+flag and the data at that edge and performs the access exactly once in the
+``clk`` domain. ``reg_ack`` rises about 3 to 4 ``reg_clk`` cycles after the
+accepting edge, with ``reg_rdata`` valid. The requester then drops
+``reg_req``, and ``reg_ack`` falls at the first ``reg_clk`` edge at which the
+block sees ``reg_req`` low. ``reg_rdata`` stays stable until the next
+acknowledgement. A write returns 0 on ``reg_rdata``. The latency varies by a
+cycle, because the request and the acknowledgement each cross two
+synchronizer stages. A read returns the value that the register holds just
+before the ``clk`` edge at which the access is performed, and a write takes
+effect at that edge.
 
 7 Clock, reset and test ports
 =============================
@@ -411,8 +431,9 @@ the 64 B line at ``R*256 + j*64`` holds beats 2\ *j* (bytes 0 to 31) and
 9.1 Register map
 ----------------
 
-Registers are 32 bits wide at the byte addresses below. An unlisted address
-reads 0 and ignores writes. A write-only register reads 0, and a write to a
+Registers are 32 bits wide at the byte addresses below. ``reg_addr[1:0]`` is
+ignored. An unlisted address, including every address from 0x50 up, reads 0
+and ignores writes. A write-only register reads 0, and a write to a
 read-only register is ignored. Every register is reset by ``rst_n`` to the
 value given, and none by ``reg_rst_n``. The write-only registers hold no
 readable state and have no reset value.
@@ -456,8 +477,8 @@ Address Name            Access Reset      Fields
 
 0x34    RELEASE_LO      RO     0          head release entry, address bits 31 to 0
 
-0x38    RELEASE_HI      RO     0          [5:0] address bits 37 to 32, [19:16] count, [31] valid.
-                                          The read pops the entry.
+0x38    RELEASE_HI      RO     0          [5:0] address bits 37 to 32, [20:16] count (0 to 16),
+                                          [31] valid. The read pops the entry.
 
 0x3C    MIGRATE_LO      RW     0          page number bits 31 to 0
 
@@ -482,19 +503,24 @@ lookup, as a hit if its page is cached and a miss otherwise. Replays are not
 counted.
 
 The frame and run free lists hold 8 entries each. A write of FRAME_PUSH_HI
-pushes the frame formed from it and the last FRAME_PUSH_LO value. A push to a
-full list is dropped. RUN_PUSH works in the same way. The release queue holds
-8 entries. An entry's address is a frame number when its count is 0 and a
-chunk pointer otherwise. A read of RELEASE_HI pops the head entry if there is
-one. When the queue is empty both RELEASE_LO and RELEASE_HI read 0, so bit
-31 is clear, and nothing is popped.
+pushes the frame formed from it and the last FRAME_PUSH_LO value, and
+FRAME_PUSH_LO keeps its value for the next push. A push to a full list is
+dropped. RUN_PUSH works in the same way, and bits 3 to 0 of the pushed chunk
+pointer are forced to 0. The release queue holds 8 entries. An entry's address
+is a frame number when its count is 0 and a chunk pointer otherwise. A read of
+RELEASE_HI pops the head entry if there is one, and a read of RELEASE_LO does
+not pop. When the queue is empty both RELEASE_LO and RELEASE_HI read 0, so bit
+31 is clear, and nothing is popped. The counters wrap.
 
 A write of MIGRATE_HI requests a migration of the page formed from it and
 MIGRATE_LO. One manual request is pending at a time, and a new write replaces
-it. The engine drops a request for a page in the wrong state (a demotion of a
-compressed page, a promotion of an uncompressed one). A manual request is
-taken before any other. A running migration is never interrupted by a
-register write.
+it. When the engine takes the request, the request is cleared, unless the
+taken request is the one that the same write has just replaced. The engine
+takes a manual request only when it is idle and holds the destination and
+release space the request needs, and before any other request. It fetches the
+page's entry and drops a request for a page in the wrong state: a demotion of
+a compressed or unmapped page, or a promotion of an uncompressed one. A
+running migration is never interrupted by a register write.
 
 TABLE_BASE may be changed only while no host request is in the block. A
 change with requests in flight has no defined outcome.
@@ -508,30 +534,35 @@ change with requests in flight has no defined outcome.
 ``rst_n`` is asynchronous at the pin and synchronized in the ``clk`` domain for
 both assertion and release. The ports close at the third rising edge of
 ``clk`` after ``rst_n`` falls (the fourth if the synchronizer resolves late).
-At that edge every ready and valid output of the ``clk`` domain is cleared,
-and ``cmp_abort`` is set. A transfer can still happen at that edge, and the
-request it carries is treated like every other request accepted before the
-reset. ``rst_n`` must be low for at least three ``clk`` cycles.
+At that edge every ready and valid output of the ``clk`` domain, the memory
+channels included, is cleared, and ``cmp_abort`` is set. A transfer can still
+happen at that edge, and the request it carries is treated like every other
+request accepted before the reset. The rest of the logic is reset one edge
+later. ``rst_n`` must be low for at least three ``clk`` cycles.
 
 After the release the memory response and host response channels reopen as
 soon as the logic is out of reset, so that the host reads still outstanding at
 memory are answered. The host request channel stays closed for the init sweep
 of 256 cycles. ``host_req_ready`` and STATUS bit 0 rise, and ``cmp_abort``
-falls, when the sweep is done. The outcome for every request accepted before
-the reset is given below.
+falls, when the sweep is done. A core reset leaves the ``reg_clk`` domain as it
+is. The outcome for every request accepted before the reset is given below.
 
 =================================== ============================================================
 Request at the reset                Outcome
 =================================== ============================================================
 Host read transferred on            Answered on ``host_rsp`` after the reset.
 ``mem_req``, response not yet
-transferred on ``mem_rsp``
+transferred on ``mem_rsp`` when the
+ports closed
 
 Host read whose response is held    Discarded.
 inside the block
 
 Host request not yet transferred on Discarded, reads and writes alike.
 ``mem_req``
+
+Memory write with only its request  The other half is never offered. The front end must drop the
+or only its data transferred        unpaired half (integration rule below).
 
 Internal read outstanding at memory Response discarded (old epoch).
 
@@ -540,22 +571,36 @@ Running migration                   Abandoned. The table in DRAM holds the new e
 
 Compression stream                  Discarded by the engine on ``cmp_abort``.
 
-Register access in flight           Performed once after the reset ends, then acknowledged.
+Register access not yet performed   Performed in the first ``clk`` cycle after the reset ends,
+when the reset asserts              then acknowledged.
+
+Register access performed before    Acknowledged as normal. Its effect is undone by the reset.
+the reset asserts
 =================================== ============================================================
+
+Integration rule: the write pairing of the memory front end (section 4.2) must
+be reset with the block's ``rst_n``. The block keeps no pairing state across a
+reset, so a write whose request and data were split by the reset would
+otherwise leave the front end to pair the next write's data with the wrong
+request.
 
 The block toggles its one-bit reset epoch at each core reset and discards a
 response to an internal read that carries the other epoch. An internal read
-must therefore be answered before the second core reset after it.
+must therefore be answered before the second core reset after it. The epoch
+flop is not reset, so its value after power-up is arbitrary.
 
 10.2 Register port reset
 ------------------------
 
 ``reg_rst_n`` is synchronized in the ``reg_clk`` domain in the same way and
-resets only the register port handshake. The registers keep their values, and
-the ``clk`` domain runs on. An access in flight when ``reg_rst_n`` asserts is
-performed at most once and is not acknowledged. ``reg_ack`` is cleared, and
-the requester holds ``reg_req`` low while it is in reset. After the release a
-new request is served normally, including one raised in the first cycle.
+resets only the register port handshake. ``reg_ack`` falls at the first
+``reg_clk`` edge at which the synchronized reset is high. No access is
+accepted while the reset is high or at the edge after it falls. The registers,
+lists and counters keep their values, and the ``clk`` domain runs on. An
+access captured before the reset is performed at most once, and exactly once
+if the core is running, but it is never acknowledged. A ``reg_req`` that is
+still high after the reset starts a new access. A request raised in the first
+cycle after the reset ends is served normally.
 
 10.3 Test mode
 --------------
@@ -573,72 +618,98 @@ order is free.
 11.1 Same line from host and replay
 -----------------------------------
 
-A new host request to a page that has an outstanding miss, or a request waiting
-in replay, joins the replay queue behind the waiting requests. This includes a
-request that was already in the pipeline when the fill landed. Replays enter
-the pipeline ahead of new host requests. Requests to one line therefore reach
-memory or the page buffer in host order. Replays of one page keep their order.
-Requests to different pages may pass each other, and their order is free.
+When a request enters the block it records which requests of the same page
+are still pending. It cannot leave the pipeline, to memory or to the page
+buffer, while any of them is pending, and a younger request that reaches that
+point first goes to replay behind them. A replay issues only after the older
+replays of its page have issued, and replays issue lowest entry index first,
+ahead of host requests not yet accepted. This covers a request that was already in
+the pipeline when the fill of its page landed. Requests to one line therefore
+reach memory or the page buffer in host order, and replays of one page keep
+their order. Requests to different pages may pass each other, and their order
+is free.
 
 11.2 Host write and engine on one buffer line
 ---------------------------------------------
 
 The engine takes no action on a line (its read from memory, its send to the
 compression engine, its write-out) while a host write to that line is between
-the redirect check and the buffer or memory access, three cycles. An engine
+the redirect check and its buffer or memory access, four cycles. An engine
 action and a host write that reach one line in the same cycle are ordered with
 the engine first.
 
 During a demotion, a write to a line whose read is in flight waits in replay
 until the line has arrived, and then merges into the buffer and goes to the
-old frame. A write to a line that has arrived but not gone to the compression
-engine merges and goes to the old frame. A write to a line already sent,
-including one sent in the same cycle, goes to the old frame and cancels the
-demotion, so the page stays uncompressed with the write in place.
+old frame. While it waits, the line is held out of the compression stream. A
+write to a line that has arrived but not gone to the compression engine
+merges and goes to the old frame. A write to a line already sent, including
+one sent in the same cycle, goes to the old frame and cancels the demotion,
+and the migration slot is cleared at the same edge, so the page stays
+uncompressed with the write in place. Writes that keep arriving at one line
+hold the stream back for as long as they continue (TRM Block Specification,
+section 13.1).
 
-During a promotion, a write to a line in the buffer merges there and goes to
-the new frame with its byte enables. The line's write-out waits for it, so the
-new frame holds the write either way. A write to a line not yet in the buffer
-waits in replay.
+During a promotion, page B serves each line as soon as it has arrived. A write
+to a line in the buffer merges there and goes to the new frame with its byte
+enables. A write to a line whose write-out has read the buffer but not yet
+entered the output queue waits in replay until it has, so the new frame holds
+the write either way. A write to a line not yet in the buffer waits in replay.
+If the promotion then fails (section 5.2), the writes that merged are lost with
+the new frame, because the entry still names the run. This is a known weakness
+(TRM Block Specification, section 13.1).
 
 11.3 Fill and switch
 --------------------
 
 The remap entry and the redirect state change at one edge. Requests to the
 page that are in the pipeline at that edge are replayed and see the new entry.
-A table fetch for the page that is outstanding at the switch has its response
-replaced by the new entry, so a fill never installs the old location. A fill
-of another page never evicts the migrating page. The table write of the switch
-leaves through the in-order output queue, so any later fetch of that table
-line returns the new entry. A fetch sent earlier for another page of the
-same table line uses only its own entry, which the switch does not change.
+A table fetch for the page that is outstanding at the switch takes the new
+entry when it lands, so a fill never installs the old location. A fill of
+another page never evicts the migrating page. The table write of the switch
+enters the in-order output queue in the next cycle, so any later fetch of that
+table line returns the new entry. A fetch sent earlier for another page of the
+same table line uses only its own entry, which the switch does not change. A
+migration that is cancelled before its entry update reaches the remap macros
+is abandoned and does not switch.
+
+The release entries of a completed migration are pushed in the one or two
+cycles after the switch, while the table write enters the output queue, so
+software can read them before the table write has transferred on
+``mem_req``.
 
 11.4 Decay and increment
 ------------------------
 
-A decay and an increment of one counter word in flight together apply the
-decay first, so the counter becomes ``(old >> 1) + 1``, saturated at 255. No
-increment is lost and the host is never stalled. A demotion candidate query
-may or may not see an increment of the same word that is still in flight, and
-that order is free.
+An increment that overlaps the decay of its counter word in the heat pipeline
+is applied after the decay, so the counter becomes ``(old >> 1) + 1``,
+saturated at 255. The counter becomes ``(old + 1) >> 1`` only when the
+increment was written before the sweep read the word. No increment is lost and
+the host is never stalled. A demotion candidate query is dropped when an
+increment in the same cycle maps to the same bank. A query may or may not see
+an increment of the same word that is still in flight, and that order is
+free.
 
 11.5 Register access and a running migration
 --------------------------------------------
 
 A register write takes effect at its ``clk`` edge. A change of CTRL, the
 thresholds or DECAY_PERIOD applies to decisions made after that edge, and a
-running migration goes on. CHUNK_LIMIT is read when the demotion result is
+running migration goes on. Disabling decay drops a sweep that waits to start,
+and a running sweep finishes. CHUNK_LIMIT is read when the demotion result is
 complete (at ``cmp_rx_last``). A write of MIGRATE_HI during a migration leaves
-the request pending until the migration ends. A read of STATUS, LIST_COUNT or
-a counter shows the state of the edge at which it is performed (section 6.2).
+the request pending until the engine is idle and has the resources. A read of
+STATUS, LIST_COUNT or a counter shows the state of the edge at which it is
+performed (section 6.2).
 
 11.6 Two writes to one line
 ---------------------------
 
 Two writes to one line take effect in host order, and where their byte enables
 overlap the later write's bytes remain. Both are sent to memory, in order. On
-the migrating page a second buffer access less than four cycles after the first
-is replayed, and it still merges after the first.
+the migrating page a host access reads the buffer only at one phase of a
+four-cycle pattern and merges at the next. A second write that would reach the
+buffer at another phase is replayed, re-enters at the right phase, and still
+merges after the first.
 
 11.7 Read after write of one line
 ---------------------------------
@@ -653,8 +724,8 @@ write reaches memory first and the front end keeps their order.
 
 The access waits in replay, and the page's promotion is requested. If the
 running migration is a demotion that has not begun writing its run, it is
-cancelled only when a free frame and a free release entry are available for
-the promotion. Otherwise it runs to its end, and the promotion follows. A
+cancelled only when a free frame and at least two free release entries are
+available. Otherwise it runs to its end, and the promotion follows. A
 running promotion of another page is never cancelled. While the access waits
 it holds its replay entry, so enough such accesses hold ``host_req_ready`` low
 until a promotion completes.
@@ -666,7 +737,8 @@ When the engine is free, the pending manual request is taken first, then a
 promotion needed by a waiting host access, then a promotion candidate, then a
 demotion candidate (the candidates only in automatic mode). A request or
 candidate for a page in the wrong state when it is taken, for instance because
-the other source has already migrated it, is dropped.
+the other source has already migrated it, is dropped. An unmapped page is in
+the wrong state for a demotion.
 
 11.10 Free list push while a migration pops
 -------------------------------------------
@@ -689,25 +761,25 @@ then RELEASE_HI, so that both halves belong to one entry.
 11.12 Host and block requests on the memory channel
 ---------------------------------------------------
 
-Host requests and internal requests share one in-order output queue. When both have
-a request ready the arbiter alternates between them. A migration's first
-memory request leaves after every request to its page that was checked before
-the migration became active. Across different lines the order is free.
+Host requests and internal requests share one in-order output queue. While a
+table fetch or a migration request waits, ``host_req_ready`` is low every
+other cycle, so the two alternate. A migration's first memory request leaves
+after every request to its page that was checked before the migration became
+active. Across different lines the order is free.
 
 12 Open items
 =============
 
-The items below are to be settled from the RTL.
+The items below can be seen at the ports and are not yet resolved. They are
+listed with their cause in the TRM Block Specification, section 13.
 
-- Queue depths. The output queue and the host response queue, which decide
-  how long ``host_req_ready`` stays high under backpressure.
-- Buffer phase alignment. The phase within four cycles at which host buffer
-  accesses and replays of the migrating page are placed (section 11.6).
-- Unpaired memory write at a core reset. A core reset can close the memory
-  ports after one half of a write has transferred and not the other (section
-  4.2), after which the front end would pair the wrong data with the next
-  write request. The rule that completes or cancels the half is open.
-- Host responses held inside the block at a core reset. Section 10.1 discards
-  them, to be confirmed against the host interface RTL.
-- Register port latency. The typical number of ``reg_clk`` cycles from
-  ``reg_req`` to ``reg_ack``.
+- A failed promotion loses the host writes that had merged into page B
+  (section 11.2).
+- Host writes that keep arriving at one line of a demoting page hold the
+  demotion back for as long as they continue (section 11.2).
+- Release entries can be read before the switch's table write has transferred
+  on ``mem_req`` (section 11.3). A core reset between the two leaves software
+  with a freed frame or run that the table in DRAM still names.
+- A page migrates in 291 cycles (demotion) or 379 cycles (promotion) with no
+  other traffic, and in 448 cycles under full host load, against the target of
+  about 200.

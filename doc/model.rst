@@ -94,7 +94,8 @@ Scope Host traffic                                                     Adds
                                                                        running demotion, fills that
                                                                        evict the other page
 3     Page 0 reads and full writes                                     Core resets, split memory
-                                                                       writes, ``cmp_abort``, epoch
+                                                                       writes (section 4.1),
+                                                                       ``cmp_abort``, epoch
 ===== ================================================================ ================================
 
 2.3 What it leaves out
@@ -153,7 +154,8 @@ host does not use page A.
 
 Each rule below was decided while the models were written, and each model
 depends on it. The constant names the decision in the model, and ``hazards``
-reverses it.
+reverses it. Where the RTL does not follow a decision, section 4.1
+says so.
 
 === =============================================================================== =============================
 No. Rule                                                                            Model constant
@@ -215,13 +217,48 @@ D21 A core reset during a promotion that has passed its length check loses the  
     the old frame stays complete.
 === =============================================================================== =============================
 
-Rule 5 of the Block Specification, section 4 (the first engine request waits
-until S4 and S5 hold no request of the page), adds nothing once D1 holds: the
-line read of a line waits for every write to it in S3 to S5, and a read
-decided before the activation goes to the old frame, which stays complete. The
-pipeline model shows no counterexample without it. D13 replaces the serving of
-page B line by line (section 5.3), and D17 closes the open item on an unpaired
-memory write at a core reset (Design Review, section 5).
+4.1 Where the RTL differs
+-------------------------
+
+The RTL was written after the models, and it does not follow every decision
+above. Where it differs, the models' results do not cover it. Each difference
+below is an open item of the Block Specification, section 13.2, and a row of
+the Design Review, section 5.2.
+
+- D17, split write at a core reset. The RTL does not keep offering the
+  missing half. It closes both memory channels with every other port and
+  keeps no pairing state across the reset, because that state would be
+  undefined at power-up. The project instead requires that the memory front
+  end's write pairing is reset with the block's ``rst_n`` (the integration
+  rule of the Block Specification, section 2.4). The assumption of scope 3 is
+  therefore to be read as that rule. Both leave the front end with no
+  unpaired half after the reset, but the model completes the split write
+  while the rule drops it, like every other write that the reset discards.
+  The model has not been rerun with the rule. T14 is stated below in its form
+  for the rule.
+- D13, serving page B. The RTL serves each line of page B as soon as it has
+  arrived, before the length of the output is known, as the Block
+  Specification, section 5.3, states. A promotion that then fails loses the
+  host writes that merged into page B and went to the new frame, because the
+  frame is released and the entry still names the run. This is a listed
+  weakness, and T10 would fail on the RTL.
+- D18, release entries. The RTL pushes a migration's release entries in the
+  one or two cycles after the switch edge, at the time the table write leaves
+  S4 and enters the output queue, not when the table write has transferred on
+  ``mem_req``. Software can therefore read a release entry while the table
+  write still waits, and T15 would fail on the RTL.
+- D8, way record. The RTL keeps no way record in the slot. It finds the way
+  that holds the migrating page by tag compare at S3, both to keep it from
+  being a victim and to choose the way that the switch writes. The pipeline
+  model's check of the record does not cover this compare. T6 checks the
+  outcome.
+- Rule 5 of the Block Specification, section 4 (the first engine request
+  waits for the requests checked before activation), adds nothing once D1
+  holds. The line read of a line waits for every write to it in S3 to S5, and
+  a read decided before the activation goes to the old frame, which stays
+  complete. The pipeline model shows no counterexample without it. The RTL
+  keeps the rule as a wait of 4 cycles before the first line read of every
+  migration, which is safe and costs those 4 cycles.
 
 5 Findings and bench tests
 ==========================
@@ -270,9 +307,10 @@ T12 ``merge_cancel``: miss on P near the end of P's demotion. Hold the    The fi
     table fetch response until after the switch, then read P (D15).       the read starts a promotion.
 T13 ``reset_core``: ``rst_n`` while a demotion's line reads are at        The old-epoch responses are
     memory. Answer them after the reset (D16).                            dropped without error.
-T14 ``reset_core``: hold ``mem_wr_ready`` low while a write request       The data of the old request
-    transfers, then ``rst_n``. Raise ``mem_wr_ready`` after the reset.    pairs with it, and the next
-    Repeat with ``mem_req_ready`` held low and the data first (D17).      write pairs correctly.
+T14 ``reset_core``: hold ``mem_wr_ready`` low while a write request       The memory model drops the
+    transfers, then ``rst_n``. Raise ``mem_wr_ready`` after the reset.    unpaired half at the reset
+    Repeat with ``mem_req_ready`` held low and the data first (D17, read  (integration rule), and the
+    as the integration rule, section 4.1).                                next write pairs correctly.
 T15 ``reset_core``: finish a demotion with ``mem_req_ready`` low so that  No release entry is visible
     the table write waits. Read RELEASE_HI, then ``rst_n`` before the     before the table write
     table write transfers, then read the page (D18).                      transfers, and the read returns

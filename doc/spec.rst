@@ -14,30 +14,32 @@ often each page is accessed and moves pages between the two regions through an
 external compression engine.
 
 The block is one hardened level named ``trm`` (top module ``trm``) in ASAP7,
-clocked at 800 MHz, with about 48,000 standard cells and 16 SRAM macros. It has
-no inner partitions, and the chip top level receives it as a hard macro. The
+clocked at 800 MHz, with 16 SRAM macros. Its size was estimated at about
+48,000 standard cells, and synthesis gives 58,761 at the chosen replay depth
+(section 11). It has no inner partitions, and the chip top level receives it as a hard macro. The
 ports, registers and the outcome of colliding requests are given in the TRM
 Interface Specification. This document covers the implementation.
 
-The main performance figures are given in the table below.
+The main performance figures are given in the table below. Measured values
+are from the testbench at ``REPLAY_DEPTH`` = 12.
 
-============================= =============================== =================================
-Figure                        Value                           Condition
-============================= =============================== =================================
-Host throughput on remap hits 51.2 GB/s (one 64 B request per no misses, no migration
-                              cycle)
+============================= ============================ ===============================================
+Figure                        Value                        Condition
+============================= ============================ ===============================================
+Host throughput on remap hits 51.2 GB/s (one 64 B request  no misses, no migration
+                              per cycle), measured 51.20
 
-Remap-hit latency             6 cycles (limit 7)              accepting edge of ``host_req`` to
-                                                              transferring edge of ``mem_req``,
-                                                              ``mem_req_ready`` high
+Remap-hit latency             6 cycles (limit 7),          accepting edge of ``host_req`` to transferring
+                              measured 6                   edge of ``mem_req``, ``mem_req_ready`` high
 
-Redirect decision             within one cycle (S3)           request to the page in migration
+Redirect decision             within one cycle (S3)        request to the page in migration
 
-Page migration                about 200 cycles                one 4 KB page, no other traffic
+Page migration                about 200 cycles (target),   one 4 KB page, demotion and promotion with no
+                              measured 291 and 379, 448    other traffic, and under full host load
+                              under load (section 13)
 
-Replay queue depth            ``REPLAY_DEPTH`` = 16 (8 to 24, set after trial synthesis
-                              even)
-============================= =============================== =================================
+Replay queue depth            ``REPLAY_DEPTH`` = 12        accepted range 8 to 24, even (section 11)
+============================= ============================ ===============================================
 
 2 Clocks, resets and modes
 ==========================
@@ -99,24 +101,29 @@ the clock running.
 ------------------------
 
 A core reset clears all ``clk``-domain control state, including the register
-file, the free lists, the release queue, the candidate lists and the status
-counters. The macros are not reset. The fate of every request that the block
-had accepted before its ports closed is given in the table below.
+file, the free lists, the release queue, the candidate lists, the status
+counters and a pending manual migration request. The ``reg_clk`` domain is not
+affected. The macros are not reset, and no state of the memory interface
+survives the reset. The fate of every request that the block had accepted
+before its ports closed is given in the table below.
 
 ==================================== ===============================================================
 Request at the reset                 Outcome
 ==================================== ===============================================================
 Host read transferred on ``mem_req`` Answered. Its memory response (``mem_rsp_tag[16]`` = 0) is
-and not yet answered on ``mem_rsp``  forwarded to the host after the reset, once ``host_rsp`` is
-                                     offered again.
+whose response had not reached the   forwarded to the host after the reset, once ``host_rsp`` is
+block when its ports closed          offered again.
 
 Host read whose response is held     Discarded. This includes data already received from memory and
 inside the block                     reads served from the page buffer that have not transferred on
                                      ``host_rsp``.
 
-Host request in S0 to S5, in the     Discarded, reads and posted writes alike.
+Host request in S0 to S6, in the     Discarded, reads and posted writes alike.
 replay queue or in the output queue,
 not transferred on ``mem_req``
+
+Memory write whose request and data  Left unpaired at the front end, which must drop it under the
+were split by the reset              integration rule below, so the write has no effect.
 
 Internal read outstanding at memory  Its response carries the old epoch and is discarded.
 
@@ -126,44 +133,60 @@ Running migration                    Abandoned. The table in DRAM is unchanged u
 
 Compression stream in progress       Discarded by the engine on ``cmp_abort`` (section 2.6).
 
-Register access in flight            Performed after the reset ends, then acknowledged. An effect it
-                                     had before the reset was cleared by the reset, so it takes
-                                     effect exactly once.
+Register access not yet performed    Performed in the first cycle after the reset ends, then
+when the reset asserts               acknowledged.
+
+Register access performed before the Acknowledged as normal. Its effect is undone by the reset.
+reset asserts
 ==================================== ===============================================================
 
 Writes are posted, so the transaction layer has already completed every
 discarded write. Software must treat a core reset as losing those writes and
 the state of any migration.
 
+A write's request and data transfer independently (TRM Interface
+Specification, section 4.2), so the ports can close after one half of a write
+has transferred and not the other. The block keeps no pairing state across
+the reset, because such state would be undefined at power-up and the block
+would then offer a stray half-write in its first reset. Integration rule: the
+write pairing of the memory front end must be reset with the block's
+``rst_n``, so that an unpaired half is dropped there. The testbench's memory
+model drops any unpaired half at each core reset in the same way.
+
 2.5 Reset of reg_rst_n alone
 ----------------------------
 
-A register port reset clears only the ``reg_clk``-domain handshake flops. The
-register file, which is in the ``clk`` domain, keeps its contents, and core
-traffic is not disturbed. An access in flight when ``reg_rst_n`` asserts is
-performed at most once and is never acknowledged. It is performed if its
-request had already crossed into the ``clk`` domain. After the release the
-``reg_clk`` side starts no new access until the ``clk`` side has returned to
-idle, so a stale acknowledgement can never complete a new request. The
-requester keeps ``reg_req`` low while it is in reset itself.
+A register port reset clears only the ``reg_clk``-domain handshake flops.
+``reg_ack`` falls at the first ``reg_clk`` edge at which the synchronized
+reset is high. No access is accepted while the reset is high or at the edge
+after it falls. The registers, lists and counters of the ``clk`` domain keep
+their contents, and core traffic is not disturbed. An access captured before
+the reset is performed at most once, and exactly once if the core is running,
+but it is never acknowledged. A requester that still holds ``reg_req`` high
+after the reset starts a new access.
 
 2.6 After a core reset
 ----------------------
 
 After the release of ``rst_n`` the remap unit invalidates all 256 sets of the
 tag macros, four ways at once and one set per cycle, which takes 256 cycles.
-``host_req_ready`` stays low until this sweep is done, and STATUS bit 0 then
-rises. ``cmp_abort`` is 1 from the closing edge of the reset until the sweep is
-done, so it lasts at least 256 cycles. No migration starts while it is 1.
+The heat unit clears its 4,096 counters in the same period (section 3.5).
+``host_req_ready`` stays low until the tag sweep is done, and STATUS bit 0
+then rises. ``cmp_abort`` is 1 from the closing edge of the reset until the
+sweep is done, so it lasts at least 256 cycles. No migration starts while it
+is 1.
 
 Every internal memory request (one that the block makes itself) carries a
-reset epoch bit in its tag. The epoch is held in a flop that each core reset
-toggles once and that is otherwise not reset, so its power-up value is
-arbitrary. A response
-whose tag has ``mem_rsp_tag[16]`` = 1 and an epoch other than the current one
-is discarded. Because the epoch has one bit, an internal read must be
-answered before the second core reset that follows it. The bench memory model
-answers well within the 256-cycle sweep, so this holds there by construction.
+reset epoch bit in its tag. The epoch flop stands alone in the module
+``trm_epoch`` (instance ``u_epoch``). It has no reset, and the first edge of
+each core reset toggles it, so its power-up value is arbitrary. Four-state
+simulation starts this one module from a random two-state value, as the
+hardware does, and nothing else is exempt from the unknown-value check. A
+response whose tag has ``mem_rsp_tag[16]`` = 1 and an epoch other than the
+current one is discarded. Because the epoch has one bit, an internal read must
+be answered before the second core reset that follows it. The testbench
+memory model answers well within the 256-cycle sweep, so this holds there by
+construction.
 
 3 Units and pipeline
 ====================
@@ -177,7 +200,8 @@ fixed, because scripts, timing exceptions and reports name them.
 ============== ================ ====================================================================
 Instance       Module           Contents
 ============== ================ ====================================================================
-``u_host``     ``trm_host``     ingress registers, write-data pipeline, host response queue
+``u_host``     ``trm_host``     ingress registers, host response output register and buffer
+                                response register
 
 ``u_remap``    ``trm_remap``    tag and entry macros, way compare, entry select, fill, replacement,
                                 init sweep
@@ -185,82 +209,140 @@ Instance       Module           Contents
 ``u_replay``   ``trm_replay``   replay queue (``REPLAY_DEPTH`` entries of header, write data and
                                 byte enables), miss status registers (``REPLAY_DEPTH``/2)
 
-``u_heat``     ``trm_heat``     hash, read-modify-write pipeline with bypass, decay sweep
+``u_heat``     ``trm_heat``     hash, read-modify-write pipelines with bypass, decay sweep
 
 ``u_migrate``  ``trm_migrate``  migration control, page buffer macros, compression stream, candidate
                                 lists
 
-``u_redirect`` ``trm_redirect`` migration slot register, per-line state, buffer read and write merge
+``u_redirect`` ``trm_redirect`` migration slot register, per-line state, buffer phase, write merge
 
-``u_mem``      ``trm_mem``      request arbiter, in-order output queue, response split
+``u_mem``      ``trm_mem``      request arbiter, in-order output queue, write-data queue, response
+                                split
 
 ``u_regs``     ``trm_regs``     handshake synchronizers, register file, free lists, release queue,
                                 status counters
+
+``u_epoch``    ``trm_epoch``    reset epoch flop (section 2.6)
 ============== ================ ====================================================================
 
 SRAM macros, clock gates and synchronizers are instantiated only through their
 wrapper modules (``trm_sram_tag``, ``trm_sram_entry``, ``trm_regfile_heat``,
 ``trm_sram_buffer``, ``trm_clock_gate``, ``trm_sync`` and ``trm_reset_sync``).
 No other module names a macro or a library cell. The macro inside each wrapper
-is the instance ``u_macro``.
+is the instance ``u_macro``. Clock gates are also inferred by synthesis for
+register banks with a load enable, and their test enable is joined to
+``scan_en`` in the layout.
 
 3.2 Hit pipeline
 ----------------
 
-A host request moves through six stages. Stage S\ *k* is the cycle between
-rising edges *k* and *k*\+1, where edge 0 is the edge at which ``host_req``
-transfers. The stage contents are given below.
+A host request moves through the stages below. Stage S\ *k* is the cycle
+between rising edges *k* and *k*\+1, where edge 0 is the edge at which
+``host_req`` transfers.
 
 ===== ==============================================================================================
 Stage Contents
 ===== ==============================================================================================
 S0    Request and write data in the west ingress registers.
 
-S1    Set index (``addr[19:12]``) presented to the four tag and four entry macros, which sample it
-      at the end of S1. Replays enter here ahead of new requests. A new request sends its heat
-      increment.
+S1    One operation is chosen, in the order: the request in S0, an entry update, a fill, a replay.
+      Its set index (``addr[19:12]``) goes to the four tag and four entry macros. A new request
+      takes a replay queue entry as it leaves S0, and its write data goes into that entry. A new
+      request also sends its heat increment.
 
 S2    Macro read. The tag and entry words are registered at the end of S2.
 
-S3    Compare of the four ways. Migration slot check (redirect decision). An engine action on the
+S3    Compare of the four ways and migration slot check (redirect decision). Fills and entry
+      updates write the macros here, and the victim way is chosen here. An engine action on the
       same line in this cycle counts as done.
 
-S4    Entry select and address translation. A request that cannot complete goes to the replay queue.
-      A miss allocates a miss status register.
+S4    Entry select, address translation and outcome: to memory (pushed into the output queue), to
+      the page buffer, or to the replay queue. A miss allocates a miss status register.
 
-S5    Translated request in the memory output register (or the buffer access for a redirected
-      request). It transfers at edge 6.
+S5    Translated request in the memory output register, which transfers at edge 6. A request
+      served from the buffer reads it here (a served read, or the read of a merge).
+
+S6    Merge write into the buffer line.
 ===== ==============================================================================================
 
 A hit with ``mem_req_ready`` high therefore takes 6 cycles, against a limit of
-7. Write data follows its request in a matched pipeline. No stage after S0
-ever stalls. A request that cannot complete at S4 (a miss, a line that has
-not arrived in the page buffer, a host buffer access too close to the last
-one) goes to the replay queue, so a blocked request never holds the pipeline.
+7. No stage after S0 ever stalls. A request that cannot complete at S4 goes
+to the replay queue, so a blocked request never holds the pipeline. The
+causes are a miss, a line that has not arrived in the page buffer, a buffer
+access at the wrong phase (section 5.5) and an older request of its page still
+pending.
 
-``host_req_ready`` is a registered credit. For every request in S0 to S4 it
-reserves a replay queue entry, an output queue entry and, for a read that may
-be served from the page buffer, a host response queue entry. A replayed
-request keeps its replay entry until it passes S4. With 16 replay entries the
-host is held once about 11 requests are waiting.
+Write data does not travel with its request through S1 to S4. It stays in the
+request's replay entry until the memory write-data register and, for a merge,
+the page buffer have taken it. This saves about 7,500 flops against a matched
+pipeline. A request keeps its replay entry until it passes S4, and a write
+keeps it until its data has left.
 
-The tag and entry macros are single-ported. A fill or an entry update takes
-them for one cycle, and the credit drops ``host_req_ready`` for that cycle in
-advance. With no misses and no migration one request is accepted every cycle.
+Requests of one page keep their order as follows. When a request takes its
+replay entry, the entry records which requests of the same page are still
+pending. The request cannot pass S4 while any of them is pending, and a replay
+issues only after the older ones of its page have issued. Replays issue
+lowest entry index first, ahead of any host request not yet accepted.
 
-3.3 Misses and fills
+3.3 Credit and queues
+---------------------
+
+``host_req_ready`` is a registered credit. It rises only when every
+condition below holds for the next cycle.
+
+- The tag sweep after reset is done.
+- Replay entries in use, plus a request in S0, plus the request that ready
+  may admit, plus one, is at most ``REPLAY_DEPTH``.
+- The output queue count, plus an internal push, plus the requests and entry
+  updates in S0 to S4, plus the request that ready may admit, plus one, is at
+  most 8. The same holds for the write-data queue against 16.
+- No fill, entry update or replay is waiting to enter S1. The tag and entry
+  macros are single-ported, so a fill or an update takes them for one cycle.
+- While a table fetch or an engine request waits for the memory channel,
+  ``host_req_ready`` is low every other cycle, which leaves the engine every
+  other slot of that channel.
+- S0 does not hold a request to the migrating page.
+
+No host response entry is reserved. S4 serves a read from the buffer only
+when the buffer response register is free and no other buffer read is in S5
+or S6. Otherwise a read during a demotion is sent to the old frame, and a read
+during a promotion waits in replay. With no misses and no migration one
+request is accepted every cycle.
+
+The queue depths are listed below.
+
+=========================== ===================== =================================================
+Queue                       Depth                 Contents
+=========================== ===================== =================================================
+Replay queue                ``REPLAY_DEPTH`` (12) header, write data and byte enables of a request
+Miss status registers       ``REPLAY_DEPTH``/2    page of an outstanding table fetch
+                            (6)
+Memory output queue         8                     output register plus queue, with a bypass for
+                                                  latency
+Memory write-data queue     16                    where each write's data lies: a replay entry, the
+                                                  engine's line register or the table register
+Memory response input       2                     responses taken from ``mem_rsp``
+Host response               2                     output register and one buffer response register
+Candidate lists             4 each                promotion and demotion candidates
+Compression transmit        4 beats               beats waiting for ``cmp_tx``
+Compression receive         2 beats               beats taken from ``cmp_rx``
+=========================== ===================== =================================================
+
+3.4 Misses and fills
 --------------------
 
-A miss allocates a miss status register for its page (8 at the default depth)
-and sends a table fetch, which reads the 64 B table line holding the page's
-8 B entry. The request and its write data wait in the replay queue, as does
-every later request to the same page. When the entry returns it is written
-into the victim way, and the waiting requests re-enter at S1 ahead of new host
-requests. The victim is chosen among the ways of the set that do not hold the
-page in migration. A valid victim is offered to the heat unit as a demotion
-candidate query.
+A miss allocates a miss status register for its page and sends a table
+fetch, which reads the 64 B table line holding the page's 8 B entry. The
+request waits in the replay queue, as does every later request to the same
+page. When the entry returns it is written into the victim way at S3, and the
+waiting requests re-enter at S1 ahead of new host requests. The victim is an
+invalid way if the set has one, and otherwise the next way in round-robin
+order. The way that holds the migrating page, found by tag compare at S3, is
+never chosen. The choice takes account of the write of the operation one stage
+ahead. A valid victim that is mapped and uncompressed is offered to the heat
+unit as a demotion candidate query.
 
-3.4 Heat counters
+3.5 Heat counters
 -----------------
 
 The heat unit holds 4,096 saturating 8-bit counters in 4 banks of 128 words of
@@ -274,24 +356,42 @@ The heat unit holds 4,096 saturating 8-bit counters in 4 banks of 128 words of
    counter = h[11:9]
 
 Each new host request increments its page's counter once, at its first pass
-through S1. Replays do not count. The increment is a read-modify-write through
-a 1R1W macro bank with a latency of 4 cycles (``HEAT_LATENCY``), and the new
-count is reported 4 cycles after the increment is sent. Because a read and
-a write of one word at the same edge return the old word, every read is
-bypassed from the increments still in flight to the same word. One increment
-per cycle to one word is sustained, every cycle, and the heat unit never
-stalls the host.
+through S1. Replays do not count. Each bank has its own four-stage pipeline,
+given below, and takes one operation per cycle, in the order increment, query,
+sweep.
+
+===== ==========================================================================================
+Stage Contents
+===== ==========================================================================================
+1     Hash registered, read address driven to the bank.
+2     Bank read, and the choice of bypass source.
+3     Read data registered and modified.
+4     Result registered. It is written to the bank at the next edge.
+===== ==========================================================================================
+
+A read and a write of one word at the same edge return the old word, so an
+operation uses the youngest result of the three operations ahead of it on the
+same word instead of the read data. One increment per cycle to one word is
+sustained, and a counter saturates at 255. The new count is reported 4 cycles
+after the increment is sent (``HEAT_LATENCY``). Increments never wait and are
+never dropped, and the heat unit never stalls the host.
+
+A demotion candidate query reads the count of a remap victim. Exactly one of
+``query_done`` and ``query_dropped`` follows 4 cycles after it. A query is
+dropped when an increment in the same cycle maps to the same bank, and while
+the counters are cleared after a reset.
 
 When decay is enabled and ``DECAY_PERIOD`` is not 0, a sweep starts every
-``DECAY_PERIOD`` cycles and halves every counter (``counter >> 1``). It visits
-one word per cycle in a cycle where that word's bank has a free read and write
-slot, so a sweep takes at least 512 cycles. A sweep that falls due while the
-previous one is still running starts when that one ends. A decay and an
-increment of one word in flight together apply the decay first, giving
-``(old >> 1) + 1``. No increment is ever lost.
-
-A demotion candidate query reads the count of a remap victim. It is answered
-or dropped within 4 cycles, and it is dropped when no bank read slot is free.
+``DECAY_PERIOD`` cycles and halves all 8 counters of every word. It visits up
+to one word per bank per cycle, so a sweep takes at least 128 cycles. The
+sweep skips a cycle on a bank that an increment or a query takes, or whose
+next word has an operation in stages 1 to 4. A sweep that falls due while one
+runs starts when that one ends, and at most one is kept waiting. Disabling
+decay drops a waiting sweep and restarts the timer from 0, and a running sweep
+finishes. An increment that overlaps the decay of its word is applied after
+it, giving ``(old >> 1) + 1``. The result is ``(old + 1) >> 1`` only when the
+increment finished before the sweep reached the word. After a core reset a
+sweep clears all 4,096 counters, which takes 128 cycles.
 
 4 Ordering rules
 ================
@@ -312,19 +412,23 @@ These rules hold at every instant and are what the protocol models check.
 4. The redirect check at S3 and the engine never decide about one line in
    different cycles. The engine holds back any action on a line (its read from
    memory, its send to the compression engine, its write-out) while a host
-   write to that line is in S3 to S5, and S3 counts an engine action in the
-   same cycle as done.
+   write to that line is in S3 to S6, and S3 counts an engine action in the
+   same cycle as done. During a demotion, a write that waits in replay for its
+   line also holds that line out of the compression stream until it has
+   merged.
 5. A migration becomes active at one edge. Requests for its page that passed
    S3 before that edge leave ahead of the engine's first memory request,
    because host and engine requests share one in-order output queue behind
-   the arbiter and the engine waits until S4 and S5 hold none of them.
-6. The remap entry and the redirect slot switch at the same clock edge. At
-   that edge every other copy of the entry is updated or discarded. Requests
-   in S1 to S4 for that page are sent to replay, and an outstanding table
-   fetch for that page has its response replaced by the new entry. The way
-   that holds the migrating page is never chosen as a victim, and the slot
-   records that way, or that the page is not cached. A fill of the page
-   updates the record, so the switch writes the right way.
+   the arbiter and the engine issues its first line read only 4 cycles after
+   the slot starts, when those requests have been pushed.
+6. The remap entry and the redirect slot switch at the same clock edge, at
+   which the entry update writes the macros in S3. A request for that page in
+   S2 or S4 at that edge goes to replay, and S1 is empty because the update
+   owns the single macro port. Miss status registers of the page, and a fill
+   of the page in S1 or S2, take the new entry, so an outstanding table fetch
+   never installs the old one. The way that holds the migrating page is found
+   by tag compare at S3 and is never chosen as a victim, so the switch writes
+   the way that holds the page, or no way if the page is not cached.
 7. Cached entries are write-through. Every entry change is also written to
    the DRAM table, ahead of any later fetch of that line, so an eviction never
    writes back.
@@ -346,10 +450,14 @@ response ever waits for the compression engine.
 The engine takes its next migration in the order below.
 
 1. The pending manual request (MIGRATE_HI). There is one, and a new write
-   replaces it.
+   replaces it. It is taken only when the engine is idle and holds the
+   destination and release space that the request needs.
 2. A promotion needed by a host request to a compressed page, whatever the
    mode and the count, because that request can be served only after the
-   promotion.
+   promotion. The engine holds one such page at a time. Accesses to other
+   compressed pages wait in replay, re-enter at the next start, stop or
+   switch of a migration, and the first of them to reach S4 after the held
+   page is cleared records its page.
 3. In automatic mode (CTRL bit 0), a promotion candidate. A host access to a
    compressed page whose new count is at least the hot threshold adds the page.
 4. In automatic mode, a demotion candidate. A remap victim that is mapped and
@@ -358,13 +466,14 @@ The engine takes its next migration in the order below.
 
 Each candidate list holds 4 pages. A page already in the list is not added
 again, and a new page is dropped when the list is full. When the engine takes
-a request it reads the page's entry, and it drops a request for a page in the
-wrong state (a demotion of a compressed page, a promotion of an uncompressed
-one). A page with ``mapped`` = 0 counts as uncompressed in the frame equal to
-its page number. A migration starts only with its destination popped from
-its free list and its release queue entries reserved (two for a demotion, one
-for a promotion), and only while ``cmp_abort`` is 0. A promotion that lacks a
-frame or release space is held, and STATUS bit 2 shows it.
+a request it issues exactly one table fetch for the page's entry, and it drops
+a request for a page in the wrong state: a demotion of a compressed or
+unmapped page, or a promotion of an uncompressed one. An unmapped page
+(``mapped`` = 0) therefore cannot be demoted. A migration starts only with
+its destination popped from its free list and its release queue entries
+reserved (two for a demotion, one for a promotion), and only while
+``cmp_abort`` is 0. A promotion that lacks a frame or release space is held,
+and STATUS bit 2 shows it.
 
 5.2 Demotion
 ------------
@@ -386,49 +495,64 @@ While a demotion runs, every host write to P is written to F, so F stays
 complete. A write also merges into page A if its line has arrived, and waits
 in replay while its line's read is in flight, so page A never misses it. A
 read of an arrived line is served from page A, and any other read is sent to
-F. A write to a line already sent to the compression engine cancels the
-demotion. A cancel keeps feeding the engine to ``cmp_tx_last``, discards its
+F. A write that waits in replay for its line holds that line out of the
+compression stream until it has merged. A write to a line already sent to the
+compression engine cancels the demotion, and the slot is deactivated at the
+same edge. A cancel keeps feeding the engine to ``cmp_tx_last``, discards its
 output to ``cmp_rx_last``, writes nothing to R and releases R.
+
+The stream is sent in line order, so host writes that keep arriving at one
+line of P can hold the stream back for as long as they continue. This is a
+known weakness (section 13).
 
 5.3 Promotion
 -------------
 
 A promotion of page P from run R of *n* chunks into frame F reads the 4\ *n*
 lines of R into page A, streams its 8\ *n* beats for decompression, and
-collects the 128 output beats in page B. Page B serves redirected reads and
-takes merged writes. Each line of page B is written out to F as soon as it is
-complete, and the switch follows the last write-out request. While the
-promotion runs, reads of lines in page B are served from it, and writes to
-them merge into page B and also go to F with their byte enables. Requests to
-lines not yet in page B wait in replay. An output of other than 128 beats
-fails the promotion. The entry is then left unchanged, F is released and
-STATUS bit 6 is set.
+collects the 128 output beats in page B. Each line of page B is written out to
+F as soon as it is complete, and the switch follows the last write-out
+request. Page B serves a line as soon as it has arrived, before the length of
+the output is known. While the promotion runs, reads of lines in page B are
+served from it, and writes to them merge into page B and also go to F with
+their byte enables. Requests to lines not yet in page B wait in replay. A
+write to a line whose write-out has read page B but not yet entered the output
+queue waits in replay until it has.
+
+An output of other than 128 beats fails the promotion. The entry is then left
+unchanged, F is released and STATUS bit 6 is set. Host writes that had already
+merged into page B and gone to F are lost with F, because the entry still
+names R. This is a known weakness (section 13).
 
 A host access to a compressed page cancels a running demotion that has not
-begun writing its run, but only when a free frame and a release entry are
-available for the promotion it needs. Otherwise the demotion goes on and the
+begun writing its run, but only when a free frame and at least two free
+release entries are available. Otherwise the demotion goes on and the
 promotion follows it.
 
 5.4 Switch
 ----------
 
-The remap entry and the redirect slot change at one edge (rule 6), and the
-write-through of the table line enters the output queue at the same
-time. A completed migration posts its release entries (section 5.6) and
-increments MIGRATION_COUNT.
+The remap entry and the redirect slot change at one edge (rule 6). The table
+write leaves S4 in the next cycle and enters the output queue. The release
+entries of a completed migration (section 5.6) are pushed in the one or two
+cycles after the switch edge, at the time the table write enters the output
+queue, and MIGRATION_COUNT is incremented after the last of them. Software can
+therefore read a release entry before the table write has transferred on
+``mem_req``. A migration whose cancel arrives before its entry update reaches
+S3 is abandoned.
 
 5.5 Sharing the buffer and the memory channel
 ---------------------------------------------
 
-Host accesses to the page buffer for the migrating page (a served read, or the
-read and write of a merge) are spaced at least four cycles apart, counted at
-S3. A closer one goes to replay. Replays of the migrating page re-enter at a
-fixed phase of the four-cycle pattern, so a replay cannot miss its slot
-forever. The engine is guaranteed two of every four buffer edges and may use
-any edge the host does not. Where host and engine both have a memory request
-ready, the arbiter alternates between them, so the engine has every other
-slot. A page therefore migrates under full host load, and the bench reports
-the time with and without traffic.
+A phase counter counts 0 to 3 while a slot is active. A host access to the
+buffer for the migrating page reads the buffer only in S5 at phase 0, and a
+merge writes it in S6 at phase 1. The engine always has phases 2 and 3, and
+also phases 0 and 1 when the host does not use them. During a migration every
+replay issues so that it reaches S4 at phase 3. A request that reaches S4 at
+another phase and needs the buffer goes to replay. Where host and engine both
+have a memory request ready, the credit leaves the engine every other slot
+(section 3.3). A page therefore migrates under full host load, and the
+testbench reports the time with and without traffic.
 
 5.6 Free lists and release queue
 --------------------------------
@@ -502,51 +626,68 @@ footprints together.
    width     = sqrt(core area / 1.25)
    height    = 1.25 * width
 
-The first estimate of the standard-cell area is 12,000 um\ :sup:`2` (48,000
-cells at about 0.25 um\ :sup:`2` each). The trial synthesis replaces that
-estimate, and the outline is frozen at RTL freeze. The resulting sizes are
-listed below.
+The first estimate of the standard-cell area was 12,000 um\ :sup:`2` (48,000
+cells at about 0.25 um\ :sup:`2` each). The trial synthesis at ``REPLAY_DEPTH``
+= 12 (section 11) replaced it with 12,100.6 um\ :sup:`2`, every flop counted as
+its scan twin. The width and height are then rounded to the placement grid of
+0.432 um by 2.16 um, keeping the aspect ratio within 0.5% and the area nearest
+the target. The core lies 2.16 um inside the die on every side. The outline is
+frozen with the RTL. The sizes are listed below.
 
-============================== ==================== ============ =============== ========== ===========
-Basis                          Standard cells (um2) Macros (um2) Core area (um2) Width (um) Height (um)
-============================== ==================== ============ =============== ========== ===========
-First estimate                 12,000               11,657       43,810          187.2      234.0
-Trial synthesis (to be filled) pending              11,657       pending         pending    pending
-============================== ==================== ============ =============== ========== ===========
+=============== ==================== ============ =============== ========== =========== ===========
+Basis           Standard cells (um2) Macros (um2) Core area (um2) Width (um) Height (um) Utilization
+=============== ==================== ============ =============== ========== =========== ===========
+First estimate  12,000               11,657       43,810          187.2      234.0       54%
+Trial synthesis 12,100.6             11,657.2     43,996          187.6      234.5       54%
+On the grid     12,100.6             11,657.2     44,142.2        187.488    235.440     53.82%
+=============== ==================== ============ =============== ========== =========== ===========
 
-Every placement below is anchored to an edge or to the centre of the core and
-is recomputed from the frozen outline. The figures use the first estimate.
+The core on the grid has an aspect ratio of 1.256, and the die is 191.808 um
+by 239.760 um. After placement the block holds 76,945 standard cells, tap
+cells included.
 
 7.2 Macro placement
 -------------------
 
 The 512-bit host and memory buses cross the block from west to east through a
 middle band, so the macros sit along the north and south edges. ASAP7 macro
-pins are all at one edge of the macro, so each cluster pairs mirrored macros
-with their pin edges facing a common channel. The placement is given below,
-with *x* and *y* the lower-left corner of each group in the core.
+pins are all on the left edge of the macro. In the remap ways each tag macro is
+mirrored to face its entry macro across the way's compare channel. The heat
+and buffer macros are not mirrored, so every one of their pin edges faces west.
+The placement is given below, with *x* and *y* the lower-left corner of each
+group in core coordinates.
 
 =========== ============== ============ =========== ================================================
 Group       Macros         Size (um)    x, y (um)   Arrangement
 =========== ============== ============ =========== ================================================
-Remap row   4 tag, 4 entry 157.2 x 42.0 15.0, 2.0   Along the south edge in way order. In each way
+Remap row   4 tag, 4 entry 157.1 x 42.0 15.1, 0.0   Along the south edge in way order. In each way
                                                     the tag macro is mirrored (pins east) and faces
                                                     its entry macro (pins west) across an 8 um
-                                                    channel that holds the way's compare. A 14.6 um
-                                                    gap between ways 1 and 2 carries the clock and
-                                                    register port entry. Neighbouring ways stand 4
-                                                    um apart, back to back.
+                                                    channel that holds the way's compare. Ways 0
+                                                    and 1, and ways 2 and 3, abut on their pinless
+                                                    sides. A 22.6 um gap between ways 1 and 2
+                                                    carries the clock and register port entry.
 
-Page buffer 4 buffer       86.5 x 93.6  85.7, 138.4 A 2 x 2 cluster in the north-east, below the
-                                                    compression engine pins. Page A is the upper row
-                                                    and page B the lower. The low halves are
-                                                    mirrored, so all four pin edges face one 20 um
-                                                    vertical channel.
+Page buffer 4 buffer       96.3 x 96.5  76.0, 138.2 A 2 x 2 cluster north of centre toward the east,
+                                                    below the compression engine pins. Page A is
+                                                    the upper row and page B the lower, with the
+                                                    low halves in the left column. The left column
+                                                    faces the logic to its west, and the right
+                                                    column faces a 30 um channel of its own.
 
-Heat banks  4 regfile      26.7 x 67.2  15.0, 164.8 A 2 x 2 cluster in the north-west. The west
-                                                    column is mirrored, so the pins face a 10 um
-                                                    channel.
+Heat banks  4 regfile      33.0 x 70.3  31.1, 164.2 A 2 x 2 cluster in the north-west, banks 0 and 1
+                                                    in the upper row. The left column stands 16 um
+                                                    east of the west keep-out and faces that gap,
+                                                    and the right column faces a 16 um channel of
+                                                    its own.
 =========== ============== ============ =========== ================================================
+
+The first floorplan mirrored the low halves of the buffer and the west column of the heat
+banks, so that two pin edges shared each channel. In the routing trial (run
+record "Run 02", section 3) that left 762 pin-access violations, 620 of them on
+M4, because two facing buffer edges of 522 pins in 46.8 um put two pins on
+most M4 tracks of the channel. No pin edge of these clusters now faces
+another.
 
 7.3 Sizes and margins
 ---------------------
@@ -558,32 +699,36 @@ Size                         Derivation
 ============================ =======================================================================
 West and east margins, 15 um No macro comes within 15 um of the west or east edge. Each edge holds
                              about 1,175 port registers, 428 um2 of scan flops, which fill about 3
-                             um of the 234 um edge at 60% density. The rest holds the buffer trees
+                             um of the 235 um edge at 60% density. The rest holds the buffer trees
                              of the ready inputs and the pin escape, and keeps each port register
                              within a short wire of its pin.
 
 Remap way channel, 8 um      Holds one way's 34-bit tag compare and entry-select registers, about
                              200 cells beside 42 um of macro edge.
 
-Centre gap, 14.6 um          The rest of the 187.2 um width after the two 15 um margins, the four
-                             ways of 33.65 um and the two 4 um gaps between neighbouring ways.
+Centre gap, 22.6 um          The rest of the 187.5 um width after the two 15 um margins and the four
+                             ways of 33.65 um, after rounding each macro to the site grid. It must
+                             hold the 10 um clock and register port entry and its halo.
 
-Buffer channel, 20 um        Holds the read-data registers and write-data selection of the four
-                             buffer macros (about 2,048 bits, 750 um2) and the 520 compression port
-                             registers (190 um2). About 940 um2 at 50% density needs 1,870 um2,
-                             which is 20 um by the cluster's 93.6 um height.
+Buffer channel, 30 um        Holds the read-data and write-data registers of the two high-half
+                             macros (about 1,040 bits, 380 um2) and the 520 compression port
+                             registers (190 um2). About 570 um2 at 50% density takes 12 um of the
+                             96.5 um height. The other 18 um is left for the escape of the 1,044
+                             pins on one edge, whose wires turn onto M5 and M6 to leave the channel.
 
-Heat channel, 10 um          Holds the bank-side read and write registers and the bypass of the four
-                             banks, about 400 um2 at 60% density over the 67.2 um height.
+Heat channels, 16 um         Each holds the read, write and bypass registers of the two banks whose
+                             pins face it, about 200 um2 at 60% density over the 70.3 um height,
+                             which takes 5 um. The rest is the escape of the 422 pins on its edge.
 
-Middle band, 94.4 um         Between the remap row (top at 44.0 um) and the buffer cluster (bottom
-                             at 138.4 um). At least 1,100 data bits cross it from west to east (576
+Middle band, 96.2 um         Between the remap row (top at 42.0 um) and the buffer cluster (bottom
+                             at 138.2 um). At least 1,100 data bits cross it from west to east (576
                              of host write data and byte enables, 529 of memory response). The band
-                             offers 1,960 M4 tracks and 1,470 M6 tracks, so these use about a third
-                             of its horizontal capacity.
+                             offers about 2,000 M4 tracks and 1,500 M6 tracks, so these use about a
+                             third of its horizontal capacity.
 
-Edge clearance, 2 um         The remap row stands 2 um above the south edge and the north clusters 2
-                             um below the north edge, which is the power grid's macro halo.
+North and south edges        The remap row stands on the south core edge, and the north clusters
+                             end less than 1 um below the north core edge, on the row grid. The
+                             core itself lies 2.16 um inside the die.
 ============================ =======================================================================
 
 Rows in the 8 um way channels are shorter than the usual tap spacing, so the
@@ -609,7 +754,7 @@ North compression engine and ``cmp_abort`` 520   M5 and M7, above the buffer clu
 South register port, clocks, resets, scan  154   M5, centred on the centre gap
 ===== ==================================== ===== ===========================================
 
-On the west and east edges each layer carries about 590 pins over 234 um, one
+On the west and east edges each layer carries about 590 pins over 235 um, one
 every 0.4 um, which is every eighth M4 track and every sixth M6 track. The
 macros block only M1 to M4, so wires may cross them on M5 and M7 (vertical) and
 on M6 (horizontal). Signals use M1 to M7. M8 and M9 belong to the chip's grid.
@@ -621,7 +766,7 @@ on M6 (horizontal). Signals use M1 to M7. M8 and M9 belong to the chip's grid.
 ------------------
 
 The clock enters at the south centre. A trunk on M6 and M7 with large buffers
-carries it about 117 um to the root at the core centre. One clock gate for each
+carries it about 118 um to the root at the core centre. One clock gate for each
 unit sits near the root, and register banks below it are gated by their
 enables. An idle block therefore stops its clock at the unit gates, which the
 idle power limit of 15% of full load needs. Branches that run to the far
@@ -634,12 +779,12 @@ arrives while a unit is idle is still seen.
 -------------------
 
 The insertion delay is budgeted by level below. The farthest sink is about
-211 um from the root (93.6 um across and 117 um down).
+211 um from the root (93.7 um across and 117.7 um down).
 
 ============ =========== ===================================================
 Level        Budget (ps) Contents
 ============ =========== ===================================================
-Trunk        60          south centre to the root, about 117 um on M6 and M7
+Trunk        60          south centre to the root, about 118 um on M6 and M7
 Distribution 150         root to the branch points of each region
 Clock gate   60          one unit gate or one bank gate
 Leaves       40          last buffer level to the flops and macro clock pins
@@ -689,6 +834,8 @@ swapped in after the floorplan and stitched into 32 chains by location after
 the first global placement. Chain 31 holds the ``reg_clk`` domain and chains 0
 to 30 the ``clk`` domain, so no chain crosses clocks. No chain ends on a
 synchronizer's first stage. Chains 0 to 30 are balanced to within one flop.
+At ``REPLAY_DEPTH`` = 12 the block has 20,527 scan flops, so chains 0 to 30
+hold 659 or 660 flops each and chain 31 holds 82.
 ``scan_in[31:0]`` is unused and ``scan_out[31:0]`` is driven 0 in the RTL, and
 both are connected when the chains are stitched. Shift runs at 100 MHz on both
 clocks. ``scan_en`` gets its own buffer tree.
@@ -721,8 +868,32 @@ tree. That tree and the flop's setup must fit the usable delay of its
 interface, 510 ps on the memory side. No valid output depends on any ready
 input, so no path runs from an input pin to an output pin.
 
-The replay queue depth is the size parameter. It is set after the trial
-synthesis, within 8 to 24, to bring the cell count nearest 48,000.
+The replay queue depth is the size parameter, accepted from 8 to 24. It was
+to be set after the trial synthesis to bring the cell count nearest 48,000
+while the testbench passes. The first synthesis at depth 16, with no inferred
+clock gates, gave 118,789 cells, 31,147 registers and 17,333 um\ :sup:`2` of
+standard cells, because every register with a load enable became a flop, an
+inverter and a multiplexer. Clock gates are now inferred for those banks. The
+figures by depth are given below. The area includes 11,384 um\ :sup:`2` of
+macro Liberty area, and the testbench column covers every run at that depth.
+
+=================== ======== ========= ========== ======== =================================
+Depth               Cells    Registers Area (um2) Hit GB/s Testbench
+=================== ======== ========= ========== ======== =================================
+16, no clock gates  98,415   23,519    25,572     51.20    every run passes
+16                  66,572   23,519    23,553     51.20    every run passes
+12                  58,761   20,535    21,988     51.20    every run passes
+10                  n/a      n/a       n/a        51.20    ``random`` seed 1 deadlocks
+8                   51,246   17,549    20,483     47.24    ``workload`` short, ``reset_core``
+                                                           fails
+=================== ======== ========= ========== ======== =================================
+
+Depth 10 was simulated but not synthesized. Depth 8 comes nearest 48,000 but cannot hold the host at one request per
+cycle, because a write keeps its replay entry until its data has left.
+``REPLAY_DEPTH`` is therefore 12, the smallest depth at which every run passes
+and hits reach 51.2 GB/s, with 6 miss status registers. The faults at depths 10
+and 8 are open (section 13). The placed block at 1.25 ns shows a setup WNS of
++40.7 ps and a TNS of 0 at the slow corner, an estimate with ideal clocks.
 
 12 Verification
 ===============
@@ -737,8 +908,10 @@ ownership, data, order and deadlock. The first works at the level of messages
 message that a state does not expect is an error. The second steps the
 pipeline S0 to S5 cycle by cycle with the replay queue, the miss status
 registers and the migration slot, and only the stalls and bypasses stated
-here. Each runs in under five minutes, and every counterexample becomes a
-bench test.
+here. Each runs in under five minutes. The decisions the models rest on, their
+findings and the testbench tests made from them are given in TRM Protocol
+Models, sections 4 and 5. Where a model assumes something that the RTL does
+not do, the difference is listed in section 13.
 
 12.2 Testbench
 --------------
@@ -747,9 +920,10 @@ The self-checking testbench ``trm_tb`` is written from this specification and
 the interface specification, and uses the reference model as its scoreboard.
 Its memory model answers with random latency, keeps the order of requests to
 one line and reorders across lines. It drives ``mem_req_ready`` and
-``mem_wr_ready`` independently. Its compression model gives an output length
-that depends on the data, longer than 128 beats for incompressible data. It is
-not reset by ``rst_n``, and it obeys ``cmp_abort``. A run is chosen by
+``mem_wr_ready`` independently, and drops an unpaired write half at each core
+reset (section 2.4). Its compression model gives an output length that
+depends on the data, longer than 128 beats for incompressible data. It is not
+reset by ``rst_n``, and it obeys ``cmp_abort``. A run is chosen by
 ``+test=NAME`` (and ``+seed=N``), ends with ``BENCH PASS`` and has a watchdog.
 All runs together take under 40 s in Verilator. The runs are listed below.
 
@@ -766,18 +940,24 @@ Run                    Contents
 ``migrate_quiet``      Each migration direction with no other traffic. Prints ``FIGURE
                        migration_cycles``.
 
-``migrate_loaded``     Each direction under full host load, with partial writes to the migrating
-                       page. Prints ``FIGURE migration_loaded_cycles``.
+``migrate_loaded``     Each direction under full host load, with writes to the migrating page up to
+                       the start of the demotion and misses to its set. Prints ``FIGURE
+                       migration_loaded_cycles``.
 
-``merge_cancel``       Merges, cancels, an overrun and a failed promotion, with an empty frame list.
+``merge_cancel``       Merges, a cancel by a write, an overrun, a chunk-limit abandon, close partial
+                       writes to one line of page B during a promotion, and a table fetch held
+                       across a switch with an empty frame list.
 
-``reset_core``         ``rst_n`` alone in mid-traffic and mid-migration, with an access in the first
-                       cycle after the block is ready.
+``reset_core``         ``rst_n`` alone, twice in mid-traffic and mid-migration, with table fetches
+                       and host reads held at memory across the reset and an access at the first
+                       edge at which the block is ready.
 
 ``reset_reg``          ``reg_rst_n`` alone during register accesses and core traffic, with an access
                        in the first cycle after it ends.
 
-``regs``               Every register, the free lists, the release queue and manual migrations.
+``regs``               Every register, the counters, the free lists, the release queue, manual
+                       migrations, held and failed promotions, and a demotion cancelled by a
+                       promotion.
 
 ``backpressure``       Random ready patterns on every output channel, independent on the two memory
                        write channels.
@@ -790,29 +970,68 @@ Run                    Contents
 
 A scan shift simulation runs a pattern through every chain of the stitched
 netlist. A four-state simulation checks that no control output is unknown
-after reset. The synthesized and placed netlists are proved equivalent to the
-RTL. The insertion delay at the SRAM clock pins, the hit latency, the migration
-time and the idle-to-full-load power ratio are measured against the targets.
+after reset. It starts the epoch module alone from a random two-state value
+(section 2.6). The synthesized and placed netlists are proved equivalent to
+the RTL. The insertion delay at the SRAM clock pins, the hit latency, the
+migration time and the idle-to-full-load power ratio are measured against the
+targets.
 
 13 Open items
 =============
 
-The items below are to be settled from the trial synthesis and the RTL.
+13.1 Known weaknesses of the RTL
+--------------------------------
 
-- Trial synthesis figures. The standard-cell area, the core size of
-  section 7.1 and the chosen ``REPLAY_DEPTH`` with its cell count.
-- Queue depths. The output queue and the host response queue.
-- Buffer phase alignment. Which two of every four buffer edges the host uses,
-  and the phase at which replays of the migrating page re-enter (section 5.5).
-- Scan chain lengths. The flop count of each chain after stitching.
-- Demanded promotions. How more than one compressed page waiting in replay is
-  recorded, and in which order they are promoted (section 5.1).
-- Unpaired memory write at a core reset. Because a write's request and data
-  transfer independently, a core reset can close the memory ports after one
-  half of a write has transferred and not the other. The front end would then
-  pair the next write's data with the wrong request. The rule that completes
-  or cancels such a write is open.
-- Host response queue at a core reset. Section 2.4 discards responses held
-  inside the block. This is to be confirmed against the host interface RTL.
-- Protocol models. What the two models leave out, and what they found.
-- Core to die margin of the outline.
+The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
+
+- Failed promotion. A promotion whose engine output is not 128 beats loses
+  the host writes that had merged into page B and gone to the new frame,
+  because the frame is released and the entry still names the run
+  (section 5.3).
+- Demotion held by writes. Host writes that keep arriving at one line of a
+  demoting page hold that line, and so the whole in-order stream, for as long
+  as they continue (section 5.2).
+- Replay depth. At ``REPLAY_DEPTH`` = 10 the ``random`` run with seed 1
+  deadlocks, and at 8 the ``reset_core`` run fails. Both depths are within the
+  accepted range. Every run passes at 12, the chosen depth.
+- Migration time. A page migrates in 291 cycles (demotion) and 379 cycles
+  (promotion) with no other traffic, and in 448 cycles under full host load,
+  against the target of about 200.
+
+13.2 Differences between the protocol models and the RTL
+--------------------------------------------------------
+
+The models rest on decisions (TRM Protocol Models, section 4) of which the RTL
+implements some differently. Their results do not cover the RTL where it
+differs, and each difference is listed below with the model test that would
+show its effect on the RTL.
+
+- Split write at a core reset (model decision D17). The message model's third
+  scope lets the block keep offering the missing half of a split write. The
+  RTL closes both memory channels with every other port and keeps no pairing
+  state, and the integration rule of section 2.4 clears the half at the front
+  end. Model test T14 in its changed form shows it.
+- Serving page B (model decision D13). The models serve page B only after a
+  good ``cmp_rx_last``. The RTL serves each line as it arrives, which leads to
+  the failed-promotion weakness of section 13.1. Model test T10 shows it.
+- Release entries (model decision D18). The models post a migration's release
+  entries when its table write has transferred on ``mem_req``. The RTL pushes
+  them in the cycles after the switch, when the table write enters the output
+  queue (section 5.4). If a core reset falls between the two, software can
+  have read a freed frame or run that the table in DRAM still names. Model
+  test T15 shows it.
+- Way record (model decision D8). The pipeline model records the migrating
+  page's way in the slot and updates it on a fill. The RTL finds the way by
+  tag compare at S3 instead (rule 6). Model test T6 checks the outcome.
+- Start wait (rule 5). The models find that rule 5 adds nothing once rule 4
+  holds. The RTL keeps it as a wait of 4 cycles before the first line read,
+  which is safe and costs 4 cycles of every migration.
+
+13.3 Other open items
+---------------------
+
+- Core to die margin. The 2.16 um between core and die is the floorplan's
+  own choice and is to be agreed with the chip top level.
+- Routing on the current floorplan. The heat and buffer placement of
+  section 7.2 has not yet been routed, so its channel widths are not yet
+  confirmed by a routing run.
