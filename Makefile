@@ -1,0 +1,182 @@
+# ------------------------------------------------------------------------------
+# Makefile : build, layout and checks of trm
+# ------------------------------------------------------------------------------
+# Every output lies under BUILD. A stage is redone when the content of its
+# inputs changes: each stage has a stamp file holding the hashes of its inputs,
+# and the stamp is rewritten (and so becomes newer) only when they differ.
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD       ?= build
+TRM         := $(BUILD)/trm
+
+include tools/tools.mk
+include tools/checks-tools.mk
+include scripts/checks.mk
+
+design_key   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))$(1)))')
+TOP         ?= trm
+RTL_FILES   ?= $(call design_key,["files"])
+BENCH_TOP   ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES ?= $(call design_key,["bench"]["files"])
+BENCH_INC   ?= $(call design_key,["bench"]["inc"])
+FUNC_SDC    := constraints/trm_func.sdc
+SHIFT_SDC   := constraints/trm_shift.sdc
+
+LAYOUT_DIR  := $(TRM)/layout
+RESULTS     := $(LAYOUT_DIR)/results/asap7/trm/base
+NETLIST     := $(TRM)/synth/$(TOP).v
+PLACED_DEF  := $(RESULTS)/3_place.def
+FLOOR_DEF   := $(RESULTS)/2_floorplan.def
+
+# $(call stamp,FILE,INPUTS): FILE holds the hashes of INPUTS, renewed on change.
+define stamp
+mkdir -p $(dir $(1))
+sha256sum $(2) > $(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: all synth floorplan place place-report cts route final eco sim model equiv early \
+        check-floorplan check-floorplan-selftest ci signoff clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+$(TRM)/synth.sha: FORCE
+	@$(call stamp,$@,$(SYNTH_INPUTS))
+
+$(NETLIST): $(TRM)/synth.sha
+	$(call synthesize,$(TOP),$(RTL_FILES),$(FUNC_SDC),$(TRM)/synth)
+
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/config.mk flow/sdc_check.tcl flow/outline.tcl \
+                    flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/macro_check.tcl \
+                    flow/pdn.tcl flow/pdn_check.tcl tools/tools.mk
+PLACE_INPUTS     := $(TRM)/floorplan.sha flow/scan_stitch.tcl flow/place_check.tcl
+CTS_INPUTS       := $(TRM)/place.sha flow/cts.tcl flow/post_cts.tcl flow/reports.tcl
+ROUTE_INPUTS     := $(TRM)/cts.sha flow/global_route.tcl
+FINAL_INPUTS     := $(TRM)/route.sha flow/final_report.tcl
+ECO_INPUTS       := $(TRM)/final.sha flow/eco.tcl
+
+# Stages after placement run at a fixed thread count, so that they repeat.
+LAYOUT_THREADS   := 6
+$(TRM)/cts.done $(TRM)/route.done $(TRM)/final.done $(TRM)/eco.done: private THREADS = $(LAYOUT_THREADS)
+
+$(TRM)/floorplan.sha: $(NETLIST) FORCE
+	@$(call stamp,$@,$(FLOORPLAN_INPUTS))
+$(TRM)/place.sha: $(TRM)/floorplan.sha FORCE
+	@$(call stamp,$@,$(PLACE_INPUTS))
+$(TRM)/cts.sha: $(TRM)/place.sha FORCE
+	@$(call stamp,$@,$(CTS_INPUTS))
+$(TRM)/route.sha: $(TRM)/cts.sha FORCE
+	@$(call stamp,$@,$(ROUTE_INPUTS))
+$(TRM)/final.sha: $(TRM)/route.sha FORCE
+	@$(call stamp,$@,$(FINAL_INPUTS))
+$(TRM)/eco.sha: $(TRM)/final.sha FORCE
+	@$(call stamp,$@,$(ECO_INPUTS))
+
+$(TRM)/floorplan.done: $(TRM)/floorplan.sha
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),do-yosys do-1_synth do-floorplan) > $(TRM)/floorplan.log 2>&1 \
+	    || { grep -E 'Error|error' $(TRM)/floorplan.log | tail -5; exit 1; }
+	grep -E '^(outline|scan_swap|macro_check):' $(TRM)/floorplan.log
+	touch $@
+$(TRM)/place.done: $(TRM)/place.sha $(TRM)/floorplan.done
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),do-place) > $(TRM)/place.log 2>&1 \
+	    || { grep -E 'Error|error' $(TRM)/place.log | tail -5; exit 1; }
+	touch $@
+$(TRM)/cts.done: $(TRM)/cts.sha $(TRM)/place.done
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),do-cts) > $(TRM)/cts.log 2>&1 \
+	    || { grep -E 'Error|error' $(TRM)/cts.log | tail -5; exit 1; }
+	touch $@
+$(TRM)/route.done: $(TRM)/route.sha $(TRM)/cts.done
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),do-route) > $(TRM)/route.log 2>&1 \
+	    || { grep -E 'Error|error' $(TRM)/route.log | tail -5; exit 1; }
+	$(call layout_def,$(RESULTS)/5_route.odb,$(RESULTS)/5_route.def)
+	touch $@
+$(TRM)/final.done: $(TRM)/final.sha $(TRM)/route.done
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),do-final do-gds) > $(TRM)/final.log 2>&1 \
+	    || { grep -E 'Error|error' $(TRM)/final.log | tail -5; exit 1; }
+	$(call layout_def,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def)
+	touch $@
+$(TRM)/eco.done: $(TRM)/eco.sha $(TRM)/final.done
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco) \
+	    > $(TRM)/eco.log 2>&1 || { grep -E 'Error|error' $(TRM)/eco.log | tail -5; exit 1; }
+	touch $@
+
+floorplan: $(TRM)/floorplan.done
+place:     $(TRM)/place.done
+cts:       $(TRM)/cts.done
+route:     $(TRM)/route.done
+final:     $(TRM)/final.done
+eco:       $(TRM)/eco.done
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+equiv: $(TRM)/place.done
+	$(call equivalence,$(TOP),$(RTL_FILES),$(RESULTS)/3_place.odb,$(TRM)/synth/stages,$(TRM)/equiv)
+
+early: $(TRM)/place.done
+	signoff run signoff/trm.toml --early $(PLACED_DEF)
+
+CHECK_FLOORPLAN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(TRM)/place.done
+	FLOORPLAN_DEF=$(FLOOR_DEF) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+
+# The check must fail on a layout that breaks the floorplan targets.
+check-floorplan-selftest:
+	@if FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def \
+	    FLOW_CONFIG=tests/cases/floorplan_bad.mk $(CHECK_FLOORPLAN); then \
+	    echo "check_floorplan passed a bad layout"; exit 1; \
+	else \
+	    echo "check_floorplan failed the bad layout, as it must"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Simulation and models
+# ------------------------------------------------------------------------------
+SIM_DIR   := $(TRM)/sim
+PLUSARGS  := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", "%20") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(SIM_DIR)/$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_DIR)
+	$(call verilate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),$(BENCH_INC),$(SIM_DIR))
+
+place-report: $(TRM)/place.done
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_report) \
+	    > $(TRM)/place_report.log 2>&1 || { tail -20 $(TRM)/place_report.log; exit 1; }
+	grep -E '^(placed|core) ' $(TRM)/place_report.log
+
+sim: $(SIM_DIR)/$(BENCH_TOP)
+	@failed=0; \
+	for run in $(PLUSARGS); do \
+	    args=$${run//%20/ }; \
+	    log=$(SIM_DIR)/$$(echo $$args | tr -c 'A-Za-z0-9=\n' '_').log; \
+	    $(SIM_DIR)/$(BENCH_TOP) $$args +period_ns=1.25 > $$log 2>&1 || true; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$args"; \
+	    else echo "FAIL  $$args ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+model:
+	$(MAKE) -C model
+
+# ------------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------------------
+ci:
+	bash .ci/run
+
+signoff: final
+	signoff run signoff/trm.toml
+	$(MAKE) checks
+
+clean:
+	rm -rf $(TRM)
