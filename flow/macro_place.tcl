@@ -10,10 +10,13 @@
 # to the port registers. Every macro pin is on the left edge of its LEF view,
 # so a mirrored (MY) macro faces right.
 #
-# The heat and buffer clusters are not mirrored: every pin edge faces west,
-# so the left column faces the logic and the right column faces the channel
-# between the columns. Facing pin edges put two pins on most M4 tracks of a
-# 20 um channel, and the routed trial left 762 pin-access violations there.
+# In the heat and buffer clusters all four pin edges face one way, so each
+# pin edge has a channel of its own: facing edges put two pins on most M4
+# tracks of a shared channel, and the routed trial left 762 pin-access
+# violations there. The buffer macros face west. The heat banks are mirrored
+# and face east, because their pins then lie between M5 tracks: with the pins
+# on the tracks (R0 at this placement grid) the router left 1,345 violations
+# at their edges, all of them within 0.1 um of the pins.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -91,14 +94,14 @@ for {set way 0} {$way < 4} {incr way} {
 # Heat counter banks, north-west
 # ------------------------------------------------------------------------------
 lassign [macro_size fakeregfile_128x64] heat_w heat_h
-set left  [expr {$core_x0 + $keepout + $heat_channel}]
+set left  [expr {$core_x0 + $keepout}]
 set right [expr {$left + $heat_w + $heat_channel}]
 set upper [expr {$core_y1 - $heat_h}]
 set lower [expr {$upper - $heat_h - $row_gap}]
-put_macro [find_macro fakeregfile_128x64 *bank0*] $left  $upper R0
-put_macro [find_macro fakeregfile_128x64 *bank1*] $right $upper R0
-put_macro [find_macro fakeregfile_128x64 *bank2*] $left  $lower R0
-put_macro [find_macro fakeregfile_128x64 *bank3*] $right $lower R0
+put_macro [find_macro fakeregfile_128x64 *bank0*] $left  $upper MY
+put_macro [find_macro fakeregfile_128x64 *bank1*] $right $upper MY
+put_macro [find_macro fakeregfile_128x64 *bank2*] $left  $lower MY
+put_macro [find_macro fakeregfile_128x64 *bank3*] $right $lower MY
 
 # ------------------------------------------------------------------------------
 # Page buffer, north of centre toward the east
@@ -122,3 +125,4 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+

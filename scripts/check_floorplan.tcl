@@ -30,7 +30,7 @@ set pin_plan {
 set macro_plan {
     {fakeram7_256x34    *tag_way*  MY}
     {fakeram_256x64     *entry_way* R0}
-    {fakeregfile_128x64 *bank*     R0}
+    {fakeregfile_128x64 *bank*     MY}
     {fakeram7_64x256    *buf_*     R0}
 }
 
