@@ -92,3 +92,5 @@ reason = "in test mode the synchronized resets follow their pins, which the test
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
