@@ -35,8 +35,12 @@ puts "cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
 # ------------------------------------------------------------------------------
 # Unit clock gates at the root
 # ------------------------------------------------------------------------------
-# Every clock gate driven straight from a clock port is a unit gate. They
-# stand in a row of pairs around the core centre, where the trunk ends.
+# The unit gates are the RTL's own, one in each unit wrapper. They stand in a
+# row of pairs around the core centre, where the trunk ends. Gates that
+# synthesis inferred for banks fed straight from the clock port stay where
+# the placer put them, beside their flops: in the first routed run all 422
+# gates on the port net were taken for unit gates and pulled to the root,
+# which stretched every branch below them to 463 ps of insertion delay.
 set core   [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -47,7 +51,7 @@ set unit_gates {}
 foreach port {clk} {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         set name [[$iterm getInst] getName]
-        if {[get_property [get_cells $name] is_clock_gate]} {
+        if {[string match *u_unit_gate* $name] && [get_property [get_cells $name] is_clock_gate]} {
             lappend unit_gates $name
         }
     }
