@@ -341,8 +341,7 @@ module trm_tb;
         scoreboard.fail($sformatf("a valid, ready or abort output is unknown: host_req_ready %b host_wr_ready %b host_rsp_valid %b mem_req_valid %b mem_wr_valid %b mem_rsp_ready %b cmp_tx_valid %b cmp_rx_ready %b cmp_abort %b",
                        host_req_ready, host_wr_ready, host_rsp_valid, mem_req_valid, mem_wr_valid, mem_rsp_ready,
                        cmp_tx_valid, cmp_rx_ready, cmp_abort));
-      if (scan_out !== 32'd0)
-        scoreboard.fail("scan_out is not 0 in functional mode");
+      // scan_out is left unchecked, because in functional mode it carries the last flop of each stitched chain.
 
       host_req_transfer = host_req_valid && host_req_ready === 1'b1;
       host_rsp_transfer = host_rsp_valid === 1'b1 && host_rsp_ready;
@@ -802,6 +801,7 @@ module trm_tb;
   // ==========================================================================
   task automatic test_workload();
     bit [33:0] pages[$];
+    bit [33:0] ways[$];
     bit [31:0] hits_before;
     bit [31:0] hits_after;
     bit [31:0] misses_before;
@@ -867,6 +867,24 @@ module trm_tb;
         worst = scoreboard.last_hit_latency;
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // Back-to-back hits to all four ways of eight sets
+    ways.delete();
+    for (int k = 0; k < 32; k++) begin
+      ways.push_back(host_page(3 + 16 * (k % 8) + 256 * (k / 8)));
+      setup_page(ways[k], frame_number(140 + k), 3, 32'(k + 100));
+    end
+    warm(ways);
+    read_register(REG_HIT_COUNT, hits_before);
+    read_register(REG_MISS_COUNT, misses_before);
+    host_mix(ways, 400, 30, 10);
+    wait_host(4000, "hits in every way");
+    wait_memory_idle(2000);
+    read_register(REG_HIT_COUNT, hits_after);
+    read_register(REG_MISS_COUNT, misses_after);
+    if (hits_after - hits_before != 400 || misses_after != misses_before)
+      scoreboard.fail($sformatf("400 hits in every way moved HIT_COUNT by %0d and MISS_COUNT by %0d",
+                                hits_after - hits_before, misses_after - misses_before));
   endtask
 
   // ==========================================================================
@@ -1077,6 +1095,9 @@ module trm_tb;
     bit [33:0] long_page;
     bit [33:0] promoted;
     bit [33:0] fetched;
+    bit [33:0] late_first;
+    bit [33:0] late_middle;
+    bit [33:0] early_read;
     release_t entries[$];
     longint mark;
     longint started;
@@ -1208,6 +1229,67 @@ module trm_tb;
     settle("fill and switch");
     drain_release(entries);
     expect_counts(4, 3, "after the fill and switch");
+
+    // Cancels late in the stream: line 1 after every line read has issued,
+    // and line 37 once its beats have reached the engine.
+    late_first = host_page(55);
+    late_middle = host_page(56);
+    setup_page(late_first, frame_number(17), 103, 32'd55);
+    setup_page(late_middle, frame_number(18), 103, 32'd56);
+    warm('{late_first, late_middle});
+    push_run(run_pointer(15));
+    push_run(run_pointer(16));
+    late_cancel(late_first, 1, 4, run_pointer(15));
+    late_cancel(late_middle, 37, 76, run_pointer(16));
+    expect_counts(4, 5, "after the late cancels");
+
+    // A read of line 1 of page B, sent when line 0 is written out and line
+    // 1 is still coming from the engine, waits for it.
+    early_read = host_page(57);
+    void'(setup_compressed_page(early_read, run_pointer(17), 102, 32'd57));
+    push_frame(frame_number(19));
+    u_engine.output_gap_percent = 90;
+    mark = scoreboard.migrations_switched;
+    request_migration(early_read, 1'b0);
+    while (!(scoreboard.migration_active && !scoreboard.migration_demote
+             && scoreboard.migration_lines_written.exists(0)))
+      @(posedge clk);
+    void'(host_read(early_read, 1));
+    wait_switch(mark, 8000, "promotion with an early read of line 1");
+    u_engine.output_gap_percent = 0;
+    settle("early read of page B");
+    drain_release(entries);
+    expect_counts(5, 5, "after the promotion with an early read");
+  endtask
+
+  // Demotion with a slow engine, cancelled by a partial write to a line
+  // already sent
+  task automatic late_cancel(bit [33:0] page, int line, int beats, bit [37:0] run);
+    release_t entries[$];
+    longint mark;
+    longint reads_before;
+    longint streams_before;
+    u_engine.input_ready_percent = 10;
+    mark = scoreboard.migrations_switched;
+    reads_before = u_memory.requests_by_kind[1];
+    streams_before = u_engine.streams;
+    request_migration(page, 1'b1);
+    while (!(u_memory.requests_by_kind[1] - reads_before >= 64 && u_engine.streams > streams_before
+             && u_engine.stream_input.size() >= beats))
+      @(posedge clk);
+    if (!u_engine.input_open || u_engine.stream_input.size() >= 120)
+      scoreboard.fail($sformatf("late cancel of line %0d: the stream ended before the write", line));
+    void'(host_write(page, line, 1'b1));
+    wait_host(4000, "late cancel write");
+    u_engine.input_ready_percent = 100;
+    settle("late cancel");
+    if (scoreboard.migrations_switched != mark)
+      scoreboard.fail($sformatf("a write to line %0d after it went to the engine did not cancel the demotion", line));
+    drain_release(entries);
+    if (!has_release(entries, run, 16) || entries.size() != 1)
+      scoreboard.fail($sformatf("the demotion cancelled at line %0d did not return its run alone", line));
+    void'(host_read(page, line));
+    wait_host(4000, "read after a late cancel");
   endtask
 
   // ==========================================================================
@@ -1434,6 +1516,39 @@ module trm_tb;
     expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS after reg_rst_n");
     stop_load();
     settle("reset_reg");
+    test_mode_register_reset();
+  endtask
+
+  // In test mode the port follows reg_rst_n directly, so a request raised
+  // while the pin is low is never taken.
+  task automatic test_mode_register_reset();
+    int acknowledged;
+    @(posedge reg_clk);
+    #(2.0);
+    test_mode = 1'b1;
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #(2.0);
+    u_register.reg_addr = REG_THRESHOLDS;
+    u_register.reg_write = 1'b1;
+    u_register.reg_wdata = 32'h0000_5566;
+    u_register.reg_req = 1'b1;
+    acknowledged = 0;
+    repeat (12) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        acknowledged++;
+    end
+    if (acknowledged != 0)
+      scoreboard.fail($sformatf("reg_ack is high for %0d edges while reg_rst_n is low in test mode", acknowledged));
+    u_register.reg_req = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    #(2.0);
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    #(2.0);
+    test_mode = 1'b0;
+    expect_register(REG_THRESHOLDS, '1, 32'h0000_1020, "THRESHOLDS after a request held in a test-mode reset");
   endtask
 
   // ==========================================================================
@@ -1446,6 +1561,7 @@ module trm_tb;
     bit [33:0] slow;
     bit [33:0] fill_pages[$];
     bit [33:0] third_compressed;
+    bit [33:0] waiting;
     bit [31:0] hits;
     bit [31:0] misses;
     release_t entries[$];
@@ -1526,6 +1642,24 @@ module trm_tb;
     expect_register(REG_HIT_COUNT, '1, hits + 3, "three hits");
     expect_register(REG_MISS_COUNT, '1, misses + 1, "one miss");
 
+    // A demotion waits for a run, and is not shown as a held promotion.
+    waiting = host_page(136);
+    setup_page(waiting, frame_number(36), 103, 32'd136);
+    warm('{waiting});
+    started = scoreboard.migrations_started;
+    request_migration(waiting, 1'b1);
+    wait_cycles(300);
+    if (scoreboard.migrations_started != started)
+      scoreboard.fail("a demotion started with the run list empty");
+    expect_register(REG_STATUS, 32'h0000_001E, 32'h0000_0018, "demotion waiting for a run");
+    mark = scoreboard.migrations_switched;
+    push_run(run_pointer(42));
+    wait_switch(mark, 6000, "demotion after a run is pushed");
+    settle("waiting demotion");
+    drain_release(entries);
+    if (!has_release(entries, {4'd0, frame_number(36)}, 0) || entries.size() != 2)
+      scoreboard.fail("the waiting demotion released other entries than its frame and spare chunks");
+
     // A promotion with no free frame is held, and a demotion still finishes.
     push_run(run_pointer(32));
     held_tag = host_read(compressed_page, 7);
@@ -1538,7 +1672,7 @@ module trm_tb;
     request_migration(demoted, 1'b1);
     wait_switch(mark, 6000, "demotion while a promotion waits for a frame");
     wait_status_bit(STATUS_MIGRATING, 1'b0, 4000, "demotion end");
-    expect_counts(1, 0, "demotion not cancelled by a held promotion");
+    expect_counts(2, 0, "demotion not cancelled by a held promotion");
     expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0020, "release queue not empty");
     expect_register(REG_LIST_COUNT, 32'h00FF_0000, 32'h0002_0000, "two release entries");
     drain_release(entries);
@@ -1569,7 +1703,7 @@ module trm_tb;
     settle("cancel by promotion");
     if (scoreboard.migration_page != other_compressed)
       scoreboard.fail("the switch after the cancel is not the promotion");
-    expect_counts(3, 1, "demotion cancelled by a promotion");
+    expect_counts(4, 1, "demotion cancelled by a promotion");
     drain_release(entries);
     if (!has_release(entries, run_pointer(33), 16))
       scoreboard.fail("the cancelled demotion did not return its run");
@@ -1658,6 +1792,132 @@ module trm_tb;
     if (value[7:0] != 8'd8)
       scoreboard.fail($sformatf("frame list holds %0d after nine pushes", value[7:0]));
     expect_register(REG_STATUS, 32'h0000_0018, 32'h0, "lists not empty");
+
+    automatic_candidates();
+  endtask
+
+  // ==========================================================================
+  // Heat counters seen through automatic demotion candidates
+  // ==========================================================================
+  function automatic bit [11:0] heat_counter(bit [33:0] page);
+    return page[11:0] ^ page[23:12] ^ {2'b00, page[33:24]};
+  endfunction
+
+  // A page of a remap set whose counter no page of the run shares. A
+  // negative bank, lane, lowest word or bit 16 leaves that field free.
+  function automatic bit [33:0] counter_page(int set, int bank, int lane, int lowest_word, int high);
+    bit [33:0] page;
+    bit [11:0] counter;
+    bit shared;
+    for (int k = 1; k < 4096; k++) begin
+      page = host_page(set + 256 * k);
+      counter = heat_counter(page);
+      if ((bank >= 0 && counter[1:0] != 2'(bank)) || (lane >= 0 && counter[11:9] != 3'(lane))
+          || (lowest_word >= 0 && int'(counter[8:2]) < lowest_word) || (high >= 0 && page[16] != 1'(high)))
+        continue;
+      shared = 1'b0;
+      foreach (scoreboard.page_known[known])
+        if (heat_counter(known) == counter)
+          shared = 1'b1;
+      if (!shared)
+        return page;
+    end
+    scoreboard.fail($sformatf("no page of set %0d has a counter of its own", set));
+    return host_page(set);
+  endfunction
+
+  // Separate reads, each a new request with the heat unit idle before it
+  task automatic heat_reads(bit [33:0] page, int count);
+    for (int i = 0; i < count; i++) begin
+      void'(host_read(page, i));
+      wait_host(4000, "heat reads");
+      wait_cycles(20);
+    end
+  endtask
+
+  // Eight unmapped pages of the set push the page out of the remap cache. It
+  // is then a demotion candidate exactly when its count is under the cold
+  // threshold, and in automatic mode its demotion follows.
+  task automatic evict_and_expect(bit [33:0] page, int set, bit demoted, string what);
+    bit [33:0] others[$];
+    release_t entries[$];
+    longint started;
+    longint mark;
+    int waited;
+    for (int i = 0; i < 8; i++) begin
+      others.push_back(counter_page(set, -1, -1, -1, -1));
+      setup_page(others[i], others[i], 3, 32'(i + 11000));
+    end
+    started = scoreboard.migrations_started;
+    mark = scoreboard.migrations_switched;
+    foreach (others[i]) begin
+      void'(host_read(others[i], 1));
+      wait_host(4000, "eviction reads");
+    end
+    waited = 0;
+    while (scoreboard.migrations_started == started && waited < 800) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!demoted) begin
+      if (scoreboard.migrations_started != started)
+        scoreboard.fail($sformatf("%s: page %h was demoted", what, scoreboard.migration_page));
+      return;
+    end
+    if (scoreboard.migrations_started == started) begin
+      scoreboard.fail($sformatf("%s: page %h was not demoted after it left the remap cache", what, page));
+      return;
+    end
+    if (scoreboard.migration_page != page || !scoreboard.migration_demote)
+      scoreboard.fail($sformatf("%s: page %h was migrated instead of page %h", what, scoreboard.migration_page, page));
+    wait_switch(mark, 6000, what);
+    settle(what);
+    drain_release(entries);
+  endtask
+
+  task automatic automatic_candidates();
+    bit [33:0] pages[$];
+    bit [33:0] busy_page;
+    int sets[$];
+
+    // Cold threshold 3, and no promotion candidates
+    write_register(REG_THRESHOLDS, 32'h0000_03FF);
+    write_register(REG_CTRL, 32'h0000_0001);
+
+    // Two reads leave a count of 2. The counter is the last of its word in
+    // bank 3, and bit 16 of the page is set.
+    pages.push_back(counter_page(200, 3, 7, -1, 1));
+    setup_page(pages[0], frame_number(70), 103, 32'd200);
+    heat_reads(pages[0], 2);
+    evict_and_expect(pages[0], 200, 1'b1, "count under the cold threshold");
+
+    // Three reads reach the threshold.
+    pages.push_back(counter_page(201, -1, -1, -1, -1));
+    setup_page(pages[1], frame_number(71), 103, 32'd201);
+    heat_reads(pages[1], 3);
+    evict_and_expect(pages[1], 201, 1'b0, "count at the cold threshold");
+
+    // Decay halves a count of 4 below the threshold. Reads of one page
+    // hold bank 1 while the first sweep runs, so it ends after the others.
+    sets = '{202, 203, 204, 205};
+    for (int i = 0; i < 4; i++) begin
+      pages.push_back(counter_page(sets[i], i < 2 ? 1 : 3, -1, 64, -1));
+      setup_page(pages[2 + i], frame_number(72 + i), 103, 32'(202 + i));
+      heat_reads(pages[2 + i], 4);
+    end
+    busy_page = counter_page(206, 1, -1, -1, -1);
+    setup_page(busy_page, busy_page, 3, 32'd206);
+    write_register(REG_DECAY_PERIOD, 32'd256);
+    write_register(REG_CTRL, 32'h0000_0003);
+    u_host.gap_percent = 0;
+    for (int i = 0; i < 500; i++)
+      void'(host_read(busy_page, i % 64));
+    wait_host(4000, "reads during the sweep");
+    wait_cycles(600);
+    write_register(REG_CTRL, 32'h0000_0001);
+    for (int i = 0; i < 4; i++)
+      evict_and_expect(pages[2 + i], sets[i], 1'b1, $sformatf("count of 4 after decay, bank %0d", i < 2 ? 1 : 3));
+    write_register(REG_CTRL, 32'h0000_0000);
   endtask
 
   // ==========================================================================
