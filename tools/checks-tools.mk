@@ -6,6 +6,9 @@
 # the sign-off's gate-level runs do, and time no cell.
 
 XCHECK_SEED ?= 1
-XCHECK_SIM  ?= $(SIM4_EXE) sim --top trm_xcheck_tb --seed $(XCHECK_SEED) --threads 4 -f
+# The epoch flop has no reset by design, so it alone starts from a random
+# two-state value, as in the bench's four-state runs.
+XCHECK_SIM  ?= $(SIM4_EXE) sim --top trm_xcheck_tb --seed $(XCHECK_SEED) --threads 4 \
+               --two-state=random:$(XCHECK_SEED) --two-state-module trm_epoch -f
 POWER_SIM   ?= $(SIM4_EXE) sim --top trm_power_dump --seed 1 --threads 4 -nospecify \
                --two-state=random:1 --two-state-module trm -f

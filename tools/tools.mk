@@ -56,8 +56,8 @@ endef
 # ------------------------------------------------------------------------------
 # $(call verilate,TOP,FILES,INCLUDES,OUT DIR): the bench as a Verilator binary.
 define verilate
-$(VERILATOR_EXE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-    --top-module $(1) $(addprefix -I,$(3)) -Mdir $(4) -o $(1) $(2) > $(4).log 2>&1 || { tail -30 $(4).log; exit 1; }
+$(VERILATOR_EXE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --timescale 1ns/1ps -j $(THREADS) --top-module $(1) $(addprefix -I,$(3)) -Mdir $(4) -o $(1) $(2) > $(4).log 2>&1 || { tail -30 $(4).log; exit 1; }
 endef
 
 # $(call simulate4,TOP,FILE LIST,SEED): a four-state run of the bench. The
