@@ -146,9 +146,12 @@ check-floorplan-selftest:
 SIM_DIR   := $(TRM)/sim
 PLUSARGS  := $(shell python3 -c 'import json; print("\n".join(a.replace(" ", "%20") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# The clock gate wrapper instantiates a kit cell, whose model is the kit's.
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 $(SIM_DIR)/$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)
-	$(call verilate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES),$(BENCH_INC),$(SIM_DIR))
+	$(call verilate,$(BENCH_TOP),$(KIT_CELL_MODELS) $(RTL_FILES) $(BENCH_FILES),$(BENCH_INC),$(SIM_DIR))
 
 place-report: $(TRM)/place.done
 	$(call layout,$(LAYOUT_DIR),$(NETLIST),run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_report) \
