@@ -605,8 +605,9 @@ cycle after the reset ends is served normally.
 10.3 Test mode
 --------------
 
-In test mode (``test_mode`` = 1) each synchronized reset follows its pin
-directly, without the synchronizer delay.
+In test mode (``test_mode`` = 1) each reset pin asserts the reset of its
+domain directly, without the synchronizer delay, and releases it through the
+synchronizer two edges later.
 
 11 Requests that meet
 =====================

@@ -68,8 +68,9 @@ synchronized handshake holds it stable.
 
 The block has the modes ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. In ``func`` both are 0.
-``test_mode`` makes each synchronized reset follow its pin directly, so that
-the reset is controllable from the tester.
+``test_mode`` lets each reset pin assert its domain's reset directly, so that
+the reset is controllable from the tester. The release still passes the
+synchronizer.
 
 2.3 Reset synchronization
 -------------------------

@@ -90,7 +90,9 @@ export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_s
                                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN     = 15
+# The sign-off's extraction read one input port's hold 15.4 ps worse than the
+# flow's repair did at the fast corner (run 04), so hold is repaired to 20 ps.
+export HOLD_SLACK_MARGIN     = 20
 export SKIP_REPORT_METRICS   = 1
 
 # ------------------------------------------------------------------------------

@@ -117,7 +117,10 @@ proc drive_scan_out {port net} {
     }
     set sink [lindex [$net getITerms] 0]
     set place [[$sink getInst] getLocation]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${port}_buffer"]
+    # The buffer's name has no brackets: with scan_out[N]_buffer the extracted
+    # parasitics of its two nets were not matched to the netlist.
+    set buffer_name "[string map {\[ _ \] {}} $port]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $buffer_name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $buffer setLocation [lindex $place 0] [lindex $place 1]

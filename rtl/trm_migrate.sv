@@ -689,6 +689,15 @@ module trm_migrate
   always_ff @(posedge clk) begin
     if (tx_pop) begin
       tx_data_q <= tx_beat_q[tx_read_ptr_q];
+    end
+  end
+
+  // The last and op outputs are control pins, so they are defined from reset
+  always_ff @(posedge clk) begin
+    if (reset_in) begin
+      tx_last_q <= 1'b0;
+      tx_op_q   <= 1'b0;
+    end else if (tx_pop) begin
       tx_last_q <= (tx_beats_q == tx_total_q - 8'd1);
       tx_op_q   <= ~demote_q;
     end
@@ -1039,8 +1048,12 @@ module trm_migrate
     end
   end
 
+  // A request that saw the page compressed before its slot started can raise
+  // the demand again after it was taken. The switch of that promotion clears
+  // it, or it would hold the register and later be dropped without an event.
   assign clear_demand = (can_start & pick_valid & demand_q & (pick_page == demand_page_q) & ~pick_demote)
-                      | (demand_q & (state_q == ENGINE_CHECK) & ~demote_q & (page_q == demand_page_q) & ~entry_fits);
+                      | (demand_q & (state_q == ENGINE_CHECK) & ~demote_q & (page_q == demand_page_q) & ~entry_fits)
+                      | (demand_q & switch_valid & ~demote_q & (page_q == demand_page_q));
 
   // Sources and destinations, fixed when the slot starts
   always_ff @(posedge gated_clk) begin
@@ -1082,8 +1095,10 @@ module trm_migrate
       cancelled_q <= 1'b0;
       failed_q    <= 1'b0;
     end else begin
+      // A write that passes S4 while the entry update is in S1 or S2 is older
+      // than the switch, so its cancel also holds then and aborts the update.
       if (demote_q && migration_running && (cancel_request || demand_cancel)
-          && state_q != ENGINE_WAIT_SWITCH && state_q != ENGINE_RELEASE) begin
+          && state_q != ENGINE_RELEASE) begin
         cancelled_q <= 1'b1;
       end
       if (demote_q && state_q == ENGINE_RUN && drained && !result_fits) begin

@@ -457,10 +457,23 @@ module trm_replay
     end
   end
 
+  // Entries still held after this edge. A write whose data leaves at this edge
+  // is not counted, or the credit would stall a full-rate write stream at
+  // small depths.
+  logic [REPLAY_DEPTH-1:0] held_on;
+
+  always_comb begin
+    for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
+      held_on[entry] = pending_q[entry]
+                     | (hold_memory_q[entry] & ~(memory_release & (memory_release_index == INDEX_W'(entry))))
+                     | (hold_buffer_q[entry] & ~(buffer_release & (buffer_release_index == INDEX_W'(entry))));
+    end
+  end
+
   always_comb begin
     replay_count = '0;
     for (int entry = 0; entry < REPLAY_DEPTH; entry++) begin
-      replay_count = replay_count + COUNT_W'(valid_q[entry]);
+      replay_count = replay_count + COUNT_W'(held_on[entry]);
     end
   end
 

@@ -24,7 +24,10 @@ module trm_reset_sync (
     .data_out (reset_synced)
   );
 
-  // Scan shift and capture take the reset straight from the pin
-  assign reset_out = test_mode ? pin_asserted : reset_synced;
+  // In test mode the pin asserts the reset at once and releases it through
+  // the synchronizer. An OR is used, not a multiplexer, because synthesis
+  // added a consensus term to the multiplexer that kept a path from the pin
+  // to every register with test_mode held at 0.
+  assign reset_out = reset_synced | (test_mode & pin_asserted);
 
 endmodule
