@@ -94,3 +94,18 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_addr[3]",
+          "mem_req_addr[4]", "mem_req_addr[5]", "mem_req_opcode[1]"]
+reason = "memory requests are whole 64 B lines, so the byte offset is 0, and only opcodes 0 and 1 are used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]",
+          "host_req_addr[4]", "host_req_addr[5]", "host_req_opcode[1]", "reg_addr[0]", "reg_addr[1]"]
+reason = "the byte offset within a 64 B line and within a 32-bit register is ignored, and host opcode bit 1 is reserved"
