@@ -221,10 +221,12 @@ W2  medium   During a demotion of P the host writes line 3  None yet.           
              progress while the writes go on and no other
              migration can start.
 
-W3  medium   At ``REPLAY_DEPTH`` = 10 the random run with   ``REPLAY_DEPTH`` is 12, at which every run     run 03 (testbench at
-             seed 1 deadlocks, and at 8 the core reset run  passes. The faults at 10 and 8 are being       depths 16, 12, 10 and 8);
-             fails, although both depths are accepted.      fixed.                                         the regular runs use 12
-                                                                                                           only
+W3  medium   At ``REPLAY_DEPTH`` = 10 the random run with   Fixed at freeze: a stale promotion demand is   random seeds 1 to 40 at
+             seed 1 deadlocks, and at 8 the core reset run  cleared by the switch, a cancel during the     depths 8, 10, 12 and 16
+             fails, although both depths are accepted.      entry update aborts it, and a write whose      (outside the regular
+                                                            data leaves is not held in the credit. Depth   runs, which use 12);
+                                                            8 still fails the core reset run, whose miss   open at depth 8
+                                                            burst fills every entry.
 
 W4  medium   A page migrates in 291 cycles (demotion) and   None yet.                                      ``test=migrate_quiet``,
              379 cycles (promotion) with no other traffic,                                                 ``test=migrate_loaded``

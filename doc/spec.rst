@@ -292,8 +292,9 @@ lowest entry index first, ahead of any host request not yet accepted.
 condition below holds for the next cycle.
 
 - The tag sweep after reset is done.
-- Replay entries in use, plus a request in S0, plus the request that ready
-  may admit, plus one, is at most ``REPLAY_DEPTH``.
+- Replay entries still held after this edge, plus a request in S0, plus the
+  request that ready may admit, plus one, is at most ``REPLAY_DEPTH``. A
+  write whose data leaves at this edge is not counted as held.
 - The output queue count, plus an internal push, plus the requests and entry
   updates in S0 to S4, plus the request that ready may admit, plus one, is at
   most 8. The same holds for the write-data queue against 16.
@@ -889,11 +890,17 @@ Depth               Cells    Registers Area (um2) Hit GB/s Testbench
                                                            fails
 =================== ======== ========= ========== ======== =================================
 
-Depth 10 was simulated but not synthesized. Depth 8 comes nearest 48,000 but cannot hold the host at one request per
-cycle, because a write keeps its replay entry until its data has left.
-``REPLAY_DEPTH`` is therefore 12, the smallest depth at which every run passes
-and hits reach 51.2 GB/s, with 6 miss status registers. The faults at depths 10
-and 8 are open (section 13). The placed block at 1.25 ns shows a setup WNS of
+Depth 10 was simulated but not synthesized. ``REPLAY_DEPTH`` was set to 12,
+the smallest depth at which every run passed and hits reached 51.2 GB/s, with
+6 miss status registers. The table was then taken at the RTL before freeze.
+The freeze fixed the faults behind the depth 10 deadlock (a stale promotion
+demand, and a cancel ignored while the entry update was in flight, which also
+failed seeds at 12 and 16) and the credit count that held depth 8 to
+47.24 GB/s. At the frozen RTL, depth 8 gives 51,418 cells and 51.20 GB/s,
+depth 12 gives 58,578 cells, and every run passes at 10, 12 and 16. At 8 the
+``reset_core`` run still fails, because it queues eight misses, which fill all
+eight entries, before the hit that it expects to be taken. The depth stays 12
+until that run is sized to the depth (section 13). The placed block at 1.25 ns shows a setup WNS of
 +40.7 ps and a TNS of 0 at the slow corner, an estimate with ideal clocks.
 
 12 Verification
@@ -992,9 +999,10 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
 - Demotion held by writes. Host writes that keep arriving at one line of a
   demoting page hold that line, and so the whole in-order stream, for as long
   as they continue (section 5.2).
-- Replay depth. At ``REPLAY_DEPTH`` = 10 the ``random`` run with seed 1
-  deadlocks, and at 8 the ``reset_core`` run fails. Both depths are within the
-  accepted range. Every run passes at 12, the chosen depth.
+- Replay depth. Depth 8 comes nearest the planned 48,000 cells (51,418) and
+  holds 51.2 GB/s at the frozen RTL, but its ``reset_core`` run fails: the run
+  fills all eight entries with misses before the hit it waits for. The depth
+  stays 12 (58,578 cells) until the run is sized to the depth.
 - Migration time. A page migrates in 291 cycles (demotion) and 379 cycles
   (promotion) with no other traffic, and in 448 cycles under full host load,
   against the target of about 200.
