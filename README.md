@@ -1,0 +1,83 @@
+# trm: tiered-memory region manager
+
+The tiered-memory region manager sits between the CXL.mem transaction layer
+and the DRAM controller front end of a CXL Type 3 memory expander. It
+translates every 64 B host request to a 4 KB frame in the uncompressed region
+or to a run of 256 B chunks in the compressed region, counts page heat, and
+moves pages between the regions through the compression engine. It is one
+hardened block in ASAP7 at 800 MHz with 16 SRAM macros, handed to the chip
+top level as GDS, LEF, Liberty and netlist. The block is a single level, so
+its own timing is the flat timing.
+
+![Placed block](doc/img/trm_placed.png)
+
+The picture is the placement of run 05 under the M5 and M6 power straps: the
+page buffer in the north-east, the heat counter banks in the north-west and
+the four remap ways along the south edge.
+
+## Status
+
+The block is **not signed off**. The RTL is frozen at commit 5a19ac1. The
+whole sign-off run of run 05 on that RTL is summarized in
+`runs/05_frozen_routed.rst`, and every miss stands in `signoff/pending` with
+its figure. The table gives each target of the specification against its
+measured figure and the run behind it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup, slow corner | 1.25 ns | WNS +17.9 ps, TNS 0 (flow); sign-off: see run 05 | run 05 |
+| Hold, fast corner | 0 ps | +5.3 ps (flow); sign-off: see run 05 | run 05 |
+| Hit throughput | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, RTL 5a19ac1 |
+| Remap-hit latency | at most 7 cycles | 6 cycles | bench `test=workload` |
+| Redirect decision | within one cycle | one cycle (S3) | by construction; bench `test=merge_cancel` |
+| Page migration | about 200 cycles | 291 demotion, 379 promotion; 458 under load | bench `test=migrate_quiet`, `test=migrate_loaded` (open) |
+| Cells | about 48,000 | 58,578 after synthesis at `REPLAY_DEPTH` 12 | run 05 |
+| Outline | 1.25 tall to wide, 54% | 187.488 x 235.440 um core, 53.8% at floorplan | run 03 |
+| Skew, flops and SRAM clock pins | at most 80 ps | 61.1 ps, slow corner | run 05, `make check-clock` |
+| Insertion delay | at most 350 ps | 368.0 ps, slow corner (open) | run 05, `make check-clock` |
+| SRAM clock 20 to 40 ps early | plan | see run 05 | `make check-sram-clock` |
+| Hold buffers | under 10% of cell area | 6.4% | run 04 layout a6b43c4, `make check-cells` |
+| SLVT cells | at most 25% | 0% | run 04 layout a6b43c4, `make check-cells` |
+| Idle power | at most 15% of full load | not measured yet (open) | `make check-power` |
+| Static IR drop | at most 3% per rail | see run 05 | sign-off `ir` |
+| Equivalence, RTL and layout | proved | proved | sign-off `equiv`, `rtl`, run 05 |
+| DRC, LVS | clean | see run 05 | sign-off `drc`, `lvs` |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts with the
+ASAP7 platform, OpenROAD, Verilator, Icarus Verilog, KLayout and, for
+`make model`, the Debian package rumur. The synthesis, layout, simulation and
+equivalence tools, their versions and which step each one runs are described
+in `tools/README.rst`.
+
+## Use
+
+The test command, which CI runs, is
+
+    bash .ci/run
+
+It runs `signoff run signoff/trm.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement, the equivalence proof of the placed netlist
+against the RTL, `signoff run --early` on the placed DEF, the floorplan and
+scan check with its bad input, and the own checks on their bad inputs. The
+main make targets are `synth`, `floorplan`, `place`, `place-report`, `cts`,
+`route`, `final`, `eco`, `sim`, `model`, `equiv`, `early`, `checks` and
+`signoff`, which rebuilds the block to GDS and runs the sign-off command and
+the own checks. Every output goes under `build/`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | self-checking testbench, reference model, memory and engine models, macro models |
+| `model/` | Murphi models of the ordering rules (`make model`) |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | layout flow settings and hooks |
+| `scripts/`, `tests/` | the project's own checks beside the sign-off, and their inputs |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, protocol models |
+| `runs/` | run table and run records |
+| `tools/` | tool-specific scripts, make include, notes and log excerpts |
