@@ -92,8 +92,10 @@ R11 medium   With the SRAM clock 40 ps after the launching  SRAM clock pins arri
              flop, hold at the fast corner needs 40 + 55 +  flops that drive them, within the 80 ps skew   floorplan (hold +15.0 ps
              8 ps against about 40 ps of flop clock to      limit.                                         at the fast corner, 11 of
                                                                                                            16 macros 20 to 40 ps
-                                                                                                           early); not covered yet
-                                                                                                           on the current floorplan
+                                                                                                           early); run 05: hold met
+                                                                                                           at both corners, 11 of 20
+                                                                                                           pins only 8.9 to 18.8 ps
+                                                                                                           early (open)
              output. That is 63 ps short at each of the
              2,104 SRAM input pins.
 
@@ -105,8 +107,9 @@ R12 not a    The full insertion delay was counted against   None needed. Port bu
 
 R13 medium   A root at the south edge, a 310 um trunk and a A trunk on M6 and M7 with large buffers to a   run 02 on the first
              unit gate and a bank gate in series come to    root at the core centre, one gate in series on floorplan (341.9 ps);
-                                                                                                           not covered yet on the
-                                                                                                           current floorplan
+                                                                                                           run 05: 368.0 ps with a
+                                                                                                           unit gate and a bank gate
+                                                                                                           in series (open)
              about 310 ps ideal and 340 to 390 ps in        every path, and a budget per level.
              practice, against the 350 ps limit.
 
