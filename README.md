@@ -18,30 +18,32 @@ the four remap ways along the south edge.
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 5a19ac1. The
-whole sign-off run of run 05 on that RTL is summarized in
-`runs/05_frozen_routed.rst`, and every miss stands in `signoff/pending` with
-its figure. The table gives each target of the specification against its
-measured figure and the run behind it.
+whole sign-off run of run 05 on that RTL is summarized in its record in
+`runs/`, and every miss stands in `signoff/pending` with its figure. The
+table gives each target of the specification against its measured figure
+and the run behind it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner | 1.25 ns | WNS +17.9 ps, TNS 0 (flow); sign-off: see run 05 | run 05 |
-| Hold, fast corner | 0 ps | +5.3 ps (flow); sign-off: see run 05 | run 05 |
+| Core clock, setup | 1.25 ns | met at sign-off in `func` and `shift` at both corners; +17.9 ps in the flow's report | run 05 |
+| Hold | 0 ps | met at sign-off in both modes at both corners; +5.3 ps in the flow's report | run 05 |
 | Hit throughput | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, RTL 5a19ac1 |
 | Remap-hit latency | at most 7 cycles | 6 cycles | bench `test=workload` |
 | Redirect decision | within one cycle | one cycle (S3) | by construction; bench `test=merge_cancel` |
 | Page migration | about 200 cycles | 291 demotion, 379 promotion; 458 under load | bench `test=migrate_quiet`, `test=migrate_loaded` (open) |
 | Cells | about 48,000 | 58,578 after synthesis at `REPLAY_DEPTH` 12 | run 05 |
 | Outline | 1.25 tall to wide, 54% | 187.488 x 235.440 um core, 53.8% at floorplan | run 03 |
-| Skew, flops and SRAM clock pins | at most 80 ps | 61.1 ps, slow corner | run 05, `make check-clock` |
+| Skew, flops and SRAM clock pins | at most 80 ps | 61.0 ps, slow corner | run 05, `make check-clock` |
 | Insertion delay | at most 350 ps | 368.0 ps, slow corner (open) | run 05, `make check-clock` |
-| SRAM clock 20 to 40 ps early | plan | see run 05 | `make check-sram-clock` |
-| Hold buffers | under 10% of cell area | 6.4% | run 04 layout a6b43c4, `make check-cells` |
-| SLVT cells | at most 25% | 0% | run 04 layout a6b43c4, `make check-cells` |
+| SRAM clock 20 to 40 ps early | plan | 8.9 to 31.1 ps; 11 of 20 pins under 20 ps (open) | run 05, `make check-sram-clock` |
+| Hold buffers | under 10% of cell area | 9.23% | run 05, `make check-cells` |
+| SLVT cells | at most 25% | 0% | run 05, `make check-cells` |
 | Idle power | at most 15% of full load | not measured yet (open) | `make check-power` |
-| Static IR drop | at most 3% per rail | see run 05 | sign-off `ir` |
-| Equivalence, RTL and layout | proved | proved | sign-off `equiv`, `rtl`, run 05 |
-| DRC, LVS | clean | see run 05 | sign-off `drc`, `lvs` |
+| Static IR drop | at most 3% per rail | passes, fed over all M7 pins (the chip grid's crossings are not modelled) | run 05, sign-off `ir` |
+| Equivalence, RTL and layout | proved | proved | run 05, sign-off `equiv`, `rtl` |
+| Scan chains | 32, shift through each | all 32 shift, 20,527 flops | run 05, `make check-scan` |
+| Mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 90% (18 of 20) (open) | run 05, sign-off `mutants` |
+| DRC, LVS | clean | clean | run 05, sign-off `drc`, `lvs` |
 
 ## Tools
 
@@ -50,7 +52,7 @@ only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts with the
 ASAP7 platform, OpenROAD, Verilator, Icarus Verilog, KLayout and, for
 `make model`, the Debian package rumur. The synthesis, layout, simulation and
 equivalence tools, their versions and which step each one runs are described
-in `tools/README.rst`.
+in the tool notes in `tools/`.
 
 ## Use
 
