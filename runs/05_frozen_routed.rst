@@ -61,7 +61,17 @@ slack        pass in both modes at both corners (stale row)
 power        pass (stale row)
 mutants      25 of 30 over all modules (85% needed), 18 of 20 in
              control logic; open
+sdc,         not finished: the timing audit had judged about a third of
+constrained, the ports after 45 minutes when the run was stopped; the
+exceptions   early run on the placed DEF passes all three (CI)
+clocks,      not reached before the run was stopped
+goals,
+faults,
+record
 ============ ============================================================
+
+The run was stopped at the end of the working session, so it gave no
+verdict line. The block is not signed off.
 
 4 Own checks
 ============

@@ -19,7 +19,10 @@ the four remap ways along the south edge.
 
 The block is **not signed off**. The RTL is frozen at commit 5a19ac1. The
 whole sign-off run of run 05 on that RTL is summarized in its record in
-`runs/`, and every miss stands in `signoff/pending` with its figure. The
+`runs/`. Every check that it reached passed, except the mutant score; its
+timing audit (sdc, constrained, exceptions) and the clocks, goals, faults and
+record checks had not finished when it was stopped, so it gave no verdict.
+Every known miss stands in `signoff/pending` with its figure. The
 table gives each target of the specification against its measured figure
 and the run behind it.
 
