@@ -90,6 +90,7 @@ Insertion delay, slow corner   368.0 ps               fail (350 ps)
 SRAM clock early, slow corner  8.9 to 31.1 ps         fail, 11 of 20 pins
                                                       outside 20 to 40 ps
 X after reset, RTL             12 outputs known       pass
+Idle to full-load power        1.28 / 27.2 mW, 4.71%  pass (15%)
 ============================== ====================== =====================
 
 The insertion delay misses by 18 ps because every unit's flops sit behind

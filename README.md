@@ -41,7 +41,7 @@ and the run behind it.
 | SRAM clock 20 to 40 ps early | plan | 8.9 to 31.1 ps; 11 of 20 pins under 20 ps (open) | run 05, `make check-sram-clock` |
 | Hold buffers | under 10% of cell area | 9.23% | run 05, `make check-cells` |
 | SLVT cells | at most 25% | 0% | run 05, `make check-cells` |
-| Idle power | at most 15% of full load | not measured yet (open) | `make check-power` |
+| Idle power | at most 15% of full load | 4.71% (1.28 mW idle, 27.2 mW full load, standard cells, typical corner) | run 05, `make check-power` |
 | Static IR drop | at most 3% per rail | passes, fed over all M7 pins (the chip grid's crossings are not modelled) | run 05, sign-off `ir` |
 | Equivalence, RTL and layout | proved | proved | run 05, sign-off `equiv`, `rtl` |
 | Scan chains | 32, shift through each | all 32 shift, 20,527 flops | run 05, `make check-scan` |
