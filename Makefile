@@ -36,7 +36,7 @@ sha256sum $(2) > $(1).new
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place place-report cts route final eco sim model equiv early \
+.PHONY: all synth floorplan place place-report cts route final eco views sim model equiv early \
         check-floorplan check-floorplan-selftest ci signoff clean FORCE
 all: place
 
@@ -64,10 +64,11 @@ CTS_INPUTS       := $(TRM)/place.sha flow/cts.tcl flow/post_cts.tcl flow/reports
 ROUTE_INPUTS     := $(TRM)/cts.sha flow/global_route.tcl
 FINAL_INPUTS     := $(TRM)/route.sha flow/final_report.tcl
 ECO_INPUTS       := $(TRM)/final.sha flow/eco.tcl
+VIEWS_INPUTS     := $(TRM)/final.sha flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # Stages after placement run at a fixed thread count, so that they repeat.
 LAYOUT_THREADS   := 6
-$(TRM)/cts.done $(TRM)/route.done $(TRM)/final.done $(TRM)/eco.done: private THREADS = $(LAYOUT_THREADS)
+$(TRM)/cts.done $(TRM)/route.done $(TRM)/final.done $(TRM)/eco.done $(TRM)/views.done: private THREADS = $(LAYOUT_THREADS)
 
 $(TRM)/floorplan.sha: $(NETLIST) FORCE
 	@$(call stamp,$@,$(FLOORPLAN_INPUTS))
@@ -81,6 +82,8 @@ $(TRM)/final.sha: $(TRM)/route.sha FORCE
 	@$(call stamp,$@,$(FINAL_INPUTS))
 $(TRM)/eco.sha: $(TRM)/final.sha FORCE
 	@$(call stamp,$@,$(ECO_INPUTS))
+$(TRM)/views.sha: $(TRM)/final.sha FORCE
+	@$(call stamp,$@,$(VIEWS_INPUTS))
 
 $(TRM)/floorplan.done: $(TRM)/floorplan.sha
 	$(call layout,$(LAYOUT_DIR),$(NETLIST),do-yosys do-1_synth do-floorplan) > $(TRM)/floorplan.log 2>&1 \
@@ -108,7 +111,36 @@ $(TRM)/final.done: $(TRM)/final.sha $(TRM)/route.done
 $(TRM)/eco.done: $(TRM)/eco.sha $(TRM)/final.done
 	$(call layout,$(LAYOUT_DIR),$(NETLIST),run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco) \
 	    > $(TRM)/eco.log 2>&1 || { grep -E 'Error|error' $(TRM)/eco.log | tail -5; exit 1; }
+	grep '^eco:' $(TRM)/eco.log
+	@# The views and the sign-off read 6_final, so a repaired layout stops here.
+	@if grep -q '^eco: .* repaired' $(TRM)/eco.log; then \
+	    echo "eco: 7_eco.odb differs from 6_final, which the views and the sign-off read"; exit 1; \
+	fi
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, LEF abstract, netlist, SPEF, the SDC of each mode, and a Liberty timing
+# model for each corner, each corner in a session of its own.
+VIEWS_DIR := $(TRM)/views
+
+$(TRM)/views.done: $(TRM)/views.sha $(TRM)/final.done
+	rm -rf $(VIEWS_DIR)
+	for set in abstract slow fast; do \
+	    corners=$$([ $$set = abstract ] && echo "slow fast" || echo $$set); \
+	    VIEW_SET=$$set VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_LAYOUT=6_final \
+	    $(call layout,$(LAYOUT_DIR),$(NETLIST),run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	        RUN_LOG_NAME_STEM=8_views_$$set CORNERS="$$corners") > $(TRM)/views_$$set.log 2>&1 \
+	        || { grep -E 'Error|error' $(TRM)/views_$$set.log | tail -5; exit 1; }; \
+	    grep '^views:' $(TRM)/views_$$set.log; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/trm.gds
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/trm_shift.sdc
+	ls $(VIEWS_DIR)
+	touch $@
+
+views: $(TRM)/views.done
 
 floorplan: $(TRM)/floorplan.done
 place:     $(TRM)/place.done
@@ -177,7 +209,9 @@ model:
 ci:
 	bash .ci/run
 
-signoff: final
+# The ECO stage leaves the routed layout unchanged when nothing misses, and
+# sign-off then reads 6_final.
+signoff: eco views
 	signoff run signoff/trm.toml
 	$(MAKE) checks
 

@@ -1,0 +1,46 @@
+# ------------------------------------------------------------------------------
+# views.tcl : hand-off views of the routed block
+# ------------------------------------------------------------------------------
+# Run once for each view set. VIEW_SET is "abstract" (LEF, netlist, SPEF and
+# the functional SDC) or a corner name, with that corner alone loaded: with
+# several corners loaded, the fast model took the slow clock-to-output and
+# would hide hold misses at the chip top level.
+set view_set $::env(VIEW_SET)
+set view_dir $::env(VIEW_DIR)
+set layout   $::env(VIEW_LAYOUT)
+file mkdir $view_dir
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$layout.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The views describe functional mode, so the test inputs are held.
+unset -nocomplain ::env(FLOW_SCAN_FREE)
+set ::clock_tree_built 1
+
+# ------------------------------------------------------------------------------
+# Abstract, netlist, parasitics and constraints
+# ------------------------------------------------------------------------------
+if {$view_set eq "abstract"} {
+    source $::env(SDC_FILE)
+    write_sdc $view_dir/trm_func.sdc
+    write_abstract_lef -bloat_occupied_layers $view_dir/trm.lef
+    write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $view_dir/trm.v
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $view_dir/trm.spef
+    puts "views: abstract, netlist, parasitics and constraints in $view_dir"
+
+# ------------------------------------------------------------------------------
+# Timing model of one corner
+# ------------------------------------------------------------------------------
+# The model leaves out the input drivers of the constraints: the chip top
+# level times its own drivers, and a driver here would be counted into every
+# arc of the model, the clock's included.
+} else {
+    set ::trm_model_view 1
+    source $::env(SDC_FILE)
+    read_spef $view_dir/trm.spef
+    write_timing_model -library_name trm_$view_set -cell_name trm $view_dir/trm_$view_set.lib
+    puts "views: timing model of the $view_set corner in $view_dir/trm_$view_set.lib"
+}
