@@ -24,6 +24,21 @@ define_process_corner -ext_model_index 0 X
 extract_corners $::env(OBJECTS_DIR)/7_eco_before.spef
 report_corner_slack routed
 
+# A routed layout with no miss at either corner stands as it is, and the
+# later stages read 6_final.
+set misses 0
+foreach corner {slow fast} {
+    foreach delay {max min} {
+        incr misses [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+                                  -group_path_count 100000 -endpoint_path_count 1]]
+    }
+}
+if {$misses == 0} {
+    puts "eco: no setup or hold miss at either corner, so the routed layout stands unchanged"
+    exit 0
+}
+puts "eco: $misses endpoints miss setup or hold, so the layout is repaired"
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
