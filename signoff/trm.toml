@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # trm.toml : sign-off configuration of the block trm
 # ------------------------------------------------------------------------------
-include = "signoff/trm.limits.toml"
+include = ["signoff/trm.limits.toml", "signoff/trm.power.toml"]
 design  = "design.json"
 
 [files]
