@@ -36,7 +36,7 @@ sha256sum $(2) > $(1).new
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place place-report cts route final eco views sim model equiv early \
+.PHONY: all synth floorplan place place-report cts route final eco views feed-points sim model equiv early \
         check-floorplan check-floorplan-selftest ci signoff clean FORCE
 all: place
 
@@ -142,6 +142,12 @@ $(TRM)/views.done: $(TRM)/views.sha $(TRM)/final.done
 
 views: $(TRM)/views.done
 
+# The IR drop analysis's feed points follow the M7 supply pins of the
+# floorplan. The generated file is committed, so this is rerun after a change
+# of the power grid.
+feed-points: $(TRM)/floorplan.done
+	scripts/feed_points.py $(FLOOR_DEF) signoff/trm.power.toml
+
 floorplan: $(TRM)/floorplan.done
 place:     $(TRM)/place.done
 cts:       $(TRM)/cts.done
@@ -211,9 +217,15 @@ ci:
 
 # The ECO stage leaves the routed layout unchanged when nothing misses, and
 # sign-off then reads 6_final.
+# The own checks run even when the sign-off fails, and either failure fails
+# the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: eco views
-	signoff run signoff/trm.toml
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/trm.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(TRM)
