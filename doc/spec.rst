@@ -15,8 +15,8 @@ external compression engine.
 
 The block is one hardened level named ``trm`` (top module ``trm``) in ASAP7,
 clocked at 800 MHz, with 16 SRAM macros. Its size was estimated at about
-48,000 standard cells, and synthesis gives 58,761 at the chosen replay depth
-(section 11). It has no inner partitions, and the chip top level receives it as a hard macro. The
+48,000 standard cells, and synthesis gives 58,578 at the chosen replay depth
+and the frozen RTL (section 11). It has no inner partitions, and the chip top level receives it as a hard macro. The
 ports, registers and the outcome of colliding requests are given in the TRM
 Interface Specification. This document covers the implementation.
 
@@ -827,6 +827,38 @@ Static IR drop must stay within 3% of the supply per rail, with 2 mW in each
 SRAM macro (32 mW for the 16). The analysis feeds the grid at the points where
 the chip grid meets the M7 pins, so the limit covers the block's own drop and
 the chip top level accounts for the drop above it.
+
+The chip's M8 grid is taken to cross the block with one VDD and one VSS strap,
+1.6 um wide, every 43.2 um, and the block is placed on that grid. Integration
+rule: the VDD straps cross the block at y = 10.8 + 43.2k um (k = 0 to 5) and
+the VSS straps 2.16 um above them, so that six strap pairs are centred on the
+block's height. This gives 108 feed points on the 18 M7 pins of each net. A
+grid that puts its last strap 43 um from an edge leaves the macros along that
+edge fed from one side only (run 06). The feed points
+are generated from the floorplan (``make feed-points``) into the sign-off
+configuration.
+
+9.1 Hand-off views
+------------------
+
+``make views`` writes the views below from the routed layout. Each Liberty
+model is written with its corner alone loaded, and without the input drivers
+of the functional constraints, since the chip top level times its own drivers.
+The SRAM views are typical only, so every model arc that passes through an
+SRAM is an estimate.
+
+===================== ======================= ==========================================
+View                  File                    Content
+===================== ======================= ==========================================
+Layout                ``trm.gds``             merged GDS, SRAM cells empty (no layout)
+Abstract              ``trm.lef``             pins and obstructions up to M7
+Timing models         ``trm_slow.lib``,       clocks ``clk`` and ``reg_clk``, functional
+                      ``trm_fast.lib``        mode, extracted parasitics
+Netlist               ``trm.v``               without fill and tap cells
+Parasitics            ``trm.spef``            one extraction, which serves both corners
+Constraints           ``trm_func.sdc``,       functional mode as applied, and the shift
+                      ``trm_shift.sdc``       mode's source
+===================== ======================= ==========================================
 
 10 Test
 =======

@@ -6,8 +6,9 @@
 the block's M7 supply pins.
 
 The chip's grid is taken as one VDD and one VSS strap on M8, 1.6 um wide,
-every 43.2 um, the VDD straps at y = 21.6 + 43.2 k um and the VSS straps
-2.16 um above them. Each crossing of a strap that lies wholly on an M7 pin of
+every 43.2 um, aligned to the block: the VDD straps lie at y = 10.8 + 43.2 k um
+and the VSS straps 2.16 um above them, so that six strap pairs are centred on
+the block's height. Each crossing of a strap that lies wholly on an M7 pin of
 the same net is a feed point at the pin's centre line.
 
 usage: feed_points.py DEF OUTPUT
@@ -17,7 +18,7 @@ import sys
 
 M8_PITCH_UM = 43.2
 M8_HALF_WIDTH_UM = 0.8
-M8_FIRST_UM = {"VDD": 21.6, "VSS": 23.76}
+M8_FIRST_UM = {"VDD": 10.8, "VSS": 12.96}
 
 
 def supply_pins(def_text):

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 include = ["signoff/trm.limits.toml", "signoff/trm.power.toml"]
 design  = "design.json"
+patience = 3
 
 [files]
 synth = "build/trm/synth/trm.v"
