@@ -83,9 +83,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 # the built tree, so the constraints are read again before repair.
 export PRE_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export CTS_GATE_CELL         = ICGx4_ASAP7_75t_L
+export CTS_BANK_GATE_CELL    = ICGx2_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M6
-export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
-                               -root_buf BUFx24_ASAP7_75t_L \
+# No root cell is named: a BUFx24 named here also stood at the root of each of
+# the 2,981 bank gate nets (run 05). The skew aim leaves room for the SRAM
+# clock pins, which are clocked up to 40 ps early, within the 80 ps limit.
+export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
                                -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

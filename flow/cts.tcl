@@ -33,6 +33,23 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $::macro_clock_pins] macro clock pins taken off the tree"
 
 # ------------------------------------------------------------------------------
+# Bank clock gates
+# ------------------------------------------------------------------------------
+# Synthesis maps the bank gates that it infers to ICGx1, which drives a leaf
+# cluster only through a root buffer of its own. A stronger gate takes that
+# buffer's load directly.
+set bank_gate_master [[ord::get_db] findMaster $::env(CTS_BANK_GATE_CELL)]
+set bank_gates 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *u_unit_gate* $name]} continue
+    if {![get_property [get_cells $name] is_clock_gate]} continue
+    $inst swapMaster $bank_gate_master
+    incr bank_gates
+}
+puts "cts: $bank_gates bank clock gates swapped to $::env(CTS_BANK_GATE_CELL)"
+
+# ------------------------------------------------------------------------------
 # Unit clock gates at the root
 # ------------------------------------------------------------------------------
 # The unit gates are the RTL's own, one in each unit wrapper. They stand in a
