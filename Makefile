@@ -217,14 +217,15 @@ ci:
 
 # The ECO stage leaves the routed layout unchanged when nothing misses, and
 # sign-off then reads 6_final.
-# The own checks run even when the sign-off fails, and either failure fails
-# the target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Every own check runs, even after the sign-off or another check has failed,
+# and any failure fails the target. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: eco views
 	@status=0; \
 	signoff run signoff/trm.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 clean:
