@@ -4,7 +4,8 @@ Run table
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
-flow's report after routing (run 04's hold is the sign-off's); overflow is
+flow's report after routing (run 04's hold and run 06's slack are the
+sign-off's); overflow is
 that of global routing, and DRC counts detailed routing's violations. Area is
 the standard-cell area after synthesis, macros excluded.
 
@@ -16,4 +17,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 03    clock gates, depth 12        placement   +40.7   0      -9.1    n/a        n/a       10,604
 04    first routed, 3d7d508        final       +43.3   0      -0.4    1,198      0         10,591
 05    frozen RTL, 5a19ac1          sign-off    +17.9   0      +5.3    1,125      0         10,580
+06    whole sign-off of run 05     sign-off    +25.8   0      +5.3    1,125      0         10,580
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
