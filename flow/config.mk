@@ -102,4 +102,6 @@ export SKIP_REPORT_METRICS   = 1
 # Routing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+# The cell of the flow's own input buffers
+export PORT_BUFFER_CELL      = BUFx3_ASAP7_75t_L
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
