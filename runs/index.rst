@@ -18,4 +18,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 04    first routed, 3d7d508        final       +43.3   0      -0.4    1,198      0         10,591
 05    frozen RTL, 5a19ac1          sign-off    +17.9   0      +5.3    1,125      0         10,580
 06    whole sign-off of run 05     sign-off    +25.8   0      +5.3    1,125      0         10,580
+07    clock tree, ICGx2 bank gates final       +51.7   0      +10.6   1,098      0         10,580
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
