@@ -771,9 +771,11 @@ The clock enters at the south centre. A trunk on M6 and M7 with large buffers
 carries it about 118 um to the root at the core centre. One clock gate for each
 unit sits near the root, and register banks below it are gated by their
 enables. An idle block therefore stops its clock at the unit gates, which the
-idle power limit of 15% of full load needs. Branches that run to the far
-corners fold the unit enable into their bank gates instead, so no path crosses
-more than one gate. The clock gates take ``scan_en`` as their test enable. The
+idle power limit of 15% of full load needs. Synthesis infers one bank gate for
+each load enable (2,981 at the frozen RTL), so a flop's clock passes the unit
+gate and at most one bank gate. The bank gates are upsized from ICGx1 to ICGx2
+before the tree is built, so that each drives its flops without a buffer of
+its own. The clock gates take ``scan_en`` as their test enable. The
 register port synchronizers run on the ungated clocks, so a request that
 arrives while a unit is idle is still seen.
 
@@ -788,10 +790,13 @@ Level        Budget (ps) Contents
 ============ =========== ===================================================
 Trunk        60          south centre to the root, about 118 um on M6 and M7
 Distribution 150         root to the branch points of each region
-Clock gate   60          one unit gate or one bank gate
+Clock gates  60          the unit gate and a bank gate
 Leaves       40          last buffer level to the flops and macro clock pins
 Total        310         limit 350, margin 40
 ============ =========== ===================================================
+
+The routed block of run 08 has 337.1 ps of insertion delay at the slow corner
+and 207.3 ps at the fast corner, at its latest flop.
 
 8.3 Skew and the SRAM clock offset
 ----------------------------------
@@ -805,8 +810,12 @@ corner plus the input wire. The read data leaves 218 ps after the early SRAM
 clock, so hold from the read data into nearby flops is safe.
 
 Skew must stay within 80 ps over all flops and SRAM clock pins of ``clk``,
-offset included. The flop-to-flop skew is therefore held to 40 ps, and the
-SRAM offset takes the other 40 ps at most. The hand-off includes a report of
+offset included. The flop-to-flop skew is therefore aimed at 40 ps, and the
+SRAM offset takes the other 40 ps at most. The tree builder is asked for
+25 ps, because the flops spread further once the tree is routed: run 08 has
+49.3 ps over the flops and 70.5 ps over flops and SRAM clock pins at the slow
+corner. Eight of the 20 SRAM clock pins of run 08 lie outside the 20 to 40 ps
+window at the slow corner (7.6 to 50.4 ps), an open item. The hand-off includes a report of
 the insertion delay at every SRAM clock pin against the flops it exchanges
 data with. ``reg_clk`` has its own small tree under the same limits.
 
@@ -1073,6 +1082,14 @@ show its effect on the RTL.
 
 - Core to die margin. The 2.16 um between core and die is the floorplan's
   own choice and is to be agreed with the chip top level.
-- Routing on the current floorplan. The heat and buffer placement of
-  section 7.2 has not yet been routed, so its channel widths are not yet
-  confirmed by a routing run.
+- SRAM clock offsets. The macro clock pins are hung on the register tree at
+  the tree stage, aimed at 30 ps early. Routing moves the registers' arrivals
+  by up to 20 ps after that, and eight of the 20 pins of run 08 end outside
+  the 20 to 40 ps window at the slow corner (16 at the fast corner). Hold is
+  met at every corner by the sign-off.
+- Mutants. The testbench catches 25 of 30 mutants over all modules, against
+  26 needed. The survivors change the replay issue order without changing any
+  port (a replay that issues early is sent back at S4), keep clocks running
+  that gates would stop, or are equivalent.
+- Chip grid alignment. The IR drop limit is met only with the chip's M8 straps
+  aligned to the block as section 9 gives.
