@@ -4,8 +4,8 @@ Run table
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
-flow's report after routing (run 04's hold and run 06's slack are the
-sign-off's); overflow is
+flow's report after routing (run 04's hold and the slack of runs 06 and 08
+are the sign-off's); overflow is
 that of global routing, and DRC counts detailed routing's violations. Area is
 the standard-cell area after synthesis, macros excluded.
 
@@ -19,4 +19,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 05    frozen RTL, 5a19ac1          sign-off    +17.9   0      +5.3    1,125      0         10,580
 06    whole sign-off of run 05     sign-off    +25.8   0      +5.3    1,125      0         10,580
 07    clock tree, ICGx2 bank gates final       +51.7   0      +10.6   1,098      0         10,580
+08    make signoff, clean checkout sign-off    +77.4   0      +12.5   1,250      0         10,580
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
