@@ -98,10 +98,13 @@ SRAM clock early, slow corner  7.6 to 50.4 ps         fail, 8 of 20 pins
 SRAM clock early, fast corner  0.3 to 26.5 ps         fail, 16 of 20 pins
 Hold buffers                   7.23% of cell area     pass (under 10%)
 SLVT cells                     0%                     pass (25%)
-POWER_ROW
+Idle to full-load power        1.45 / 26.1 mW, 5.56%  pass (15%)
 ============================== ====================== =====================
 
 The SRAM clock pins are placed on the register tree at the tree stage, aimed
 at 30 ps early on placement parasitics. Routing moves the registers'
 arrivals afterwards, by up to 20 ps either way, so the window is missed at
-both ends. The sign-off's hold check passes at every SRAM input.
+both ends. The sign-off's hold check passes at every SRAM input. The idle
+power rose from 1.28 mW (run 05) to 1.45 mW. The bank gates are now LVT
+cells of twice the drive and are the likely cause; the difference was not
+broken down further.

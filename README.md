@@ -13,40 +13,49 @@ its own timing is the flat timing.
 
 The picture is the placement of run 05 under the M5 and M6 power straps: the
 page buffer in the north-east, the heat counter banks in the north-west and
-the four remap ways along the south edge.
+the four remap ways along the south edge. Runs 07 and 08 share that
+placement and differ from the clock tree on.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 5a19ac1. The
-whole sign-off run of run 05 on that RTL is summarized in its record in
-`runs/`. Every check that it reached passed, except the mutant score; its
-timing audit (sdc, constrained, exceptions) and the clocks, goals, faults and
-record checks had not finished when it was stopped, so it gave no verdict.
-Every known miss stands in `signoff/pending` with its figure. The
-table gives each target of the specification against its measured figure
-and the run behind it.
+The block is **not signed off**. The RTL is frozen at commit 5a19ac1. Run 08
+is `make signoff` from a clean checkout of commit b6f394a: it builds the
+block to GDS, runs the ECO stage (nothing to repair), builds the hand-off
+views and runs the whole sign-off and the own checks. Every check of its
+sign-off run that finished passed, except the mutant score (an open item),
+but its timing audit (sdc, constrained, exceptions), clocks and record had
+not finished when the work landed, so it gave no verdict line. The last whole
+run that finished is run 06, on the layout of run 05: SIGNOFF OPEN, 26 checks
+passed and only the mutant score open. Every
+known miss stands in `signoff/pending` with its figure, and each run has a
+record in `runs/`. The table gives each target of the specification against
+its measured figure and the run behind it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | met at sign-off in `func` and `shift` at both corners; +17.9 ps in the flow's report | run 05 |
-| Hold | 0 ps | met at sign-off in both modes at both corners; +5.3 ps in the flow's report | run 05 |
+| Core clock, setup | 1.25 ns | met at sign-off in `func` and `shift`; worst +77.4 ps (`func`, slow corner) | run 08 |
+| Hold | 0 ps | met at sign-off in both modes; worst +12.5 ps (fast corner) | run 08 |
 | Hit throughput | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, RTL 5a19ac1 |
 | Remap-hit latency | at most 7 cycles | 6 cycles | bench `test=workload` |
 | Redirect decision | within one cycle | one cycle (S3) | by construction; bench `test=merge_cancel` |
-| Page migration | about 200 cycles | 291 demotion, 379 promotion; 458 under load | bench `test=migrate_quiet`, `test=migrate_loaded` (open) |
-| Cells | about 48,000 | 58,578 after synthesis at `REPLAY_DEPTH` 12 | run 05 |
-| Outline | 1.25 tall to wide, 54% | 187.488 x 235.440 um core, 53.8% at floorplan | run 03 |
-| Skew, flops and SRAM clock pins | at most 80 ps | 61.0 ps, slow corner | run 05, `make check-clock` |
-| Insertion delay | at most 350 ps | 368.0 ps, slow corner (open) | run 05, `make check-clock` |
-| SRAM clock 20 to 40 ps early | plan | 8.9 to 31.1 ps; 11 of 20 pins under 20 ps (open) | run 05, `make check-sram-clock` |
-| Hold buffers | under 10% of cell area | 9.23% | run 05, `make check-cells` |
-| SLVT cells | at most 25% | 0% | run 05, `make check-cells` |
-| Idle power | at most 15% of full load | 4.71% (1.28 mW idle, 27.2 mW full load, standard cells, typical corner) | run 05, `make check-power` |
-| Static IR drop | at most 3% per rail | passes, fed over all M7 pins (the chip grid's crossings are not modelled) | run 05, sign-off `ir` |
-| Equivalence, RTL and layout | proved | proved | run 05, sign-off `equiv`, `rtl` |
-| Scan chains | 32, shift through each | all 32 shift, 20,527 flops | run 05, `make check-scan` |
-| Mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 90% (18 of 20) (open) | run 05, sign-off `mutants` |
-| DRC, LVS | clean | clean | run 05, sign-off `drc`, `lvs` |
+| Page migration | about 200 cycles | 291 demotion, 379 promotion; 458 under load (open) | bench `test=migrate_quiet`, `test=migrate_loaded` |
+| Cells | about 48,000 | 58,578 after synthesis at `REPLAY_DEPTH` 12 (open) | run 08 |
+| Outline | 1.25 tall to wide, 54% | 187.488 x 235.440 um core, 53.8% at floorplan, 59.2% final | run 08 |
+| Insertion delay | at most 350 ps | 337.1 ps slow, 207.3 ps fast | run 08, `make check-clock` |
+| Skew, flops and SRAM clock pins | at most 80 ps | 70.5 ps slow, 41.6 ps fast | run 08, `make check-clock` |
+| SRAM clock 20 to 40 ps early | plan | 7.6 to 50.4 ps slow, 8 of 20 pins outside; 16 of 20 at the fast corner (open) | run 08, `make check-sram-clock` |
+| Hold buffers | under 10% of cell area | 7.23% | run 08, `make check-cells` |
+| SLVT cells | at most 25% | 0% | run 08, `make check-cells` |
+| Idle power | at most 15% of full load | 5.56% (1.45 mW idle, 26.1 mW full load, standard cells, typical corner) | run 08, `make check-power` |
+| Static IR drop | at most 3% per rail | 2.01% (VDD), 1.96% (VSS) at the chip grid's feed points (integration rule in the specification, section 9) | run 08, sign-off `ir` |
+| Equivalence, RTL and layout | proved | proved | run 08, sign-off `equiv`, `rtl` |
+| Scan chains | 32, shift through each | all 32 shift, 20,527 flops | run 08, `make check-scan` |
+| Mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 90% (18 of 20) (open) | run 08, sign-off `mutants` |
+| DRC, LVS | clean | clean | run 08, sign-off `drc`, `lvs` |
+
+The figures of runs 06 and 07, on earlier layouts, are in their records.
+Power, IR drop and every path through an SRAM rest on the SRAMs' typical
+Liberty views, so they are estimates.
 
 ## Tools
 
@@ -68,9 +77,12 @@ the flow through placement, the equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed DEF, the floorplan and
 scan check with its bad input, and the own checks on their bad inputs. The
 main make targets are `synth`, `floorplan`, `place`, `place-report`, `cts`,
-`route`, `final`, `eco`, `sim`, `model`, `equiv`, `early`, `checks` and
-`signoff`, which rebuilds the block to GDS and runs the sign-off command and
-the own checks. Every output goes under `build/`.
+`route`, `final`, `eco`, `views`, `feed-points`, `sim`, `model`, `equiv`,
+`early`, `checks` and `signoff`. `make signoff` rebuilds the block to GDS,
+runs the ECO stage and builds the hand-off views under `build/trm/views`
+(GDS, LEF, netlist, SPEF, SDC, and a Liberty model for each corner), then
+runs the sign-off command and every own check. `SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`. Every output goes under `build/`.
 
 ## Contents
 
