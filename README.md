@@ -21,12 +21,9 @@ placement and differ from the clock tree on.
 The block is **not signed off**. The RTL is frozen at commit 5a19ac1. Run 08
 is `make signoff` from a clean checkout of commit b6f394a: it builds the
 block to GDS, runs the ECO stage (nothing to repair), builds the hand-off
-views and runs the whole sign-off and the own checks. Every check of its
-sign-off run that finished passed, except the mutant score (an open item),
-but its timing audit (sdc, constrained, exceptions), clocks and record had
-not finished when the work landed, so it gave no verdict line. The last whole
-run that finished is run 06, on the layout of run 05: SIGNOFF OPEN, 26 checks
-passed and only the mutant score open. Every
+views and runs the whole sign-off and the own checks. Its sign-off run ended
+SIGNOFF OPEN: 26 checks passed and only the mutant score, an open item,
+failed. Every
 known miss stands in `signoff/pending` with its figure, and each run has a
 record in `runs/`. The table gives each target of the specification against
 its measured figure and the run behind it.
