@@ -74,3 +74,17 @@ max = 7
 
 [[goal]]
 figure = "bench_migration_cycles"  # FIGURE migration_cycles, one 4 KB page
+
+[[goal]]
+figure = "bench_demotion_cycles"   # FIGURE demotion_cycles, one 4 KB page, no other traffic
+max = 220                          # about 200 cycles
+
+[[goal]]
+figure = "bench_promotion_cycles"  # FIGURE promotion_cycles, one 4 KB page, no other traffic
+max = 220                          # about 200 cycles
+
+# Outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"            # 191.808 x 239.760 um at the freeze of commit 5a19ac1
+max = 45988
