@@ -49,6 +49,9 @@ export FLOORPLAN_WAY_CHANNEL    = 8.0
 export FLOORPLAN_HEAT_CHANNEL   = 16.0
 export FLOORPLAN_BUFFER_CHANNEL = 30.0
 export FLOORPLAN_ENTRY_WIDTH    = 10.0
+# The global router's gcell, 0.57 um square on this platform
+export FLOORPLAN_GCELL          = 0.57
+export FLOORPLAN_PIN_ESCAPE     = 6.0
 
 export POST_SYNTH_TCL      = $(FLOW_DIR)/sdc_check.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl

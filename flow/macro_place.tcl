@@ -107,15 +107,46 @@ put_macro [find_macro fakeregfile_128x64 *bank3*] $right $lower MY
 # Page buffer, north of centre toward the east
 # ------------------------------------------------------------------------------
 # Page A is the upper row and page B the lower, low halves on the left.
+# The buffer pins fill every M4 track of their edge. Each pin edge is set
+# just inside the east end of a global routing gcell, on the site grid, so
+# that the gcell holding the pins lies almost wholly outside the macro: with
+# the edge near the west end the router found no M4 room in that gcell and
+# reached the pins over the macro on M6, which overflowed (run 11).
+proc gcell_edge {x} {
+    set gcell $::env(FLOORPLAN_GCELL)
+    set site  [expr {0.432 * floor($x / 0.432 + 1e-6)}]
+    for {set step 0} {$step < 40} {incr step} {
+        set edge [expr {$site - $step * 0.432}]
+        if {$edge - $gcell * floor($edge / $gcell + 1e-6) >= $gcell - 0.13} {
+            return $edge
+        }
+    }
+    error "macro_place: no site near $x puts the pin edge at the end of a gcell"
+}
+
 lassign [macro_size fakeram7_64x256] buf_w buf_h
-set right [expr {$core_x1 - $keepout - $buf_w}]
-set left  [expr {$right - $buf_channel - $buf_w}]
+set right [gcell_edge [expr {$core_x1 - $keepout - $buf_w}]]
+set left  [gcell_edge [expr {$right - $buf_channel - $buf_w}]]
 set upper [expr {$core_y1 - $buf_h}]
 set lower [expr {$upper - $buf_h - $row_gap}]
 put_macro [find_macro fakeram7_64x256 *buf_a_lo*] $left  $upper R0
 put_macro [find_macro fakeram7_64x256 *buf_a_hi*] $right $upper R0
 put_macro [find_macro fakeram7_64x256 *buf_b_lo*] $left  $lower R0
 put_macro [find_macro fakeram7_64x256 *buf_b_hi*] $right $lower R0
+
+# Cells stay out of a strip in front of each buffer pin edge, so that the
+# 520 pin wires of an edge can leave it on M2 to M4 before they meet cell
+# pins. With cells up to the row halo the router took them over the macro
+# on M6 instead (run 11).
+set escape [expr {round($::env(FLOORPLAN_PIN_ESCAPE) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $escape}] [$box yMin] \
+                      [$box xMin] [$box yMax]]
+    # Soft, because the row-end and tap cells already stand in it.
+    $blockage setSoft
+}
 
 # ------------------------------------------------------------------------------
 # Every macro placed and fixed

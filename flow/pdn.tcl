@@ -34,13 +34,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ------------------------------------------------------------------------------
 # Macro grids
 # ------------------------------------------------------------------------------
+# Over the page buffer only M6 runs east to west, and the wires that cross
+# the buffer cluster overflowed it (run 11). Its own grid takes the M6 straps
+# there to every fourth pitch of the core grid, which leaves two pairs over
+# each macro to join its M5 straps to the M7 pins.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ni $macro_masters} {
+    if {[$master isBlock] && [$master getName] ne "fakeram7_64x256" && [$master getName] ni $macro_masters} {
         lappend macro_masters [$master getName]
     }
 }
+
+define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeram7_64x256 \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid buffers -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M6}
+add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo {1.0 1.0 1.0 1.0}
