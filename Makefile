@@ -36,7 +36,8 @@ sha256sum $(2) > $(1).new
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place place-report cts route final eco views feed-points sim model equiv early \
+.PHONY: all synth floorplan place place-report cts route final eco views views-selftest feed-points \
+        sim model equiv early \
         check-floorplan check-floorplan-selftest ci signoff clean FORCE
 all: place
 
@@ -64,7 +65,8 @@ CTS_INPUTS       := $(TRM)/place.sha flow/cts.tcl flow/post_cts.tcl flow/reports
 ROUTE_INPUTS     := $(TRM)/cts.sha flow/global_route.tcl
 FINAL_INPUTS     := $(TRM)/route.sha flow/final_report.tcl
 ECO_INPUTS       := $(TRM)/final.sha flow/eco.tcl
-VIEWS_INPUTS     := $(TRM)/final.sha flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+VIEWS_INPUTS     := $(TRM)/final.sha flow/views.tcl scripts/sram_clock_table.tcl scripts/lef_check.py \
+                    $(FUNC_SDC) $(SHIFT_SDC)
 
 # Stages after placement run at a fixed thread count, so that they repeat.
 LAYOUT_THREADS   := 6
@@ -121,26 +123,43 @@ $(TRM)/eco.done: $(TRM)/eco.sha $(TRM)/final.done
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# GDS, LEF abstract, netlist, SPEF, the SDC of each mode, and a Liberty timing
-# model for each corner, each corner in a session of its own.
-VIEWS_DIR := $(TRM)/views
+# GDS, LEF abstract, netlist, SPEF, the SDC of each mode, a Liberty timing
+# model for each corner and the SRAM clock report of the slow and fast
+# corners, each corner in a session of its own. The abstract's pin sides,
+# layers and blockages are then checked.
+VIEWS_DIR  := $(TRM)/views
+VIEW_SETS  := abstract shift slow fast typical
+VIEW_CHECK := scripts/lef_check.py
 
 $(TRM)/views.done: $(TRM)/views.sha $(TRM)/final.done
 	rm -rf $(VIEWS_DIR)
-	for set in abstract slow fast; do \
-	    corners=$$([ $$set = abstract ] && echo "slow fast" || echo $$set); \
+	for set in $(VIEW_SETS); do \
+	    corners=$$(case $$set in abstract|shift) echo slow ;; *) echo $$set ;; esac); \
 	    VIEW_SET=$$set VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_LAYOUT=6_final \
+	    VIEW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) VIEW_SCRIPTS=$(abspath scripts) \
 	    $(call layout,$(LAYOUT_DIR),$(NETLIST),run RUN_SCRIPT=$(abspath flow/views.tcl) \
-	        RUN_LOG_NAME_STEM=8_views_$$set CORNERS="$$corners") > $(TRM)/views_$$set.log 2>&1 \
+	        RUN_LOG_NAME_STEM=8_views_$$set CORNERS="$$corners" \
+	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)') > $(TRM)/views_$$set.log 2>&1 \
 	        || { grep -E 'Error|error' $(TRM)/views_$$set.log | tail -5; exit 1; }; \
 	    grep '^views:' $(TRM)/views_$$set.log; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/trm.gds
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/trm_shift.sdc
+	$(VIEW_CHECK) $(VIEWS_DIR)/trm.lef $(VIEWS_DIR)/trm.v
 	ls $(VIEWS_DIR)
 	touch $@
 
 views: $(TRM)/views.done
+
+# The abstract check must fail on an abstract with misplaced pins.
+views-selftest:
+	@mkdir -p $(TRM); \
+	if $(VIEW_CHECK) tests/cases/lef_bad.lef > $(TRM)/lef_check_bad.log 2>&1; then \
+	    echo "lef_check passed a bad abstract"; exit 1; \
+	elif grep -q 'lef_check: FAIL' $(TRM)/lef_check_bad.log; then \
+	    echo "lef_check failed the bad abstract, as it must: $$(grep -m 1 'lef_check: FAIL' $(TRM)/lef_check_bad.log)"; \
+	else \
+	    echo "lef_check stopped without a verdict"; tail -5 $(TRM)/lef_check_bad.log; exit 1; \
+	fi
 
 # The IR drop analysis's feed points follow the M7 supply pins of the
 # floorplan. The generated file is committed, so this is rerun after a change

@@ -2,9 +2,9 @@
 # views.tcl : hand-off views of the routed block
 # ------------------------------------------------------------------------------
 # Run once for each view set. VIEW_SET is "abstract" (LEF, netlist, SPEF and
-# the functional SDC) or a corner name, with that corner alone loaded: with
-# several corners loaded, the fast model took the slow clock-to-output and
-# would hide hold misses at the chip top level.
+# the functional SDC), "shift" (the shift SDC) or a corner name, with that
+# corner alone loaded: with several corners loaded, the fast model took the
+# slow clock-to-output and would hide hold misses at the chip top level.
 set view_set $::env(VIEW_SET)
 set view_dir $::env(VIEW_DIR)
 set layout   $::env(VIEW_LAYOUT)
@@ -15,13 +15,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$layout.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The views describe functional mode, so the test inputs are held.
+# The views describe the modes as signed off, so the test inputs are held.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 
 # ------------------------------------------------------------------------------
-# Abstract, netlist, parasitics and constraints
+# Abstract, netlist, parasitics and functional constraints
 # ------------------------------------------------------------------------------
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 if {$view_set eq "abstract"} {
     source $::env(SDC_FILE)
     write_sdc $view_dir/trm_func.sdc
@@ -29,10 +30,18 @@ if {$view_set eq "abstract"} {
     write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $view_dir/trm.v
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $view_dir/trm.spef
-    puts "views: abstract, netlist, parasitics and constraints in $view_dir"
+    puts "views: abstract, netlist, parasitics and functional constraints in $view_dir"
 
 # ------------------------------------------------------------------------------
-# Timing model of one corner
+# Shift mode constraints
+# ------------------------------------------------------------------------------
+} elseif {$view_set eq "shift"} {
+    source $::env(VIEW_SHIFT_SDC)
+    write_sdc $view_dir/trm_shift.sdc
+    puts "views: shift mode constraints in $view_dir/trm_shift.sdc"
+
+# ------------------------------------------------------------------------------
+# Timing model and SRAM clock report of one corner
 # ------------------------------------------------------------------------------
 # The model leaves out the input drivers of the constraints: the chip top
 # level times its own drivers, and a driver here would be counted into every
@@ -41,6 +50,14 @@ if {$view_set eq "abstract"} {
     set ::trm_model_view 1
     source $::env(SDC_FILE)
     read_spef $view_dir/trm.spef
+
+    if {$view_set in {slow fast}} {
+        set sram_corner $view_set
+        set sram_table_file $view_dir/trm_sram_clock_$view_set.rpt
+        source $::env(VIEW_SCRIPTS)/sram_clock_table.tcl
+        puts "views: SRAM clock report of the $view_set corner in $sram_table_file"
+    }
+
     write_timing_model -library_name trm_$view_set -cell_name trm $view_dir/trm_$view_set.lib
     puts "views: timing model of the $view_set corner in $view_dir/trm_$view_set.lib"
 }
