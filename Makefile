@@ -36,7 +36,7 @@ sha256sum $(2) > $(1).new
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place place-report cts route final eco views views-selftest feed-points \
+.PHONY: all synth floorplan place place-report cts route final eco views views-selftest picture feed-points \
         sim model equiv early \
         check-floorplan check-floorplan-selftest ci signoff clean FORCE
 all: place
@@ -160,6 +160,18 @@ views-selftest:
 	else \
 	    echo "lef_check stopped without a verdict"; tail -5 $(TRM)/lef_check_bad.log; exit 1; \
 	fi
+
+# Layout picture of the README, from the routed DEF. PICTURE_RUN names the
+# run that built the layout, and the picture says so.
+PICTURE_PNG  ?= doc/img/trm_routed.png
+PICTURE_LEFS  = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+                asap7sc7p5t_28_SL_1x_220121a fakeram7_256x34 fakeram_256x64 fakeregfile_128x64 \
+                fakeram7_64x256,$(PLATFORM_DIR)/lef/$(lef).lef)
+
+picture: $(TRM)/final.done
+	@[ -n "$(PICTURE_RUN)" ] || { echo "picture: name the run that built the layout (PICTURE_RUN='run 09')"; exit 1; }
+	python3 scripts/block_picture.py $(RESULTS)/6_final.def $(PICTURE_PNG) \
+	    "trm, routed layout of $(PICTURE_RUN)" $(PICTURE_LEFS)
 
 # The IR drop analysis's feed points follow the M7 supply pins of the
 # floorplan. The generated file is committed, so this is rerun after a change

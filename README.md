@@ -4,17 +4,22 @@ The tiered-memory region manager sits between the CXL.mem transaction layer
 and the DRAM controller front end of a CXL Type 3 memory expander. It
 translates every 64 B host request to a 4 KB frame in the uncompressed region
 or to a run of 256 B chunks in the compressed region, counts page heat, and
-moves pages between the regions through the compression engine. It is one
-hardened block in ASAP7 at 800 MHz with 16 SRAM macros, handed to the chip
-top level as GDS, LEF, Liberty and netlist. The block is a single level, so
-its own timing is the flat timing.
+moves pages between the regions through the compression engine, while a page
+buffer serves the requests to the page in migration. It is one hardened block
+in ASAP7 at 800 MHz, 191.8 um by 239.8 um with 16 SRAM macros, handed to the
+chip top level as GDS, LEF, Liberty, netlist, SPEF and SDC. The block is a
+single level, so its own timing is the flat timing. What the chip top level
+needs is given in the TRM Integration Datasheet.
 
-![Placed block](doc/img/trm_placed.png)
+![Routed block of run 08](doc/img/trm_routed.png)
 
-The picture is the placement of run 05 under the M5 and M6 power straps: the
-page buffer in the north-east, the heat counter banks in the north-west and
-the four remap ways along the south edge. Runs 07 and 08 share that
-placement and differ from the clock tree on.
+The picture is the routed layout of run 08, drawn by `make picture`. Grey
+shading is the standard-cell density. The remap ways stand along the south
+edge, each a tag macro beside an entry macro, with the heat counter banks in
+the north-west and the page buffer north of centre. The coloured marks
+outside the outline are the signal pins: host on the west, memory on the
+east, compression engine on the north, and register port, clocks, resets and
+scan on the south.
 
 ## Status
 
