@@ -5,7 +5,14 @@
 # and M7. M8 and M9 belong to the chip's grid.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# A quarter of the tracks is held back on M2 to M4, where the router needs room
+# to reach cell pins. M5 to M7 carry no cell pins, and over the SRAM macros M6
+# is the only layer that runs east to west: with a quarter held back there too,
+# the page buffer columns overflowed by 224 to 313 tracks, all of which
+# detailed routing then used without a violation (run 10).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
 
 # ------------------------------------------------------------------------------
 # Input port buffers

@@ -111,7 +111,7 @@ put_macro [find_macro fakeregfile_128x64 *bank3*] $right $lower MY
 # just inside the east end of a global routing gcell, on the site grid, so
 # that the gcell holding the pins lies almost wholly outside the macro: with
 # the edge near the west end the router found no M4 room in that gcell and
-# reached the pins over the macro on M6, which overflowed (run 11).
+# reached the pins over the macro on M6, which overflowed (run 10).
 proc gcell_edge {x} {
     set gcell $::env(FLOORPLAN_GCELL)
     set site  [expr {0.432 * floor($x / 0.432 + 1e-6)}]
@@ -137,7 +137,7 @@ put_macro [find_macro fakeram7_64x256 *buf_b_hi*] $right $lower R0
 # Cells stay out of a strip in front of each buffer pin edge, so that the
 # 520 pin wires of an edge can leave it on M2 to M4 before they meet cell
 # pins. With cells up to the row halo the router took them over the macro
-# on M6 instead (run 11).
+# on M6 instead (run 10).
 set escape [expr {round($::env(FLOORPLAN_PIN_ESCAPE) * $dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue

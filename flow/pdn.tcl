@@ -35,9 +35,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Macro grids
 # ------------------------------------------------------------------------------
 # Over the page buffer only M6 runs east to west, and the wires that cross
-# the buffer cluster overflowed it (run 11). Its own grid takes the M6 straps
+# the buffer cluster overflowed it (run 10). Its own grid takes the M6 straps
 # there to every fourth pitch of the core grid, which leaves two pairs over
-# each macro to join its M5 straps to the M7 pins.
+# each macro to join its M5 straps to the M7 pins. The pairs lie 15.12 and
+# 36.72 um above the macro's lower edge, between its read data, write data and
+# address pins, because the pin rows carry the most M6 wires.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -49,7 +51,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeram7_64x256 \
     -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid buffers -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid buffers -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 15.12
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
 add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch {0.34 0.08}
