@@ -802,22 +802,63 @@ and 207.3 ps at the fast corner, at its latest flop.
 ----------------------------------
 
 The SRAM clock pins hang on the register tree of their own unit, not on a
-separate macro tree. They arrive 20 to 40 ps before the flops that drive their
-inputs. This covers the macros' 50 ps hold (55 ps derated) without delay
-cells. With 8 ps of hold uncertainty, the hold requirement at an SRAM input
-falls to 23 to 43 ps, against about 40 ps of flop clock to output at the fast
-corner plus the input wire. The read data leaves 218 ps after the early SRAM
-clock, so hold from the read data into nearby flops is safe.
+separate macro tree. The offset of an SRAM clock pin is the mean clock arrival
+at the flops that drive its inputs less the arrival at the pin, so a positive
+offset clocks the macro early. Skew must stay within 80 ps over all flops and
+SRAM clock pins of ``clk``, offset included. The flop-to-flop skew is aimed at
+40 ps, and the tree builder is asked for 25 ps, because the flops spread
+further once the tree is routed.
 
-Skew must stay within 80 ps over all flops and SRAM clock pins of ``clk``,
-offset included. The flop-to-flop skew is therefore aimed at 40 ps, and the
-SRAM offset takes the other 40 ps at most. The tree builder is asked for
-25 ps, because the flops spread further once the tree is routed: run 08 has
-49.3 ps over the flops and 70.5 ps over flops and SRAM clock pins at the slow
-corner. Eight of the 20 SRAM clock pins of run 08 lie outside the 20 to 40 ps
-window at the slow corner (7.6 to 50.4 ps), an open item. The hand-off includes a report of
-the insertion delay at every SRAM clock pin against the flops it exchanges
-data with. ``reg_clk`` has its own small tree under the same limits.
+The window of the offset follows from the macro's timing arcs and the flops
+beside it. The fakeram views give 218 ps from clock to output and 50 ps of
+setup and hold, which timing derates by 10%. The scan flop (SDFHx1) gives at
+least 67 ps from clock to output at the slow corner and 33 ps at the fast
+corner, at its smallest load and with the 5% early derate. Hold uncertainty
+is 8 ps and setup uncertainty 35 ps. Each bound on the offset is listed
+below, with *L* the latest flop arrival of ``clk`` less the mean arrival of
+the flops that drive the macro.
+
+=============================== ============================================ ========== ==========
+Bound                           Arc and adjoining path                       Slow       Fast
+=============================== ============================================ ========== ==========
+Macro input hold, no delay      data must arrive 55 + 8 ps after the macro   at least   at least
+cells                           clock, and the flop gives 67 or 33 ps        -4 ps      30 ps
+
+Read data hold at the capturing read data leaves 196 ps (218 x 0.9) after    at most    at most
+flops                           the macro clock, flop hold up to 6 ps        182 ps     182 ps
+
+Read data setup                 read data leaves 240 ps (218 x 1.1) after    above the  above the
+                                the macro clock, and the read paths keep     slack      slack
+                                their slack at an offset of 0
+
+Macro input setup               55 ps of setup and 35 ps of uncertainty      not        not
+                                against paths of one register stage          binding    binding
+
+Skew over flops and SRAM clock  80 ps                                        at most    at most
+pins                                                                         80 - *L*   80 - *L*
+=============================== ============================================ ========== ==========
+
+The binding bounds are hold at the fast corner from below and skew from
+above. The offset is made of buffer and wire delay, which at the fast corner
+is about 0.6 of its slow value. An offset of 30 ps at the fast corner
+therefore needs about 50 ps at the slow corner, where *L* reaches 30 to 45 ps
+on the routed trials, so the skew limit would be missed.
+The planned window of 20 to 40 ps at both corners can not be met by one tree
+either: run 08 lay outside it at 8 of 20 pins at the slow corner and 16 at the
+fast corner.
+
+The offset must therefore be at least 0 ps and at most 80 ps less *L*, at both
+corners. At an offset of 0 the data must arrive 63 ps after the macro clock.
+The flop alone gives that at the slow corner, and at the fast corner the hold
+repair adds at most 30 ps (63 - 33) on a path from a flop of mean arrival.
+The sign-off's hold check covers every path into the macros, and the hold
+buffers stay under 10% of cell area. The tree stage aims each pin at 30 ps on
+placement parasitics, the middle of the slow corner's window, so that routing
+can move it either way. The SRAM clock check (``make check-sram-clock``)
+holds every pin to the window at both corners, and its report of the
+insertion delay at every SRAM clock pin against the flops it exchanges data
+with is part of the hand-off. ``reg_clk`` has its own small tree under the
+same limits.
 
 8.4 Threshold voltages
 ----------------------

@@ -86,7 +86,8 @@ check-selftest:
 	$(call must_fail,scan,scripts/scan_shift_sim --netlist tests/cases/scan_bad.v --work $(SELFTEST_DIR)/scan --extra 64)
 	$(call must_fail,scan_missing,scripts/scan_shift_sim --netlist tests/cases/none.v --work $(SELFTEST_DIR)/scan)
 	$(call must_fail,xcheck,XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck $(SELFTEST_DIR)/xcheck tests/cases/xcheck_bad_trm.sv)
-	$(call must_fail,sram_clock,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/sram_clock_report.tcl)
+	$(call must_fail,sram_clock,CHECK_CORNER=slow CHECK_ESTIMATE=1 CHECK_DEF=tests/cases/sram_clock_bad.def \
+	    CHECK_SDC=tests/cases/clock_bad.sdc $(CHECK_OPENROAD) scripts/sram_clock_report.tcl)
 	$(call must_fail,clock,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/clock_check.tcl)
 	$(call must_fail,clock_missing,CHECK_DEF=tests/cases/none.def $(CHECK_OPENROAD) scripts/clock_check.tcl)
 	$(call must_fail,cells,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/cell_mix_check.tcl)

@@ -8,8 +8,10 @@
 set check_name sram_clock_report
 source [file join [file dirname [info script]] layout_setup.tcl]
 
-set early_min 20.0
-set early_max 40.0
+# Window of the offset (specification, section 8.3): never late against the
+# driving flops, and within the skew limit of the latest flop of the clock.
+set early_min  0.0
+set skew_limit 80.0
 
 if {$sdc_file eq ""} {
     check_fail "no constraints given (CHECK_SDC)"
@@ -72,6 +74,25 @@ proc flops_only {cells} {
     return $flops
 }
 
+# Latest arrival at a flop of each SRAM clock
+set latest_arrivals [dict create]
+proc latest_flop {clock_name} {
+    global latest_arrivals
+    if {[dict exists $latest_arrivals $clock_name]} {
+        return [dict get $latest_arrivals $clock_name]
+    }
+    set latest ""
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set value [arrival $pin]
+        if {$value ne "" && ($latest eq "" || $value > $latest)} {
+            set latest $value
+        }
+    }
+    dict set latest_arrivals $clock_name $latest
+    return $latest
+}
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
@@ -100,17 +121,20 @@ foreach macro $macros {
         lassign [flop_arrivals $captures] capture_count capture_min capture_mean capture_max
 
         set sram [arrival $clock_pin]
-        if {$sram eq "" || $driver_count == 0} {
-            lappend rows [list $name $pin_name {} $driver_count {} {} {} $capture_count {} {} {} {}]
+        set clocks [get_property $clock_pin clocks]
+        set latest [expr {[llength $clocks] == 1 ? [latest_flop [get_name $clocks]] : ""}]
+        if {$sram eq "" || $driver_count == 0 || $latest eq ""} {
+            lappend rows [list $name $pin_name {} $driver_count {} {} {} $capture_count {} {} {} {} {}]
             incr misses
             continue
         }
         set offset [expr {$driver_mean - $sram}]
+        set early_max [expr {$skew_limit - ($latest - $driver_mean)}]
         if {$offset < $early_min || $offset > $early_max} {
             incr misses
         }
         lappend rows [list $name $pin_name $sram $driver_count $driver_min $driver_mean $driver_max \
-                           $capture_count $capture_min $capture_mean $capture_max $offset]
+                           $capture_count $capture_min $capture_mean $capture_max $offset $early_max]
     }
 }
 
@@ -126,22 +150,23 @@ proc ps {value} {
 
 set lines {}
 lappend lines "SRAM clock arrival, corner $corner, parasitics $parasitics, late rising arrivals in ps"
-lappend lines "offset is the mean arrival of the driving flops less the SRAM clock arrival (plan: $early_min to $early_max)"
+lappend lines "offset is the mean arrival of the driving flops less the SRAM clock arrival"
+lappend lines "window: $early_min ps up to $skew_limit ps less the latest flop's arrival after the driving flops' mean"
 lappend lines ""
-lappend lines [format "%-28s %-5s %8s | %5s %8s %8s %8s | %5s %8s %8s %8s | %8s" \
-    macro pin sram drive min mean max capt min mean max offset]
+lappend lines [format "%-28s %-5s %8s | %5s %8s %8s %8s | %5s %8s %8s %8s | %8s %8s" \
+    macro pin sram drive min mean max capt min mean max offset limit]
 foreach row $rows {
     lassign $row name pin sram driver_count driver_min driver_mean driver_max \
-                 capture_count capture_min capture_mean capture_max offset
-    lappend lines [format "%-28s %-5s %8s | %5d %8s %8s %8s | %5d %8s %8s %8s | %8s" \
+                 capture_count capture_min capture_mean capture_max offset early_max
+    lappend lines [format "%-28s %-5s %8s | %5d %8s %8s %8s | %5d %8s %8s %8s | %8s %8s" \
         $name $pin [ps $sram] $driver_count [ps $driver_min] [ps $driver_mean] [ps $driver_max] \
-        $capture_count [ps $capture_min] [ps $capture_mean] [ps $capture_max] [ps $offset]]
+        $capture_count [ps $capture_min] [ps $capture_mean] [ps $capture_max] [ps $offset] [ps $early_max]]
 }
 
 set offsets {}
 foreach row $rows {
-    if {[lindex $row end] ne ""} {
-        lappend offsets [lindex $row end]
+    if {[lindex $row 11] ne ""} {
+        lappend offsets [lindex $row 11]
     }
 }
 if {![llength $offsets]} {
@@ -162,7 +187,7 @@ if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
 puts [join $lines "\n"]
 
 if {$misses} {
-    puts "sram_clock_report: FAIL $misses of [llength $rows] SRAM clock pins outside $early_min to $early_max ps early, $figure"
+    puts "sram_clock_report: FAIL $misses of [llength $rows] SRAM clock pins outside their window, $figure"
     exit 1
 }
 puts "sram_clock_report: PASS $figure"
