@@ -61,14 +61,16 @@ proc distance {iterm_a iterm_b} {
 # A macro clock pin loads a net as much as fifty registers do, so each pin gets
 # a buffer of its own beside it. The buffer first joins the nearest net of its
 # unit's tree, so that the macro is timed, and then the net from which the pin
-# is clocked 20 to 40 ps ahead of the mean arrival at the registers that drive
-# the macro's inputs. That early clock covers the macro's hold time without
-# delay cells. Nets whose drivers stand beyond reach of the pin are passed by,
-# because their long wires would slow the rest of the tree.
+# is clocked 25 to 35 ps ahead of the mean arrival at the registers that drive
+# the macro's inputs. That is the middle of the window of the specification
+# (section 8.3) at the slow corner, which leaves room at both of its ends for
+# routing to move the arrivals and keeps the fast corner above 0 ps. Nets whose
+# drivers stand beyond reach of the pin are passed by, because their long wires
+# would slow the rest of the tree.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set reach   [expr {120.0 * $dbu}]
-set early_min 20.0
-set early_max 40.0
+set early_min 25.0
+set early_max 35.0
 set early_aim [expr {($early_min + $early_max) / 2}]
 
 # Candidates of every pin come first, so that no pin is offered the buffer of
@@ -88,7 +90,7 @@ foreach entry $::macro_clock_pins {
             lappend within $candidate
         }
     }
-    dict set macro_pins "$inst_name/$pin_name" [dict create iterm $iterm candidates $within best {}]
+    dict set macro_pins "$inst_name/$pin_name" [dict create iterm $iterm candidates $within]
 }
 
 foreach name [dict keys $macro_pins] {
@@ -103,55 +105,59 @@ foreach name [dict keys $macro_pins] {
 }
 estimate_parasitics -placement
 
-# Aim of each pin, from the registers that start paths into its macro.
-foreach name [dict keys $macro_pins] {
-    dict set macro_pins $name launch [launch_arrival [file dirname $name]]
-}
-
-# Each round tries, for every pin still outside the window, the net whose
-# driver's arrival comes nearest to the aim. The buffer is taken to add what
-# it added on the net last tried, and its input wire about 0.25 ps a micron.
+# Each pin outside the window tries, one pin at a time, the nets whose
+# driver's arrival promises to come nearest to the aim, and keeps the one
+# measured best. The buffer is taken to add what it adds on its present net,
+# and its input wire about 0.25 ps a micron. Pins share nets, and a buffer on
+# a net slows its other loads, so the search is run twice, each time against
+# the launch arrivals of the moment.
 set wire_delay 0.25
-set rounds 4
-for {set round 0} {$round <= $rounds} {incr round} {
-    set open 0
+set tries      8
+foreach pass {1 2} {
     foreach name [dict keys $macro_pins] {
-        set input [dict get $macro_pins $name input]
+        dict set macro_pins $name launch [launch_arrival [file dirname $name] [file tail $name]]
+    }
+    foreach name [dict keys $macro_pins] {
+        set input  [dict get $macro_pins $name input]
+        set launch [dict get $macro_pins $name launch]
         set current [$input getNet]
-        set added [expr {[arrival [get_pins $name]] - [arrival [driver_pin [net_driver $current]]]}]
-        set miss [expr {[dict get $macro_pins $name launch] - [arrival [get_pins $name]] - $early_aim}]
-        set best [dict get $macro_pins $name best]
-        if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
-            dict set macro_pins $name best [list $current $miss]
-        }
-        if {abs($miss) <= ($early_max - $early_min) / 2 || $round == $rounds} continue
+        set miss [expr {$launch - [arrival [get_pins $name]] - $early_aim}]
+        if {abs($miss) <= ($early_max - $early_min) / 2} continue
 
-        set aim [expr {[dict get $macro_pins $name launch] - $early_aim - $added}]
+        set best [list $current $miss]
+        set added [expr {[arrival [get_pins $name]] - [arrival [driver_pin [net_driver $current]]]}]
+        set aim [expr {$launch - $early_aim - $added}]
         set here [distance $input [net_driver $current]]
-        set choice $current
-        set choice_miss Inf
+        set ranked {}
         foreach candidate [dict get $macro_pins $name candidates] {
             lassign $candidate net driver length
+            if {$net eq $current} continue
             set promise [expr {[arrival [driver_pin $driver]] + $wire_delay * ($length - $here) / $dbu}]
-            set candidate_miss [expr {abs($promise - $aim)}]
-            if {$net ne $current && $candidate_miss < $choice_miss} {
-                set choice $net
-                set choice_miss $candidate_miss
-            }
+            lappend ranked [list $net [expr {abs($promise - $aim)}]]
         }
-        $input connect $choice
-        incr open
+        foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]] {
+            set net [lindex $candidate 0]
+            $input connect $net
+            estimate_parasitics -placement
+            set miss [expr {$launch - [arrival [get_pins $name]] - $early_aim}]
+            if {abs($miss) < abs([lindex $best 1])} {
+                set best [list $net $miss]
+            }
+            if {abs($miss) <= ($early_max - $early_min) / 2} break
+        }
+        $input connect [lindex $best 0]
+        estimate_parasitics -placement
     }
-    if {!$open} break
-    estimate_parasitics -placement
 }
 
 foreach name [dict keys $macro_pins] {
     set input [dict get $macro_pins $name input]
-    $input connect [lindex [dict get $macro_pins $name best] 0]
     set_dont_touch [get_cells [[$input getInst] getName]]
 }
-estimate_parasitics -placement
+foreach name [dict keys $macro_pins] {
+    puts [format "post_cts: %-36s %5.1f ps early" $name \
+              [expr {[launch_arrival [file dirname $name] [file tail $name]] - [arrival [get_pins $name]]}]]
+}
 
 # ------------------------------------------------------------------------------
 # Clock report

@@ -6,11 +6,15 @@ proc arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-# Mean clock arrival at the registers that start paths into a macro.
-proc launch_arrival {inst_name} {
+# Mean clock arrival at the registers that start paths into a macro. A
+# register file's read and write clocks each take the inputs of their own
+# side (rclk: r*, wclk: w*).
+proc launch_arrival {inst_name {clock_pin clk}} {
+    set side [expr {$clock_pin eq "clk" ? "*" : "[string index $clock_pin 0]*"}]
     set inputs {}
     foreach pin [get_pins -of_objects [get_cells $inst_name]] {
-        if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock] &&
+            [string match $side [get_property $pin lib_pin_name]]} {
             lappend inputs $pin
         }
     }
@@ -82,7 +86,7 @@ proc report_clock_arrivals {file_name} {
     puts $report [format "%-40s %8s %8s %8s" "macro clock pin" arrival launch early]
     foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macro_pins] {
         set time   [arrival $pin]
-        set launch [launch_arrival [get_full_name [get_cells -of_objects $pin]]]
+        set launch [launch_arrival [get_full_name [get_cells -of_objects $pin]] [get_property $pin lib_pin_name]]
         puts $report [format "%-40s %8.1f %8.1f %8.1f" [get_full_name $pin] $time $launch [expr {$launch - $time}]]
     }
     close $report
