@@ -873,6 +873,11 @@ must stay under 10% of cell area.
 The block's grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7
 straps that are the block's supply pins. The chip's M8 grid drops onto the M7
 straps. Each macro's M4 supply pins are joined by M5 straps over the macro.
+M6 is the only layer that carries wires from west to east over a macro, so
+over the page buffer the M6 straps run every 21.6 um instead of 5.4 um. The
+two pairs over each buffer macro lie 15.12 and 36.72 um above its lower edge,
+between its read data, write data and address pins, because the pin rows
+carry the most M6 wires (run 10).
 Static IR drop must stay within 3% of the supply per rail, with 2 mW in each
 SRAM macro (32 mW for the 16). The analysis feeds the grid at the points where
 the chip grid meets the M7 pins, so the limit covers the block's own drop and

@@ -6,10 +6,11 @@
 the block's M7 supply pins.
 
 The chip's grid is taken as one VDD and one VSS strap on M8, 1.6 um wide,
-every 43.2 um, aligned to the block: the VDD straps lie at y = 10.8 + 43.2 k um
-and the VSS straps 2.16 um above them, so that six strap pairs are centred on
-the block's height. Each crossing of a strap that lies wholly on an M7 pin of
-the same net is a feed point at the pin's centre line.
+every 43.2 um, aligned to the block: six strap pairs are centred on the
+block's height, on the 2.16 um row grid, with each VSS strap 2.16 um above its
+VDD strap (VDD at y = 6.48 + 43.2 k um on a die 231.12 um tall). Each crossing
+of a strap that lies wholly on an M7 pin of the same net is a feed point at
+the pin's centre line.
 
 usage: feed_points.py DEF OUTPUT
 """
@@ -18,7 +19,20 @@ import sys
 
 M8_PITCH_UM = 43.2
 M8_HALF_WIDTH_UM = 0.8
-M8_FIRST_UM = {"VDD": 10.8, "VSS": 12.96}
+M8_PAIRS = 6
+M8_PAIR_SPACING_UM = 2.16
+ROW_UM = 2.16
+NETS = ("VDD", "VSS")
+
+
+def first_straps(def_text):
+    """Lowest VDD and VSS strap of six pairs centred on the die's height."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text)
+    height = (int(die.group(4)) - int(die.group(2))) / units
+    span = (M8_PAIRS - 1) * M8_PITCH_UM + M8_PAIR_SPACING_UM
+    vdd = ROW_UM * round((height - span) / 2 / ROW_UM)
+    return {"VDD": vdd, "VSS": vdd + M8_PAIR_SPACING_UM}
 
 
 def supply_pins(def_text):
@@ -28,7 +42,7 @@ def supply_pins(def_text):
     pins = {}
     for block in re.split(r"\n\s*- ", pins_section):
         name = re.match(r"\s*(\S+)", block)
-        if not name or name.group(1) not in M8_FIRST_UM:
+        if not name or name.group(1) not in NETS:
             continue
         place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N", block)
         if not place:
@@ -47,7 +61,9 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     def_path, output = sys.argv[1:]
-    pins = supply_pins(open(def_path).read())
+    def_text = open(def_path).read()
+    pins = supply_pins(def_text)
+    first = first_straps(def_text)
     lines = [
         "# ------------------------------------------------------------------------------",
         "# trm.power.toml : supply feed points of the chip's M8 grid",
@@ -56,13 +72,13 @@ def main():
         "",
         "[power]",
     ]
-    for net in ("VDD", "VSS"):
+    for net in NETS:
         rects = pins.get(net)
         if not rects:
             sys.exit(f"feed_points: FAIL no M7 pin of {net} in {def_path}")
         points = []
         for x0, y0, x1, y1 in sorted(rects):
-            y = M8_FIRST_UM[net]
+            y = first[net]
             while y + M8_HALF_WIDTH_UM <= y1:
                 if y - M8_HALF_WIDTH_UM >= y0:
                     points.append(f'["M7", {(x0 + x1) / 2:.3f}, {y:.3f}]')
