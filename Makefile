@@ -232,8 +232,8 @@ sim: $(SIM_DIR)/$(BENCH_TOP)
 	for run in $(PLUSARGS); do \
 	    args=$${run//%20/ }; \
 	    log=$(SIM_DIR)/$$(echo $$args | tr -c 'A-Za-z0-9=\n' '_').log; \
-	    $(SIM_DIR)/$(BENCH_TOP) $$args +period_ns=1.25 > $$log 2>&1 || true; \
-	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$args"; \
+	    status=0; $(SIM_DIR)/$(BENCH_TOP) $$args +period_ns=1.25 > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
 	    else echo "FAIL  $$args ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
