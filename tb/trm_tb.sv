@@ -1350,6 +1350,30 @@ module trm_tb;
     u_host.paused = 1'b0;
   endtask
 
+  // The depth is read at the port, because the bench never reaches inside the
+  // block and the netlist keeps no parameter. With table fetches held, reads
+  // of one uncached page are taken until every replay entry holds one.
+  task automatic measure_replay_depth(bit [33:0] page, output int depth);
+    longint accepted_before;
+    int low_cycles;
+
+    u_memory.hold_kind[0] = 1'b1;
+    accepted_before = u_host.accepted;
+    for (int i = 0; i < 40; i++)
+      void'(host_read(page, i));
+    low_cycles = 0;
+    while (low_cycles < 64) begin
+      @(posedge clk);
+      low_cycles = (host_req_ready === 1'b1) ? 0 : low_cycles + 1;
+    end
+    depth = int'(u_host.accepted - accepted_before);
+    $display("reset_core: %0d replay entries", depth);
+    if (depth < 8 || depth > 24)
+      scoreboard.fail($sformatf("the block takes %0d requests behind one held miss, not 8 to 24", depth));
+    u_memory.hold_kind[0] = 1'b0;
+    wait_host(4000, "replay depth reads");
+  endtask
+
   task automatic test_reset_core();
     bit [33:0] pages[$];
     bit [33:0] fresh[$];
@@ -1360,6 +1384,10 @@ module trm_tb;
     longint mark;
     longint streams_before;
     longint aborts_before;
+    int replay_depth;
+
+    setup_page(host_page(73), host_page(73), 3, 32'd73);
+    measure_replay_depth(host_page(73), replay_depth);
 
     demoted = host_page(70);
     second = host_page(71);
@@ -1388,7 +1416,9 @@ module trm_tb;
     while (!(u_engine.streams > streams_before && !u_engine.input_open && u_engine.input_done
              && u_engine.stream_output.size() >= 3))
       @(posedge clk);
-    host_mix(fresh, 8, 30, 0);
+    // Misses held across the reset leave four entries for the load and the
+    // offered request.
+    host_mix(fresh, replay_depth - 4, 30, 0);
     u_memory.hold_kind[0] = 1'b1;
     u_memory.hold_host = 1'b1;
     wait_cycles(30);
