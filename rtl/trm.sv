@@ -4,7 +4,7 @@
 // ============================================================================
 
 module trm #(
-  parameter int REPLAY_DEPTH = 12
+  parameter int REPLAY_DEPTH = 8
 ) (
   // Clocks, resets and test
   input  logic         clk,
