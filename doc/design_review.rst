@@ -197,7 +197,7 @@ were split by the reset is the one case that the block cannot close by itself
 -------
 
 The findings below were made in the RTL and its testbench runs. The weaknesses
-W1 to W4 are open.
+W1, W2 and W4 are open.
 
 === ======== ============================================== ============================================== ==========================
 No. Severity Failing case                                   Fix                                            Covered by
@@ -224,16 +224,18 @@ W2  medium   During a demotion of P the host writes line 3  None yet.           
              progress while the writes go on and no other
              migration can start.
 
-W3  medium   At ``REPLAY_DEPTH`` = 10 the random run with   Fixed at freeze: a stale promotion demand is   random seeds 1 to 40 at
-             seed 1 deadlocks, and at 8 the core reset run  cleared by the switch, a cancel during the     depths 8, 10, 12 and 16
-             fails, although both depths are accepted.      entry update aborts it, and a write whose      (outside the regular
-                                                            data leaves is not held in the credit. Depth   runs, which use 12);
-                                                            8 still fails the core reset run, whose miss   open at depth 8
-                                                            burst fills every entry.
+W3  medium   At ``REPLAY_DEPTH`` = 10 the random run with   Fixed at freeze: a stale promotion demand is   run 09 (every run at
+             seed 1 deadlocks, and at 8 the core reset run  cleared by the switch, a cancel during the     depths 8, 10, 12, 16 and
+             fails, although both depths are accepted.      entry update aborts it, and a write whose      24, random seeds 1 to 8,
+                                                            data leaves is not held in the credit. The     ``test=reset_core``
+                                                            core reset run held a miss burst that filled   included); random seeds 1
+                                                            every entry at depth 8, and now holds four     to 40 at depths 8, 10, 12
+                                                            misses fewer than the depth, which it reads    and 16
+                                                            at the host port.
 
 W4  medium   A page migrates in 291 cycles (demotion) and   None yet.                                      ``test=migrate_quiet``,
              379 cycles (promotion) with no other traffic,                                                 ``test=migrate_loaded``
-             and in 448 cycles under full host load,                                                       (they print the figures)
+             and in 445 cycles under full host load,                                                       (they print the figures)
              against the target of about 200.
 === ======== ============================================== ============================================== ==========================
 

@@ -119,7 +119,7 @@ TRM Block Specification, section 3.3. It is low in the cases below.
   memory request channel.
 - In the cycle after a request to the migrating page is accepted, so such
   requests are accepted at most every other cycle.
-- While the replay queue (``REPLAY_DEPTH`` = 12 entries), the memory output
+- While the replay queue (``REPLAY_DEPTH`` = 8 entries), the memory output
   queue (8) or the memory write-data queue (16) would have no room for
   another request.
 

@@ -15,13 +15,14 @@ external compression engine.
 
 The block is one hardened level named ``trm`` (top module ``trm``) in ASAP7,
 clocked at 800 MHz, with 16 SRAM macros. Its size was estimated at about
-48,000 standard cells, and synthesis gives 58,578 at the chosen replay depth
-and the frozen RTL (section 11). It has no inner partitions, and the chip top level receives it as a hard macro. The
-ports, registers and the outcome of colliding requests are given in the TRM
-Interface Specification. This document covers the implementation.
+48,000 standard cells. The planned size is 51,418 cells after synthesis, at
+the chosen replay depth of 8 (section 11). It has no inner partitions, and
+the chip top level receives it as a hard macro. The ports, registers and the
+outcome of colliding requests are given in the TRM Interface Specification.
+This document covers the implementation.
 
 The main performance figures are given in the table below. Measured values
-are from the testbench at ``REPLAY_DEPTH`` = 12.
+are from the testbench at ``REPLAY_DEPTH`` = 8 (run 09).
 
 ============================= ============================ ===============================================
 Figure                        Value                        Condition
@@ -35,10 +36,10 @@ Remap-hit latency             6 cycles (limit 7),          accepting edge of ``h
 Redirect decision             within one cycle (S3)        request to the page in migration
 
 Page migration                about 200 cycles (target),   one 4 KB page, demotion and promotion with no
-                              measured 291 and 379, 448    other traffic, and under full host load
+                              measured 291 and 379, 445    other traffic, and under full host load
                               under load (section 13)
 
-Replay queue depth            ``REPLAY_DEPTH`` = 12        accepted range 8 to 24, even (section 11)
+Replay queue depth            ``REPLAY_DEPTH`` = 8         accepted range 8 to 24, even (section 11)
 ============================= ============================ ===============================================
 
 2 Clocks, resets and modes
@@ -316,9 +317,9 @@ The queue depths are listed below.
 =========================== ===================== =================================================
 Queue                       Depth                 Contents
 =========================== ===================== =================================================
-Replay queue                ``REPLAY_DEPTH`` (12) header, write data and byte enables of a request
+Replay queue                ``REPLAY_DEPTH`` (8)  header, write data and byte enables of a request
 Miss status registers       ``REPLAY_DEPTH``/2    page of an outstanding table fetch
-                            (6)
+                            (4)
 Memory output queue         8                     output register plus queue, with a bypass for
                                                   latency
 Memory write-data queue     16                    where each write's data lies: a replay entry, the
@@ -939,10 +940,15 @@ demand, and a cancel ignored while the entry update was in flight, which also
 failed seeds at 12 and 16) and the credit count that held depth 8 to
 47.24 GB/s. At the frozen RTL, depth 8 gives 51,418 cells and 51.20 GB/s,
 depth 12 gives 58,578 cells, and every run passes at 10, 12 and 16. At 8 the
-``reset_core`` run still fails, because it queues eight misses, which fill all
-eight entries, before the hit that it expects to be taken. The depth stays 12
-until that run is sized to the depth (section 13). The placed block at 1.25 ns shows a setup WNS of
-+40.7 ps and a TNS of 0 at the slow corner, an estimate with ideal clocks.
+``reset_core`` run failed, because it queued eight misses, which filled all
+eight entries, before the hit that it expected to be taken. The run now reads
+the depth at the host port and holds four misses fewer than the depth. Every
+run then passes at 8, 10, 12, 16 and 24 (run 09), and ``REPLAY_DEPTH`` is 8,
+the accepted depth nearest the planned 48,000 cells. At depth 8 synthesis
+gives 51,418 cells and 17,549 registers, hits reach 51.20 GB/s and the hit
+latency is 6 cycles. The placed block of run 03, at depth 12 and 1.25 ns,
+shows a setup WNS of +40.7 ps and a TNS of 0 at the slow corner, an
+estimate with ideal clocks.
 
 12 Verification
 ===============
@@ -1040,12 +1046,8 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
 - Demotion held by writes. Host writes that keep arriving at one line of a
   demoting page hold that line, and so the whole in-order stream, for as long
   as they continue (section 5.2).
-- Replay depth. Depth 8 comes nearest the planned 48,000 cells (51,418) and
-  holds 51.2 GB/s at the frozen RTL, but its ``reset_core`` run fails: the run
-  fills all eight entries with misses before the hit it waits for. The depth
-  stays 12 (58,578 cells) until the run is sized to the depth.
 - Migration time. A page migrates in 291 cycles (demotion) and 379 cycles
-  (promotion) with no other traffic, and in 448 cycles under full host load,
+  (promotion) with no other traffic, and in 445 cycles under full host load,
   against the target of about 200.
 
 13.2 Differences between the protocol models and the RTL

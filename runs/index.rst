@@ -20,4 +20,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 06    whole sign-off of run 05     sign-off    +25.8   0      +5.3    1,125      0         10,580
 07    clock tree, ICGx2 bank gates final       +51.7   0      +10.6   1,098      0         10,580
 08    make signoff, clean checkout sign-off    +77.4   0      +12.5   1,250      0         10,580
+09    replay depth sweep, depth 8  synthesis   n/a     n/a    n/a     n/a        n/a       9,092
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========

@@ -40,8 +40,8 @@ its measured figure and the run behind it.
 | Hit throughput | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, RTL 5a19ac1 |
 | Remap-hit latency | at most 7 cycles | 6 cycles | bench `test=workload` |
 | Redirect decision | within one cycle | one cycle (S3) | by construction; bench `test=merge_cancel` |
-| Page migration | about 200 cycles | 291 demotion, 379 promotion; 458 under load (open) | bench `test=migrate_quiet`, `test=migrate_loaded` |
-| Cells | about 48,000 | 58,578 after synthesis at `REPLAY_DEPTH` 12 (open) | run 08 |
+| Page migration | about 200 cycles | 291 demotion, 379 promotion; 445 under load (open) | bench `test=migrate_quiet`, `test=migrate_loaded` |
+| Cells | about 48,000 | 51,418 after synthesis at `REPLAY_DEPTH` 8, the accepted depth nearest it | run 09 |
 | Outline | 1.25 tall to wide, 54% | 187.488 x 235.440 um core, 53.8% at floorplan, 59.2% final | run 08 |
 | Insertion delay | at most 350 ps | 337.1 ps slow, 207.3 ps fast | run 08, `make check-clock` |
 | Skew, flops and SRAM clock pins | at most 80 ps | 70.5 ps slow, 41.6 ps fast | run 08, `make check-clock` |
