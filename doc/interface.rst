@@ -304,6 +304,36 @@ block holds ``cmp_tx_valid`` and ``cmp_rx_ready`` low while ``cmp_abort`` is 1,
 and starts no stream before it has fallen. The engine must be empty when
 ``cmp_abort`` falls. The engine is never reset by ``rst_n``.
 
+5.4 Engine figures assumed by the migration budget
+--------------------------------------------------
+
+The migration time goal of the TRM Block Specification, section 5.8, is
+measured with the testbench's compression engine model in its settings for
+the ``migrate_quiet`` run. These are the model's figures, not requirements on
+the engine, and the budget rests on them. They are given below.
+
+======================= ============================================================================
+Figure                  Value
+======================= ============================================================================
+Input rate              one beat per cycle (``cmp_tx_ready`` high in every cycle of a stream, low
+                        from its last beat until its output's ``cmp_rx_last`` has transferred)
+
+Output latency          3 cycles from the input beat that completes an output beat to the edge at
+                        which that beat can first transfer
+
+Output rate             one beat per cycle, without gaps
+
+Compress                in groups of 16 input beats. A group gives one header beat and one literal
+                        for each beat that is neither zero nor equal to the one before it, all
+                        produced when the group's 16th beat arrives.
+
+Decompress              each literal input beat gives its output beat and the zero or repeated beats
+                        that follow it, so the output follows the input beat by beat
+
+Test page               the first 5 beats of every 16 are literals and the rest zero, so 128 beats
+                        compress to 48 (6 chunks, a ratio of 8 to 3) and 48 decompress to 128
+======================= ============================================================================
+
 6 Register port
 ===============
 
@@ -646,18 +676,34 @@ write to a line that has arrived but not gone to the compression engine
 merges and goes to the old frame. A write to a line already sent, including
 one sent in the same cycle, goes to the old frame and cancels the demotion,
 and the migration slot is cleared at the same edge, so the page stays
-uncompressed with the write in place. Writes that keep arriving at one line
-hold the stream back for as long as they continue (TRM Block Specification,
-section 13.1).
+uncompressed with the write in place.
 
-During a promotion, page B serves each line as soon as it has arrived. A write
-to a line in the buffer merges there and goes to the new frame with its byte
-enables. A write to a line whose write-out has read the buffer but not yet
-entered the output queue waits in replay until it has, so the new frame holds
-the write either way. A write to a line not yet in the buffer waits in replay.
-If the promotion then fails (section 5.2), the writes that merged are lost with
-the new frame, because the entry still names the run. This is a known weakness
-(TRM Block Specification, section 13.1).
+During a promotion, no read or write of the page is served and no write
+reaches the new frame until ``cmp_rx_last`` has ended an output of exactly 128
+beats. Until then every access to the page waits in replay. After that edge
+reads are served from page B, and a write merges there and goes to the new
+frame with its byte enables. A write to a line whose write-out has read the
+buffer but not yet entered the output queue waits in replay until it has, so
+the new frame holds the write either way. If the promotion fails (section
+5.2), the entry still names the run, no write has reached the buffer or the
+new frame, and the waiting accesses request the promotion again.
+
+Host writes that keep arriving at one line hold back the engine's action on
+it (its line read or send in a demotion, its write-out in a promotion) for at
+most 32 held cycles, counted as the TRM Block Specification, section 5.7,
+gives. A write accepted on ``host_req`` at edge *e* holds its line from edge
+*e*\+3 to edge *e*\+7 (S3 to S6), longer if it waits in replay. In the 32nd
+held cycle of a demotion's line the demotion is cancelled, as by a write to a
+sent line, and the migration slot is cleared at the third edge after that
+cycle. The page stays
+uncompressed with every write in place, the run is released whole (count 16)
+and MIGRATION_COUNT bits 31 to 16 count the cancel. A test that writes line
+*l* of a page in demotion at every cycle at which the block accepts a request
+to that page, from before the line read of *l* has transferred, therefore
+sees no line read of *l* on ``mem_req`` and the demotion cancelled. In the
+32nd held cycle of a promotion's write-out of line *l*, later writes to *l*
+wait in replay until *l* has been written out to the new frame, and then
+merge into page B and go to the new frame after it. The promotion completes.
 
 11.3 Fill and switch
 --------------------
@@ -673,10 +719,11 @@ same table line uses only its own entry, which the switch does not change. A
 migration that is cancelled before its entry update reaches the remap macros
 is abandoned and does not switch.
 
-The release entries of a completed migration are pushed in the one or two
-cycles after the switch, while the table write enters the output queue, so
-software can read them before the table write has transferred on
-``mem_req``.
+The release entries of a completed migration are posted only after both
+halves of its table write, the request on ``mem_req`` and the data on
+``mem_wr``, have transferred, in the one or two cycles after the later of the
+two. Software therefore never reads a freed frame or run that the table in
+DRAM still names, even across a core reset.
 
 11.4 Decay and increment
 ------------------------
@@ -774,13 +821,8 @@ active. Across different lines the order is free.
 The items below can be seen at the ports and are not yet resolved. They are
 listed with their cause in the TRM Block Specification, section 13.
 
-- A failed promotion loses the host writes that had merged into page B
-  (section 11.2).
-- Host writes that keep arriving at one line of a demoting page hold the
-  demotion back for as long as they continue (section 11.2).
-- Release entries can be read before the switch's table write has transferred
-  on ``mem_req`` (section 11.3). A core reset between the two leaves software
-  with a freed frame or run that the table in DRAM still names.
 - A page migrates in 291 cycles (demotion) or 379 cycles (promotion) with no
-  other traffic, and in 448 cycles under full host load, against the target of
-  about 200.
+  other traffic, and in 458 cycles under full host load, against the goal of
+  at most 220 cycles for each direction with no other traffic.
+- Host writes that move from line to line of a demoting page can delay it by
+  up to 32 cycles per line before it is cancelled (section 11.2).

@@ -34,9 +34,10 @@ Remap-hit latency             6 cycles (limit 7),          accepting edge of ``h
 
 Redirect decision             within one cycle (S3)        request to the page in migration
 
-Page migration                about 200 cycles (target),   one 4 KB page, demotion and promotion with no
-                              measured 291 and 379, 448    other traffic, and under full host load
-                              under load (section 13)
+Page migration                at most 220 cycles each      one 4 KB page, demotion and promotion with no
+                              (goal), budget 202 and 172   other traffic (section 5.8), and under full host
+                              (section 5.8), measured 291  load
+                              and 379, 458 under load
 
 Replay queue depth            ``REPLAY_DEPTH`` = 12        accepted range 8 to 24, even (section 11)
 ============================= ============================ ===============================================
@@ -326,6 +327,8 @@ Memory write-data queue     16                    where each write's data lies: 
 Memory response input       2                     responses taken from ``mem_rsp``
 Host response               2                     output register and one buffer response register
 Candidate lists             4 each                promotion and demotion candidates
+Engine line registers       3 lines               page B lines of write-outs waiting for the memory
+                                                  write-data register
 Compression transmit        4 beats               beats waiting for ``cmp_tx``
 Compression receive         2 beats               beats taken from ``cmp_rx``
 =========================== ===================== =================================================
@@ -417,7 +420,10 @@ These rules hold at every instant and are what the protocol models check.
    write to that line is in S3 to S6, and S3 counts an engine action in the
    same cycle as done. During a demotion, a write that waits in replay for its
    line also holds that line out of the compression stream until it has
-   merged.
+   merged. A write that S3 already sends to replay without a buffer access
+   (to a promotion's page B before it opens, or to a line reserved for its
+   write-out) holds nothing. Section 5.7 bounds how long writes can hold one
+   line.
 5. A migration becomes active at one edge. Requests for its page that passed
    S3 before that edge leave ahead of the engine's first memory request,
    because host and engine requests share one in-order output queue behind
@@ -483,15 +489,19 @@ and STATUS bit 2 shows it.
 A demotion of page P from frame F into a 16-chunk run R reads the 64 lines of F
 into page A and streams them to the compression engine in line order as they
 arrive, two beats a line (line *l* is beats 2\ *l* and 2\ *l*\+1, low half
-first). The compressed beats are collected in page B, beat *k* at macro address
-*k* >> 1 in the low or high macro by *k*\[0]. Beats past 128 are an overrun and
-make the result not fit. After ``cmp_rx_last`` the result fits if
-ceil(beats/8) is at most CHUNK_LIMIT, read at that moment. If it fits, the
-block writes the *n* = ceil(beats/8) chunks to R as 64 B lines (4\ *n* lines
-at ``R*256 + j*64``), switches the entry, writes the table line and releases F
-and the unused chunks. Bytes of the last chunk past the end of the engine's
-output have no defined value. If it does not fit, the demotion is abandoned
-and R is released.
+first). A line whose response arrives while it is the next line of the stream,
+with room in the transmit queue and no host write holding it, is written into
+page A and into the transmit queue at the same edge (a direct send), so it
+takes one page A edge instead of two. Every other line is read back from page
+A when its turn comes. The compressed beats are collected in page B, beat *k*
+at macro address *k* >> 1 in the low or high macro by *k*\[0]. Beats past 128
+are an overrun and make the result not fit. After ``cmp_rx_last`` the result
+fits if ceil(beats/8) is at most CHUNK_LIMIT, read at that moment. If it
+fits, the block writes the *n* = ceil(beats/8) chunks to R as 64 B lines
+(4\ *n* lines at ``R*256 + j*64``), switches the entry, writes the table line
+and releases F and the unused chunks. Bytes of the last chunk past the end of
+the engine's output have no defined value. If it does not fit, the demotion is
+abandoned and R is released.
 
 While a demotion runs, every host write to P is written to F, so F stays
 complete. A write also merges into page A if its line has arrived, and waits
@@ -503,9 +513,8 @@ compression engine cancels the demotion, and the slot is deactivated at the
 same edge. A cancel keeps feeding the engine to ``cmp_tx_last``, discards its
 output to ``cmp_rx_last``, writes nothing to R and releases R.
 
-The stream is sent in line order, so host writes that keep arriving at one
-line of P can hold the stream back for as long as they continue. This is a
-known weakness (section 13).
+Host writes can hold one line back from its read or its send for at most 32
+cycles, after which the demotion is cancelled (section 5.7).
 
 5.3 Promotion
 -------------
@@ -513,18 +522,25 @@ known weakness (section 13).
 A promotion of page P from run R of *n* chunks into frame F reads the 4\ *n*
 lines of R into page A, streams its 8\ *n* beats for decompression, and
 collects the 128 output beats in page B. Each line of page B is written out to
-F as soon as it is complete, and the switch follows the last write-out
-request. Page B serves a line as soon as it has arrived, before the length of
-the output is known. While the promotion runs, reads of lines in page B are
-served from it, and writes to them merge into page B and also go to F with
-their byte enables. Requests to lines not yet in page B wait in replay. A
-write to a line whose write-out has read page B but not yet entered the output
-queue waits in replay until it has.
+F as soon as it is complete, so the write-out overlaps the decompression, and
+the switch follows the last write-out request.
+
+Page B serves the page only after the length check, which passes when
+``cmp_rx_last`` has ended an output of exactly 128 beats. Until then every
+read and write of P waits in replay, and no host write reaches page B or F.
+The edge at which the check passes opens page B and wakes the waiting
+requests, like the start or stop of a slot. From then on, reads of P are
+served from page B, and writes merge into page B and also go to F with their
+byte enables. A write to a line whose write-out has read page B but not yet
+entered the output queue waits in replay until it has, so F receives the line
+and then the write. Host writes can hold one line back from its write-out for
+at most 32 cycles, after which later writes to that line wait in replay until
+it has been written out (section 5.7).
 
 An output of other than 128 beats fails the promotion. The entry is then left
-unchanged, F is released and STATUS bit 6 is set. Host writes that had already
-merged into page B and gone to F are lost with F, because the entry still
-names R. This is a known weakness (section 13).
+unchanged, F is released and STATUS bit 6 is set. Page B never opened, so no
+host write is lost. The requests that waited re-enter when the slot stops,
+find P still compressed, and request its promotion again.
 
 A host access to a compressed page cancels a running demotion that has not
 begun writing its run, but only when a free frame and at least two free
@@ -536,25 +552,39 @@ promotion follows it.
 
 The remap entry and the redirect slot change at one edge (rule 6). The table
 write leaves S4 in the next cycle and enters the output queue. The release
-entries of a completed migration (section 5.6) are pushed in the one or two
-cycles after the switch edge, at the time the table write enters the output
-queue, and MIGRATION_COUNT is incremented after the last of them. Software can
-therefore read a release entry before the table write has transferred on
-``mem_req``. A migration whose cancel arrives before its entry update reaches
-S3 is abandoned.
+entries of a completed migration (section 5.6) are posted only when both
+halves of its table write, the request on ``mem_req`` and the data on
+``mem_wr``, have transferred, in the one or two cycles after the later of the
+two. MIGRATION_COUNT is incremented after the last of them. Software therefore
+never sees a freed location that the table in DRAM may still name. A core
+reset before both halves have transferred loses the release entries with the
+queue, and a half that had transferred alone is dropped at the front end
+(section 2.4), so the table keeps the old entry, whose location is still
+complete. A migration whose cancel arrives before its entry update reaches S3
+is abandoned.
 
 5.5 Sharing the buffer and the memory channel
 ---------------------------------------------
 
 A phase counter counts 0 to 3 while a slot is active. A host access to the
 buffer for the migrating page reads the buffer only in S5 at phase 0, and a
-merge writes it in S6 at phase 1. The engine always has phases 2 and 3, and
-also phases 0 and 1 when the host does not use them. During a migration every
-replay issues so that it reaches S4 at phase 3. A request that reaches S4 at
-another phase and needs the buffer goes to replay. Where host and engine both
-have a memory request ready, the credit leaves the engine every other slot
-(section 3.3). A page therefore migrates under full host load, and the
-testbench reports the time with and without traffic.
+merge writes it in S6 at phase 1. The engine is guaranteed phases 2 and 3,
+and it takes every edge at phases 0 and 1 that no host access uses. During a
+migration every replay issues so that it reaches S4 at phase 3. A request
+that reaches S4 at another phase and needs the buffer goes to replay. Where
+host and engine both have a memory request ready, the credit leaves the
+engine every other slot (section 3.3). A page therefore migrates under full
+host load, and the testbench reports the time with and without traffic.
+
+Lines for memory writes (run lines of a demotion, frame lines of a promotion)
+leave page B through three engine line registers. A write-out reads page B at
+one edge. Its request is loaded into the engine request register at the next
+edge and can enter the output queue in that cycle, and its line is captured
+into a free line register one edge later. A line register is free again in
+the cycle after the memory write-data register has taken its line. A
+write-out is read from page B only when a line register will be free for it,
+so with the write-data channel ready the engine writes out one line per
+cycle.
 
 5.6 Free lists and release queue
 --------------------------------
@@ -572,6 +602,153 @@ Demotion cancelled or abandoned the whole run R (count 16)
 Promotion done                  the old run R (count *n*)
 Promotion failed                the new frame F (count 0)
 =============================== ==================================================================
+
+5.7 Writes that hold a line
+---------------------------
+
+Rule 4 lets a host write hold back the engine's action on its line, and writes
+that keep arriving at one line could hold it for as long as they continue.
+The engine therefore counts the held cycles of the line it is about to act on,
+separately for each action below, and ends the hold when a count reaches 32.
+The count of an action restarts at 0 when the engine takes that action on its
+next line, and at the start of each migration.
+
+=================== =====================================================================================
+Action              Held cycle
+=================== =====================================================================================
+Line read           A cycle of a demotion in which line *l* is the next line to read from F, the start
+(demotion)          wait is over, and a host write to *l* is in S3 or S4.
+
+Send (demotion)     A cycle of a demotion in which line *l* is the next line of the stream, has arrived
+                    in page A, and a host write to *l* is in S3 to S6 or waits in replay to merge into
+                    it.
+
+Write-out           A cycle of a promotion in which line *l* is the next line to write out, is complete
+(promotion)         in page B, page B is open, and a host write to *l* is in S3 to S6.
+=================== =====================================================================================
+
+A cycle counts as held whatever else may stop the action in that cycle, for
+example a full transmit queue or a host access to the buffer. In the 32nd held
+cycle of a demotion's line read or send, the demotion is cancelled as by a
+demand promotion (section 5.3). It then feeds the engine to ``cmp_tx_last``
+without reading further lines, the slot is cleared at the third edge after
+that cycle, the page stays uncompressed with every write in F, and R is
+released whole. In the 32nd held cycle of a promotion's write-out of line
+*l*, line *l* is reserved for the write-out. From the next cycle, S3 treats a
+write to *l* as one whose write-out has read page B but not yet entered the
+output queue, so the write goes to replay and no longer holds the line. The
+writes already in S3 to S6 pass within 4 cycles, the write-out reads the line,
+and the replayed writes merge after it and go to F. A promotion is never
+cancelled by writes, because the host accesses waiting for it need it.
+
+The limit of 32 cycles passes a few writes to one line, each of which holds it
+for 4 cycles in S3 to S6, and a write that waits in replay for its line's
+arrival and merges when it re-enters at phase 3. Writes to one line at the
+highest rate the credit accepts (one request to the migrating page every other
+cycle) reach it. The bound applies to each line on its own, so writes that
+move from line to line can delay a demotion by up to 32 cycles per line.
+
+5.8 Cycle budget
+----------------
+
+The migration time is measured by the testbench's ``migrate_quiet`` run
+(``FIGURE demotion_cycles`` and ``FIGURE promotion_cycles``) from the edge at
+which the first line read of the migration transfers on ``mem_req`` to the
+edge at which its table write transfers. The goal is at most 220 cycles for
+each direction. The budget below uses the figures of that run's models, which
+must not be changed to meet it.
+
+======================= =============================================================================
+Model figure            Value in ``migrate_quiet``
+======================= =============================================================================
+Memory request channel  ``mem_req_ready`` and ``mem_wr_ready`` high in every cycle, so one request and
+                        one line of write data can transfer per cycle
+
+Memory read latency     4 to 24 cycles, uniformly random for each read, from the edge at which the read
+                        transfers to the edge at which its response is offered. Responses of different
+                        lines may pass each other, at most one transfers per cycle.
+
+Compression engine      One input beat per cycle, output 3 cycles after the input beat that completes
+                        it, at most one output beat per cycle, no gaps (TRM Interface Specification,
+                        section 5.4)
+
+Test page               Compresses from 128 beats to 48 (6 chunks, 24 run lines), and decompresses from
+                        48 beats to 128
+======================= =============================================================================
+
+Each step of a migration needs the buffer edges, memory slots and engine
+beats listed below. The page buffer macros are 1RW macros of 64 words of 256
+bits, so each page (A in macros 0 and 1, B in macros 2 and 3) takes one read
+or one write of a whole line per edge.
+
+========================= ========= ================================================================
+Step                      Cycles    Derivation
+========================= ========= ================================================================
+Demotion line reads       64        64 requests, one per memory slot, ahead of the stream
+
+First beat on ``cmp_tx``  up to 29  read latency (at most 24), response register, page A write or
+                                    direct send, transmit queue and output register (5)
+
+Compress stream           128       128 beats at one per cycle. Page A takes 64 writes and up to 64
+                                    reads, two edges per line at the stream's rate of one line per
+                                    two cycles, so a line sent directly from its response saves the
+                                    read edge.
+
+Engine tail               9         model latency of 3 cycles and the 6 beats of the last 16-beat
+                                    group
+
+Length check              2         last output beat through the receive queue to the start of the
+                                    run write
+
+Run write                 27        24 lines, one per cycle through three line registers, and 3
+                                    cycles from the page B read to ``mem_req``
+
+Switch                    7         entry update through S1 to S3, table write through S4, the
+                                    output queue and the output register
+
+Demotion in all           up to 202 goal 220
+------------------------- --------- ----------------------------------------------------------------
+Promotion line reads      24        24 requests, one per memory slot
+
+First beat on ``cmp_tx``  up to 29  as for a demotion
+
+First output beat         4         the group header and the first literal, and the model latency of
+                                    3 cycles
+
+Decompress output         128       128 beats at one per cycle. The input of 48 beats is faster, so
+                                    the output sets the rate. Page B takes 64 writes (one per beat
+                                    pair) and 64 write-out reads, every one of its edges at one line
+                                    per two cycles.
+
+Last write-out            5         last line complete in page B, its read, request register and
+                                    output register
+
+Switch                    7         as for a demotion
+
+Promotion in all          up to 172 goal 220
+========================= ========= ================================================================
+
+The migration of the frozen RTL took 291 cycles (demotion) and 379 cycles
+(promotion). Its write-out held one line register until the memory write-data
+register had taken the line, which allowed one line every 5 cycles. The run
+write of a demotion took 120 cycles, and the promotion's write-out of 64 lines
+fell behind the engine's output and took 320 cycles. The budget justifies the
+changes below.
+
+- Three engine line registers, with the request entering the output queue
+  one cycle after the page B read (section 5.5). This brings the write-out to
+  one line per cycle and is needed in both directions.
+- Direct send of a line that arrives when it is next in the stream (section
+  5.2). In the quiet run the line reads run ahead of the stream, so it saves
+  little there, but under host load, where the engine has two page A edges in
+  four, it keeps the stream at one line per two cycles.
+- The engine takes every buffer edge that no host access uses (section 5.5).
+  The frozen RTL already did so.
+
+The start wait of rule 5 is kept. It lies before the first line read, so it
+adds 4 cycles to every migration but none to the measured time, and the
+protocol models' finding that rule 4 makes it redundant has not been checked
+against the RTL's arbiter.
 
 6 Memories
 ==========
@@ -1033,20 +1210,17 @@ targets.
 
 The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
 
-- Failed promotion. A promotion whose engine output is not 128 beats loses
-  the host writes that had merged into page B and gone to the new frame,
-  because the frame is released and the entry still names the run
-  (section 5.3).
-- Demotion held by writes. Host writes that keep arriving at one line of a
-  demoting page hold that line, and so the whole in-order stream, for as long
-  as they continue (section 5.2).
 - Replay depth. Depth 8 comes nearest the planned 48,000 cells (51,418) and
   holds 51.2 GB/s at the frozen RTL, but its ``reset_core`` run fails: the run
   fills all eight entries with misses before the hit it waits for. The depth
   stays 12 (58,578 cells) until the run is sized to the depth.
-- Migration time. A page migrates in 291 cycles (demotion) and 379 cycles
-  (promotion) with no other traffic, and in 448 cycles under full host load,
-  against the target of about 200.
+- Migration time. The frozen RTL takes 291 cycles (demotion) and 379 cycles
+  (promotion) with no other traffic, and 458 cycles under full host load,
+  against the goal of at most 220 cycles for each direction. Section 5.8
+  gives the budget and the changes it justifies.
+- Writes that move from line to line. The bound of section 5.7 holds for each
+  line on its own, so host writes that move along a demoting page can delay it
+  by up to 32 cycles per line before it is cancelled.
 
 13.2 Differences between the protocol models and the RTL
 --------------------------------------------------------
@@ -1061,21 +1235,25 @@ show its effect on the RTL.
   RTL closes both memory channels with every other port and keeps no pairing
   state, and the integration rule of section 2.4 clears the half at the front
   end. Model test T14 in its changed form shows it.
-- Serving page B (model decision D13). The models serve page B only after a
-  good ``cmp_rx_last``. The RTL serves each line as it arrives, which leads to
-  the failed-promotion weakness of section 13.1. Model test T10 shows it.
 - Release entries (model decision D18). The models post a migration's release
-  entries when its table write has transferred on ``mem_req``. The RTL pushes
-  them in the cycles after the switch, when the table write enters the output
-  queue (section 5.4). If a core reset falls between the two, software can
-  have read a freed frame or run that the table in DRAM still names. Model
-  test T15 shows it.
+  entries when its table write has transferred on ``mem_req``. The RTL posts
+  them only when the data of the table write has also transferred on
+  ``mem_wr`` (section 5.4), because under the integration rule of D17 a
+  request whose data has not transferred is dropped at a core reset and the
+  table keeps the old entry. This is stricter than the model, and model test
+  T15 checks it.
 - Way record (model decision D8). The pipeline model records the migrating
   page's way in the slot and updates it on a fill. The RTL finds the way by
   tag compare at S3 instead (rule 6). Model test T6 checks the outcome.
 - Start wait (rule 5). The models find that rule 5 adds nothing once rule 4
   holds. The RTL keeps it as a wait of 4 cycles before the first line read,
-  which is safe and costs 4 cycles of every migration.
+  which is safe and costs 4 cycles of every migration, outside the measured
+  migration time (section 5.8).
+- Held lines (section 5.7). The models let a write hold its line for as long
+  as writes continue, and they have not been run with the cancel of a
+  demotion or the reservation of a write-out line after 32 held cycles. The
+  cancel takes the path of a demand promotion's cancel, which the message
+  model covers. The reservation sends a write to replay as D12 does.
 
 13.3 Other open items
 ---------------------
