@@ -245,6 +245,7 @@ module trm #(
   logic                          line_done_valid;
   logic [5:0]                    line_done_index;
   logic                          migration_event;
+  logic                          page_b_open;
   logic [511:0]                  buffer_read_data;
   logic                          engine_req_valid;
   logic                          engine_req_write;
@@ -652,6 +653,7 @@ module trm #(
     .line_done_valid           (line_done_valid),
     .line_done_index           (line_done_index),
     .migration_event           (migration_event),
+    .page_b_open               (page_b_open),
     .cancel_request            (cancel_request),
     .block_valid               (block_valid),
     .block_lines               (block_lines),
@@ -706,6 +708,7 @@ module trm #(
     .line_arrive_index    (line_arrive_index),
     .line_done_valid      (line_done_valid),
     .line_done_index      (line_done_index),
+    .page_b_open          (page_b_open),
     .slot_active          (slot_active),
     .slot_page            (slot_page),
     .slot_frame           (slot_frame),

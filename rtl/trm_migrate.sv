@@ -89,6 +89,7 @@ module trm_migrate
   output logic         line_done_valid,
   output logic [5:0]   line_done_index,
   output logic         migration_event,
+  output logic         page_b_open,
   input  logic         cancel_request,
   input  logic [3:0]   block_valid,
   input  logic [23:0]  block_lines,
@@ -1156,7 +1157,25 @@ module trm_migrate
                            : (req_valid_q & engine_req_take & (req_kind_q == KIND_MIGRATION_WRITE));
   assign line_done_index   = demote_q ? stream_next_q[5:0] : req_index_q[5:0];
 
-  assign migration_event = slot_start | slot_stop | switch_valid | update_abort;
+  // Page B of a promotion serves the host only after the length check. The
+  // edge that opens it wakes the requests waiting for the page.
+  logic page_b_open_q;
+  logic page_b_open_set;
+
+  assign page_b_open_set = ~demote_q & (state_q == ENGINE_RUN) & rx_done_q & promotion_good;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start) begin
+      page_b_open_q <= 1'b0;
+    end else if (page_b_open_set) begin
+      page_b_open_q <= 1'b1;
+    end
+  end
+
+  assign page_b_open = page_b_open_q;
+
+  assign migration_event = slot_start | slot_stop | switch_valid | update_abort
+                         | (page_b_open_set & ~page_b_open_q);
 
   // Entry update with the table write
   assign update_valid      = (state_q == ENGINE_COMMIT) & ~discard & ~cancel_request & ~table_busy;

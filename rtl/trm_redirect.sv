@@ -28,6 +28,7 @@ module trm_redirect
   input  logic [5:0]   line_arrive_index,
   input  logic         line_done_valid,
   input  logic [5:0]   line_done_index,
+  input  logic         page_b_open,
 
   // Slot seen by the rest of the block
   output logic         slot_active,
@@ -175,9 +176,15 @@ module trm_redirect
     s3_slot_match_q <= s2_slot_match;
   end
 
+  // Before the length check every line of page B reads as absent, so S4
+  // sends each access of the page to replay
+  logic page_b_closed;
+
+  assign page_b_closed = slot_promote_q & ~page_b_open;
+
   assign s3_slot_hit     = s3_slot_match_q & slot_active_q;
   assign s3_slot_promote = slot_promote_q;
-  assign s3_line_state   = line_state_q[s3_line];
+  assign s3_line_state   = page_b_closed ? LINE_IDLE : line_state_q[s3_line];
 
   // S4 at phase 3 puts the buffer access at phase 0
   assign s4_phase_ok    = slot_active_q & (phase_q == 2'd3);
@@ -256,13 +263,18 @@ module trm_redirect
   logic [5:0] s5_block_line_q;
   logic [5:0] s6_block_line_q;
 
+  // A write that S3 already sends to replay holds nothing
+  logic s3_write_hold;
+
+  assign s3_write_hold = s3_request_valid & s3_write & s3_slot_hit & ~page_b_closed;
+
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
       s4_write_q <= 1'b0;
       s5_write_q <= 1'b0;
       s6_write_q <= 1'b0;
     end else begin
-      s4_write_q <= s3_request_valid & s3_write & s3_slot_hit;
+      s4_write_q <= s3_write_hold;
       s5_write_q <= s4_write_q;
       s6_write_q <= s5_write_q;
     end
@@ -274,7 +286,7 @@ module trm_redirect
     s6_block_line_q <= s5_block_line_q;
   end
 
-  assign block_valid = {s6_write_q, s5_write_q, s4_write_q, s3_request_valid & s3_write & s3_slot_hit};
+  assign block_valid = {s6_write_q, s5_write_q, s4_write_q, s3_write_hold};
   assign block_lines = {s6_block_line_q, s5_block_line_q, s4_block_line_q, s3_line};
 
   // ==========================================================================
