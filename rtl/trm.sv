@@ -290,6 +290,8 @@ module trm #(
   logic                          fetch_take;
   logic                          engine_req_take;
   logic                          engine_data_release;
+  logic                          table_request_sent;
+  logic                          table_data_sent;
   logic                          rsp_host_valid;
   logic [15:0]                   rsp_host_tag;
   logic [511:0]                  rsp_host_data;
@@ -676,6 +678,8 @@ module trm #(
     .engine_req_index          (engine_req_index),
     .engine_req_data           (engine_req_data),
     .engine_data_release       (engine_data_release),
+    .table_request_sent        (table_request_sent),
+    .table_data_sent           (table_data_sent),
     .table_busy                (table_busy),
     .engine_rsp_valid          (engine_rsp_valid),
     .engine_rsp_take           (engine_rsp_take),
@@ -796,6 +800,8 @@ module trm #(
     .engine_req_index     (engine_req_index),
     .engine_req_data      (engine_req_data),
     .engine_data_release  (engine_data_release),
+    .table_request_sent   (table_request_sent),
+    .table_data_sent      (table_data_sent),
     .rsp_host_valid       (rsp_host_valid),
     .rsp_host_take        (rsp_host_take),
     .rsp_host_tag         (rsp_host_tag),

@@ -65,6 +65,8 @@ module trm_mem
   input  logic [11:0]             engine_req_index,
   input  logic [511:0]            engine_req_data,
   output logic                    engine_data_release,
+  output logic                    table_request_sent,
+  output logic                    table_data_sent,
 
   // Responses
   output logic                    rsp_host_valid,
@@ -266,6 +268,20 @@ module trm_mem
     end
   end
 
+  // Transfer of a table write's request, for the release of its migration
+  logic table_request_sent_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_in) begin
+      table_request_sent_q <= 1'b0;
+    end else begin
+      table_request_sent_q <= req_valid_q & mem_req_ready & req_out_tag_q[TAG_BLOCK_BIT]
+                            & (req_out_tag_q[14:12] == KIND_TABLE_WRITE);
+    end
+  end
+
+  assign table_request_sent = table_request_sent_q;
+
   assign mem_req_valid  = req_valid_q;
   assign mem_req_addr   = {req_out_addr_q, 6'd0};
   assign mem_req_tag    = req_out_tag_q;
@@ -364,6 +380,26 @@ module trm_mem
       data_valid_q <= data_take;
     end
   end
+
+  logic data_out_table_q;
+  logic table_data_sent_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (data_take) begin
+      data_out_table_q <= (head_source == DATA_TABLE);
+    end
+  end
+
+  // Transfer of a table write's data, for the release of its migration
+  always_ff @(posedge clk) begin
+    if (reset_in) begin
+      table_data_sent_q <= 1'b0;
+    end else begin
+      table_data_sent_q <= data_valid_q & mem_wr_ready & data_out_table_q;
+    end
+  end
+
+  assign table_data_sent = table_data_sent_q;
 
   always_ff @(posedge gated_clk) begin
     if (data_take) begin

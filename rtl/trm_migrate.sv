@@ -116,6 +116,8 @@ module trm_migrate
   output logic [11:0]  engine_req_index,
   output logic [511:0] engine_req_data,
   input  logic         engine_data_release,
+  input  logic         table_request_sent,
+  input  logic         table_data_sent,
   input  logic         table_busy,
   input  logic         engine_rsp_valid,
   output logic         engine_rsp_take,
@@ -1189,11 +1191,34 @@ module trm_migrate
   // ==========================================================================
   // Release entries
   // ==========================================================================
-  logic enter_release;
+  logic       enter_release;
   logic [4:0] unused_chunks;
+  logic       table_request_seen_q;
+  logic       table_data_seen_q;
+  logic       release_go;
 
   assign enter_release = (state_d == ENGINE_RELEASE) & (state_q != ENGINE_RELEASE);
   assign unused_chunks = 5'd16 - {1'b0, result_chunks[3:0]};
+
+  // A completed migration posts its entries only when both halves of its
+  // table write have transferred. A reset may drop a lone half at the front
+  // end, and the table would then still name the location released.
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | enter_release) begin
+      table_request_seen_q <= 1'b0;
+      table_data_seen_q    <= 1'b0;
+    end else begin
+      if (table_request_sent) begin
+        table_request_seen_q <= 1'b1;
+      end
+      if (table_data_sent) begin
+        table_data_seen_q <= 1'b1;
+      end
+    end
+  end
+
+  assign release_go = (state_q == ENGINE_RELEASE) & (release_pending_q != 2'd0)
+                    & (~finish_done_q | (table_request_seen_q & table_data_seen_q));
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
@@ -1208,7 +1233,7 @@ module trm_migrate
       end else begin
         release_pending_q <= 2'd1;
       end
-    end else if (release_pending_q != 2'd0) begin
+    end else if (release_go) begin
       release_pending_q <= release_pending_q - 2'd1;
     end
   end
@@ -1227,14 +1252,13 @@ module trm_migrate
         release_address_q[0] <= old_run_q;
         release_count_q[0]   <= {1'b0, old_count_q};
       end
-    end else if (release_pending_q == 2'd2) begin
+    end else if (release_go && release_pending_q == 2'd2) begin
       release_address_q[0] <= release_address_q[1];
       release_count_q[0]   <= release_count_q[1];
     end
   end
 
-  assign release_push    = (state_q == ENGINE_RELEASE) & (release_pending_q != 2'd0) & unit_enable_q
-                         & ~reset_in & ~reset_q;
+  assign release_push    = release_go & unit_enable_q & ~reset_in & ~reset_q;
   assign release_address = release_address_q[0];
   assign release_count   = release_count_q[0];
 
