@@ -692,10 +692,11 @@ Host writes that keep arriving at one line hold back the engine's action on
 it (its line read or send in a demotion, its write-out in a promotion) for at
 most 32 held cycles, counted as the TRM Block Specification, section 5.7,
 gives. A write accepted on ``host_req`` at edge *e* holds its line from edge
-*e*\+3 to edge *e*\+7 (S3 to S6), longer if it waits in replay. In the 32nd
-held cycle of a demotion's line the demotion is cancelled, as by a write to a
-sent line, and the migration slot is cleared at the third edge after that
-cycle. The page stays
+*e*\+3 to edge *e*\+7 (S3 to S6). A write that waits in replay for its line
+also holds it, but those cycles are not counted. In the 32nd held cycle of a
+demotion's line the demotion is cancelled, whatever the free lists hold, and
+the migration slot is cleared at the third edge after that cycle. A demotion
+is cancelled at most once. The page stays
 uncompressed with every write in place, the run is released whole (count 16)
 and MIGRATION_COUNT bits 31 to 16 count the cancel. A test that writes line
 *l* of a page in demotion at every cycle at which the block accepts a request
@@ -825,4 +826,4 @@ listed with their cause in the TRM Block Specification, section 13.
   other traffic, and in 458 cycles under full host load, against the goal of
   at most 220 cycles for each direction with no other traffic.
 - Host writes that move from line to line of a demoting page can delay it by
-  up to 32 cycles per line before it is cancelled (section 11.2).
+  up to 62 held cycles per line without a cancel (section 11.2).

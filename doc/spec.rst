@@ -617,20 +617,24 @@ next line, and at the start of each migration.
 Action              Held cycle
 =================== =====================================================================================
 Line read           A cycle of a demotion in which line *l* is the next line to read from F, the start
-(demotion)          wait is over, and a host write to *l* is in S3 or S4.
+(demotion)          wait is over, and a host write to *l* is in S3 to S6.
 
 Send (demotion)     A cycle of a demotion in which line *l* is the next line of the stream, has arrived
-                    in page A, and a host write to *l* is in S3 to S6 or waits in replay to merge into
-                    it.
+                    in page A, and a host write to *l* is in S3 to S6.
 
 Write-out           A cycle of a promotion in which line *l* is the next line to write out, is complete
 (promotion)         in page B, page B is open, and a host write to *l* is in S3 to S6.
 =================== =====================================================================================
 
 A cycle counts as held whatever else may stop the action in that cycle, for
-example a full transmit queue or a host access to the buffer. In the 32nd held
-cycle of a demotion's line read or send, the demotion is cancelled as by a
-demand promotion (section 5.3). It then feeds the engine to ``cmp_tx_last``
+example a full transmit queue or a host access to the buffer. A write that
+waits in replay still keeps its line out of the stream (rule 4), but its
+waiting cycles are not counted, because the replay order and the line's
+arrival, not the writes, set their number. The engine never takes an action
+in a held cycle of it. In the 32nd held cycle of a demotion's line read or
+send, the demotion is cancelled. This cancel needs no free frame or release
+entry, and a demotion is cancelled at most once, by its first cause, with one
+release entry and one count in MIGRATION_COUNT. It then feeds the engine to ``cmp_tx_last``
 without reading further lines, the slot is cleared at the third edge after
 that cycle, the page stays uncompressed with every write in F, and R is
 released whole. In the 32nd held cycle of a promotion's write-out of line
@@ -642,11 +646,11 @@ and the replayed writes merge after it and go to F. A promotion is never
 cancelled by writes, because the host accesses waiting for it need it.
 
 The limit of 32 cycles passes a few writes to one line, each of which holds it
-for 4 cycles in S3 to S6, and a write that waits in replay for its line's
-arrival and merges when it re-enters at phase 3. Writes to one line at the
-highest rate the credit accepts (one request to the migrating page every other
-cycle) reach it. The bound applies to each line on its own, so writes that
-move from line to line can delay a demotion by up to 32 cycles per line.
+for 4 cycles in S3 to S6. Writes to one line at the highest rate the credit
+accepts (one request to the migrating page every other cycle) reach it. The
+bound applies to each action and line on its own, so writes that stop just
+short of it can delay a demotion by up to 2 x 31 held cycles per line (its
+read and its send), and a promotion by up to 31 per line.
 
 5.8 Cycle budget
 ----------------
@@ -1220,7 +1224,7 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
   gives the budget and the changes it justifies.
 - Writes that move from line to line. The bound of section 5.7 holds for each
   line on its own, so host writes that move along a demoting page can delay it
-  by up to 32 cycles per line before it is cancelled.
+  by up to 2 x 31 held cycles per line without a cancel.
 
 13.2 Differences between the protocol models and the RTL
 --------------------------------------------------------

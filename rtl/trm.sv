@@ -246,6 +246,8 @@ module trm #(
   logic [5:0]                    line_done_index;
   logic                          migration_event;
   logic                          page_b_open;
+  logic                          reserve_valid;
+  logic [5:0]                    reserve_line;
   logic [511:0]                  buffer_read_data;
   logic                          engine_req_valid;
   logic                          engine_req_write;
@@ -656,6 +658,8 @@ module trm #(
     .line_done_index           (line_done_index),
     .migration_event           (migration_event),
     .page_b_open               (page_b_open),
+    .reserve_valid             (reserve_valid),
+    .reserve_line              (reserve_line),
     .cancel_request            (cancel_request),
     .block_valid               (block_valid),
     .block_lines               (block_lines),
@@ -713,6 +717,8 @@ module trm #(
     .line_done_valid      (line_done_valid),
     .line_done_index      (line_done_index),
     .page_b_open          (page_b_open),
+    .reserve_valid        (reserve_valid),
+    .reserve_line         (reserve_line),
     .slot_active          (slot_active),
     .slot_page            (slot_page),
     .slot_frame           (slot_frame),

@@ -90,6 +90,8 @@ module trm_migrate
   output logic [5:0]   line_done_index,
   output logic         migration_event,
   output logic         page_b_open,
+  output logic         reserve_valid,
+  output logic [5:0]   reserve_line,
   input  logic         cancel_request,
   input  logic [3:0]   block_valid,
   input  logic [23:0]  block_lines,
@@ -178,6 +180,7 @@ module trm_migrate
   logic        failed_q;
   logic [2:0]  start_wait_q;
   logic        promotion_failed_q;
+  logic        hold_cancel;
 
   // ==========================================================================
   // Compression engine abort
@@ -546,7 +549,7 @@ module trm_migrate
   assign issue_read = read_phase
                     & (read_next_q < read_total_q)
                     & req_free
-                    & ~(demote_q & line_blocked(issue_read_line, {2'b00, block_valid[1:0]}, {12'd0, block_lines[11:0]}));
+                    & ~(demote_q & line_blocked(issue_read_line, block_valid, block_lines));
 
   // Stream page A lines in order to the engine
   assign tx_room     = ({1'b0, tx_count_q} + (stream_capture_q ? 4'd2 : 4'd0)) <= 4'd2;
@@ -1100,7 +1103,7 @@ module trm_migrate
     end else begin
       // A write that passes S4 while the entry update is in S1 or S2 is older
       // than the switch, so its cancel also holds then and aborts the update.
-      if (demote_q && migration_running && (cancel_request || demand_cancel)
+      if (demote_q && migration_running && (cancel_request || demand_cancel || hold_cancel)
           && state_q != ENGINE_RELEASE) begin
         cancelled_q <= 1'b1;
       end
@@ -1178,6 +1181,80 @@ module trm_migrate
 
   assign migration_event = slot_start | slot_stop | switch_valid | update_abort
                          | (page_b_open_set & ~page_b_open_q);
+
+  // ==========================================================================
+  // Bound on lines held by host writes
+  // ==========================================================================
+  // Each action counts the cycles in which host writes hold its next line.
+  // In the 32nd such cycle a demotion is cancelled, whatever the free lists
+  // hold, and a promotion reserves the line for its write-out.
+  logic       read_held;
+  logic       send_held;
+  logic       out_held;
+  logic [4:0] read_held_count_q;
+  logic [4:0] send_held_count_q;
+  logic [4:0] out_held_count_q;
+  logic       hold_reserve;
+  logic       reserve_q;
+  logic [5:0] reserve_line_q;
+
+  assign read_held = demote_q & read_phase
+                   & (read_next_q < read_total_q)
+                   & line_blocked(issue_read_line, block_valid, block_lines);
+  assign send_held = demote_q & ~discard & (state_q == ENGINE_RUN) & (start_wait_q == 3'd0)
+                   & ~stream_done
+                   & a_arrived_q[stream_next_q[5:0]]
+                   & line_blocked(stream_next_q[5:0], block_valid, block_lines);
+  assign out_held  = ~demote_q & out_phase & page_b_open_q & ~reserve_q
+                   & (out_next_q < b_lines_q)
+                   & line_blocked(out_next_q[5:0], block_valid, block_lines);
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start | issue_read) begin
+      read_held_count_q <= 5'd0;
+    end else if (read_held) begin
+      read_held_count_q <= read_held_count_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start | stream_read) begin
+      send_held_count_q <= 5'd0;
+    end else if (send_held) begin
+      send_held_count_q <= send_held_count_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start | out_read) begin
+      out_held_count_q <= 5'd0;
+    end else if (out_held) begin
+      out_held_count_q <= out_held_count_q + 5'd1;
+    end
+  end
+
+  assign hold_cancel  = (read_held & (read_held_count_q == 5'd31))
+                      | (send_held & (send_held_count_q == 5'd31));
+  assign hold_reserve = out_held & (out_held_count_q == 5'd31);
+
+  // The reservation ends when the write-out reads the line, whose state then
+  // sends later writes to replay until the write-out has entered the queue
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start | out_read) begin
+      reserve_q <= 1'b0;
+    end else if (hold_reserve) begin
+      reserve_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (hold_reserve) begin
+      reserve_line_q <= out_next_q[5:0];
+    end
+  end
+
+  assign reserve_valid = reserve_q;
+  assign reserve_line  = reserve_line_q;
 
   // Entry update with the table write
   assign update_valid      = (state_q == ENGINE_COMMIT) & ~discard & ~cancel_request & ~table_busy;

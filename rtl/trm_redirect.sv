@@ -29,6 +29,8 @@ module trm_redirect
   input  logic         line_done_valid,
   input  logic [5:0]   line_done_index,
   input  logic         page_b_open,
+  input  logic         reserve_valid,
+  input  logic [5:0]   reserve_line,
 
   // Slot seen by the rest of the block
   output logic         slot_active,
@@ -182,9 +184,17 @@ module trm_redirect
 
   assign page_b_closed = slot_promote_q & ~page_b_open;
 
+  // A line reserved for its write-out reads as taken by it, so a write to it
+  // waits in replay and holds nothing
+  logic s3_reserved;
+
+  assign s3_reserved = slot_promote_q & reserve_valid & (s3_line == reserve_line);
+
   assign s3_slot_hit     = s3_slot_match_q & slot_active_q;
   assign s3_slot_promote = slot_promote_q;
-  assign s3_line_state   = page_b_closed ? LINE_IDLE : line_state_q[s3_line];
+  assign s3_line_state   = page_b_closed ? LINE_IDLE
+                         : s3_reserved   ? LINE_READING
+                         : line_state_q[s3_line];
 
   // S4 at phase 3 puts the buffer access at phase 0
   assign s4_phase_ok    = slot_active_q & (phase_q == 2'd3);
@@ -266,7 +276,7 @@ module trm_redirect
   // A write that S3 already sends to replay holds nothing
   logic s3_write_hold;
 
-  assign s3_write_hold = s3_request_valid & s3_write & s3_slot_hit & ~page_b_closed;
+  assign s3_write_hold = s3_request_valid & s3_write & s3_slot_hit & ~page_b_closed & ~s3_reserved;
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
