@@ -822,8 +822,5 @@ active. Across different lines the order is free.
 The items below can be seen at the ports and are not yet resolved. They are
 listed with their cause in the TRM Block Specification, section 13.
 
-- A page migrates in 291 cycles (demotion) or 379 cycles (promotion) with no
-  other traffic, and in 458 cycles under full host load, against the goal of
-  at most 220 cycles for each direction with no other traffic.
 - Host writes that move from line to line of a demoting page can delay it by
   up to 62 held cycles per line without a cancel (section 11.2).

@@ -291,7 +291,9 @@ module trm #(
   logic                          table_busy;
   logic                          fetch_take;
   logic                          engine_req_take;
+  logic [1:0]                    engine_req_slot;
   logic                          engine_data_release;
+  logic [1:0]                    engine_data_slot;
   logic                          table_request_sent;
   logic                          table_data_sent;
   logic                          rsp_host_valid;
@@ -681,7 +683,9 @@ module trm #(
     .engine_req_kind           (engine_req_kind),
     .engine_req_index          (engine_req_index),
     .engine_req_data           (engine_req_data),
+    .engine_req_slot           (engine_req_slot),
     .engine_data_release       (engine_data_release),
+    .engine_data_slot          (engine_data_slot),
     .table_request_sent        (table_request_sent),
     .table_data_sent           (table_data_sent),
     .table_busy                (table_busy),
@@ -805,7 +809,9 @@ module trm #(
     .engine_req_kind      (engine_req_kind),
     .engine_req_index     (engine_req_index),
     .engine_req_data      (engine_req_data),
+    .engine_req_slot      (engine_req_slot),
     .engine_data_release  (engine_data_release),
+    .engine_data_slot     (engine_data_slot),
     .table_request_sent   (table_request_sent),
     .table_data_sent      (table_data_sent),
     .rsp_host_valid       (rsp_host_valid),

@@ -64,7 +64,9 @@ module trm_mem
   input  logic [2:0]              engine_req_kind,
   input  logic [11:0]             engine_req_index,
   input  logic [511:0]            engine_req_data,
+  input  logic [1:0]              engine_req_slot,
   output logic                    engine_data_release,
+  output logic [1:0]              engine_data_slot,
   output logic                    table_request_sent,
   output logic                    table_data_sent,
 
@@ -291,8 +293,8 @@ module trm_mem
   // ==========================================================================
   // Write data queue, in the order of the write requests
   // ==========================================================================
-  // The queue holds where each line of data lies: a request entry, the
-  // engine's line register or the table register. The data register beside
+  // The queue holds where each line of data lies: a request entry, one of
+  // the engine's line registers or the table register. The data register beside
   // the east pins loads from there, and the source is released a cycle later.
   logic [1:0]         data_queue_source [WDQ_DEPTH];
   logic [INDEX_W-1:0] data_queue_index [WDQ_DEPTH];
@@ -343,7 +345,7 @@ module trm_mem
   always_ff @(posedge gated_clk) begin
     if (data_push) begin
       data_queue_source[data_write_q] <= push_any_source;
-      data_queue_index[data_write_q]  <= push_index;
+      data_queue_index[data_write_q]  <= grant_engine ? INDEX_W'(engine_req_slot) : push_index;
     end
   end
 
@@ -424,6 +426,7 @@ module trm_mem
   assign memory_release       = data_taken_q & (data_taken_source_q == DATA_HOST);
   assign memory_release_index = data_taken_index_q;
   assign engine_data_release  = data_taken_q & (data_taken_source_q == DATA_ENGINE);
+  assign engine_data_slot     = head_index[1:0];
 
   assign mem_wr_valid = data_valid_q;
   assign mem_wr_data  = data_out_q;

@@ -117,7 +117,9 @@ module trm_migrate
   output logic [2:0]   engine_req_kind,
   output logic [11:0]  engine_req_index,
   output logic [511:0] engine_req_data,
+  output logic [1:0]   engine_req_slot,
   input  logic         engine_data_release,
+  input  logic [1:0]   engine_data_slot,
   input  logic         table_request_sent,
   input  logic         table_data_sent,
   input  logic         table_busy,
@@ -499,21 +501,60 @@ module trm_migrate
   logic [39:0]  req_line_addr_q;
   logic [2:0]   req_kind_q;
   logic [11:0]  req_index_q;
-  logic [511:0] req_data_q;
   logic         req_free;
   logic         capture_q;
-  logic [5:0]   capture_line_q;
-  logic         capture_from_b_q;
-  logic         data_held_q;
 
-  assign req_free = (~req_valid_q | engine_req_take) & ~capture_q;
+  assign req_free = ~req_valid_q | engine_req_take;
 
   assign engine_req_valid     = req_valid_q;
   assign engine_req_write     = req_write_q;
   assign engine_req_line_addr = req_line_addr_q;
   assign engine_req_kind      = req_kind_q;
   assign engine_req_index     = req_index_q;
-  assign engine_req_data      = req_data_q;
+
+  // ==========================================================================
+  // Engine line registers
+  // ==========================================================================
+  // A write-out line waits in its register until the memory write-data
+  // register has taken it. The request carries the register number, which
+  // the write-data queue uses to load the line. A write-out reads page B only
+  // when a register is free, or is released in that cycle.
+  logic [511:0] line_q [ENGINE_LINES];
+  logic [1:0]   line_next_q;
+  logic [1:0]   read_slot_q;
+  logic [1:0]   lines_used_q;
+  logic         line_room;
+  logic         out_read;
+
+  assign line_room = (lines_used_q != 2'(ENGINE_LINES)) | engine_data_release;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      line_next_q  <= 2'd0;
+      lines_used_q <= 2'd0;
+    end else begin
+      lines_used_q <= lines_used_q + (out_read ? 2'd1 : 2'd0) - (engine_data_release ? 2'd1 : 2'd0);
+      if (out_read) begin
+        line_next_q <= (line_next_q == 2'(ENGINE_LINES - 1)) ? 2'd0 : line_next_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (out_read) begin
+      read_slot_q <= line_next_q;
+    end
+  end
+
+  // Page B returns the line in the cycle after its read
+  always_ff @(posedge gated_clk) begin
+    if (capture_q) begin
+      line_q[read_slot_q] <= b_read_line;
+    end
+  end
+
+  assign engine_req_slot = read_slot_q;
+  assign engine_req_data = line_q[engine_data_slot];
 
   // ==========================================================================
   // Buffer port scheduling
@@ -525,7 +566,6 @@ module trm_migrate
   logic       stream_read;
   logic       arrival_write;
   logic       rx_write;
-  logic       out_read;
   logic       tx_room;
   logic [2:0] tx_count_q;
   logic       stream_capture_q;
@@ -581,13 +621,13 @@ module trm_migrate
   assign out_read = out_phase
                   & (out_next_q < (demote_q ? out_total_q : b_lines_q))
                   & req_free
-                  & ~data_held_q
+                  & line_room
                   & ~issue_read
                   & ~host_on_b
                   & ~rx_write
                   & ~(~demote_q & line_blocked(out_next_q[5:0], block_valid, block_lines));
 
-  assign start_fetch = (state_q == ENGINE_FETCH) & ~fetch_sent_q & ~req_valid_q & ~capture_q;
+  assign start_fetch = (state_q == ENGINE_FETCH) & ~fetch_sent_q & ~req_valid_q;
 
   // Macro ports
   always_comb begin
@@ -776,7 +816,6 @@ module trm_migrate
   // ==========================================================================
   // Progress counters
   // ==========================================================================
-  logic out_capture;
   logic fetch_response;
   logic [63:0] fetched_entry;
   logic [63:0] fetched_entry_q;
@@ -784,7 +823,6 @@ module trm_migrate
   assign fetch_response = engine_rsp_valid & engine_rsp_fetch & (state_q == ENGINE_FETCH)
                         & (engine_rsp_index[10:8] == page_q[2:0]);
   assign fetched_entry  = engine_rsp_data[engine_rsp_index[10:8]*64 +: 64];
-  assign out_capture    = capture_q & capture_from_b_q;
 
   always_ff @(posedge gated_clk) begin
     if (fetch_response) begin
@@ -856,28 +894,20 @@ module trm_migrate
                          ? {old_frame_q, issue_read_line}
                          : ({old_run_q, 2'b00} + {33'd0, read_next_q});
   assign out_line_addr   = demote_q
-                         ? ({new_run_q, 2'b00} + {33'd0, capture_line_q})
-                         : {new_frame_q, capture_line_q};
+                         ? ({new_run_q, 2'b00} + {34'd0, out_next_q[5:0]})
+                         : {new_frame_q, out_next_q[5:0]};
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      req_valid_q      <= 1'b0;
-      capture_q        <= 1'b0;
-      capture_from_b_q <= 1'b0;
+      req_valid_q <= 1'b0;
+      capture_q   <= 1'b0;
     end else begin
-      capture_q        <= out_read;
-      capture_from_b_q <= out_read;
-      if (out_capture | start_fetch | issue_read) begin
+      capture_q <= out_read;
+      if (out_read | start_fetch | issue_read) begin
         req_valid_q <= 1'b1;
       end else if (engine_req_take) begin
         req_valid_q <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (out_read) begin
-      capture_line_q <= out_next_q[5:0];
     end
   end
 
@@ -890,24 +920,12 @@ module trm_migrate
     end
   end
 
-  // The line register holds write data until the memory data register takes it
   always_ff @(posedge gated_clk) begin
-    if (reset_q) begin
-      data_held_q <= 1'b0;
-    end else if (out_capture) begin
-      data_held_q <= 1'b1;
-    end else if (engine_data_release) begin
-      data_held_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (out_capture) begin
+    if (out_read) begin
       req_write_q     <= 1'b1;
       req_line_addr_q <= out_line_addr;
       req_kind_q      <= KIND_MIGRATION_WRITE;
-      req_index_q     <= {6'd0, capture_line_q};
-      req_data_q      <= b_read_line;
+      req_index_q     <= {6'd0, out_next_q[5:0]};
     end else if (start_fetch) begin
       req_write_q     <= 1'b0;
       req_line_addr_q <= table_line_addr;

@@ -12,6 +12,7 @@ package trm_pkg;
   localparam int WDQ_DEPTH     = 16;
   localparam int RSP_DEPTH     = 2;
   localparam int CANDIDATES    = 4;
+  localparam int ENGINE_LINES  = 3;
 
   // ---------------------------------------------------------------------------
   // Block-issued memory tags
