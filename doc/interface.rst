@@ -700,8 +700,11 @@ is cancelled at most once. The page stays
 uncompressed with every write in place, the run is released whole (count 16)
 and MIGRATION_COUNT bits 31 to 16 count the cancel. A test that writes line
 *l* of a page in demotion at every cycle at which the block accepts a request
-to that page, from before the line read of *l* has transferred, therefore
-sees no line read of *l* on ``mem_req`` and the demotion cancelled. In the
+to that page, from before the line read of *l* has entered the block's output
+queue, therefore sees no line read of *l* on ``mem_req`` and the demotion
+cancelled. From the ports this can be ensured only for line 0, with writes
+from before the migration becomes active, and then no line of the page is
+read at all, because the line reads are issued in line order. In the
 32nd held cycle of a promotion's write-out of line *l*, later writes to *l*
 wait in replay until *l* has been written out to the new frame, and then
 merge into page B and go to the new frame after it. The promotion completes.

@@ -440,9 +440,11 @@ These rules hold at every instant and are what the protocol models check.
 7. Cached entries are write-through. Every entry change is also written to
    the DRAM table, ahead of any later fetch of that line, so an eviction never
    writes back.
-8. A migration ends only when every read it sent has been answered, and the
-   next migration starts after that. A response of a cancelled or abandoned
-   migration therefore never lands in the buffer of the next one.
+8. A migration ends only when every read it sent has been answered and its
+   release entries have been posted, and the next migration starts after
+   that. A response of a cancelled or abandoned migration therefore never
+   lands in the buffer of the next one, and two migrations never post release
+   entries in one cycle.
 
 5 Migration
 ===========
@@ -574,6 +576,9 @@ that reaches S4 at another phase and needs the buffer goes to replay. Where
 host and engine both have a memory request ready, the credit leaves the
 engine every other slot (section 3.3). A page therefore migrates under full
 host load, and the testbench reports the time with and without traffic.
+A host access that has passed S4 keeps its S5 and S6 edges after the slot
+clears, because host accesses take the buffer ahead of the engine at every
+edge.
 
 Lines for memory writes (run lines of a demotion, frame lines of a promotion)
 leave page B through three engine line registers. A write-out reads page B at
