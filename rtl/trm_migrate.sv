@@ -554,7 +554,16 @@ module trm_migrate
   end
 
   assign engine_req_slot = read_slot_q;
-  assign engine_req_data = line_q[engine_data_slot];
+
+  // The slot is read ahead of the queue's source check, so a slot number
+  // that names no register selects register 0
+  always_comb begin
+    case (engine_data_slot)
+      2'd1:    engine_req_data = line_q[1];
+      2'd2:    engine_req_data = line_q[2];
+      default: engine_req_data = line_q[0];
+    endcase
+  end
 
   // ==========================================================================
   // Buffer port scheduling
