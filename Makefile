@@ -227,13 +227,15 @@ place-report: $(TRM)/place.done
 	    > $(TRM)/place_report.log 2>&1 || { tail -20 $(TRM)/place_report.log; exit 1; }
 	grep -E '^(placed|core) ' $(TRM)/place_report.log
 
+# The simulator's end-of-run report lines, which start with "- ", follow the
+# bench's verdict and are skipped.
 sim: $(SIM_DIR)/$(BENCH_TOP)
 	@failed=0; \
 	for run in $(PLUSARGS); do \
 	    args=$${run//%20/ }; \
 	    log=$(SIM_DIR)/$$(echo $$args | tr -c 'A-Za-z0-9=\n' '_').log; \
 	    $(SIM_DIR)/$(BENCH_TOP) $$args +period_ns=1.25 > $$log 2>&1 || true; \
-	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$args"; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "pass  $$args"; \
 	    else echo "FAIL  $$args ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
