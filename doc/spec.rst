@@ -322,8 +322,9 @@ Miss status registers       ``REPLAY_DEPTH``/2    page of an outstanding table f
                             (6)
 Memory output queue         8                     output register plus queue, with a bypass for
                                                   latency
-Memory write-data queue     16                    where each write's data lies: a replay entry, the
-                                                  engine's line register or the table register
+Memory write-data queue     16                    where each write's data lies: a replay entry, one
+                                                  of the engine's line registers or the table
+                                                  register
 Memory response input       2                     responses taken from ``mem_rsp``
 Host response               2                     output register and one buffer response register
 Candidate lists             4 each                promotion and demotion candidates
@@ -1136,6 +1137,8 @@ depth 12 gives 58,578 cells, and every run passes at 10, 12 and 16. At 8 the
 eight entries, before the hit that it expects to be taken. The depth stays 12
 until that run is sized to the depth (section 13). The placed block at 1.25 ns shows a setup WNS of
 +40.7 ps and a TNS of 0 at the slow corner, an estimate with ideal clocks.
+The three engine line registers of section 5.5 came after the freeze. With
+them, synthesis at depth 12 gives 60,726 cells and 21,585 registers.
 
 12 Verification
 ===============
