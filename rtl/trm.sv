@@ -245,6 +245,9 @@ module trm #(
   logic                          line_done_valid;
   logic [5:0]                    line_done_index;
   logic                          migration_event;
+  logic                          page_b_open;
+  logic                          reserve_valid;
+  logic [5:0]                    reserve_line;
   logic [511:0]                  buffer_read_data;
   logic                          engine_req_valid;
   logic                          engine_req_write;
@@ -288,7 +291,11 @@ module trm #(
   logic                          table_busy;
   logic                          fetch_take;
   logic                          engine_req_take;
+  logic [1:0]                    engine_req_slot;
   logic                          engine_data_release;
+  logic [1:0]                    engine_data_slot;
+  logic                          table_request_sent;
+  logic                          table_data_sent;
   logic                          rsp_host_valid;
   logic [15:0]                   rsp_host_tag;
   logic [511:0]                  rsp_host_data;
@@ -652,6 +659,9 @@ module trm #(
     .line_done_valid           (line_done_valid),
     .line_done_index           (line_done_index),
     .migration_event           (migration_event),
+    .page_b_open               (page_b_open),
+    .reserve_valid             (reserve_valid),
+    .reserve_line              (reserve_line),
     .cancel_request            (cancel_request),
     .block_valid               (block_valid),
     .block_lines               (block_lines),
@@ -673,7 +683,11 @@ module trm #(
     .engine_req_kind           (engine_req_kind),
     .engine_req_index          (engine_req_index),
     .engine_req_data           (engine_req_data),
+    .engine_req_slot           (engine_req_slot),
     .engine_data_release       (engine_data_release),
+    .engine_data_slot          (engine_data_slot),
+    .table_request_sent        (table_request_sent),
+    .table_data_sent           (table_data_sent),
     .table_busy                (table_busy),
     .engine_rsp_valid          (engine_rsp_valid),
     .engine_rsp_take           (engine_rsp_take),
@@ -706,6 +720,9 @@ module trm #(
     .line_arrive_index    (line_arrive_index),
     .line_done_valid      (line_done_valid),
     .line_done_index      (line_done_index),
+    .page_b_open          (page_b_open),
+    .reserve_valid        (reserve_valid),
+    .reserve_line         (reserve_line),
     .slot_active          (slot_active),
     .slot_page            (slot_page),
     .slot_frame           (slot_frame),
@@ -792,7 +809,11 @@ module trm #(
     .engine_req_kind      (engine_req_kind),
     .engine_req_index     (engine_req_index),
     .engine_req_data      (engine_req_data),
+    .engine_req_slot      (engine_req_slot),
     .engine_data_release  (engine_data_release),
+    .engine_data_slot     (engine_data_slot),
+    .table_request_sent   (table_request_sent),
+    .table_data_sent      (table_data_sent),
     .rsp_host_valid       (rsp_host_valid),
     .rsp_host_take        (rsp_host_take),
     .rsp_host_tag         (rsp_host_tag),
