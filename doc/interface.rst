@@ -599,6 +599,9 @@ Internal read outstanding at memory Response discarded (old epoch).
 Running migration                   Abandoned. The table in DRAM holds the new entry only if the
                                     switch's table write had transferred.
 
+Host write to a promotion's page    Lost if the switch's table write had not transferred: the
+sent to the new frame               table still names the run, which does not hold the write.
+
 Compression stream                  Discarded by the engine on ``cmp_abort``.
 
 Register access not yet performed   Performed in the first ``clk`` cycle after the reset ends,

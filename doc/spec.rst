@@ -134,6 +134,10 @@ Running migration                    Abandoned. The table in DRAM is unchanged u
                                      write of its switch had already transferred. Its destination
                                      and reserved release entries are lost with the lists.
 
+Host write to a promotion's page,    Lost with the migration if the table write of the switch had
+merged into page B and transferred   not transferred, because the table still names the run, which
+to the new frame on ``mem_req``      does not hold the write.
+
 Compression stream in progress       Discarded by the engine on ``cmp_abort`` (section 2.6).
 
 Register access not yet performed    Performed in the first cycle after the reset ends, then
@@ -544,6 +548,13 @@ An output of other than 128 beats fails the promotion. The entry is then left
 unchanged, F is released and STATUS bit 6 is set. Page B never opened, so no
 host write is lost. The requests that waited re-enter when the slot stops,
 find P still compressed, and request its promotion again.
+
+A run whose every decompression fails is therefore promoted again for as long
+as accesses to P wait, and each attempt takes a frame and a release entry.
+Those accesses fill the replay queue, so ``host_req_ready`` stays low until an
+attempt succeeds or the core is reset. The block does not bound the retries.
+Software must treat STATUS bit 6 as a data fault of the run (the compressed
+page can't be read back) and recover by a core reset (section 2.4).
 
 A host access to a compressed page cancels a running demotion that has not
 begun writing its run, but only when a free frame and at least two free
@@ -1238,6 +1249,15 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
 - Writes that move from line to line. The bound of section 5.7 holds for each
   line on its own, so host writes that move along a demoting page can delay it
   by up to 2 x 31 held cycles per line without a cancel.
+- Failed decompression. A run that never decompresses to 128 beats is
+  promoted again for as long as accesses to its page wait, which holds the
+  host until a core reset (section 5.3).
+- Reset before a promotion's table write. Host writes that went to the new
+  frame are lost with the migration (section 2.4).
+- Writes waiting in replay. A write that waits in replay for its line keeps
+  that line out of the compression stream, and the wait is not counted by the
+  bound of section 5.7, so it is limited only by the progress of the replay
+  queue.
 
 13.2 Differences between the protocol models and the RTL
 --------------------------------------------------------
