@@ -1260,6 +1260,9 @@ module trm_tb;
     settle("early read of page B");
     drain_release(entries);
     expect_counts(5, 5, "after the promotion with an early read");
+
+    failed_promotion_write();
+    held_demotion_line();
   endtask
 
   // Demotion with a slow engine, cancelled by a partial write to a line
@@ -1290,6 +1293,131 @@ module trm_tb;
       scoreboard.fail($sformatf("the demotion cancelled at line %0d did not return its run alone", line));
     void'(host_read(page, line));
     wait_host(4000, "read after a late cancel");
+  endtask
+
+  // A promotion whose output overruns fails after host writes to lines that
+  // have already arrived in page B. The writes must wait for the promotion
+  // that follows and reach the page.
+  task automatic failed_promotion_write();
+    release_t entries[$];
+    bit [33:0] page;
+    longint mark;
+    longint streams_before;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+
+    page = host_page(58);
+    void'(setup_compressed_page(page, run_pointer(18), 102, 32'd58));
+    push_frame(frame_number(24));
+    push_frame(frame_number(25));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+    u_engine.extra_output_beats = 1;
+    u_engine.output_gap_percent = 90;
+    streams_before = u_engine.streams;
+    mark = scoreboard.migrations_switched;
+    request_migration(page, 1'b0);
+    while (!(u_engine.streams > streams_before && u_engine.stream_op == 1'b1
+             && u_engine.stream_output.size() >= 6))
+      @(posedge clk);
+    void'(host_write(page, 0, 1'b1));
+    void'(host_write(page, 1, 1'b0));
+    void'(host_write(page, 0, 1'b1));
+    wait_cycles(60);
+    u_engine.output_gap_percent = 0;
+    wait_host(8000, "writes across a failed promotion");
+    settle("failed promotion with writes");
+    if (scoreboard.migrations_switched != mark + 1)
+      scoreboard.fail("the writes of a failed promotion did not bring about the next promotion");
+    for (int l = 0; l < 3; l++)
+      void'(host_read(page, l));
+    wait_host(4000, "reads after a failed promotion");
+    settle("reads after a failed promotion");
+    drain_release(entries);
+    if (!has_release(entries, {4'd0, frame_number(24)}, 0))
+      scoreboard.fail("the failed promotion did not return its frame");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[15:0] != counts_before[15:0] + 16'd1)
+      scoreboard.fail($sformatf("MIGRATION_COUNT completed moved by %0d over a failed and a good promotion",
+                                counts_after[15:0] - counts_before[15:0]));
+  endtask
+
+  // Writes to one line at the highest accepted rate, from before the line
+  // read of that line. The demotion must be cancelled within its bound and
+  // never read the line.
+  bit        watching;
+  bit [39:0] watched_line;
+  longint    watched_reads;
+
+  always @(posedge clk)
+    if (watching && mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16] && mem_req_tag[14:12] == 3'd1
+        && mem_req_addr[45:6] == watched_line)
+      watched_reads++;
+
+  bit        writing;
+  bit [33:0] writing_page;
+  int        writing_line;
+
+  task automatic write_one_line();
+    while (writing) begin
+      if (u_host.queue.size() < 2)
+        void'(host_write(writing_page, writing_line, 1'b0));
+      else
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic held_demotion_line();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    bit [31:0] status;
+    longint mark;
+    longint started;
+
+    page = host_page(59);
+    setup_page(page, frame_number(23), 103, 32'd59);
+    warm('{page});
+    push_run(run_pointer(19));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+
+    watched_line = {frame_number(23), 6'd0};
+    watched_reads = 0;
+    watching = 1'b1;
+    writing_page = page;
+    writing_line = 0;
+    writing = 1'b1;
+    fork
+      write_one_line();
+    join_none
+    wait_cycles(20);
+    mark = scoreboard.migrations_switched;
+    started = longint'(u_memory.requests_by_kind[1]);
+    request_migration(page, 1'b1);
+
+    // 32 held cycles, the cancel and a register read fit well inside 300
+    wait_cycles(300);
+    read_register(REG_STATUS, status);
+    if (status[STATUS_MIGRATING])
+      scoreboard.fail("writes to one line held a demotion past the bound of 32 cycles");
+    if (longint'(u_memory.requests_by_kind[1]) == started)
+      scoreboard.fail("the demotion under writes to line 0 read no line at all");
+    writing = 1'b0;
+    wait_host(4000, "writes to one line during a demotion");
+    settle("writes to one line during a demotion");
+    watching = 1'b0;
+    if (watched_reads != 0)
+      scoreboard.fail($sformatf("the line held by writes was read %0d times by the demotion", watched_reads));
+    if (scoreboard.migrations_switched != mark)
+      scoreboard.fail("the demotion held by writes to one line switched");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(19), 16))
+      scoreboard.fail("the demotion cancelled by held writes did not return its run");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[31:16] != counts_before[31:16] + 16'd1)
+      scoreboard.fail("MIGRATION_COUNT does not count the cancel of a demotion held by writes");
+    void'(host_read(page, 0));
+    wait_host(4000, "read after held writes");
   endtask
 
   // ==========================================================================
@@ -1457,6 +1585,84 @@ module trm_tb;
     push_frame(frame_number(22));
     settle("after the second core reset");
     drain_release(entries);
+
+    reset_with_line_reads_out();
+    reset_before_table_write();
+  endtask
+
+  // Old-epoch line reads answered after the reset must be dropped.
+  task automatic reset_with_line_reads_out();
+    bit [33:0] page;
+    bit [33:0] identity_page;
+    longint reads_before;
+
+    page = host_page(74);
+    identity_page = host_page(76);
+    setup_page(page, frame_number(27), 103, 32'd74);
+    setup_page(identity_page, identity_page, 3, 32'd76);
+    warm('{page});
+    push_run(run_pointer(25));
+    u_memory.hold_kind[1] = 1'b1;
+    reads_before = u_memory.requests_by_kind[1];
+    request_migration(page, 1'b1);
+    while (!(u_memory.requests_by_kind[1] - reads_before >= 16))
+      @(posedge clk);
+    offer_through_reset(identity_page);
+    pulse_core_reset(10);
+    fork
+      begin
+        wait_cycles(20);
+        u_memory.release_holds();
+      end
+    join_none
+    restart_after_core_reset(identity_page);
+    for (int l = 0; l < 64; l += 7)
+      void'(host_read(page, l));
+    settle("line reads answered after a core reset");
+  endtask
+
+  // The table write of a demotion is held at the port. No release entry may
+  // be seen before it transfers, and after a core reset the page still reads
+  // from its old frame.
+  task automatic reset_before_table_write();
+    bit [33:0] page;
+    bit [33:0] identity_page;
+    bit [31:0] counts;
+    bit [31:0] high;
+    int waited;
+
+    page = host_page(75);
+    identity_page = host_page(77);
+    setup_page(page, frame_number(28), 103, 32'd75);
+    setup_page(identity_page, identity_page, 3, 32'd77);
+    warm('{page});
+    push_run(run_pointer(26));
+    u_memory.refuse_table_write = 1'b1;
+    request_migration(page, 1'b1);
+    waited = 0;
+    while (!(mem_req_valid === 1'b1 && mem_req_tag[16] && mem_req_tag[14:12] == 3'd3)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        scoreboard.fail("the demotion never offered its table write");
+        break;
+      end
+    end
+    wait_cycles(20);
+    read_register(REG_LIST_COUNT, counts);
+    if (counts[23:16] != 8'd0)
+      scoreboard.fail($sformatf("%0d release entries are visible before the table write transferred",
+                                counts[23:16]));
+    read_register(REG_RELEASE_HI, high);
+    if (high[31])
+      scoreboard.fail("RELEASE_HI holds an entry before the table write transferred");
+    offer_through_reset(identity_page);
+    pulse_core_reset(10);
+    u_memory.refuse_table_write = 1'b0;
+    restart_after_core_reset(identity_page);
+    for (int l = 0; l < 64; l += 5)
+      void'(host_read(page, l));
+    settle("read after a core reset that cut the table write");
   endtask
 
   // ==========================================================================

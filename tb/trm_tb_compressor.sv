@@ -32,6 +32,7 @@ module trm_tb_compressor (
   int unsigned input_ready_percent;
   int unsigned output_latency;
   int unsigned output_gap_percent;
+  int unsigned extra_output_beats;
 
   // ==========================================================================
   // State
@@ -163,6 +164,13 @@ module trm_tb_compressor (
     if (last) begin
       input_open = 1'b0;
       input_done = 1'b1;
+
+      // Overrun of one decompress stream
+      if (stream_op == 1'b1) begin
+        for (int i = 0; i < int'(extra_output_beats); i++)
+          emit('0);
+        extra_output_beats = 0;
+      end
       if (pending.size() == 0)
         emit('0);
       pending[pending.size() - 1].last = 1'b1;
@@ -173,6 +181,7 @@ module trm_tb_compressor (
     input_ready_percent = 100;
     output_latency = 3;
     output_gap_percent = 0;
+    extra_output_beats = 0;
     now = 0;
     aborts = 0;
     streams = 0;

@@ -40,6 +40,8 @@ module trm_tb_memory (
   bit          hold_kind [8];
   bit          hold_host;
   bit          hold_line [bit [39:0]];
+  bit          refuse_table_write;
+  logic        request_ready_q;
 
   // ==========================================================================
   // State
@@ -150,12 +152,18 @@ module trm_tb_memory (
     block_requests_seen = 0;
     last_request_cycle = 0;
     unpaired_halves = 0;
-    mem_req_ready = 1'b0;
+    refuse_table_write = 1'b0;
+    request_ready_q = 1'b0;
     mem_wr_ready = 1'b0;
     mem_rsp_valid = 1'b0;
     mem_rsp_tag = '0;
     mem_rsp_data = '0;
   end
+
+  // A refused table write sees ready low in the cycle it is offered, so a
+  // test can hold it at the port however the block times it.
+  assign mem_req_ready = request_ready_q && !(refuse_table_write && mem_req_valid === 1'b1 && mem_req_tag[16]
+                                              && mem_req_tag[14:12] == 3'd3);
 
   // ==========================================================================
   // Ports
@@ -288,7 +296,7 @@ module trm_tb_memory (
 
     // Readies
     request_ready = active && chance(request_ready_percent);
-    mem_req_ready <= request_ready;
+    request_ready_q <= request_ready;
     mem_wr_ready <= readies_tied ? request_ready : active && chance(write_ready_percent);
   end
 
