@@ -1588,6 +1588,8 @@ module trm_tb;
 
     reset_with_line_reads_out();
     reset_before_table_write();
+    reset_splits_write(1'b1);
+    reset_splits_write(1'b0);
   endtask
 
   // Old-epoch line reads answered after the reset must be dropped.
@@ -1663,6 +1665,52 @@ module trm_tb;
     for (int l = 0; l < 64; l += 5)
       void'(host_read(page, l));
     settle("read after a core reset that cut the table write");
+  endtask
+
+  // A host write split by rst_n: request without data, or data without
+  // request. The front end drops the lone half with the block's reset, and
+  // the next write to the line pairs correctly.
+  task automatic reset_splits_write(bit request_first);
+    bit [33:0] page;
+    bit [33:0] identity_page;
+    longint halves_before;
+    int waited;
+
+    page = host_page(request_first ? 78 : 79);
+    identity_page = host_page(request_first ? 140 : 141);
+    setup_page(page, page, 3, request_first ? 32'd78 : 32'd79);
+    setup_page(identity_page, identity_page, 3, 32'd140);
+    warm('{page});
+    halves_before = u_memory.unpaired_halves;
+    if (request_first)
+      u_memory.write_ready_percent = 0;
+    else
+      u_memory.request_ready_percent = 0;
+    void'(host_write(page, 3, 1'b0));
+    waited = 0;
+    while (!(request_first ? u_memory.write_requests > u_memory.write_beats
+                           : u_memory.write_beats > u_memory.write_requests)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        scoreboard.fail("no write half reached memory alone before the core reset");
+        break;
+      end
+    end
+    wait_cycles(4);
+    u_host.paused = 1'b1;
+    u_host.drop_queue();
+    pulse_core_reset(8);
+    u_memory.write_ready_percent = 100;
+    u_memory.request_ready_percent = 100;
+    restart_after_core_reset(identity_page);
+    if (u_memory.unpaired_halves == halves_before)
+      scoreboard.fail("the core reset left no unpaired write half to drop");
+    void'(host_write(page, 3, 1'b1));
+    void'(host_write(page, 4, 1'b0));
+    void'(host_read(page, 3));
+    void'(host_read(page, 4));
+    settle("write after a split write");
   endtask
 
   // ==========================================================================
