@@ -965,6 +965,40 @@ module trm_tb;
     if (misses == 0)
       scoreboard.fail("MISS_COUNT stays 0 over misses");
     settle("miss_full");
+
+    fill_against_read();
+  endtask
+
+  // A full write misses on an uncached page. Its table fetch is held until
+  // a read of the same line has been accepted, then answered 0 to 3 cycles
+  // later, so the fill lands while the read is in S0 to S3. The read must
+  // join the write's miss and return the write, with one fetch in all.
+  task automatic fill_against_read();
+    bit [33:0] page;
+    longint fetches_before;
+    longint accepted_before;
+
+    u_memory.table_latency = 0;
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 24;
+    for (int delay = 0; delay < 4; delay++) begin
+      page = host_page(180 + delay);
+      setup_page(page, frame_number(180 + delay), 3, 32'(180 + delay));
+      u_memory.hold_kind[0] = 1'b1;
+      fetches_before = u_memory.requests_by_kind[0];
+      accepted_before = u_host.accepted;
+      void'(host_write(page, 0, 1'b0));
+      void'(host_read(page, 0));
+      while (u_host.accepted < accepted_before + 2)
+        @(posedge clk);
+      wait_cycles(delay);
+      u_memory.release_holds();
+      wait_host(4000, "read against a fill");
+      if (u_memory.requests_by_kind[0] - fetches_before != 1)
+        scoreboard.fail($sformatf("a write and a read of one uncached line took %0d table fetches",
+                                  u_memory.requests_by_kind[0] - fetches_before));
+    end
+    settle("fill against a read");
   endtask
 
   // ==========================================================================
@@ -1083,6 +1117,80 @@ module trm_tb;
     $display("migrate_loaded: demotion %0d cycles, promotion %0d cycles, %0d host requests",
              demote_cycles, promote_cycles, u_host.accepted);
     $display("FIGURE migration_loaded_cycles %0d", demote_cycles > promote_cycles ? demote_cycles : promote_cycles);
+
+    switch_sweep(1'b0, 0);
+    switch_sweep(1'b1, 20);
+  endtask
+
+  // ==========================================================================
+  // Host accesses swept over the edges around a demotion switch
+  // ==========================================================================
+  longint rx_last_cycle;
+  longint table_offer_cycle;
+
+  always @(posedge clk) begin
+    if (cmp_rx_valid && cmp_rx_ready === 1'b1 && cmp_rx_last)
+      rx_last_cycle = cycle;
+    if (mem_req_valid === 1'b1 && mem_req_tag[16] && mem_req_tag[14:12] == 3'd3 && table_offer_cycle < rx_last_cycle)
+      table_offer_cycle = cycle;
+  end
+
+  // The first demotion of a sweep has no access and gives the distance from
+  // the end of the engine output to the table write's offer. Every other one
+  // has one partial write (or read) of its page timed to an offset from that
+  // offer. A write before the switch takes the macro port cancels the
+  // demotion, a later one must go to the new run. The scoreboard checks
+  // where every host request goes and what every read returns.
+  task automatic switch_sweep(bit reads, int first_index);
+    release_t entries[$];
+    bit [33:0] page;
+    string what;
+    longint switched_before;
+    longint distance;
+    longint started;
+    longint target;
+    int index;
+    int line;
+
+    // About 1,500 cycles for each demotion, its promotion and the register reads
+    watchdog_cycles = cycle + 40000;
+    what = reads ? "reads" : "partial writes";
+    switched_before = scoreboard.migrations_switched;
+    distance = 0;
+    for (int offset = -13; offset <= 3; offset++) begin
+      index = first_index + offset + 13;
+      page = host_page(300 + index);
+      line = (5 * index) % 64;
+      setup_page(page, frame_number(300 + index), 103, 32'(300 + index));
+      warm('{page});
+      push_run(run_pointer(200 + index));
+      started = cycle;
+      request_migration(page, 1'b1);
+      while (!(rx_last_cycle > started))
+        @(posedge clk);
+      if (offset == -13) begin
+        while (!(table_offer_cycle > rx_last_cycle))
+          @(posedge clk);
+        distance = table_offer_cycle - rx_last_cycle;
+      end
+      else begin
+        target = rx_last_cycle + distance + longint'(offset) - 2;
+        while (cycle < target)
+          @(posedge clk);
+        if (reads)
+          void'(host_read(page, line));
+        else
+          void'(host_write(page, line, 1'b1));
+      end
+      settle(reads ? "read swept over a demotion switch" : "partial write swept over a demotion switch");
+      push_frame(frame_number(340 + index));
+      void'(host_read(page, line));
+      void'(host_read(page, (line + 1) % 64));
+      settle("read after a swept access");
+      drain_release(entries);
+    end
+    $display("migrate_loaded: %s swept over the table write, %0d cycles after the last engine beat, %0d switches",
+             what, distance, scoreboard.migrations_switched - switched_before);
   endtask
 
   // ==========================================================================
@@ -1261,8 +1369,46 @@ module trm_tb;
     drain_release(entries);
     expect_counts(5, 5, "after the promotion with an early read");
 
+    line_response_against_write();
     failed_promotion_write();
     held_demotion_line();
+  endtask
+
+  // Line 0's response of a demotion is held until a full write to line 0 has
+  // just been accepted, then released with a delay of 0 to 4 cycles, so it
+  // lands while the write is in S1 to S5. The write must end in the page
+  // whether it merged before the send or cancelled the demotion.
+  task automatic line_response_against_write();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [39:0] first_line;
+    longint reads_before;
+    longint accepted_before;
+
+    for (int delay = 0; delay < 5; delay++) begin
+      page = host_page(160 + delay);
+      setup_page(page, frame_number(160 + delay), 103, 32'(160 + delay));
+      warm('{page});
+      push_run(run_pointer(80 + delay));
+      first_line = {frame_number(160 + delay), 6'd0};
+      u_memory.hold_line[first_line] = 1'b1;
+      reads_before = u_memory.requests_by_kind[1];
+      request_migration(page, 1'b1);
+      while (!(u_memory.requests_by_kind[1] > reads_before))
+        @(posedge clk);
+      wait_cycles(30);
+      accepted_before = u_host.accepted;
+      void'(host_write(page, 0, 1'b0));
+      while (u_host.accepted == accepted_before)
+        @(posedge clk);
+      wait_cycles(delay);
+      u_memory.release_holds();
+      settle("line response against a write");
+      push_frame(frame_number(170 + delay));
+      void'(host_read(page, 0));
+      settle("read after a line response against a write");
+      drain_release(entries);
+    end
   endtask
 
   // Demotion with a slow engine, cancelled by a partial write to a line
@@ -1394,6 +1540,7 @@ module trm_tb;
     mark = scoreboard.migrations_switched;
     started = longint'(u_memory.requests_by_kind[1]);
     request_migration(page, 1'b1);
+    $display("merge_cancel: demotion of page %h under writes to line 0 requested at cycle %0d", page, cycle);
 
     // 32 held cycles, the cancel and a register read fit well inside 300
     wait_cycles(300);
@@ -1820,6 +1967,7 @@ module trm_tb;
     bit [31:0] misses;
     release_t entries[$];
     bit [31:0] value;
+    bit [31:0] list_start;
     bit [31:0] unused;
     bit completed;
     longint mark;
@@ -2034,17 +2182,24 @@ module trm_tb;
     if (!has_release(entries, {4'd0, frame_number(34)}, 0))
       scoreboard.fail("the failed promotion did not return its frame");
 
-    // Lists hold eight entries and drop the rest.
-    for (int i = 0; i < 9; i++)
+    // Lists hold eight entries and drop the rest. Each count is read after
+    // every push, so every count value from the start up to 8 is seen.
+    read_register(REG_LIST_COUNT, value);
+    list_start = value;
+    for (int i = 0; i < 9; i++) begin
       push_run(run_pointer(60 + i));
-    read_register(REG_LIST_COUNT, value);
-    if (value[15:8] != 8'd8)
-      scoreboard.fail($sformatf("run list holds %0d after nine pushes", value[15:8]));
-    for (int i = 0; i < 9; i++)
+      read_register(REG_LIST_COUNT, value);
+      if (int'(value[15:8]) != ((int'(list_start[15:8]) + i + 1) > 8 ? 8 : int'(list_start[15:8]) + i + 1))
+        scoreboard.fail($sformatf("run list holds %0d after %0d pushes onto %0d", value[15:8], i + 1,
+                                  list_start[15:8]));
+    end
+    for (int i = 0; i < 9; i++) begin
       push_frame(frame_number(60 + i));
-    read_register(REG_LIST_COUNT, value);
-    if (value[7:0] != 8'd8)
-      scoreboard.fail($sformatf("frame list holds %0d after nine pushes", value[7:0]));
+      read_register(REG_LIST_COUNT, value);
+      if (int'(value[7:0]) != ((int'(list_start[7:0]) + i + 1) > 8 ? 8 : int'(list_start[7:0]) + i + 1))
+        scoreboard.fail($sformatf("frame list holds %0d after %0d pushes onto %0d", value[7:0], i + 1,
+                                  list_start[7:0]));
+    end
     expect_register(REG_STATUS, 32'h0000_0018, 32'h0, "lists not empty");
 
     automatic_candidates();
