@@ -2380,6 +2380,47 @@ module trm_tb;
     settle("backpressure");
     drain_release(entries);
     $display("backpressure: %0d requests, %0d held cycles", u_host.accepted, u_host.stalled);
+
+    migration_stalled_queue(20);
+    migration_stalled_queue(50);
+  endtask
+
+  // A demotion and a promotion back, each with the memory request channel
+  // closed for 200 cycles while host requests to the page fill the replay
+  // and output queues, then open in a share of cycles to the switch. Write
+  // data is taken as requests are, so the engine's write-outs back up into
+  // its request register near the end of each migration.
+  task automatic migration_stalled_queue(int ready_percent);
+    release_t entries[$];
+    bit [33:0] page;
+    longint mark;
+
+    page = host_page(190 + ready_percent);
+    setup_page(page, frame_number(190 + ready_percent), 103, 32'(190 + ready_percent));
+    warm('{page});
+    push_run(run_pointer(90 + ready_percent));
+    push_frame(frame_number(191 + ready_percent));
+    u_memory.readies_tied = 1'b1;
+    for (int direction = 0; direction < 2; direction++) begin
+      mark = scoreboard.migrations_switched;
+      request_migration(page, direction == 0);
+      while (!(scoreboard.migration_active && scoreboard.migration_page == page))
+        @(posedge clk);
+      wait_cycles(20 + 30 * direction);
+      u_memory.request_ready_percent = 0;
+      // Reads only during the demotion, because a write to a sent line cancels it
+      host_mix('{page}, 24, direction == 0 ? 0 : 50, 50);
+      wait_cycles(200);
+      u_memory.request_ready_percent = ready_percent;
+      wait_switch(mark, 20000, direction == 0 ? "demotion behind a stalled queue" : "promotion behind a stalled queue");
+      u_memory.request_ready_percent = 100;
+      settle("migration behind a stalled queue");
+      drain_release(entries);
+    end
+    u_memory.readies_tied = 1'b0;
+    for (int l = 0; l < 64; l += 3)
+      void'(host_read(page, l));
+    wait_host(4000, "reads after migrations behind a stalled queue");
   endtask
 
   // ==========================================================================
