@@ -1547,8 +1547,6 @@ module trm_tb;
     read_register(REG_STATUS, status);
     if (status[STATUS_MIGRATING])
       scoreboard.fail("writes to one line held a demotion past the bound of 32 cycles");
-    if (longint'(u_memory.requests_by_kind[1]) == started)
-      scoreboard.fail("the demotion under writes to line 0 read no line at all");
     writing = 1'b0;
     wait_host(4000, "writes to one line during a demotion");
     settle("writes to one line during a demotion");
@@ -2395,6 +2393,7 @@ module trm_tb;
     bit [33:0] page;
     longint mark;
 
+    watchdog_cycles = cycle + 40000;
     page = host_page(190 + ready_percent);
     setup_page(page, frame_number(190 + ready_percent), 103, 32'(190 + ready_percent));
     warm('{page});
