@@ -965,6 +965,40 @@ module trm_tb;
     if (misses == 0)
       scoreboard.fail("MISS_COUNT stays 0 over misses");
     settle("miss_full");
+
+    fill_against_read();
+  endtask
+
+  // A full write misses on an uncached page. Its table fetch is held until
+  // a read of the same line has been accepted, then answered 0 to 3 cycles
+  // later, so the fill lands while the read is in S0 to S3. The read must
+  // join the write's miss and return the write, with one fetch in all.
+  task automatic fill_against_read();
+    bit [33:0] page;
+    longint fetches_before;
+    longint accepted_before;
+
+    u_memory.table_latency = 0;
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 24;
+    for (int delay = 0; delay < 4; delay++) begin
+      page = host_page(180 + delay);
+      setup_page(page, frame_number(180 + delay), 3, 32'(180 + delay));
+      u_memory.hold_kind[0] = 1'b1;
+      fetches_before = u_memory.requests_by_kind[0];
+      accepted_before = u_host.accepted;
+      void'(host_write(page, 0, 1'b0));
+      void'(host_read(page, 0));
+      while (u_host.accepted < accepted_before + 2)
+        @(posedge clk);
+      wait_cycles(delay);
+      u_memory.release_holds();
+      wait_host(4000, "read against a fill");
+      if (u_memory.requests_by_kind[0] - fetches_before != 1)
+        scoreboard.fail($sformatf("a write and a read of one uncached line took %0d table fetches",
+                                  u_memory.requests_by_kind[0] - fetches_before));
+    end
+    settle("fill against a read");
   endtask
 
   // ==========================================================================
@@ -1083,6 +1117,80 @@ module trm_tb;
     $display("migrate_loaded: demotion %0d cycles, promotion %0d cycles, %0d host requests",
              demote_cycles, promote_cycles, u_host.accepted);
     $display("FIGURE migration_loaded_cycles %0d", demote_cycles > promote_cycles ? demote_cycles : promote_cycles);
+
+    switch_sweep(1'b0, 0);
+    switch_sweep(1'b1, 20);
+  endtask
+
+  // ==========================================================================
+  // Host accesses swept over the edges around a demotion switch
+  // ==========================================================================
+  longint rx_last_cycle;
+  longint table_offer_cycle;
+
+  always @(posedge clk) begin
+    if (cmp_rx_valid && cmp_rx_ready === 1'b1 && cmp_rx_last)
+      rx_last_cycle = cycle;
+    if (mem_req_valid === 1'b1 && mem_req_tag[16] && mem_req_tag[14:12] == 3'd3 && table_offer_cycle < rx_last_cycle)
+      table_offer_cycle = cycle;
+  end
+
+  // The first demotion of a sweep has no access and gives the distance from
+  // the end of the engine output to the table write's offer. Every other one
+  // has one partial write (or read) of its page timed to an offset from that
+  // offer. A write before the switch takes the macro port cancels the
+  // demotion, a later one must go to the new run. The scoreboard checks
+  // where every host request goes and what every read returns.
+  task automatic switch_sweep(bit reads, int first_index);
+    release_t entries[$];
+    bit [33:0] page;
+    string what;
+    longint switched_before;
+    longint distance;
+    longint started;
+    longint target;
+    int index;
+    int line;
+
+    // About 1,500 cycles for each demotion, its promotion and the register reads
+    watchdog_cycles = cycle + 40000;
+    what = reads ? "reads" : "partial writes";
+    switched_before = scoreboard.migrations_switched;
+    distance = 0;
+    for (int offset = -13; offset <= 3; offset++) begin
+      index = first_index + offset + 13;
+      page = host_page(300 + index);
+      line = (5 * index) % 64;
+      setup_page(page, frame_number(300 + index), 103, 32'(300 + index));
+      warm('{page});
+      push_run(run_pointer(200 + index));
+      started = cycle;
+      request_migration(page, 1'b1);
+      while (!(rx_last_cycle > started))
+        @(posedge clk);
+      if (offset == -13) begin
+        while (!(table_offer_cycle > rx_last_cycle))
+          @(posedge clk);
+        distance = table_offer_cycle - rx_last_cycle;
+      end
+      else begin
+        target = rx_last_cycle + distance + longint'(offset) - 2;
+        while (cycle < target)
+          @(posedge clk);
+        if (reads)
+          void'(host_read(page, line));
+        else
+          void'(host_write(page, line, 1'b1));
+      end
+      settle(reads ? "read swept over a demotion switch" : "partial write swept over a demotion switch");
+      push_frame(frame_number(340 + index));
+      void'(host_read(page, line));
+      void'(host_read(page, (line + 1) % 64));
+      settle("read after a swept access");
+      drain_release(entries);
+    end
+    $display("migrate_loaded: %s swept over the table write, %0d cycles after the last engine beat, %0d switches",
+             what, distance, scoreboard.migrations_switched - switched_before);
   endtask
 
   // ==========================================================================
@@ -1260,6 +1368,47 @@ module trm_tb;
     settle("early read of page B");
     drain_release(entries);
     expect_counts(5, 5, "after the promotion with an early read");
+
+    line_response_against_write();
+    failed_promotion_write();
+    held_demotion_line();
+  endtask
+
+  // Line 0's response of a demotion is held until a full write to line 0 has
+  // just been accepted, then released with a delay of 0 to 4 cycles, so it
+  // lands while the write is in S1 to S5. The write must end in the page
+  // whether it merged before the send or cancelled the demotion.
+  task automatic line_response_against_write();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [39:0] first_line;
+    longint reads_before;
+    longint accepted_before;
+
+    for (int delay = 0; delay < 5; delay++) begin
+      page = host_page(160 + delay);
+      setup_page(page, frame_number(160 + delay), 103, 32'(160 + delay));
+      warm('{page});
+      push_run(run_pointer(80 + delay));
+      first_line = {frame_number(160 + delay), 6'd0};
+      u_memory.hold_line[first_line] = 1'b1;
+      reads_before = u_memory.requests_by_kind[1];
+      request_migration(page, 1'b1);
+      while (!(u_memory.requests_by_kind[1] > reads_before))
+        @(posedge clk);
+      wait_cycles(30);
+      accepted_before = u_host.accepted;
+      void'(host_write(page, 0, 1'b0));
+      while (u_host.accepted == accepted_before)
+        @(posedge clk);
+      wait_cycles(delay);
+      u_memory.release_holds();
+      settle("line response against a write");
+      push_frame(frame_number(170 + delay));
+      void'(host_read(page, 0));
+      settle("read after a line response against a write");
+      drain_release(entries);
+    end
   endtask
 
   // Demotion with a slow engine, cancelled by a partial write to a line
@@ -1290,6 +1439,130 @@ module trm_tb;
       scoreboard.fail($sformatf("the demotion cancelled at line %0d did not return its run alone", line));
     void'(host_read(page, line));
     wait_host(4000, "read after a late cancel");
+  endtask
+
+  // A promotion whose output overruns fails after host writes to lines that
+  // have already arrived in page B. The writes must wait for the promotion
+  // that follows and reach the page.
+  task automatic failed_promotion_write();
+    release_t entries[$];
+    bit [33:0] page;
+    longint mark;
+    longint streams_before;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+
+    page = host_page(58);
+    void'(setup_compressed_page(page, run_pointer(18), 102, 32'd58));
+    push_frame(frame_number(24));
+    push_frame(frame_number(25));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+    u_engine.extra_output_beats = 1;
+    u_engine.output_gap_percent = 90;
+    streams_before = u_engine.streams;
+    mark = scoreboard.migrations_switched;
+    request_migration(page, 1'b0);
+    while (!(u_engine.streams > streams_before && u_engine.stream_op == 1'b1
+             && u_engine.stream_output.size() >= 6))
+      @(posedge clk);
+    void'(host_write(page, 0, 1'b1));
+    void'(host_write(page, 1, 1'b0));
+    void'(host_write(page, 0, 1'b1));
+    wait_cycles(60);
+    u_engine.output_gap_percent = 0;
+    wait_host(8000, "writes across a failed promotion");
+    settle("failed promotion with writes");
+    if (scoreboard.migrations_switched != mark + 1)
+      scoreboard.fail("the writes of a failed promotion did not bring about the next promotion");
+    for (int l = 0; l < 3; l++)
+      void'(host_read(page, l));
+    wait_host(4000, "reads after a failed promotion");
+    settle("reads after a failed promotion");
+    drain_release(entries);
+    if (!has_release(entries, {4'd0, frame_number(24)}, 0))
+      scoreboard.fail("the failed promotion did not return its frame");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[15:0] != counts_before[15:0] + 16'd1)
+      scoreboard.fail($sformatf("MIGRATION_COUNT completed moved by %0d over a failed and a good promotion",
+                                counts_after[15:0] - counts_before[15:0]));
+  endtask
+
+  // Writes to one line at the highest accepted rate, from before the line
+  // read of that line. The demotion must be cancelled within its bound and
+  // never read the line.
+  bit        watching;
+  bit [39:0] watched_line;
+  longint    watched_reads;
+
+  always @(posedge clk)
+    if (watching && mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16] && mem_req_tag[14:12] == 3'd1
+        && mem_req_addr[45:6] == watched_line)
+      watched_reads++;
+
+  bit        writing;
+  bit [33:0] writing_page;
+  int        writing_line;
+
+  task automatic write_one_line();
+    while (writing) begin
+      if (u_host.queue.size() < 2)
+        void'(host_write(writing_page, writing_line, 1'b0));
+      else
+        @(posedge clk);
+    end
+  endtask
+
+  task automatic held_demotion_line();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    bit [31:0] status;
+    longint mark;
+    longint started;
+
+    page = host_page(59);
+    setup_page(page, frame_number(23), 103, 32'd59);
+    warm('{page});
+    push_run(run_pointer(19));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+
+    watched_line = {frame_number(23), 6'd0};
+    watched_reads = 0;
+    watching = 1'b1;
+    writing_page = page;
+    writing_line = 0;
+    writing = 1'b1;
+    fork
+      write_one_line();
+    join_none
+    wait_cycles(20);
+    mark = scoreboard.migrations_switched;
+    started = longint'(u_memory.requests_by_kind[1]);
+    request_migration(page, 1'b1);
+    $display("merge_cancel: demotion of page %h under writes to line 0 requested at cycle %0d", page, cycle);
+
+    // 32 held cycles, the cancel and a register read fit well inside 300
+    wait_cycles(300);
+    read_register(REG_STATUS, status);
+    if (status[STATUS_MIGRATING])
+      scoreboard.fail("writes to one line held a demotion past the bound of 32 cycles");
+    writing = 1'b0;
+    wait_host(4000, "writes to one line during a demotion");
+    settle("writes to one line during a demotion");
+    watching = 1'b0;
+    if (watched_reads != 0)
+      scoreboard.fail($sformatf("the line held by writes was read %0d times by the demotion", watched_reads));
+    if (scoreboard.migrations_switched != mark)
+      scoreboard.fail("the demotion held by writes to one line switched");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(19), 16))
+      scoreboard.fail("the demotion cancelled by held writes did not return its run");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[31:16] != counts_before[31:16] + 16'd1)
+      scoreboard.fail("MIGRATION_COUNT does not count the cancel of a demotion held by writes");
+    void'(host_read(page, 0));
+    wait_host(4000, "read after held writes");
   endtask
 
   // ==========================================================================
@@ -1487,6 +1760,132 @@ module trm_tb;
     push_frame(frame_number(22));
     settle("after the second core reset");
     drain_release(entries);
+
+    reset_with_line_reads_out();
+    reset_before_table_write();
+    reset_splits_write(1'b1);
+    reset_splits_write(1'b0);
+  endtask
+
+  // Old-epoch line reads answered after the reset must be dropped.
+  task automatic reset_with_line_reads_out();
+    bit [33:0] page;
+    bit [33:0] identity_page;
+    longint reads_before;
+
+    page = host_page(74);
+    identity_page = host_page(76);
+    setup_page(page, frame_number(27), 103, 32'd74);
+    setup_page(identity_page, identity_page, 3, 32'd76);
+    warm('{page});
+    push_run(run_pointer(25));
+    u_memory.hold_kind[1] = 1'b1;
+    reads_before = u_memory.requests_by_kind[1];
+    request_migration(page, 1'b1);
+    while (!(u_memory.requests_by_kind[1] - reads_before >= 16))
+      @(posedge clk);
+    offer_through_reset(identity_page);
+    pulse_core_reset(10);
+    fork
+      begin
+        wait_cycles(20);
+        u_memory.release_holds();
+      end
+    join_none
+    restart_after_core_reset(identity_page);
+    for (int l = 0; l < 64; l += 7)
+      void'(host_read(page, l));
+    settle("line reads answered after a core reset");
+  endtask
+
+  // The table write of a demotion is held at the port. No release entry may
+  // be seen before it transfers, and after a core reset the page still reads
+  // from its old frame.
+  task automatic reset_before_table_write();
+    bit [33:0] page;
+    bit [33:0] identity_page;
+    bit [31:0] counts;
+    bit [31:0] high;
+    int waited;
+
+    page = host_page(75);
+    identity_page = host_page(77);
+    setup_page(page, frame_number(28), 103, 32'd75);
+    setup_page(identity_page, identity_page, 3, 32'd77);
+    warm('{page});
+    push_run(run_pointer(26));
+    u_memory.refuse_table_write = 1'b1;
+    request_migration(page, 1'b1);
+    waited = 0;
+    while (!(mem_req_valid === 1'b1 && mem_req_tag[16] && mem_req_tag[14:12] == 3'd3)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        scoreboard.fail("the demotion never offered its table write");
+        break;
+      end
+    end
+    wait_cycles(20);
+    read_register(REG_LIST_COUNT, counts);
+    if (counts[23:16] != 8'd0)
+      scoreboard.fail($sformatf("%0d release entries are visible before the table write transferred",
+                                counts[23:16]));
+    read_register(REG_RELEASE_HI, high);
+    if (high[31])
+      scoreboard.fail("RELEASE_HI holds an entry before the table write transferred");
+    offer_through_reset(identity_page);
+    pulse_core_reset(10);
+    u_memory.refuse_table_write = 1'b0;
+    restart_after_core_reset(identity_page);
+    for (int l = 0; l < 64; l += 5)
+      void'(host_read(page, l));
+    settle("read after a core reset that cut the table write");
+  endtask
+
+  // A host write split by rst_n: request without data, or data without
+  // request. The front end drops the lone half with the block's reset, and
+  // the next write to the line pairs correctly.
+  task automatic reset_splits_write(bit request_first);
+    bit [33:0] page;
+    bit [33:0] identity_page;
+    longint halves_before;
+    int waited;
+
+    page = host_page(request_first ? 78 : 79);
+    identity_page = host_page(request_first ? 140 : 141);
+    setup_page(page, page, 3, request_first ? 32'd78 : 32'd79);
+    setup_page(identity_page, identity_page, 3, 32'd140);
+    warm('{page});
+    halves_before = u_memory.unpaired_halves;
+    if (request_first)
+      u_memory.write_ready_percent = 0;
+    else
+      u_memory.request_ready_percent = 0;
+    void'(host_write(page, 3, 1'b0));
+    waited = 0;
+    while (!(request_first ? u_memory.write_requests > u_memory.write_beats
+                           : u_memory.write_beats > u_memory.write_requests)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        scoreboard.fail("no write half reached memory alone before the core reset");
+        break;
+      end
+    end
+    wait_cycles(4);
+    u_host.paused = 1'b1;
+    u_host.drop_queue();
+    pulse_core_reset(8);
+    u_memory.write_ready_percent = 100;
+    u_memory.request_ready_percent = 100;
+    restart_after_core_reset(identity_page);
+    if (u_memory.unpaired_halves == halves_before)
+      scoreboard.fail("the core reset left no unpaired write half to drop");
+    void'(host_write(page, 3, 1'b1));
+    void'(host_write(page, 4, 1'b0));
+    void'(host_read(page, 3));
+    void'(host_read(page, 4));
+    settle("write after a split write");
   endtask
 
   // ==========================================================================
@@ -1596,6 +1995,7 @@ module trm_tb;
     bit [31:0] misses;
     release_t entries[$];
     bit [31:0] value;
+    bit [31:0] list_start;
     bit [31:0] unused;
     bit completed;
     longint mark;
@@ -1810,17 +2210,24 @@ module trm_tb;
     if (!has_release(entries, {4'd0, frame_number(34)}, 0))
       scoreboard.fail("the failed promotion did not return its frame");
 
-    // Lists hold eight entries and drop the rest.
-    for (int i = 0; i < 9; i++)
+    // Lists hold eight entries and drop the rest. Each count is read after
+    // every push, so every count value from the start up to 8 is seen.
+    read_register(REG_LIST_COUNT, value);
+    list_start = value;
+    for (int i = 0; i < 9; i++) begin
       push_run(run_pointer(60 + i));
-    read_register(REG_LIST_COUNT, value);
-    if (value[15:8] != 8'd8)
-      scoreboard.fail($sformatf("run list holds %0d after nine pushes", value[15:8]));
-    for (int i = 0; i < 9; i++)
+      read_register(REG_LIST_COUNT, value);
+      if (int'(value[15:8]) != ((int'(list_start[15:8]) + i + 1) > 8 ? 8 : int'(list_start[15:8]) + i + 1))
+        scoreboard.fail($sformatf("run list holds %0d after %0d pushes onto %0d", value[15:8], i + 1,
+                                  list_start[15:8]));
+    end
+    for (int i = 0; i < 9; i++) begin
       push_frame(frame_number(60 + i));
-    read_register(REG_LIST_COUNT, value);
-    if (value[7:0] != 8'd8)
-      scoreboard.fail($sformatf("frame list holds %0d after nine pushes", value[7:0]));
+      read_register(REG_LIST_COUNT, value);
+      if (int'(value[7:0]) != ((int'(list_start[7:0]) + i + 1) > 8 ? 8 : int'(list_start[7:0]) + i + 1))
+        scoreboard.fail($sformatf("frame list holds %0d after %0d pushes onto %0d", value[7:0], i + 1,
+                                  list_start[7:0]));
+    end
     expect_register(REG_STATUS, 32'h0000_0018, 32'h0, "lists not empty");
 
     automatic_candidates();
@@ -2001,6 +2408,48 @@ module trm_tb;
     settle("backpressure");
     drain_release(entries);
     $display("backpressure: %0d requests, %0d held cycles", u_host.accepted, u_host.stalled);
+
+    migration_stalled_queue(20);
+    migration_stalled_queue(50);
+  endtask
+
+  // A demotion and a promotion back, each with the memory request channel
+  // closed for 200 cycles while host requests to the page fill the replay
+  // and output queues, then open in a share of cycles to the switch. Write
+  // data is taken as requests are, so the engine's write-outs back up into
+  // its request register near the end of each migration.
+  task automatic migration_stalled_queue(int ready_percent);
+    release_t entries[$];
+    bit [33:0] page;
+    longint mark;
+
+    watchdog_cycles = cycle + 40000;
+    page = host_page(190 + ready_percent);
+    setup_page(page, frame_number(190 + ready_percent), 103, 32'(190 + ready_percent));
+    warm('{page});
+    push_run(run_pointer(90 + ready_percent));
+    push_frame(frame_number(191 + ready_percent));
+    u_memory.readies_tied = 1'b1;
+    for (int direction = 0; direction < 2; direction++) begin
+      mark = scoreboard.migrations_switched;
+      request_migration(page, direction == 0);
+      while (!(scoreboard.migration_active && scoreboard.migration_page == page))
+        @(posedge clk);
+      wait_cycles(20 + 30 * direction);
+      u_memory.request_ready_percent = 0;
+      // Reads only during the demotion, because a write to a sent line cancels it
+      host_mix('{page}, 24, direction == 0 ? 0 : 50, 50);
+      wait_cycles(200);
+      u_memory.request_ready_percent = ready_percent;
+      wait_switch(mark, 20000, direction == 0 ? "demotion behind a stalled queue" : "promotion behind a stalled queue");
+      u_memory.request_ready_percent = 100;
+      settle("migration behind a stalled queue");
+      drain_release(entries);
+    end
+    u_memory.readies_tied = 1'b0;
+    for (int l = 0; l < 64; l += 3)
+      void'(host_read(page, l));
+    wait_host(4000, "reads after migrations behind a stalled queue");
   endtask
 
   // ==========================================================================
