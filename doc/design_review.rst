@@ -11,7 +11,8 @@ by step, recomputed its area, pin, timing, clock and power budgets, and reports
 only faults that a failing case shows. The specification was then fixed. A
 second review of the fixed specification found five more cases, listed as S1
 to S5. Findings made later, in the RTL, the protocol models and the layout
-runs, are listed in section 5. The last column names the testbench run
+runs, are listed in section 5, and those of the review of the migration
+changes in section 6. The last column names the testbench run
 (``test=NAME``), protocol model or layout run that checks each case, or says
 that none does yet.
 
@@ -196,32 +197,32 @@ were split by the reset is the one case that the block cannot close by itself
 5.1 RTL
 -------
 
-The findings below were made in the RTL and its testbench runs. The weaknesses
-W1 to W4 are listed with their fixes where one has been made.
+The findings below were made in the RTL and its testbench runs. Each of
+W1 to W4 now has a fix and the run that covers it.
 
 === ======== ============================================== ============================================== ==========================
 No. Severity Failing case                                   Fix                                            Covered by
 === ======== ============================================== ============================================== ==========================
-A1  high     A write's request transfers while              Integration rule: the front end's write        not covered yet (no run
-             ``mem_wr_ready`` is low, and ``rst_n`` then    pairing is reset with the block's ``rst_n``.   forces a split write at a
-             closes the ports before the data transfers.    The block keeps no pairing state, because      core reset; the memory
-             The front end pairs the next write's data with such state is undefined at power-up and would  model applies the rule at
-             the old request. Keeping the owed half across  offer a stray half-write in the first reset.   every reset)
+A1  high     A write's request transfers while              Integration rule: the front end's write        ``test=reset_core`` (a
+             ``mem_wr_ready`` is low, and ``rst_n`` then    pairing is reset with the block's ``rst_n``.   write split by ``rst_n``,
+             closes the ports before the data transfers.    The block keeps no pairing state, because such request first and data
+             The front end pairs the next write's data with state is undefined at power-up and would offer first; model test T14)
+             the old request. Keeping the owed half across  a stray half-write in the first reset.
              the reset instead makes the block offer a
              random half-write after power-up.
 
-W1  high     A promotion of P merges a host write into line Page B serves the page only after a good       not covered yet (model
-             L of page B and sends it to the new frame F.   ``cmp_rx_last``, as the protocol models do     test T10)
-             The engine then returns 129 beats, the         (row M2, Block Specification, section 5.3).
-             promotion fails, F is released and the entry
+W1  high     A promotion of P merges a host write into line Page B serves the page only after a good       ``test=merge_cancel``
+             L of page B and sends it to the new frame F.   ``cmp_rx_last``, as the protocol models do     (failed promotion with
+             The engine then returns 129 beats, the         (row M2, Block Specification, section 5.3).    waiting writes; model test
+             promotion fails, F is released and the entry                                                  T10)
              still names the run, so the write is lost.
 
-W2  medium   During a demotion of P the host writes line 3  Bound of 32 held cycles per line and action   not covered yet by the
-             of P every fourth cycle. Each write holds line (Block Specification, section 5.7): a       runs of this testbench
-             3 out of the compression stream while it is in demotion is cancelled, a promotion reserves
-             S3 to S6 or waits in replay, and the stream is the line for its write-out.
-             in line order, so the demotion makes no
-             progress while the writes go on and no other
+W2  medium   During a demotion of P the host writes line 3  Bound of 32 held cycles per line and action    ``test=merge_cancel``
+             of P every fourth cycle. Each write holds line (Block Specification, section 5.7): a demotion (writes to line 0 at the
+             3 out of the compression stream while it is in is cancelled, a promotion reserves the line    highest accepted rate
+             S3 to S6 or waits in replay, and the stream is for its write-out.                             cancel the demotion); the
+             in line order, so the demotion makes no                                                       promotion's reservation is
+             progress while the writes go on and no other                                                  not covered
              migration can start.
 
 W3  medium   At ``REPLAY_DEPTH`` = 10 the random run with   Fixed at freeze: a stale promotion demand is   run 09 (every run at
@@ -251,20 +252,20 @@ effect on the RTL.
 === ======== ============================================== ============================================== ==========================
 No. Severity Failing case                                   Fix                                            Covered by
 === ======== ============================================== ============================================== ==========================
-M1  medium   Model decision D17 keeps offering the missing  The models' third scope is read as the         not covered yet (model
+M1  medium   Model decision D17 keeps offering the missing  The models' third scope is read as the         ``test=reset_core`` (model
              half of a split write at a core reset. The RTL integration rule of row A1. The message model  test T14, as changed for
              closes both memory channels with every other   is not rerun with it.                          the rule)
              port, so the model's result for that scope
              does not cover the RTL.
 
-M2  high     Model decision D13 serves page B only after a  As W1.                                         not covered yet (model
-             good ``cmp_rx_last``. The RTL serves each line                                                test T10)
-             as it arrives, which loses merged writes when
-             the promotion fails (W1).
+M2  high     Model decision D13 serves page B only after a  As W1.                                         ``test=merge_cancel``
+             good ``cmp_rx_last``. The RTL served each line                                                (model test T10)
+             as it arrived, which lost merged writes when
+             the promotion failed (W1).
 
-M3  medium   Model decision D18 posts release entries when  None yet. Posting the entries after the table  not covered yet (model
-             the table write has transferred. The RTL       write has transferred would close it.          test T15)
-             pushes them in the cycles after the switch.
+M3  medium   Model decision D18 posts release entries when  Release entries are posted only after both     ``test=reset_core`` (table
+             the table write has transferred. The RTL       halves of the table write have transferred     write refused; model test
+             pushed them in the cycles after the switch.    (Block Specification, section 5.6).            T15)
              With ``mem_req_ready`` low the table write
              waits, software reads the old frame F from
              RELEASE_HI, and ``rst_n`` then falls. The
@@ -298,4 +299,106 @@ L1  high     The first floorplan mirrored the low-half      No heat or buffer ma
              channel. Detailed routing left 762             from the west keep-out. The remap ways keep
              violations, 620 of them on M4, and 1,583       their mirrored pairs.
              tracks of overflow.
+=== ======== ============================================== ============================================== ==========================
+
+6 Review of the migration changes
+=================================
+
+The bound on lines held by writes, the migration cycle budget, page B after
+the length check and the release after the table write changed the
+architecture, so the changed specification was reviewed against the
+requirements alone in the same way, before their RTL. Every case was worked
+by hand from the text. The findings, their fixes and the runs that cover them
+are listed below.
+
+=== ======== ============================================== ============================================== ==========================
+No. Severity Failing case                                   Fix                                            Covered by
+=== ======== ============================================== ============================================== ==========================
+V1  medium   In a quiet demotion every line read takes 4    The read-back of the next stream line wins     ``test=migrate_quiet``
+             cycles, so responses arrive one per cycle from page A over a response write when the transmit (random latency, 198
+             edge 4 to 67. If a response write always wins  queue has room, and the response waits in the  cycles); a fixed latency
+             page A, the read-back of the next stream line  memory response input (Block Specification,    of 4 is not run
+             gets no edge from about edge 12 to 68, and the section 5.2).
+             demotion takes about 235 cycles.
+
+V2  low      The front end may answer one page's line reads None. The budget of section 5.8 counts         not covered (no run
+             in any order. With line k answered after 24 -  responses in the order of their reads, so it   reverses the response
+             k cycles (k = 0 to 20), 21 responses are       is an estimate for a front end that reorders   order)
+             offered at edge 24 and line 0 can transfer     them.
+             last, so the first beat leaves at about edge
+             49 and the demotion takes about 222 cycles.
+
+V3  medium   A write-out reads line l from page B at edge e The line is captured at the edge after its     ``test=migrate_quiet``,
+             and, as first written, captures it at e + 2.   page B read into one of three line registers,  ``test=migrate_loaded``
+             The next write-out reads page B at e + 1, so   whose number the write-data queue entry        (migrated pages read back)
+             at e + 2 the macro output holds line l + 1 and carries (Block Specification, section 5.5).
+             line l is written out with the wrong data.
+
+V4  medium   During a migration each replay reaches S4 at   Cycles in which a write only waits in replay   not covered by a directed
+             phase 3, so replays issue once in four cycles. are not counted (Block Specification, section  case
+             A write to the next stream line behind eight   5.7).
+             replays of other pages waits 32 cycles. If
+             waiting in replay counted as held, that one
+             write would cancel the demotion.
+
+V5  low      Rule 4 holds a line read while a write to its  The line read is held and counted for writes   ``test=merge_cancel``
+             line is in S3 to S6, but the bound counted     in S3 to S6 (Block Specification, section 5.7; (held-line case)
+             only S3 and S4. With a write every fourth      TRM Interface Specification, section 11.2).
+             cycle the line is held all the time and only
+             half the cycles count, so the bound is about
+             64 cycles.
+
+V6  medium   The 32nd held cycle of a send falls in the     A demotion is cancelled at most once, the      not covered by a directed
+             cycle in which a write in S3 sees the line as  first trigger wins, and it posts one release   case
+             sent. The two cancels clear the slot at        entry and counts one cancel (Block
+             different edges, and a later cancel in the     Specification, section 5.7).
+             three edges before the slot clears could post
+             run R to the release queue twice.
+
+V7  low      The bound cancels a demotion as by a demand    The bound's cancel needs no free frame or      ``test=merge_cancel``
+             promotion, which needs a free frame and two    release entry (Block Specification, section    (held-line case); not with
+             free release entries. With the frame list      5.7).                                          an empty frame list
+             empty the hold would have no bound.
+
+V8  low      The line read and the send of one line each    The specification states 2 x 31 held cycles    not covered (a stated
+             have their own count, so writes to one line    per line and lists the delay as a weakness     bound)
+             can delay it by 31 + 31 held cycles without a  (Block Specification, sections 5.7 and 13.1).
+             cancel, and a page by about 4,000 cycles.
+
+V9  low      The held-line test of the interface            The test's precondition is given at the ports: ``test=merge_cancel``
+             specification expects no read of the held      line 0, with writes from before the migration  (held-line case)
+             line, but that read can already sit in the     becomes active (TRM Interface Specification,
+             output queue when the first write is accepted. section 11.2).
+
+V10 medium   A promotion whose engine output is always 127  None in the RTL. The specification states the  not covered
+             beats fails each time. The accesses that wait  outcome, STATUS bit 6 as a data fault of the   (``test=merge_cancel``
+             for the page fill the replay queue,            run, and recovery by a core reset (Block       fails one promotion, whose
+             ``host_req_ready`` stays low, and each retry   Specification, sections 5.3 and 13.1).         retry succeeds)
+             passes a frame through the release queue until
+             it is full.
+
+V11 medium   After the length check a host write to the     None in the RTL. The reset tables state that   not covered
+             promotion's page goes to the new frame F.      such writes are lost (Block Specification,
+             ``rst_n`` falls before the switch's table      section 2.4; TRM Interface Specification,
+             write transfers, and the table still names the section 10.1).
+             run, which lacks the write.
+
+V12 medium   Migration B starts once A's reads are          A migration ends only when its release entries ``test=reset_core`` (table
+             answered, while A's release entries wait for   are posted (rule 8). The engine already stayed write refused, no release
+             its table write with ``mem_wr_ready`` low. If  in its release state until both halves of the  entry visible)
+             B is cancelled and posts its run in the cycle  table write had transferred.
+             in which A posts, the release queue takes two
+             pushes in one cycle.
+
+V13 low      A replayed read in S4 at phase 3 meets a write A host access past S4 keeps its buffer edges   not covered by a directed
+             to a sent line in S3, and the slot clears at   after the slot clears, since host accesses     case
+             the next edge. The read's page A access in S5  take the buffer ahead of the engine (Block
+             may then meet the cancelled engine's page A    Specification, section 5.5). The RTL already
+             reads.                                         did so.
+
+V14 low      The budget gave direct send as the reason that Direct send is not implemented, and the claim  ``test=migrate_loaded``
+             a migration keeps one line per two cycles      is removed (Block Specification, section 5.8). (227 cycles)
+             under load. With two page A edges in four that
+             needs every line sent directly, which
+             responses out of order prevent.
 === ======== ============================================== ============================================== ==========================
