@@ -64,7 +64,11 @@ module trm_mem
   input  logic [2:0]              engine_req_kind,
   input  logic [11:0]             engine_req_index,
   input  logic [511:0]            engine_req_data,
+  input  logic [1:0]              engine_req_slot,
   output logic                    engine_data_release,
+  output logic [1:0]              engine_data_slot,
+  output logic                    table_request_sent,
+  output logic                    table_data_sent,
 
   // Responses
   output logic                    rsp_host_valid,
@@ -266,6 +270,20 @@ module trm_mem
     end
   end
 
+  // Transfer of a table write's request, for the release of its migration
+  logic table_request_sent_q;
+
+  always_ff @(posedge clk) begin
+    if (reset_in) begin
+      table_request_sent_q <= 1'b0;
+    end else begin
+      table_request_sent_q <= req_valid_q & mem_req_ready & req_out_tag_q[TAG_BLOCK_BIT]
+                            & (req_out_tag_q[14:12] == KIND_TABLE_WRITE);
+    end
+  end
+
+  assign table_request_sent = table_request_sent_q;
+
   assign mem_req_valid  = req_valid_q;
   assign mem_req_addr   = {req_out_addr_q, 6'd0};
   assign mem_req_tag    = req_out_tag_q;
@@ -275,8 +293,8 @@ module trm_mem
   // ==========================================================================
   // Write data queue, in the order of the write requests
   // ==========================================================================
-  // The queue holds where each line of data lies: a request entry, the
-  // engine's line register or the table register. The data register beside
+  // The queue holds where each line of data lies: a request entry, one of
+  // the engine's line registers or the table register. The data register beside
   // the east pins loads from there, and the source is released a cycle later.
   logic [1:0]         data_queue_source [WDQ_DEPTH];
   logic [INDEX_W-1:0] data_queue_index [WDQ_DEPTH];
@@ -327,7 +345,7 @@ module trm_mem
   always_ff @(posedge gated_clk) begin
     if (data_push) begin
       data_queue_source[data_write_q] <= push_any_source;
-      data_queue_index[data_write_q]  <= push_index;
+      data_queue_index[data_write_q]  <= grant_engine ? INDEX_W'(engine_req_slot) : push_index;
     end
   end
 
@@ -365,6 +383,26 @@ module trm_mem
     end
   end
 
+  logic data_out_table_q;
+  logic table_data_sent_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (data_take) begin
+      data_out_table_q <= (head_source == DATA_TABLE);
+    end
+  end
+
+  // Transfer of a table write's data, for the release of its migration
+  always_ff @(posedge clk) begin
+    if (reset_in) begin
+      table_data_sent_q <= 1'b0;
+    end else begin
+      table_data_sent_q <= data_valid_q & mem_wr_ready & data_out_table_q;
+    end
+  end
+
+  assign table_data_sent = table_data_sent_q;
+
   always_ff @(posedge gated_clk) begin
     if (data_take) begin
       case (head_source)
@@ -388,6 +426,7 @@ module trm_mem
   assign memory_release       = data_taken_q & (data_taken_source_q == DATA_HOST);
   assign memory_release_index = data_taken_index_q;
   assign engine_data_release  = data_taken_q & (data_taken_source_q == DATA_ENGINE);
+  assign engine_data_slot     = head_index[1:0];
 
   assign mem_wr_valid = data_valid_q;
   assign mem_wr_data  = data_out_q;

@@ -89,6 +89,9 @@ module trm_migrate
   output logic         line_done_valid,
   output logic [5:0]   line_done_index,
   output logic         migration_event,
+  output logic         page_b_open,
+  output logic         reserve_valid,
+  output logic [5:0]   reserve_line,
   input  logic         cancel_request,
   input  logic [3:0]   block_valid,
   input  logic [23:0]  block_lines,
@@ -114,7 +117,11 @@ module trm_migrate
   output logic [2:0]   engine_req_kind,
   output logic [11:0]  engine_req_index,
   output logic [511:0] engine_req_data,
+  output logic [1:0]   engine_req_slot,
   input  logic         engine_data_release,
+  input  logic [1:0]   engine_data_slot,
+  input  logic         table_request_sent,
+  input  logic         table_data_sent,
   input  logic         table_busy,
   input  logic         engine_rsp_valid,
   output logic         engine_rsp_take,
@@ -175,6 +182,7 @@ module trm_migrate
   logic        failed_q;
   logic [2:0]  start_wait_q;
   logic        promotion_failed_q;
+  logic        hold_cancel;
 
   // ==========================================================================
   // Compression engine abort
@@ -493,21 +501,69 @@ module trm_migrate
   logic [39:0]  req_line_addr_q;
   logic [2:0]   req_kind_q;
   logic [11:0]  req_index_q;
-  logic [511:0] req_data_q;
   logic         req_free;
   logic         capture_q;
-  logic [5:0]   capture_line_q;
-  logic         capture_from_b_q;
-  logic         data_held_q;
 
-  assign req_free = (~req_valid_q | engine_req_take) & ~capture_q;
+  assign req_free = ~req_valid_q | engine_req_take;
 
   assign engine_req_valid     = req_valid_q;
   assign engine_req_write     = req_write_q;
   assign engine_req_line_addr = req_line_addr_q;
   assign engine_req_kind      = req_kind_q;
   assign engine_req_index     = req_index_q;
-  assign engine_req_data      = req_data_q;
+
+  // ==========================================================================
+  // Engine line registers
+  // ==========================================================================
+  // A write-out line waits in its register until the memory write-data
+  // register has taken it. The request carries the register number, which
+  // the write-data queue uses to load the line. A write-out reads page B only
+  // when a register is free, or is released in that cycle.
+  logic [511:0] line_q [ENGINE_LINES];
+  logic [1:0]   line_next_q;
+  logic [1:0]   read_slot_q;
+  logic [1:0]   lines_used_q;
+  logic         line_room;
+  logic         out_read;
+
+  assign line_room = (lines_used_q != 2'(ENGINE_LINES)) | engine_data_release;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      line_next_q  <= 2'd0;
+      lines_used_q <= 2'd0;
+    end else begin
+      lines_used_q <= lines_used_q + (out_read ? 2'd1 : 2'd0) - (engine_data_release ? 2'd1 : 2'd0);
+      if (out_read) begin
+        line_next_q <= (line_next_q == 2'(ENGINE_LINES - 1)) ? 2'd0 : line_next_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (out_read) begin
+      read_slot_q <= line_next_q;
+    end
+  end
+
+  // Page B returns the line in the cycle after its read
+  always_ff @(posedge gated_clk) begin
+    if (capture_q) begin
+      line_q[read_slot_q] <= b_read_line;
+    end
+  end
+
+  assign engine_req_slot = read_slot_q;
+
+  // The slot is read ahead of the queue's source check, so a slot number
+  // that names no register selects register 0
+  always_comb begin
+    case (engine_data_slot)
+      2'd1:    engine_req_data = line_q[1];
+      2'd2:    engine_req_data = line_q[2];
+      default: engine_req_data = line_q[0];
+    endcase
+  end
 
   // ==========================================================================
   // Buffer port scheduling
@@ -519,7 +575,6 @@ module trm_migrate
   logic       stream_read;
   logic       arrival_write;
   logic       rx_write;
-  logic       out_read;
   logic       tx_room;
   logic [2:0] tx_count_q;
   logic       stream_capture_q;
@@ -543,7 +598,7 @@ module trm_migrate
   assign issue_read = read_phase
                     & (read_next_q < read_total_q)
                     & req_free
-                    & ~(demote_q & line_blocked(issue_read_line, {2'b00, block_valid[1:0]}, {12'd0, block_lines[11:0]}));
+                    & ~(demote_q & line_blocked(issue_read_line, block_valid, block_lines));
 
   // Stream page A lines in order to the engine
   assign tx_room     = ({1'b0, tx_count_q} + (stream_capture_q ? 4'd2 : 4'd0)) <= 4'd2;
@@ -575,13 +630,13 @@ module trm_migrate
   assign out_read = out_phase
                   & (out_next_q < (demote_q ? out_total_q : b_lines_q))
                   & req_free
-                  & ~data_held_q
+                  & line_room
                   & ~issue_read
                   & ~host_on_b
                   & ~rx_write
                   & ~(~demote_q & line_blocked(out_next_q[5:0], block_valid, block_lines));
 
-  assign start_fetch = (state_q == ENGINE_FETCH) & ~fetch_sent_q & ~req_valid_q & ~capture_q;
+  assign start_fetch = (state_q == ENGINE_FETCH) & ~fetch_sent_q & ~req_valid_q;
 
   // Macro ports
   always_comb begin
@@ -770,7 +825,6 @@ module trm_migrate
   // ==========================================================================
   // Progress counters
   // ==========================================================================
-  logic out_capture;
   logic fetch_response;
   logic [63:0] fetched_entry;
   logic [63:0] fetched_entry_q;
@@ -778,7 +832,6 @@ module trm_migrate
   assign fetch_response = engine_rsp_valid & engine_rsp_fetch & (state_q == ENGINE_FETCH)
                         & (engine_rsp_index[10:8] == page_q[2:0]);
   assign fetched_entry  = engine_rsp_data[engine_rsp_index[10:8]*64 +: 64];
-  assign out_capture    = capture_q & capture_from_b_q;
 
   always_ff @(posedge gated_clk) begin
     if (fetch_response) begin
@@ -850,28 +903,20 @@ module trm_migrate
                          ? {old_frame_q, issue_read_line}
                          : ({old_run_q, 2'b00} + {33'd0, read_next_q});
   assign out_line_addr   = demote_q
-                         ? ({new_run_q, 2'b00} + {33'd0, capture_line_q})
-                         : {new_frame_q, capture_line_q};
+                         ? ({new_run_q, 2'b00} + {34'd0, out_next_q[5:0]})
+                         : {new_frame_q, out_next_q[5:0]};
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
-      req_valid_q      <= 1'b0;
-      capture_q        <= 1'b0;
-      capture_from_b_q <= 1'b0;
+      req_valid_q <= 1'b0;
+      capture_q   <= 1'b0;
     end else begin
-      capture_q        <= out_read;
-      capture_from_b_q <= out_read;
-      if (out_capture | start_fetch | issue_read) begin
+      capture_q <= out_read;
+      if (out_read | start_fetch | issue_read) begin
         req_valid_q <= 1'b1;
       end else if (engine_req_take) begin
         req_valid_q <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (out_read) begin
-      capture_line_q <= out_next_q[5:0];
     end
   end
 
@@ -884,24 +929,12 @@ module trm_migrate
     end
   end
 
-  // The line register holds write data until the memory data register takes it
   always_ff @(posedge gated_clk) begin
-    if (reset_q) begin
-      data_held_q <= 1'b0;
-    end else if (out_capture) begin
-      data_held_q <= 1'b1;
-    end else if (engine_data_release) begin
-      data_held_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (out_capture) begin
+    if (out_read) begin
       req_write_q     <= 1'b1;
       req_line_addr_q <= out_line_addr;
       req_kind_q      <= KIND_MIGRATION_WRITE;
-      req_index_q     <= {6'd0, capture_line_q};
-      req_data_q      <= b_read_line;
+      req_index_q     <= {6'd0, out_next_q[5:0]};
     end else if (start_fetch) begin
       req_write_q     <= 1'b0;
       req_line_addr_q <= table_line_addr;
@@ -1097,7 +1130,7 @@ module trm_migrate
     end else begin
       // A write that passes S4 while the entry update is in S1 or S2 is older
       // than the switch, so its cancel also holds then and aborts the update.
-      if (demote_q && migration_running && (cancel_request || demand_cancel)
+      if (demote_q && migration_running && (cancel_request || demand_cancel || hold_cancel)
           && state_q != ENGINE_RELEASE) begin
         cancelled_q <= 1'b1;
       end
@@ -1156,7 +1189,99 @@ module trm_migrate
                            : (req_valid_q & engine_req_take & (req_kind_q == KIND_MIGRATION_WRITE));
   assign line_done_index   = demote_q ? stream_next_q[5:0] : req_index_q[5:0];
 
-  assign migration_event = slot_start | slot_stop | switch_valid | update_abort;
+  // Page B of a promotion serves the host only after the length check. The
+  // edge that opens it wakes the requests waiting for the page.
+  logic page_b_open_q;
+  logic page_b_open_set;
+
+  assign page_b_open_set = ~demote_q & (state_q == ENGINE_RUN) & rx_done_q & promotion_good;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start) begin
+      page_b_open_q <= 1'b0;
+    end else if (page_b_open_set) begin
+      page_b_open_q <= 1'b1;
+    end
+  end
+
+  assign page_b_open = page_b_open_q;
+
+  assign migration_event = slot_start | slot_stop | switch_valid | update_abort
+                         | (page_b_open_set & ~page_b_open_q);
+
+  // ==========================================================================
+  // Bound on lines held by host writes
+  // ==========================================================================
+  // Each action counts the cycles in which host writes hold its next line.
+  // In the 32nd such cycle a demotion is cancelled, whatever the free lists
+  // hold, and a promotion reserves the line for its write-out.
+  logic       read_held;
+  logic       send_held;
+  logic       out_held;
+  logic [4:0] read_held_count_q;
+  logic [4:0] send_held_count_q;
+  logic [4:0] out_held_count_q;
+  logic       hold_reserve;
+  logic       reserve_q;
+  logic [5:0] reserve_line_q;
+
+  assign read_held = demote_q & read_phase
+                   & (read_next_q < read_total_q)
+                   & line_blocked(issue_read_line, block_valid, block_lines);
+  assign send_held = demote_q & ~discard & (state_q == ENGINE_RUN) & (start_wait_q == 3'd0)
+                   & ~stream_done
+                   & a_arrived_q[stream_next_q[5:0]]
+                   & line_blocked(stream_next_q[5:0], block_valid, block_lines);
+  assign out_held  = ~demote_q & out_phase & page_b_open_q & ~reserve_q
+                   & (out_next_q < b_lines_q)
+                   & line_blocked(out_next_q[5:0], block_valid, block_lines);
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start | issue_read) begin
+      read_held_count_q <= 5'd0;
+    end else if (read_held) begin
+      read_held_count_q <= read_held_count_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start | stream_read) begin
+      send_held_count_q <= 5'd0;
+    end else if (send_held) begin
+      send_held_count_q <= send_held_count_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start | out_read) begin
+      out_held_count_q <= 5'd0;
+    end else if (out_held) begin
+      out_held_count_q <= out_held_count_q + 5'd1;
+    end
+  end
+
+  assign hold_cancel  = (read_held & (read_held_count_q == 5'd31))
+                      | (send_held & (send_held_count_q == 5'd31));
+  assign hold_reserve = out_held & (out_held_count_q == 5'd31);
+
+  // The reservation ends when the write-out reads the line, whose state then
+  // sends later writes to replay until the write-out has entered the queue
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | slot_start | out_read) begin
+      reserve_q <= 1'b0;
+    end else if (hold_reserve) begin
+      reserve_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (hold_reserve) begin
+      reserve_line_q <= out_next_q[5:0];
+    end
+  end
+
+  assign reserve_valid = reserve_q;
+  assign reserve_line  = reserve_line_q;
 
   // Entry update with the table write
   assign update_valid      = (state_q == ENGINE_COMMIT) & ~discard & ~cancel_request & ~table_busy;
@@ -1170,11 +1295,34 @@ module trm_migrate
   // ==========================================================================
   // Release entries
   // ==========================================================================
-  logic enter_release;
+  logic       enter_release;
   logic [4:0] unused_chunks;
+  logic       table_request_seen_q;
+  logic       table_data_seen_q;
+  logic       release_go;
 
   assign enter_release = (state_d == ENGINE_RELEASE) & (state_q != ENGINE_RELEASE);
   assign unused_chunks = 5'd16 - {1'b0, result_chunks[3:0]};
+
+  // A completed migration posts its entries only when both halves of its
+  // table write have transferred. A reset may drop a lone half at the front
+  // end, and the table would then still name the location released.
+  always_ff @(posedge gated_clk) begin
+    if (reset_q | enter_release) begin
+      table_request_seen_q <= 1'b0;
+      table_data_seen_q    <= 1'b0;
+    end else begin
+      if (table_request_sent) begin
+        table_request_seen_q <= 1'b1;
+      end
+      if (table_data_sent) begin
+        table_data_seen_q <= 1'b1;
+      end
+    end
+  end
+
+  assign release_go = (state_q == ENGINE_RELEASE) & (release_pending_q != 2'd0)
+                    & (~finish_done_q | (table_request_seen_q & table_data_seen_q));
 
   always_ff @(posedge gated_clk) begin
     if (reset_q) begin
@@ -1189,7 +1337,7 @@ module trm_migrate
       end else begin
         release_pending_q <= 2'd1;
       end
-    end else if (release_pending_q != 2'd0) begin
+    end else if (release_go) begin
       release_pending_q <= release_pending_q - 2'd1;
     end
   end
@@ -1208,14 +1356,13 @@ module trm_migrate
         release_address_q[0] <= old_run_q;
         release_count_q[0]   <= {1'b0, old_count_q};
       end
-    end else if (release_pending_q == 2'd2) begin
+    end else if (release_go && release_pending_q == 2'd2) begin
       release_address_q[0] <= release_address_q[1];
       release_count_q[0]   <= release_count_q[1];
     end
   end
 
-  assign release_push    = (state_q == ENGINE_RELEASE) & (release_pending_q != 2'd0) & unit_enable_q
-                         & ~reset_in & ~reset_q;
+  assign release_push    = release_go & unit_enable_q & ~reset_in & ~reset_q;
   assign release_address = release_address_q[0];
   assign release_count   = release_count_q[0];
 
