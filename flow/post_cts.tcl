@@ -61,16 +61,17 @@ proc distance {iterm_a iterm_b} {
 # A macro clock pin loads a net as much as fifty registers do, so each pin gets
 # a buffer of its own beside it. The buffer first joins the nearest net of its
 # unit's tree, so that the macro is timed, and then the net from which the pin
-# is clocked 25 to 35 ps ahead of the mean arrival at the registers that drive
-# the macro's inputs. That is the middle of the window of the specification
-# (section 8.3) at the slow corner, which leaves room at both of its ends for
-# routing to move the arrivals and keeps the fast corner above 0 ps. Nets whose
+# is clocked 28 to 38 ps ahead of the mean arrival at the registers that drive
+# the macro's inputs. That lies about the middle of the window of the
+# specification (section 8.3) at the slow corner. Routing made the pins of the
+# buffer macros up to 15 ps less early than placement had, which took one of
+# them below 0 ps at the fast corner with an aim of 30 ps (run 11). Nets whose
 # drivers stand beyond reach of the pin are passed by, because their long wires
 # would slow the rest of the tree.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set reach   [expr {120.0 * $dbu}]
-set early_min 25.0
-set early_max 35.0
+set early_min 28.0
+set early_max 38.0
 set early_aim [expr {($early_min + $early_max) / 2}]
 
 # Candidates of every pin come first, so that no pin is offered the buffer of
