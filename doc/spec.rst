@@ -837,22 +837,26 @@ footprints together.
 The first estimate of the standard-cell area was 12,000 um\ :sup:`2` (48,000
 cells at about 0.25 um\ :sup:`2` each). The trial synthesis at ``REPLAY_DEPTH``
 = 12 (section 11) replaced it with 12,100.6 um\ :sup:`2`, every flop counted as
-its scan twin. The width and height are then rounded to the placement grid of
+its scan twin. The outline is derived again from the frozen RTL's synthesized
+netlist (``REPLAY_DEPTH`` = 8, 53,204 cells), which gives 10,901.0
+um\ :sup:`2`. The width and height are rounded to the placement grid of
 0.432 um by 2.16 um, keeping the aspect ratio within 0.5% and the area nearest
-the target. The core lies 2.16 um inside the die on every side. The outline is
-frozen with the RTL. The sizes are listed below.
+the target. The core lies 2.16 um inside the die on every side. The sizes are
+listed below.
 
 =============== ==================== ============ =============== ========== =========== ===========
 Basis           Standard cells (um2) Macros (um2) Core area (um2) Width (um) Height (um) Utilization
 =============== ==================== ============ =============== ========== =========== ===========
 First estimate  12,000               11,657       43,810          187.2      234.0       54%
 Trial synthesis 12,100.6             11,657.2     43,996          187.6      234.5       54%
-On the grid     12,100.6             11,657.2     44,142.2        187.488    235.440     53.82%
+Frozen RTL      10,901.0             11,657.2     41,774          182.8      228.5       54%
+On the grid     10,901.0             11,657.2     41,740.3        182.304    228.960     54.04%
 =============== ==================== ============ =============== ========== =========== ===========
 
-The core on the grid has an aspect ratio of 1.256, and the die is 191.808 um
-by 239.760 um. After placement the block holds 76,945 standard cells, tap
-cells included.
+The core on the grid has an aspect ratio of 1.256, and the die is 186.624 um
+by 233.280 um (43,535.6 um\ :sup:`2`), within the locked die area of 45,988
+um\ :sup:`2`. The flow derives the outline from the netlist at every run
+(``flow/outline.tcl``), so a changed netlist changes it.
 
 7.2 Macro placement
 -------------------
@@ -868,26 +872,27 @@ group in core coordinates.
 =========== ============== ============ =========== ================================================
 Group       Macros         Size (um)    x, y (um)   Arrangement
 =========== ============== ============ =========== ================================================
-Remap row   4 tag, 4 entry 157.1 x 42.0 15.1, 0.0   Along the south edge in way order. In each way
+Remap row   4 tag, 4 entry 151.9 x 42.0 15.1, 0.0   Along the south edge in way order. In each way
                                                     the tag macro is mirrored (pins east) and faces
                                                     its entry macro (pins west) across an 8 um
                                                     channel that holds the way's compare. Ways 0
                                                     and 1, and ways 2 and 3, abut on their pinless
-                                                    sides. A 22.6 um gap between ways 1 and 2
+                                                    sides. A 17.4 um gap between ways 1 and 2
                                                     carries the clock and register port entry.
 
-Page buffer 4 buffer       96.3 x 96.5  76.0, 138.2 A 2 x 2 cluster north of centre toward the east,
+Page buffer 4 buffer       97.2 x 96.5  69.6, 131.8 A 2 x 2 cluster north of centre toward the east,
                                                     below the compression engine pins. Page A is
                                                     the upper row and page B the lower, with the
                                                     low halves in the left column. The left column
                                                     faces the logic to its west, and the right
                                                     column faces a 30 um channel of its own.
 
-Heat banks  4 regfile      33.0 x 70.3  31.1, 164.2 A 2 x 2 cluster in the north-west, banks 0 and 1
-                                                    in the upper row. The left column stands 16 um
-                                                    east of the west keep-out and faces that gap,
-                                                    and the right column faces a 16 um channel of
-                                                    its own.
+Heat banks  4 regfile      33.0 x 70.3  15.1, 157.7 A 2 x 2 cluster in the north-west, banks 0 and 1
+                                                    in the upper row. Both columns are mirrored and
+                                                    face east. The left column stands at the west
+                                                    keep-out and faces the 16 um channel between
+                                                    the columns, and the right column faces the
+                                                    19.6 um gap west of the page buffer.
 =========== ============== ============ =========== ================================================
 
 The first floorplan mirrored the low halves of the buffer and the west column of the heat
@@ -907,16 +912,19 @@ Size                         Derivation
 ============================ =======================================================================
 West and east margins, 15 um No macro comes within 15 um of the west or east edge. Each edge holds
                              about 1,175 port registers, 428 um2 of scan flops, which fill about 3
-                             um of the 235 um edge at 60% density. The rest holds the buffer trees
+                             um of the 229 um edge at 60% density. The rest holds the buffer trees
                              of the ready inputs and the pin escape, and keeps each port register
                              within a short wire of its pin.
 
 Remap way channel, 8 um      Holds one way's 34-bit tag compare and entry-select registers, about
                              200 cells beside 42 um of macro edge.
 
-Centre gap, 22.6 um          The rest of the 187.5 um width after the two 15 um margins and the four
+Centre gap, 17.4 um          The rest of the 182.3 um width after the two 15 um margins and the four
                              ways of 33.65 um, after rounding each macro to the site grid. It must
-                             hold the 10 um clock and register port entry and its halo.
+                             hold the 10 um clock and register port entry and the 2 um row halo on
+                             each side (14 um), which the floorplan script checks. This is the
+                             tightest fit of the floorplan: a core 3.4 um narrower would not hold
+                             the entry.
 
 Buffer channel, 30 um        Holds the read-data and write-data registers of the two high-half
                              macros (about 1,040 bits, 380 um2) and the 520 compression port
@@ -928,8 +936,8 @@ Heat channels, 16 um         Each holds the read, write and bypass registers of 
                              pins face it, about 200 um2 at 60% density over the 70.3 um height,
                              which takes 5 um. The rest is the escape of the 422 pins on its edge.
 
-Middle band, 96.2 um         Between the remap row (top at 42.0 um) and the buffer cluster (bottom
-                             at 138.2 um). At least 1,100 data bits cross it from west to east (576
+Middle band, 89.8 um         Between the remap row (top at 42.0 um) and the buffer cluster (bottom
+                             at 131.8 um). At least 1,100 data bits cross it from west to east (576
                              of host write data and byte enables, 529 of memory response). The band
                              offers about 2,000 M4 tracks and 1,500 M6 tracks, so these use about a
                              third of its horizontal capacity.
@@ -974,11 +982,11 @@ on M6 (horizontal). Signals use M1 to M7. M8 and M9 belong to the chip's grid.
 ------------------
 
 The clock enters at the south centre. A trunk on M6 and M7 with large buffers
-carries it about 118 um to the root at the core centre. One clock gate for each
+carries it about 114 um to the root at the core centre. One clock gate for each
 unit sits near the root, and register banks below it are gated by their
 enables. An idle block therefore stops its clock at the unit gates, which the
 idle power limit of 15% of full load needs. Synthesis infers one bank gate for
-each load enable (2,981 at the frozen RTL), so a flop's clock passes the unit
+each load enable (2,668 at the frozen RTL), so a flop's clock passes the unit
 gate and at most one bank gate. The bank gates are upsized from ICGx1 to ICGx2
 before the tree is built, so that each drives its flops without a buffer of
 its own. The clock gates take ``scan_en`` as their test enable. The
@@ -989,20 +997,21 @@ arrives while a unit is idle is still seen.
 -------------------
 
 The insertion delay is budgeted by level below. The farthest sink is about
-211 um from the root (93.7 um across and 117.7 um down).
+206 um from the root (91.2 um across and 114.5 um down).
 
 ============ =========== ===================================================
 Level        Budget (ps) Contents
 ============ =========== ===================================================
-Trunk        60          south centre to the root, about 118 um on M6 and M7
+Trunk        60          south centre to the root, about 114 um on M6 and M7
 Distribution 150         root to the branch points of each region
 Clock gates  60          the unit gate and a bank gate
 Leaves       40          last buffer level to the flops and macro clock pins
 Total        310         limit 350, margin 40
 ============ =========== ===================================================
 
-The routed block of run 08 has 337.1 ps of insertion delay at the slow corner
-and 207.3 ps at the fast corner, at its latest flop.
+The routed block of run 11 (frozen RTL) has 337.9 ps of insertion delay at the
+slow corner and 208.0 ps at the fast corner, at its latest flop, and 62.2 ps
+and 38.7 ps of skew over flops and SRAM clock pins.
 
 8.3 Skew and the SRAM clock offset
 ----------------------------------
@@ -1058,9 +1067,11 @@ corners. At an offset of 0 the data must arrive 63 ps after the macro clock.
 The flop alone gives that at the slow corner, and at the fast corner the hold
 repair adds at most 30 ps (63 - 33) on a path from a flop of mean arrival.
 The sign-off's hold check covers every path into the macros, and the hold
-buffers stay under 10% of cell area. The tree stage aims each pin at 30 ps on
-placement parasitics, the middle of the slow corner's window, so that routing
-can move it either way. The SRAM clock check (``make check-sram-clock``)
+buffers stay under 10% of cell area. The tree stage aims each pin at 33 ps on
+placement parasitics, about the middle of the slow corner's window, because
+routing moved the pins by up to 15 ps. On the frozen RTL (run 11) the offsets
+are 14.8 to 49.8 ps at the slow corner and 2.5 to 28.0 ps at the fast corner,
+all within the window. The SRAM clock check (``make check-sram-clock``)
 holds every pin to the window at both corners, and its report of the
 insertion delay at every SRAM clock pin against the flops it exchanges data
 with is part of the hand-off. ``reg_clk`` has its own small tree under the

@@ -42,10 +42,10 @@ its measured figure and the run behind it.
 | Redirect decision | within one cycle | one cycle (S3) | by construction; bench `test=merge_cancel` |
 | Page migration | about 200 cycles | 291 demotion, 379 promotion; 445 under load (open) | bench `test=migrate_quiet`, `test=migrate_loaded` |
 | Cells | about 48,000 | 51,418 after synthesis at `REPLAY_DEPTH` 8, the accepted depth nearest it | run 09 |
-| Outline | 1.25 tall to wide, 54% | 187.488 x 235.440 um core, 53.8% at floorplan, 59.2% final | run 08 |
-| Insertion delay | at most 350 ps | 337.1 ps slow, 207.3 ps fast | run 08, `make check-clock` |
-| Skew, flops and SRAM clock pins | at most 80 ps | 70.5 ps slow, 41.6 ps fast | run 08, `make check-clock` |
-| SRAM clock 20 to 40 ps early | plan | 7.6 to 50.4 ps slow, 8 of 20 pins outside; 16 of 20 at the fast corner (open) | run 08, `make check-sram-clock` |
+| Outline | 1.25 tall to wide, 54% | 182.304 x 228.960 um core, 54.0% at floorplan, 60% final; die 43,535.6 um2 | run 11 |
+| Insertion delay | at most 350 ps | 337.9 ps slow, 208.0 ps fast | run 11, `make check-clock` |
+| Skew, flops and SRAM clock pins | at most 80 ps | 62.2 ps slow, 38.7 ps fast | run 11, `make check-clock` |
+| SRAM clock early, window of the specification, section 8.3 | 0 ps to the skew limit | 14.8 to 49.8 ps slow, 2.5 to 28.0 ps fast, all 20 pins within | run 11, `make check-sram-clock` |
 | Hold buffers | under 10% of cell area | 7.23% | run 08, `make check-cells` |
 | SLVT cells | at most 25% | 0% | run 08, `make check-cells` |
 | Idle power | at most 15% of full load | 5.56% (1.45 mW idle, 26.1 mW full load, standard cells, typical corner) | run 08, `make check-power` |
