@@ -65,6 +65,11 @@ SRAM clock offset, slow                  10.4 to 43.4 ps   14.8 to 49.8 ps
 SRAM clock offset, fast                  -1.1 to 20.2 ps   2.5 to 28.0 ps
 ======================================== ================= =================
 
+The ECO stage found no setup or hold miss on its own extraction (setup
++50.8 ps slow, hold +16.0 ps fast) and left the layout unchanged. The
+floorplan check passed every item (54.11% at the floorplan, 32 chains of 82
+to 598 flops).
+
 The overflow lies on M6 (40 tracks), M2 (8) and M4 (6), in single gcells
 along the low-half buffer pin edges, as in run 10. Against run 08 (1,250
 tracks, 337.1 ps, 70.5 ps) the overflow fell to 54 tracks and the skew to
