@@ -116,9 +116,9 @@ section 9. It has one ``VDD`` and one ``VSS`` strap on M8, 1.6 um wide, every
 ======= =========================== ============================================
 Net     M8 strap centre lines       Feed points
 ======= =========================== ============================================
-``VDD`` y = 10.80 + 43.2 *k* um,    108 (6 straps over the 18 M7 straps)
+``VDD`` y = 8.64 + 43.2 *k* um,     102 (6 straps over the 17 M7 straps)
         *k* = 0..5
-``VSS`` y = 12.96 + 43.2 *k* um,    108
+``VSS`` y = 10.80 + 43.2 *k* um,    102
         *k* = 0..5
 ======= =========================== ============================================
 

@@ -1102,9 +1102,10 @@ the chip top level accounts for the drop above it.
 
 The chip's M8 grid is taken to cross the block with one VDD and one VSS strap,
 1.6 um wide, every 43.2 um, and the block is placed on that grid. Integration
-rule: the VDD straps cross the block at y = 10.8 + 43.2k um (k = 0 to 5) and
-the VSS straps 2.16 um above them, so that six strap pairs are centred on the
-block's height. This gives 108 feed points on the 18 M7 pins of each net. A
+rule: six strap pairs are centred on the block's height, on the 2.16 um row
+grid, with the VSS straps 2.16 um above the VDD straps. On the frozen die
+(233.28 um tall) the VDD straps cross the block at y = 8.64 + 43.2k um (k = 0
+to 5), which gives 102 feed points on the 17 M7 pins of each net. A
 grid that puts its last strap 43 um from an edge leaves the macros along that
 edge fed from one side only (run 06). The feed points
 are generated from the floorplan (``make feed-points``) into the sign-off
