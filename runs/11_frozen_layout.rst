@@ -68,7 +68,9 @@ SRAM clock offset, fast                  -1.1 to 20.2 ps   2.5 to 28.0 ps
 The ECO stage found no setup or hold miss on its own extraction (setup
 +50.8 ps slow, hold +16.0 ps fast) and left the layout unchanged. The
 floorplan check passed every item (54.11% at the floorplan, 32 chains of 82
-to 598 flops).
+to 598 flops), and the early sign-off run on the placed DEF ended SIGNOFF
+PARTIAL with placement, exceptions, constrained and sdc passed. The hand-off
+views, the SRAM clock table among them, were built from this layout.
 
 The overflow lies on M6 (40 tracks), M2 (8) and M4 (6), in single gcells
 along the low-half buffer pin edges, as in run 10. Against run 08 (1,250
