@@ -654,6 +654,21 @@ module trm_tb;
     end
   endtask
 
+  // The scoreboard marks a migration active at its first line read on mem_req.
+  task automatic wait_migration_start(bit [33:0] page, bit demote, int timeout, string what);
+    int waited;
+    waited = 0;
+    while (!(scoreboard.migration_active && scoreboard.migration_page == page
+             && scoreboard.migration_demote == demote)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        scoreboard.fail($sformatf("%s: no line read of page %h after %0d cycles", what, page, timeout));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_status_bit(int bit_index, bit value, int timeout, string what);
     bit [31:0] status;
     int waited;
@@ -2422,6 +2437,7 @@ module trm_tb;
     release_t entries[$];
     bit [33:0] page;
     longint mark;
+    int unsigned output_gap;
 
     watchdog_cycles = cycle + 40000;
     page = host_page(190 + ready_percent);
@@ -2433,14 +2449,26 @@ module trm_tb;
     for (int direction = 0; direction < 2; direction++) begin
       mark = scoreboard.migrations_switched;
       request_migration(page, direction == 0);
-      while (!(scoreboard.migration_active && scoreboard.migration_page == page))
-        @(posedge clk);
+      wait_migration_start(page, direction == 0, 4000,
+                           direction == 0 ? "demotion behind a stalled queue" : "promotion behind a stalled queue");
       wait_cycles(20 + 30 * direction);
       u_memory.request_ready_percent = 0;
       // Reads only during the demotion, because a write to a sent line cancels it
       host_mix('{page}, 24, direction == 0 ? 0 : 50, 50);
+      // The engine output is held until the demotion's reads are answered. A
+      // read still waiting at the switch finds the page compressed and starts
+      // the promotion back before this case requests it.
+      output_gap = u_engine.output_gap_percent;
+      if (direction == 0)
+        u_engine.output_gap_percent = 100;
       wait_cycles(200);
       u_memory.request_ready_percent = ready_percent;
+      if (direction == 0) begin
+        wait_host(20000, "reads during a demotion behind a stalled queue");
+        if (scoreboard.migrations_switched > mark)
+          scoreboard.fail("demotion behind a stalled queue switched with the engine output held");
+        u_engine.output_gap_percent = output_gap;
+      end
       wait_switch(mark, 20000, direction == 0 ? "demotion behind a stalled queue" : "promotion behind a stalled queue");
       u_memory.request_ready_percent = 100;
       settle("migration behind a stalled queue");
