@@ -15,7 +15,7 @@ external compression engine.
 
 The block is one hardened level named ``trm`` (top module ``trm``) in ASAP7,
 clocked at 800 MHz, with 16 SRAM macros. Its size was estimated at about
-48,000 standard cells. The planned size is 51,418 cells after synthesis, at
+48,000 standard cells. The planned size is 53,204 cells after synthesis, at
 the chosen replay depth of 8 (section 11). It has no inner partitions, and
 the chip top level receives it as a hard macro. The ports, registers and the
 outcome of colliding requests are given in the TRM Interface Specification.
@@ -1154,8 +1154,12 @@ gives 51,418 cells and 17,549 registers, hits reach 51.20 GB/s and the hit
 latency is 6 cycles. The placed block of run 03, at depth 12 and 1.25 ns,
 shows a setup WNS of +40.7 ps and a TNS of 0 at the slow corner, an
 estimate with ideal clocks.
-The three engine line registers of section 5.5 came after the freeze. With
-them, synthesis at depth 12 gives 60,726 cells and 21,585 registers.
+
+The held-line bound of section 5.7 and the three engine line registers of
+section 5.5 came after that freeze. With them, synthesis gives 53,204 cells
+and 18,599 registers at depth 8, and 60,726 cells and 21,585 registers at
+depth 12. The second RTL freeze keeps depth 8, and 53,204 cells is the
+planned size.
 
 12 Verification
 ===============
