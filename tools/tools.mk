@@ -20,6 +20,15 @@ SIM4_EXE      := poppy
 EQUIV_EXE     := eqcheck
 VERILATOR_EXE := verilator
 
+# Every command that the build runs, for CI's check of the machine
+REQUIRED_TOOLS := signoff $(SYNTH_EXE) $(PNR_EXE) $(SIM4_EXE) $(EQUIV_EXE) openroad $(VERILATOR_EXE)
+
+.PHONY: check-tools
+check-tools:
+	@status=0; for tool in $(REQUIRED_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; status=1; }; \
+	done; exit $$status
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
