@@ -10,6 +10,8 @@ SHELL       := bash
 BUILD       ?= build
 TRM         := $(BUILD)/trm
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/checks-tools.mk
 include scripts/checks.mk
