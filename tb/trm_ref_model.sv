@@ -225,6 +225,16 @@ package trm_ref_model;
     longint answered_reads;
     longint committed_writes;
     longint last_hit_latency;
+    longint hit_latency_low;
+    longint hit_latency_high;
+    longint hits_timed;
+
+    // Latency bounds of host requests issued to memory since the last call
+    function void clear_hit_latency();
+      hit_latency_low = 0;
+      hit_latency_high = 0;
+      hits_timed = 0;
+    endfunction
 
     function bit tag_busy(int unsigned tag);
       return outstanding.exists(tag);
@@ -675,6 +685,11 @@ package trm_ref_model;
         outstanding[host_tag].issued = 1'b1;
         outstanding[host_tag].issue_cycle = cycle;
         last_hit_latency = cycle - outstanding[host_tag].accept_cycle;
+        if (hits_timed == 0 || last_hit_latency < hit_latency_low)
+          hit_latency_low = last_hit_latency;
+        if (hits_timed == 0 || last_hit_latency > hit_latency_high)
+          hit_latency_high = last_hit_latency;
+        hits_timed++;
         return;
       end
       block_requests++;
@@ -880,6 +895,7 @@ package trm_ref_model;
       answered_reads = 0;
       committed_writes = 0;
       last_hit_latency = 0;
+      clear_hit_latency();
     endfunction
 
     function void final_check();

@@ -45,6 +45,7 @@ module trm_tb;
   localparam int STATUS_ABORT      = 7;
 
   localparam int SWEEP_CYCLES = 256;
+  localparam int HIT_CYCLES   = 6;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -807,6 +808,16 @@ module trm_tb;
     wait_memory_idle(2000);
   endtask
 
+  // Every host request that reached mem_req since the scoreboard's latency was
+  // cleared took exactly the hit latency
+  task automatic expect_hit_latency(longint count, string what);
+    if (scoreboard.hits_timed != count || scoreboard.hit_latency_low != HIT_CYCLES
+        || scoreboard.hit_latency_high != HIT_CYCLES)
+      scoreboard.fail($sformatf("%s: %0d of %0d requests reached mem_req, in %0d to %0d cycles instead of %0d",
+                                what, scoreboard.hits_timed, count, scoreboard.hit_latency_low,
+                                scoreboard.hit_latency_high, HIT_CYCLES));
+  endtask
+
   task automatic expect_counts(bit [31:0] completed, bit [31:0] cancelled, string what);
     expect_register(REG_MIGRATION_COUNT, 32'hFFFF_FFFF, {cancelled[15:0], completed[15:0]}, what);
   endtask
@@ -844,6 +855,7 @@ module trm_tb;
     // One request offered every cycle
     u_host.gap_percent = 0;
     base = u_host.accepted;
+    scoreboard.clear_hit_latency();
     host_mix(pages, BURST, 50, 10);
     while (!(u_host.accepted - base >= 200))
       @(posedge clk);
@@ -859,6 +871,7 @@ module trm_tb;
     gbps = 64.0 * real'(end_count - start_count) / (real'(end_cycle - start_cycle) * period_ns);
     wait_host(20000, "workload");
     wait_memory_idle(2000);
+    expect_hit_latency(BURST, "sustained hits");
     $display("FIGURE hit_gbps %0.2f", gbps);
     $display("FIGURE load_start_ns %0.1f", start_ns);
     $display("FIGURE load_end_ns %0.1f", end_ns);
@@ -874,6 +887,7 @@ module trm_tb;
 
     // Latency of a lone hit
     worst = 0;
+    scoreboard.clear_hit_latency();
     for (int i = 0; i < 8; i++) begin
       void'(host_read(pages[i], 5 + i));
       wait_host(1000, "latency");
@@ -881,6 +895,7 @@ module trm_tb;
       if (scoreboard.last_hit_latency > worst)
         worst = scoreboard.last_hit_latency;
     end
+    expect_hit_latency(8, "lone hits");
     $display("FIGURE hit_latency_cycles %0d", worst);
 
     // Back-to-back hits to all four ways of eight sets
@@ -892,14 +907,31 @@ module trm_tb;
     warm(ways);
     read_register(REG_HIT_COUNT, hits_before);
     read_register(REG_MISS_COUNT, misses_before);
+    scoreboard.clear_hit_latency();
     host_mix(ways, 400, 30, 10);
     wait_host(4000, "hits in every way");
     wait_memory_idle(2000);
+    expect_hit_latency(400, "hits in every way");
     read_register(REG_HIT_COUNT, hits_after);
     read_register(REG_MISS_COUNT, misses_after);
     if (hits_after - hits_before != 400 || misses_after != misses_before)
       scoreboard.fail($sformatf("400 hits in every way moved HIT_COUNT by %0d and MISS_COUNT by %0d",
                                 hits_after - hits_before, misses_after - misses_before));
+
+    // The first page missed after reset, pushed out of its set and read again
+    ways.delete();
+    for (int k = 0; k < 8; k++) begin
+      ways.push_back(host_page(256 * (k + 1)));
+      setup_page(ways[k], frame_number(180 + k), 3, 32'(k + 200));
+    end
+    warm(ways);
+    read_register(REG_MISS_COUNT, misses_before);
+    void'(host_read(pages[0], 9));
+    wait_host(4000, "first missed page read again");
+    read_register(REG_MISS_COUNT, misses_after);
+    if (misses_after != misses_before + 1)
+      scoreboard.fail($sformatf("page %h moved MISS_COUNT by %0d after eight other pages of its set",
+                                pages[0], misses_after - misses_before));
   endtask
 
   // ==========================================================================
@@ -1218,6 +1250,7 @@ module trm_tb;
     bit [33:0] long_page;
     bit [33:0] promoted;
     bit [33:0] fetched;
+    bit [33:0] late_zero;
     bit [33:0] late_first;
     bit [33:0] late_middle;
     bit [33:0] early_read;
@@ -1353,18 +1386,22 @@ module trm_tb;
     drain_release(entries);
     expect_counts(4, 3, "after the fill and switch");
 
-    // Cancels late in the stream: line 1 after every line read has issued,
-    // and line 37 once its beats have reached the engine.
+    // Cancels late in the stream: lines 0 and 1 after every line read has
+    // issued, and line 37 once its beats have reached the engine.
+    late_zero = host_page(60);
     late_first = host_page(55);
     late_middle = host_page(56);
+    setup_page(late_zero, frame_number(29), 103, 32'd60);
     setup_page(late_first, frame_number(17), 103, 32'd55);
     setup_page(late_middle, frame_number(18), 103, 32'd56);
-    warm('{late_first, late_middle});
+    warm('{late_zero, late_first, late_middle});
+    push_run(run_pointer(24));
     push_run(run_pointer(15));
     push_run(run_pointer(16));
+    late_cancel(late_zero, 0, 2, run_pointer(24));
     late_cancel(late_first, 1, 4, run_pointer(15));
     late_cancel(late_middle, 37, 76, run_pointer(16));
-    expect_counts(4, 5, "after the late cancels");
+    expect_counts(4, 6, "after the late cancels");
 
     // A read of line 1 of page B, sent when line 0 is written out and line
     // 1 is still coming from the engine, waits for it.
@@ -1382,7 +1419,7 @@ module trm_tb;
     u_engine.output_gap_percent = 0;
     settle("early read of page B");
     drain_release(entries);
-    expect_counts(5, 5, "after the promotion with an early read");
+    expect_counts(5, 6, "after the promotion with an early read");
 
     line_response_against_write();
     failed_promotion_write();
