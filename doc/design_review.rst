@@ -286,19 +286,35 @@ M5  not a    The models find that rule 5 (the engine waits  None needed. The RTL
 5.3 Layout
 ----------
 
-The layout finding below was made in the routing trial (run 02).
+The layout findings below were made in the routing trial (run 02) and in the
+runs on the frozen RTL (runs 08 to 11).
 
 === ======== ============================================== ============================================== ==========================
 No. Severity Failing case                                   Fix                                            Covered by
 === ======== ============================================== ============================================== ==========================
 L1  high     The first floorplan mirrored the low-half      No heat or buffer macro is mirrored, so every  floorplan check in CI
-             buffer macros and one heat column so that two  pin edge faces west. The left columns face the (orientation); routing not
-             pin edges faced each channel. A buffer macro   logic and each right column a channel of its   covered yet (no routing
-             has 522 pins on 46.8 um, so two facing edges   own, 30 um for the buffer and 16 um for the    run since the change)
+             buffer macros and one heat column so that two  pin edge faces west. The left columns face the (orientation); runs 08 and
+             pin edges faced each channel. A buffer macro   logic and each right column a channel of its   11 (routed with no
+             has 522 pins on 46.8 um, so two facing edges   own, 30 um for the buffer and 16 um for the    violation)
              put two pins on most M4 tracks of the 20 um    heat banks, whose cluster also stands 16 um
-             channel. Detailed routing left 762             from the west keep-out. The remap ways keep
-             violations, 620 of them on M4, and 1,583       their mirrored pairs.
-             tracks of overflow.
+             channel. Detailed routing left 762 violations, from the west keep-out. The remap ways keep
+             620 of them on M4, and 1,583 tracks of         their mirrored pairs.
+             overflow.
+
+L2  medium   Global routing of run 08 left 1,250 tracks of  The buffer's M6 straps lie between its pin     run 10 (313 to 26 tracks);
+             overflow, and 313 on the depth 8 netlist, 287  rows, and global routing holds back 0.15 of M5 run 11 (54 tracks on the
+             of them on M6 along the page buffer's pin      to M7 instead of 0.25, since those layers      frozen RTL, no detailed
+             edges. Over the buffer M6 is the only east-to- carry no cell pins (run 10).                   route violation)
+             west layer, about 1,000 wires cross each low-
+             half column, and the buffer grid's M6 straps
+             lay in the pin rows.
+
+L3  medium   The SRAM clock pins were to arrive 20 to 40 ps The window is derived from the macro arcs and  run 11, ``make check-sram-
+             before the flops that drive them. Run 08 had 8 the adjoining paths (Block Specification,      clock`` (every pin within
+             of 20 pins outside at the slow corner and 16   section 8.3), and the pins are placed on the   the window)
+             of 20 at the fast one, because the early       tree by their measured arrivals. The SRAM
+             offset is buffer delay, which shrinks to about clock check holds them to that window at both
+             0.6 of itself at the fast corner.              corners.
 === ======== ============================================== ============================================== ==========================
 
 6 Review of the migration changes
