@@ -1424,6 +1424,7 @@ module trm_tb;
     line_response_against_write();
     failed_promotion_write();
     held_demotion_line();
+    write_ahead_of_send();
   endtask
 
   // Line 0's response of a demotion is held until a full write to line 0 has
@@ -1615,6 +1616,96 @@ module trm_tb;
       scoreboard.fail("MIGRATION_COUNT does not count the cancel of a demotion held by writes");
     void'(host_read(page, 0));
     wait_host(4000, "read after held writes");
+  endtask
+
+  // Writes at the highest accepted rate to line 63, once it has arrived in
+  // page A and long before the slowed send reaches it. Only a write to the
+  // next line to send holds the send, so the demotion must stream on and
+  // switch with every write merged.
+  bit        ahead_watching;
+  bit [39:0] ahead_line;
+  bit [16:0] ahead_tag;
+  bit        ahead_requested;
+  bit        ahead_arrived;
+
+  always @(posedge clk)
+    if (ahead_watching) begin
+      if (mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16] && mem_req_tag[14:12] == 3'd1
+          && mem_req_addr[45:6] == ahead_line) begin
+        ahead_tag <= mem_req_tag;
+        ahead_requested <= 1'b1;
+      end
+      if (ahead_requested && mem_rsp_valid === 1'b1 && mem_rsp_ready && mem_rsp_tag == ahead_tag)
+        ahead_arrived <= 1'b1;
+    end
+
+  task automatic write_ahead_of_send();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    bit [31:0] status;
+    longint mark;
+    longint accepted_before;
+    int beats_first;
+    int beats_last;
+
+    page = host_page(62);
+    setup_page(page, frame_number(40), 103, 32'd62);
+    warm('{page});
+    push_run(run_pointer(60));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+
+    ahead_line = {frame_number(40), 6'd63};
+    ahead_requested = 1'b0;
+    ahead_arrived = 1'b0;
+    ahead_watching = 1'b1;
+    u_engine.input_ready_percent = 10;
+    mark = scoreboard.migrations_switched;
+    request_migration(page, 1'b1);
+    while (!ahead_arrived)
+      @(posedge clk);
+    wait_cycles(4);
+    ahead_watching = 1'b0;
+
+    // 40 cycles of writes, well past the bound of 32 held cycles
+    beats_first = u_engine.stream_input.size();
+    accepted_before = u_host.accepted;
+    writing_page = page;
+    writing_line = 63;
+    writing = 1'b1;
+    fork
+      write_one_line();
+    join_none
+    wait_cycles(40);
+    writing = 1'b0;
+    wait_host(4000, "writes ahead of the send");
+    beats_last = u_engine.stream_input.size();
+    $display("merge_cancel: %0d writes to line 63 while the send moved from beat %0d to %0d",
+             u_host.accepted - accepted_before, beats_first, beats_last);
+    if (!u_engine.input_open || beats_last >= 100)
+      scoreboard.fail("writes ahead of the send: the send came close to line 63 before the writes ended");
+    u_engine.input_ready_percent = 100;
+
+    wait_switch(mark, 6000, "demotion under writes to a line ahead of the send");
+    settle("writes ahead of the send");
+    read_register(REG_STATUS, status);
+    if (status[STATUS_MIGRATING])
+      scoreboard.fail("the demotion under writes ahead of the send is still running");
+    if (scoreboard.migrations_switched != mark + 1)
+      scoreboard.fail("writes to a line ahead of the send stopped the demotion");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[15:0] != counts_before[15:0] + 16'd1 || counts_after[31:16] != counts_before[31:16])
+      scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a demotion under writes ahead of the send",
+                                counts_before, counts_after));
+    drain_release(entries);
+
+    push_frame(frame_number(41));
+    for (int l = 0; l < 64; l++)
+      void'(host_read(page, l));
+    wait_host(8000, "reads after writes ahead of the send");
+    settle("reads after writes ahead of the send");
+    drain_release(entries);
   endtask
 
   // ==========================================================================
