@@ -18,10 +18,15 @@ Specification.
 
 This datasheet gives what the chip top level needs to place, supply, clock,
 reset, test and time the block. Unless stated otherwise the figures are those
-of run 08, the routed layout built by ``make signoff`` from commit b6f394a
-with the frozen RTL. They will be refreshed from the release run with the
-generators named beside them. The block is not signed off: the sign-off of
-run 08 ended SIGNOFF OPEN, with the mutant score as its only open check.
+of run 11, the routed layout of the RTL frozen at commit 5cdb5f8, taken
+through the layout flow, the ECO stage and the hand-off views. The sign-off
+command has not been run on this layout yet. The figures that only the
+sign-off gives (the port slack, the mean clock arrival at the port registers,
+the comparison of the timing model with the sign-off and the IR drop) are
+therefore still those of run 08, the routed layout of the first RTL freeze on
+the previous outline of 191.808 um by 239.760 um, and each of them is marked
+as run 08's. Every figure will be refreshed from the release run with the
+generator named beside it. The block is not signed off.
 
 2 Outline, pins and layers
 ==========================
@@ -29,49 +34,54 @@ run 08 ended SIGNOFF OPEN, with the mutant score as its only open check.
 2.1 Outline
 -----------
 
-The block is a rectangle of 191.808 um by 239.760 um (45,988 um\ :sup:`2`),
-with its origin at the lower left corner. Its standard-cell core lies
-2.16 um inside the outline on every side. This margin is the block's own
-choice and is still to be agreed with the chip top level. Coordinates in this
-datasheet are given for the orientation N.
+The block is a rectangle of 186.624 um by 233.280 um (43,535.6
+um\ :sup:`2`), with its origin at the lower left corner (run 11). Its
+standard-cell core of 182.304 um by 228.960 um lies 2.16 um inside the
+outline on every side. The outline is derived from the synthesized netlist
+(TRM Block Specification, section 7.1), so it changes only with the RTL. The
+2.16 um margin is the block's own choice and is still to be agreed with the
+chip top level. Coordinates in this datasheet are given for the orientation
+N.
 
 2.2 Pins
 --------
 
-Every signal pin lies on the edge of its interface, as listed below. The
-counts and layers are those that ``scripts/lef_check.py`` reads from the LEF
-abstract, which ``make views`` checks on every build.
+Every signal pin lies on the edge of its interface, as listed below for run
+11. The counts and layers are those that ``scripts/lef_check.py`` reads from
+the LEF abstract, which ``make views`` checks on every build. The extent is
+the span of the pin centres.
 
 ===== ===================================== ===== =================== ==================================
 Edge  Interfaces                            Pins  Layers              Extent (um)
 ===== ===================================== ===== =================== ==================================
-West  host request, write data, read        1,174 M4 and M6, 587 each y = 4.0 to 235.8
+West  host request, write data, read        1,174 M4 and M6, 587 each y = 4.0 to 229.3
       response
 
-East  memory request, write data, read      1,176 M4 and M6, 588 each y = 4.0 to 235.8
+East  memory request, write data, read      1,176 M4 and M6, 588 each y = 4.0 to 229.3
       response
 
-North compression engine, ``cmp_abort``     520   M5 and M7, 260 each x = 78.2 to 174.7
+North compression engine, ``cmp_abort``     520   M5 and M7, 260 each x = 73.0 to 169.5
 
-South register port, clocks, resets, test   89    M5                  x = 94.1 to 100.9
+South register port, clocks, resets, test   89    M5                  x = 91.5 to 98.3
 
 South scan inputs and outputs               64    M5                  x = 3.2 to 16.1 (chains 0 to
-                                                                      15), 175.6 to 188.7 (16 to 31)
+                                                                      15), 170.5 to 183.5 (16 to 31)
 ===== ===================================== ===== =================== ==================================
 
 The block has 3,023 signal pins. Each pin is a rectangle 0.4 um deep at the
 edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7. The clock, reset
-and mode pins stand at the south centre, as listed below.
+and mode pins stand at the south centre, at the pin centres listed below
+(run 11).
 
 ============= ===== =================
 Pin           Layer x (um), south edge
 ============= ===== =================
-``scan_en``   M5    94.140
-``test_mode`` M5    94.188
-``reg_rst_n`` M5    94.284
-``reg_clk``   M5    94.380
-``clk``       M5    95.916
-``rst_n``     M5    95.964
+``scan_en``   M5    91.548
+``test_mode`` M5    91.596
+``reg_rst_n`` M5    91.692
+``reg_clk``   M5    91.788
+``clk``       M5    93.324
+``rst_n``     M5    93.372
 ============= ===== =================
 
 2.3 Layers and blockages
@@ -82,7 +92,7 @@ The LEF abstract blocks each of M1 to M7 over the whole outline, so the chip
 top reaches the block only at its edge pins on M4 to M7 and at its supply
 pins from M8. It has no shape on V7, M8, V8 or M9. The abstract also blocks
 the threshold implant layers (LVTN, LVTP, RVTN, RVTP) over the outline, which
-are no routing layers.
+are no routing layers. The abstract of run 11 passed this check.
 
 3 Power
 =======
@@ -91,16 +101,16 @@ are no routing layers.
 ---------------
 
 The block has one supply net and one ground net, ``VDD`` and ``VSS``. Each
-has 18 straps on M7, 0.544 um wide and 10.8 um apart, which run from
-y = 2.151 um to y = 237.609 um. The straps of one net are its pin, and the
-chip's M8 grid connects to them from above. Their centre lines are given
-below.
+has 17 straps on M7, 0.544 um wide and 10.8 um apart, which run from
+y = 2.151 um to y = 231.129 um (run 11). The straps of one net are its pin,
+and the chip's M8 grid connects to them from above. Their centre lines are
+given below.
 
 ======= ===== ============================= ======
 Net     Layer Strap centre lines, x (um)    Straps
 ======= ===== ============================= ======
-``VDD`` M7    5.596 + 10.8 *k*, *k* = 0..17 18
-``VSS`` M7    4.860 + 10.8 *k*, *k* = 0..17 18
+``VDD`` M7    5.596 + 10.8 *k*, *k* = 0..16 17
+``VSS`` M7    4.860 + 10.8 *k*, *k* = 0..16 17
 ======= ===== ============================= ======
 
 3.2 Chip grid and feed points
@@ -111,7 +121,8 @@ chip's M8 straps cross the M7 supply pins, so the figure covers the block's
 own drop and the chip top level accounts for the drop above M7. The grid that
 this assumes is the integration rule of the TRM Block Specification,
 section 9. It has one ``VDD`` and one ``VSS`` strap on M8, 1.6 um wide, every
-43.2 um, placed as below in block coordinates.
+43.2 um, centred on the block's height and placed as below in block
+coordinates.
 
 ======= =========================== ============================================
 Net     M8 strap centre lines       Feed points
@@ -123,12 +134,15 @@ Net     M8 strap centre lines       Feed points
 ======= =========================== ============================================
 
 ``scripts/feed_points.py`` writes these points from the floorplan into the
-sign-off configuration (``make feed-points``). With 2 mW in each of the 16
-SRAM macros, run 08 gives a static drop of 2.01% on ``VDD`` and 1.96% on
-``VSS``, against the limit of 3% per rail (sign-off check ``ir``). The figure
-holds only for a grid aligned as above: a grid whose last strap lies 43 um
-from an edge leaves the macros along that edge fed from one side. The vias
-from M8 down to the M7 pins, and M9, are the chip's to draw.
+sign-off configuration (``make feed-points``), and the points above are those
+of the floorplan of run 11. The static drop is checked by the sign-off
+(check ``ir``) with 2 mW in each of the 16 SRAM macros, against the limit of
+3% per rail. It has not been analysed on the layout of run 11 yet and will be
+taken from the release run. Run 08, on the previous outline with its own grid
+of 108 feed points a net, gave 2.01% on ``VDD`` and 1.96% on ``VSS``. The
+figure holds only for a grid aligned as above: a grid whose last strap lies
+43 um from an edge leaves the macros along that edge fed from one side. The
+vias from M8 down to the M7 pins, and M9, are the chip's to draw.
 
 3.3 Power at idle and at full load
 ----------------------------------
@@ -137,26 +151,29 @@ The idle-to-full-load power ratio is measured on the routed netlist with the
 extracted parasitics. ``make check-power`` (``scripts/power_ratio``) runs the
 testbench's ``workload`` and ``idle`` runs on the routed netlist, from a
 random two-state register state, dumps the activity of the window that each
-run states with its ``FIGURE`` lines, and computes the power at the typical
-corner (TT, 0.70 V, 25 C). The results of run 08 are given below.
+run states with its ``FIGURE`` lines (``load_start_ns`` to ``load_end_ns``
+and ``idle_start_ns`` to ``idle_end_ns``), and computes the power at the
+typical corner (TT, 0.70 V, 25 C). The results of run 11 are given below.
 
 ============= ======================= =================== ================= ============
 Run           Window (ns)             Standard cells (mW) SRAM macros (mW)  Total (mW)
 ============= ======================= =================== ================= ============
-``workload``  1,277.5 to 5,777.5      26.10               45.10             71.20
+``workload``  1,327.5 to 5,827.5      24.8                45.1              69.9
               (3,600 cycles of one
               hit per cycle)
-``idle``      960.0 to 3,960.0        1.45                2.06              3.51
+``idle``      960.0 to 3,960.0        1.42                2.06              3.48
               (2,400 cycles, no
               traffic)
 ============= ======================= =================== ================= ============
 
-The idle standard-cell power is 5.56% of the full-load figure, against the
-limit of 15%. The sign-off's own power check, on the same workload window,
-gives 25.6 mW for the standard cells (clock 10.1 mW, sequential 7.3 mW,
-combinational 8.2 mW). Every figure here is an estimate: the SRAM macros have
-typical views only, and the activity comes from a simulation without cell
-delays, so it has no glitches.
+The idle standard-cell power is 5.73% of the full-load figure, against the
+limit of 15%. At full load the standard cells split into 9.6 mW of clock,
+7.2 mW of sequential and 8.0 mW of combinational power. At idle 1.23 mW of
+the 1.42 mW is clock power. The sign-off's own power check has not been run
+on this layout. On run 08 it gave 25.6 mW for the standard cells on the same
+workload window, against 26.1 mW from ``make check-power``. Every figure here
+is an estimate: the SRAM macros have typical views only, and the activity
+comes from a simulation without cell delays, so it has no glitches.
 
 4 Clocks
 ========
@@ -170,73 +187,91 @@ block. The chip's clock tree must deliver each clock to its pin early by the
 block's insertion delay, so that the block's port registers are clocked with
 the chip's registers that they exchange data with. The port budgets count
 from the mean clock arrival at the port registers (section 7), which is the
-figure to balance against. The insertion delays of run 08 are given below in
-ps, with a ``BUFx4_ASAP7_75t_R`` driving each clock pin.
+figure to balance against. The insertion delays of run 11 are given below in
+ps.
 
 =========== =========================== ===== ======= =====
 Clock       Figure                      Slow  Typical Fast
 =========== =========================== ===== ======= =====
-``clk``     mean at port registers      284.2 213.8   174.6
-``clk``     earliest sink               237.5 182.4   151.3
-``clk``     latest sink                 315.8 239.2   196.2
-``clk``     latest flop                 337.1         207.3
-``clk``     skew, flops and SRAM pins   70.5          41.6
-``reg_clk`` mean at port registers      86.9  60.5    46.0
-``reg_clk`` earliest sink               52.7  40.5    32.9
-``reg_clk`` latest sink                 60.4  46.1    37.4
+``clk``     earliest sink               248.3 188.3   154.6
+``clk``     latest sink                 316.5 240.4   197.0
+``clk``     latest flop                 337.9         208.0
+``clk``     skew, flops and SRAM pins   62.2          38.7
+``reg_clk`` earliest sink               89.5  67.1    53.7
+``reg_clk`` latest sink                 98.1  73.1    59.0
+``reg_clk`` latest flop                 118.2         65.9
+``reg_clk`` skew                        2.3           2.5
 =========== =========================== ===== ======= =====
 
-The mean arrival is the sign-off's reference for the port budgets. The
-earliest and latest sink are the minimum and maximum clock tree path of the
-timing model at a clock slew of 20 ps, which a chip-level tree builder reads
-from the model. They are taken without the port driver and without OCV. The
-latest flop and the skew over flops and SRAM clock pins come from
-``make check-clock`` with the port driver and the 5% OCV derate, which adds
-about 20 ps. The corners are defined in section 8.
+The earliest and latest sink are the minimum and maximum clock tree path of
+the timing model at a clock slew of 20 ps, which a chip-level tree builder
+reads from the model. They are taken without the port driver and without
+OCV. The latest flop and the skew over flops and SRAM clock pins come from
+``make check-clock``, with a ``BUFx4_ASAP7_75t_R`` driving each clock pin and
+the 5% OCV derate, which adds about 20 ps. Both clocks keep within the
+specification's limits of 350 ps of insertion delay and 80 ps of skew. The
+corners are defined in section 8.
+
+The mean arrival at the port registers is the sign-off's reference for the
+port budgets, and it comes from the sign-off's timing run, which has not been
+run on this layout. Run 08 gave 284.2 ps (slow), 213.8 ps (typical) and
+174.6 ps (fast) for ``clk``, and 86.9 ps, 60.5 ps and 46.0 ps for
+``reg_clk``. The figures of the frozen layout will be taken from the release
+run.
 
 4.2 SRAM clock arrival
 ----------------------
 
-The SRAM clock pins hang on the register tree of their own unit and are meant
-to be clocked 20 to 40 ps before the flops that drive their inputs (TRM Block
-Specification, section 8.3). ``make views`` writes a report of every SRAM
-clock pin at the slow and fast corners (``trm_sram_clock_slow.rpt`` and
-``trm_sram_clock_fast.rpt``, by ``scripts/sram_clock_table.tcl``). For each of
-the 20 clock pins of the 16 macros it gives the pin's arrival, the minimum,
-mean and maximum clock arrival of the flops that drive the macro's inputs and
-of the flops that capture its outputs, and the worst setup and hold slack of
-those paths. The heat counter macros have a read and a write clock each. The
-run 08 figures are summarized below by macro group, in ps.
+The SRAM clock pins hang on the register tree of their own unit. The offset of
+a pin is the mean clock arrival of the flops that drive the macro's inputs
+less the arrival at the pin, so a positive offset clocks the macro early. The
+window of the offset is derived from the macro's timing arcs in the TRM Block
+Specification, section 8.3. The offset must be at least 0 ps, for hold at the
+macro inputs at the fast corner, and at most 80 ps less *L*, where *L* is the
+latest flop arrival of ``clk`` less the mean arrival of the driving flops, so
+that the skew limit holds with the macros included. The tree stage aims each
+pin at about 33 ps early.
+
+``make views`` writes a report of every SRAM clock pin at the slow and fast
+corners (``trm_sram_clock_slow.rpt`` and ``trm_sram_clock_fast.rpt``, by
+``scripts/sram_clock_table.tcl``). For each of the 20 clock pins of the 16
+macros it gives the pin's arrival, the minimum, mean and maximum clock
+arrival of the flops that drive the macro's inputs and of the flops that
+capture its outputs, and the worst setup and hold slack of those paths. The
+heat counter macros have a read and a write clock each. The run 11 figures
+are summarized below by macro group, in ps.
 
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 Corner Group          SRAM clock   Driving flops Offset        Capture    Input     Input     Output
                                    mean                        flops mean setup     hold      hold
 ====== ============== ============ ============= ============= ========== ========= ========= =========
-Slow   remap tags     258.8..261.2 294.0         32.8..35.2    283.2..    210.1     118.0     124.6
-                                                               299.9
-Slow   remap entries  255.0..261.6 294.8         33.2..39.8    292.3..    189.6     119.3     121.0
-                                                               304.2
-Slow   heat counters  258.5..266.4 293.5..315.0  27.1..50.4    302.7..    822.5     103.3     114.5
-                                                               315.8
-Slow   page buffer    275.7..283.3 288.9..290.7  7.4..14.3     293.0..    127.7     113.2     128.3
-                                                               299.8
-Fast   remap tags     161.1..166.4 178.5         12.1..17.4    174.3..    677.4     29.9      160.8
-                                                               180.4
-Fast   remap entries  160.6..167.1 179.1         12.0..18.5    179.6..    666.0     26.1      154.8
-                                                               186.1
-Fast   heat counters  162.5..171.0 178.2..196.8  7.2..26.5     183.0..    1,002.9   18.5      148.3
-                                                               196.6
-Fast   page buffer    172.1..177.9 177.0..178.4  0.3..6.3      178.1..    623.0     19.9      157.9
-                                                               183.4
+Slow   remap tags     274.9..286.8 307.3         20.5..32.4    305.3..    113.9     138.8     121.2
+                                                               317.7
+Slow   remap entries  264.1..276.0 306.3         30.3..42.2    308.0..    122.1     115.5     125.9
+                                                               310.4
+Slow   heat counters  259.3..285.1 306.4..315.1  23.2..49.9    309.4..    822.6     103.5     128.8
+                                                               316.9
+Slow   page buffer    273.4..284.7 299.6..302.1  14.9..28.7    302.7..    125.3     111.6     132.6
+                                                               307.9
+Fast   remap tags     169.3..175.4 184.2         8.8..14.9     184.4..    621.7     36.4      157.7
+                                                               188.5
+Fast   remap entries  164.2..170.2 183.9         13.7..19.7    184.8..    623.4     27.2      154.4
+                                                               186.6
+Fast   heat counters  163.4..185.3 188.4..193.4  3.5..28.0     190.9..    1,005.4   19.7      159.0
+                                                               194.3
+Fast   page buffer    165.8..179.6 182.0..184.0  2.4..17.9     182.8..    616.4     25.2      156.2
+                                                               188.1
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 
-The offset is the mean arrival of the driving flops less the macro's clock
-arrival, and the slack columns give the worst path of the group. Every path
-into and out of the macros meets setup and hold at both corners, with at
-least 18.5 ps of hold. The offsets lie outside the planned 20 to 40 ps at 8
-of the 20 clock pins at the slow corner and at 16 at the fast corner (an open
-item of the TRM Block Specification, section 13.3). The SRAM views are
-typical only, so every figure of this table is an estimate.
+The slack columns give the worst path of the group. Every path into and out
+of the macros meets setup and hold at both corners, with at least 19.7 ps of
+hold. The SRAM clock check (``make check-sram-clock``), which also applies the
+port driver of the constraints, finds offsets of 14.8 to 49.8 ps at the slow
+corner and 2.5 to 28.0 ps at the fast corner on run 11, against upper bounds
+of 53.4 to 68.8 ps and 59.2 to 70.5 ps, so all 20 pins lie within their
+window at both corners. The offsets of the table differ from the check's by
+0.2 ps at most. The SRAM views are typical only, so every figure of this
+table is an estimate.
 
 5 Resets
 ========
@@ -276,18 +311,22 @@ Specification, section 10.3).
 
 Every flop except the synchronizer flops is a scan flop, and the block has
 32 scan chains. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains are listed below, as ``make check-scan`` (``scripts/scan_shift_sim``)
-found them by shifting a pattern through the routed netlist of run 08.
+chains of run 11 are listed below, as they are stitched in its routed
+netlist, 18,591 scan flops in all. The floorplan check of run 11 found the
+same 32 chains of 82 to 598 flops, with chain 31 alone on ``reg_clk``.
 
 ============== =========== ============ ===================================
 Chains         Clock       Flops        Output against input
 ============== =========== ============ ===================================
-0, 2, .., 28   ``clk``     659 each     inverted
-1, 3, .., 29   ``clk``     660 each     true
-30             ``clk``     660          true
+0 to 14,       ``clk``     597 each     inverted
+16 to 29
+15, 30         ``clk``     598 each     true
 31             ``reg_clk`` 82           true
 ============== =========== ============ ===================================
 
+The shift test (``make check-scan``, ``scripts/scan_shift_sim``) shifts a
+pattern through every chain of the routed netlist. It passed on run 08 and
+has not been run on run 11, so its result will be taken from the release run.
 The ASAP7 scan flop has an inverting output only, so a chain inverts when it
 holds an odd number of flops, and the tester's patterns must allow for it. No
 chain crosses clocks, and the synchronizer flops are in no chain. To shift,
@@ -306,9 +345,10 @@ register, with at most one buffer between the register and its pin, so no
 path runs from an input pin to an output pin. Each interface has an external
 delay budget, counted from the mean clock arrival at the block's port
 registers (section 4.1), so the block's insertion delay cancels against the
-chip's tree. The budgets and the worst slack of run 08 at sign-off are given
-below, in ps. Setup is at the slow corner and hold at the fast corner, with
-a ``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every output, 35 ps of
+chip's tree. The budgets are given below, with the worst slack at sign-off in
+ps. The slack is run 08's, since the sign-off has not been run on the layout
+of run 11. Setup is at the slow corner and hold at the fast corner, with a
+``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every output, 35 ps of
 setup and 8 ps of hold uncertainty, and 5% OCV.
 
 ==================== =========== ========== ======= ===== ======= ======
@@ -327,15 +367,21 @@ The minimum external delay is 0 on every port, so the block meets hold for
 data that changes at the chip's own clock edge, counted from the same mean
 arrival. The input slacks are read from the sign-off's table of endpoints. The
 scan row covers chains 0 to 30. ``rst_n`` and ``reg_rst_n`` are bounded to
-1.25 ns from the pin to the synchronizer and have no hold check.
+1.25 ns from the pin to the synchronizer and have no hold check. On the layout
+of run 11 the flow's own timing after routing, over all paths, gives a worst
+setup slack of +52.6 ps at the slow corner and a worst hold slack of +11.6 ps
+at the fast corner. On its own extraction the ECO stage found +50.8 ps of
+setup and +16.0 ps of hold slack, and nothing to repair.
 
 The timing model reproduces the sign-off at the ports once the chip top
 applies its 5% OCV derate to the block's arcs, as it does to any cell. The
 model's clock-to-output delays carry no derate, while its setup and hold
 checks do. ``scripts/model_ports.tcl`` places the model alone in a wrapper,
 gives bit 0 of one data bus of each interface the sign-off's constraints,
-and compares the slack with the sign-off's. The run 08 figures are given
-below, in ps, as model slack less sign-off slack.
+and compares the slack with the sign-off's. The comparison needs the
+sign-off's timing reports of the same layout, which run 11 does not have, so
+the comparison for the frozen layout will be taken from the release run. The
+run 08 figures are given below, in ps, as model slack less sign-off slack.
 
 ==================== ====== ====== ====== ======
 Port                 Slow   Slow   Fast   Fast
@@ -353,8 +399,9 @@ Port                 Slow   Slow   Fast   Fast
 
 The model lumps the wire between a pin and its input buffer into the pin's
 capacitance. Where that wire is long, as at the compression engine inputs
-(20 fF at ``cmp_rx_data[0]``), the model reads hold up to 15 ps better than
-the layout, so the chip top should keep that much hold margin at those pins.
+(20 fF at ``cmp_rx_data[0]`` on run 08), the model reads hold up to 15 ps
+better than the layout, so the chip top should keep that much hold margin at
+those pins.
 
 8 Hand-off views and corners
 ============================
@@ -363,7 +410,8 @@ the layout, so the chip top should keep that much hold margin at those pins.
 routed layout. Each timing model is written in a session with its corner
 alone loaded, and without the input drivers of the constraints, since the
 chip top times its own drivers. The LEF abstract is then checked by
-``scripts/lef_check.py`` (section 2).
+``scripts/lef_check.py`` (section 2). The views of run 11 were built this
+way from its routed layout, which the ECO stage left unchanged.
 
 ================================ =====================================================
 File                             Content
@@ -384,11 +432,12 @@ File                             Content
 
 The corners are given below. The kit has one set of extraction rules, so one
 SPEF serves every corner. The views' SPEF comes from the layout tool's
-extractor and holds 184.6 pF of wire capacitance on run 08. The sign-off
-extracts afresh from the same rules with the open extractor and gets
-171.3 pF, so the views' SPEF holds 7.8% more, and timing on it is the more
-pessimistic. The timing models and the SRAM clock report rest on the views'
-SPEF.
+extractor and holds 171.0 pF of wire capacitance on run 11, the sum of its
+net totals. The sign-off extracts afresh from the same rules with the open
+extractor. On run 08 the views' SPEF held 7.8% more than the sign-off's
+(184.6 pF against 171.3 pF), so timing on it is the more pessimistic. The
+sign-off's figure for run 11 will come from the release run. The timing
+models and the SRAM clock report rest on the views' SPEF.
 
 ======== ======= ========= =========== ========================================
 Corner   Process Voltage   Temperature Use
@@ -418,11 +467,11 @@ without cell delays. The GDS holds no SRAM layout.
 The open items that concern the chip top are listed below. The others are
 kept in the TRM Block Specification, section 13.
 
-- The block is not signed off. The sign-off of run 08 ended SIGNOFF OPEN, with
-  the mutant score (25 of 30 caught, 26 needed) as its only open check.
-- Eight of the 20 SRAM clock pins lie outside the planned 20 to 40 ps early
-  window at the slow corner, and 16 at the fast corner. Hold is met at every
-  SRAM pin.
+- The block is not signed off. The sign-off command has not been run on the
+  layout of run 11, so its port slack, clock reference, model comparison, IR
+  drop and scan shift figures here are run 08's until the release run. The
+  mutant score (25 of 30 caught, 26 needed) is the open check of the
+  sign-off.
 - The 2.16 um margin between core and outline is to be agreed with the chip
   top level.
 - The IR drop figure holds only for the chip grid of section 3.2.
