@@ -5,8 +5,9 @@ Run 11: the frozen RTL through the layout flow
 1 Purpose
 =========
 
-The RTL frozen at commit 129aa72 (``REPLAY_DEPTH`` 8, the forward-progress
-bound and the faster migration) was taken through the layout flow of this
+The RTL of the second freeze (commit 5cdb5f8, ``REPLAY_DEPTH`` 8, the
+forward-progress bound and the faster migration), built from commit 129aa72,
+whose rtl/ is the same, was taken through the layout flow of this
 branch to the routed block and the ECO stage: synthesis, the outline derived
 from the netlist, placement, the clock tree, routing and the final report. It
 checks the settings that the whole sign-off run from a clean checkout uses.

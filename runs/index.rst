@@ -22,5 +22,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 08    make signoff, clean checkout sign-off    +77.4   0      +12.5   1,250      0         10,580
 09    replay depth sweep, depth 8  synthesis   n/a     n/a    n/a     n/a        n/a       9,092
 10    congestion, depth 8          final       +67.5   0      +5.1    26         0         9,092
-11    frozen RTL 129aa72, layout   final       +52.6   0      +11.6   54         0         9,545
+11    frozen RTL 5cdb5f8, layout   final       +52.6   0      +11.6   54         0         9,545
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
