@@ -76,9 +76,18 @@ if {$::env(MODEL_STEP) eq "flat"} {
     read_sdc $::env(MODEL_SDC)
     read_spef $::env(MODEL_VIEWS)/trm.spef
 
+    # Reading a pin's arrival before any report crashed this timer, so a
+    # report updates the timing first.
+    report_worst_slack -max
+
     set stream [open $reference_file w]
-    dict for {clock pin} $reference_pins {
-        set pin [get_pins $pin]
+    # Register names hold brackets, which get_pins would read as a pattern.
+    dict for {clock name} $reference_pins {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            puts "model_ports: FAIL reference pin $name of $clock not found"
+            exit 1
+        }
         puts $stream [list $clock [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     }
     close $stream
