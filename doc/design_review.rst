@@ -198,7 +198,8 @@ were split by the reset is the one case that the block cannot close by itself
 -------
 
 The findings below were made in the RTL and its testbench runs. Each of
-W1 to W4 now has a fix and the run that covers it.
+W1 to W4 now has a fix and the run that covers it. W5 and W6 were found in
+the released RTL and are open.
 
 === ======== ============================================== ============================================== ==========================
 No. Severity Failing case                                   Fix                                            Covered by
@@ -239,6 +240,24 @@ W4  medium   A page migrates in 291 cycles (demotion) and   Three engine line re
              and in 448 cycles under full host load,        (promotion) quiet, 227 under load, within the  (they print the figures)
              against the target of about 200.               goal of 220 (Block Specification, section
                                                             5.8).
+
+W5  high     A demotion's line reads are at memory while    None in the released RTL (1.0). A replay takes ``test=backpressure``
+             the host writes lines 0 to 15 of the page, so  S1 without a reserved output queue entry,      (model test T7, added
+             the writes wait in replay, and                 against the credit rule of the Block           after run 12; fails on the
+             ``mem_req_ready`` is then low for 200 cycles.  Specification, section 3.3, and model decision 1.0 RTL)
+             The writes re-enter S1 as their lines arrive   D9.
+             and push into an output queue that the
+             engine's line reads have filled: its count
+             passes its depth of 8 and wraps, four write
+             requests are lost, and the front end pairs a
+             later request with the data of an earlier one.
+
+W6  low      A read and a partial write to the migrating    None yet. The phase check at S4 sends the      ``test=migrate_loaded``
+             page, offered on consecutive edges, are        second access to replay, so no data is         (model test T8, added
+             accepted one cycle apart, although the TRM     affected. The text or the credit must change.  after run 12, passes; the
+             Interface Specification, section 3.2, accepts                                                 spacing itself is not
+             such requests at most every other cycle. The                                                  checked)
+             credit term acts one edge late.
 === ======== ============================================== ============================================== ==========================
 
 5.2 Protocol models against the RTL

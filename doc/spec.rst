@@ -1316,6 +1316,14 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
   host until a core reset (section 5.3).
 - Reset before a promotion's table write. Host writes that went to the new
   frame are lost with the migration (section 2.4).
+- Output queue reservation. A replay takes S1 without a reserved output
+  queue entry (section 3.3). Writes that wait in replay behind a demotion's
+  line reads, with ``mem_req`` held back, can overfill the output queue and
+  lose write requests (TRM Design Review, W5).
+- Acceptance spacing. Two requests to the migrating page can be accepted on
+  consecutive edges, one cycle earlier than the TRM Interface Specification,
+  section 3.2, states. The second access is replayed, so no data is affected
+  (TRM Design Review, W6).
 - Writes waiting in replay. A write that waits in replay for its line keeps
   that line out of the compression stream, and the wait is not counted by the
   bound of section 5.7, so it is limited only by the progress of the replay
