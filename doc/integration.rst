@@ -19,14 +19,16 @@ Specification.
 This datasheet gives what the chip top level needs to place, supply, clock,
 reset, test and time the block. Unless stated otherwise the figures are those
 of run 11, the routed layout of the RTL frozen at commit 5cdb5f8, taken
-through the layout flow, the ECO stage and the hand-off views. The sign-off
-command has not been run on this layout yet. The figures that only the
-sign-off gives (the port slack, the mean clock arrival at the port registers,
-the comparison of the timing model with the sign-off and the IR drop) are
-therefore still those of run 08, the routed layout of the first RTL freeze on
-the previous outline of 191.808 um by 239.760 um, and each of them is marked
-as run 08's. Every figure will be refreshed from the release run with the
-generator named beside it. The block is not signed off.
+through the layout flow, the ECO stage and the hand-off views. Run 12
+rebuilt the same layout from a clean checkout of commit b7c8af0, with the
+same cell count, insertion delay, skew and SRAM clock offsets, and ran the
+sign-off command on it. The figures that only the sign-off gives (the port slack, the
+mean clock arrival at the port registers, the IR drop, the power and the wire
+capacitance of the sign-off) are run 12's, as are the comparison of the
+timing model with the sign-off and the scan shift test. Where run 12 was
+checked to reproduce a figure of run 11, the figure is marked as that of runs
+11 and 12. The sign-off of run 12 ended SIGNOFF OPEN with the mutant score as
+its only open check, so the block is not signed off.
 
 2 Outline, pins and layers
 ==========================
@@ -92,7 +94,7 @@ The LEF abstract blocks each of M1 to M7 over the whole outline, so the chip
 top reaches the block only at its edge pins on M4 to M7 and at its supply
 pins from M8. It has no shape on V7, M8, V8 or M9. The abstract also blocks
 the threshold implant layers (LVTN, LVTP, RVTN, RVTP) over the outline, which
-are no routing layers. The abstract of run 11 passed this check.
+are no routing layers. The abstracts of runs 11 and 12 passed this check.
 
 3 Power
 =======
@@ -137,12 +139,19 @@ Net     M8 strap centre lines       Feed points
 sign-off configuration (``make feed-points``), and the points above are those
 of the floorplan of run 11. The static drop is checked by the sign-off
 (check ``ir``) with 2 mW in each of the 16 SRAM macros, against the limit of
-3% per rail. It has not been analysed on the layout of run 11 yet and will be
-taken from the release run. Run 08, on the previous outline with its own grid
-of 108 feed points a net, gave 2.01% on ``VDD`` and 1.96% on ``VSS``. The
-figure holds only for a grid aligned as above: a grid whose last strap lies
-43 um from an edge leaves the macros along that edge fed from one side. The
-vias from M8 down to the M7 pins, and M9, are the chip's to draw.
+3% per rail. The drop of run 12 at these 102 feed points a net is given
+below, with the point of the worst drop in block coordinates.
+
+======= ===== ========= =================================================
+Net     Drop  Drop (mV) Worst point
+======= ===== ========= =================================================
+``VDD`` 2.15% 15.1      page buffer ``u_migrate.u_buf_b_hi``, (152.3, 157.4)
+``VSS`` 2.12% 14.8      heat counters ``u_heat.u_bank0``, (21.5, 213.1)
+======= ===== ========= =================================================
+
+The figure holds only for a grid aligned as above: a grid whose last strap
+lies 43 um from an edge leaves the macros along that edge fed from one side.
+The vias from M8 down to the M7 pins, and M9, are the chip's to draw.
 
 3.3 Power at idle and at full load
 ----------------------------------
@@ -153,7 +162,8 @@ testbench's ``workload`` and ``idle`` runs on the routed netlist, from a
 random two-state register state, dumps the activity of the window that each
 run states with its ``FIGURE`` lines (``load_start_ns`` to ``load_end_ns``
 and ``idle_start_ns`` to ``idle_end_ns``), and computes the power at the
-typical corner (TT, 0.70 V, 25 C). The results of run 11 are given below.
+typical corner (TT, 0.70 V, 25 C). The results of runs 11 and 12, which are
+the same, are given below.
 
 ============= ======================= =================== ================= ============
 Run           Window (ns)             Standard cells (mW) SRAM macros (mW)  Total (mW)
@@ -169,11 +179,27 @@ Run           Window (ns)             Standard cells (mW) SRAM macros (mW)  Tota
 The idle standard-cell power is 5.73% of the full-load figure, against the
 limit of 15%. At full load the standard cells split into 9.6 mW of clock,
 7.2 mW of sequential and 8.0 mW of combinational power. At idle 1.23 mW of
-the 1.42 mW is clock power. The sign-off's own power check has not been run
-on this layout. On run 08 it gave 25.6 mW for the standard cells on the same
-workload window, against 26.1 mW from ``make check-power``. Every figure here
-is an estimate: the SRAM macros have typical views only, and the activity
-comes from a simulation without cell delays, so it has no glitches.
+the 1.42 mW is clock power.
+
+The sign-off's own power check (check ``power``) reads the activity of the
+``workload`` run over its load window of 3,600 cycles (1,317.5 to 5,817.5 ns
+in the sign-off's simulation) at the typical corner. Its figures of run 12
+are given below.
+
+=============== ========== ==============================================
+Part            Power (mW) Note
+=============== ========== ==============================================
+Standard cells  24.3       9.4 clock, 7.0 sequential, 7.9 combinational
+SRAM macros     77.1       Liberty power and 2 mW a macro
+Total           101.4
+=============== ========== ==============================================
+
+The standard-cell figure lies 0.5 mW under that of ``make check-power``. The
+macro figure is 32.0 mW above it, which is the 2 mW a macro that the sign-off
+configuration states for the IR drop (section 3.2), counted for all 16 macros
+on top of their Liberty power. Every figure here is an estimate: the SRAM
+macros have typical views only, and the activity comes from a simulation
+without cell delays, so it has no glitches.
 
 4 Clocks
 ========
@@ -188,7 +214,7 @@ block's insertion delay, so that the block's port registers are clocked with
 the chip's registers that they exchange data with. The port budgets count
 from the mean clock arrival at the port registers (section 7), which is the
 figure to balance against. The insertion delays of run 11 are given below in
-ps.
+ps, and the clock check of run 12 gave the same latest flop and skew figures.
 
 =========== =========================== ===== ======= =====
 Clock       Figure                      Slow  Typical Fast
@@ -213,11 +239,19 @@ specification's limits of 350 ps of insertion delay and 80 ps of skew. The
 corners are defined in section 8.
 
 The mean arrival at the port registers is the sign-off's reference for the
-port budgets, and it comes from the sign-off's timing run, which has not been
-run on this layout. Run 08 gave 284.2 ps (slow), 213.8 ps (typical) and
-174.6 ps (fast) for ``clk``, and 86.9 ps, 60.5 ps and 46.0 ps for
-``reg_clk``. The figures of the frozen layout will be taken from the release
-run.
+port budgets, and it comes from the sign-off's clock check (check
+``clocks``). It is taken over the 3,710 port registers of ``clk`` and the 81
+of ``reg_clk``. The figures of run 12 are given below in ps, with the largest
+difference between a port register's arrival and the mean.
+
+=========== ==================== ===== ======= =====
+Clock       Figure               Slow  Typical Fast
+=========== ==================== ===== ======= =====
+``clk``     mean arrival         292.3 218.6   177.6
+``clk``     largest difference   15.5  13.8    14.2
+``reg_clk`` mean arrival         110.5 78.8    61.4
+``reg_clk`` largest difference   1.0   1.1     1.3
+=========== ==================== ===== ======= =====
 
 4.2 SRAM clock arrival
 ----------------------
@@ -238,8 +272,8 @@ corners (``trm_sram_clock_slow.rpt`` and ``trm_sram_clock_fast.rpt``, by
 macros it gives the pin's arrival, the minimum, mean and maximum clock
 arrival of the flops that drive the macro's inputs and of the flops that
 capture its outputs, and the worst setup and hold slack of those paths. The
-heat counter macros have a read and a write clock each. The run 11 figures
-are summarized below by macro group, in ps.
+heat counter macros have a read and a write clock each. The figures of runs
+11 and 12, which are the same, are summarized below by macro group, in ps.
 
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 Corner Group          SRAM clock   Driving flops Offset        Capture    Input     Input     Output
@@ -267,11 +301,11 @@ The slack columns give the worst path of the group. Every path into and out
 of the macros meets setup and hold at both corners, with at least 19.7 ps of
 hold. The SRAM clock check (``make check-sram-clock``), which also applies the
 port driver of the constraints, finds offsets of 14.8 to 49.8 ps at the slow
-corner and 2.5 to 28.0 ps at the fast corner on run 11, against upper bounds
-of 53.4 to 68.8 ps and 59.2 to 70.5 ps, so all 20 pins lie within their
-window at both corners. The offsets of the table differ from the check's by
-0.2 ps at most. The SRAM views are typical only, so every figure of this
-table is an estimate.
+corner and 2.5 to 28.0 ps at the fast corner on runs 11 and 12, against upper
+bounds of 53.4 to 68.8 ps and 59.2 to 70.5 ps, so all 20 pins lie within
+their window at both corners. The offsets of the table differ from the
+check's by 0.2 ps at most. The SRAM views are typical only, so every figure
+of this table is an estimate.
 
 5 Resets
 ========
@@ -311,7 +345,7 @@ Specification, section 10.3).
 
 Every flop except the synchronizer flops is a scan flop, and the block has
 32 scan chains. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of run 11 are listed below, as they are stitched in its routed
+chains of runs 11 and 12 are listed below, as they are stitched in the routed
 netlist, 18,591 scan flops in all. The floorplan check of run 11 found the
 same 32 chains of 82 to 598 flops, with chain 31 alone on ``reg_clk``.
 
@@ -325,17 +359,18 @@ Chains         Clock       Flops        Output against input
 ============== =========== ============ ===================================
 
 The shift test (``make check-scan``, ``scripts/scan_shift_sim``) shifts a
-pattern through every chain of the routed netlist. It passed on run 08 and
-has not been run on run 11, so its result will be taken from the release run.
-The ASAP7 scan flop has an inverting output only, so a chain inverts when it
-holds an odd number of flops, and the tester's patterns must allow for it. No
-chain crosses clocks, and the synchronizer flops are in no chain. To shift,
-the tester holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
-100 MHz (10 ns). ``scan_en`` is the test enable of every clock gate, so the
-clocks reach every scan flop during shift. In functional mode both pins must
-be held at 0. The scan ports are timed in shift mode with 4 ns of external
-delay on each side. In functional mode chains 0 to 30 are timed with 500 ps
-on ``clk`` and chain 31 with 4 ns on ``reg_clk``.
+pattern through every chain of the routed netlist. On run 12 it passed on all
+32 chains and 18,591 scan flops, 82 to 598 flops a chain, with 256 bits
+shifted through each chain after it was filled. The ASAP7 scan flop has an
+inverting output only, so a chain inverts when it holds an odd number of
+flops, and the tester's patterns must allow for it. No chain crosses clocks,
+and the synchronizer flops are in no chain. To shift, the tester holds
+``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz (10 ns).
+``scan_en`` is the test enable of every clock gate, so the clocks reach every
+scan flop during shift. In functional mode both pins must be held at 0. The
+scan ports are timed in shift mode with 4 ns of external delay on each side.
+In functional mode chains 0 to 30 are timed with 500 ps on ``clk`` and chain
+31 with 4 ns on ``reg_clk``.
 
 7 Port timing budgets
 =====================
@@ -345,30 +380,32 @@ register, with at most one buffer between the register and its pin, so no
 path runs from an input pin to an output pin. Each interface has an external
 delay budget, counted from the mean clock arrival at the block's port
 registers (section 4.1), so the block's insertion delay cancels against the
-chip's tree. The budgets are given below, with the worst slack at sign-off in
-ps. The slack is run 08's, since the sign-off has not been run on the layout
-of run 11. Setup is at the slow corner and hold at the fast corner, with a
-``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every output, 35 ps of
-setup and 8 ps of hold uncertainty, and 5% OCV.
+chip's tree. The budgets are given below, with the worst slack of the
+sign-off of run 12 in ps. Setup is at the slow corner and hold at the fast
+corner, with a ``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every
+output, 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV.
 
 ==================== =========== ========== ======= ===== ======= ======
 Interface            Clock       External   Input   Input Output  Output
                                  delay      setup   hold  setup   hold
 ==================== =========== ========== ======= ===== ======= ======
-Host                 ``clk``     500        162.8   15.2  253.2   54.6
-Memory               ``clk``     680        80.1    20.5  188.5   58.2
-Compression engine   ``clk``     560        136.9   22.5  258.4   53.2
-Register port        ``reg_clk`` 4,000      5,758.8 21.2  5,750.5 63.5
-Scan, functional     ``clk``     500        411.2   12.5  447.1   60.5
+Host                 ``clk``     500        104.3   12.1  300.0   64.0
+Memory               ``clk``     680        51.1    27.2  193.1   53.4
+Compression engine   ``clk``     560        118.7   24.8  175.6   58.3
+Register port        ``reg_clk`` 4,000      5,731.3 18.0  5,727.2 63.4
+Scan, functional     ``clk``     500        412.0   19.9  420.7   55.4
 mode
 ==================== =========== ========== ======= ===== ======= ======
 
 The minimum external delay is 0 on every port, so the block meets hold for
 data that changes at the chip's own clock edge, counted from the same mean
 arrival. The input slacks are read from the sign-off's table of endpoints. The
-scan row covers chains 0 to 30. ``rst_n`` and ``reg_rst_n`` are bounded to
-1.25 ns from the pin to the synchronizer and have no hold check. On the layout
-of run 11 the flow's own timing after routing, over all paths, gives a worst
+scan row covers chains 0 to 30, and chain 31 has no less slack than the
+register port. ``rst_n`` and ``reg_rst_n`` are bounded to 1.25 ns from the pin
+to the synchronizer and have no hold check. The memory input setup slack
+(``mem_rsp_valid``) and the host input hold slack (``host_wr_data[503]``) are
+also the worst setup and hold slack of the whole block at sign-off. On runs
+11 and 12 the flow's own timing after routing, over all paths, gives a worst
 setup slack of +52.6 ps at the slow corner and a worst hold slack of +11.6 ps
 at the fast corner. On its own extraction the ECO stage found +50.8 ps of
 setup and +16.0 ps of hold slack, and nothing to repair.
@@ -378,30 +415,29 @@ applies its 5% OCV derate to the block's arcs, as it does to any cell. The
 model's clock-to-output delays carry no derate, while its setup and hold
 checks do. ``scripts/model_ports.tcl`` places the model alone in a wrapper,
 gives bit 0 of one data bus of each interface the sign-off's constraints,
-and compares the slack with the sign-off's. The comparison needs the
-sign-off's timing reports of the same layout, which run 11 does not have, so
-the comparison for the frozen layout will be taken from the release run. The
-run 08 figures are given below, in ps, as model slack less sign-off slack.
+and compares the slack with the sign-off's. The figures of run 12 are given
+below, in ps, as model slack less sign-off slack.
 
 ==================== ====== ====== ====== ======
 Port                 Slow   Slow   Fast   Fast
                      setup  hold   setup  hold
 ==================== ====== ====== ====== ======
-``host_wr_data[0]``  -1.7   +3.4   +0.1   +0.9
-``mem_rsp_data[0]``  -0.7   +2.1   +0.0   +0.8
-``cmp_rx_data[0]``   -13.1  +14.8  -6.2   +8.2
-``reg_wdata[0]``     +0.7   +1.3   +0.9   -0.4
-``host_rsp_data[0]`` -1.0   +1.0   -1.4   +1.1
-``mem_wr_data[0]``   -2.0   +1.5   -1.5   +1.1
-``cmp_tx_data[0]``   -2.1   +2.1   -1.3   +1.1
-``reg_rdata[0]``     -5.3   +7.2   -3.0   +3.7
+``host_wr_data[0]``  -1.7   +4.9   -2.1   +3.5
+``mem_rsp_data[0]``  -4.8   +7.5   -3.7   +4.7
+``cmp_rx_data[0]``   -4.4   +7.6   -4.3   +5.8
+``reg_wdata[0]``     +0.2   +1.2   +0.1   +0.2
+``host_rsp_data[0]`` -5.5   +5.2   -2.5   +2.3
+``mem_wr_data[0]``   -2.2   +1.8   -0.3   +0.4
+``cmp_tx_data[0]``   -1.7   +1.9   -0.5   +0.4
+``reg_rdata[0]``     -5.4   +5.5   -2.2   +2.4
 ==================== ====== ====== ====== ======
 
 The model lumps the wire between a pin and its input buffer into the pin's
-capacitance. Where that wire is long, as at the compression engine inputs
-(20 fF at ``cmp_rx_data[0]`` on run 08), the model reads hold up to 15 ps
-better than the layout, so the chip top should keep that much hold margin at
-those pins.
+capacitance. Where that wire is long, as at the compression engine and memory
+inputs (19.0 fF at ``cmp_rx_data[0]`` and 13.7 fF at ``mem_rsp_data[0]`` in
+the views' SPEF of run 12), the model reads hold up to 7.6 ps better than the
+layout at the slow corner and up to 5.8 ps better at the fast corner, so the
+chip top should keep 7.6 ps of hold margin at those pins.
 
 8 Hand-off views and corners
 ============================
@@ -410,8 +446,9 @@ those pins.
 routed layout. Each timing model is written in a session with its corner
 alone loaded, and without the input drivers of the constraints, since the
 chip top times its own drivers. The LEF abstract is then checked by
-``scripts/lef_check.py`` (section 2). The views of run 11 were built this
-way from its routed layout, which the ECO stage left unchanged.
+``scripts/lef_check.py`` (section 2). The views of runs 11 and 12 were built
+this way from the routed layout, which the ECO stage left unchanged in both
+runs.
 
 ================================ =====================================================
 File                             Content
@@ -432,12 +469,11 @@ File                             Content
 
 The corners are given below. The kit has one set of extraction rules, so one
 SPEF serves every corner. The views' SPEF comes from the layout tool's
-extractor and holds 171.0 pF of wire capacitance on run 11, the sum of its
-net totals. The sign-off extracts afresh from the same rules with the open
-extractor. On run 08 the views' SPEF held 7.8% more than the sign-off's
-(184.6 pF against 171.3 pF), so timing on it is the more pessimistic. The
-sign-off's figure for run 11 will come from the release run. The timing
-models and the SRAM clock report rest on the views' SPEF.
+extractor and holds 171.0 pF of wire capacitance on runs 11 and 12, the sum
+of its net totals. The sign-off extracts afresh from the same rules with the
+open extractor and found 159.7 pF on run 12, so the views' SPEF holds 7.0%
+more and timing on it is the more pessimistic. The timing models and the SRAM
+clock report rest on the views' SPEF.
 
 ======== ======= ========= =========== ========================================
 Corner   Process Voltage   Temperature Use
@@ -467,11 +503,8 @@ without cell delays. The GDS holds no SRAM layout.
 The open items that concern the chip top are listed below. The others are
 kept in the TRM Block Specification, section 13.
 
-- The block is not signed off. The sign-off command has not been run on the
-  layout of run 11, so its port slack, clock reference, model comparison, IR
-  drop and scan shift figures here are run 08's until the release run. The
-  mutant score (25 of 30 caught, 26 needed) is the open check of the
-  sign-off.
+- The block is not signed off. The sign-off of run 12 passed 27 checks and
+  left the mutant score open (25 of 30 caught, 26 needed).
 - The 2.16 um margin between core and outline is to be agreed with the chip
   top level.
 - The IR drop figure holds only for the chip grid of section 3.2.
