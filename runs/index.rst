@@ -4,8 +4,8 @@ Run table
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
-flow's report after routing (run 04's hold and the slack of runs 06 and 08
-are the sign-off's); overflow is
+flow's report after routing (run 04's hold and the slack of runs 06, 08 and
+12 are the sign-off's); overflow is
 that of global routing, and DRC counts detailed routing's violations. Area is
 the standard-cell area after synthesis, macros excluded.
 
@@ -23,4 +23,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 09    replay depth sweep, depth 8  synthesis   n/a     n/a    n/a     n/a        n/a       9,092
 10    congestion, depth 8          final       +67.5   0      +5.1    26         0         9,092
 11    frozen RTL 5cdb5f8, layout   final       +52.6   0      +11.6   54         0         9,545
+12    make signoff, release 1.0    sign-off    +51.1   0      +12.1   54         0         9,545
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========

@@ -6,58 +6,72 @@ translates every 64 B host request to a 4 KB frame in the uncompressed region
 or to a run of 256 B chunks in the compressed region, counts page heat, and
 moves pages between the regions through the compression engine, while a page
 buffer serves the requests to the page in migration. It is one hardened block
-in ASAP7 at 800 MHz, 191.8 um by 239.8 um with 16 SRAM macros, handed to the
+in ASAP7 at 800 MHz, 186.6 um by 233.3 um with 16 SRAM macros, handed to the
 chip top level as GDS, LEF, Liberty, netlist, SPEF and SDC. The block is a
 single level, so its own timing is the flat timing. What the chip top level
 needs is given in the TRM Integration Datasheet.
 
-![Routed block of run 08](doc/img/trm_routed.png)
+![Routed block of run 12](doc/img/trm_routed.png)
 
-The picture is the routed layout of run 08, drawn by `make picture`. Grey
-shading is the standard-cell density. The remap ways stand along the south
-edge, each a tag macro beside an entry macro, with the heat counter banks in
-the north-west and the page buffer north of centre. The coloured marks
-outside the outline are the signal pins: host on the west, memory on the
-east, compression engine on the north, and register port, clocks, resets and
-scan on the south.
+The picture is the routed layout of run 12, the released one, drawn by
+`make picture`. Grey shading is the standard-cell density. The remap ways
+stand along the south edge, each a tag macro beside an entry macro, with the
+heat counter banks in the north-west and the page buffer north of centre. The
+coloured marks outside the outline are the signal pins: host on the west,
+memory on the east, compression engine on the north, and register port,
+clocks, resets and scan on the south.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 5a19ac1. Run 08
-is `make signoff` from a clean checkout of commit b6f394a: it builds the
-block to GDS, runs the ECO stage (nothing to repair), builds the hand-off
-views and runs the whole sign-off and the own checks. Its sign-off run ended
-SIGNOFF OPEN: 26 checks passed and only the mutant score, an open item,
-failed. Every
-known miss stands in `signoff/pending` with its figure, and each run has a
-record in `runs/`. The table gives each target of the specification against
-its measured figure and the run behind it.
+Release 1.0 is **not signed off**. Its figures come from run 12:
+`make signoff SIGNOFF_ARGS="--record -j 14"` from a clean checkout of commit
+b7c8af0 with an empty build folder and the locked limits beside it, followed
+by `signoff run signoff/trm.toml --release` on the same build at commit
+f858735, which differs only in the recorded figures and run records. The RTL is that of the
+second freeze, commit 5cdb5f8 (`REPLAY_DEPTH` 8). The sign-off of run 12
+ended SIGNOFF OPEN: 27 checks passed and only the mutant score, an open
+item, failed (25 of 30 caught, 26 needed). The release run ended
+SIGNOFF FAIL: 28 checks passed, and a release admits no open item, so the
+mutant score failed it. Every own check passed.
 
-| Target | Limit | Measured | Run |
+Bench cases for the remaining protocol model tests were written after run
+12. One of them (T7, `test=backpressure`) fails on the released RTL: writes that wait in
+replay behind a demotion's line reads, with the memory request channel held
+back, overfill the output queue and lose write requests (design review W5).
+The released RTL has this fault. Every known miss stands in
+`signoff/pending`, and each run has a record in `runs/`.
+
+The table gives each target of the specification against its measured
+figure from run 12.
+
+| Target | Limit | Measured (run 12) | Check |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | met at sign-off in `func` and `shift`; worst +77.4 ps (`func`, slow corner) | run 08 |
-| Hold | 0 ps | met at sign-off in both modes; worst +12.5 ps (fast corner) | run 08 |
-| Hit throughput | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, RTL 5a19ac1 |
-| Remap-hit latency | at most 7 cycles | 6 cycles | bench `test=workload` |
+| Core clock, setup | 1.25 ns | met in `func` and `shift` at every corner; worst +51.1 ps (`func`, slow) | sign-off `slack` |
+| Hold | 0 ps | met in both modes; worst +12.1 ps (fast) | sign-off `slack` |
+| Hit throughput | 51.2 GB/s | 51.20 GB/s | bench `test=workload` |
+| Remap-hit latency | at most 7 cycles | 6 cycles, every hit of the workload | bench `test=workload` |
 | Redirect decision | within one cycle | one cycle (S3) | by construction; bench `test=merge_cancel` |
-| Page migration | about 200 cycles | 291 demotion, 379 promotion; 445 under load (open) | bench `test=migrate_quiet`, `test=migrate_loaded` |
-| Cells | about 48,000 | 51,418 after synthesis at `REPLAY_DEPTH` 8, the accepted depth nearest it | run 09 |
-| Outline | 1.25 tall to wide, 54% | 182.304 x 228.960 um core, 54.0% at floorplan, 60% final; die 43,535.6 um2 | run 11 |
-| Insertion delay | at most 350 ps | 337.9 ps slow, 208.0 ps fast | run 11, `make check-clock` |
-| Skew, flops and SRAM clock pins | at most 80 ps | 62.2 ps slow, 38.7 ps fast | run 11, `make check-clock` |
-| SRAM clock early, window of the specification, section 8.3 | 0 ps to the skew limit | 14.8 to 49.8 ps slow, 2.5 to 28.0 ps fast, all 20 pins within | run 11, `make check-sram-clock` |
-| Hold buffers | under 10% of cell area | 7.23% | run 08, `make check-cells` |
-| SLVT cells | at most 25% | 0% | run 08, `make check-cells` |
-| Idle power | at most 15% of full load | 5.56% (1.45 mW idle, 26.1 mW full load, standard cells, typical corner) | run 08, `make check-power` |
-| Static IR drop | at most 3% per rail | 2.01% (VDD), 1.96% (VSS) at the chip grid's feed points (integration rule in the specification, section 9) | run 08, sign-off `ir` |
-| Equivalence, RTL and layout | proved | proved | run 08, sign-off `equiv`, `rtl` |
-| Scan chains | 32, shift through each | all 32 shift, 20,527 flops | run 08, `make check-scan` |
-| Mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 90% (18 of 20) (open) | run 08, sign-off `mutants` |
-| DRC, LVS | clean | clean | run 08, sign-off `drc`, `lvs` |
+| Page migration, quiet | at most 220 cycles each (goal) | 198 demotion, 167 promotion; 227 under load | bench `test=migrate_quiet`, `test=migrate_loaded`; sign-off `goals` |
+| Cells | about 48,000 | 53,204 after synthesis at `REPLAY_DEPTH` 8, the accepted depth nearest it | synthesis |
+| Outline | 1.25 tall to wide, 54% | die 186.624 x 233.280 um (43,535.6 um2, goal at most 45,988), 54.0% at floorplan, 59.7% final | sign-off `size`, `goals` |
+| Insertion delay | at most 350 ps | 337.9 ps slow, 208.0 ps fast | `make check-clock` |
+| Skew, flops and SRAM clock pins | at most 80 ps | 62.2 ps slow, 38.7 ps fast | `make check-clock` |
+| SRAM clock offset | window of the specification, section 8.3 | 14.8 to 49.8 ps early (slow), 2.5 to 28.0 ps (fast), all 20 pins within | `make check-sram-clock` |
+| Hold buffers | under 10% of cell area | 8.33% | `make check-cells` |
+| SLVT cells | at most 25% | 0% | `make check-cells` |
+| Idle power | at most 15% of full load | 5.73% (1.42 mW idle, 24.8 mW full load, standard cells, typical corner; windows in the TRM Integration Datasheet) | `make check-power` |
+| Static IR drop | at most 3% per rail | 2.15% (VDD), 2.12% (VSS) at the chip grid's 102 feed points a net | sign-off `ir` |
+| Equivalence, RTL and layout | proved | proved | sign-off `equiv`, `rtl` |
+| Scan chains | 32, shift through each | all 32 shift, 18,591 scan flops | `make check-scan` |
+| Mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 90% (18 of 20) (open) | sign-off `mutants` |
+| Coverage | 90% | 99.0% of lines, 98.0% of branches | sign-off `coverage` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| Global route overflow | about zero | 54 tracks (run 08: 1,250); detailed routing left no violation | flow report |
 
-The figures of runs 06 and 07, on earlier layouts, are in their records.
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
-Liberty views, so they are estimates.
+Liberty views, so they are estimates. The hand-off views, the SRAM clock
+report and the datasheet for the chip top level are described in the TRM
+Integration Datasheet.
 
 ## Tools
 
@@ -84,7 +98,10 @@ main make targets are `synth`, `floorplan`, `place`, `place-report`, `cts`,
 runs the ECO stage and builds the hand-off views under `build/trm/views`
 (GDS, LEF, netlist, SPEF, SDC, and a Liberty model for each corner), then
 runs the sign-off command and every own check. `SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`. Every output goes under `build/`.
+renews `runs/signoff.csv`. A release commits that file and then runs
+`signoff run signoff/trm.toml --release` on the same build, since the
+sign-off command does not record and release in one run. Every output goes
+under `build/`.
 
 ## Contents
 
