@@ -1167,6 +1167,8 @@ module trm_tb;
 
     switch_sweep(1'b0, 0);
     switch_sweep(1'b1, 20);
+    refill_during_demotion();
+    close_buffer_accesses();
   endtask
 
   // ==========================================================================
@@ -1238,6 +1240,207 @@ module trm_tb;
     end
     $display("migrate_loaded: %s swept over the table write, %0d cycles after the last engine beat, %0d switches",
              what, distance, scoreboard.migrations_switched - switched_before);
+  endtask
+
+  // ==========================================================================
+  // Migration line reads and their answers
+  // ==========================================================================
+  // A run being watched flags its first line read while reads of an earlier
+  // migration are still unanswered.
+  longint    line_reads_seen;
+  longint    line_answers_seen;
+  bit        held_reads_watching;
+  bit [37:0] held_reads_run;
+  longint    held_reads_promotion;
+  longint    held_reads_unanswered;
+
+  always @(posedge clk) begin
+    if (mem_rsp_valid && mem_rsp_ready === 1'b1 && mem_rsp_tag[16] && mem_rsp_tag[14:12] == 3'd1)
+      line_answers_seen++;
+    if (mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16] && mem_req_tag[14:12] == 3'd1) begin
+      if (held_reads_watching && mem_req_addr[45:12] == held_reads_run[37:4]) begin
+        if (held_reads_promotion == 0)
+          held_reads_unanswered = line_reads_seen - line_answers_seen;
+        held_reads_promotion++;
+      end
+      line_reads_seen++;
+    end
+  end
+
+  // ==========================================================================
+  // A page filled again during its own demotion
+  // ==========================================================================
+  // Eight misses to its set push the page out of the remap cache before its
+  // demotion starts, and a read during the demotion fills it again. The
+  // switch must write the way that this fill took, so the first access after
+  // the switch hits the compressed entry and starts a promotion.
+  task automatic refill_during_demotion();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [33:0] others[$];
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
+    longint mark;
+
+    watchdog_cycles = cycle + 20000;
+    page = host_page(43);
+    setup_page(page, frame_number(560), 103, 32'd43);
+    for (int k = 1; k <= 8; k++) begin
+      others.push_back(host_page(43 + 256 * k));
+      setup_page(others[k-1], frame_number(560 + k), 3, 32'(4300 + k));
+    end
+    warm('{page});
+    warm(others);
+    push_run(run_pointer(240));
+    push_frame(frame_number(570));
+
+    mark = scoreboard.migrations_switched;
+    request_migration(page, 1'b1);
+    wait_migration_start(page, 1'b1, 4000, "demotion of an evicted page");
+    read_register(REG_MISS_COUNT, misses_before);
+    void'(host_read(page, 5));
+    wait_host(2000, "read that fills the demoting page");
+    if (scoreboard.migrations_switched != mark)
+      scoreboard.fail("the demotion of an evicted page switched before the read that fills it was done");
+    read_register(REG_MISS_COUNT, misses_after);
+    if (misses_after != misses_before + 1)
+      scoreboard.fail($sformatf("a read of the evicted page during its demotion moved MISS_COUNT by %0d, not 1",
+                                misses_after - misses_before));
+    wait_switch(mark, 6000, "demotion of a page filled during it");
+
+    read_register(REG_MISS_COUNT, misses_before);
+    mark = scoreboard.migrations_switched;
+    void'(host_read(page, 7));
+    wait_migration_start(page, 1'b0, 4000, "promotion after the switch of a page filled during its demotion");
+    wait_switch(mark, 6000, "promotion after the switch of a page filled during its demotion");
+    wait_host(4000, "first read after the switch of a page filled during its demotion");
+    read_register(REG_MISS_COUNT, misses_after);
+    if (misses_after != misses_before)
+      scoreboard.fail("the first access after the switch of a page filled during its demotion missed the remap cache");
+    for (int l = 0; l < 64; l += 9)
+      void'(host_read(page, l));
+    settle("reads after the promotion of a page filled during its demotion");
+    drain_release(entries);
+  endtask
+
+  // ==========================================================================
+  // Close buffer accesses during a demotion
+  // ==========================================================================
+  // Line 48 is held at memory, so the stream stops there while every later
+  // line arrives in page A. When it is released, a read of one line and a
+  // partial write to another are offered back to back, 0 to 3 cycles later
+  // in four demotions, so the pair meets each phase of the buffer. Only one
+  // of a pair can take page A on its first pass (a read served in at most 9
+  // cycles, a write on mem_req after exactly 6), and from line 48 to line
+  // 59, which no write holds, the stream may pause for at most 2 cycles.
+  bit     tag_timing;
+  longint tag_request_cycle [bit [15:0]];
+  longint tag_response_cycle [bit [15:0]];
+  bit     gap_watching;
+  longint gap_last_beat;
+  longint gap_longest;
+  longint gap_beats;
+
+  always @(posedge clk) begin
+    if (tag_timing) begin
+      if (mem_req_valid === 1'b1 && mem_req_ready && !mem_req_tag[16] && !tag_request_cycle.exists(mem_req_tag[15:0]))
+        tag_request_cycle[mem_req_tag[15:0]] = cycle;
+      if (host_rsp_valid === 1'b1 && host_rsp_ready)
+        tag_response_cycle[host_rsp_tag] = cycle;
+    end
+    if (gap_watching && cmp_tx_valid === 1'b1 && cmp_tx_ready) begin
+      if (gap_last_beat >= 0 && cycle - gap_last_beat - 1 > gap_longest)
+        gap_longest = cycle - gap_last_beat - 1;
+      gap_last_beat = cycle;
+      gap_beats++;
+      if (u_engine.stream_input.size() >= 119)
+        gap_watching = 1'b0;
+    end
+  end
+
+  task automatic watch_stream_from(int beat);
+    while (u_engine.stream_input.size() < beat)
+      @(posedge clk);
+    gap_last_beat = -1;
+    gap_longest = 0;
+    gap_beats = 0;
+    gap_watching = 1'b1;
+  endtask
+
+  task automatic close_buffer_accesses();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [15:0] read_tag;
+    bit [15:0] write_tag;
+    longint mark;
+    longint answers_before;
+    longint accepted_before;
+    longint read_latency;
+    longint write_latency;
+    longint longest;
+    int beats_held;
+    int first_pass;
+
+    watchdog_cycles = cycle + 20000;
+    u_host.gap_percent = 0;
+    longest = 0;
+    first_pass = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      page = host_page(45 + delay);
+      setup_page(page, frame_number(580 + delay), 103, 32'(45 + delay));
+      warm('{page});
+      push_run(run_pointer(241 + delay));
+      tag_request_cycle.delete();
+      tag_response_cycle.delete();
+      tag_timing = 1'b1;
+      gap_watching = 1'b0;
+      mark = scoreboard.migrations_switched;
+      answers_before = line_answers_seen;
+      u_memory.hold_line[{frame_number(580 + delay), 6'd48}] = 1'b1;
+      request_migration(page, 1'b1);
+      while (line_answers_seen - answers_before < 63)
+        @(posedge clk);
+      wait_cycles(8);
+      beats_held = u_engine.stream_input.size();
+      if (beats_held != 96)
+        scoreboard.fail($sformatf("close buffer accesses: the stream holds %0d beats while line 48 is held, not 96",
+                                  beats_held));
+      u_memory.release_holds();
+      fork
+        watch_stream_from(97);
+      join_none
+      wait_cycles(delay);
+      accepted_before = u_host.accepted;
+      read_tag = host_read(page, 49 + delay);
+      write_tag = host_write(page, 63 - delay, 1'b1);
+      while (u_host.accepted < accepted_before + 2)
+        @(posedge clk);
+      while (u_engine.input_open)
+        @(posedge clk);
+      gap_watching = 1'b0;
+      wait_switch(mark, 6000, "demotion with close buffer accesses");
+      settle("close buffer accesses");
+      tag_timing = 1'b0;
+      read_latency = tag_response_cycle[read_tag] - u_host.accept_cycle[read_tag];
+      write_latency = tag_request_cycle[write_tag] - u_host.accept_cycle[write_tag];
+      $display("migrate_loaded: read and partial write %0d cycles apart, read answered after %0d, write on mem_req after %0d, stream paused up to %0d cycles over %0d beats",
+               u_host.accept_cycle[write_tag] - u_host.accept_cycle[read_tag], read_latency, write_latency,
+               gap_longest, gap_beats);
+      if (read_latency <= 9 && write_latency == HIT_CYCLES)
+        scoreboard.fail("close buffer accesses: a read and a partial write both took page A on their first pass");
+      if (read_latency <= 9 || write_latency == HIT_CYCLES)
+        first_pass++;
+      if (gap_beats < 16)
+        scoreboard.fail($sformatf("close buffer accesses: only %0d beats of the stream were watched", gap_beats));
+      if (gap_longest > longest)
+        longest = gap_longest;
+      drain_release(entries);
+    end
+    if (first_pass == 0)
+      scoreboard.fail("close buffer accesses: no access of a pair took page A on its first pass");
+    if (longest > 2)
+      scoreboard.fail($sformatf("close buffer accesses: the stream paused for %0d cycles with every line in page A",
+                                longest));
   endtask
 
   // ==========================================================================
@@ -1425,6 +1628,10 @@ module trm_tb;
     failed_promotion_write();
     held_demotion_line();
     write_ahead_of_send();
+    send_stalled_by_engine();
+    writes_at_switch();
+    write_out_against_write();
+    promotion_after_held_reads();
   endtask
 
   // Line 0's response of a demotion is held until a full write to line 0 has
@@ -1706,6 +1913,254 @@ module trm_tb;
     wait_host(8000, "reads after writes ahead of the send");
     settle("reads after writes ahead of the send");
     drain_release(entries);
+  endtask
+
+  // The same writes to line 63 while the engine takes no beat at all, so the
+  // transmit queue fills and the send stops at an early line for the whole
+  // 200 cycles. Writes to another line than the next one to send must not
+  // count as held cycles of the send.
+  task automatic send_stalled_by_engine();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    longint mark;
+    longint accepted_before;
+    int beats_first;
+    int beats_last;
+
+    page = host_page(63);
+    setup_page(page, frame_number(42), 103, 32'd63);
+    warm('{page});
+    push_run(run_pointer(61));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+
+    ahead_line = {frame_number(42), 6'd63};
+    ahead_requested = 1'b0;
+    ahead_arrived = 1'b0;
+    ahead_watching = 1'b1;
+    u_engine.input_ready_percent = 0;
+    mark = scoreboard.migrations_switched;
+    request_migration(page, 1'b1);
+    while (!ahead_arrived)
+      @(posedge clk);
+    wait_cycles(4);
+    ahead_watching = 1'b0;
+
+    beats_first = u_engine.stream_input.size();
+    accepted_before = u_host.accepted;
+    writing_page = page;
+    writing_line = 63;
+    writing = 1'b1;
+    fork
+      write_one_line();
+    join_none
+    wait_cycles(200);
+    writing = 1'b0;
+    wait_host(4000, "writes while the engine takes no beat");
+    beats_last = u_engine.stream_input.size();
+    $display("merge_cancel: %0d writes to line 63 while the engine held the send at beat %0d",
+             u_host.accepted - accepted_before, beats_last);
+    if (beats_last != beats_first)
+      scoreboard.fail("writes with the engine stopped: the engine took beats while its input was not ready");
+    u_engine.input_ready_percent = 100;
+
+    wait_switch(mark, 6000, "demotion under writes while the engine takes no beat");
+    settle("writes while the engine takes no beat");
+    if (scoreboard.migrations_switched != mark + 1)
+      scoreboard.fail("writes to a line other than the next to send cancelled a demotion stopped by the engine");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[15:0] != counts_before[15:0] + 16'd1 || counts_after[31:16] != counts_before[31:16])
+      scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a demotion stopped by the engine",
+                                counts_before, counts_after));
+    drain_release(entries);
+
+    push_frame(frame_number(43));
+    for (int l = 60; l < 64; l++)
+      void'(host_read(page, l));
+    wait_host(8000, "reads after writes while the engine takes no beat");
+    settle("reads after writes while the engine takes no beat");
+    drain_release(entries);
+  endtask
+
+  // Two partial writes to one line of the demoting page, offered back to
+  // back, are swept over the edges around the switch, counted from the
+  // eighth line of the run write on mem_req. Where the switch finds them in
+  // S2 to S4 they go to replay, find the page compressed and must complete
+  // through its promotion. Earlier writes cancel the demotion.
+  task automatic writes_at_switch();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [31:0] counts;
+    longint run_writes_before;
+    longint switched_before;
+    int promoted;
+    int cancelled;
+    int line;
+
+    watchdog_cycles = cycle + 60000;
+    promoted = 0;
+    cancelled = 0;
+    for (int delay = 0; delay <= 12; delay++) begin
+      page = host_page(380 + delay);
+      line = (7 * delay) % 64;
+      setup_page(page, frame_number(380 + delay), 103, 32'(380 + delay));
+      warm('{page});
+      push_run(run_pointer(120 + delay));
+      read_register(REG_LIST_COUNT, counts);
+      if (counts[7:0] == 8'd0)
+        push_frame(frame_number(420 + delay));
+      switched_before = scoreboard.migrations_switched;
+      run_writes_before = u_memory.requests_by_kind[2];
+      request_migration(page, 1'b1);
+      while (u_memory.requests_by_kind[2] - run_writes_before < 8)
+        @(posedge clk);
+      wait_cycles(delay);
+      void'(host_write(page, line, 1'b1));
+      void'(host_write(page, line, 1'b1));
+      settle("two partial writes at a demotion switch");
+      if (scoreboard.migrations_switched == switched_before)
+        cancelled++;
+      else if (scoreboard.migrations_switched == switched_before + 2 && scoreboard.migration_page == page
+               && !scoreboard.migration_demote)
+        promoted++;
+      else
+        scoreboard.fail($sformatf("two partial writes %0d cycles after the eighth run line: %0d switches, the last of page %h",
+                                  delay, scoreboard.migrations_switched - switched_before,
+                                  scoreboard.migration_page));
+      void'(host_read(page, line));
+      void'(host_read(page, (line + 1) % 64));
+      settle("reads after two partial writes at a switch");
+      drain_release(entries);
+    end
+    $display("merge_cancel: partial write pairs around the switch: %0d cancelled, %0d promoted", cancelled, promoted);
+    if (promoted == 0 || cancelled == 0)
+      scoreboard.fail("the partial write pairs did not reach both sides of the switch");
+  endtask
+
+  // The write-out of a promotion is held by the memory write channel, so its
+  // line registers are full when page B opens. With mem_req_ready low, a
+  // single free write cycle lets the write-out read the next line of page B,
+  // and a partial write to that line is swept over the cycles around that
+  // read. The new frame must end with the write.
+  task automatic pulse_write_ready();
+    @(negedge clk);
+    u_memory.write_ready_percent = 100;
+    @(negedge clk);
+    u_memory.write_ready_percent = 0;
+  endtask
+
+  task automatic write_out_against_write();
+    release_t entries[$];
+    bit [33:0] page;
+    longint mark;
+    longint started;
+    longint writes_before;
+    int line;
+    int index;
+
+    watchdog_cycles = cycle + 60000;
+    for (int offset = -4; offset <= 4; offset++) begin
+      index = offset + 4;
+      page = host_page(400 + index);
+      void'(setup_compressed_page(page, run_pointer(140 + index), 102, 32'(400 + index)));
+      push_frame(frame_number(440 + index));
+      u_memory.write_ready_percent = 0;
+      writes_before = u_memory.requests_by_kind[2];
+      mark = scoreboard.migrations_switched;
+      started = cycle;
+      request_migration(page, 1'b0);
+      while (!(rx_last_cycle > started))
+        @(posedge clk);
+      wait_cycles(8);
+      line = int'(u_memory.requests_by_kind[2] - writes_before);
+      if (line < 1 || line > 8)
+        scoreboard.fail($sformatf("write-out against a write: %0d write-outs reached mem_req with mem_wr_ready low",
+                                  line));
+      @(negedge clk);
+      u_memory.request_ready_percent = 0;
+      wait_cycles(3);
+      if (offset < 0) begin
+        void'(host_write(page, line, 1'b1));
+        wait_cycles(-offset);
+        pulse_write_ready();
+      end
+      else begin
+        fork
+          pulse_write_ready();
+        join_none
+        wait_cycles(offset);
+        void'(host_write(page, line, 1'b1));
+      end
+      wait_cycles(12);
+      u_memory.request_ready_percent = 100;
+      u_memory.write_ready_percent = 100;
+      wait_switch(mark, 6000, "promotion with a write against its write-out");
+      settle("write against a write-out");
+      void'(host_read(page, line));
+      void'(host_read(page, line + 1));
+      wait_host(4000, "reads after a write against a write-out");
+      drain_release(entries);
+    end
+  endtask
+
+  // A demotion is cancelled by an access to a compressed page while its line
+  // reads are held at memory. The promotion may send its first line read only
+  // after every read of the cancelled demotion has been answered.
+  task automatic promotion_after_held_reads();
+    release_t entries[$];
+    bit [33:0] demoted;
+    bit [33:0] compressed_page;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    longint mark;
+    longint reads_before;
+
+    watchdog_cycles = cycle + 20000;
+    demoted = host_page(410);
+    compressed_page = host_page(411);
+    setup_page(demoted, frame_number(460), 103, 32'd410);
+    void'(setup_compressed_page(compressed_page, run_pointer(160), 104, 32'd411));
+    warm('{demoted});
+    push_run(run_pointer(161));
+    push_frame(frame_number(461));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+
+    held_reads_run = run_pointer(160);
+    held_reads_promotion = 0;
+    held_reads_unanswered = 0;
+    held_reads_watching = 1'b1;
+    u_memory.hold_kind[1] = 1'b1;
+    mark = scoreboard.migrations_switched;
+    reads_before = u_memory.requests_by_kind[1];
+    request_migration(demoted, 1'b1);
+    while (!(u_memory.requests_by_kind[1] - reads_before >= 16))
+      @(posedge clk);
+    void'(host_read(compressed_page, 3));
+    wait_cycles(300);
+    if (held_reads_promotion != 0)
+      scoreboard.fail($sformatf("the promotion read its run while %0d line reads of the cancelled demotion were held",
+                                line_reads_seen - line_answers_seen));
+    u_memory.release_holds();
+    wait_switch(mark, 8000, "promotion after a demotion whose reads were held");
+    if (scoreboard.migration_page != compressed_page || scoreboard.migration_demote)
+      scoreboard.fail("the switch after the held reads is not the promotion of the compressed page");
+    if (held_reads_unanswered != 0)
+      scoreboard.fail($sformatf("the promotion sent its first line read with %0d reads of the cancelled demotion unanswered",
+                                held_reads_unanswered));
+    held_reads_watching = 1'b0;
+    for (int l = 0; l < 64; l += 7)
+      void'(host_read(compressed_page, l));
+    settle("promotion after a demotion whose reads were held");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[31:16] != counts_before[31:16] + 16'd1 || counts_after[15:0] != counts_before[15:0] + 16'd1)
+      scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a cancel by a promotion and the promotion",
+                                counts_before, counts_after));
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(161), 16))
+      scoreboard.fail("the demotion cancelled with its reads held did not return its run");
+    void'(host_read(demoted, 5));
+    wait_host(4000, "read of the page whose demotion was cancelled");
   endtask
 
   // ==========================================================================
