@@ -3009,6 +3009,7 @@ module trm_tb;
 
     migration_stalled_queue(20);
     migration_stalled_queue(50);
+    demotion_full_replay();
   endtask
 
   // A demotion and a promotion back, each with the memory request channel
@@ -3061,6 +3062,64 @@ module trm_tb;
     for (int l = 0; l < 64; l += 3)
       void'(host_read(page, l));
     wait_host(4000, "reads after migrations behind a stalled queue");
+  endtask
+
+  // Writes to lines whose reads are in flight fill the replay queue during a
+  // demotion. The memory request channel then closes for 200 cycles and
+  // opens in half the cycles. The writes merge as their lines arrive but
+  // cannot leave while the engine's line reads hold the output queue.
+  task automatic demotion_full_replay();
+    release_t entries[$];
+    bit [33:0] page;
+    longint mark;
+    longint accepted_before;
+    longint accepted_open;
+    longint accepted_closed;
+    longint stalled_before;
+    int unsigned gap;
+
+    watchdog_cycles = cycle + 40000;
+    page = host_page(230);
+    setup_page(page, frame_number(230), 103, 32'd230);
+    warm('{page});
+    push_run(run_pointer(130));
+    gap = u_host.gap_percent;
+    u_host.gap_percent = 0;
+    u_memory.readies_tied = 1'b1;
+    u_memory.request_ready_percent = 100;
+    u_memory.latency_min = 60;
+    u_memory.latency_max = 80;
+    mark = scoreboard.migrations_switched;
+    request_migration(page, 1'b1);
+    wait_migration_start(page, 1'b1, 4000, "demotion with a full replay queue");
+    wait_cycles(12);
+    accepted_before = u_host.accepted;
+    for (int l = 0; l < 16; l++)
+      void'(host_write(page, l, l % 2 == 1));
+    wait_cycles(30);
+    accepted_open = u_host.accepted - accepted_before;
+    @(negedge clk);
+    u_memory.request_ready_percent = 0;
+    stalled_before = u_host.stalled;
+    wait_cycles(200);
+    accepted_closed = u_host.accepted - accepted_before - accepted_open;
+    $display("backpressure: %0d writes taken before mem_req_ready fell, %0d while it was low, host held %0d cycles",
+             accepted_open, accepted_closed, u_host.stalled - stalled_before);
+    @(negedge clk);
+    u_memory.request_ready_percent = 50;
+    wait_switch(mark, 20000, "demotion with a full replay queue behind a closed channel");
+    u_memory.request_ready_percent = 100;
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 60;
+    u_memory.readies_tied = 1'b0;
+    u_host.gap_percent = gap;
+    settle("demotion with a full replay queue behind a closed channel");
+    drain_release(entries);
+    for (int l = 0; l < 16; l++)
+      void'(host_read(page, l));
+    push_frame(frame_number(231));
+    wait_host(8000, "reads after a demotion with a full replay queue");
+    settle("reads after a demotion with a full replay queue");
   endtask
 
   // ==========================================================================
