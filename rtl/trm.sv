@@ -125,6 +125,7 @@ module trm #(
   logic [63:0]                   s0_be;
   logic                          rsp_host_take;
   logic                          buffer_rsp_free;
+  logic                          replay_room;
   logic [3:0]                    oq_reserved;
   logic [3:0]                    wdq_reserved;
 
@@ -386,9 +387,11 @@ module trm #(
     .oq_count            (oq_count),
     .wdq_count           (wdq_count),
     .internal_push_now   (internal_push_now),
+    .replay_issue        (replay_take),
     .memory_slot_request (memory_slot_request),
     .slot_active         (slot_active),
     .slot_page           (slot_page),
+    .replay_room         (replay_room),
     .oq_reserved         (oq_reserved),
     .wdq_reserved        (wdq_reserved)
   );
@@ -416,6 +419,7 @@ module trm #(
     .init_done               (init_done),
     .buffer_rsp_free         (buffer_rsp_free),
     .replay_ready            (replay_ready),
+    .replay_room             (replay_room),
     .replay_take             (replay_take),
     .replay_index            (replay_index),
     .replay_write            (replay_write),

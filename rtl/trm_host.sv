@@ -58,9 +58,11 @@ module trm_host
   input  logic [3:0]         oq_count,
   input  logic [4:0]         wdq_count,
   input  logic               internal_push_now,
+  input  logic               replay_issue,
   input  logic               memory_slot_request,
   input  logic               slot_active,
   input  logic [33:0]        slot_page,
+  output logic               replay_room,
   output logic [3:0]         oq_reserved,
   output logic [3:0]         wdq_reserved
 );
@@ -211,6 +213,8 @@ module trm_host
   logic             oq_ok;
   logic             wdq_ok;
   logic [COUNT_W:0] replay_need;
+  logic [3:0]       oq_held;
+  logic [3:0]       wdq_held;
 
   always_ff @(posedge clk) begin
     if (reset_in) begin
@@ -220,8 +224,15 @@ module trm_host
     end
   end
 
-  assign oq_reserved  = {1'b0, pipe_request_count} + {3'b000, s0_valid_q} + {3'b000, ready_q};
-  assign wdq_reserved = {1'b0, pipe_write_count} + {3'b000, s0_valid_q & s0_write_q} + {3'b000, ready_q};
+  assign oq_held  = {1'b0, pipe_request_count} + {3'b000, s0_valid_q} + {3'b000, ready_q};
+  assign wdq_held = {1'b0, pipe_write_count} + {3'b000, s0_valid_q & s0_write_q} + {3'b000, ready_q};
+
+  // A replay enters S1 only with a free entry in both queues. It goes ahead of
+  // the engine and of the next host request, which count it at the same edge.
+  assign replay_room  = (({1'b0, oq_count} + {1'b0, oq_held} + 5'd1) <= 5'(OQ_DEPTH))
+                      & (({1'b0, wdq_count} + {2'b00, wdq_held} + 6'd1) <= 6'(WDQ_DEPTH));
+  assign oq_reserved  = oq_held + {3'b000, replay_issue};
+  assign wdq_reserved = wdq_held + {3'b000, replay_issue};
 
   assign replay_need = (COUNT_W+1)'(replay_count)
                      + (COUNT_W+1)'(s0_valid_q)

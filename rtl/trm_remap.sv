@@ -33,6 +33,7 @@ module trm_remap
 
   // Replay issue
   input  logic                    replay_ready,
+  input  logic                    replay_room,
   output logic                    replay_take,
   input  logic [INDEX_W-1:0]      replay_index,
   input  logic                    replay_write,
@@ -261,7 +262,7 @@ module trm_remap
 
   assign take_update = internal_slot & update_valid;
   assign take_fill   = internal_slot & ~update_valid & fill_valid;
-  assign take_replay = internal_slot & ~update_valid & ~fill_valid & replay_ready & issue_phase_ok;
+  assign take_replay = internal_slot & ~update_valid & ~fill_valid & replay_ready & replay_room & issue_phase_ok;
 
   assign update_take    = take_update;
   assign fill_take      = take_fill;
