@@ -459,6 +459,16 @@ module trm_tb;
   task automatic write_register(bit [15:0] address, bit [31:0] data);
     bit [31:0] unused;
     bit completed;
+
+    // The core can pop a pushed frame or run before the write's response
+    // reaches the register port, so the reference takes it as free from the
+    // moment the write is issued.
+    case (address)
+      REG_FRAME_PUSH_HI: scoreboard.frame_pushed({data[1:0], frame_push_lo});
+      REG_RUN_PUSH_HI:   scoreboard.run_pushed({data[5:0], run_push_lo});
+      default: ;
+    endcase
+
     u_register.access(1'b1, address, data, unused, completed);
     if (!completed)
       scoreboard.fail($sformatf("register write to %h did not complete", address));
@@ -467,9 +477,7 @@ module trm_tb;
       REG_TABLE_BASE_HI: table_base_hi = data;
       REG_CHUNK_LIMIT:   scoreboard.chunk_limit = int'(data[3:0]);
       REG_FRAME_PUSH_LO: frame_push_lo = data;
-      REG_FRAME_PUSH_HI: scoreboard.frame_pushed({data[1:0], frame_push_lo});
       REG_RUN_PUSH_LO:   run_push_lo = data;
-      REG_RUN_PUSH_HI:   scoreboard.run_pushed({data[5:0], run_push_lo});
       default: ;
     endcase
     scoreboard.table_base = {table_base_hi[13:0], table_base_lo[31:6], 6'd0};
@@ -3120,6 +3128,7 @@ module trm_tb;
     push_frame(frame_number(231));
     wait_host(8000, "reads after a demotion with a full replay queue");
     settle("reads after a demotion with a full replay queue");
+    drain_release(entries);
   endtask
 
   // ==========================================================================
