@@ -301,15 +301,23 @@ condition below holds for the next cycle.
 - Replay entries still held after this edge, plus a request in S0, plus the
   request that ready may admit, plus one, is at most ``REPLAY_DEPTH``. A
   write whose data leaves at this edge is not counted as held.
-- The output queue count, plus an internal push, plus the requests and entry
-  updates in S0 to S4, plus the request that ready may admit, plus one, is at
-  most 8. The same holds for the write-data queue against 16.
+- The output queue count, plus an internal push, plus a replay entering S1,
+  plus the requests and entry updates in S0 to S4, plus the request that
+  ready may admit, plus one, is at most 8. The same holds for the write-data
+  queue against 16.
 - No fill, entry update or replay is waiting to enter S1. The tag and entry
   macros are single-ported, so a fill or an update takes them for one cycle.
 - While a table fetch or an engine request waits for the memory channel,
   ``host_req_ready`` is low every other cycle, which leaves the engine every
   other slot of that channel.
 - S0 does not hold a request to the migrating page.
+
+A waiting replay holds no queue entry. It enters S1 only when the output
+queue count, plus the requests and entry updates in S0 to S4, plus the
+request that ready may admit, plus one, is at most 8, and the same holds for
+the write-data queue against 16. A table fetch or an engine request takes an
+entry only when one is left beyond these and the replay that enters S1 in
+the same cycle, so the replay goes first.
 
 No host response entry is reserved. S4 serves a read from the buffer only
 when the buffer response register is free and no other buffer read is in S5
