@@ -199,7 +199,7 @@ were split by the reset is the one case that the block cannot close by itself
 
 The findings below were made in the RTL and its testbench runs. Each of
 W1 to W4 now has a fix and the run that covers it. W5 and W6 were found in
-the released RTL and are open.
+the released RTL. W5 is fixed after the release, and W6 is open.
 
 === ======== ============================================== ============================================== ==========================
 No. Severity Failing case                                   Fix                                            Covered by
@@ -241,11 +241,11 @@ W4  medium   A page migrates in 291 cycles (demotion) and   Three engine line re
              against the target of about 200.               goal of 220 (Block Specification, section
                                                             5.8).
 
-W5  high     A demotion's line reads are at memory while    None in the released RTL (1.0). A replay takes ``test=backpressure``
-             the host writes lines 0 to 15 of the page, so  S1 without a reserved output queue entry,      (model test T7, added
-             the writes wait in replay, and                 against the credit rule of the Block           after run 12; fails on the
-             ``mem_req_ready`` is then low for 200 cycles.  Specification, section 3.3, and model decision 1.0 RTL)
-             The writes re-enter S1 as their lines arrive   D9.
+W5  high     A demotion's line reads are at memory while    Fixed after release 1.0, which has the fault:  ``test=backpressure``
+             the host writes lines 0 to 15 of the page, so  a replay enters S1 only with a free entry in   (model test T7, added
+             the writes wait in replay, and                 the output and write-data queues, ahead of the after run 12; fails on the
+             ``mem_req_ready`` is then low for 200 cycles.  engine and the next host request (Block        1.0 RTL, passes on the
+             The writes re-enter S1 as their lines arrive   Specification, section 3.3).                   fix)
              and push into an output queue that the
              engine's line reads have filled: its count
              passes its depth of 8 and wraps, four write

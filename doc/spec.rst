@@ -1324,10 +1324,6 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
   host until a core reset (section 5.3).
 - Reset before a promotion's table write. Host writes that went to the new
   frame are lost with the migration (section 2.4).
-- Output queue reservation. A replay takes S1 without a reserved output
-  queue entry (section 3.3). Writes that wait in replay behind a demotion's
-  line reads, with ``mem_req`` held back, can overfill the output queue and
-  lose write requests (TRM Design Review, W5).
 - Acceptance spacing. Two requests to the migrating page can be accepted on
   consecutive edges, one cycle earlier than the TRM Interface Specification,
   section 3.2, states. The second access is replayed, so no data is affected
@@ -1369,20 +1365,26 @@ show its effect on the RTL.
   demotion or the reservation of a write-out line after 32 held cycles. The
   cancel takes the path of a demand promotion's cancel, which the message
   model covers. The reservation sends a write to replay as D12 does.
+- Output queue entries of waiting replays (model decision D9). The models
+  reserve an output queue entry for every replay that waits. The RTL lets a
+  replay enter S1 only when a free entry is left for it (section 3.3), since
+  eight waiting replays would otherwise hold the whole queue of 8 and stop
+  the engine and the table fetches. The pipeline model has not been run with
+  that rule. Model test T7 checks the outcome.
 
 13.3 Other open items
 ---------------------
 
 - Core to die margin. The 2.16 um between core and die is the floorplan's
   own choice and is to be agreed with the chip top level.
-- SRAM clock offsets. The macro clock pins are hung on the register tree at
-  the tree stage, aimed at 30 ps early. Routing moves the registers' arrivals
-  by up to 20 ps after that, and eight of the 20 pins of run 08 end outside
-  the 20 to 40 ps window at the slow corner (16 at the fast corner). Hold is
-  met at every corner by the sign-off.
-- Mutants. The testbench catches 25 of 30 mutants over all modules, against
-  26 needed. The survivors change the replay issue order without changing any
-  port (a replay that issues early is sent back at S4), keep clocks running
-  that gates would stop, or are equivalent.
+- SRAM clock offsets. Every macro clock pin lies within the window of
+  section 8.3 at both corners (runs 11 and 12), but the lowest offset at the
+  fast corner is 2.5 ps, so a later change of the tree or the routing can
+  take a pin below 0.
+- Mutants. The testbench caught 25 of 30 mutants over all modules in run 12,
+  against 26 needed. The survivors change what no port shows within the
+  runs (the write-out reservation, a redirect line state, a flag of the
+  write-out count), keep a clock running that its gate would stop, or are
+  equivalent.
 - Chip grid alignment. The IR drop limit is met only with the chip's M8 straps
   aligned to the block as section 9 gives.

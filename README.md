@@ -38,7 +38,10 @@ Bench cases for the remaining protocol model tests were written after run
 12. One of them (T7, `test=backpressure`) fails on the released RTL: writes that wait in
 replay behind a demotion's line reads, with the memory request channel held
 back, overfill the output queue and lose write requests (design review W5).
-The released RTL has this fault. Every known miss stands in
+Release 1.0 has this fault. The RTL on the main line after the release
+carries its fix (a replay enters S1 only with a free output queue entry),
+which passes every bench run and CI but has not been through a whole
+sign-off, so the figures below do not cover it. Every known miss stands in
 `signoff/pending`, and each run has a record in `runs/`.
 
 The table gives each target of the specification against its measured
