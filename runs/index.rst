@@ -24,4 +24,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 10    congestion, depth 8          final       +67.5   0      +5.1    26         0         9,092
 11    frozen RTL 5cdb5f8, layout   final       +52.6   0      +11.6   54         0         9,545
 12    make signoff, release 1.0    sign-off    +51.1   0      +12.1   54         0         9,545
+13    output queue fix f975f1f     timing      +74.2   0      +12.1   41         n/a       n/a
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
