@@ -40,8 +40,9 @@ replay behind a demotion's line reads, with the memory request channel held
 back, overfill the output queue and lose write requests (design review W5).
 Release 1.0 has this fault. The RTL on the main line after the release
 carries its fix (a replay enters S1 only with a free output queue entry),
-which passes every bench run and CI but has not been through a whole
-sign-off, so the figures below do not cover it. Every known miss stands in
+which passes every bench run and CI and meets timing after routing (run 13:
++74.2 ps setup, +12.1 ps hold), but has not been through a whole sign-off,
+so the figures below do not cover it. Every known miss stands in
 `signoff/pending`, and each run has a record in `runs/`.
 
 The table gives each target of the specification against its measured
