@@ -504,7 +504,13 @@ The open items that concern the chip top are listed below. The others are
 kept in the TRM Block Specification, section 13.
 
 - The block is not signed off. The sign-off of run 12 passed 27 checks and
-  left the mutant score open (25 of 30 caught, 26 needed).
+  left the mutant score open (25 of 30 caught, 26 needed). The release run
+  on the same layout ended SIGNOFF FAIL on that score alone.
+- Release 1.0 loses write requests when writes to a demoting page wait in
+  replay behind its line reads while ``mem_req_ready`` is held low for long
+  (TRM Design Review, W5). The chip top must not hold ``mem_req_ready`` low
+  during a demotion with 1.0. The fix is on the main line after the release
+  and has not been through a whole sign-off.
 - The 2.16 um margin between core and outline is to be agreed with the chip
   top level.
 - The IR drop figure holds only for the chip grid of section 3.2.
