@@ -23,21 +23,23 @@ clocks, resets and scan on the south.
 
 ## Status
 
-Release 1.0 is **not signed off**. Its figures come from run 12:
-`make signoff SIGNOFF_ARGS="--record -j 14"` from a clean checkout of commit
-b7c8af0 with an empty build folder and the locked limits beside it, followed
-by `signoff run signoff/trm.toml --release` on the same build at commit
-f858735, which differs only in the recorded figures and run records. The RTL is that of the
-second freeze, commit 5cdb5f8 (`REPLAY_DEPTH` 8). The sign-off of run 12
+Release 1.0 (commit 1a2d7c0) is **not signed off**. Its figures come from
+run 12: `make signoff SIGNOFF_ARGS="--record -j 14"` from a clean checkout
+of commit b7c8af0 with an empty build folder and the locked limits beside
+it, followed by `signoff run signoff/trm.toml --release` on the same build
+at commit f858735, which differs only in the recorded figures and run
+records. The RTL is that of the second freeze, commit 5cdb5f8
+(`REPLAY_DEPTH` 8). The sign-off of run 12
 ended SIGNOFF OPEN: 27 checks passed and only the mutant score, an open
 item, failed (25 of 30 caught, 26 needed). The release run ended
 SIGNOFF FAIL: 28 checks passed, and a release admits no open item, so the
 mutant score failed it. Every own check passed.
 
 Bench cases for the remaining protocol model tests were written after run
-12. One of them (T7, `test=backpressure`) fails on the released RTL: writes that wait in
-replay behind a demotion's line reads, with the memory request channel held
-back, overfill the output queue and lose write requests (design review W5).
+12. One of them (T7, `test=backpressure`) fails on the released RTL: writes
+that wait in replay behind a demotion's line reads, with the memory request
+channel held back, overfill the output queue and lose write requests (design
+review W5).
 Release 1.0 has this fault. The RTL on the main line after the release
 carries its fix (a replay enters S1 only with a free output queue entry),
 which passes every bench run and CI and meets timing after routing (run 13:
