@@ -219,12 +219,12 @@ W1  high     A promotion of P merges a host write into line Page B serves the pa
              still names the run, so the write is lost.
 
 W2  medium   During a demotion of P the host writes line 3  Bound of 32 held cycles per line and action    ``test=merge_cancel``
-             of P every fourth cycle. Each write holds line (Block Specification, section 5.7): a demotion (writes to line 0 at the
-             3 out of the compression stream while it is in is cancelled, a promotion reserves the line    highest accepted rate
-             S3 to S6 or waits in replay, and the stream is for its write-out.                             cancel the demotion); the
-             in line order, so the demotion makes no                                                       promotion's reservation is
-             progress while the writes go on and no other                                                  not covered
-             migration can start.
+             of P every fourth cycle. Each write holds line (Block Specification, section 5.7): a demotion (writes to line 0 or line
+             3 out of the compression stream while it is in is cancelled, a promotion reserves the line    1 at the highest accepted
+             S3 to S6 or waits in replay, and the stream is for its write-out.                             rate cancel the demotion,
+             in line order, so the demotion makes no                                                       and writes to one line of
+             progress while the writes go on and no other                                                  page B reach the
+             migration can start.                                                                          write-out's reservation)
 
 W3  medium   At ``REPLAY_DEPTH`` = 10 the random run with   Fixed at freeze: a stale promotion demand is   run 09 (every run at
              seed 1 deadlocks, and at 8 the core reset run  cleared by the switch, a cancel during the     depths 8, 10, 12, 16 and

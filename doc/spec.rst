@@ -674,7 +674,10 @@ cancelled by writes, because the host accesses waiting for it need it.
 
 The limit of 32 cycles passes a few writes to one line, each of which holds it
 for 4 cycles in S3 to S6. Writes to one line at the highest rate the credit
-accepts (one request to the migrating page every other cycle) reach it. The
+accepts (one request to the migrating page every other cycle) reach it. A
+write to a line of page B merges only when it reaches S4 at phase 3, so after
+the first of them has gone to replay such writes are taken once every 4
+cycles, which still holds the line in every cycle. The
 bound applies to each action and line on its own, so writes that stop just
 short of it can delay a demotion by up to 2 x 31 held cycles per line (its
 read and its send), and a promotion by up to 31 per line.
@@ -1278,7 +1281,9 @@ Run                    Contents
 
 ``merge_cancel``       Merges, a cancel by a write, an overrun, a chunk-limit abandon, close partial
                        writes to one line of page B during a promotion, and a table fetch held
-                       across a switch with an empty frame list.
+                       across a switch with an empty frame list. Writes at the highest accepted
+                       rate hold a demotion's read of line 0 and of line 1 until the cancel, and
+                       a promotion's write-out of one line until its reservation (section 5.7).
 
 ``reset_core``         ``rst_n`` alone, twice in mid-traffic and mid-migration, with table fetches
                        and host reads held at memory across the reset and an access at the first
@@ -1382,9 +1387,13 @@ show its effect on the RTL.
   fast corner is 2.5 ps, so a later change of the tree or the routing can
   take a pin below 0.
 - Mutants. The testbench caught 25 of 30 mutants over all modules in run 12,
-  against 26 needed. The survivors change what no port shows within the
-  runs (the write-out reservation, a redirect line state, a flag of the
-  write-out count), keep a clock running that its gate would stop, or are
-  equivalent.
+  against 26 needed. Two cases added after it (writes that hold a demotion's
+  read of line 1, and writes that reach a write-out's reservation) catch the
+  redirect line state and the reservation, so the RTL with the output queue
+  fix gives 26 of 30 and 19 of 20. Of the four survivors, two keep a unit
+  clock running that its gate would stop (heat unit, memory unit), which only
+  power shows, one is equivalent (bit 0 of the frame list count, which never
+  passes 8), and one is redundant (the write-out count is complete only with
+  the request register already empty).
 - Chip grid alignment. The IR drop limit is met only with the chip's M8 straps
   aligned to the block as section 9 gives.

@@ -1634,11 +1634,13 @@ module trm_tb;
 
     line_response_against_write();
     failed_promotion_write();
-    held_demotion_line();
+    held_demotion_line(0, 59, 23, 19);
+    held_demotion_line(1, 470, 470, 170);
     write_ahead_of_send();
     send_stalled_by_engine();
     writes_at_switch();
     write_out_against_write();
+    reserved_write_out();
     promotion_after_held_reads();
   endtask
 
@@ -1757,7 +1759,8 @@ module trm_tb;
 
   // Writes to one line at the highest accepted rate, from before the line
   // read of that line. The demotion must be cancelled within its bound and
-  // never read the line.
+  // never read the line. Line 0 is the first read of the frame and line 1
+  // the second, held only once line 0 has been read.
   bit        watching;
   bit [39:0] watched_line;
   longint    watched_reads;
@@ -1780,7 +1783,7 @@ module trm_tb;
     end
   endtask
 
-  task automatic held_demotion_line();
+  task automatic held_demotion_line(int line, int index, int frame_index, int run_index);
     release_t entries[$];
     bit [33:0] page;
     bit [31:0] counts_before;
@@ -1789,17 +1792,17 @@ module trm_tb;
     longint mark;
     longint started;
 
-    page = host_page(59);
-    setup_page(page, frame_number(23), 103, 32'd59);
+    page = host_page(index);
+    setup_page(page, frame_number(frame_index), 103, 32'(index));
     warm('{page});
-    push_run(run_pointer(19));
+    push_run(run_pointer(run_index));
     read_register(REG_MIGRATION_COUNT, counts_before);
 
-    watched_line = {frame_number(23), 6'd0};
+    watched_line = {frame_number(frame_index), 6'(line)};
     watched_reads = 0;
     watching = 1'b1;
     writing_page = page;
-    writing_line = 0;
+    writing_line = line;
     writing = 1'b1;
     fork
       write_one_line();
@@ -1808,7 +1811,7 @@ module trm_tb;
     mark = scoreboard.migrations_switched;
     started = longint'(u_memory.requests_by_kind[1]);
     request_migration(page, 1'b1);
-    $display("merge_cancel: demotion of page %h under writes to line 0 requested at cycle %0d", page, cycle);
+    $display("merge_cancel: demotion of page %h under writes to line %0d requested at cycle %0d", page, line, cycle);
 
     // 32 held cycles, the cancel and a register read fit well inside 300
     wait_cycles(300);
@@ -1820,16 +1823,16 @@ module trm_tb;
     settle("writes to one line during a demotion");
     watching = 1'b0;
     if (watched_reads != 0)
-      scoreboard.fail($sformatf("the line held by writes was read %0d times by the demotion", watched_reads));
+      scoreboard.fail($sformatf("line %0d held by writes was read %0d times by the demotion", line, watched_reads));
     if (scoreboard.migrations_switched != mark)
       scoreboard.fail("the demotion held by writes to one line switched");
     drain_release(entries);
-    if (!has_release(entries, run_pointer(19), 16))
+    if (!has_release(entries, run_pointer(run_index), 16))
       scoreboard.fail("the demotion cancelled by held writes did not return its run");
     read_register(REG_MIGRATION_COUNT, counts_after);
     if (counts_after[31:16] != counts_before[31:16] + 16'd1)
       scoreboard.fail("MIGRATION_COUNT does not count the cancel of a demotion held by writes");
-    void'(host_read(page, 0));
+    void'(host_read(page, line));
     wait_host(4000, "read after held writes");
   endtask
 
@@ -2110,6 +2113,98 @@ module trm_tb;
       wait_host(4000, "reads after a write against a write-out");
       drain_release(entries);
     end
+  endtask
+
+  // Writes at the highest accepted rate to one line of page B, from before
+  // the write-out reaches it. The write-out is held by the memory write
+  // channel until page B opens, then runs on to that line, whose writes hold
+  // it until the 32nd held cycle reserves it.
+  bit        reserve_watching;
+  bit [39:0] reserve_line_address;
+  longint    reserve_previous_out;
+  longint    reserve_out;
+  int        reserve_writes_before;
+  int        reserve_writes_after;
+
+  always @(posedge clk)
+    if (reserve_watching && mem_req_valid === 1'b1 && mem_req_ready && mem_req_opcode == 2'd1) begin
+      if (mem_req_tag[16] && mem_req_tag[14:12] == 3'd2 && mem_req_addr[45:6] == reserve_line_address - 40'd1)
+        reserve_previous_out = cycle;
+      if (mem_req_tag[16] && mem_req_tag[14:12] == 3'd2 && mem_req_addr[45:6] == reserve_line_address)
+        reserve_out = cycle;
+      if (!mem_req_tag[16] && mem_req_addr[45:6] == reserve_line_address) begin
+        if (reserve_out == 0)
+          reserve_writes_before++;
+        else
+          reserve_writes_after++;
+      end
+    end
+
+  task automatic reserved_write_out();
+    release_t entries[$];
+    bit [33:0] page;
+    longint mark;
+    longint started;
+    longint writes_before;
+    longint gap;
+    int line;
+
+    watchdog_cycles = cycle + 20000;
+    page = host_page(480);
+    void'(setup_compressed_page(page, run_pointer(180), 102, 32'd480));
+    push_frame(frame_number(480));
+    u_memory.write_ready_percent = 0;
+    writes_before = u_memory.requests_by_kind[2];
+    mark = scoreboard.migrations_switched;
+    started = cycle;
+    request_migration(page, 1'b0);
+    while (!(rx_last_cycle > started))
+      @(posedge clk);
+    wait_cycles(8);
+
+    // Writes to a line of page B merge only at one phase of the buffer, so
+    // after the first of them has gone to replay they settle to one every 4
+    // cycles. The line is forty past the stalled write-out, so that the
+    // write-out reaches it after they have settled.
+    line = int'(u_memory.requests_by_kind[2] - writes_before) + 40;
+    if (line > 63)
+      scoreboard.fail($sformatf("%0d write-outs passed before page B opened, too many to hold line %0d",
+                                line - 40, line));
+    reserve_line_address = {frame_number(480), 6'(line)};
+    reserve_previous_out = 0;
+    reserve_out = 0;
+    reserve_writes_before = 0;
+    reserve_writes_after = 0;
+    reserve_watching = 1'b1;
+    writing_page = page;
+    writing_line = line;
+    writing = 1'b1;
+    fork
+      write_one_line();
+    join_none
+    wait_cycles(6);
+    u_memory.write_ready_percent = 100;
+    wait_switch(mark, 6000, "promotion with writes to one line of page B");
+    writing = 1'b0;
+    wait_host(4000, "writes to one line of page B");
+    settle("writes to one line of page B");
+    reserve_watching = 1'b0;
+
+    gap = reserve_out - reserve_previous_out;
+    $display("merge_cancel: write-out of line %0d came %0d cycles after line %0d, %0d writes ahead of it and %0d after",
+             line, gap, line - 1, reserve_writes_before, reserve_writes_after);
+    if (reserve_out == 0 || reserve_previous_out == 0)
+      scoreboard.fail($sformatf("the write-out of lines %0d and %0d was not seen on mem_req", line - 1, line));
+    // Held in every cycle from the one after the previous line's read, the
+    // line is reserved in the 32nd. The writes then in S3 to S6 take up to 4
+    // more cycles, and up to 8 output queue entries and the request register
+    // lie between the read and mem_req.
+    else if (gap < 32 || gap > 48)
+      scoreboard.fail($sformatf("writes held the write-out of line %0d for %0d cycles, not the bound of 32",
+                                line, gap));
+    void'(host_read(page, line));
+    wait_host(4000, "read of the reserved line");
+    drain_release(entries);
   endtask
 
   // A demotion is cancelled by an access to a compressed page while its line
