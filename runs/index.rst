@@ -25,4 +25,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 11    frozen RTL 5cdb5f8, layout   final       +52.6   0      +11.6   54         0         9,545
 12    make signoff, release 1.0    sign-off    +51.1   0      +12.1   54         0         9,545
 13    output queue fix f975f1f     timing      +74.2   0      +12.1   41         n/a       n/a
+14    make signoff, 2a1d3e3        sign-off    +74.2   0      +12.1   41         0         9,547
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
