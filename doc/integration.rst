@@ -18,17 +18,15 @@ Specification.
 
 This datasheet gives what the chip top level needs to place, supply, clock,
 reset, test and time the block. Unless stated otherwise the figures are those
-of run 11, the routed layout of the RTL frozen at commit 5cdb5f8, taken
-through the layout flow, the ECO stage and the hand-off views. Run 12
-rebuilt the same layout from a clean checkout of commit b7c8af0, with the
-same cell count, insertion delay, skew and SRAM clock offsets, and ran the
-sign-off command on it. The figures that only the sign-off gives (the port slack, the
-mean clock arrival at the port registers, the IR drop, the power and the wire
-capacitance of the sign-off) are run 12's, as are the comparison of the
-timing model with the sign-off and the scan shift test. Where run 12 was
-checked to reproduce a figure of run 11, the figure is marked as that of runs
-11 and 12. The sign-off of run 12 ended SIGNOFF OPEN with the mutant score as
-its only open check, so the block is not signed off.
+of run 14, a ``make signoff`` from a clean checkout of commit 2a1d3e3 with an
+empty build folder and the locked limits beside it. It built the block
+through the layout flow, the ECO stage and the hand-off views, and ran the
+sign-off command and the own checks on that build. The RTL is that of the
+output queue fix (commit f975f1f), unchanged since. The sign-off of run 14
+ended SIGNOFF PASS with 28 checks passed, and every own check passed, so the
+block is signed off. The LEF abstract of run 14 is identical to that of run
+11, so the outline, the pins and the supply pins have not changed since
+run 11.
 
 2 Outline, pins and layers
 ==========================
@@ -37,7 +35,7 @@ its only open check, so the block is not signed off.
 -----------
 
 The block is a rectangle of 186.624 um by 233.280 um (43,535.6
-um\ :sup:`2`), with its origin at the lower left corner (run 11). Its
+um\ :sup:`2`), with its origin at the lower left corner (runs 11 and 14). Its
 standard-cell core of 182.304 um by 228.960 um lies 2.16 um inside the
 outline on every side. The outline is derived from the synthesized netlist
 (TRM Block Specification, section 7.1), so it changes only with the RTL. The
@@ -48,10 +46,10 @@ N.
 2.2 Pins
 --------
 
-Every signal pin lies on the edge of its interface, as listed below for run
-11. The counts and layers are those that ``scripts/lef_check.py`` reads from
-the LEF abstract, which ``make views`` checks on every build. The extent is
-the span of the pin centres.
+Every signal pin lies on the edge of its interface, as listed below for runs
+11 and 14. The counts and layers are those that ``scripts/lef_check.py`` reads
+from the LEF abstract, which ``make views`` checks on every build. The extent
+is the span of the pin centres.
 
 ===== ===================================== ===== =================== ==================================
 Edge  Interfaces                            Pins  Layers              Extent (um)
@@ -73,7 +71,7 @@ South scan inputs and outputs               64    M5                  x = 3.2 to
 The block has 3,023 signal pins. Each pin is a rectangle 0.4 um deep at the
 edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7. The clock, reset
 and mode pins stand at the south centre, at the pin centres listed below
-(run 11).
+(runs 11 and 14).
 
 ============= ===== =================
 Pin           Layer x (um), south edge
@@ -94,7 +92,8 @@ The LEF abstract blocks each of M1 to M7 over the whole outline, so the chip
 top reaches the block only at its edge pins on M4 to M7 and at its supply
 pins from M8. It has no shape on V7, M8, V8 or M9. The abstract also blocks
 the threshold implant layers (LVTN, LVTP, RVTN, RVTP) over the outline, which
-are no routing layers. The abstracts of runs 11 and 12 passed this check.
+are no routing layers. The abstract of run 14 passed this check, as did
+those of runs 11 and 12.
 
 3 Power
 =======
@@ -104,9 +103,9 @@ are no routing layers. The abstracts of runs 11 and 12 passed this check.
 
 The block has one supply net and one ground net, ``VDD`` and ``VSS``. Each
 has 17 straps on M7, 0.544 um wide and 10.8 um apart, which run from
-y = 2.151 um to y = 231.129 um (run 11). The straps of one net are its pin,
-and the chip's M8 grid connects to them from above. Their centre lines are
-given below.
+y = 2.151 um to y = 231.129 um (runs 11 and 14). The straps of one net are
+its pin, and the chip's M8 grid connects to them from above. Their centre
+lines are given below.
 
 ======= ===== ============================= ======
 Net     Layer Strap centre lines, x (um)    Straps
@@ -136,11 +135,12 @@ Net     M8 strap centre lines       Feed points
 ======= =========================== ============================================
 
 ``scripts/feed_points.py`` writes these points from the floorplan into the
-sign-off configuration (``make feed-points``), and the points above are those
-of the floorplan of run 11. The static drop is checked by the sign-off
-(check ``ir``) with 2 mW in each of the 16 SRAM macros, against the limit of
-3% per rail. The drop of run 12 at these 102 feed points a net is given
-below, with the point of the worst drop in block coordinates.
+sign-off configuration (``make feed-points``). The floorplan of run 14 gives
+the same points as that of run 11, which are the points above. The static
+drop is checked by the sign-off (check ``ir``) with 2 mW in each of the 16
+SRAM macros, against the limit of 3% per rail. The drop of run 14 at these 102
+feed points a net is given below, with the point of the worst drop in block
+coordinates.
 
 ======= ===== ========= =================================================
 Net     Drop  Drop (mV) Worst point
@@ -162,39 +162,38 @@ testbench's ``workload`` and ``idle`` runs on the routed netlist, from a
 random two-state register state, dumps the activity of the window that each
 run states with its ``FIGURE`` lines (``load_start_ns`` to ``load_end_ns``
 and ``idle_start_ns`` to ``idle_end_ns``), and computes the power at the
-typical corner (TT, 0.70 V, 25 C). The results of runs 11 and 12, which are
-the same, are given below.
+typical corner (TT, 0.70 V, 25 C). The results of run 14 are given below.
 
 ============= ======================= =================== ================= ============
 Run           Window (ns)             Standard cells (mW) SRAM macros (mW)  Total (mW)
 ============= ======================= =================== ================= ============
-``workload``  1,327.5 to 5,827.5      24.8                45.1              69.9
+``workload``  1,327.5 to 5,827.5      24.6                45.1              69.7
               (3,600 cycles of one
               hit per cycle)
-``idle``      960.0 to 3,960.0        1.42                2.06              3.48
+``idle``      960.0 to 3,960.0        1.48                2.06              3.54
               (2,400 cycles, no
               traffic)
 ============= ======================= =================== ================= ============
 
-The idle standard-cell power is 5.73% of the full-load figure, against the
+The idle standard-cell power is 6.02% of the full-load figure, against the
 limit of 15%. At full load the standard cells split into 9.6 mW of clock,
-7.2 mW of sequential and 8.0 mW of combinational power. At idle 1.23 mW of
-the 1.42 mW is clock power.
+7.2 mW of sequential and 7.8 mW of combinational power. At idle 1.29 mW of
+the 1.48 mW is clock power.
 
 The sign-off's own power check (check ``power``) reads the activity of the
 ``workload`` run over its load window of 3,600 cycles (1,317.5 to 5,817.5 ns
-in the sign-off's simulation) at the typical corner. Its figures of run 12
+in the sign-off's simulation) at the typical corner. Its figures of run 14
 are given below.
 
 =============== ========== ==============================================
 Part            Power (mW) Note
 =============== ========== ==============================================
-Standard cells  24.3       9.4 clock, 7.0 sequential, 7.9 combinational
+Standard cells  24.0       9.5 clock, 7.0 sequential, 7.6 combinational
 SRAM macros     77.1       Liberty power and 2 mW a macro
-Total           101.4
+Total           101.2
 =============== ========== ==============================================
 
-The standard-cell figure lies 0.5 mW under that of ``make check-power``. The
+The standard-cell figure lies 0.6 mW under that of ``make check-power``. The
 macro figure is 32.0 mW above it, which is the 2 mW a macro that the sign-off
 configuration states for the IR drop (section 3.2), counted for all 16 macros
 on top of their Liberty power. Every figure here is an estimate: the SRAM
@@ -213,20 +212,20 @@ block. The chip's clock tree must deliver each clock to its pin early by the
 block's insertion delay, so that the block's port registers are clocked with
 the chip's registers that they exchange data with. The port budgets count
 from the mean clock arrival at the port registers (section 7), which is the
-figure to balance against. The insertion delays of run 11 are given below in
-ps, and the clock check of run 12 gave the same latest flop and skew figures.
+figure to balance against. The insertion delays of run 14 are given below in
+ps.
 
 =========== =========================== ===== ======= =====
 Clock       Figure                      Slow  Typical Fast
 =========== =========================== ===== ======= =====
-``clk``     earliest sink               248.3 188.3   154.6
-``clk``     latest sink                 316.5 240.4   197.0
-``clk``     latest flop                 337.9         208.0
-``clk``     skew, flops and SRAM pins   62.2          38.7
-``reg_clk`` earliest sink               89.5  67.1    53.7
-``reg_clk`` latest sink                 98.1  73.1    59.0
-``reg_clk`` latest flop                 118.2         65.9
-``reg_clk`` skew                        2.3           2.5
+``clk``     earliest sink               240.2 186.1   154.8
+``clk``     latest sink                 319.7 243.1   200.2
+``clk``     latest flop                 341.1         211.3
+``clk``     skew, flops and SRAM pins   70.7          41.6
+``reg_clk`` earliest sink               75.7  57.4    46.6
+``reg_clk`` latest sink                 83.8  63.7    52.0
+``reg_clk`` latest flop                 101.4         58.5
+``reg_clk`` skew                        3.3           3.0
 =========== =========================== ===== ======= =====
 
 The earliest and latest sink are the minimum and maximum clock tree path of
@@ -240,17 +239,17 @@ corners are defined in section 8.
 
 The mean arrival at the port registers is the sign-off's reference for the
 port budgets, and it comes from the sign-off's clock check (check
-``clocks``). It is taken over the 3,710 port registers of ``clk`` and the 81
-of ``reg_clk``. The figures of run 12 are given below in ps, with the largest
+``clocks``). It is taken over the 3,709 port registers of ``clk`` and the 81
+of ``reg_clk``. The figures of run 14 are given below in ps, with the largest
 difference between a port register's arrival and the mean.
 
 =========== ==================== ===== ======= =====
 Clock       Figure               Slow  Typical Fast
 =========== ==================== ===== ======= =====
-``clk``     mean arrival         292.3 218.6   177.6
-``clk``     largest difference   15.5  13.8    14.2
-``reg_clk`` mean arrival         110.5 78.8    61.4
-``reg_clk`` largest difference   1.0   1.1     1.3
+``clk``     mean arrival         295.9 222.9   182.2
+``clk``     largest difference   14.9  10.2    9.9
+``reg_clk`` mean arrival         92.4  66.7    52.6
+``reg_clk`` largest difference   1.5   1.2     1.0
 =========== ==================== ===== ======= =====
 
 4.2 SRAM clock arrival
@@ -272,40 +271,40 @@ corners (``trm_sram_clock_slow.rpt`` and ``trm_sram_clock_fast.rpt``, by
 macros it gives the pin's arrival, the minimum, mean and maximum clock
 arrival of the flops that drive the macro's inputs and of the flops that
 capture its outputs, and the worst setup and hold slack of those paths. The
-heat counter macros have a read and a write clock each. The figures of runs
-11 and 12, which are the same, are summarized below by macro group, in ps.
+heat counter macros have a read and a write clock each. The figures of run
+14 are summarized below by macro group, in ps.
 
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 Corner Group          SRAM clock   Driving flops Offset        Capture    Input     Input     Output
                                    mean                        flops mean setup     hold      hold
 ====== ============== ============ ============= ============= ========== ========= ========= =========
-Slow   remap tags     274.9..286.8 307.3         20.5..32.4    305.3..    113.9     138.8     121.2
-                                                               317.7
-Slow   remap entries  264.1..276.0 306.3         30.3..42.2    308.0..    122.1     115.5     125.9
-                                                               310.4
-Slow   heat counters  259.3..285.1 306.4..315.1  23.2..49.9    309.4..    822.6     103.5     128.8
-                                                               316.9
-Slow   page buffer    273.4..284.7 299.6..302.1  14.9..28.7    302.7..    125.3     111.6     132.6
-                                                               307.9
-Fast   remap tags     169.3..175.4 184.2         8.8..14.9     184.4..    621.7     36.4      157.7
-                                                               188.5
-Fast   remap entries  164.2..170.2 183.9         13.7..19.7    184.8..    623.4     27.2      154.4
-                                                               186.6
-Fast   heat counters  163.4..185.3 188.4..193.4  3.5..28.0     190.9..    1,005.4   19.7      159.0
-                                                               194.3
-Fast   page buffer    165.8..179.6 182.0..184.0  2.4..17.9     182.8..    616.4     25.2      156.2
-                                                               188.1
+Slow   remap tags     260.2..292.5 306.8         14.3..46.6    299.9..    194.6     151.6     117.3
+                                                               311.7
+Slow   remap entries  273.5..296.4 306.8         10.4..33.3    297.5..    168.4     102.6     126.4
+                                                               313.1
+Slow   heat counters  258.9..291.7 303.8..316.4  18.0..48.2    311.1..    805.2     100.7     108.3
+                                                               320.5
+Slow   page buffer    266.2..279.1 301.4..303.2  22.3..35.6    304.3..    140.2     115.9     125.0
+                                                               315.8
+Fast   remap tags     164.6..181.8 186.8         5.0..22.2     182.3..    663.5     44.6      150.9
+                                                               191.7
+Fast   remap entries  175.9..179.8 186.9         7.1..11.0     179.8..    656.5     19.9      160.3
+                                                               190.2
+Fast   heat counters  165.6..187.1 184.0..200.1  7.6..26.6     195.4..    1,000.0   20.2      145.3
+                                                               201.9
+Fast   page buffer    171.3..180.1 185.3..186.1  5.9..14.0     185.3..    643.0     21.4      155.4
+                                                               193.9
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 
 The slack columns give the worst path of the group. Every path into and out
-of the macros meets setup and hold at both corners, with at least 19.7 ps of
+of the macros meets setup and hold at both corners, with at least 19.9 ps of
 hold. The SRAM clock check (``make check-sram-clock``), which also applies the
-port driver of the constraints, finds offsets of 14.8 to 49.8 ps at the slow
-corner and 2.5 to 28.0 ps at the fast corner on runs 11 and 12, against upper
-bounds of 53.4 to 68.8 ps and 59.2 to 70.5 ps, so all 20 pins lie within
-their window at both corners. The offsets of the table differ from the
-check's by 0.2 ps at most. The SRAM views are typical only, so every figure
-of this table is an estimate.
+port driver of the constraints, finds offsets of 10.4 to 48.2 ps at the slow
+corner and 5.0 to 26.6 ps at the fast corner on run 14, against upper bounds
+of 52.0 to 66.7 ps and 57.7 to 73.9 ps, so all 20 pins lie within their
+window at both corners. The offsets of the table differ from the check's by
+0.3 ps at most. The SRAM views are typical only, so every figure of this
+table is an estimate.
 
 5 Resets
 ========
@@ -345,9 +344,9 @@ Specification, section 10.3).
 
 Every flop except the synchronizer flops is a scan flop, and the block has
 32 scan chains. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of runs 11 and 12 are listed below, as they are stitched in the routed
-netlist, 18,591 scan flops in all. The floorplan check of run 11 found the
-same 32 chains of 82 to 598 flops, with chain 31 alone on ``reg_clk``.
+chains of run 14 are listed below, as they are stitched in the routed
+netlist, 18,591 scan flops in all, with chain 31 alone on ``reg_clk``. Runs
+11 and 12 had the same chains.
 
 ============== =========== ============ ===================================
 Chains         Clock       Flops        Output against input
@@ -359,7 +358,7 @@ Chains         Clock       Flops        Output against input
 ============== =========== ============ ===================================
 
 The shift test (``make check-scan``, ``scripts/scan_shift_sim``) shifts a
-pattern through every chain of the routed netlist. On run 12 it passed on all
+pattern through every chain of the routed netlist. On run 14 it passed on all
 32 chains and 18,591 scan flops, 82 to 598 flops a chain, with 256 bits
 shifted through each chain after it was filled. The ASAP7 scan flop has an
 inverting output only, so a chain inverts when it holds an odd number of
@@ -381,63 +380,69 @@ path runs from an input pin to an output pin. Each interface has an external
 delay budget, counted from the mean clock arrival at the block's port
 registers (section 4.1), so the block's insertion delay cancels against the
 chip's tree. The budgets are given below, with the worst slack of the
-sign-off of run 12 in ps. Setup is at the slow corner and hold at the fast
+sign-off of run 14 in ps. Setup is at the slow corner and hold at the fast
 corner, with a ``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every
-output, 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV.
+output, 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV. The scan rows
+are those of the functional mode.
 
 ==================== =========== ========== ======= ===== ======= ======
 Interface            Clock       External   Input   Input Output  Output
                                  delay      setup   hold  setup   hold
 ==================== =========== ========== ======= ===== ======= ======
-Host                 ``clk``     500        104.3   12.1  300.0   64.0
-Memory               ``clk``     680        51.1    27.2  193.1   53.4
-Compression engine   ``clk``     560        118.7   24.8  175.6   58.3
-Register port        ``reg_clk`` 4,000      5,731.3 18.0  5,727.2 63.4
-Scan, functional     ``clk``     500        412.0   19.9  420.7   55.4
-mode
+Host                 ``clk``     500        120.9   13.7  283.9   60.2
+Memory               ``clk``     680        92.1    12.5  182.6   57.9
+Compression engine   ``clk``     560        171.9   16.3  285.5   55.1
+Register port        ``reg_clk`` 4,000      5,763.6 21.2  5,762.1 59.0
+Scan, chains 0 to 30 ``clk``     500        442.6   12.1  402.1   55.1
+Scan, chain 31       ``reg_clk`` 4,000      5,828.2 23.0  5,735.1 85.3
 ==================== =========== ========== ======= ===== ======= ======
 
 The minimum external delay is 0 on every port, so the block meets hold for
 data that changes at the chip's own clock edge, counted from the same mean
-arrival. The input slacks are read from the sign-off's table of endpoints. The
-scan row covers chains 0 to 30, and chain 31 has no less slack than the
-register port. ``rst_n`` and ``reg_rst_n`` are bounded to 1.25 ns from the pin
-to the synchronizer and have no hold check. The memory input setup slack
-(``mem_rsp_valid``) and the host input hold slack (``host_wr_data[503]``) are
-also the worst setup and hold slack of the whole block at sign-off. On runs
-11 and 12 the flow's own timing after routing, over all paths, gives a worst
-setup slack of +52.6 ps at the slow corner and a worst hold slack of +11.6 ps
-at the fast corner. On its own extraction the ECO stage found +50.8 ps of
-setup and +16.0 ps of hold slack, and nothing to repair.
+arrival. The input slacks are read from the sign-off's table of endpoints.
+``rst_n`` and ``reg_rst_n`` are bounded to 1.25 ns from the pin to the
+synchronizer and have no hold check. The scan input hold slack
+(``scan_in[30]``) is also the worst hold slack of the whole block at
+sign-off. The worst setup slack of the block, +74.2 ps at the slow corner,
+lies on a path between two registers inside it. On run 14 the flow's own
+timing after routing, over all paths, gives a worst setup slack of +63.9 ps
+at the slow corner and a worst hold slack of +11.1 ps at the fast corner. On
+its own extraction the ECO stage found +63.9 ps of setup and +10.6 ps of hold
+slack, and nothing to repair.
 
 The timing model reproduces the sign-off at the ports once the chip top
 applies its 5% OCV derate to the block's arcs, as it does to any cell. The
 model's clock-to-output delays carry no derate, while its setup and hold
 checks do. ``scripts/model_ports.tcl`` places the model alone in a wrapper,
 gives bit 0 of one data bus of each interface the sign-off's constraints,
-and compares the slack with the sign-off's. The figures of run 12 are given
+and compares the slack with the sign-off's. The figures of run 14 are given
 below, in ps, as model slack less sign-off slack.
 
 ==================== ====== ====== ====== ======
 Port                 Slow   Slow   Fast   Fast
                      setup  hold   setup  hold
 ==================== ====== ====== ====== ======
-``host_wr_data[0]``  -1.7   +4.9   -2.1   +3.5
-``mem_rsp_data[0]``  -4.8   +7.5   -3.7   +4.7
-``cmp_rx_data[0]``   -4.4   +7.6   -4.3   +5.8
-``reg_wdata[0]``     +0.2   +1.2   +0.1   +0.2
-``host_rsp_data[0]`` -5.5   +5.2   -2.5   +2.3
-``mem_wr_data[0]``   -2.2   +1.8   -0.3   +0.4
-``cmp_tx_data[0]``   -1.7   +1.9   -0.5   +0.4
-``reg_rdata[0]``     -5.4   +5.5   -2.2   +2.4
+``host_wr_data[0]``  -1.5   +3.7   -0.5   +1.2
+``mem_rsp_data[0]``  +1.3   +2.8   -0.4   +2.0
+``cmp_rx_data[0]``   -6.0   +8.9   -3.9   +5.7
+``reg_wdata[0]``     -0.5   +2.1   -0.1   +0.8
+``host_rsp_data[0]`` -6.3   +5.9   -3.4   +3.0
+``mem_wr_data[0]``   -4.2   +3.3   -2.1   +1.8
+``cmp_tx_data[0]``   -3.8   +3.5   -2.0   +1.7
+``reg_rdata[0]``     -4.8   +5.2   -2.3   +2.3
 ==================== ====== ====== ====== ======
 
 The model lumps the wire between a pin and its input buffer into the pin's
-capacitance. Where that wire is long, as at the compression engine and memory
-inputs (19.0 fF at ``cmp_rx_data[0]`` and 13.7 fF at ``mem_rsp_data[0]`` in
-the views' SPEF of run 12), the model reads hold up to 7.6 ps better than the
-layout at the slow corner and up to 5.8 ps better at the fast corner, so the
-chip top should keep 7.6 ps of hold margin at those pins.
+capacitance. Where that wire is long, as at the compression engine inputs
+(18.2 fF at ``cmp_rx_data[0]`` in the views' SPEF of run 14), the model reads
+hold up to 8.9 ps better than the layout at the slow corner and up to 5.7 ps
+better at the fast corner. The memory inputs carry nearly as much wire
+(15.8 fF at ``mem_rsp_data[0]``) and differ by 2.8 ps at most, and the other
+ports of the table read hold at most 5.9 ps better (``host_rsp_data[0]``,
+slow corner). Setup is read at most 1.3 ps better than the layout
+(``mem_rsp_data[0]``, slow corner). When the chip top times the block's ports
+with the model, it should therefore keep 8.9 ps of hold margin and 1.3 ps of
+setup margin there.
 
 8 Hand-off views and corners
 ============================
@@ -446,9 +451,8 @@ chip top should keep 7.6 ps of hold margin at those pins.
 routed layout. Each timing model is written in a session with its corner
 alone loaded, and without the input drivers of the constraints, since the
 chip top times its own drivers. The LEF abstract is then checked by
-``scripts/lef_check.py`` (section 2). The views of runs 11 and 12 were built
-this way from the routed layout, which the ECO stage left unchanged in both
-runs.
+``scripts/lef_check.py`` (section 2). The views of run 14 were built this way
+from the routed layout, which the ECO stage left unchanged.
 
 ================================ =====================================================
 File                             Content
@@ -469,10 +473,10 @@ File                             Content
 
 The corners are given below. The kit has one set of extraction rules, so one
 SPEF serves every corner. The views' SPEF comes from the layout tool's
-extractor and holds 171.0 pF of wire capacitance on runs 11 and 12, the sum
-of its net totals. The sign-off extracts afresh from the same rules with the
-open extractor and found 159.7 pF on run 12, so the views' SPEF holds 7.0%
-more and timing on it is the more pessimistic. The timing models and the SRAM
+extractor and holds 170.7 pF of wire capacitance on run 14, the sum of its
+net totals. The sign-off extracts afresh from the same rules with the open
+extractor and found 159.6 pF on run 14, so the views' SPEF holds 7.0% more and
+timing on it is the more pessimistic. The timing models and the SRAM
 clock report rest on the views' SPEF.
 
 ======== ======= ========= =========== ========================================
@@ -503,14 +507,16 @@ without cell delays. The GDS holds no SRAM layout.
 The open items that concern the chip top are listed below. The others are
 kept in the TRM Block Specification, section 13.
 
-- The block is not signed off. The sign-off of run 12 passed 27 checks and
-  left the mutant score open (25 of 30 caught, 26 needed). The release run
-  on the same layout ended SIGNOFF FAIL on that score alone.
+- Release 1.0 (commit 1a2d7c0) is made from the layout of run 12, not from
+  the one described here, and is not signed off. Its release run ended
+  SIGNOFF FAIL on the mutant score alone. This datasheet describes the
+  layout of run 14.
 - Release 1.0 loses write requests when writes to a demoting page wait in
   replay behind its line reads while ``mem_req_ready`` is held low for long
   (TRM Design Review, W5). The chip top must not hold ``mem_req_ready`` low
-  during a demotion with 1.0. The fix is on the main line after the release
-  and has not been through a whole sign-off.
+  during a demotion with 1.0. The layout of run 14 carries the fix (a replay
+  enters S1 only with a free entry in the output and write-data queues),
+  and its sign-off passed.
 - The 2.16 um margin between core and outline is to be agreed with the chip
   top level.
 - The IR drop figure holds only for the chip grid of section 3.2.
