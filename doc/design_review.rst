@@ -245,8 +245,8 @@ W5  high     A demotion's line reads are at memory while    Fixed after release 
              the host writes lines 0 to 15 of the page, so  a replay enters S1 only with a free entry in   (model test T7, added
              the writes wait in replay, and                 the output and write-data queues, ahead of the after run 12; fails on the
              ``mem_req_ready`` is then low for 200 cycles.  engine and the next host request (Block        1.0 RTL, passes on the
-             The writes re-enter S1 as their lines arrive   Specification, section 3.3).                   fix)
-             and push into an output queue that the
+             The writes re-enter S1 as their lines arrive   Specification, section 3.3).                   fix); whole sign-off of
+             and push into an output queue that the                                                        the fix in run 14
              engine's line reads have filled: its count
              passes its depth of 8 and wraps, four write
              requests are lost, and the front end pairs a

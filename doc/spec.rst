@@ -1022,7 +1022,8 @@ Total        310         limit 350, margin 40
 
 The routed block of run 11 (frozen RTL) has 337.9 ps of insertion delay at the
 slow corner and 208.0 ps at the fast corner, at its latest flop, and 62.2 ps
-and 38.7 ps of skew over flops and SRAM clock pins.
+and 38.7 ps of skew over flops and SRAM clock pins. With the output queue
+fix (run 14) these are 341.1 ps and 211.3 ps, and 70.7 ps and 41.6 ps.
 
 8.3 Skew and the SRAM clock offset
 ----------------------------------
@@ -1082,6 +1083,7 @@ buffers stay under 10% of cell area. The tree stage aims each pin at 33 ps on
 placement parasitics, about the middle of the slow corner's window, because
 routing moved the pins by up to 15 ps. On the frozen RTL (run 11) the offsets
 are 14.8 to 49.8 ps at the slow corner and 2.5 to 28.0 ps at the fast corner,
+and with the output queue fix (run 14) 10.4 to 48.2 ps and 5.0 to 26.6 ps,
 all within the window. The SRAM clock check (``make check-sram-clock``)
 holds every pin to the window at both corners, and its report of the
 insertion delay at every SRAM clock pin against the flops it exchanges data
@@ -1383,14 +1385,14 @@ show its effect on the RTL.
 - Core to die margin. The 2.16 um between core and die is the floorplan's
   own choice and is to be agreed with the chip top level.
 - SRAM clock offsets. Every macro clock pin lies within the window of
-  section 8.3 at both corners (runs 11 and 12), but the lowest offset at the
-  fast corner is 2.5 ps, so a later change of the tree or the routing can
-  take a pin below 0.
+  section 8.3 at both corners (runs 11, 12 and 14), but the lowest offset at
+  the fast corner is 5.0 ps in run 14 (2.5 ps in run 12), so a later change of
+  the tree or the routing can take a pin below 0.
 - Mutants. The testbench caught 25 of 30 mutants over all modules in run 12,
   against 26 needed. Two cases added after it (writes that hold a demotion's
   read of line 1, and writes that reach a write-out's reservation) catch the
   redirect line state and the reservation, so the RTL with the output queue
-  fix gives 26 of 30 and 19 of 20. Of the four survivors, two keep a unit
+  fix gives 26 of 30 and 19 of 20 (run 14). Of the four survivors, two keep a unit
   clock running that its gate would stop (heat unit, memory unit), which only
   power shows, one is equivalent (bit 0 of the frame list count, which never
   passes 8), and one is redundant (the write-out count is complete only with

@@ -5,7 +5,7 @@ Run table
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
 flow's report after routing (run 04's hold and the slack of runs 06, 08 and
-12 are the sign-off's); overflow is
+12 to 14 are the sign-off's); overflow is
 that of global routing, and DRC counts detailed routing's violations. Area is
 the standard-cell area after synthesis, macros excluded.
 

@@ -11,68 +11,70 @@ chip top level as GDS, LEF, Liberty, netlist, SPEF and SDC. The block is a
 single level, so its own timing is the flat timing. What the chip top level
 needs is given in the TRM Integration Datasheet.
 
-![Routed block of run 12](doc/img/trm_routed.png)
+![Routed block of run 14](doc/img/trm_routed.png)
 
-The picture is the routed layout of run 12, the released one, drawn by
-`make picture`. Grey shading is the standard-cell density. The remap ways
-stand along the south edge, each a tag macro beside an entry macro, with the
-heat counter banks in the north-west and the page buffer north of centre. The
-coloured marks outside the outline are the signal pins: host on the west,
-memory on the east, compression engine on the north, and register port,
-clocks, resets and scan on the south.
+The picture is the routed layout of run 14, the signed-off one, drawn by
+`scripts/block_picture.py` (`make picture`). Grey shading is the standard-cell
+density. The remap ways stand along the south edge, each a tag macro beside an
+entry macro, with the heat counter banks in the north-west and the page buffer
+north of centre. The coloured marks outside the outline are the signal pins:
+host on the west, memory on the east, compression engine on the north, and
+register port, clocks, resets and scan on the south.
 
 ## Status
 
-Release 1.0 (commit 1a2d7c0) is **not signed off**. Its figures come from
-run 12: `make signoff SIGNOFF_ARGS="--record -j 14"` from a clean checkout
-of commit b7c8af0 with an empty build folder and the locked limits beside
-it, followed by `signoff run signoff/trm.toml --release` on the same build
-at commit f858735, which differs only in the recorded figures and run
-records. The RTL is that of the second freeze, commit 5cdb5f8
-(`REPLAY_DEPTH` 8). The sign-off of run 12
-ended SIGNOFF OPEN: 27 checks passed and only the mutant score, an open
-item, failed (25 of 30 caught, 26 needed). The release run ended
-SIGNOFF FAIL: 28 checks passed, and a release admits no open item, so the
-mutant score failed it. Every own check passed.
+The block is **signed off** at the RTL of commit f975f1f. Run 14,
+`make signoff SIGNOFF_ARGS="--record -j 14"` from a clean checkout of commit
+2a1d3e3 with an empty build folder and the locked limits beside it, ended
+SIGNOFF PASS with 28 checks passed, and every own check passed. Its figures
+are recorded in `runs/signoff.csv` (commit 94f40e9) and below.
 
-Bench cases for the remaining protocol model tests were written after run
-12. One of them (T7, `test=backpressure`) fails on the released RTL: writes
-that wait in replay behind a demotion's line reads, with the memory request
-channel held back, overfill the output queue and lose write requests (design
-review W5).
-Release 1.0 has this fault. The RTL on the main line after the release
-carries its fix (a replay enters S1 only with a free output queue entry),
-which passes every bench run and CI and meets timing after routing (run 13:
-+74.2 ps setup, +12.1 ps hold), but has not been through a whole sign-off,
-so the figures below do not cover it. Every known miss stands in
-`signoff/pending`, and each run has a record in `runs/`.
+Release 1.0 (commit 1a2d7c0, run 12) is not signed off. Its sign-off ended
+SIGNOFF OPEN on the mutant score alone (25 of 30 caught, 26 needed), and it
+has a fault that a bench case written after it found (model test T7,
+`test=backpressure`): writes that wait in replay behind a demotion's line
+reads, with the memory request channel held back, overfill the output queue
+and lose write requests (design review W5). Commit f975f1f fixes it (a replay
+enters S1 only with a free output queue entry). Two bench cases added after
+that (writes that hold a demotion's read of line 1, and writes that reach a
+write-out's reservation) raised the mutant score to 26 of 30. Every known miss
+stands in `signoff/pending` and the design review, and each run has a record
+in `runs/`.
+
+Open items that the sign-off does not judge remain. Model test T5 reaches
+only part of its window (`signoff/pending`). Requests to the migrating page
+can be accepted on consecutive edges, although the TRM Interface
+Specification, section 3.2, allows one every other cycle (design review W6,
+no data affected). Global routing leaves 41 tracks of overflow, which detailed
+routing clears. The lowest SRAM clock offset at the fast corner is 5.0 ps
+inside its window.
 
 The table gives each target of the specification against its measured
-figure from run 12.
+figure from run 14.
 
-| Target | Limit | Measured (run 12) | Check |
+| Target | Limit | Measured (run 14) | Check |
 |---|---|---|---|
-| Core clock, setup | 1.25 ns | met in `func` and `shift` at every corner; worst +51.1 ps (`func`, slow) | sign-off `slack` |
+| Core clock, setup | 1.25 ns | met in `func` and `shift` at every corner; worst +74.2 ps (`func`, slow) | sign-off `slack` |
 | Hold | 0 ps | met in both modes; worst +12.1 ps (fast) | sign-off `slack` |
 | Hit throughput | 51.2 GB/s | 51.20 GB/s | bench `test=workload` |
 | Remap-hit latency | at most 7 cycles | 6 cycles, every hit of the workload | bench `test=workload` |
 | Redirect decision | within one cycle | one cycle (S3) | by construction; bench `test=merge_cancel` |
 | Page migration, quiet | at most 220 cycles each (goal) | 198 demotion, 167 promotion; 227 under load | bench `test=migrate_quiet`, `test=migrate_loaded`; sign-off `goals` |
-| Cells | about 48,000 | 53,204 after synthesis at `REPLAY_DEPTH` 8, the accepted depth nearest it | synthesis |
-| Outline | 1.25 tall to wide, 54% | die 186.624 x 233.280 um (43,535.6 um2, goal at most 45,988), 54.0% at floorplan, 59.7% final | sign-off `size`, `goals` |
-| Insertion delay | at most 350 ps | 337.9 ps slow, 208.0 ps fast | `make check-clock` |
-| Skew, flops and SRAM clock pins | at most 80 ps | 62.2 ps slow, 38.7 ps fast | `make check-clock` |
-| SRAM clock offset | window of the specification, section 8.3 | 14.8 to 49.8 ps early (slow), 2.5 to 28.0 ps (fast), all 20 pins within | `make check-sram-clock` |
-| Hold buffers | under 10% of cell area | 8.33% | `make check-cells` |
+| Cells | about 48,000 | 53,342 after synthesis at `REPLAY_DEPTH` 8, the accepted depth nearest it | synthesis |
+| Outline | 1.25 tall to wide, 54% | die 186.624 x 233.280 um (43,535.6 um2, goal at most 45,988), 54.0% at floorplan, 59.5% final | sign-off `size`, `goals` |
+| Insertion delay | at most 350 ps | 341.1 ps slow, 211.3 ps fast | `make check-clock` |
+| Skew, flops and SRAM clock pins | at most 80 ps | 70.7 ps slow, 41.6 ps fast | `make check-clock` |
+| SRAM clock offset | window of the specification, section 8.3 | 10.4 to 48.2 ps early (slow), 5.0 to 26.6 ps (fast), all 20 pins within | `make check-sram-clock` |
+| Hold buffers | under 10% of cell area | 7.79% | `make check-cells` |
 | SLVT cells | at most 25% | 0% | `make check-cells` |
-| Idle power | at most 15% of full load | 5.73% (1.42 mW idle, 24.8 mW full load, standard cells, typical corner; windows in the TRM Integration Datasheet) | `make check-power` |
+| Idle power | at most 15% of full load | 6.02% (1.48 mW idle, 24.6 mW full load, standard cells, typical corner; windows in the TRM Integration Datasheet) | `make check-power` |
 | Static IR drop | at most 3% per rail | 2.15% (VDD), 2.12% (VSS) at the chip grid's 102 feed points a net | sign-off `ir` |
 | Equivalence, RTL and layout | proved | proved | sign-off `equiv`, `rtl` |
 | Scan chains | 32, shift through each | all 32 shift, 18,591 scan flops | `make check-scan` |
-| Mutants | 85% of 30, 70% of 20 | 83% (25 of 30), 90% (18 of 20) (open) | sign-off `mutants` |
-| Coverage | 90% | 99.0% of lines, 98.0% of branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) | sign-off `mutants` |
+| Coverage | 90% | 99.4% of lines, 98.5% of branches | sign-off `coverage` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| Global route overflow | about zero | 54 tracks (run 08: 1,250); detailed routing left no violation | flow report |
+| Global route overflow | about zero | 41 tracks (run 08: 1,250); detailed routing left no violation | flow report |
 
 Power, IR drop and every path through an SRAM rest on the SRAMs' typical
 Liberty views, so they are estimates. The hand-off views, the SRAM clock
