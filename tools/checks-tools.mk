@@ -10,5 +10,8 @@ XCHECK_SEED ?= 1
 # two-state value, as in the bench's four-state runs.
 XCHECK_SIM  ?= $(SIM4_EXE) sim --top trm_xcheck_tb --seed $(XCHECK_SEED) --threads 4 \
                --two-state=random:$(XCHECK_SEED) --two-state-module trm_epoch -f
+# The unit clock gate check runs the RTL, its epoch flop started as above.
+GATE_SIM    ?= $(SIM4_EXE) sim --top trm_gate_tb --seed 1 --threads 4 \
+               --two-state=random:1 --two-state-module trm_epoch -f
 POWER_SIM   ?= $(SIM4_EXE) sim --top trm_power_dump --seed 1 --threads 4 -nospecify \
                --two-state=random:1 --two-state-module trm -f
