@@ -1310,8 +1310,11 @@ Run                    Contents
 A scan shift simulation runs a pattern through every chain of the stitched
 netlist. A four-state simulation checks that no control output is unknown
 after reset. It starts the epoch module alone from a random two-state value
-(section 2.6). The synthesized and placed netlists are proved equivalent to
-the RTL. The insertion delay at the SRAM clock pins, the hit latency, the
+(section 2.6). A unit clock gate check runs the ``idle`` run on the RTL under
+a harness that watches the eight unit clock gates, and fails if any gate's
+enable is high or unknown at a clock edge inside the idle window (section
+8.1); the testbench itself does not look inside the block. The synthesized
+and placed netlists are proved equivalent to the RTL. The insertion delay at the SRAM clock pins, the hit latency, the
 migration time and the idle-to-full-load power ratio are measured against the
 targets.
 

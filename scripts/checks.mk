@@ -15,7 +15,7 @@ CHECK_SDC     ?= constraints/trm_func.sdc
 CHECK_LAYOUT   = CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF)
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: check-scan check-x check-sram-clock check-clock check-cells check-power \
+.PHONY: check-scan check-x check-gates check-sram-clock check-clock check-cells check-power \
         checks check-selftest
 
 # ------------------------------------------------------------------------------
@@ -26,6 +26,10 @@ check-scan:
 
 check-x:
 	XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck $(CHECK_DIR)/xcheck $(CHECK_X_NETLIST)
+
+# Needs only the RTL and the testbench.
+check-gates:
+	GATE_SIM="$(GATE_SIM)" scripts/gate_check $(CHECK_DIR)/gates
 
 check-sram-clock:
 	@mkdir -p $(CHECK_DIR)
@@ -60,7 +64,7 @@ check-power:
 	POWER_SIM="$(POWER_SIM)" scripts/power_ratio $(CHECK_DIR)/power $(CHECK_NETLIST) $(CHECK_DEF) \
 	    $(CHECK_SDC) $(CHECK_SPEF)
 
-checks: check-scan check-x check-sram-clock check-clock check-cells check-power
+checks: check-scan check-x check-gates check-sram-clock check-clock check-cells check-power
 
 # ------------------------------------------------------------------------------
 # Self test
@@ -86,6 +90,13 @@ check-selftest:
 	$(call must_fail,scan,scripts/scan_shift_sim --netlist tests/cases/scan_bad.v --work $(SELFTEST_DIR)/scan --extra 64)
 	$(call must_fail,scan_missing,scripts/scan_shift_sim --netlist tests/cases/none.v --work $(SELFTEST_DIR)/scan)
 	$(call must_fail,xcheck,XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck $(SELFTEST_DIR)/xcheck tests/cases/xcheck_bad_trm.sv)
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f tests/cases/gate_bad_heat.sed rtl/trm_heat.sv > $(SELFTEST_DIR)/trm_heat_gate_bad.sv
+	sed -f tests/cases/gate_bad_mem.sed rtl/trm_mem.sv > $(SELFTEST_DIR)/trm_mem_gate_bad.sv
+	$(call must_fail,gates_heat,GATE_SIM="$(GATE_SIM)" scripts/gate_check $(SELFTEST_DIR)/gates_heat \
+	    rtl/trm_heat.sv $(SELFTEST_DIR)/trm_heat_gate_bad.sv)
+	$(call must_fail,gates_mem,GATE_SIM="$(GATE_SIM)" scripts/gate_check $(SELFTEST_DIR)/gates_mem \
+	    rtl/trm_mem.sv $(SELFTEST_DIR)/trm_mem_gate_bad.sv)
 	$(call must_fail,sram_clock,CHECK_CORNER=slow CHECK_ESTIMATE=1 CHECK_DEF=tests/cases/sram_clock_bad.def \
 	    CHECK_SDC=tests/cases/clock_bad.sdc $(CHECK_OPENROAD) scripts/sram_clock_report.tcl)
 	$(call must_fail,clock,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/clock_check.tcl)

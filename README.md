@@ -67,7 +67,7 @@ figure from run 14.
 | SRAM clock offset | window of the specification, section 8.3 | 10.4 to 48.2 ps early (slow), 5.0 to 26.6 ps (fast), all 20 pins within | `make check-sram-clock` |
 | Hold buffers | under 10% of cell area | 7.79% | `make check-cells` |
 | SLVT cells | at most 25% | 0% | `make check-cells` |
-| Idle power | at most 15% of full load | 6.02% (1.48 mW idle, 24.6 mW full load, standard cells, typical corner; windows in the TRM Integration Datasheet) | `make check-power` |
+| Idle power | at most 15% of full load | 6.02% (1.48 mW idle, 24.6 mW full load, standard cells, typical corner; windows in the TRM Integration Datasheet); every unit clock gate closed through the idle window | `make check-power`, `make check-gates` |
 | Static IR drop | at most 3% per rail | 2.15% (VDD), 2.12% (VSS) at the chip grid's 102 feed points a net | sign-off `ir` |
 | Equivalence, RTL and layout | proved | proved | sign-off `equiv`, `rtl` |
 | Scan chains | 32, shift through each | all 32 shift, 18,591 scan flops | `make check-scan` |
@@ -97,9 +97,10 @@ The test command, which CI runs, is
     bash .ci/run
 
 It runs `signoff run signoff/trm.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, the equivalence proof of the placed netlist
-against the RTL, `signoff run --early` on the placed DEF, the floorplan and
-scan check with its bad input, and the own checks on their bad inputs. The
+the unit clock gate check on the RTL, the flow through placement, the
+equivalence proof of the placed netlist against the RTL, `signoff run --early`
+on the placed DEF, the floorplan and scan check with its bad input, and the
+own checks on their bad inputs. The
 main make targets are `synth`, `floorplan`, `place`, `place-report`, `cts`,
 `route`, `final`, `eco`, `views`, `feed-points`, `sim`, `model`, `equiv`,
 `early`, `checks` and `signoff`. `make signoff` rebuilds the block to GDS,
