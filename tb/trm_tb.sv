@@ -2788,8 +2788,9 @@ module trm_tb;
     wait_switch(mark, 6000, "demotion after a run is pushed");
     settle("waiting demotion");
     drain_release(entries);
-    if (!has_release(entries, {4'd0, frame_number(36)}, 0) || entries.size() != 2)
-      scoreboard.fail("the waiting demotion released other entries than its frame and spare chunks");
+    if (!has_release(entries, {4'd0, frame_number(36)}, 0) || !has_release(entries, run_pointer(42) + 4, 12)
+        || entries.size() != 2)
+      scoreboard.fail("the waiting demotion released other entries than its frame and twelve spare chunks");
 
     // A promotion with no free frame is held, and a demotion still finishes.
     push_run(run_pointer(32));
@@ -2807,8 +2808,9 @@ module trm_tb;
     expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0020, "release queue not empty");
     expect_register(REG_LIST_COUNT, 32'h00FF_0000, 32'h0002_0000, "two release entries");
     drain_release(entries);
-    if (!has_release(entries, {4'd0, frame_number(30)}, 0) || entries.size() != 2)
-      scoreboard.fail("the demotion released other entries than its frame and spare chunks");
+    if (!has_release(entries, {4'd0, frame_number(30)}, 0) || !has_release(entries, run_pointer(32) + 4, 12)
+        || entries.size() != 2)
+      scoreboard.fail("the demotion released other entries than its frame and twelve spare chunks");
     mark = scoreboard.migrations_switched;
     push_frame(frame_number(30));
     wait_switch(mark, 6000, "held promotion after a frame is pushed");
