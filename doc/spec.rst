@@ -1395,10 +1395,18 @@ show its effect on the RTL.
   against 26 needed. Two cases added after it (writes that hold a demotion's
   read of line 1, and writes that reach a write-out's reservation) catch the
   redirect line state and the reservation, so the RTL with the output queue
-  fix gives 26 of 30 and 19 of 20 (run 14). Of the four survivors, two keep a unit
-  clock running that its gate would stop (heat unit, memory unit), which only
-  power shows, one is equivalent (bit 0 of the frame list count, which never
-  passes 8), and one is redundant (the write-out count is complete only with
-  the request register already empty).
+  fix gives 26 of 30 and 19 of 20 (run 14). Of the four survivors over all
+  modules, two keep a unit clock running that its gate would stop (mutant 10,
+  the heat unit's gate enable, and 26, the memory unit's activity). The
+  testbench sees only the ports, where neither changes anything, so the
+  sign-off's mutant check still counts both as survivors; the unit clock gate
+  check (section 12.3) fails on each of them. One is equivalent (bit 0 of the
+  frame list count, which never passes 8), and one is redundant (the
+  write-out count is complete only with the request register already empty).
+  The survivor of the control draw (97) loads the second release count
+  register, as a finished demotion does, when a promotion finishes. That
+  register is read only after a finished demotion, which loads it first, so
+  the mutant changes no output, but the sign-off's proof did not decide it
+  within its time.
 - Chip grid alignment. The IR drop limit is met only with the chip's M8 straps
   aligned to the block as section 9 gives.
