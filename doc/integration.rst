@@ -24,7 +24,9 @@ through the layout flow, the ECO stage and the hand-off views, and ran the
 sign-off command and the own checks on that build. The RTL is that of the
 output queue fix (commit f975f1f), unchanged since. The sign-off of run 14
 ended SIGNOFF PASS with 28 checks passed, and every own check passed, so the
-block is signed off. The LEF abstract of run 14 is identical to that of run
+block is signed off. Release 1.1 is made from the same layout, which run 15
+rebuilt from a clean checkout with the same figures; its release run ended
+SIGNOFF PASS with 29 checks passed. The LEF abstract of run 14 is identical to that of run
 11, so the outline, the pins and the supply pins have not changed since
 run 11.
 
@@ -507,10 +509,11 @@ without cell delays. The GDS holds no SRAM layout.
 The open items that concern the chip top are listed below. The others are
 kept in the TRM Block Specification, section 13.
 
+- Release 1.1 is made from the layout described here (runs 14 and 15) and
+  is signed off: its release run (run 15) ended SIGNOFF PASS.
 - Release 1.0 (commit 1a2d7c0) is made from the layout of run 12, not from
   the one described here, and is not signed off. Its release run ended
-  SIGNOFF FAIL on the mutant score alone. This datasheet describes the
-  layout of run 14.
+  SIGNOFF FAIL on the mutant score alone.
 - Release 1.0 loses write requests when writes to a demoting page wait in
   replay behind its line reads while ``mem_req_ready`` is held low for long
   (TRM Design Review, W5). The chip top must not hold ``mem_req_ready`` low

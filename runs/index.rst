@@ -5,7 +5,7 @@ Run table
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
 flow's report after routing (run 04's hold and the slack of runs 06, 08 and
-12 to 14 are the sign-off's); overflow is
+12 to 15 are the sign-off's); overflow is
 that of global routing, and DRC counts detailed routing's violations. Area is
 the standard-cell area after synthesis, macros excluded.
 
@@ -26,4 +26,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 12    make signoff, release 1.0    sign-off    +51.1   0      +12.1   54         0         9,545
 13    output queue fix f975f1f     timing      +74.2   0      +12.1   41         n/a       n/a
 14    make signoff, 2a1d3e3        sign-off    +74.2   0      +12.1   41         0         9,547
+15    release 1.1, 7793395         sign-off    +74.2   0      +12.1   41         0         9,547
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
