@@ -13,7 +13,8 @@ needs is given in the TRM Integration Datasheet.
 
 ![Routed block of run 14](doc/img/trm_routed.png)
 
-The picture is the routed layout of run 14, the signed-off one, drawn by
+The picture is the routed layout of run 14, the signed-off one (run 15's
+rebuild gives the same figures and the same picture), drawn by
 `scripts/block_picture.py` (`make picture`). Grey shading is the standard-cell
 density. The remap ways stand along the south edge, each a tag macro beside an
 entry macro, with the heat counter banks in the north-west and the page buffer
@@ -28,6 +29,13 @@ The block is **signed off** at the RTL of commit f975f1f. Run 14,
 2a1d3e3 with an empty build folder and the locked limits beside it, ended
 SIGNOFF PASS with 28 checks passed, and every own check passed. Its figures
 are recorded in `runs/signoff.csv` (commit 94f40e9) and below.
+
+Release 1.1 is made from the same layout, rebuilt from a clean checkout in
+run 15: its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` at
+commit 7793395 on a build of commit 909d5bf (the two differ only in the
+testbench, the own checks and the documents), ended SIGNOFF PASS with 29
+checks passed, `record` among them, and every own check passed. Run 15's
+figures equal run 14's.
 
 Release 1.0 (commit 1a2d7c0, run 12) is not signed off. Its sign-off ended
 SIGNOFF OPEN on the mutant score alone (25 of 30 caught, 26 needed), and it
