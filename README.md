@@ -30,8 +30,8 @@ The block is **signed off** at the RTL of commit f975f1f. Run 14,
 SIGNOFF PASS with 28 checks passed, and every own check passed. Its figures
 are recorded in `runs/signoff.csv` (commit 94f40e9) and below.
 
-Release 1.1 is made from the same layout, rebuilt from a clean checkout in
-run 15: its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` at
+Release 1.1 (commit 08570ad) is made from the same layout, rebuilt from a
+clean checkout in run 15: its release run, `make signoff SIGNOFF_ARGS="--release -j 14"` at
 commit 7793395 on a build of commit 909d5bf (the two differ only in the
 testbench, the own checks and the documents), ended SIGNOFF PASS with 29
 checks passed, `record` among them, and every own check passed. Run 15's
