@@ -1177,6 +1177,7 @@ module trm_tb;
     switch_sweep(1'b1, 20);
     refill_during_demotion();
     close_buffer_accesses();
+    migrating_page_spacing();
   endtask
 
   // ==========================================================================
@@ -1449,6 +1450,55 @@ module trm_tb;
     if (longest > 2)
       scoreboard.fail($sformatf("close buffer accesses: the stream paused for %0d cycles with every line in page A",
                                 longest));
+  endtask
+
+  // ==========================================================================
+  // Line 48 is held at memory, so the demotion's stream stops there with
+  // every other line in page A. Four reads of lines in page A are then
+  // offered back to back. The credit holds back the second edge after each
+  // accepted request to the migrating page (TRM Interface Specification,
+  // section 3.2), so the first two are accepted on consecutive edges, and no
+  // four consecutive edges accept more than two of them.
+  task automatic migrating_page_spacing();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [15:0] tags [4];
+    longint at [4];
+    longint mark;
+    longint answers_before;
+    longint accepted_before;
+
+    page = host_page(49);
+    setup_page(page, frame_number(584), 103, 32'd49);
+    warm('{page});
+    push_run(run_pointer(245));
+    mark = scoreboard.migrations_switched;
+    answers_before = line_answers_seen;
+    u_memory.hold_line[{frame_number(584), 6'd48}] = 1'b1;
+    request_migration(page, 1'b1);
+    while (line_answers_seen - answers_before < 63)
+      @(posedge clk);
+    wait_cycles(8);
+    accepted_before = u_host.accepted;
+    for (int i = 0; i < 4; i++)
+      tags[i] = host_read(page, 20 + i);
+    while (u_host.accepted < accepted_before + 4)
+      @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      at[i] = u_host.accept_cycle[tags[i]];
+    $display("migrate_loaded: four reads of the migrating page accepted at cycles +0, +%0d, +%0d, +%0d",
+             at[1] - at[0], at[2] - at[0], at[3] - at[0]);
+    if (at[1] != at[0] + 1)
+      scoreboard.fail($sformatf("migrating page spacing: the first two reads were accepted %0d cycles apart, not on consecutive edges",
+                                at[1] - at[0]));
+    for (int i = 0; i + 2 < 4; i++)
+      if (at[i + 2] - at[i] < 4)
+        scoreboard.fail($sformatf("migrating page spacing: reads %0d to %0d were accepted within %0d edges",
+                                  i, i + 2, at[i + 2] - at[i] + 1));
+    u_memory.release_holds();
+    wait_switch(mark, 6000, "demotion with back-to-back reads");
+    settle("migrating page spacing");
+    drain_release(entries);
   endtask
 
   // ==========================================================================
