@@ -199,7 +199,8 @@ were split by the reset is the one case that the block cannot close by itself
 
 The findings below were made in the RTL and its testbench runs. Each of
 W1 to W4 now has a fix and the run that covers it. W5 and W6 were found in
-the released RTL. W5 is fixed after the release, and W6 is open.
+release 1.0. W5 is fixed after that release, and W6 is closed by a change
+of the interface text, with a bench case for the spacing.
 
 === ======== ============================================== ============================================== ==========================
 No. Severity Failing case                                   Fix                                            Covered by
@@ -252,12 +253,15 @@ W5  high     A demotion's line reads are at memory while    Fixed after release 
              requests are lost, and the front end pairs a
              later request with the data of an earlier one.
 
-W6  low      A read and a partial write to the migrating    None yet. The phase check at S4 sends the      ``test=migrate_loaded``
-             page, offered on consecutive edges, are        second access to replay, so no data is         (model test T8, added
-             accepted one cycle apart, although the TRM     affected. The text or the credit must change.  after run 12, passes; the
-             Interface Specification, section 3.2, accepts                                                 spacing itself is not
-             such requests at most every other cycle. The                                                  checked)
-             credit term acts one edge late.
+W6  low      A read and a partial write to the migrating    The TRM Interface Specification, section 3.2,  ``test=migrate_loaded``
+             page, offered on consecutive edges, are        now states the rule that the credit            (model test T8, added
+             accepted one cycle apart, although the TRM     implements: the credit holds back the second   after run 12, passes;
+             Interface Specification, section 3.2, accepts  edge after each accepted request to the        four reads to the
+             such requests at most every other cycle. The   migrating page, so two can be accepted on      migrating page, added
+             credit term acts one edge late.                consecutive edges and no four edges accept     after run 15, accepted
+                                                            more than two. The phase check at S4 sends     at cycles 0, 1, 4 and 5;
+                                                            the second access to replay, so no data is     the check fails with the
+                                                            affected. The RTL is unchanged.                credit term removed)
 === ======== ============================================== ============================================== ==========================
 
 5.2 Protocol models against the RTL

@@ -117,8 +117,12 @@ TRM Block Specification, section 3.3. It is low in the cases below.
   remap macros.
 - Every other cycle while a table fetch or a migration request waits for the
   memory request channel.
-- In the cycle after a request to the migrating page is accepted, so such
-  requests are accepted at most every other cycle.
+- In the second cycle after a request to the migrating page is accepted,
+  once that request stands in the first pipeline stage. A second such request
+  can be accepted at the edge right after the first, so two can be accepted
+  on consecutive edges, and no four consecutive edges accept more than two
+  (for example at cycles 0, 1, 4 and 5). The block sends the second of two
+  close requests round again internally, so no data is affected.
 - While the replay queue (``REPLAY_DEPTH`` = 8 entries), the memory output
   queue (8) or the memory write-data queue (16) would have no room for
   another request.

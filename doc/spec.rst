@@ -1335,9 +1335,11 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
 - Reset before a promotion's table write. Host writes that went to the new
   frame are lost with the migration (section 2.4).
 - Acceptance spacing. Two requests to the migrating page can be accepted on
-  consecutive edges, one cycle earlier than the TRM Interface Specification,
-  section 3.2, states. The second access is replayed, so no data is affected
-  (TRM Design Review, W6).
+  consecutive edges, since the credit sees a request to the migrating page
+  only once it stands in S0 (section 3.3). The second access is replayed, so
+  no data is affected. The TRM Interface Specification, section 3.2, states
+  this rule; up to release 1.1 its text gave one such request every other
+  cycle (TRM Design Review, W6).
 - Writes waiting in replay. A write that waits in replay for its line keeps
   that line out of the compression stream, and the wait is not counted by the
   bound of section 5.7, so it is limited only by the progress of the replay
