@@ -82,7 +82,7 @@ figure from run 14.
 | Static IR drop | at most 3% per rail | 2.15% (VDD), 2.12% (VSS) at the chip grid's 102 feed points a net | sign-off `ir` |
 | Equivalence, RTL and layout | proved | proved | sign-off `equiv`, `rtl` |
 | Scan chains | 32, shift through each | all 32 shift, 18,591 scan flops | `make check-scan` |
-| Mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20) | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 | 87% (26 of 30), 95% (19 of 20); survivors 10 and 26 (unit clocks left running) fail `make check-gates` | sign-off `mutants`; `make check-gates` |
 | Coverage | 90% | 99.4% of lines, 98.5% of branches | sign-off `coverage` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | Global route overflow | about zero | 41 tracks (run 08: 1,250); detailed routing left no violation | flow report |
