@@ -86,5 +86,5 @@ max = 220                          # about 200 cycles
 # Outline, fixed at RTL freeze
 
 [[goal]]
-figure = "die_area_um2"            # 191.808 x 239.760 um at the freeze of commit 5a19ac1
-max = 45988
+figure = "die_area_um2"            # 186.624 x 233.280 um at the second freeze, commit 5cdb5f8
+max = 43536
