@@ -51,7 +51,7 @@ export FLOORPLAN_BUFFER_CHANNEL = 30.0
 export FLOORPLAN_ENTRY_WIDTH    = 10.0
 # The global router's gcell, 0.57 um square on this platform
 export FLOORPLAN_GCELL          = 0.57
-export FLOORPLAN_PIN_ESCAPE     = 6.0
+export FLOORPLAN_PIN_ESCAPE     = 8.0
 
 export POST_SYNTH_TCL      = $(FLOW_DIR)/sdc_check.tcl
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
@@ -63,6 +63,13 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_check.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+# Spare cell clusters are fixed on a grid after the tap cells, before the
+# power grid and the placement of the logic.
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_PITCH_X       = 15.0
+export SPARE_PITCH_Y       = 15.0
+export SPARE_CHANNEL_WIDTH = 31.0
+export SPARE_ROOT_KEEPOUT  = 12.0
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
 

@@ -98,11 +98,19 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
+# Spare cells fill free area after the outline is set, so they are counted
+# apart from the utilization target.
 set used 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        set used [expr {$used + $area}]
+    }
 }
 set core_w [um [expr {[$core xMax] - [$core xMin]}]]
 set core_h [um [expr {[$core yMax] - [$core yMin]}]]
@@ -111,7 +119,8 @@ set die_h  [um [expr {[$die yMax] - [$die yMin]}]]
 set utilization [expr {$used / $core_w / $core_h}]
 
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_slack}] \
-    [format "%.4f of the core at the floorplan, target %.2f +- %.2f" $utilization $target_utilization $utilization_slack]
+    [format "%.4f of the core at the floorplan, target %.2f +- %.2f, spare cells %.1f um2 besides" \
+         $utilization $target_utilization $utilization_slack $spare_area]
 result core_aspect [expr {abs($core_h / $core_w - $target_aspect) <= $aspect_slack}] \
     [format "core %.3f x %.3f um, height/width %.4f" $core_w $core_h [expr {$core_h / $core_w}]]
 result die_aspect [expr {abs($die_h / $die_w - $target_aspect) <= $aspect_slack}] \
@@ -293,10 +302,13 @@ proc scan_sinks {net} {
 
 set scan_flops {}
 set unscanned {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         dict set scan_flops [$inst getName] 0
+    } elseif {[string match DFF* $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
     } elseif {[string match DFF* $master]} {
         set allowed 0
         foreach pattern $unscanned_patterns {
@@ -310,7 +322,7 @@ foreach inst [$block getInsts] {
     }
 }
 result unscanned_flops [expr {![llength $unscanned]}] \
-    [expr {[llength $unscanned] ? "[llength $unscanned] flops outside scan that are no synchronizer stages, such as [lindex $unscanned 0]" : "only synchronizer stages are plain flops"}]
+    [expr {[llength $unscanned] ? "[llength $unscanned] flops outside scan that are no synchronizer stages, such as [lindex $unscanned 0]" : "only synchronizer stages and $spare_flops spare flops are plain flops"}]
 
 set chain_faults {}
 set lengths {}

@@ -88,6 +88,10 @@ endef
 
 check-selftest:
 	$(call must_fail,scan,scripts/scan_shift_sim --netlist tests/cases/scan_bad.v --work $(SELFTEST_DIR)/scan --extra 64)
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f tests/cases/scan_plain_bad.sed tests/cases/scan_bad.v > $(SELFTEST_DIR)/scan_plain_bad.v
+	$(call must_fail,scan_plain,scripts/scan_shift_sim --netlist $(SELFTEST_DIR)/scan_plain_bad.v \
+	    --work $(SELFTEST_DIR)/scan_plain)
 	$(call must_fail,scan_missing,scripts/scan_shift_sim --netlist tests/cases/none.v --work $(SELFTEST_DIR)/scan)
 	$(call must_fail,xcheck,XCHECK_SIM="$(XCHECK_SIM)" scripts/xcheck $(SELFTEST_DIR)/xcheck tests/cases/xcheck_bad_trm.sv)
 	@mkdir -p $(SELFTEST_DIR)
