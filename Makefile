@@ -29,6 +29,10 @@ LAYOUT_DIR  := $(TRM)/layout
 RESULTS     := $(LAYOUT_DIR)/results/asap7/trm/base
 NETLIST     := $(TRM)/synth/$(TOP).v
 PLACED_DEF  := $(RESULTS)/3_place.def
+ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/trm/eco
+# The layout that the views, the own checks and the sign-off read: the ECO
+# stage's when it repaired anything, the routed one otherwise.
+FINAL_DIR   := $(TRM)/final
 FLOOR_DEF   := $(RESULTS)/2_floorplan.def
 
 # $(call stamp,FILE,INPUTS): FILE holds the hashes of INPUTS, renewed on change.
@@ -38,7 +42,7 @@ sha256sum $(2) > $(1).new
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place place-report cts route final eco views views-selftest picture feed-points \
+.PHONY: all synth floorplan place place-report cts route final eco views views-commit views-selftest picture feed-points \
         sim model equiv early \
         check-floorplan check-floorplan-selftest ci signoff clean FORCE
 all: place
@@ -67,7 +71,7 @@ CTS_INPUTS       := $(TRM)/place.sha flow/cts.tcl flow/post_cts.tcl flow/reports
 ROUTE_INPUTS     := $(TRM)/cts.sha flow/global_route.tcl
 FINAL_INPUTS     := $(TRM)/route.sha flow/final_report.tcl
 ECO_INPUTS       := $(TRM)/final.sha flow/eco.tcl
-VIEWS_INPUTS     := $(TRM)/final.sha flow/views.tcl scripts/sram_clock_table.tcl scripts/lef_check.py \
+VIEWS_INPUTS     := $(TRM)/eco.sha flow/views.tcl scripts/sram_clock_table.tcl scripts/lef_check.py scripts/view_header \
                     $(FUNC_SDC) $(SHIFT_SDC)
 
 # Stages after placement run at a fixed thread count, so that they repeat.
@@ -86,7 +90,7 @@ $(TRM)/final.sha: $(TRM)/route.sha FORCE
 	@$(call stamp,$@,$(FINAL_INPUTS))
 $(TRM)/eco.sha: $(TRM)/final.sha FORCE
 	@$(call stamp,$@,$(ECO_INPUTS))
-$(TRM)/views.sha: $(TRM)/final.sha FORCE
+$(TRM)/views.sha: $(TRM)/eco.sha FORCE
 	@$(call stamp,$@,$(VIEWS_INPUTS))
 
 $(TRM)/floorplan.done: $(TRM)/floorplan.sha
@@ -113,13 +117,25 @@ $(TRM)/final.done: $(TRM)/final.sha $(TRM)/route.done
 	$(call layout_def,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def)
 	touch $@
 $(TRM)/eco.done: $(TRM)/eco.sha $(TRM)/final.done
+	rm -rf $(ECO_RESULTS) $(FINAL_DIR)
+	mkdir -p $(ECO_RESULTS) $(FINAL_DIR)
+	ECO_RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
 	$(call layout,$(LAYOUT_DIR),$(NETLIST),run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco) \
 	    > $(TRM)/eco.log 2>&1 || { grep -E 'Error|error' $(TRM)/eco.log | tail -5; exit 1; }
 	grep '^eco:' $(TRM)/eco.log
-	@# The views and the sign-off read 6_final, so a repaired layout stops here.
-	@if grep -q '^eco: .* repaired' $(TRM)/eco.log; then \
-	    echo "eco: 7_eco.odb differs from 6_final, which the views and the sign-off read"; exit 1; \
-	fi
+	@# A repaired layout passes the final report and the GDS merge as a flow
+	@# variant of its own, and becomes the final layout.
+	if grep -q '^eco: .* repaired' $(TRM)/eco.log; then \
+	    $(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=eco do-6_report do-gds) > $(TRM)/eco_final.log 2>&1 \
+	        || { grep -E 'Error|error' $(TRM)/eco_final.log | tail -5; exit 1; }; \
+	    $(call layout_def,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.def); \
+	    source=$(ECO_RESULTS); \
+	else \
+	    source=$(RESULTS); \
+	fi; \
+	for kind in odb def v spef sdc gds; do cp $$source/6_final.$$kind $(FINAL_DIR)/trm.$$kind; done; \
+	echo "$$source" > $(FINAL_DIR)/source; \
+	echo "eco: the final layout is $$source/6_final"
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -132,12 +148,16 @@ $(TRM)/eco.done: $(TRM)/eco.sha $(TRM)/final.done
 VIEWS_DIR  := $(TRM)/views
 VIEW_SETS  := abstract shift slow fast typical
 VIEW_CHECK := scripts/lef_check.py
+# The views that chip integration is given and that are kept under version
+# control. GDS, netlist and SPEF stay in the build.
+VIEW_FILES := trm.lef trm_slow.lib trm_fast.lib trm_typical.lib trm_func.sdc trm_shift.sdc \
+              trm_sram_clock_slow.rpt trm_sram_clock_fast.rpt trm_spare_cells.txt
 
-$(TRM)/views.done: $(TRM)/views.sha $(TRM)/final.done
+$(TRM)/views.done: $(TRM)/views.sha $(TRM)/eco.done
 	rm -rf $(VIEWS_DIR)
 	for set in $(VIEW_SETS); do \
 	    corners=$$(case $$set in abstract|shift) echo slow ;; *) echo $$set ;; esac); \
-	    VIEW_SET=$$set VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_LAYOUT=6_final \
+	    VIEW_SET=$$set VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_ODB=$(abspath $(FINAL_DIR))/trm.odb \
 	    VIEW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) VIEW_SCRIPTS=$(abspath scripts) \
 	    $(call layout,$(LAYOUT_DIR),$(NETLIST),run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	        RUN_LOG_NAME_STEM=8_views_$$set CORNERS="$$corners" \
@@ -145,12 +165,19 @@ $(TRM)/views.done: $(TRM)/views.sha $(TRM)/final.done
 	        || { grep -E 'Error|error' $(TRM)/views_$$set.log | tail -5; exit 1; }; \
 	    grep '^views:' $(TRM)/views_$$set.log; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/trm.gds
+	cp $(FINAL_DIR)/trm.gds $(VIEWS_DIR)/trm.gds
+	scripts/view_header $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	$(VIEW_CHECK) $(VIEWS_DIR)/trm.lef $(VIEWS_DIR)/trm.v
 	ls $(VIEWS_DIR)
 	touch $@
 
 views: $(TRM)/views.done
+
+# The committed views are renewed from a build with this target, and the
+# sign-off's rebuilt check then holds every later build to them.
+views-commit: $(TRM)/views.done
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/
 
 # The abstract check must fail on an abstract with misplaced pins.
 views-selftest:
@@ -170,9 +197,9 @@ PICTURE_LEFS  = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_22
                 asap7sc7p5t_28_SL_1x_220121a fakeram7_256x34 fakeram_256x64 fakeregfile_128x64 \
                 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(lef).lef)
 
-picture: $(TRM)/final.done
+picture: $(TRM)/eco.done
 	@[ -n "$(PICTURE_RUN)" ] || { echo "picture: name the run that built the layout (PICTURE_RUN='run 09')"; exit 1; }
-	python3 scripts/block_picture.py $(RESULTS)/6_final.def $(PICTURE_PNG) \
+	python3 scripts/block_picture.py $(FINAL_DIR)/trm.def $(PICTURE_PNG) \
 	    "trm, routed layout of $(PICTURE_RUN)" $(PICTURE_LEFS)
 
 # The IR drop analysis's feed points follow the M7 supply pins of the
@@ -248,8 +275,7 @@ model:
 ci:
 	bash .ci/run
 
-# The ECO stage leaves the routed layout unchanged when nothing misses, and
-# sign-off then reads 6_final.
+# The sign-off and the own checks read the final layout of the ECO stage.
 # Every own check runs, even after the sign-off or another check has failed,
 # and any failure fails the target. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.

@@ -25,11 +25,14 @@ extract_corners $::env(OBJECTS_DIR)/7_eco_before.spef
 report_corner_slack routed
 
 # A routed layout with no miss at either corner stands as it is, and the
-# later stages read 6_final.
+# later stages read the routed layout (6_final). An endpoint misses below
+# ECO_MISS_SLACK (ps), which is 0 in the flow. A trial of the repair path on
+# a layout that meets timing sets it above the worst slack.
+set miss_slack [expr {[info exists ::env(ECO_MISS_SLACK)] ? $::env(ECO_MISS_SLACK) : 0}]
 set misses 0
 foreach corner {slow fast} {
     foreach delay {max min} {
-        incr misses [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+        incr misses [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max $miss_slack \
                                   -group_path_count 100000 -endpoint_path_count 1]]
     }
 }
@@ -54,7 +57,7 @@ repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN
 
 # Ends that still miss hold get a buffer of their own.
 set hold_cell [lindex $::env(HOLD_BUF_CELL) 0]
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
+foreach path [find_timing_paths -path_delay min -slack_max $miss_slack -group_path_count 1000 \
                   -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
@@ -102,9 +105,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-write_db  $::env(RESULTS_DIR)/7_eco.odb
-write_def $::env(RESULTS_DIR)/7_eco.def
-write_sdc $::env(RESULTS_DIR)/7_eco.sdc
+# The repaired database enters the flow variant "eco" in place of the fill
+# stage's, so that the flow's final report and GDS merge take it from there.
+set eco_dir $::env(ECO_RESULTS_DIR)
+write_db  $eco_dir/6_1_fill.odb
+write_sdc $eco_dir/6_1_fill.sdc
+file copy -force $eco_dir/6_1_fill.sdc $eco_dir/6_final.sdc
 
-extract_corners $::env(RESULTS_DIR)/7_eco.spef
+extract_corners $::env(OBJECTS_DIR)/7_eco_after.spef
 report_corner_slack eco
+puts "eco: repaired database written to $eco_dir"

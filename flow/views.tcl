@@ -7,12 +7,11 @@
 # slow clock-to-output and would hide hold misses at the chip top level.
 set view_set $::env(VIEW_SET)
 set view_dir $::env(VIEW_DIR)
-set layout   $::env(VIEW_LAYOUT)
 file mkdir $view_dir
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$layout.odb
+read_db $::env(VIEW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The views describe the modes as signed off, so the test inputs are held.
@@ -30,7 +29,21 @@ if {$view_set eq "abstract"} {
     write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $view_dir/trm.v
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $view_dir/trm.spef
-    puts "views: abstract, netlist, parasitics and functional constraints in $view_dir"
+
+    # Spare cells: one line each, by cluster
+    set spare_file [open $view_dir/trm_spare_cells.txt w]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend spares [format "%-28s %-22s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
+                            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+    }
+    puts $spare_file [format "%-28s %-22s %9s %9s %s" instance master "x (um)" "y (um)" orient]
+    puts $spare_file [join [lsort $spares] \n]
+    close $spare_file
+    puts "views: abstract, netlist, parasitics, functional constraints and [llength $spares] spare cells in $view_dir"
 
 # ------------------------------------------------------------------------------
 # Shift mode constraints

@@ -5,10 +5,10 @@
 # one PASS or FAIL line with its figure and fails the target on a miss.
 
 CHECK_DIR     ?= build/checks
-CHECK_RESULTS ?= build/trm/layout/results/asap7/trm/base
-CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
-CHECK_DEF     ?= $(CHECK_RESULTS)/6_final.def
-CHECK_SPEF    ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_FINAL   ?= build/trm/final
+CHECK_NETLIST ?= $(CHECK_FINAL)/trm.v
+CHECK_DEF     ?= $(CHECK_FINAL)/trm.def
+CHECK_SPEF    ?= $(CHECK_FINAL)/trm.spef
 CHECK_SDC     ?= constraints/trm_func.sdc
 
 # The kit has one set of extraction rules, so one SPEF serves every corner.

@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/trm/synth/trm.v"
-def   = "build/trm/layout/results/asap7/trm/base/6_final.def"
-gds   = "build/trm/layout/results/asap7/trm/base/6_final.gds"
+def   = "build/trm/final/trm.def"
+gds   = "build/trm/final/trm.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
