@@ -360,12 +360,13 @@ V1  medium   In a quiet demotion every line read takes 4    The read-back of the
              gets no edge from about edge 12 to 68, and the section 5.2).
              demotion takes about 235 cycles.
 
-V2  low      The front end may answer one page's line reads None. The budget of section 5.8 counts         not covered (no run
-             in any order. With line k answered after 24 -  responses in the order of their reads, so it   reverses the response
-             k cycles (k = 0 to 20), 21 responses are       is an estimate for a front end that reorders   order)
-             offered at edge 24 and line 0 can transfer     them.
-             last, so the first beat leaves at about edge
-             49 and the demotion takes about 222 cycles.
+V2  low      The front end may answer one page's line reads None. The budget of section 5.8 counts         ``test=migrate_quiet``
+             in any order. With line k answered after 24 -  responses in the order of their reads, so it   (lines 0 to 20 answered
+             k cycles (k = 0 to 20), 21 responses are       is an estimate for a front end that reorders   last first: line 0
+             offered at edge 24 and line 0 can transfer     them.                                          answered 45 cycles and the
+             last, so the first beat leaves at about edge                                                  first beat sent 50 cycles
+             49 and the demotion takes about 222 cycles.                                                   after the first line read,
+                                                                                                           demotion 221 cycles)
 
 V3  medium   A write-out reads line l from page B at edge e The line is captured at the edge after its     ``test=migrate_quiet``,
              and, as first written, captures it at e + 2.   page B read into one of three line registers,  ``test=migrate_loaded``

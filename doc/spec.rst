@@ -785,6 +785,14 @@ stream would save a page A edge per line, which matters only under host
 load, where the engine has two page A edges in four. The engine already takes
 every buffer edge that no host access uses (section 5.5).
 
+The budget counts responses in the order of their reads, so it is an
+estimate for a front end that reorders them. In the ``migrate_quiet`` run a
+third demotion has line *k* answered 24 - *k* cycles after its read (*k* =
+0 to 20), so the first 21 lines are offered together and line 0 transfers
+last. Line 0 is then answered 45 cycles and the first beat sent 50 cycles
+after the first line read, and the demotion takes 221 cycles, one more than
+the goal.
+
 The start wait of rule 5 is kept. It lies before the first line read, so it
 adds 4 cycles to every migration but none to the measured time, and the
 protocol models' finding that rule 4 makes it redundant has not been checked
@@ -1275,7 +1283,8 @@ Run                    Contents
 ``miss_full``          Streams of misses to uncached pages that fill the replay queue.
 
 ``migrate_quiet``      Each migration direction with no other traffic. Prints ``FIGURE
-                       migration_cycles``.
+                       migration_cycles``. A third demotion has its line reads answered last
+                       first (section 5.8).
 
 ``migrate_loaded``     Each direction under full host load, with writes to the migrating page up to
                        the start of the demotion and misses to its set. Prints ``FIGURE
@@ -1387,6 +1396,10 @@ show its effect on the RTL.
 13.3 Other open items
 ---------------------
 
+- Line reads answered out of order. The migration budget of section 5.8
+  assumes responses in the order of the reads. With a page's first 21 line
+  reads answered last first, a quiet demotion takes 221 cycles, against the
+  goal of 220 (``migrate_quiet`` run).
 - Core to die margin. The 2.16 um between core and die is the floorplan's
   own choice and is to be agreed with the chip top level.
 - SRAM clock offsets. Every macro clock pin lies within the window of

@@ -1097,6 +1097,78 @@ module trm_tb;
     $display("FIGURE demotion_cycles %0d", demote_cycles);
     $display("FIGURE promotion_cycles %0d", promote_cycles);
     $display("FIGURE migration_cycles %0d", demote_cycles > promote_cycles ? demote_cycles : promote_cycles);
+
+    reversed_line_reads();
+  endtask
+
+  // ==========================================================================
+  // Line reads answered in reverse order
+  // ==========================================================================
+  // The memory model answers line k of a quiet demotion after 24 - k cycles,
+  // so lines 0 to 20 are offered together and line 0 transfers last. The
+  // stream starts with line 0, and the budget of the TRM Block
+  // Specification, section 5.8, is an estimate for such a front end.
+  bit     reverse_watching;
+  longint reverse_first_read;
+  longint reverse_answer [int];
+  longint reverse_first_beat;
+
+  always @(posedge clk)
+    if (reverse_watching) begin
+      if (reverse_first_read < 0 && mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16]
+          && mem_req_tag[14:12] == 3'd1)
+        reverse_first_read = cycle;
+      if (mem_rsp_valid && mem_rsp_ready === 1'b1 && mem_rsp_tag[16] && mem_rsp_tag[14:12] == 3'd1
+          && !reverse_answer.exists(int'(mem_rsp_tag[5:0])))
+        reverse_answer[int'(mem_rsp_tag[5:0])] = cycle;
+      if (reverse_first_beat < 0 && cmp_tx_valid === 1'b1 && cmp_tx_ready)
+        reverse_first_beat = cycle;
+    end
+
+  task automatic reversed_line_reads();
+    release_t entries[$];
+    bit [33:0] page;
+    longint reversed_cycles;
+    int order_faults;
+
+    page = host_page(42);
+    setup_page(page, frame_number(5), 105, 32'd42);
+    warm('{page});
+    push_run(run_pointer(2));
+    wait_cycles(50);
+    reverse_first_read = -1;
+    reverse_first_beat = -1;
+    reverse_answer.delete();
+    reverse_watching = 1'b1;
+    u_memory.reverse_span = 24;
+    timed_migration(page, 1'b1, 4000, reversed_cycles);
+    u_memory.reverse_span = 0;
+    reverse_watching = 1'b0;
+    settle("demotion with line reads answered in reverse order");
+    drain_release(entries);
+    if (!has_release(entries, {4'd0, frame_number(5)}, 0) || entries.size() != 2)
+      scoreboard.fail("the demotion with reversed line reads releases other entries than its frame and spare chunks");
+
+    order_faults = 0;
+    for (int l = 0; l <= 20; l++)
+      if (!reverse_answer.exists(l))
+        order_faults++;
+      else if (l > 0 && reverse_answer.exists(l - 1) && reverse_answer[l] >= reverse_answer[l - 1])
+        order_faults++;
+    if (order_faults != 0)
+      scoreboard.fail($sformatf("reversed line reads: lines 0 to 20 were not answered last first (%0d out of order)",
+                                order_faults));
+    else if (reverse_first_beat <= reverse_answer[0])
+      scoreboard.fail("reversed line reads: the stream started before line 0 was answered");
+    $display("migrate_quiet: line reads answered in reverse order, line 0 answered %0d cycles and the first beat sent %0d cycles after the first line read, demotion %0d cycles",
+             reverse_answer[0] - reverse_first_read, reverse_first_beat - reverse_first_read, reversed_cycles);
+
+    expect_counts(3, 0, "after the demotion with reversed line reads");
+    push_frame(frame_number(6));
+    for (int l = 0; l < 64; l += 3)
+      void'(host_read(page, l));
+    settle("reads after the demotion with reversed line reads");
+    drain_release(entries);
   endtask
 
   // ==========================================================================

@@ -41,6 +41,7 @@ module trm_tb_memory (
   bit          hold_host;
   bit          hold_line [bit [39:0]];
   bit          refuse_table_write;
+  int unsigned reverse_span;
   logic        request_ready_q;
 
   // ==========================================================================
@@ -153,6 +154,7 @@ module trm_tb_memory (
     last_request_cycle = 0;
     unpaired_halves = 0;
     refuse_table_write = 1'b0;
+    reverse_span = 0;
     request_ready_q = 1'b0;
     mem_wr_ready = 1'b0;
     mem_rsp_valid = 1'b0;
@@ -250,7 +252,13 @@ module trm_tb_memory (
       end
       else begin
         ready_cycle = now + longint'(latency_min);
-        if (latency_max > latency_min) begin
+        // With a reverse span, migration line k is answered after the span
+        // less k cycles, so the lines read in one burst come back last first.
+        if (reverse_span != 0 && request.tag[16] && request.tag[14:12] == 3'd1) begin
+          if (int'(request.tag[11:0]) + int'(latency_min) < int'(reverse_span))
+            ready_cycle = now + longint'(reverse_span) - longint'(request.tag[11:0]);
+        end
+        else if (latency_max > latency_min) begin
           spread = $urandom % (latency_max - latency_min + 1);
           ready_cycle += longint'(spread);
         end
@@ -286,6 +294,11 @@ module trm_tb_memory (
         pick = choices[$urandom % choices.size()];
         if ($urandom % 4 != 0)
           pick = choices[0];
+        if (reverse_span != 0)
+          foreach (choices[c])
+            if (responses[choices[c]].ready_cycle < responses[pick].ready_cycle
+                || (responses[choices[c]].ready_cycle == responses[pick].ready_cycle && choices[c] > pick))
+              pick = choices[c];
         response = responses[pick];
         responses.delete(pick);
         mem_rsp_valid <= 1'b1;
