@@ -410,18 +410,21 @@ V9  low      The held-line test of the interface            The test's precondit
              line, but that read can already sit in the     becomes active (TRM Interface Specification,
              output queue when the first write is accepted. section 11.2).
 
-V10 medium   A promotion whose engine output is always 127  None in the RTL. The specification states the  not covered
-             beats fails each time. The accesses that wait  outcome, STATUS bit 6 as a data fault of the   (``test=merge_cancel``
-             for the page fill the replay queue,            run, and recovery by a core reset (Block       fails one promotion, whose
-             ``host_req_ready`` stays low, and each retry   Specification, sections 5.3 and 13.1).         retry succeeds)
-             passes a frame through the release queue until
-             it is full.
+V10 medium   A promotion whose engine output is always 127  None in the RTL. The specification states the  ``test=reset_core`` (run
+             beats fails each time. The accesses that wait  outcome, STATUS bit 6 as a data fault of the   that decompresses to 127
+             for the page fill the replay queue,            run, and recovery by a core reset (Block       beats: eight failed
+             ``host_req_ready`` stays low, and each retry   Specification, sections 5.3 and 13.1).         promotions fill the
+             passes a frame through the release queue until                                                release queue,
+             it is full.                                                                                   ``host_req_ready`` low,
+                                                                                                           STATUS bits 2, 3, 5 and 6,
+                                                                                                           recovery by a core reset)
 
-V11 medium   After the length check a host write to the     None in the RTL. The reset tables state that   not covered
-             promotion's page goes to the new frame F.      such writes are lost (Block Specification,
-             ``rst_n`` falls before the switch's table      section 2.4; TRM Interface Specification,
-             write transfers, and the table still names the section 10.1).
-             run, which lacks the write.
+V11 medium   After the length check a host write to the     None in the RTL. The reset tables state that   ``test=reset_core`` (write
+             promotion's page goes to the new frame F.      such writes are lost (Block Specification,     after the length check
+             ``rst_n`` falls before the switch's table      section 2.4; TRM Interface Specification,      reaches the new frame,
+             write transfers, and the table still names the section 10.1).                                 table write refused,
+             run, which lacks the write.                                                                   ``rst_n``: the next read
+                                                                                                           returns the run's data)
 
 V12 medium   Migration B starts once A's reads are          A migration ends only when its release entries ``test=reset_core`` (table
              answered, while A's release entries wait for   are posted (rule 8). The engine already stayed write refused, no release

@@ -834,3 +834,7 @@ listed with their cause in the TRM Block Specification, section 13.
 
 - Host writes that move from line to line of a demoting page can delay it by
   up to 62 held cycles per line without a cancel (section 11.2).
+- A compressed page whose run never decompresses to 128 beats is promoted
+  again for as long as accesses to it wait. Each attempt passes a frame
+  through the release queue, STATUS bit 6 is set, and the waiting accesses
+  hold ``host_req_ready`` low until a core reset, which discards them.

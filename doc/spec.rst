@@ -1298,7 +1298,9 @@ Run                    Contents
 
 ``reset_core``         ``rst_n`` alone, twice in mid-traffic and mid-migration, with table fetches
                        and host reads held at memory across the reset and an access at the first
-                       edge at which the block is ready.
+                       edge at which the block is ready. A promotion's table write is cut by the
+                       reset after a write reached the new frame, and promotions of a run that
+                       never decompresses fail until a core reset.
 
 ``reset_reg``          ``reg_rst_n`` alone during register accesses and core traffic, with an access
                        in the first cycle after it ends.
@@ -1340,9 +1342,13 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
   by up to 2 x 31 held cycles per line without a cancel.
 - Failed decompression. A run that never decompresses to 128 beats is
   promoted again for as long as accesses to its page wait, which holds the
-  host until a core reset (section 5.3).
+  host until a core reset (section 5.3). In the ``reset_core`` run a run that
+  decompresses to 127 beats fails eight promotions, which fill the release
+  queue and empty the frame list, ``host_req_ready`` stays low, and the core
+  reset clears STATUS bit 6 and frees the host port.
 - Reset before a promotion's table write. Host writes that went to the new
-  frame are lost with the migration (section 2.4).
+  frame are lost with the migration (section 2.4). The ``reset_core`` run
+  shows the next read of the page returning the run's data.
 - Acceptance spacing. Two requests to the migrating page can be accepted on
   consecutive edges, since the credit sees a request to the migrating page
   only once it stands in S0 (section 3.3). The second access is replayed, so

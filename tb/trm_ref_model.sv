@@ -831,6 +831,8 @@ package trm_ref_model;
             shadow[l] = merge(shadow[l], outstanding[issued_writes[l][i]].data,
                               outstanding[issued_writes[l][i]].enables);
       end
+      if (migration_active && !migration_demote)
+        revert_to_run(migration_page, migration_old_entry);
       close_migration();
       if (epoch_known) begin
         epoch_before_reset_known = 1'b1;
@@ -845,6 +847,34 @@ package trm_ref_model;
       table_base = '0;
       chunk_limit = 15;
       epoch_known = 1'b0;
+    endfunction
+
+    // A promotion cut by a core reset before its table write transferred
+    // leaves the table naming the run, so every write that went to the new
+    // frame is lost and the page reads as its run again.
+    function void revert_to_run(bit [33:0] page, bit [63:0] entry);
+      beat_queue_t beats;
+      bit [39:0] line;
+      int unsigned tags[$];
+      beats = decompress(device_run(entry[37:0], int'(entry[61:58])));
+      if (beats.size() != BEATS_PER_PAGE)
+        return;
+      foreach (outstanding[tag])
+        if (outstanding[tag].write && outstanding[tag].line[39:6] == page)
+          tags.push_back(tag);
+      foreach (tags[i])
+        outstanding.delete(tags[i]);
+      for (int l = 0; l < 64; l++) begin
+        line = {page, 6'(l)};
+        shadow[line] = {beats[2*l+1], beats[2*l]};
+        committed[line] = shadow[line];
+        if (issued_writes.exists(line))
+          issued_writes[line].delete();
+        if (unissued_writes.exists(line))
+          unissued_writes[line].delete();
+        if (writes_issued.exists(line))
+          writes_accepted[line] = writes_issued[line];
+      end
     endfunction
 
     // ========================================================================

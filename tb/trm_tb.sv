@@ -2588,6 +2588,8 @@ module trm_tb;
     reset_before_table_write();
     reset_splits_write(1'b1);
     reset_splits_write(1'b0);
+    reset_before_promotion_table_write();
+    failed_promotion_retries(replay_depth);
   endtask
 
   // Old-epoch line reads answered after the reset must be dropped.
@@ -2663,6 +2665,154 @@ module trm_tb;
     for (int l = 0; l < 64; l += 5)
       void'(host_read(page, l));
     settle("read after a core reset that cut the table write");
+  endtask
+
+  // A promotion's write-out is held by the memory write channel until page B
+  // has opened, so a partial write then merges into page B and goes to the
+  // new frame well before the switch. The switch's table write is refused at
+  // the port and rst_n falls. The table still names the run, so the write is
+  // lost, and the next read of the page returns the run's data.
+  task automatic reset_before_promotion_table_write();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [33:0] identity_page;
+    bit [31:0] counts;
+    bit [15:0] write_tag;
+    longint started;
+    int unsigned chunks;
+    int waited;
+
+    page = host_page(144);
+    identity_page = host_page(145);
+    chunks = setup_compressed_page(page, run_pointer(28), 102, 32'd144);
+    setup_page(identity_page, identity_page, 3, 32'd145);
+    push_frame(frame_number(48));
+    u_memory.write_ready_percent = 0;
+    u_memory.refuse_table_write = 1'b1;
+    started = cycle;
+    request_migration(page, 1'b0);
+    while (!(rx_last_cycle > started))
+      @(posedge clk);
+    wait_cycles(8);
+    write_tag = host_write(page, 60, 1'b1);
+    wait_cycles(12);
+    u_memory.write_ready_percent = 100;
+    waited = 0;
+    while (!(mem_req_valid === 1'b1 && mem_req_tag[16] && mem_req_tag[14:12] == 3'd3)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) begin
+        scoreboard.fail("the promotion never offered its table write");
+        break;
+      end
+    end
+    wait_cycles(20);
+    if (scoreboard.tag_busy(int'(write_tag)))
+      scoreboard.fail("the write after the length check did not reach the new frame before the table write");
+    read_register(REG_LIST_COUNT, counts);
+    if (counts[23:16] != 8'd0)
+      scoreboard.fail($sformatf("%0d release entries are visible before the promotion's table write transferred",
+                                counts[23:16]));
+    offer_through_reset(identity_page);
+    pulse_core_reset(10);
+    u_memory.refuse_table_write = 1'b0;
+    restart_after_core_reset(identity_page);
+    push_frame(frame_number(49));
+    void'(host_read(page, 60));
+    void'(host_read(page, 61));
+    settle("read after a core reset that cut a promotion's table write");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(28), chunks) || entries.size() != 1)
+      scoreboard.fail("the promotion after a cut table write did not release its run alone");
+  endtask
+
+  // A run that always decompresses to 127 beats. The reads that wait for its
+  // page fill the replay queue and request the promotion again after each
+  // failure, and every attempt passes a frame through the release queue until
+  // it is full. STATUS bit 6 shows the fault, and only a core reset frees the
+  // host port.
+  task automatic failed_promotion_retries(int replay_depth);
+    release_t entries[$];
+    bit [33:0] page;
+    bit [33:0] identity_page;
+    bit [37:0] run;
+    bit [255:0] group_header;
+    bit [255:0] short_header;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    bit [31:0] lists;
+    longint accepted_before;
+    int ready_edges;
+    int waited;
+
+    page = host_page(146);
+    identity_page = host_page(147);
+    run = run_pointer(29);
+    setup_page(identity_page, identity_page, 3, 32'd147);
+
+    // Seven headers of sixteen zero beats, and an eighth whose last beat needs
+    // a literal that the run does not hold
+    group_header = {1'b1, 239'd0, 16'hFFFF};
+    short_header = {1'b1, 239'd0, 16'h7FFF};
+    backdoor_write({run, 2'b00}, {group_header, group_header});
+    backdoor_write({run, 2'b01}, {group_header, group_header});
+    backdoor_write({run, 2'b10}, {group_header, group_header});
+    backdoor_write({run, 2'b11}, {short_header, group_header});
+    backdoor_entry(page, entry_compressed(run, 1));
+    scoreboard.page_known[page] = 1'b1;
+    scoreboard.mapping[page] = entry_compressed(run, 1);
+    drain_release(entries);
+    for (int i = 0; i < 8; i++)
+      push_frame(frame_number(50 + i));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+
+    accepted_before = u_host.accepted;
+    for (int l = 0; l < replay_depth; l++)
+      void'(host_read(page, l));
+    waited = 0;
+    forever begin
+      read_register(REG_LIST_COUNT, lists);
+      if (lists[23:16] == 8'd8 || waited > 6000)
+        break;
+      wait_cycles(32);
+      waited += 32;
+    end
+    if (lists[23:16] != 8'd8 || lists[7:0] != 8'd0)
+      scoreboard.fail($sformatf("failed promotions: %0d release entries and %0d free frames, expected 8 and 0",
+                                lists[23:16], lists[7:0]));
+    if (u_host.accepted - accepted_before != replay_depth || u_host.busy())
+      scoreboard.fail($sformatf("failed promotions: %0d of %0d reads of the page were taken",
+                                u_host.accepted - accepted_before, replay_depth));
+    ready_edges = 0;
+    repeat (200) begin
+      @(posedge clk);
+      if (host_req_ready === 1'b1)
+        ready_edges++;
+    end
+    if (ready_edges != 0)
+      scoreboard.fail($sformatf("host_req_ready rose at %0d edges while reads wait for a page that never decompresses",
+                                ready_edges));
+    expect_register(REG_STATUS, 32'h0000_006E, 32'h0000_006C, "promotions that fail every time");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[31:16] != counts_before[31:16] + 16'd8 || counts_after[15:0] != counts_before[15:0])
+      scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over eight failed promotions",
+                                counts_before, counts_after));
+    drain_release(entries);
+    for (int i = 0; i < 8; i++)
+      if (!has_release(entries, {4'd0, frame_number(50 + i)}, 0))
+        scoreboard.fail($sformatf("failed promotions: frame %h was not released", frame_number(50 + i)));
+    $display("reset_core: eight promotions of a run that decompresses to 127 beats failed, %0d reads held",
+             replay_depth);
+
+    // The core reset discards the waiting reads and clears the fault.
+    u_host.paused = 1'b1;
+    pulse_core_reset(10);
+    restart_after_core_reset(identity_page);
+    expect_register(REG_STATUS, 32'h0000_0047, 32'h0000_0001, "after the core reset that ends the failed promotions");
+    expect_register(REG_MIGRATION_COUNT, '1, 32'h0, "after the core reset that ends the failed promotions");
+    for (int l = 0; l < 8; l++)
+      void'(host_read(identity_page, l));
+    settle("reads after the core reset that ends the failed promotions");
   endtask
 
   // A host write split by rst_n: request without data, or data without
