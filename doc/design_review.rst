@@ -374,12 +374,14 @@ V3  medium   A write-out reads line l from page B at edge e The line is captured
              at e + 2 the macro output holds line l + 1 and carries (Block Specification, section 5.5).
              line l is written out with the wrong data.
 
-V4  medium   During a migration each replay reaches S4 at   Cycles in which a write only waits in replay   not covered by a directed
-             phase 3, so replays issue once in four cycles. are not counted (Block Specification, section  case
-             A write to the next stream line behind eight   5.7).
-             replays of other pages waits 32 cycles. If
-             waiting in replay counted as held, that one
-             write would cancel the demotion.
+V4  medium   During a migration each replay reaches S4 at   Cycles in which a write only waits in replay   ``test=merge_cancel``
+             phase 3, so replays issue once in four cycles. are not counted (Block Specification, section  (write to the next line to
+             A write to the next stream line behind eight   5.7).                                          send waits in replay
+             replays of other pages waits 32 cycles. If                                                    behind six writes and a
+             waiting in replay counted as held, that one                                                   closed request channel,
+             write would cancel the demotion.                                                              first beat 127 cycles
+                                                                                                           after the line arrived, no
+                                                                                                           cancel)
 
 V5  low      Rule 4 holds a line read while a write to its  The line read is held and counted for writes   ``test=merge_cancel``
              line is in S3 to S6, but the bound counted     in S3 to S6 (Block Specification, section 5.7; (held-line case)
@@ -388,22 +390,25 @@ V5  low      Rule 4 holds a line read while a write to its  The line read is hel
              half the cycles count, so the bound is about
              64 cycles.
 
-V6  medium   The 32nd held cycle of a send falls in the     A demotion is cancelled at most once, the      not covered by a directed
-             cycle in which a write in S3 sees the line as  first trigger wins, and it posts one release   case
-             sent. The two cancels clear the slot at        entry and counts one cancel (Block
-             different edges, and a later cancel in the     Specification, section 5.7).
-             three edges before the slot clears could post
-             run R to the release queue twice.
+V6  medium   The 32nd held cycle of a send falls in the     A demotion is cancelled at most once, the      ``test=merge_cancel``
+             cycle in which a write in S3 sees the line as  first trigger wins, and it posts one release   (write to a sent line
+             sent. The two cancels clear the slot at        entry and counts one cancel (Block             whose S3 is in the 32nd
+             different edges, and a later cancel in the     Specification, section 5.7).                   held cycle of a send, two
+             three edges before the slot clears could post                                                 cycles before it or one
+             run R to the release queue twice.                                                             after it: one cancel, one
+                                                                                                           release entry, one count
+                                                                                                           each)
 
 V7  low      The bound cancels a demotion as by a demand    The bound's cancel needs no free frame or      ``test=merge_cancel``
              promotion, which needs a free frame and two    release entry (Block Specification, section    (held-line case); not with
              free release entries. With the frame list      5.7).                                          an empty frame list
              empty the hold would have no bound.
 
-V8  low      The line read and the send of one line each    The specification states 2 x 31 held cycles    not covered (a stated
-             have their own count, so writes to one line    per line and lists the delay as a weakness     bound)
-             can delay it by 31 + 31 held cycles without a  (Block Specification, sections 5.7 and 13.1).
-             cancel, and a page by about 4,000 cycles.
+V8  low      The line read and the send of one line each    The specification states 2 x 31 held cycles    ``test=merge_cancel``
+             have their own count, so writes to one line    per line and lists the delay as a weakness     (line read of line 2 held
+             can delay it by 31 + 31 held cycles without a  (Block Specification, sections 5.7 and 13.1).  31 cycles, then its send
+             cancel, and a page by about 4,000 cycles.                                                     held 28, no cancel; the
+                                                                                                           send left 26 cycles late)
 
 V9  low      The held-line test of the interface            The test's precondition is given at the ports: ``test=merge_cancel``
              specification expects no read of the held      line 0, with writes from before the migration  (held-line case)
@@ -433,11 +438,11 @@ V12 medium   Migration B starts once A's reads are          A migration ends onl
              in which A posts, the release queue takes two
              pushes in one cycle.
 
-V13 low      A replayed read in S4 at phase 3 meets a write A host access past S4 keeps its buffer edges   not covered by a directed
-             to a sent line in S3, and the slot clears at   after the slot clears, since host accesses     case
-             the next edge. The read's page A access in S5  take the buffer ahead of the engine (Block
-             may then meet the cancelled engine's page A    Specification, section 5.5). The RTL already
-             reads.                                         did so.
+V13 low      A replayed read in S4 at phase 3 meets a write A host access past S4 keeps its buffer edges   ``test=merge_cancel``
+             to a sent line in S3, and the slot clears at   after the slot clears, since host accesses     (replayed read in S4 at
+             the next edge. The read's page A access in S5  take the buffer ahead of the engine (Block     phase 3 with a write to
+             may then meet the cancelled engine's page A    Specification, section 5.5). The RTL already   line 0 in S3, read served
+             reads.                                         did so.                                        from page A with its line)
 
 V14 low      The budget gave direct send as the reason that Direct send is not implemented, and the claim  ``test=migrate_loaded``
              a migration keeps one line per two cycles      is removed (Block Specification, section 5.8). (227 cycles)

@@ -1295,6 +1295,10 @@ Run                    Contents
                        across a switch with an empty frame list. Writes at the highest accepted
                        rate hold a demotion's read of line 0 and of line 1 until the cancel, and
                        a promotion's write-out of one line until its reservation (section 5.7).
+                       Writes hold one line's read for 31 held cycles and then its send for 28
+                       without a cancel, a write waits in replay with its line next in the
+                       stream, a write to a sent line meets the 32nd held cycle of a send, and a
+                       replayed read meets a cancelling write.
 
 ``reset_core``         ``rst_n`` alone, twice in mid-traffic and mid-migration, with table fetches
                        and host reads held at memory across the reset and an access at the first
@@ -1339,7 +1343,9 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
 
 - Writes that move from line to line. The bound of section 5.7 holds for each
   line on its own, so host writes that move along a demoting page can delay it
-  by up to 2 x 31 held cycles per line without a cancel.
+  by up to 2 x 31 held cycles per line without a cancel. The ``merge_cancel``
+  run holds the line read of one line for 31 held cycles and then its send
+  for 28, and the demotion completes.
 - Failed decompression. A run that never decompresses to 128 beats is
   promoted again for as long as accesses to its page wait, which holds the
   host until a core reset (section 5.3). In the ``reset_core`` run a run that

@@ -1764,6 +1764,10 @@ module trm_tb;
     write_out_against_write();
     reserved_write_out();
     promotion_after_held_reads();
+    write_waiting_in_replay();
+    replayed_read_meets_cancel();
+    held_send_meets_cancel();
+    held_read_then_send();
   endtask
 
   // Line 0's response of a demotion is held until a full write to line 0 has
@@ -2386,6 +2390,407 @@ module trm_tb;
       scoreboard.fail("the demotion cancelled with its reads held did not return its run");
     void'(host_read(demoted, 5));
     wait_host(4000, "read of the page whose demotion was cancelled");
+  endtask
+
+  // Lines 0 to 6 of a demotion are held at memory, and writes to them wait
+  // in replay, the full write to line 0 last. The memory request channel
+  // then closes behind reads of another page that fill the output queue, and
+  // the lines are answered. The write to line 0 now waits in replay behind
+  // the six older writes of its page, with its line arrived and next in the
+  // stream, for far more than 32 cycles. Waiting in replay is not a held
+  // cycle, so the demotion must go on and switch.
+  longint    waiting_answer;
+  longint    waiting_first_beat;
+  bit        waiting_watching;
+  bit [39:0] waiting_line;
+
+  always @(posedge clk)
+    if (waiting_watching) begin
+      if (mem_rsp_valid && mem_rsp_ready === 1'b1 && mem_rsp_tag[16] && mem_rsp_tag[14:12] == 3'd1
+          && mem_rsp_tag[5:0] == waiting_line[5:0] && waiting_answer < 0)
+        waiting_answer = cycle;
+      if (cmp_tx_valid === 1'b1 && cmp_tx_ready && waiting_first_beat < 0)
+        waiting_first_beat = cycle;
+    end
+
+  task automatic write_waiting_in_replay();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [33:0] other;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    longint mark;
+    longint reads_before;
+    longint answers_before;
+    longint accepted_before;
+    longint stream_before;
+
+    watchdog_cycles = cycle + 20000;
+    page = host_page(600);
+    other = host_page(601);
+    setup_page(page, frame_number(700), 103, 32'd600);
+    setup_page(other, frame_number(701), 3, 32'd601);
+    warm('{page, other});
+    push_run(run_pointer(300));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+
+    for (int l = 0; l < 7; l++)
+      u_memory.hold_line[{frame_number(700), 6'(l)}] = 1'b1;
+    waiting_line = {frame_number(700), 6'd0};
+    waiting_answer = -1;
+    waiting_first_beat = -1;
+    waiting_watching = 1'b1;
+    mark = scoreboard.migrations_switched;
+    reads_before = u_memory.requests_by_kind[1];
+    answers_before = line_answers_seen;
+    request_migration(page, 1'b1);
+    while (!(u_memory.requests_by_kind[1] - reads_before >= 64 && line_answers_seen - answers_before >= 57))
+      @(posedge clk);
+    wait_cycles(8);
+    stream_before = u_engine.input_beats;
+    accepted_before = u_host.accepted;
+    for (int l = 1; l < 7; l++)
+      void'(host_write(page, l, 1'b1));
+    void'(host_write(page, 0, 1'b0));
+    while (u_host.accepted < accepted_before + 7)
+      @(posedge clk);
+    wait_cycles(10);
+    @(negedge clk);
+    u_memory.request_ready_percent = 0;
+    for (int i = 0; i < 12; i++)
+      void'(host_read(other, i));
+    wait_cycles(20);
+    u_memory.release_holds();
+    wait_cycles(100);
+    if (waiting_answer < 0)
+      scoreboard.fail("write waiting in replay: line 0 was not answered with the request channel closed");
+    if (u_engine.input_beats != stream_before)
+      scoreboard.fail("write waiting in replay: the stream moved while the write to its next line waited");
+    @(negedge clk);
+    u_memory.request_ready_percent = 100;
+    wait_switch(mark, 6000, "demotion with a write waiting in replay for its next line");
+    waiting_watching = 1'b0;
+    settle("write waiting in replay");
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[15:0] != counts_before[15:0] + 16'd1 || counts_after[31:16] != counts_before[31:16])
+      scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a demotion whose next line waited for a write in replay",
+                                counts_before, counts_after));
+    $display("merge_cancel: a write to the next line to send waited in replay, the first beat left %0d cycles after the line arrived",
+             waiting_first_beat - waiting_answer);
+    if (waiting_first_beat - waiting_answer <= 32)
+      scoreboard.fail("write waiting in replay: the write waited no more than 32 cycles with its line arrived");
+    drain_release(entries);
+    push_frame(frame_number(702));
+    for (int l = 0; l < 8; l++)
+      void'(host_read(page, l));
+    settle("reads after a write waiting in replay");
+    drain_release(entries);
+  endtask
+
+  // A replayed read of an arrived line reaches S4 at phase 3 while a write to
+  // a line already sent is in S3. The buffer phase counts from the start of
+  // the slot, and it is 3 in the cycle that begins at the edge at which the
+  // first line read transfers on mem_req.
+  // A partial write that reaches S4 at phase 0 goes to replay, and a read of
+  // its page accepted one edge later is replayed behind it. The two issue at
+  // the next two phase 3 slots, and a write to line 0, which the slowed
+  // stream has sent, is accepted so that its S3 is the read's S4. The read
+  // keeps its buffer edges after the cancel and must return its line.
+  function automatic int buffer_phase(longint at);
+    return int'((at - scoreboard.migration_start_cycle + 3) % 4);
+  endfunction
+
+  task automatic offer_at(longint target, bit [33:0] page, int line, bit write, output bit [15:0] tag);
+    while (!(cycle >= target - 1)) begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+    end
+    if (cycle != target - 1)
+      scoreboard.fail($sformatf("a request meant for edge %0d was offered late", target));
+    if (write)
+      tag = host_write(page, line, 1'b1);
+    else
+      tag = host_read(page, line);
+  endtask
+
+  task automatic replayed_read_meets_cancel();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [15:0] first_write;
+    bit [15:0] read_tag;
+    bit [15:0] write_tag;
+    longint mark;
+    longint answers_before;
+    longint at;
+
+    watchdog_cycles = cycle + 20000;
+    u_host.gap_percent = 0;
+    page = host_page(610);
+    setup_page(page, frame_number(710), 103, 32'd610);
+    warm('{page});
+    push_run(run_pointer(310));
+    u_engine.input_ready_percent = 10;
+    mark = scoreboard.migrations_switched;
+    answers_before = line_answers_seen;
+    request_migration(page, 1'b1);
+    while (!(line_answers_seen - answers_before >= 64 && u_engine.stream_input.size() >= 8))
+      @(posedge clk);
+    tag_request_cycle.delete();
+    tag_response_cycle.delete();
+    tag_timing = 1'b1;
+    at = cycle + 4;
+    while (buffer_phase(at + 4) != 0)
+      at++;
+    offer_at(at, page, 50, 1'b1, first_write);
+    read_tag = host_read(page, 51);
+    offer_at(at + 12, page, 0, 1'b1, write_tag);
+    wait_host(4000, "replayed read against a cancel");
+    u_engine.input_ready_percent = 100;
+    settle("replayed read against a cancel");
+    tag_timing = 1'b0;
+    if (scoreboard.migrations_switched != mark)
+      scoreboard.fail("a write to a line already sent did not cancel the demotion");
+    drain_release(entries);
+    if (!has_release(entries, run_pointer(310), 16) || entries.size() != 1)
+      scoreboard.fail("the demotion cancelled beside a replayed read did not return its run alone");
+
+    // The replays leave at phase 3: the write to line 50 on mem_req 13 edges
+    // after its acceptance, the read from page A 20 edges after the write.
+    if (u_host.accept_cycle[first_write] != at || u_host.accept_cycle[read_tag] != at + 1
+        || u_host.accept_cycle[write_tag] != at + 12)
+      scoreboard.fail($sformatf("replayed read against a cancel: accepted at %0d, %0d and %0d, planned %0d, %0d and %0d",
+                                u_host.accept_cycle[first_write], u_host.accept_cycle[read_tag],
+                                u_host.accept_cycle[write_tag], at, at + 1, at + 12));
+    else if (!tag_request_cycle.exists(first_write) || tag_request_cycle[first_write] != at + 13)
+      scoreboard.fail("replayed read against a cancel: the partial write was not replayed to the next phase 3");
+    else if (tag_request_cycle.exists(read_tag) || tag_response_cycle[read_tag] != at + 20)
+      scoreboard.fail("replayed read against a cancel: the read was not served from page A at its replay");
+    $display("merge_cancel: a replayed read at S4 met a write to a sent line at S3, read answered %0d cycles after acceptance",
+             tag_response_cycle[read_tag] - u_host.accept_cycle[read_tag]);
+    void'(host_read(page, 0));
+    void'(host_read(page, 51));
+    wait_host(4000, "reads after a replayed read against a cancel");
+  endtask
+
+  // Requests offered so that they transfer at the given edges, which the
+  // caller has checked against the credit. A request for the edge after the
+  // previous one is queued with it.
+  task automatic offer_writes(longint edges[$], bit [33:0] page, int lines[$], output bit [15:0] tags[$]);
+    tags.delete();
+    foreach (edges[i]) begin
+      if (i == 0 || edges[i] != edges[i - 1] + 1)
+        while (!(cycle >= edges[i] - 1)) begin
+          @(negedge clk);
+          #(period_ns * 0.1);
+        end
+      tags.push_back(host_write(page, lines[i], 1'b1));
+    end
+  endtask
+
+  // With the engine taking no beat, the stream stops at line 2 once lines 0
+  // and 1 fill the transmit queue, and every line arrives in page A. Full
+  // writes to line 2 are accepted every fourth edge so that each reaches S4
+  // at phase 3 and merges, and each holds the send for its 4 cycles in S3 to
+  // S6. The eighth one's S6 is the 32nd held cycle. A write to line 0, which
+  // is sent, is accepted 1, 3 or 4 edges after the eighth, so that its S3
+  // falls before, in or after that cycle (2 edges after is refused by the
+  // credit). The demotion must be cancelled once, with one release entry and
+  // one count.
+  task automatic held_send_meets_cancel();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    bit [15:0] tags[$];
+    longint edges[$];
+    int lines[$];
+    int offsets[3];
+    longint mark;
+    longint answers_before;
+    longint first;
+
+    watchdog_cycles = cycle + 20000;
+    offsets = '{1, 3, 4};
+    for (int variant = 0; variant < 3; variant++) begin
+      page = host_page(620 + variant);
+      setup_page(page, frame_number(720 + variant), 103, 32'(620 + variant));
+      warm('{page});
+      push_run(run_pointer(320 + variant));
+      read_register(REG_MIGRATION_COUNT, counts_before);
+      u_engine.input_ready_percent = 0;
+      mark = scoreboard.migrations_switched;
+      answers_before = line_answers_seen;
+      request_migration(page, 1'b1);
+      while (!(line_answers_seen - answers_before >= 64))
+        @(posedge clk);
+      first = cycle + 8;
+      while (buffer_phase(first + 4) != 3)
+        first++;
+      edges.delete();
+      lines.delete();
+      for (int k = 0; k < 8; k++) begin
+        edges.push_back(first + 4 * k);
+        lines.push_back(2);
+      end
+      edges.push_back(first + 28 + offsets[variant]);
+      lines.push_back(0);
+      offer_writes(edges, page, lines, tags);
+      wait_host(4000, "writes that hold a send against a cancel");
+      foreach (tags[i])
+        if (u_host.accept_cycle[tags[i]] != edges[i])
+          scoreboard.fail($sformatf("held send against a cancel: write %0d accepted at %0d, planned %0d", i,
+                                    u_host.accept_cycle[tags[i]], edges[i]));
+      u_engine.input_ready_percent = 100;
+      settle("held send against a cancel");
+      if (scoreboard.migrations_switched != mark)
+        scoreboard.fail("the demotion held at its send and written at a sent line switched");
+      read_register(REG_MIGRATION_COUNT, counts_after);
+      if (counts_after[31:16] != counts_before[31:16] + 16'd1 || counts_after[15:0] != counts_before[15:0])
+        scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a held send that met a cancelling write",
+                                  counts_before, counts_after));
+      drain_release(entries);
+      if (!has_release(entries, run_pointer(320 + variant), 16) || entries.size() != 1)
+        scoreboard.fail($sformatf("the held send that met a cancel %0d edges after the eighth write posted %0d release entries",
+                                  offsets[variant], entries.size()));
+      void'(host_read(page, 0));
+      void'(host_read(page, 2));
+      wait_host(4000, "reads after a held send against a cancel");
+    end
+  endtask
+
+  // Writes to line 2 hold first its line read and then its send, each for
+  // fewer than 32 held cycles, so the demotion goes on. The engine's table
+  // fetch is held at memory, so that the reads start a known number of
+  // cycles after its answer, and the engine takes no beat until the send is
+  // held. Writes before the line read find line 2 idle and go to the frame
+  // alone, at the credit's highest rate. Writes after it has arrived are
+  // accepted every fourth edge, each merging at phase 3.
+  longint    held_fetch_answer;
+  longint    held_read_edge [int];
+  longint    held_beat_edge [int];
+  bit        held_watching;
+  bit [33:0] held_frame;
+
+  always @(posedge clk)
+    if (held_watching) begin
+      if (mem_rsp_valid && mem_rsp_ready === 1'b1 && mem_rsp_tag[16] && mem_rsp_tag[14:12] == 3'd0
+          && mem_rsp_tag[11] && held_fetch_answer < 0)
+        held_fetch_answer = cycle;
+      if (mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16] && mem_req_tag[14:12] == 3'd1
+          && mem_req_addr[45:12] == held_frame)
+        held_read_edge[int'(mem_req_addr[11:6])] = cycle;
+      if (cmp_tx_valid === 1'b1 && cmp_tx_ready)
+        held_beat_edge[held_beat_edge.num()] = cycle;
+    end
+
+  task automatic held_read_then_send();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    bit [15:0] tags[$];
+    longint edges[$];
+    int lines[$];
+    int offsets[$];
+    longint mark;
+    longint fetches_before;
+    longint answers_before;
+    longint first;
+    longint read_held;
+    longint send_gap;
+
+    watchdog_cycles = cycle + 20000;
+    page = host_page(630);
+    held_frame = frame_number(730);
+    setup_page(page, held_frame, 103, 32'd630);
+    warm('{page});
+    push_run(run_pointer(330));
+    read_register(REG_MIGRATION_COUNT, counts_before);
+    u_engine.input_ready_percent = 0;
+    held_fetch_answer = -1;
+    held_read_edge.delete();
+    held_beat_edge.delete();
+    held_watching = 1'b1;
+    u_memory.hold_kind[0] = 1'b1;
+    fetches_before = u_memory.requests_by_kind[0];
+    mark = scoreboard.migrations_switched;
+    answers_before = line_answers_seen;
+    request_migration(page, 1'b1);
+    while (u_memory.requests_by_kind[0] == fetches_before)
+      @(posedge clk);
+    wait_cycles(10);
+    u_memory.hold_kind[0] = 1'b0;
+    while (held_fetch_answer < 0)
+      @(posedge clk);
+
+    // Line read of line 2
+    edges.delete();
+    lines.delete();
+    // Edge 11 after the answer is refused while the first line reads wait
+    // for the memory channel, so the pairs move on by one edge there.
+    offsets = '{2, 3, 6, 7, 10, 13, 14, 17, 18, 21, 22, 25, 26, 29, 30, 33};
+    foreach (offsets[i]) begin
+      edges.push_back(held_fetch_answer + longint'(offsets[i]));
+      lines.push_back(2);
+    end
+    offer_writes(edges, page, lines, tags);
+    wait_host(4000, "writes that hold a line read");
+    foreach (tags[i])
+      if (u_host.accept_cycle[tags[i]] != edges[i])
+        scoreboard.fail($sformatf("held line read: write %0d accepted at %0d, planned %0d", i,
+                                  u_host.accept_cycle[tags[i]], edges[i]));
+    while (!(held_read_edge.num() == 64 && line_answers_seen - answers_before >= 64))
+      @(posedge clk);
+    wait_cycles(8);
+    read_held = held_read_edge[2] - held_read_edge[1] - 1;
+
+    // Send of line 2, with the engine taking beats again from the first held cycle
+    first = cycle + 8;
+    while (buffer_phase(first + 4) != 3)
+      first++;
+    edges.delete();
+    lines.delete();
+    for (int k = 0; k < 7; k++) begin
+      edges.push_back(first + 4 * k);
+      lines.push_back(2);
+    end
+    fork
+      begin
+        while (cycle < first + 3)
+          @(posedge clk);
+        @(negedge clk);
+        u_engine.input_ready_percent = 100;
+      end
+    join_none
+    offer_writes(edges, page, lines, tags);
+    wait_host(4000, "writes that hold a send");
+    foreach (tags[i])
+      if (u_host.accept_cycle[tags[i]] != edges[i])
+        scoreboard.fail($sformatf("held send: write %0d accepted at %0d, planned %0d", i,
+                                  u_host.accept_cycle[tags[i]], edges[i]));
+    wait_switch(mark, 6000, "demotion whose line 2 was held at its read and at its send");
+    held_watching = 1'b0;
+    settle("line held at its read and at its send");
+    send_gap = held_beat_edge[4] - held_beat_edge[3] - 1;
+    $display("merge_cancel: writes held the line read of line 2 for %0d cycles and delayed its send by %0d cycles, no cancel",
+             read_held, send_gap);
+    // The reads start 7 cycles after the fetch answer, line 2 is next from
+    // the ninth, and the writes cover 31 cycles from there. The send is held
+    // for the 28 cycles of seven writes, less the beats of lines 0 and 1.
+    if (read_held != 31)
+      scoreboard.fail($sformatf("held line read: line 2 was read %0d cycles late, not 31", read_held));
+    if (send_gap < 20 || send_gap > 28)
+      scoreboard.fail($sformatf("held send: line 2 left %0d cycles after line 1, not 20 to 28", send_gap));
+    read_register(REG_MIGRATION_COUNT, counts_after);
+    if (counts_after[15:0] != counts_before[15:0] + 16'd1 || counts_after[31:16] != counts_before[31:16])
+      scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a line held at its read and at its send",
+                                counts_before, counts_after));
+    drain_release(entries);
+    push_frame(frame_number(731));
+    void'(host_read(page, 2));
+    void'(host_read(page, 3));
+    settle("reads after a line held at its read and at its send");
+    drain_release(entries);
   endtask
 
   // ==========================================================================
