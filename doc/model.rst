@@ -284,7 +284,10 @@ T3  ``migrate_loaded``: as T2 with reads of P at each offset (D4).        No hos
 T4  ``miss_full``: full write to uncached P line 0. Hold the table fetch  One table fetch, one fill, and
     response until a read of P line 0 is in S1, then return it (D5).      the read returns the write.
 T5  ``merge_cancel``: two partial writes to P in S2 to S4 at the edge of  Both writes complete through a
-    the demotion switch, with no other traffic (D7).                      promotion of P.
+    the demotion switch, with no other traffic (D7). The update holds S3, promotion of P.
+    and the credit never accepts two requests to the migrating page two
+    edges apart, so P is not cached: the first write misses and its
+    replay reaches S4 at the switch, and the second is accepted into S2.
 T6  ``migrate_loaded``: evict P by misses to its set, start a demotion of The access after the switch
     P by register, read P during the demotion so that it is filled, then  finds P compressed and starts a
     read P after the switch (D8).                                         promotion.

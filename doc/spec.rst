@@ -1297,8 +1297,9 @@ Run                    Contents
                        a promotion's write-out of one line until its reservation (section 5.7).
                        Writes hold one line's read for 31 held cycles and then its send for 28
                        without a cancel, a write waits in replay with its line next in the
-                       stream, a write to a sent line meets the 32nd held cycle of a send, and a
-                       replayed read meets a cancelling write.
+                       stream, a write to a sent line meets the 32nd held cycle of a send, a
+                       replayed read meets a cancelling write, and two partial writes to an
+                       uncached page stand in S2 and S4 at the switch.
 
 ``reset_core``         ``rst_n`` alone, twice in mid-traffic and mid-migration, with table fetches
                        and host reads held at memory across the reset and an access at the first

@@ -1768,6 +1768,7 @@ module trm_tb;
     replayed_read_meets_cancel();
     held_send_meets_cancel();
     held_read_then_send();
+    writes_at_switch_uncached();
   endtask
 
   // Line 0's response of a demotion is held until a full write to line 0 has
@@ -2791,6 +2792,127 @@ module trm_tb;
     void'(host_read(page, 3));
     settle("reads after a line held at its read and at its send");
     drain_release(entries);
+  endtask
+
+  // Model test T5 (TRM Protocol Models, section 5): two partial writes to
+  // one line in S2 to S4 at the edge of a demotion's switch. The credit never
+  // accepts two requests to the migrating page two edges apart, so one of
+  // them must come from replay. The page is not cached, so the first write,
+  // accepted two edges after the last engine beat, misses and waits for its
+  // fill. With a read latency of 4 cycles the fill lands before the run
+  // write ends, and the entry update takes S1 in the cycle in which the last
+  // run line transfers. Where that cycle is at phase 0, the replay of the
+  // first write enters S1 one cycle before it and reaches S4 at the switch,
+  // and a second write accepted at the next edge, 5 edges before the table
+  // write transfers, is in S2. Both go to replay, find the page compressed
+  // and must complete through its promotion. The phase of the update varies
+  // with the order of the line responses, and the engine output is delayed
+  // by 0 to 3 more cycles in turn, so demotions are repeated, up to twelve,
+  // until one has its update at phase 0. The others run without writes.
+  bit     switch_watching;
+  int     switch_rx_beats;
+  longint switch_run_line [int];
+
+  always @(posedge clk)
+    if (switch_watching) begin
+      if (cmp_rx_valid && cmp_rx_ready === 1'b1)
+        switch_rx_beats++;
+      if (mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16] && mem_req_tag[14:12] == 3'd2)
+        switch_run_line[int'(mem_req_tag[5:0])] = cycle;
+    end
+
+  task automatic writes_at_switch_uncached();
+    release_t entries[$];
+    bit [33:0] page;
+    bit [15:0] first_tag;
+    bit [15:0] second_tag;
+    bit [31:0] counts_before;
+    bit [31:0] counts_after;
+    longint mark;
+    longint started;
+    longint fetches_before;
+    longint last_beat;
+    longint update_cycle;
+    longint table_write;
+    int unsigned latency_min;
+    int unsigned latency_max;
+    int unsigned output_latency;
+    int run_lines;
+    int tried;
+
+    watchdog_cycles = cycle + 20000;
+    latency_min = u_memory.latency_min;
+    latency_max = u_memory.latency_max;
+    tried = 0;
+    output_latency = u_engine.output_latency;
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    for (int attempt = 0; attempt < 12 && tried == 0; attempt++) begin
+      page = host_page(640 + attempt);
+      setup_page(page, frame_number(740 + attempt), 103, 32'(640 + attempt));
+      push_run(run_pointer(340 + attempt));
+      push_frame(frame_number(760 + attempt));
+      read_register(REG_MIGRATION_COUNT, counts_before);
+      u_engine.output_latency = output_latency + attempt % 4;
+      mark = scoreboard.migrations_switched;
+      started = cycle;
+      switch_rx_beats = 0;
+      switch_run_line.delete();
+      switch_watching = 1'b1;
+      request_migration(page, 1'b1);
+      while (!(rx_last_cycle > started))
+        @(posedge clk);
+      last_beat = rx_last_cycle;
+      fetches_before = u_memory.requests_by_kind[0];
+      offer_at(last_beat + 2, page, 9, 1'b1, first_tag);
+      run_lines = (switch_rx_beats + 1) / 2;
+      while (!switch_run_line.exists(run_lines - 3) && scoreboard.migrations_switched == mark
+             && cycle < last_beat + 200)
+        @(posedge clk);
+      update_cycle = switch_run_line.exists(run_lines - 3) ? switch_run_line[run_lines - 3] + 2 : 0;
+      if (update_cycle == 0 || buffer_phase(update_cycle) != 0) begin
+        settle("demotion of an uncached page with its update at another phase");
+        switch_watching = 1'b0;
+        drain_release(entries);
+        continue;
+      end
+      tried++;
+      offer_at(update_cycle + 1, page, 9, 1'b1, second_tag);
+      wait_switch(mark, 4000, "demotion with two partial writes at its switch");
+      table_write = table_offer_cycle;
+      switch_watching = 1'b0;
+      settle("two partial writes in S2 and S4 at a demotion switch");
+
+      if (u_host.accept_cycle[first_tag] != last_beat + 2 || u_host.accept_cycle[second_tag] != update_cycle + 1)
+        scoreboard.fail($sformatf("writes at the switch of an uncached page: accepted at %0d and %0d, planned %0d and %0d",
+                                  u_host.accept_cycle[first_tag], u_host.accept_cycle[second_tag], last_beat + 2,
+                                  update_cycle + 1));
+      else if (table_write != u_host.accept_cycle[second_tag] + 5)
+        scoreboard.fail($sformatf("writes at the switch of an uncached page: the table write transferred %0d edges after the second write, not 5",
+                                  table_write - u_host.accept_cycle[second_tag]));
+      // One fetch for the first write's miss and one for the engine's promotion
+      if (u_memory.requests_by_kind[0] - fetches_before != 2)
+        scoreboard.fail($sformatf("writes at the switch of an uncached page: %0d table fetches, not 2",
+                                  u_memory.requests_by_kind[0] - fetches_before));
+      if (scoreboard.migrations_switched != mark + 2 || scoreboard.migration_page != page || scoreboard.migration_demote)
+        scoreboard.fail("the partial writes at the switch of an uncached page did not complete through its promotion");
+      read_register(REG_MIGRATION_COUNT, counts_after);
+      if (counts_after[15:0] != counts_before[15:0] + 16'd2 || counts_after[31:16] != counts_before[31:16])
+        scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a demotion with writes at its switch and the promotion",
+                                  counts_before, counts_after));
+      $display("merge_cancel: partial writes to an uncached page in demotion %0d, accepted %0d and %0d edges after the last engine beat, table write %0d edges after the second, %0d switches",
+               attempt + 1, u_host.accept_cycle[first_tag] - last_beat, u_host.accept_cycle[second_tag] - last_beat,
+               table_write - u_host.accept_cycle[second_tag], scoreboard.migrations_switched - mark);
+      drain_release(entries);
+      void'(host_read(page, 9));
+      void'(host_read(page, 10));
+      wait_host(4000, "reads after two partial writes at the switch of an uncached page");
+    end
+    u_memory.latency_min = latency_min;
+    u_memory.latency_max = latency_max;
+    u_engine.output_latency = output_latency;
+    if (tried == 0)
+      scoreboard.fail("no demotion of an uncached page had its entry update at phase 0");
   endtask
 
   // ==========================================================================

@@ -55,8 +55,7 @@ block accepts two on consecutive edges and never more than two in four
 edges, which the text now states and a bench case checks (design review W6,
 no data affected, RTL unchanged).
 
-Open items that the sign-off does not judge remain. Model test T5 reaches
-only part of its window (`signoff/pending`). Global routing leaves 41 tracks
+Open items that the sign-off does not judge remain. Global routing leaves 41 tracks
 of overflow, which detailed routing clears. The lowest SRAM clock offset at the fast corner is 5.0 ps
 inside its window.
 
