@@ -785,6 +785,14 @@ stream would save a page A edge per line, which matters only under host
 load, where the engine has two page A edges in four. The engine already takes
 every buffer edge that no host access uses (section 5.5).
 
+The budget counts responses in the order of their reads, so it is an
+estimate for a front end that reorders them. In the ``migrate_quiet`` run a
+third demotion has line *k* answered 24 - *k* cycles after its read (*k* =
+0 to 20), so the first 21 lines are offered together and line 0 transfers
+last. Line 0 is then answered 45 cycles and the first beat sent 50 cycles
+after the first line read, and the demotion takes 221 cycles, one more than
+the goal.
+
 The start wait of rule 5 is kept. It lies before the first line read, so it
 adds 4 cycles to every migration but none to the measured time, and the
 protocol models' finding that rule 4 makes it redundant has not been checked
@@ -1275,7 +1283,8 @@ Run                    Contents
 ``miss_full``          Streams of misses to uncached pages that fill the replay queue.
 
 ``migrate_quiet``      Each migration direction with no other traffic. Prints ``FIGURE
-                       migration_cycles``.
+                       migration_cycles``. A third demotion has its line reads answered last
+                       first (section 5.8).
 
 ``migrate_loaded``     Each direction under full host load, with writes to the migrating page up to
                        the start of the demotion and misses to its set. Prints ``FIGURE
@@ -1286,10 +1295,17 @@ Run                    Contents
                        across a switch with an empty frame list. Writes at the highest accepted
                        rate hold a demotion's read of line 0 and of line 1 until the cancel, and
                        a promotion's write-out of one line until its reservation (section 5.7).
+                       Writes hold one line's read for 31 held cycles and then its send for 28
+                       without a cancel, a write waits in replay with its line next in the
+                       stream, a write to a sent line meets the 32nd held cycle of a send, a
+                       replayed read meets a cancelling write, and two partial writes to an
+                       uncached page stand in S2 and S4 at the switch.
 
 ``reset_core``         ``rst_n`` alone, twice in mid-traffic and mid-migration, with table fetches
                        and host reads held at memory across the reset and an access at the first
-                       edge at which the block is ready.
+                       edge at which the block is ready. A promotion's table write is cut by the
+                       reset after a write reached the new frame, and promotions of a run that
+                       never decompresses fail until a core reset.
 
 ``reset_reg``          ``reg_rst_n`` alone during register accesses and core traffic, with an access
                        in the first cycle after it ends.
@@ -1328,12 +1344,18 @@ The RTL has the weaknesses below. Each is also a row of the TRM Design Review.
 
 - Writes that move from line to line. The bound of section 5.7 holds for each
   line on its own, so host writes that move along a demoting page can delay it
-  by up to 2 x 31 held cycles per line without a cancel.
+  by up to 2 x 31 held cycles per line without a cancel. The ``merge_cancel``
+  run holds the line read of one line for 31 held cycles and then its send
+  for 28, and the demotion completes.
 - Failed decompression. A run that never decompresses to 128 beats is
   promoted again for as long as accesses to its page wait, which holds the
-  host until a core reset (section 5.3).
+  host until a core reset (section 5.3). In the ``reset_core`` run a run that
+  decompresses to 127 beats fails eight promotions, which fill the release
+  queue and empty the frame list, ``host_req_ready`` stays low, and the core
+  reset clears STATUS bit 6 and frees the host port.
 - Reset before a promotion's table write. Host writes that went to the new
-  frame are lost with the migration (section 2.4).
+  frame are lost with the migration (section 2.4). The ``reset_core`` run
+  shows the next read of the page returning the run's data.
 - Acceptance spacing. Two requests to the migrating page can be accepted on
   consecutive edges, since the credit sees a request to the migrating page
   only once it stands in S0 (section 3.3). The second access is replayed, so
@@ -1387,6 +1409,10 @@ show its effect on the RTL.
 13.3 Other open items
 ---------------------
 
+- Line reads answered out of order. The migration budget of section 5.8
+  assumes responses in the order of the reads. With a page's first 21 line
+  reads answered last first, a quiet demotion takes 221 cycles, against the
+  goal of 220 (``migrate_quiet`` run).
 - Core to die margin. The 2.16 um between core and die is the floorplan's
   own choice and is to be agreed with the chip top level.
 - SRAM clock offsets. Every macro clock pin lies within the window of
