@@ -107,7 +107,7 @@ type
 
   Owner   : enum { FREE, RESERVED, OWNED, PENDING, RELEASED };
   MigKind : enum { IDLE, DEMOTE, PROMOTE };
-  Phase   : enum { STREAM, WRITE_RUN, SERVE, DRAIN, FAILED };
+  Phase   : enum { STREAM, WRITE_RUN, SERVE, CANCELLING, DRAIN, FAILED };
   LineA   : enum { NOT_READ, READING, IN_A, SENT };
   LineB   : enum { B_EMPTY, B_FULL, B_WRITTEN };
 
@@ -153,6 +153,7 @@ var
     phase   : Phase;
     a       : array [Line] of LineA;
     b       : array [Line] of LineB;
+    reserved: array [Line] of boolean;   -- line kept for its write-out
     sent    : 0..LINES;
     received: 0..LINES;
     tx_done : boolean;
@@ -384,6 +385,7 @@ begin
   for l : Line do
     mig.a[l] := NOT_READ;
     mig.b[l] := B_EMPTY;
+    mig.reserved[l] := false;
     undefine buffer_a[l];
     undefine buffer_b[l];
   end;
@@ -634,6 +636,8 @@ begin
        & (mig.phase = SERVE | (!SERVE_AFTER_LENGTH_CHECK & mig.phase = STREAM & mig.b[l] != B_EMPTY)) then
       if op = RD then pipe[i].action := SERVE_B; else pipe[i].action := MERGE_B_TO_MEMORY; end;
       pipe[i].loc := mig.dest;
+      -- a write to the line reserved for its write-out waits for it
+      if op != RD & mig.reserved[l] then bounce := true; end;
     else
       if !promote_req.valid & !(mig.kind = PROMOTE & mig.page = p) then
         promote_req.valid := true;
@@ -641,7 +645,8 @@ begin
       end;
       bounce := true;
     end;
-  elsif mig.kind = DEMOTE & mig.page = p & (mig.phase = STREAM | mig.phase = WRITE_RUN) then
+  elsif mig.kind = DEMOTE & mig.page = p
+        & (mig.phase = STREAM | mig.phase = WRITE_RUN | mig.phase = CANCELLING) then
     line_a := mig.a[l];
     pipe[i].loc := mig.source;
     if op = RD then
@@ -834,6 +839,7 @@ end;
 ruleset i : 0..FRONT_DEPTH-1; evict : boolean do
   rule "front end executes"
     i < front_count & (!carries_data(front[i].kind) | front[i].has_data)
+    & !(front[i].kind = LINE_READ & mig.kind = DEMOTE & mig.phase = CANCELLING)
     & (evict -> front[i].kind = TABLE_FETCH & front[i].epoch = epoch
                 & cache[1 - front[i].page].valid
                 & !(mig.kind != IDLE & mig.page = 1 - front[i].page))
@@ -990,6 +996,28 @@ ruleset l : Line do
     m.data := buffer_b[l];
     push_memory(m);
     mig.b[l] := B_WRITTEN;
+    mig.reserved[l] := false;
+  end;
+
+  -- Host writes that hold a demotion's next line read or send for the
+  -- bound of held cycles cancel it, whatever the free lists hold. The
+  -- model has no cycles, so any held moment may be the last one.
+  rule "held line cancels demotion"
+    mig.kind = DEMOTE & mig.phase = STREAM & !engine_may_touch(mig.page, l)
+    & (mig.a[l] = NOT_READ | (mig.a[l] = IN_A & mig.sent = l))
+  ==>
+  begin
+    mig.phase := CANCELLING;
+  end;
+
+  -- At the bound a promotion's write-out keeps its line, and later writes
+  -- to it wait in replay until it has gone.
+  rule "held write-out reserves its line"
+    mig.kind = PROMOTE & mig.phase = SERVE & mig.b[l] = B_FULL & !mig.reserved[l]
+    & !engine_may_touch(mig.page, l)
+  ==>
+  begin
+    mig.reserved[l] := true;
   end;
 
   rule "run line written"
@@ -1111,6 +1139,15 @@ begin
   table_write(mig.page, mig.dest, mig.source);
   if !RELEASE_AFTER_TABLE_WRITE then post_release(mig.source); end;
   idle_migration();
+end;
+
+-- A held-line cancel reaches the slot some edges later. Until then the
+-- slot stays active with its line states frozen.
+rule "cancelled slot clears"
+  mig.kind = DEMOTE & mig.phase = CANCELLING
+==>
+begin
+  mig.phase := DRAIN;
 end;
 
 rule "migration ends without switch"

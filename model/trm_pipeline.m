@@ -8,9 +8,10 @@
 
 const
   REPLAY_DEPTH : 2;       -- requests held in S0 to S4 and the replay queue
-  OUT_DEPTH    : 3;       -- memory request queue
+  OUT_DEPTH    : 3;       -- memory request queue as the credit counts it
   READS        : 2;       -- memory reads outstanding
   GAP          : 4;       -- least spacing of host buffer accesses, in cycles
+  HOLD_LIMIT   : 32;      -- held cycles of one engine action before it is forced
 
   -- Each decision below is true in the design. Setting one false
   -- brings back the hazard that it closes, and the model fails.
@@ -21,6 +22,11 @@ const
   SPACE_HOST_ACCESSES   : true;   -- host buffer accesses at least GAP cycles apart
   RECORD_FILL_WAY       : true;   -- a fill of the migrating page updates the slot's way record
   WRITE_WAITS_WRITE_OUT : true;   -- a write waits while its line's write-out is read but not queued
+  REPLAY_NEEDS_ENTRY    : true;   -- a replay enters S1 only with a free memory queue entry
+  SPARE_QUEUE_ENTRY     : true;   -- the queue holds OUT_DEPTH entries behind its output register
+  CANCEL_HELD_DEMOTION  : true;   -- a demotion is cancelled in the HOLD_LIMIT-th held cycle of an action
+  RESERVE_HELD_LINE     : true;   -- a promotion reserves its line in the HOLD_LIMIT-th held cycle
+  REPLAY_RESERVED_WRITE : true;   -- a write to the reserved line goes to replay and holds nothing
 
 -- ---------------------------------------------------------------------
 -- Types
@@ -31,6 +37,7 @@ type
   Line    : 0..1;
   Gen     : 0..1;                 -- page 0: 0 uncompressed frame, 1 chunk run
   Rank    : 0..REPLAY_DEPTH;
+  Count   : 0..HOLD_LIMIT+2;
   Op      : enum { RD, WF, WP };
 
   Action  : enum { PENDING, TO_MEMORY, MERGE_A, SERVE_A, SERVE_B, MERGE_B, CANCEL, REPLAY, MISS };
@@ -44,6 +51,7 @@ type
     tag_hit   : boolean;          -- macro read at the S1 to S2 edge
     tag_gen   : Gen;
     action    : Action;           -- S3 decision
+    holds     : boolean;          -- a write that holds its line from S4 on
     gen       : Gen;              -- location used at S5
   end;
 
@@ -58,6 +66,7 @@ type
   end;
 
   Kind    : enum { HOST_READ, HOST_WRITE, FETCH, LINE_READ, LINE_WRITE, TABLE_WRITE };
+  Queued  : 0..OUT_DEPTH+1;
 
   MemReq  : record
     kind : Kind;
@@ -67,7 +76,7 @@ type
   end;
 
   MigKind : enum { IDLE, DEMOTE, PROMOTE };
-  Phase   : enum { ACTIVE, SERVE, CANCELLED, COMPLETE };
+  Phase   : enum { ACTIVE, SERVE, CANCELLING, CANCELLED, COMPLETE };
   LineA   : enum { NOT_READ, READING, ARRIVED, SENT };
   LineB   : enum { EMPTY, FULL, READ_OUT, WRITTEN };
   Port    : enum { PORT_FREE, FILL_HOLD, FILL_WRITE, SWITCH_HOLD, SWITCH_WRITE };
@@ -88,8 +97,8 @@ var
   port         : Port;
   fill         : record page : Page; gen : Gen; end;
 
-  out_queue    : array [0..OUT_DEPTH-1] of MemReq;
-  out_count    : 0..OUT_DEPTH;
+  out_queue    : array [0..OUT_DEPTH] of MemReq;
+  out_count    : Queued;
   reads        : array [0..READS-1] of MemReq;
   read_count   : 0..READS;
   line_rsp     : record valid : boolean; line : Line; end;
@@ -100,12 +109,18 @@ var
     cached     : boolean;         -- slot's way record
     a          : array [Line] of LineA;
     b          : array [Line] of LineB;
+    read_held  : Count;           -- held cycles of the next line read
+    send_held  : Count;           -- held cycles of the next send
+    out_held   : Count;           -- held cycles of the next write-out
+    reserve    : record valid : boolean; line : Line; end;
+    stop_wait  : 0..2;            -- edges until a held-line cancel clears the slot
   end;
   promote_req  : boolean;
   since_access : 0..GAP;          -- cycles since the last host buffer access decision
   host_done    : boolean;
   tick         : boolean;         -- keeps an empty block from counting as a deadlock
 
+  replayed_hold : record valid : boolean; line : Line; end;   -- a holding write sent to replay at S4
   a_missing    : array [Line] of boolean;   -- page A lacks a write that reached the old frame
   engine_wait  : 0..2;            -- edges running on which the host kept the engine off the buffer
 
@@ -140,28 +155,53 @@ begin
   return n;
 end;
 
--- Every request in S0 to S5 or waiting in the replay queue keeps an
--- output queue entry, so a replayed request never finds the queue full.
+-- Every request in S0 to S5 keeps an output queue entry, and so does the
+-- entry update of a switch from its hold edge. A waiting replay holds none
+-- and takes one again when it enters S1.
 function reserved() : 0..8;
 var n : 0..8;
 begin
   n := in_flight();
-  -- the switch holds an entry for its table write from the hold edge
   if port = SWITCH_HOLD | port = SWITCH_WRITE then n := n + 1; end;
-  for j : 0..REPLAY_DEPTH-1 do
-    if j < replay_count then
-      if !replay[j].inpipe then n := n + 1; end;
-    end;
-  end;
   return n;
+end;
+
+function demotion_slot() : boolean;
+begin
+  return mig.kind = DEMOTE & (mig.phase = ACTIVE | mig.phase = COMPLETE | mig.phase = CANCELLING);
+end;
+
+-- S3 sends a write to replay without a buffer access, so it holds nothing:
+-- a write to a promotion's page before page B opens, or to the line reserved
+-- for its write-out. The slot decides this by page and line, whatever the
+-- tag read found.
+function replay_holds_nothing(r : Request) : boolean;
+begin
+  if r.page != 0 | mig.kind != PROMOTE then return false; end;
+  if mig.phase = ACTIVE then return true; end;
+  if REPLAY_RESERVED_WRITE & mig.reserve.valid then
+    if mig.reserve.line = r.line then return true; end;
+  end;
+  return false;
 end;
 
 function write_in_s3_to_s5(l : Line) : boolean;
 begin
-  for i : 3..5 do
-    if stage[i].valid then
-      if stage[i].r.page = 0 & stage[i].r.line = l & is_write(stage[i].r.op) then return true; end;
+  if stage[3].valid then
+    if stage[3].r.page = 0 & stage[3].r.line = l & is_write(stage[3].r.op)
+       & !replay_holds_nothing(stage[3].r) then
+      return true;
     end;
+  end;
+  for i : 4..5 do
+    if stage[i].valid then
+      if stage[i].r.page = 0 & stage[i].r.line = l & stage[i].r.holds then return true; end;
+    end;
+  end;
+  -- a write sent to replay at S4 holds its line for the edge it would
+  -- have spent in S5
+  if replayed_hold.valid then
+    if replayed_hold.line = l then return true; end;
   end;
   return false;
 end;
@@ -203,9 +243,19 @@ begin
   return line_rsp.valid;
 end;
 
+-- The credit counts OUT_DEPTH entries with the output register, and the
+-- queue has OUT_DEPTH entries behind it. The entry update of a switch is
+-- counted only from the edge after it starts, so its table write can take
+-- the one entry more.
+function queue_slots() : Queued;
+begin
+  if SPARE_QUEUE_ENTRY then return OUT_DEPTH + 1; end;
+  return OUT_DEPTH;
+end;
+
 procedure push_memory(kind : Kind; p : Page; l : Line; g : Gen);
 begin
-  assert out_count < OUT_DEPTH "memory queue full: a stage after S0 would stall";
+  assert out_count < queue_slots() "memory queue full: a stage after S0 would stall";
   undefine out_queue[out_count];
   out_queue[out_count].kind := kind;
   out_queue[out_count].page := p;
@@ -224,15 +274,20 @@ begin
     mig.b[l] := EMPTY;
     a_missing[l] := false;
   end;
+  mig.read_held := 0;
+  mig.send_held := 0;
+  mig.out_held := 0;
+  mig.reserve.valid := false;
+  undefine mig.reserve.line;
+  undefine mig.stop_wait;
   since_access := GAP;
 end;
 
--- The switch acts on every line, so it waits like any engine action,
--- and for a queue entry for its table write.
+-- The switch acts on every line, so it waits like any engine action. Its
+-- entry update takes the macro port without a look at the memory queue.
 function switch_allowed() : boolean;
 begin
-  return (!HOLD_SWITCH_ON_WRITE | (!write_in_s3_to_s5(0) & !write_in_s3_to_s5(1)))
-         & out_count + reserved() < OUT_DEPTH;
+  return !HOLD_SWITCH_ON_WRITE | (!write_in_s3_to_s5(0) & !write_in_s3_to_s5(1));
 end;
 
 function end_possible() : boolean;
@@ -248,6 +303,34 @@ begin
            | (mig.phase = SERVE & mig.b[0] = WRITTEN & mig.b[1] = WRITTEN & switch_allowed());
   end;
   return false;
+end;
+
+-- Next line of each engine action, 2 when none is left. Line reads, sends
+-- and write-outs each go in line order.
+function next_read_line() : 0..2;
+begin
+  if mig.a[0] = NOT_READ then return 0; end;
+  if mig.a[1] = NOT_READ then return 1; end;
+  return 2;
+end;
+
+function next_send_line() : 0..2;
+begin
+  if mig.a[0] != SENT then return 0; end;
+  if mig.a[1] != SENT then return 1; end;
+  return 2;
+end;
+
+function next_out_line() : 0..2;
+begin
+  if mig.b[0] = FULL then return 0; end;
+  if mig.b[0] != EMPTY & mig.b[1] = FULL then return 1; end;
+  return 2;
+end;
+
+function out_pending() : boolean;
+begin
+  return mig.b[0] = READ_OUT | mig.b[1] = READ_OUT;
 end;
 
 -- ---------------------------------------------------------------------
@@ -300,13 +383,16 @@ begin
         return REPLAY;
       end;
       if WRITE_WAITS_WRITE_OUT & mig.b[l] = READ_OUT then return REPLAY; end;
+      if REPLAY_RESERVED_WRITE & mig.reserve.valid then
+        if mig.reserve.line = l then return REPLAY; end;
+      end;
       if buffer_slot_free() then return MERGE_B; end;
       return REPLAY;
     end;
     return REPLAY;
   end;
 
-  if mig.kind = DEMOTE & (mig.phase = ACTIVE | mig.phase = COMPLETE) then
+  if demotion_slot() then
     switch mig.a[l]
     case NOT_READ:
       return TO_MEMORY;
@@ -349,11 +435,14 @@ begin
   if r.page = 0 & entry_gen = 1 then
     -- with no promotion asked for, the request goes round to ask for one
     if mig.kind = IDLE & !promote_req then return true; end;
+    if REPLAY_RESERVED_WRITE & is_write(r.op) & mig.reserve.valid then
+      if mig.reserve.line = r.line then return false; end;
+    end;
     return mig.kind = PROMOTE & mig.phase = SERVE
            & !(WRITE_WAITS_WRITE_OUT & is_write(r.op) & mig.b[r.line] = READ_OUT)
            & since_access >= GAP - 3;
   end;
-  if r.page = 0 & mig.kind = DEMOTE & (mig.phase = ACTIVE | mig.phase = COMPLETE) then
+  if r.page = 0 & demotion_slot() then
     if is_write(r.op) & mig.a[r.line] = READING then return false; end;
     if mig.a[r.line] = ARRIVED | mig.a[r.line] = SENT then return since_access >= GAP - 3; end;
   end;
@@ -422,11 +511,25 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
     wants_b    : boolean;
     response   : 0..READS;
     slots_before : 0..8;
+    count_before : Queued;
     new_rank   : 0..8;
     accessed   : boolean;
+    host_push  : boolean;
+    replay_in  : boolean;
+    host_in    : boolean;
+    internal_ok   : boolean;
+    internal_done : boolean;
+    want_read  : boolean;
+    want_out   : boolean;
+    action_line : Line;
+    next_line  : 0..2;
+    hold_cancel  : boolean;
+    hold_reserve : boolean;
+    reserve_line : Line;
   begin
     old_port := port;
     slots_before := reserved();
+    count_before := out_count;
 
     -- older requests to the host request's line, counted before the edge
     new_rank := 0;
@@ -456,7 +559,7 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
     if memory >= 2 then response := memory - 1; end;
     if memory = 1 then
       m := out_queue[0];
-      for j : 0..OUT_DEPTH-2 do
+      for j : 0..OUT_DEPTH-1 do
         if j + 1 < out_count then out_queue[j] := out_queue[j+1]; end;
       end;
       undefine out_queue[out_count-1];
@@ -524,7 +627,58 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
       port := PORT_FREE;
     end;
 
-    -- engine
+    -- engine: S5 and the table write of a switch own the queue's write port
+    host_push := switching;
+    if stage[5].valid then
+      if stage[5].r.action != SERVE_A & stage[5].r.action != SERVE_B then host_push := true; end;
+    end;
+    want_read := false;
+    want_out := false;
+    undefine action_line;
+    hold_cancel := false;
+    hold_reserve := false;
+    undefine reserve_line;
+
+    -- held cycles of the next line read, send and write-out, with the
+    -- forced end in the HOLD_LIMIT-th of them
+    if mig.kind = DEMOTE & mig.phase = ACTIVE then
+      next_line := next_read_line();
+      if next_line < 2 then
+        if !engine_may_touch(next_line) then
+          assert mig.read_held < HOLD_LIMIT "line read held past the bound";
+          mig.read_held := mig.read_held + 1;
+          if mig.read_held = HOLD_LIMIT & CANCEL_HELD_DEMOTION then hold_cancel := true; end;
+        end;
+      end;
+      next_line := next_send_line();
+      if next_line < 2 then
+        if mig.a[next_line] = ARRIVED & !engine_may_touch(next_line) then
+          assert mig.send_held < HOLD_LIMIT "send held past the bound";
+          mig.send_held := mig.send_held + 1;
+          if mig.send_held = HOLD_LIMIT & CANCEL_HELD_DEMOTION then hold_cancel := true; end;
+        end;
+      end;
+    end;
+    -- after the reservation the writes already past S3 still hold the line
+    -- for at most two edges
+    if mig.kind = PROMOTE & mig.phase = SERVE then
+      next_line := next_out_line();
+      if next_line < 2 then
+        if !engine_may_touch(next_line) then
+          if mig.reserve.valid then
+            assert mig.out_held < HOLD_LIMIT + 2 "write-out held after its line was reserved";
+          else
+            assert mig.out_held < HOLD_LIMIT "write-out held past the bound";
+          end;
+          mig.out_held := mig.out_held + 1;
+          if mig.out_held = HOLD_LIMIT & !mig.reserve.valid & RESERVE_HELD_LINE then
+            hold_reserve := true;
+            reserve_line := next_line;
+          end;
+        end;
+      end;
+    end;
+
     wants_a := false;
     wants_b := false;
     if mig.kind = DEMOTE & mig.phase = ACTIVE then
@@ -534,9 +688,9 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
     if mig.kind = PROMOTE & mig.phase = ACTIVE then
       wants_b := mig.b[0] = EMPTY | mig.b[1] = EMPTY;
     end;
-    if mig.kind = PROMOTE & mig.phase = SERVE then
-      wants_b := mig.b[0] != READ_OUT & mig.b[1] != READ_OUT
-                 & ((mig.b[0] = FULL & engine_may_touch(0)) | (mig.b[1] = FULL & engine_may_touch(1)));
+    if mig.kind = PROMOTE & mig.phase = SERVE & !out_pending() then
+      next_line := next_out_line();
+      if next_line < 2 then wants_b := engine_may_touch(next_line); end;
     end;
     if switching then
       wants_a := false;
@@ -568,20 +722,36 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
           elsif mig.a[0] = ARRIVED & engine_may_touch(0) & !host_uses_a() then
             assert !a_missing[0] "page A sent to the engine without a host write";
             mig.a[0] := SENT;
+            mig.send_held := 0;
             engine_a := true;
           elsif mig.a[0] = SENT & mig.a[1] = ARRIVED & engine_may_touch(1) & !host_uses_a() then
             assert !a_missing[1] "page A sent to the engine without a host write";
             mig.a[1] := SENT;
+            mig.send_held := 0;
             engine_a := true;
           else
+            -- the line read waits for a queue entry at the end of the edge
             e_line := 0;
             if mig.a[0] != NOT_READ then e_line := 1; end;
-            if mig.a[e_line] = NOT_READ & engine_may_touch(e_line)
-               & out_count + slots_before < OUT_DEPTH then
-              push_memory(LINE_READ, 0, e_line, 0);
-              mig.a[e_line] := READING;
-              a_missing[e_line] := false;
+            if mig.a[e_line] = NOT_READ & engine_may_touch(e_line) then
+              want_read := true;
+              action_line := e_line;
             end;
+          end;
+          -- the slot stays active with its line states frozen for two
+          -- more edges, as the cancel passes the engine's state register
+          if hold_cancel then
+            mig.phase := CANCELLING;
+            mig.stop_wait := 2;
+            mig.read_held := 0;
+            mig.send_held := 0;
+          end;
+        elsif mig.phase = CANCELLING then
+          if mig.stop_wait = 0 then
+            mig.phase := CANCELLED;
+            undefine mig.stop_wait;
+          else
+            mig.stop_wait := mig.stop_wait - 1;
           end;
         elsif mig.phase = CANCELLED then
           if line_rsp.valid then
@@ -601,18 +771,22 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
             engine_b := true;
           end;
         else
-          if mig.b[0] = READ_OUT & out_count + slots_before < OUT_DEPTH then
-            push_memory(LINE_WRITE, 0, 0, 0);
-            mig.b[0] := WRITTEN;
-          elsif mig.b[1] = READ_OUT & out_count + slots_before < OUT_DEPTH then
-            push_memory(LINE_WRITE, 0, 1, 0);
-            mig.b[1] := WRITTEN;
-          elsif mig.b[0] = FULL & engine_may_touch(0) & !host_uses_b() then
-            mig.b[0] := READ_OUT;
-            engine_b := true;
-          elsif mig.b[1] = FULL & engine_may_touch(1) & !host_uses_b() then
-            mig.b[1] := READ_OUT;
-            engine_b := true;
+          -- a line read out waits for a queue entry at the end of the edge,
+          -- and the next line is read out only after its request has gone
+          if out_pending() then
+            want_out := true;
+            if mig.b[0] = READ_OUT then action_line := 0; else action_line := 1; end;
+          else
+            next_line := next_out_line();
+            if next_line < 2 then
+              if engine_may_touch(next_line) & !host_uses_b() then
+                mig.b[next_line] := READ_OUT;
+                mig.out_held := 0;
+                mig.reserve.valid := false;
+                undefine mig.reserve.line;
+                engine_b := true;
+              end;
+            end;
           end;
         end;
       end;
@@ -669,7 +843,8 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
           end;
         end;
       end;
-      if r.action = MERGE_A then
+      -- a merge that passed S4 keeps its edges after a cancelled slot clears
+      if r.action = MERGE_A & mig.kind != IDLE then
         assert mig.kind = DEMOTE & mig.a[r.line] = ARRIVED "write merged into page A after its line went to the engine";
       end;
       switch r.action
@@ -702,9 +877,15 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
         if switching & REPLAY_AT_SWITCH & stage[i].r.page = 0 then to_replay[i] := true; end;
       end;
     end;
+    replayed_hold.valid := false;
+    undefine replayed_hold.line;
     if stage[4].valid then
       r := stage[4].r;
       if r.action = REPLAY | r.action = MISS then to_replay[4] := true; end;
+      if to_replay[4] & r.holds then
+        replayed_hold.valid := true;
+        replayed_hold.line := r.line;
+      end;
       if r.action = MISS then
         if !msr.busy then
           msr.busy := true;
@@ -714,7 +895,10 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
         end;
       end;
       if r.action = CANCEL & !to_replay[4] then
-        if mig.kind = DEMOTE & (mig.phase = ACTIVE | mig.phase = COMPLETE) then mig.phase := CANCELLED; end;
+        if demotion_slot() then
+          mig.phase := CANCELLED;
+          undefine mig.stop_wait;
+        end;
         r.action := TO_MEMORY;
       end;
       if !to_replay[4] then
@@ -760,6 +944,7 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
           undefine r.tag_hit;
           undefine r.tag_gen;
           undefine r.gen;
+          undefine r.holds;
           replay[replay_count].r := r;
           replay[replay_count].inpipe := false;
           replay_count := replay_count + 1;
@@ -779,8 +964,15 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
         if r.tag_gen = 1 then promote_req := true; end;
       end;
       r.action := act;
+      r.holds := is_write(r.op) & r.page = 0 & !replay_holds_nothing(r);
       next[4].valid := true;
       next[4].r := r;
+    end;
+
+    -- a reservation is seen by S3 from the next edge on
+    if hold_reserve then
+      mig.reserve.valid := true;
+      mig.reserve.line := reserve_line;
     end;
     if accessed then
       since_access := 0;
@@ -801,12 +993,15 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
       if next[2].r.tag_hit then next[2].r.tag_gen := way.gen; else undefine next[2].r.tag_gen; end;
     end;
 
-    -- S1 input: a replay goes ahead of the host request in S0
+    -- S1 input: a replay goes ahead of the host request in S0, and only
+    -- with a memory queue entry free beyond those held before the edge
     s1_taken := old_port = FILL_HOLD | old_port = SWITCH_HOLD;
-    if !s1_taken then
+    replay_in := false;
+    if !s1_taken & (!REPLAY_NEEDS_ENTRY | count_before + slots_before < OUT_DEPTH) then
       for i : 0..REPLAY_DEPTH-1 do
         if !s1_taken & i < replay_count then
           if !replay[i].inpipe & may_reenter(i) then
+            replay_in := true;
             replay[i].inpipe := true;
             next[1].valid := true;
             next[1].r := replay[i].r;
@@ -825,10 +1020,12 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
       next[0] := stage[0];
     end;
 
-    -- S0: host request accepted under the credit
-    if port = SWITCH_HOLD & old_port = PORT_FREE then slots_before := slots_before + 1; end;
+    -- S0: host request accepted under the credit, which counts the replay
+    -- that enters S1 at this edge but not an entry update that starts now
+    host_in := false;
     if host > 0 & !next[0].valid & held() < REPLAY_DEPTH
-       & out_count + slots_before < OUT_DEPTH then
+       & count_before + slots_before + (replay_in ? 1 : 0) < OUT_DEPTH then
+      host_in := true;
       undefine r;
       r.page := host_page(host);
       r.line := host_line(host);
@@ -840,8 +1037,24 @@ ruleset host : 0..5; engine : boolean; memory : 0..READS+1 do
       next[0].r := r;
     end;
 
-    -- miss register issues its fetch
-    if msr.busy & !msr.issued & out_count + slots_before < OUT_DEPTH then
+    -- engine requests and table fetches: one a edge, with an entry left
+    -- beyond the replay and the host request taken at this edge, and only
+    -- when S5 does not push
+    internal_ok := !host_push
+                   & count_before + slots_before + (replay_in ? 1 : 0) + (host_in ? 1 : 0) < OUT_DEPTH;
+    internal_done := false;
+    if want_read & internal_ok then
+      push_memory(LINE_READ, 0, action_line, 0);
+      mig.a[action_line] := READING;
+      a_missing[action_line] := false;
+      mig.read_held := 0;
+      internal_done := true;
+    elsif want_out & internal_ok then
+      push_memory(LINE_WRITE, 0, action_line, 0);
+      mig.b[action_line] := WRITTEN;
+      internal_done := true;
+    end;
+    if msr.busy & !msr.issued & internal_ok & !internal_done then
       push_memory(FETCH, msr.page, 0, 0);
       msr.issued := true;
     end;
@@ -884,7 +1097,7 @@ begin
   msr.replaced := false;
   port := PORT_FREE;
   undefine fill;
-  for i : 0..OUT_DEPTH-1 do undefine out_queue[i]; end;
+  for i : 0..OUT_DEPTH do undefine out_queue[i]; end;
   out_count := 0;
   for i : 0..READS-1 do undefine reads[i]; end;
   read_count := 0;
@@ -894,6 +1107,8 @@ begin
   host_done := false;
   tick := false;
   engine_wait := 0;
+  replayed_hold.valid := false;
+  undefine replayed_hold.line;
   clear_migration();
 end;
 
