@@ -75,6 +75,7 @@
       "+test=reset_reg",
       "+test=regs",
       "+test=backpressure",
+      "+test=model_cases",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -3279,6 +3279,91 @@ module trm_tb;
   endtask
 
   // ==========================================================================
+  // model_cases: counterexamples of the protocol models
+  // ==========================================================================
+  // The entry update of a switch takes S1 without an output queue entry of
+  // its own, so its table write can be a ninth request behind eight that the
+  // credit counted. The memory request channel closes once the first write-outs
+  // of a promotion have transferred, so the last ones and the table write back
+  // up behind the closed port. Each close point is one promotion, and every
+  // write-out and the table write must still transfer exactly once.
+  bit model_counting;
+  bit model_reopened;
+  int model_write_outs;
+  int model_close_after;
+  int model_held_requests;
+  longint model_last_write_out;
+  longint model_table_gap;
+
+  always @(posedge clk) begin
+    if (model_counting && mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16]
+        && mem_req_tag[14:12] == 3'd2) begin
+      model_write_outs++;
+      if (model_write_outs == model_close_after)
+        u_memory.request_ready_percent = 0;
+    end
+    if (model_reopened && mem_req_valid === 1'b1 && mem_req_ready) begin
+      model_held_requests++;
+      if (mem_req_tag[16] && mem_req_tag[14:12] == 3'd2)
+        model_last_write_out = cycle;
+      if (mem_req_tag[16] && mem_req_tag[14:12] == 3'd3) begin
+        model_table_gap = cycle - model_last_write_out;
+        model_reopened = 1'b0;
+      end
+    end
+  end
+
+  task automatic table_write_behind_full_queue(int close_after);
+    release_t entries[$];
+    bit [33:0] page;
+    longint mark;
+    longint write_outs_before;
+    longint table_writes_before;
+
+    watchdog_cycles = cycle + 20000;
+    page = host_page(400 + close_after);
+    void'(setup_compressed_page(page, run_pointer(400 + close_after), 105, 32'(400 + close_after)));
+    push_frame(frame_number(400 + close_after));
+    u_memory.readies_tied = 1'b0;
+    u_memory.request_ready_percent = 100;
+    u_memory.write_ready_percent = 100;
+    write_outs_before = u_memory.requests_by_kind[2];
+    table_writes_before = u_memory.requests_by_kind[3];
+    model_write_outs = 0;
+    model_close_after = close_after;
+    model_counting = 1'b1;
+    mark = scoreboard.migrations_switched;
+    request_migration(page, 1'b0);
+    wait (model_write_outs >= close_after);
+    wait_cycles(80);
+    model_counting = 1'b0;
+    if (u_memory.requests_by_kind[3] != table_writes_before)
+      scoreboard.fail($sformatf("table write transferred with mem_req_ready low after %0d write-outs", close_after));
+    @(negedge clk);
+    model_held_requests = 0;
+    model_reopened = 1'b1;
+    u_memory.request_ready_percent = 100;
+    wait_switch(mark, 4000, "promotion with its table write behind a closed channel");
+    settle("promotion with its table write behind a closed channel");
+    drain_release(entries);
+    if (u_memory.requests_by_kind[2] - write_outs_before != 64
+        || u_memory.requests_by_kind[3] - table_writes_before != 1)
+      scoreboard.fail($sformatf("closed after %0d write-outs: %0d write-outs and %0d table writes transferred",
+                                close_after, u_memory.requests_by_kind[2] - write_outs_before,
+                                u_memory.requests_by_kind[3] - table_writes_before));
+    $display("model_cases: channel closed after %0d write-outs, %0d requests up to the table write, %0d cycles from the last write-out to the table write",
+             model_write_outs, model_held_requests, model_table_gap);
+    for (int l = 0; l < 64; l++)
+      void'(host_read(page, l));
+    wait_host(4000, "reads after a promotion with its table write behind a closed channel");
+  endtask
+
+  task automatic test_model_cases();
+    for (int close_after = 54; close_after <= 58; close_after++)
+      table_write_behind_full_queue(close_after);
+  endtask
+
+  // ==========================================================================
   // random: mixed traffic and migrations
   // ==========================================================================
   bit [33:0] random_pool[$];
@@ -3415,6 +3500,7 @@ module trm_tb;
       "regs":           test_regs();
       "backpressure":   test_backpressure();
       "random":         test_random();
+      "model_cases":    test_model_cases();
       default:          scoreboard.fail($sformatf("unknown test %s", test));
     endcase
 
