@@ -28,7 +28,7 @@ Deadlock    Once the host stops, every held request completes. A state with requ
 =========== ====================================================================================
 
 ``make model`` (``make -C model``) builds the verifiers with Rumur, compiles
-them with ``-O2 -mcx16`` and runs them on two threads. It fails when a model
+them with ``-O2 -mcx16`` and runs them on four threads. It fails when a model
 reports an error, does not finish in 300 s, or cannot be built. The build
 folder is ``/var/cache/trm-build/model`` unless ``BUILD`` is given. The runs
 are not part of CI.
@@ -67,7 +67,8 @@ Front end         Pairs the *k*-th write request with the *k*-th data beat. Keep
                   were sent with.
 Migration engine  Demotion (line read, send, collect, run write, switch, table write), promotion
                   (run read, send, collect in page B, write-out, switch), cancel, abandon, failure
-                  on a short output or an overrun.
+                  on a short output or an overrun. A held line cancels a demotion or reserves a
+                  write-out line (D23, D24) at any moment at which a write holds it.
 Compression       One stream, one beat a line, output in order. Discards its beats while
 engine            ``cmp_abort`` is 1.
 Software          Recycles released locations into the free lists.
@@ -137,6 +138,28 @@ page B at S4 (a served read, the read of a partial write) and at S5 (the
 merged write). A line response waits in a register for an edge on which the
 host does not use page A.
 
+Output queue entries are counted as the RTL counts them (D9). Every request
+in S0 to S5 holds an entry, and so does the entry update of a switch from
+the edge after it starts. A waiting replay holds none, and it enters S1 only
+with an entry free beyond those counted before the edge. A host request, an
+engine request or a table fetch takes an entry only beyond these and the
+replay that enters S1 at the same edge. The engine and the miss register
+queue one request an edge between them, and only at an edge at which S5
+does not push. The credit counts 3 entries with the output register, and the
+queue holds 3 behind it (D22).
+
+Line reads, sends and write-outs go in line order, and a write-out reads its
+next line only after the request of the one before has entered the queue. A
+write holds its line in S3 to S5, and for one edge more when S4 sends it to
+replay, which stands for the RTL's S5 and S6. The engine counts the held
+cycles of its next line read, send and write-out as the Block Specification,
+section 5.7, defines them. In the ``HOLD_LIMIT``-th held cycle a demotion is
+cancelled, and its slot stays active with frozen line states for two more
+edges before it clears (D23). A promotion reserves the line instead, and S3
+then sends a write to it to replay without a hold (D24, D25). The model
+fails when a line is held past the bound, or more than two edges after its
+reservation.
+
 3.2 What it leaves out
 ----------------------
 
@@ -148,6 +171,16 @@ host does not use page A.
 - Run writes, the length check and resets, which the message model covers.
 - Engine delays on its line steps (``cmp_tx_ready``) other than those that
   the host, the memory and the rules cause.
+- A held write-out at the bound of 32. With two requests in the block,
+  writes hold a write-out for only a few cycles in a row, so the run at the
+  RTL's bound of 32 reaches the cancel of a demotion but never the
+  reservation of a write-out line. A second run with a bound of 4 reaches
+  both, and held runs of 5 to 31 cycles before a reservation are left out.
+- A write that waits in replay for a line of a demotion holds that line out
+  of the stream in the RTL (Block Specification, section 4, rule 4). The
+  model sends the line, and the write then cancels the demotion.
+- The arbiter's turns between table fetches and engine requests. The model
+  queues the engine's request first.
 
 4 Rules for the specification
 =============================
@@ -180,10 +213,12 @@ D6  The oldest waiting entry of a page re-enters only when no younger entry of t
 D7  A waiting request of a compressed page re-enters to ask for its promotion when  pipeline model
     none is pending or running.
 D8  A fill of the migrating page records its way in the slot.                       ``RECORD_FILL_WAY``
-D9  Every request in S0 to S5 and every waiting replay entry holds an output queue  pipeline model
-    entry. Engine requests and table fetches take an entry only beyond these. The
-    switch holds one for its table write from the edge before it. The credit and
-    the engine count the same entries at the same edge.
+D9  Every request in S0 to S5 holds an output queue entry, and so does the entry    ``REPLAY_NEEDS_ENTRY``
+    update of a switch from the edge after it starts. A waiting replay holds none
+    and enters S1 only with an entry free beyond these. Host requests, engine
+    requests and table fetches take an entry only beyond these and the replay
+    that enters S1 at the same edge, and an engine request or table fetch only at
+    an edge at which S5 does not push.
 D10 Host buffer accesses to the migrating page are decided at S3 at least 4 cycles  ``SPACE_HOST_ACCESSES``
     apart. The engine then waits at most 2 edges for a buffer macro. A replay that
     needs the buffer re-enters when at most 3 cycles of the spacing remain.
@@ -215,6 +250,17 @@ D21 A core reset during a promotion that has passed its length check loses the  
     writes merged into page B and the new frame, unless the table write of its
     switch has transferred. A core reset during a demotion loses no data, because
     the old frame stays complete.
+D22 The output queue holds as many requests behind its output register as the       ``SPARE_QUEUE_ENTRY``
+    credit counts with it. An entry update takes the macro port without a free
+    entry of its own, so its table write can be one request more than the credit
+    counted.
+D23 In the 32nd held cycle of a demotion's next line read or send, the demotion is  ``CANCEL_HELD_DEMOTION``
+    cancelled, with no free frame or release entry needed. Its slot clears two
+    edges later, and until then S3 sees the slot with its line states frozen.
+D24 In the 32nd held cycle of a promotion's next write-out, its line is reserved    ``RESERVE_HELD_LINE``
+    until the write-out reads it from page B.
+D25 S3 sends a write to the reserved line to replay, and such a write holds         ``REPLAY_RESERVED_WRITE``
+    nothing, nor does a write to a promotion's page before page B opens.
 === =============================================================================== =============================
 
 4.1 Where the RTL differs
@@ -258,7 +304,9 @@ the Design Review, section 5.2.
   a read decided before the activation goes to the old frame, which stays
   complete. The pipeline model shows no counterexample without it. The RTL
   keeps the rule as a wait of 4 cycles before the first line read of every
-  migration, which is safe and costs those 4 cycles.
+  migration, which is safe and costs those 4 cycles. A write decided before
+  the slot started holds its line in the pipeline model but not in the RTL,
+  so the model can count up to 3 held cycles in which the RTL still waits.
 
 5 Findings and bench tests
 ==========================
@@ -318,22 +366,50 @@ T15 ``reset_core``: finish a demotion with ``mem_req_ready`` low so that  No rel
 T16 ``reset_core``: ``rst_n`` while the compression model holds output    The first migration after the
     beats of a demotion (D19).                                            reset receives only its own
                                                                           beats.
+T17 ``model_cases``: promote P with no other traffic. Close the memory    Each write-out and the table
+    request channel after 54 to 58 of its 64 write-outs have transferred, write transfer exactly once, the
+    one promotion for each, and open it 80 cycles later. At 56 the last 8 table write only after the
+    write-outs fill the queue before the entry update starts (D22).       channel opens, and reads of P
+                                                                          return its data.
 === ===================================================================== ================================
 
 6 Results
 =========
 
-The runs of ``make model`` on two threads are listed below. Building the four
-verifiers and running them took 4 minutes 49 seconds in all.
+The runs of ``make model`` on four threads are listed below. Building the
+five verifiers and running them took 7 minutes 13 seconds in all. The
+pipeline model runs at the RTL's held-line bound of 32 and at a bound of 4
+(section 3.2).
 
-===================== ========= ======== ==========
-Run                   States    Time (s) Result
-===================== ========= ======== ==========
-Message model scope 1 5,649,914 77       no error
-Message model scope 2 1,406,632 18       no error
-Message model scope 3 3,919,284 56       no error
-Pipeline model        2,239,105 85       no error
-===================== ========= ======== ==========
+====================================== ========== ======== ==========
+Run                                    States     Time (s) Result
+====================================== ========== ======== ==========
+Message model scope 1                  8,159,978  50       no error
+Message model scope 2                  1,406,632  8        no error
+Message model scope 3                  5,372,492  36       no error
+Pipeline model, bound of 32            12,102,368 187      no error
+Pipeline model, bound of 4             8,051,086  131      no error
+====================================== ========== ======== ==========
 
-Each of the 8 decisions of the message model and the 7 of the pipeline model
-gives a counterexample when it is reversed (``make -C model hazards``).
+Before the spare entry of D22 was added, the pipeline model with the RTL's
+rule D9 reported a full memory queue at the table write of a promotion's
+switch (229,140 states). The write-outs of the promotion had filled the
+queue, and the entry update had taken the macro port without an entry of
+its own. The RTL's queue holds that request, and T17 checks it on the RTL.
+At the close point of 56 the RTL's output queue holds 9 requests, as a
+copy of the testbench that reads the count inside the block showed, and a
+copy of the memory unit that drops a request pushed into 8 fails the run.
+Two faults of the model were found on the way and fixed. A write that S4
+sent to replay held its line for one edge less than in the RTL, which
+holds it through S5 and S6. A write that missed in the tag still held a
+reserved line, where the RTL decides the hold by page and line alone, and
+the model reported a write-out held after its reservation (2,278,645
+states at the bound of 4).
+
+Each of the 8 decisions of the message model and the 12 of the pipeline
+model gives a counterexample when it is reversed (``make -C model hazards
+THREADS=2 TIMEOUT=900``, 10 minutes in all). The decisions of the held-line bound are reversed in the run
+whose bound reaches them, D23 at 32, and D24 and D25 at 4. Reversing D23
+stops the cancel of both actions and the line read's bound fails first, so
+the send's bound was seen to fail in a copy of the model that cancels only
+on a held line read (30,345 states at the bound of 4).

@@ -319,6 +319,13 @@ the write-data queue against 16. A table fetch or an engine request takes an
 entry only when one is left beyond these and the replay that enters S1 in
 the same cycle, so the replay goes first.
 
+An entry update takes S1 without a free entry of its own, because it is
+counted only from S1 on. Its table write can therefore be a ninth request
+in the output queue and a seventeenth line in the write-data queue. Each
+queue holds its full count behind its output register (8 requests, 16
+lines), so the table write always finds room and never overwrites a
+waiting request.
+
 No host response entry is reserved. S4 serves a read from the buffer only
 when the buffer response register is free and no other buffer read is in S5
 or S6. Otherwise a read during a demotion is sent to the old frame, and a read
@@ -333,11 +340,11 @@ Queue                       Depth                 Contents
 Replay queue                ``REPLAY_DEPTH`` (8)  header, write data and byte enables of a request
 Miss status registers       ``REPLAY_DEPTH``/2    page of an outstanding table fetch
                             (4)
-Memory output queue         8                     output register plus queue, with a bypass for
-                                                  latency
+Memory output queue         8                     output register and 8 queue entries, with a
+                                                  bypass for latency
 Memory write-data queue     16                    where each write's data lies: a replay entry, one
                                                   of the engine's line registers or the table
-                                                  register
+                                                  register, 16 entries behind the data register
 Memory response input       2                     responses taken from ``mem_rsp``
 Host response               2                     output register and one buffer response register
 Candidate lists             4 each                promotion and demotion candidates
@@ -1301,6 +1308,10 @@ Run                    Contents
 ``backpressure``       Random ready patterns on every output channel, independent on the two memory
                        write channels.
 
+``model_cases``        Counterexamples of the protocol models: promotions whose last write-outs and
+                       table write wait behind a closed memory request channel, so that the table
+                       write is a ninth request in the output queue (section 3.3).
+
 ``random`` (two seeds) Random mixes in automatic mode.
 ====================== =============================================================================
 
@@ -1372,17 +1383,41 @@ show its effect on the RTL.
   holds. The RTL keeps it as a wait of 4 cycles before the first line read,
   which is safe and costs 4 cycles of every migration, outside the measured
   migration time (section 5.8).
-- Held lines (section 5.7). The models let a write hold its line for as long
-  as writes continue, and they have not been run with the cancel of a
-  demotion or the reservation of a write-out line after 32 held cycles. The
-  cancel takes the path of a demand promotion's cancel, which the message
-  model covers. The reservation sends a write to replay as D12 does.
-- Output queue entries of waiting replays (model decision D9). The models
-  reserve an output queue entry for every replay that waits. The RTL lets a
-  replay enter S1 only when a free entry is left for it (section 3.3), since
-  eight waiting replays would otherwise hold the whole queue of 8 and stop
-  the engine and the table fetches. The pipeline model has not been run with
-  that rule. Model test T7 checks the outcome.
+- Held lines (section 5.7). The pipeline model counts held cycles as
+  section 5.7 defines them. In the last of them it cancels a demotion, whose
+  slot stays active for two more edges, or reserves a write-out line. With
+  two requests in the block, writes hold a write-out for only a few cycles
+  in a row, so the pipeline model's run at the bound of 32 reaches the cancel
+  but not the reservation, and a second run at a bound of 4 reaches both.
+  The message model has no cycles and takes the cancel or the reservation at
+  any moment at which a write holds the line. A write that waits in replay
+  for a demotion's line does not hold that line in the models, so the
+  demotion sends the line and the write cancels it, where the RTL holds the
+  line until the write has merged.
+- Output queue entries (model decision D9). The pipeline model counts the
+  entries as the RTL does. A waiting replay holds none and enters S1 only when a free
+  entry is left for it. Run with that rule, the pipeline model found that an
+  entry update takes S1 without an entry of its own, so the table write of a
+  switch can be one request more than the credit counts (model test T17).
+  The RTL's queues hold their full count behind their output registers, so
+  the table write finds room (section 3.3), and the model's queue has the
+  same spare entry (model decision D22). The testbench run ``model_cases``
+  checks it, and model test T7 checks the replays.
+
+The models were last run with these rules by ``make model`` on four
+threads. The runs and their results are given below, and TRM Protocol
+Models, section 6, gives the decisions that each run was seen to fail
+without.
+
+============================================ ========== ======== ========
+Run                                          States     Time (s) Result
+============================================ ========== ======== ========
+Message model, scope 1                       8,159,978  50       no error
+Message model, scope 2                       1,406,632  8        no error
+Message model, scope 3                       5,372,492  36       no error
+Pipeline model, held-line bound of 32        12,102,368 187      no error
+Pipeline model, held-line bound of 4         8,051,086  131      no error
+============================================ ========== ======== ========
 
 13.3 Other open items
 ---------------------
