@@ -212,7 +212,7 @@ for {set column 0} {$column < $columns} {incr column} {
                 $inst setPlacementStatus FIRM
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
-                    if {[$mterm getSigType] ne "SIGNAL"} continue
+                    if {[$mterm getSigType] in {POWER GROUND}} continue
                     if {[$mterm getIoType] eq "INPUT"} {
                         $iterm connect [expr {$tie eq "hi" ? $tie_hi_net : $tie_lo_net}]
                     } elseif {[string match TIELO* $master_name]} {
