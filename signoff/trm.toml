@@ -110,3 +110,44 @@ what   = "unread_input"
 names  = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]",
           "host_req_addr[4]", "host_req_addr[5]", "host_req_opcode[1]", "reg_addr[0]", "reg_addr[1]"]
 reason = "the byte offset within a 64 B line and within a 32-bit register is ignored, and host opcode bit 1 is reserved"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The views that chip integration was given, kept in views/ by
+# `make views-commit`, against the ones that this build made.
+[[rebuilt]]
+committed = "views/trm.lef"
+built     = "build/trm/views/trm.lef"
+
+[[rebuilt]]
+committed = "views/trm_slow.lib"
+built     = "build/trm/views/trm_slow.lib"
+
+[[rebuilt]]
+committed = "views/trm_typical.lib"
+built     = "build/trm/views/trm_typical.lib"
+
+[[rebuilt]]
+committed = "views/trm_fast.lib"
+built     = "build/trm/views/trm_fast.lib"
+
+[[rebuilt]]
+committed = "views/trm_func.sdc"
+built     = "build/trm/views/trm_func.sdc"
+
+[[rebuilt]]
+committed = "views/trm_shift.sdc"
+built     = "build/trm/views/trm_shift.sdc"
+
+[[rebuilt]]
+committed = "views/trm_sram_clock_slow.rpt"
+built     = "build/trm/views/trm_sram_clock_slow.rpt"
+
+[[rebuilt]]
+committed = "views/trm_sram_clock_fast.rpt"
+built     = "build/trm/views/trm_sram_clock_fast.rpt"
+
+[[rebuilt]]
+committed = "views/trm_spare_cells.txt"
+built     = "build/trm/views/trm_spare_cells.txt"
