@@ -94,8 +94,60 @@ The LEF abstract blocks each of M1 to M7 over the whole outline, so the chip
 top reaches the block only at its edge pins on M4 to M7 and at its supply
 pins from M8. It has no shape on V7, M8, V8 or M9. The abstract also blocks
 the threshold implant layers (LVTN, LVTP, RVTN, RVTP) over the outline, which
-are no routing layers. The abstract of run 14 passed this check, as did
-those of runs 11 and 12.
+are no routing layers. The abstract of run 16 (release 1.2) passed this check, as did those of
+runs 11, 12 and 14.
+
+2.4 Spare cells
+---------------
+
+The block carries 88 clusters of spare cells for metal-only ECOs, 1,936 cells
+and 228.4 um\ :sup:`2` in all (1.7% of the standard-cell area). Every
+cluster is the same, on two rows 4.9 um wide, and holds the cells below. All
+inputs, the flops' clock pins included, are tied by the cluster's own tie
+cells, every output is open, and the cells are fixed. Spare cells are in no
+scan chain. Their names begin with ``spare_x``\ *i*\ ``_y``\ *j*, the
+cluster's column and row on the grid.
+
+================================================ ====== =========
+Cell                                             Count  Threshold
+================================================ ====== =========
+DFFHQNx1                                         2      RVT
+INVx2                                            4      LVT
+NAND2x1, NOR2x1                                  2, 2   LVT
+AOI21x1, OAI21x1, AOI22x1, OAI22x1               1 each LVT
+AO22x1 (2:1 mux with an inverter on the select)  2      LVT
+XOR2x1                                           2      LVT
+BUFx4                                            2      LVT
+TIEHIx1, TIELOx1                                 1 each RVT
+================================================ ====== =========
+
+The clusters stand on a 15 um grid over the core, outside the macro groups
+and 12 um around the core centre, where the clock root is (TRM Block
+Specification, section 7.5). The lower-left corners of the clusters in die
+coordinates are listed below by grid row. The file ``trm_spare_cells.txt`` of
+the hand-off views gives every spare cell's name, cell, place and
+orientation.
+
+===== ============ ============ =====================================================
+Row   y (um)       Clusters     x of each cluster (um)
+===== ============ ============ =====================================================
+0     11.6         2            8.0, 173.1
+1     26.7         2            8.0, 173.1
+2     41.6         2            8.0, 173.1
+3     56.7         12           8.0, 21.6, 38.1, 53.1, 68.0, 83.1, 96.4, 113.1,
+                                128.0, 143.0, 158.1, 171.3
+4     71.6         12           as row 3
+5     86.7         12           as row 3
+6     101.5        12           as row 3
+7     116.6        10           as row 3 without 83.1 and 96.4 (clock root)
+8     131.2        12           as row 3, with 173.1 in place of 171.3
+9     146.6        2            8.0, 173.1
+10    161.7        2            8.0, 173.1
+11    176.6        2            8.0, 173.1
+12    191.7        2            8.0, 173.1
+13    206.6        2            8.0, 173.1
+14    221.7        2            8.0, 173.1
+===== ============ ============ =====================================================
 
 3 Power
 =======

@@ -1001,6 +1001,87 @@ every 0.4 um, which is every eighth M4 track and every sixth M6 track. The
 macros block only M1 to M4, so wires may cross them on M5 and M7 (vertical) and
 on M6 (horizontal). Signals use M1 to M7. M8 and M9 belong to the chip's grid.
 
+Cells stay out of an 8 um strip in front of each page buffer pin edge, so
+that the 522 pin wires of an edge can leave it on M2 to M4 before they meet
+cell pins. The strip was 6 um up to release 1.1; with the spare cells of
+section 7.5 the global route overflow in front of both buffer columns rose
+from 41 to 78 tracks, and the 8 um strip brought it to 33 (run 16).
+
+7.5 Spare cells
+---------------
+
+The block carries spare cells for metal-only ECOs (section 14.3). They are
+placed in identical clusters on a regular grid, fixed after the tap cells and
+before the logic is placed, with every input tied by the cluster's own tie
+cells and every output open. Spare cells are in no scan chain, and the scan
+check counts them apart (section 10).
+
+The kinds follow what a metal-only fix of this RTL needs. Control fixes in
+the migration engine, the credit and the redirect decision are mostly an
+extra term in an enable or a select, a changed compare bit or one more state
+bit. Each cluster therefore holds the cells listed below. The kit has no 2:1
+mux cell, so AO22 with an inverter on the select stands in for one, and XOR2
+with an inverter gives XNOR2.
+
+========================= ===== ========== ==================================================
+Cell                      Count Threshold  Use in a fix
+========================= ===== ========== ==================================================
+DFFHQNx1                  2     RVT        a state or pipeline bit; clock from a nearby leaf
+INVx2                     4     LVT        polarity, select inversion, XNOR from XOR2
+NAND2x1, NOR2x1           2, 2  LVT        an extra term in an enable or a valid
+AOI21x1, OAI21x1          1, 1  LVT        gating a term with an override
+AOI22x1, OAI22x1          1, 1  LVT        two-term selects and compares
+AO22x1                    2     LVT        2:1 mux with an INVx2 on the select
+XOR2x1                    2     LVT        compare bits, parity, toggles
+BUFx4                     2     LVT        repeating a moved signal, hold delay
+TIEHIx1, TIELOx1          1, 1  RVT        the ties of the cluster's inputs
+Cluster                   22               2.595 um2 on two rows, 4.9 um wide
+========================= ===== ========== ==================================================
+
+The flops are RVT like every flop of the block. The gates are LVT, the faster
+of the two logic flavours that the block uses, because a fix has to fit into
+paths that already meet timing. Each tie cell drives about half of the
+cluster's inputs. The flops' clock pins are tied low as well: a metal-only
+fix takes a spare flop's clock from the nearest leaf net of the register tree
+of the unit whose registers it joins, so that it is gated with them.
+
+The spacing follows from how far a fix can reach at 800 MHz. A spare gate
+*d* um from the net that it changes adds two wires of *d* um, one to the gate
+and one back. At the slow corner an LVT gate of drive 1 takes about 25 ps
+(NAND2x1 at 20 ps input slew and 3 fF), and its output resistance of about
+5.1 kOhm charges 0.173 fF per um of wire, which adds 0.9 ps per um through
+each of the two drivers. The wire's own resistance (32 Ohm per um) adds
+0.0028 *d*\ :sup:`2` ps per wire. The added delay is therefore about
+25 + 1.76 *d* + 0.0056 *d*\ :sup:`2` ps, which is 53 ps at 15 um, 62 ps at
+20 um and 83 ps at 30 um. In the layout of run 16, 2 of the 58,061 register
+data pins have less than 60 ps of setup slack at the slow corner, 123 less
+than 100 ps and 759 less than 150 ps, so a fix 15 um from its cluster fits
+into all but the few tightest paths, and these need a nearer cluster or the
+placement-frozen form of section 14.3.
+
+A grid of pitch *p* puts every point of a grid square within *p* um
+(Manhattan) of the square's centre, so the pitch is 15 um. Each cluster aims at
+the centre of its square and may move a quarter of the pitch to find two free
+rows. Two areas get no cluster: the outline of each macro group, in which
+macros stand less than 31 um apart, since its channels carry their planned
+logic and pin escapes (section 7.3), and 12 um around the core centre, where
+the unit clock gates form the root of the tree (section 8.1). A first grid of
+20 um without these areas put a cluster on the unit gate row and in the way
+channels, and in that layout four SRAM clock pins lay outside their window
+at the fast corner and the setup slack fell by 19 ps (run 16).
+
+The layout of release 1.2 (run 16) holds 88 clusters, 1,936 cells and
+228.4 um\ :sup:`2`, which is 1.7% of the 13,235 um\ :sup:`2` of standard cells
+in the final layout. Of the standard cells, 74% lie within 15 um of a
+cluster's centre, 86% within 30 um and 89% within 40 um. The others stand in
+the macro groups (the way compare channels, the heat channels and the buffer
+channel), up to 80 um from a cluster, where a fix costs up to about 200 ps
+and the placement-frozen form is the better choice.
+
+The usual start is 1 to 2% of the standard-cell area, and the figure above
+lies inside it. The places of every spare cell are listed in the hand-off
+views (section 9.1), and the integration datasheet gives the grid.
+
 8 Clocking
 ==========
 
@@ -1038,7 +1119,40 @@ Total        310         limit 350, margin 40
 The routed block of run 11 (frozen RTL) has 337.9 ps of insertion delay at the
 slow corner and 208.0 ps at the fast corner, at its latest flop, and 62.2 ps
 and 38.7 ps of skew over flops and SRAM clock pins. With the output queue
-fix (run 14) these are 341.1 ps and 211.3 ps, and 70.7 ps and 41.6 ps.
+fix (run 14) these are 341.1 ps and 211.3 ps, and 70.7 ps and 41.6 ps. The
+layout of release 1.2 with its spare cells (run 16) has 325.1 ps and 202.6
+ps, and 65.1 ps and 40.6 ps.
+
+The clock path report (``scripts/clock_path_report.tcl``) lists the stages
+from the port to the latest sink. In run 16 that sink is a remap register
+(``u_remap.s4_entry_word_q``), whose clock passes the stages below at the
+slow corner. The wire delay of a stage is that of the net into it.
+
+===== ================================ ======== ======== ======= =====
+Level Cell                             Wire     Cell     Arrival Loads
+                                       (ps)     (ps)     (ps)
+===== ================================ ======== ======== ======= =====
+1     root buffer, BUFx12f             6.3      23.2     29.5    1
+2     trunk buffer, BUFx12f            13.8     33.0     76.3    6
+3     unit gate, ICGx4                 1.8      26.7     104.8   1
+4     unit tree, BUFx12f               0.3      21.7     126.8   1
+5     unit tree, BUFx16f               11.9     36.4     175.0   4
+6     unit tree, BUFx12f               8.9      37.1     221.0   8
+7     bank gate, ICGx2                 17.0     29.7     267.7   1
+8     bank tree, BUFx12f               0.3      27.1     295.0   4
+9     bank tree, BUFx6f                6.6      23.3     324.9   2
+Sink  ``CLK`` of the register          0.2               325.1
+===== ================================ ======== ======== ======= =====
+
+Cell delay makes 258.2 ps of the 325.1 ps (79%), and wire 66.9 ps. The two
+clock gates in series take 56.4 ps, and each buffer level 21 to 37 ps. The
+largest bank gates drive more flops than one leaf holds, so the tree builder
+puts two buffer levels below them, and their flops are the latest sinks. At
+the fast corner the same path gives 202.6 ps, of which 138.0 ps is cell
+delay. A tree without the weakest buffer (BUFx4) was tried on run 16, to
+shorten the leaf levels: the builder then used more levels above the gates,
+and the insertion delay rose to 354.1 ps with 73.4 ps of skew, so the buffer
+list stays as it is.
 
 8.3 Skew and the SRAM clock offset
 ----------------------------------
@@ -1098,8 +1212,9 @@ buffers stay under 10% of cell area. The tree stage aims each pin at 33 ps on
 placement parasitics, about the middle of the slow corner's window, because
 routing moved the pins by up to 15 ps. On the frozen RTL (run 11) the offsets
 are 14.8 to 49.8 ps at the slow corner and 2.5 to 28.0 ps at the fast corner,
-and with the output queue fix (run 14) 10.4 to 48.2 ps and 5.0 to 26.6 ps,
-all within the window. The SRAM clock check (``make check-sram-clock``)
+with the output queue fix (run 14) 10.4 to 48.2 ps and 5.0 to 26.6 ps, and
+with the spare cells (run 16) 13.8 to 50.6 ps and 6.2 to 30.7 ps, all within
+the window. The SRAM clock check (``make check-sram-clock``)
 holds every pin to the window at both corners, and its report of the
 insertion delay at every SRAM clock pin against the flops it exchanges data
 with is part of the hand-off. ``reg_clk`` has its own small tree under the
@@ -1142,29 +1257,51 @@ configuration.
 9.1 Hand-off views
 ------------------
 
-``make views`` writes the views below from the routed layout. Each Liberty
-model is written with its corner alone loaded, and without the input drivers
-of the functional constraints, since the chip top level times its own drivers.
-The SRAM views are typical only, so every model arc that passes through an
-SRAM is an estimate.
+``make views`` writes the views below from the final layout (section 14.1).
+Each Liberty model is written with its corner alone loaded, and without the
+input drivers of the functional constraints, since the chip top level times
+its own drivers. The SRAM views are typical only, so every model arc that
+passes through an SRAM is an estimate.
 
-===================== ======================= ==========================================
-View                  File                    Content
-===================== ======================= ==========================================
-Layout                ``trm.gds``             merged GDS, SRAM cells empty (no layout)
-Abstract              ``trm.lef``             pins and obstructions up to M7
-Timing models         ``trm_slow.lib``,       clocks ``clk`` and ``reg_clk``, functional
-                      ``trm_fast.lib``        mode, extracted parasitics
-Netlist               ``trm.v``               without fill and tap cells
-Parasitics            ``trm.spef``            one extraction, which serves both corners
-Constraints           ``trm_func.sdc``,       functional mode as applied, and the shift
-                      ``trm_shift.sdc``       mode's source
-===================== ======================= ==========================================
+===================== ============================= ==========================================
+View                  File                          Content
+===================== ============================= ==========================================
+Layout                ``trm.gds``                   merged GDS, SRAM cells empty (no layout)
+
+Abstract              ``trm.lef``                   pins and obstructions up to M7
+
+Timing models         ``trm_slow.lib``,             clocks ``clk`` and ``reg_clk``, functional
+                      ``trm_typical.lib``,          mode, extracted parasitics
+                      ``trm_fast.lib``
+
+Netlist               ``trm.v``                     without fill and tap cells
+
+Parasitics            ``trm.spef``                  one extraction, which serves every corner
+
+Constraints           ``trm_func.sdc``,             functional mode as applied, and the shift
+                      ``trm_shift.sdc``             mode's source
+
+SRAM clock reports    ``trm_sram_clock_slow.rpt``,  insertion delay at every SRAM clock pin
+                      ``trm_sram_clock_fast.rpt``   against the flops it exchanges data with
+
+Spare cells           ``trm_spare_cells.txt``       name, cell, place and orientation of each
+                                                    spare cell
+===================== ============================= ==========================================
+
+The abstract, the timing models, the constraints, the SRAM clock reports and
+the spare cell list of the release are kept under version control in
+``views/``, each with a note in its first lines that ``make views`` made it.
+``make views-commit`` renews them from a build, and the sign-off's
+``rebuilt`` check compares each with the one just built, so every later
+sign-off shows that chip integration still has the views of the layout that
+it signs off. GDS, netlist and SPEF stay in the build.
 
 10 Test
 =======
 
-Every flop except the synchronizer flops is a scan flop. The scan flops are
+Every flop except the synchronizer flops and the spare flops of section 7.5
+is a scan flop. The spare flops have their inputs tied and stay out of the
+chains, and the scan check lists them apart from the chains. The scan flops are
 swapped in after the floorplan and stitched into 32 chains by location after
 the first global placement. Chain 31 holds the ``reg_clk`` domain and chains 0
 to 30 the ``clk`` domain, so no chain crosses clocks. No chain ends on a
@@ -1473,3 +1610,93 @@ Pipeline model, held-line bound of 4         8,051,086  131      no error
   within its time.
 - Chip grid alignment. The IR drop limit is met only with the chip's M8 straps
   aligned to the block as section 9 gives.
+
+14 Layout flow and ECOs
+=======================
+
+14.1 Stages and databases
+-------------------------
+
+The layout flow runs in stages, and each stage saves its database and a DEF
+of it. A stage is redone when the content of its inputs changes. The stages
+and what each later step reads are listed below.
+
+============= ======================================== ================================================
+Stage         Reads                                    Writes
+============= ======================================== ================================================
+Synthesis     RTL, functional constraints              ``build/trm/synth/trm.v``
+Floorplan     synthesized netlist                      ``2_floorplan``: outline, pins, scan flops,
+                                                       macros, taps, spare cells, power grid
+Placement     ``2_floorplan``                          ``3_place``, with the scan chains stitched
+Clock tree    ``3_place``                              ``4_cts``, with the macro clock pins placed and
+                                                       timing repaired
+Routing       ``4_cts``                                ``5_route``
+Final         ``5_route``                              ``6_final`` (database, DEF, netlist, SPEF,
+                                                       constraints, GDS)
+ECO           ``6_final``                              the final layout in ``build/trm/final``
+Views         ``build/trm/final/trm.odb``              ``build/trm/views`` (section 9.1)
+Own checks    ``build/trm/final``: netlist, DEF, SPEF  reports in ``build/checks``
+Sign-off      ``build/trm/final``: DEF and GDS, and    ``build/signoff/trm``
+              the synthesized netlist
+CI            ``3_place``                              early sign-off, floorplan check, equivalence
+============= ======================================== ================================================
+
+14.2 ECO stage
+--------------
+
+The ECO stage extracts the routed layout and times it at the slow and the
+fast corner, each with the extracted parasitics read for that corner. With no
+setup or hold miss the routed layout stands, and ``build/trm/final`` holds
+copies of ``6_final``. Otherwise the stage repairs setup and then hold with
+the flow's hold margin, gives each end that still misses hold a buffer of its
+own, legalizes only the new and changed cells, and routes again the nets of
+every new, resized or moved cell. The repaired database then passes the
+flow's final report and GDS merge as a flow variant of its own (``eco``), and
+``build/trm/final`` holds that variant's files. The file
+``build/trm/final/source`` names the stage that the final layout comes from.
+``ECO_MISS_SLACK`` (in ps, 0 in the flow) sets the slack under which an end
+counts as a miss, so that a trial can drive the repair on a layout that
+meets timing.
+
+14.3 ECO procedure
+------------------
+
+A functional change after release 1.2 is made as an ECO on the final layout
+of release 1.2, which make rebuilds from the frozen RTL and scripts. The
+frozen design's RTL, testbench and scripts stay as they are. The change
+consists of the items below, all under ``eco/NAME/``.
+
+- A patch of the RTL and of the testbench, with the bench case that shows the
+  change. Make applies it to a copy of the sources in the build folder, and
+  the testbench runs on that copy.
+- A script that changes a copy of the final database of release 1.2.
+- A sign-off configuration of its own that includes the same locked limits,
+  names the ECO's netlist, DEF and GDS as its files and the patched RTL as
+  its design, holds a ``[frozen]`` table whose start is the release's final
+  DEF, and states the ECO's own targets as goals. ``make signoff`` builds
+  and runs it after the block's own sign-off.
+
+The change is found by synthesizing the patched copy with the frozen
+synthesis script. Registers keep their RTL names one to one, so the changed
+registers and their fan-in cones are found by comparing the two netlists
+register by register. An ECO can then take one of two forms.
+
+Placement frozen. The changed cones are copied into the database, the new
+cells are placed near their loads and legalized with every other cell
+locked, and gates left without loads are removed. Global routing runs
+incrementally, the wires of every net whose pins changed are taken up, and
+the nets are routed again in detail, followed by the ECO stage's timing
+repair and fill. The ``[frozen]`` table keeps the ports, pins, outline and
+clock tree, and placement with the new cells excepted.
+
+Metal only. The change is mapped onto spare cells of the nearest clusters
+(section 7.5). A spare's tie connections are taken off and its pins joined
+to the changed nets. A new register uses a spare flop whose clock pin joins
+the nearest leaf net of its unit's register tree. No cell is added, moved or
+resized, so a timing miss is fixed only with spare buffers and inverters.
+The ``[frozen]`` table keeps the base layers, placement, pins and outline,
+and lists the metal and via layers as those that may change. The used spare
+cells are excepted from the netlist comparison, with that reason. The own
+checks run again on the ECO's layout, so the SRAM clock offsets and the skew
+are checked with the added clock loads. A spare flop that a fix uses is in
+no scan chain, and the ECO's notes list that loss of coverage.

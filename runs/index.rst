@@ -27,4 +27,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 13    output queue fix f975f1f     timing      +74.2   0      +12.1   41         n/a       n/a
 14    make signoff, 2a1d3e3        sign-off    +74.2   0      +12.1   41         0         9,547
 15    release 1.1, 7793395         sign-off    +74.2   0      +12.1   41         0         9,547
+16    spare cells, ECO path        final       +50.5   0      +13.3   37         0         9,547
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
