@@ -36,6 +36,7 @@ INTERFACES = [
 ]
 
 DENSITY_COLOURS = [0xf2f2f2, 0xd9d9d9, 0xbdbdbd, 0x969696, 0x737373, 0x525252]
+SPARE_COLOUR = 0xd62728
 
 
 def lef_sizes(paths):
@@ -132,6 +133,7 @@ def main():
     rows = int((die_y1 - die_y0) / BIN_UM) + 1
     area = [[0.0] * columns for _ in range(rows)]
     macros = []
+    spare_boxes = {}
     for name, master, x, y, orient in components:
         if master not in sizes:
             sys.exit(f"block_picture: no LEF size for {master}")
@@ -141,6 +143,10 @@ def main():
         if master.startswith("fake"):
             macros.append((name, master, x, y, x + width, y + height))
         elif not SKIPPED_MASTERS.match(master):
+            if name.startswith("spare_"):
+                cluster = name[:len("spare_x00_y00")]
+                x0, y0, x1, y1 = spare_boxes.get(cluster, (x, y, x + width, y + height))
+                spare_boxes[cluster] = (min(x0, x), min(y0, y), max(x1, x + width), max(y1, y + height))
             column = int((x + width / 2 - die_x0) / BIN_UM)
             row = int((y + height / 2 - die_y0) / BIN_UM)
             area[row][column] += width * height
@@ -154,6 +160,13 @@ def main():
             x0 = die_x0 + column * BIN_UM
             y0 = die_y0 + row * BIN_UM
             shades[level].insert(db.DBox(x0, y0, min(x0 + BIN_UM, die_x1), min(y0 + BIN_UM, die_y1)))
+
+    # Spare cell clusters, each drawn as a box of 4 um around its cells so
+    # that it shows at the picture's scale
+    spare_shapes = layer(SPARE_COLOUR, SPARE_COLOUR)
+    for x0, y0, x1, y1 in spare_boxes.values():
+        centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+        spare_shapes.insert(db.DBox(centre_x - 2, centre_y - 2, centre_x + 2, centre_y + 2))
 
     # Die outline
     layer(0xffffff, 0x202020, 2, 1).insert(db.DBox(die_x0, die_y0, die_x1, die_y1))
@@ -199,7 +212,8 @@ def main():
             ("compression engine (north)", middle_x, die_y1 + 9, db.DTrans.R0),
             ("register port, clocks, resets, scan (south)", middle_x, die_y0 - 9, db.DTrans.R0),
             (caption, middle_x, die_y1 + 21, db.DTrans.R0),
-            ("standard-cell density, 0 to 100%", middle_x - 40, die_y0 - 21, db.DTrans.R0)):
+            ("standard-cell density, 0 to 100%", middle_x - 52, die_y0 - 21, db.DTrans.R0),
+            ("spare cluster", middle_x + 86, die_y0 - 21, db.DTrans.R0)):
         label = db.DText(text, db.DTrans(rotation, db.DVector(x, y)))
         label.size = LABEL_UM
         label.halign = db.HAlign.HAlignCenter
@@ -208,8 +222,9 @@ def main():
 
     # Density scale
     for level, shapes in enumerate(shades):
-        x0 = middle_x + 10 + 7 * level
+        x0 = middle_x + 6 + 7 * level
         shapes.insert(db.DBox(x0, die_y0 - 24, x0 + 7, die_y0 - 18))
+    spare_shapes.insert(db.DBox(middle_x + 56, die_y0 - 23, middle_x + 60, die_y0 - 19))
     text_shapes = layer(0x000000, 0x000000)
     for label in labels:
         text_shapes.insert(label)
@@ -237,7 +252,7 @@ def main():
     box = db.DBox(die_x0 - margin, die_y0 - margin - 4, die_x1 + margin, die_y1 + margin)
     height_px = int(WIDTH_PX * box.height() / box.width())
     view.save_image_with_options(png_path, WIDTH_PX, height_px, 0, 1, 0, box, False)
-    print(f"block_picture: {png_path}, {len(macros)} macros, "
+    print(f"block_picture: {png_path}, {len(macros)} macros, {len(spare_boxes)} spare clusters, "
           f"{sum(1 for pin in pins if pin['use'] == 'SIGNAL')} signal pins")
 
 
