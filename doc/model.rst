@@ -268,8 +268,9 @@ D25 S3 sends a write to the reserved line to replay, and such a write holds     
 
 The RTL was written after the models, and it does not follow every decision
 above. Where it differs, the models' results do not cover it. Each difference
-below is an open item of the Block Specification, section 13.2, and a row of
-the Design Review, section 5.2.
+below is an open item of the Block Specification, section 13.2. The RTL
+follows D13: page B serves the page only after the length check (Block
+Specification, section 5.3), and T10 checks it.
 
 - D17, split write at a core reset. The RTL does not keep offering the
   missing half. It closes both memory channels with every other port and
@@ -282,17 +283,11 @@ the Design Review, section 5.2.
   while the rule drops it, like every other write that the reset discards.
   The model has not been rerun with the rule. T14 is stated below in its form
   for the rule.
-- D13, serving page B. The RTL serves each line of page B as soon as it has
-  arrived, before the length of the output is known, as the Block
-  Specification, section 5.3, states. A promotion that then fails loses the
-  host writes that merged into page B and went to the new frame, because the
-  frame is released and the entry still names the run. This is a listed
-  weakness, and T10 would fail on the RTL.
-- D18, release entries. The RTL pushes a migration's release entries in the
-  one or two cycles after the switch edge, at the time the table write leaves
-  S4 and enters the output queue, not when the table write has transferred on
-  ``mem_req``. Software can therefore read a release entry while the table
-  write still waits, and T15 would fail on the RTL.
+- D18, release entries. The RTL posts a migration's release entries only
+  when the table write has transferred on ``mem_req`` and its data on
+  ``mem_wr`` (Block Specification, section 5.4), which is stricter than the
+  models, because a request whose data has not transferred is dropped at a
+  core reset under the rule of D17. T15 checks it.
 - D8, way record. The RTL keeps no way record in the slot. It finds the way
   that holds the migrating page by tag compare at S3, both to keep it from
   being a victim and to choose the way that the switch writes. The pipeline
