@@ -75,7 +75,6 @@
       "+test=reset_reg",
       "+test=regs",
       "+test=backpressure",
-      "+test=model_cases",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

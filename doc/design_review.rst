@@ -305,7 +305,7 @@ M5  not a    The models find that rule 5 (the engine waits  None needed. The RTL
     fault    for requests checked before activation) adds   before the first line read of every            (writes to the page up to
              nothing once rule 4 holds.                     migration.                                     the start)
 
-M6  not a    Run with the RTL's rule for output queue       None needed. The queue holds 8 requests behind ``test=model_cases``
+M6  not a    Run with the RTL's rule for output queue       None needed. The queue holds 8 requests behind ``test=backpressure`` (model cases)
     fault    entries (model decision D9), the pipeline      its output register (Block Specification,      (model test T17)
              model finds that an entry update takes S1      section 3.3), and the model's queue now has
              without an entry of its own, so the table      the same spare entry (model decision D22).

@@ -364,11 +364,11 @@ T15 ``reset_core``: finish a demotion with ``mem_req_ready`` low so that  No rel
 T16 ``reset_core``: ``rst_n`` while the compression model holds output    The first migration after the
     beats of a demotion (D19).                                            reset receives only its own
                                                                           beats.
-T17 ``model_cases``: promote P with no other traffic. Close the memory    Each write-out and the table
-    request channel after 54 to 58 of its 64 write-outs have transferred, write transfer exactly once, the
-    one promotion for each, and open it 80 cycles later. At 56 the last 8 table write only after the
-    write-outs fill the queue before the entry update starts (D22).       channel opens, and reads of P
-                                                                          return its data.
+T17 ``backpressure`` (at its end): promote P with no other traffic. Close Each write-out and the table
+    the memory request channel after 54 to 58 of its 64 write-outs have   write transfer exactly once, the
+    transferred, one promotion for each, and open it 80 cycles later. At  table write only after the
+    56 the last 8 write-outs fill the queue before the entry update       channel opens, and reads of P
+    starts (D22).                                                         return its data.
 === ===================================================================== ================================
 
 6 Results

@@ -1459,11 +1459,11 @@ Run                    Contents
                        promotion.
 
 ``backpressure``       Random ready patterns on every output channel, independent on the two memory
-                       write channels.
-
-``model_cases``        Counterexamples of the protocol models: promotions whose last write-outs and
-                       table write wait behind a closed memory request channel, so that the table
-                       write is a ninth request in the output queue (section 3.3).
+                       write channels. At its end, the counterexamples of the protocol models:
+                       promotions whose last write-outs and table write wait behind a closed
+                       memory request channel, so that the table write is a ninth request in the
+                       output queue (section 3.3). The sign-off admits twelve runs, so these
+                       cases run inside this one.
 
 ``random`` (two seeds) Random mixes in automatic mode.
 ====================== =============================================================================
@@ -1560,8 +1560,8 @@ show its effect on the RTL.
   switch can be one request more than the credit counts (model test T17).
   The RTL's queues hold their full count behind their output registers, so
   the table write finds room (section 3.3), and the model's queue has the
-  same spare entry (model decision D22). The testbench run ``model_cases``
-  checks it, and model test T7 checks the replays.
+  same spare entry (model decision D22). The testbench run ``backpressure``
+  checks it (model cases), and model test T7 checks the replays.
 
 The models were last run with these rules by ``make model`` on four
 threads. The runs and their results are given below, and TRM Protocol

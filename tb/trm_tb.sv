@@ -3914,6 +3914,7 @@ module trm_tb;
     migration_stalled_queue(20);
     migration_stalled_queue(50);
     demotion_full_replay();
+    test_model_cases();
   endtask
 
   // A demotion and a promotion back, each with the memory request channel
@@ -4028,7 +4029,8 @@ module trm_tb;
   endtask
 
   // ==========================================================================
-  // model_cases: counterexamples of the protocol models
+  // model cases: counterexamples of the protocol models, run at the end of
+  // the backpressure run
   // ==========================================================================
   // The entry update of a switch takes S1 without an output queue entry of
   // its own, so its table write can be a ninth request behind eight that the
@@ -4249,7 +4251,6 @@ module trm_tb;
       "regs":           test_regs();
       "backpressure":   test_backpressure();
       "random":         test_random();
-      "model_cases":    test_model_cases();
       default:          scoreboard.fail($sformatf("unknown test %s", test));
     endcase
 
