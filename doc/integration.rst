@@ -18,17 +18,26 @@ Specification.
 
 This datasheet gives what the chip top level needs to place, supply, clock,
 reset, test and time the block. Unless stated otherwise the figures are those
-of run 14, a ``make signoff`` from a clean checkout of commit 2a1d3e3 with an
-empty build folder and the locked limits beside it. It built the block
-through the layout flow, the ECO stage and the hand-off views, and ran the
-sign-off command and the own checks on that build. The RTL is that of the
-output queue fix (commit f975f1f), unchanged since. The sign-off of run 14
-ended SIGNOFF PASS with 28 checks passed, and every own check passed, so the
-block is signed off. Release 1.1 is made from the same layout, which run 15
-rebuilt from a clean checkout with the same figures; its release run ended
-SIGNOFF PASS with 29 checks passed. The LEF abstract of run 14 is identical to that of run
-11, so the outline, the pins and the supply pins have not changed since
-run 11.
+of run 18 (release 1.2), a ``make signoff`` from a clean checkout of commit
+17278ec with an empty build folder and the locked limits beside it. It
+builds the block through the layout flow, the ECO stage and the hand-off
+views, and then runs the sign-off command and the own checks on that build. The RTL is that of
+the output queue fix (commit f975f1f), unchanged since, and the layout
+differs from that of run 14 by the spare cells of section 2.4. The ECO stage
+found no setup or hold miss and left the routed layout unchanged.
+
+The sign-off of run 18 ended SIGNOFF PASS with 29 checks passed, and every
+own check passed, so release 1.2 is signed off. The release run on the same build is run 19.
+
+Run 17, the same command on commit d787f88, built the same layout and the
+same views. Its sign-off failed the design check, because the bench then had
+13 runs and the sign-off admits 12, and the run was stopped before the
+command gave a verdict. Commit 17278ec moved the bench's model cases into its
+backpressure run. Release 1.1 is made from the layout of run 14, a ``make
+signoff`` of commit 2a1d3e3 that ended SIGNOFF PASS with 28 checks passed and
+every own check passed. Run 15 rebuilt that layout with the same figures, and
+its release run ended SIGNOFF PASS with 29 checks passed. The LEF abstract of
+run 18 has the outline, the pins and the supply pins of runs 11 and 14.
 
 2 Outline, pins and layers
 ==========================
@@ -37,9 +46,9 @@ run 11.
 -----------
 
 The block is a rectangle of 186.624 um by 233.280 um (43,535.6
-um\ :sup:`2`), with its origin at the lower left corner (runs 11 and 14). Its
-standard-cell core of 182.304 um by 228.960 um lies 2.16 um inside the
-outline on every side. The outline is derived from the synthesized netlist
+um\ :sup:`2`), with its origin at the lower left corner (runs 11, 14 and
+18). Its standard-cell core of 182.304 um by 228.960 um lies 2.16 um inside
+the outline on every side. The outline is derived from the synthesized netlist
 (TRM Block Specification, section 7.1), so it changes only with the RTL. The
 2.16 um margin is the block's own choice and is still to be agreed with the
 chip top level. Coordinates in this datasheet are given for the orientation
@@ -49,9 +58,9 @@ N.
 --------
 
 Every signal pin lies on the edge of its interface, as listed below for runs
-11 and 14. The counts and layers are those that ``scripts/lef_check.py`` reads
-from the LEF abstract, which ``make views`` checks on every build. The extent
-is the span of the pin centres.
+11, 14 and 18. The counts and layers are those that ``scripts/lef_check.py``
+reads from the LEF abstract, which ``make views`` checks on every build. The
+extent is the span of the pin centres.
 
 ===== ===================================== ===== =================== ==================================
 Edge  Interfaces                            Pins  Layers              Extent (um)
@@ -73,7 +82,7 @@ South scan inputs and outputs               64    M5                  x = 3.2 to
 The block has 3,023 signal pins. Each pin is a rectangle 0.4 um deep at the
 edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7. The clock, reset
 and mode pins stand at the south centre, at the pin centres listed below
-(runs 11 and 14).
+(runs 11, 14 and 18).
 
 ============= ===== =================
 Pin           Layer x (um), south edge
@@ -94,8 +103,8 @@ The LEF abstract blocks each of M1 to M7 over the whole outline, so the chip
 top reaches the block only at its edge pins on M4 to M7 and at its supply
 pins from M8. It has no shape on V7, M8, V8 or M9. The abstract also blocks
 the threshold implant layers (LVTN, LVTP, RVTN, RVTP) over the outline, which
-are no routing layers. The abstract of run 16 (release 1.2) passed this check, as did those of
-runs 11, 12 and 14.
+are no routing layers. The abstract of run 18 (release 1.2) passed this
+check, as did those of runs 11, 12, 14, 16 and 17.
 
 2.4 Spare cells
 ---------------
@@ -157,9 +166,9 @@ Row   y (um)       Clusters     x of each cluster (um)
 
 The block has one supply net and one ground net, ``VDD`` and ``VSS``. Each
 has 17 straps on M7, 0.544 um wide and 10.8 um apart, which run from
-y = 2.151 um to y = 231.129 um (runs 11 and 14). The straps of one net are
-its pin, and the chip's M8 grid connects to them from above. Their centre
-lines are given below.
+y = 2.151 um to y = 231.129 um (runs 11, 14 and 18). The straps of one net
+are its pin, and the chip's M8 grid connects to them from above. Their
+centre lines are given below.
 
 ======= ===== ============================= ======
 Net     Layer Strap centre lines, x (um)    Straps
@@ -189,18 +198,18 @@ Net     M8 strap centre lines       Feed points
 ======= =========================== ============================================
 
 ``scripts/feed_points.py`` writes these points from the floorplan into the
-sign-off configuration (``make feed-points``). The floorplan of run 14 gives
-the same points as that of run 11, which are the points above. The static
-drop is checked by the sign-off (check ``ir``) with 2 mW in each of the 16
-SRAM macros, against the limit of 3% per rail. The drop of run 14 at these 102
-feed points a net is given below, with the point of the worst drop in block
-coordinates.
+sign-off configuration (``make feed-points``). The floorplans of runs 14 and
+18 give the same points as that of run 11, which are the points above. The
+static drop is checked by the sign-off (check ``ir``) with 2 mW in each of the
+16 SRAM macros, against the limit of 3% per rail. The drop of run 18 at these
+102 feed points a net is given below, with the point of the worst drop in
+block coordinates.
 
 ======= ===== ========= =================================================
 Net     Drop  Drop (mV) Worst point
 ======= ===== ========= =================================================
 ``VDD`` 2.15% 15.1      page buffer ``u_migrate.u_buf_b_hi``, (152.3, 157.4)
-``VSS`` 2.12% 14.8      heat counters ``u_heat.u_bank0``, (21.5, 213.1)
+``VSS`` 2.12% 14.9      heat counters ``u_heat.u_bank0``, (21.5, 213.1)
 ======= ===== ========= =================================================
 
 The figure holds only for a grid aligned as above: a grid whose last strap
@@ -210,49 +219,51 @@ The vias from M8 down to the M7 pins, and M9, are the chip's to draw.
 3.3 Power at idle and at full load
 ----------------------------------
 
-The idle-to-full-load power ratio is measured on the routed netlist with the
+The idle-to-full-load power ratio is measured on the final netlist with its
 extracted parasitics. ``make check-power`` (``scripts/power_ratio``) runs the
-testbench's ``workload`` and ``idle`` runs on the routed netlist, from a
+testbench's ``workload`` and ``idle`` runs on the final netlist, from a
 random two-state register state, dumps the activity of the window that each
 run states with its ``FIGURE`` lines (``load_start_ns`` to ``load_end_ns``
 and ``idle_start_ns`` to ``idle_end_ns``), and computes the power at the
-typical corner (TT, 0.70 V, 25 C). The results of run 14 are given below.
+typical corner (TT, 0.70 V, 25 C). The results of run 18 are given below.
 
 ============= ======================= =================== ================= ============
 Run           Window (ns)             Standard cells (mW) SRAM macros (mW)  Total (mW)
 ============= ======================= =================== ================= ============
-``workload``  1,327.5 to 5,827.5      24.6                45.1              69.7
+``workload``  1,327.5 to 5,827.5      24.4                45.1              69.5
               (3,600 cycles of one
               hit per cycle)
-``idle``      960.0 to 3,960.0        1.48                2.06              3.54
+``idle``      960.0 to 3,960.0        1.36                2.06              3.42
               (2,400 cycles, no
               traffic)
 ============= ======================= =================== ================= ============
 
-The idle standard-cell power is 6.02% of the full-load figure, against the
-limit of 15%. At full load the standard cells split into 9.6 mW of clock,
-7.2 mW of sequential and 7.8 mW of combinational power. At idle 1.29 mW of
-the 1.48 mW is clock power.
+On run 18 the idle standard-cell power is 5.57% of the full-load figure,
+against the limit of 15% (run 14: 6.02%). At full load the standard cells
+split into 9.4 mW of clock, 7.1 mW of sequential and 7.8 mW of
+combinational power. At idle 1.16 mW of the 1.36 mW is clock power. The
+spare cells add only leakage, since their inputs are tied and their flops
+are not clocked.
 
 The sign-off's own power check (check ``power``) reads the activity of the
 ``workload`` run over its load window of 3,600 cycles (1,317.5 to 5,817.5 ns
-in the sign-off's simulation) at the typical corner. Its figures of run 14
+in the sign-off's simulation) at the typical corner. Its figures of run 18
 are given below.
 
 =============== ========== ==============================================
 Part            Power (mW) Note
 =============== ========== ==============================================
-Standard cells  24.0       9.5 clock, 7.0 sequential, 7.6 combinational
+Standard cells  23.9       9.3 clock, 7.0 sequential, 7.6 combinational
 SRAM macros     77.1       Liberty power and 2 mW a macro
-Total           101.2
+Total           101.1
 =============== ========== ==============================================
 
-The standard-cell figure lies 0.6 mW under that of ``make check-power``. The
-macro figure is 32.0 mW above it, which is the 2 mW a macro that the sign-off
-configuration states for the IR drop (section 3.2), counted for all 16 macros
-on top of their Liberty power. Every figure here is an estimate: the SRAM
-macros have typical views only, and the activity comes from a simulation
-without cell delays, so it has no glitches.
+On run 18 the standard-cell figure lies 0.5 mW under that of ``make
+check-power``. The macro figure is 32.0 mW above it, which is the 2 mW a
+macro that the sign-off configuration states for the IR drop (section 3.2),
+counted for all 16 macros on top of their Liberty power. Every figure here
+is an estimate: the SRAM macros have typical views only, and the activity
+comes from a simulation without cell delays, so it has no glitches.
 
 4 Clocks
 ========
@@ -266,44 +277,45 @@ block. The chip's clock tree must deliver each clock to its pin early by the
 block's insertion delay, so that the block's port registers are clocked with
 the chip's registers that they exchange data with. The port budgets count
 from the mean clock arrival at the port registers (section 7), which is the
-figure to balance against. The insertion delays of run 14 are given below in
+figure to balance against. The insertion delays of run 18 are given below in
 ps.
 
-=========== =========================== ===== ======= =====
-Clock       Figure                      Slow  Typical Fast
-=========== =========================== ===== ======= =====
-``clk``     earliest sink               240.2 186.1   154.8
-``clk``     latest sink                 319.7 243.1   200.2
-``clk``     latest flop                 341.1         211.3
-``clk``     skew, flops and SRAM pins   70.7          41.6
-``reg_clk`` earliest sink               75.7  57.4    46.6
-``reg_clk`` latest sink                 83.8  63.7    52.0
-``reg_clk`` latest flop                 101.4         58.5
-``reg_clk`` skew                        3.3           3.0
-=========== =========================== ===== ======= =====
+=========== =========================== === ===== ======= =====
+Clock       Figure                      Run Slow  Typical Fast
+=========== =========================== === ===== ======= =====
+``clk``     earliest sink               18  231.1 178.1   147.2
+``clk``     latest sink                 18  304.1 232.5   191.8
+``clk``     latest flop                 18  325.1         202.6
+``clk``     skew, flops and SRAM pins   18  65.1          40.6
+``reg_clk`` earliest sink               18  72.5  55.5    45.6
+``reg_clk`` latest sink                 18  81.7  62.0    51.1
+``reg_clk`` latest flop                 18  103.9         59.5
+``reg_clk`` skew                        18  3.1           2.3
+=========== =========================== === ===== ======= =====
 
 The earliest and latest sink are the minimum and maximum clock tree path of
-the timing model at a clock slew of 20 ps, which a chip-level tree builder
-reads from the model. They are taken without the port driver and without
-OCV. The latest flop and the skew over flops and SRAM clock pins come from
-``make check-clock``, with a ``BUFx4_ASAP7_75t_R`` driving each clock pin and
-the 5% OCV derate, which adds about 20 ps. Both clocks keep within the
-specification's limits of 350 ps of insertion delay and 80 ps of skew. The
-corners are defined in section 8.
+the timing model for a rising clock at a clock slew of 20 ps, which a
+chip-level tree builder reads from the model. They are taken without the
+port driver and without OCV. The latest flop and the skew over flops and SRAM
+clock pins come from ``make check-clock``, with a ``BUFx4_ASAP7_75t_R``
+driving each clock pin and the 5% OCV derate, which adds about 20 ps. On runs
+14 and 18 both clocks kept within the specification's limits of 350 ps of insertion
+delay and 80 ps of skew, and on run 18 within the 341 ps and 71 ps that
+release 1.2 was held to. The corners are defined in section 8.
 
 The mean arrival at the port registers is the sign-off's reference for the
 port budgets, and it comes from the sign-off's clock check (check
-``clocks``). It is taken over the 3,709 port registers of ``clk`` and the 81
-of ``reg_clk``. The figures of run 14 are given below in ps, with the largest
+``clocks``). It is taken over the 3,707 port registers of ``clk`` and the 81
+of ``reg_clk``. The figures of run 18 are given below in ps, with the largest
 difference between a port register's arrival and the mean.
 
 =========== ==================== ===== ======= =====
 Clock       Figure               Slow  Typical Fast
 =========== ==================== ===== ======= =====
-``clk``     mean arrival         295.9 222.9   182.2
-``clk``     largest difference   14.9  10.2    9.9
-``reg_clk`` mean arrival         92.4  66.7    52.6
-``reg_clk`` largest difference   1.5   1.2     1.0
+``clk``     mean arrival         285.3 213.7   173.8
+``clk``     largest difference   13.4  11.9    10.6
+``reg_clk`` mean arrival         94.1  67.6    53.6
+``reg_clk`` largest difference   1.5   1.7     1.8
 =========== ==================== ===== ======= =====
 
 4.2 SRAM clock arrival
@@ -326,39 +338,40 @@ macros it gives the pin's arrival, the minimum, mean and maximum clock
 arrival of the flops that drive the macro's inputs and of the flops that
 capture its outputs, and the worst setup and hold slack of those paths. The
 heat counter macros have a read and a write clock each. The figures of run
-14 are summarized below by macro group, in ps.
+18 are summarized below by macro group, in ps.
 
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 Corner Group          SRAM clock   Driving flops Offset        Capture    Input     Input     Output
                                    mean                        flops mean setup     hold      hold
 ====== ============== ============ ============= ============= ========== ========= ========= =========
-Slow   remap tags     260.2..292.5 306.8         14.3..46.6    299.9..    194.6     151.6     117.3
-                                                               311.7
-Slow   remap entries  273.5..296.4 306.8         10.4..33.3    297.5..    168.4     102.6     126.4
-                                                               313.1
-Slow   heat counters  258.9..291.7 303.8..316.4  18.0..48.2    311.1..    805.2     100.7     108.3
-                                                               320.5
-Slow   page buffer    266.2..279.1 301.4..303.2  22.3..35.6    304.3..    140.2     115.9     125.0
-                                                               315.8
-Fast   remap tags     164.6..181.8 186.8         5.0..22.2     182.3..    663.5     44.6      150.9
-                                                               191.7
-Fast   remap entries  175.9..179.8 186.9         7.1..11.0     179.8..    656.5     19.9      160.3
-                                                               190.2
-Fast   heat counters  165.6..187.1 184.0..200.1  7.6..26.6     195.4..    1,000.0   20.2      145.3
-                                                               201.9
-Fast   page buffer    171.3..180.1 185.3..186.1  5.9..14.0     185.3..    643.0     21.4      155.4
-                                                               193.9
+Slow   remap tags     267.9..272.2 297.4         25.2..29.5    293.7..    225.0     146.0     132.9
+                                                               298.8
+Slow   remap entries  256.9..268.7 298.7         30.0..41.8    292.9..    198.2     119.6     130.3
+                                                               296.9
+Slow   heat counters  248.2..279.4 289.9..304.9  20.8..50.6    301.1..    830.7     100.0     114.7
+                                                               308.1
+Slow   page buffer    258.5..277.9 291.6..292.2  13.7..33.6    293.2..    159.1     113.2     123.8
+                                                               296.5
+Fast   remap tags     170.5..175.7 181.9         6.2..11.4     179.7..    682.5     36.4      163.1
+                                                               182.7
+Fast   remap entries  164.8..172.6 182.8         10.2..18.0    179.5..    672.0     24.7      159.9
+                                                               183.3
+Fast   heat counters  156.8..176.8 177.3..191.5  10.7..30.7    189.2..    1,007.9   19.6      146.4
+                                                               192.8
+Fast   page buffer    160.5..170.3 176.5..177.7  6.2..16.5     174.6..    618.7     26.7      156.8
+                                                               178.3
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 
 The slack columns give the worst path of the group. Every path into and out
-of the macros meets setup and hold at both corners, with at least 19.9 ps of
-hold. The SRAM clock check (``make check-sram-clock``), which also applies the
-port driver of the constraints, finds offsets of 10.4 to 48.2 ps at the slow
-corner and 5.0 to 26.6 ps at the fast corner on run 14, against upper bounds
-of 52.0 to 66.7 ps and 57.7 to 73.9 ps, so all 20 pins lie within their
-window at both corners. The offsets of the table differ from the check's by
-0.3 ps at most. The SRAM views are typical only, so every figure of this
-table is an estimate.
+of the macros meets setup and hold at both corners, with at least 19.6 ps of
+hold. Every offset of the table is positive, so every pin meets the lower
+bound of its window. The upper bound needs the latest flop arrival, and the
+SRAM clock check (``make check-sram-clock``), which also applies the port
+driver of the constraints, found on run 18 offsets of 13.8 to 50.6 ps at the
+slow corner and 6.2 to 30.7 ps at the fast corner, against upper bounds of
+56.8 to 71.6 ps and 59.2 to 74.2 ps, so all 20 pins
+lay within their window at both corners. The SRAM views are typical only,
+so every figure of this table is an estimate.
 
 5 Resets
 ========
@@ -396,11 +409,12 @@ Specification, section 10.3).
 6 Scan
 ======
 
-Every flop except the synchronizer flops is a scan flop, and the block has
-32 scan chains. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of run 14 are listed below, as they are stitched in the routed
-netlist, 18,591 scan flops in all, with chain 31 alone on ``reg_clk``. Runs
-11 and 12 had the same chains.
+Every flop except the synchronizer flops and the spare flops (section 2.4)
+is a scan flop, and the block has 32 scan chains. Chain *n* runs from
+``scan_in[n]`` to ``scan_out[n]``. The chains of run 18 (release 1.2) are
+listed below, as the placement stage stitched them, 18,591 scan flops in
+all, with chain 31 alone on ``reg_clk``. Runs 11, 12, 14 and 17 had the same
+chains.
 
 ============== =========== ============ ===================================
 Chains         Clock       Flops        Output against input
@@ -412,12 +426,15 @@ Chains         Clock       Flops        Output against input
 ============== =========== ============ ===================================
 
 The shift test (``make check-scan``, ``scripts/scan_shift_sim``) shifts a
-pattern through every chain of the routed netlist. On run 14 it passed on all
-32 chains and 18,591 scan flops, 82 to 598 flops a chain, with 256 bits
-shifted through each chain after it was filled. The ASAP7 scan flop has an
-inverting output only, so a chain inverts when it holds an odd number of
-flops, and the tester's patterns must allow for it. No chain crosses clocks,
-and the synchronizer flops are in no chain. To shift, the tester holds
+pattern through every chain of the final netlist, and fails on any plain
+flop outside the chains other than the synchronizer stages and the spare
+flops. On run 18 it passed on all 32 chains and 18,591 scan flops, 82 to
+598 flops a chain, with 256 bits shifted through each chain after it was
+filled, and found 8 synchronizer stages and 176 spare flops outside the
+chains. The ASAP7 scan flop has an inverting output
+only, so a chain inverts when it holds an odd number of flops, and the
+tester's patterns must allow for it. No chain crosses clocks, and the
+synchronizer flops are in no chain. To shift, the tester holds
 ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz (10 ns).
 ``scan_en`` is the test enable of every clock gate, so the clocks reach every
 scan flop during shift. In functional mode both pins must be held at 0. The
@@ -434,7 +451,7 @@ path runs from an input pin to an output pin. Each interface has an external
 delay budget, counted from the mean clock arrival at the block's port
 registers (section 4.1), so the block's insertion delay cancels against the
 chip's tree. The budgets are given below, with the worst slack of the
-sign-off of run 14 in ps. Setup is at the slow corner and hold at the fast
+sign-off of run 18 in ps. Setup is at the slow corner and hold at the fast
 corner, with a ``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every
 output, 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV. The scan rows
 are those of the functional mode.
@@ -443,25 +460,25 @@ are those of the functional mode.
 Interface            Clock       External   Input   Input Output  Output
                                  delay      setup   hold  setup   hold
 ==================== =========== ========== ======= ===== ======= ======
-Host                 ``clk``     500        120.9   13.7  283.9   60.2
-Memory               ``clk``     680        92.1    12.5  182.6   57.9
-Compression engine   ``clk``     560        171.9   16.3  285.5   55.1
-Register port        ``reg_clk`` 4,000      5,763.6 21.2  5,762.1 59.0
-Scan, chains 0 to 30 ``clk``     500        442.6   12.1  402.1   55.1
-Scan, chain 31       ``reg_clk`` 4,000      5,828.2 23.0  5,735.1 85.3
+Host                 ``clk``     500        126.1   14.9  317.2   56.9
+Memory               ``clk``     680        63.5    15.4  171.1   61.8
+Compression engine   ``clk``     560        141.6   35.6  215.4   58.3
+Register port        ``reg_clk`` 4,000      5,743.5 20.9  5,746.7 67.4
+Scan, chains 0 to 30 ``clk``     500        421.8   16.4  430.8   50.4
+Scan, chain 31       ``reg_clk`` 4,000      5,813.2 23.2  5,771.6 73.4
 ==================== =========== ========== ======= ===== ======= ======
 
 The minimum external delay is 0 on every port, so the block meets hold for
 data that changes at the chip's own clock edge, counted from the same mean
 arrival. The input slacks are read from the sign-off's table of endpoints.
 ``rst_n`` and ``reg_rst_n`` are bounded to 1.25 ns from the pin to the
-synchronizer and have no hold check. The scan input hold slack
-(``scan_in[30]``) is also the worst hold slack of the whole block at
-sign-off. The worst setup slack of the block, +74.2 ps at the slow corner,
-lies on a path between two registers inside it. On run 14 the flow's own
-timing after routing, over all paths, gives a worst setup slack of +63.9 ps
-at the slow corner and a worst hold slack of +11.1 ps at the fast corner. On
-its own extraction the ECO stage found +63.9 ps of setup and +10.6 ps of hold
+synchronizer and have no hold check. The host input hold slack
+(``host_wr_data[475]``) is also the worst hold slack of the whole block at
+sign-off. The worst setup slack of the block, +56.3 ps at the slow corner,
+lies on a path between two registers inside it. On run 18 the flow's own
+timing after routing, over all paths, gives a worst setup slack of +50.5 ps
+at the slow corner and a worst hold slack of +13.3 ps at the fast corner. On
+its own extraction the ECO stage found +50.5 ps of setup and +12.5 ps of hold
 slack, and nothing to repair.
 
 The timing model reproduces the sign-off at the ports once the chip top
@@ -469,8 +486,15 @@ applies its 5% OCV derate to the block's arcs, as it does to any cell. The
 model's clock-to-output delays carry no derate, while its setup and hold
 checks do. ``scripts/model_ports.tcl`` places the model alone in a wrapper,
 gives bit 0 of one data bus of each interface the sign-off's constraints,
-and compares the slack with the sign-off's. The figures of run 14 are given
-below, in ps, as model slack less sign-off slack.
+and compares the slack with the sign-off's. It is no part of ``make
+signoff``. It is run by hand on a build whose sign-off has finished, because
+it reads the sign-off's timing tables of the functional mode at the slow and
+fast corners. It was not run on the layout of release 1.2, so the figures
+below are those of run 14, the layout of release 1.1, in ps, as model slack
+less sign-off slack. The views' SPEF of run 18 carries 19.2 fF at
+``cmp_rx_data[0]`` and 16.1 fF at ``mem_rsp_data[0]``, about 1 fF more
+than run 14's, so the margins below are to be taken as approximate for
+release 1.2.
 
 ==================== ====== ====== ====== ======
 Port                 Slow   Slow   Fast   Fast
@@ -502,11 +526,18 @@ setup margin there.
 ============================
 
 ``make views`` writes the views below into ``build/trm/views`` from the final
-routed layout. Each timing model is written in a session with its corner
+layout, which is the ECO stage's when it repaired anything and the routed
+layout otherwise. Each timing model is written in a session with its corner
 alone loaded, and without the input drivers of the constraints, since the
 chip top times its own drivers. The LEF abstract is then checked by
-``scripts/lef_check.py`` (section 2). The views of run 14 were built this way
-from the routed layout, which the ECO stage left unchanged.
+``scripts/lef_check.py`` (section 2). The views of release 1.2 (run 18) were
+built this way from the routed layout, which the ECO stage left unchanged.
+The abstract, the three timing models, both constraint files, the SRAM clock
+reports and the spare cell list of the release are also kept in the
+repository under ``views/``, each marked in its first lines as made by
+``make views``, and every sign-off compares them with a fresh build. The
+sign-off of run 18 found the nine files equal to those of its build (check
+``rebuilt``).
 
 ================================ =====================================================
 File                             Content
@@ -523,13 +554,14 @@ File                             Content
 ``trm_shift.sdc``                applied to the block, in ps and fF
 ``trm_sram_clock_slow.rpt``,     SRAM clock report (section 4.2)
 ``trm_sram_clock_fast.rpt``
+``trm_spare_cells.txt``          every spare cell's name, cell, place and orientation
 ================================ =====================================================
 
 The corners are given below. The kit has one set of extraction rules, so one
 SPEF serves every corner. The views' SPEF comes from the layout tool's
-extractor and holds 170.7 pF of wire capacitance on run 14, the sum of its
+extractor and holds 171.6 pF of wire capacitance on run 18, the sum of its
 net totals. The sign-off extracts afresh from the same rules with the open
-extractor and found 159.6 pF on run 14, so the views' SPEF holds 7.0% more and
+extractor and found 160.5 pF on run 18, so the views' SPEF holds 7.0% more and
 timing on it is the more pessimistic. The timing models and the SRAM
 clock report rest on the views' SPEF.
 
@@ -561,17 +593,21 @@ without cell delays. The GDS holds no SRAM layout.
 The open items that concern the chip top are listed below. The others are
 kept in the TRM Block Specification, section 13.
 
-- Release 1.1 is made from the layout described here (runs 14 and 15) and
-  is signed off: its release run (run 15) ended SIGNOFF PASS.
-- Release 1.0 (commit 1a2d7c0) is made from the layout of run 12, not from
-  the one described here, and is not signed off. Its release run ended
-  SIGNOFF FAIL on the mutant score alone.
+- Release 1.2 is made from the layout described here, which run 18 built
+  from commit 17278ec, and is signed off: run 18 ended SIGNOFF PASS and
+  every own check passed. The release run on the same build is run 19. Run 17, on commit d787f88,
+  failed the design check on the bench's 13 runs and was stopped before a
+  verdict.
+- Release 1.1 is made from the layout of run 14, which run 15 rebuilt, and
+  is signed off. Its release run (run 15) ended SIGNOFF PASS.
+- Release 1.0 (commit 1a2d7c0) is made from the layout of run 12 and is not
+  signed off. Its release run ended SIGNOFF FAIL on the mutant score alone.
 - Release 1.0 loses write requests when writes to a demoting page wait in
   replay behind its line reads while ``mem_req_ready`` is held low for long
   (TRM Design Review, W5). The chip top must not hold ``mem_req_ready`` low
-  during a demotion with 1.0. The layout of run 14 carries the fix (a replay
-  enters S1 only with a free entry in the output and write-data queues),
-  and its sign-off passed.
+  during a demotion with 1.0. The layouts of runs 14 and 18 carry the fix (a
+  replay enters S1 only with a free entry in the output and write-data
+  queues), and their sign-offs passed.
 - The 2.16 um margin between core and outline is to be agreed with the chip
   top level.
 - The IR drop figure holds only for the chip grid of section 3.2.

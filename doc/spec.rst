@@ -1588,9 +1588,24 @@ Pipeline model, held-line bound of 4         8,051,086  131      no error
 - Core to die margin. The 2.16 um between core and die is the floorplan's
   own choice and is to be agreed with the chip top level.
 - SRAM clock offsets. Every macro clock pin lies within the window of
-  section 8.3 at both corners (runs 11, 12 and 14), but the lowest offset at
-  the fast corner is 5.0 ps in run 14 (2.5 ps in run 12), so a later change of
-  the tree or the routing can take a pin below 0.
+  section 8.3 at both corners (runs 11, 12, 14 and 18), but the lowest offset
+  at the fast corner is 6.2 ps in run 18 (5.0 ps in run 14, 2.5 ps in run
+  12), so a later change of the tree or the routing can take a pin below 0.
+  The first spare cell layout of run 16 did take four pins below 0.
+- Setup margin. The spare clusters changed the placement, and the worst setup
+  slack of the functional mode at the slow corner fell from +74.2 ps (run 14)
+  to +56.3 ps (run 18).
+- Spare cell reach. The clusters stay out of the macro groups (section 7.5),
+  so the logic in the way, heat and buffer channels lies up to 80 um from a
+  spare cell, and a metal-only fix there costs up to about 200 ps.
+- Global route overflow. Global routing leaves 37 tracks of overflow in front
+  of the page buffer pin edges on M6 (run 18; 41 in run 14), which detailed
+  routing clears without a violation.
+- Testbench time. The sign-off measured 29.9 s for the twelve runs together
+  (run 18), against the budget of 40 s. Run one after another on an idle core
+  of the same machine they took 38 to 41 s, so the budget has little margin.
+  ``merge_cancel`` (about 9 to 12 s) and ``migrate_loaded`` (about 9 s) are
+  the longest.
 - Mutants. The testbench caught 25 of 30 mutants over all modules in run 12,
   against 26 needed. Two cases added after it (writes that hold a demotion's
   read of line 1, and writes that reach a write-out's reservation) catch the

@@ -96,5 +96,5 @@ flow's reports only: the sign-off was not run on it.
 4 Not checked here
 ==================
 
-The sign-off and the own checks of the release layout are those of runs 17
-and 18. The per-stage figures above are the flow's, not the sign-off's.
+The sign-off and the own checks of the release layout are those of runs 18
+and 19. The per-stage figures above are the flow's, not the sign-off's.

@@ -4,8 +4,8 @@ Run table
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
-flow's report after routing (run 04's hold and the slack of runs 06, 08 and
-12 to 15 are the sign-off's); overflow is
+flow's report after routing (run 04's hold and the slack of runs 06, 08,
+12 to 15 and 18 are the sign-off's); overflow is
 that of global routing, and DRC counts detailed routing's violations. Area is
 the standard-cell area after synthesis, macros excluded.
 
@@ -28,4 +28,6 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 14    make signoff, 2a1d3e3        sign-off    +74.2   0      +12.1   41         0         9,547
 15    release 1.1, 7793395         sign-off    +74.2   0      +12.1   41         0         9,547
 16    spare cells, ECO path        final       +50.5   0      +13.3   37         0         9,547
+17    make signoff, d787f88        stopped     n/a     n/a    n/a     37         0         9,547
+18    make signoff, 17278ec        sign-off    +56.3   0      +14.9   37         0         9,547
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
