@@ -27,7 +27,7 @@ differs from that of run 14 by the spare cells of section 2.4. The ECO stage
 found no setup or hold miss and left the routed layout unchanged.
 
 The sign-off of run 18 ended SIGNOFF PASS with 29 checks passed, and every
-own check passed, so release 1.2 is signed off. The release run on the same build is run 19.
+own check passed, so release 1.2 is signed off. Its release run on the same build (run 19) ended SIGNOFF PASS with 30 checks passed, ``record`` among them.
 
 Run 17, the same command on commit d787f88, built the same layout and the
 same views. Its sign-off failed the design check, because the bench then had
@@ -595,7 +595,7 @@ kept in the TRM Block Specification, section 13.
 
 - Release 1.2 is made from the layout described here, which run 18 built
   from commit 17278ec, and is signed off: run 18 ended SIGNOFF PASS and
-  every own check passed. The release run on the same build is run 19. Run 17, on commit d787f88,
+  every own check passed; its release run (run 19) ended SIGNOFF PASS. Run 17, on commit d787f88,
   failed the design check on the bench's 13 runs and was stopped before a
   verdict.
 - Release 1.1 is made from the layout of run 14, which run 15 rebuilt, and

@@ -28,7 +28,14 @@ The block is **signed off** at release 1.2. Run 18,
 `make signoff SIGNOFF_ARGS="--record -j 14"` from a clean checkout of commit
 17278ec with an empty build folder and the locked limits beside it, ended
 SIGNOFF PASS with 29 checks passed, and every own check passed. Its figures
-are recorded in `runs/signoff.csv` and below. The release run on the same build is run 19. The RTL is that of
+are recorded in `runs/signoff.csv` and below. Release 1.2 is the commit
+named "Release 1.2" that follows: its release run (run 19),
+`signoff run signoff/trm.toml --release -j 14` on run 18's build at commit
+e1cafcd (which adds only run 18's record), ended SIGNOFF PASS with 30 checks
+passed, `record` among them. The own checks were not run again for it: run
+18 ran each one on the same build. CI (`HOME= bash .ci/run`) passed 10 of 10
+steps at commit 17278ec; the later commits change only documents, records
+and the picture. The RTL is that of
 release 1.1 (commit f975f1f), unchanged. Run 17, the first attempt from a
 clean checkout of commit d787f88, stopped on the sign-off's limit of twelve
 bench runs, which the new model case run broke; that case now runs inside
