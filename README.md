@@ -28,8 +28,8 @@ The block is **signed off** at release 1.2. Run 18,
 `make signoff SIGNOFF_ARGS="--record -j 14"` from a clean checkout of commit
 17278ec with an empty build folder and the locked limits beside it, ended
 SIGNOFF PASS with 29 checks passed, and every own check passed. Its figures
-are recorded in `runs/signoff.csv` and below. Release 1.2 is the commit
-named "Release 1.2" that follows: its release run (run 19),
+are recorded in `runs/signoff.csv` and below. Release 1.2 is commit
+4816b5f ("Release 1.2"); its release run (run 19),
 `signoff run signoff/trm.toml --release -j 14` on run 18's build at commit
 e1cafcd (which adds only run 18's record), ended SIGNOFF PASS with 30 checks
 passed, `record` among them. The own checks were not run again for it: run
