@@ -14,7 +14,9 @@ engine on its north edge. Software reaches it through a register port on the
 south edge, on a clock of its own. The block is built in ASAP7 for 800 MHz and
 holds 16 SRAM macros. Its behaviour at the ports is given in the TRM
 Interface Specification, and its implementation in the TRM Block
-Specification.
+Specification. Release 1.3 makes revision 2 of the die from the layout of
+release 1.2 by a metal-only ECO, and software tells the two revisions apart
+by ID (section 9).
 
 This datasheet gives what the chip top level needs to place, supply, clock,
 reset, test and time the block. Unless stated otherwise the figures are those
@@ -580,8 +582,36 @@ header states. The model leaves out the exceptions of the constraints that
 name ``-through`` or ``-to`` points, which are the bounds of the clock domain
 crossings inside the block, so it can only be tighter than the layout there.
 
-9 Estimates and open items
-==========================
+9 Revisions and registers
+=========================
+
+Release 1.2 and revision 2 have the same ports, clocks, resets and register
+addresses. Revision 2 is made by a metal-only ECO on the layout of release
+1.2, so it keeps that layout's outline, pins and base layers (TRM Block
+Specification, sections 14.3 and 14.4). The register facts that differ are
+listed below.
+
+=============== ============================ ==========================================
+Register        Release 1.2                  Revision 2
+=============== ============================ ==========================================
+ID (0x00)       0x54524D01                   0x54524D02
+
+STATUS (0x08),  read-only, cleared by the    write-one-to-clear, cleared only by a write
+bit 6           next completed promotion or  with bit 6 at 1 or by a core reset
+                by a core reset
+=============== ============================ ==========================================
+
+Every other bit of STATUS is read-only in both revisions, and a write of
+STATUS returns 0 on ``reg_rdata`` like any register write. Software reads ID
+to know the revision. In revision 2 it clears bit 6 by writing 0x00000040 to
+STATUS after it has handled the failed promotion. In release 1.2 a later
+completed promotion can clear bit 6 before software reads it, so a failed
+promotion can go unseen, and the write of 0x00000040 is ignored. The TRM
+Interface Specification, section 9.3, gives the edge at which the clear
+takes effect and the outcome of a failure at that edge.
+
+10 Estimates and open items
+===========================
 
 The SRAM macros of the platform have one typical Liberty view each, which
 timing derates by 10%. Every figure that rests on them is therefore an

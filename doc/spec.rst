@@ -19,7 +19,9 @@ clocked at 800 MHz, with 16 SRAM macros. Its size was estimated at about
 the chosen replay depth of 8 (section 11). It has no inner partitions, and
 the chip top level receives it as a hard macro. The ports, registers and the
 outcome of colliding requests are given in the TRM Interface Specification.
-This document covers the implementation.
+This document covers the implementation. Release 1.3 makes revision 2 of the
+die from the layout of release 1.2 by a metal-only ECO, which changes only
+what clears STATUS bit 6 and the value of ID (section 14.4).
 
 The main performance figures are given in the table below. Measured values
 are from the testbench at ``REPLAY_DEPTH`` = 8 (run 09).
@@ -560,16 +562,27 @@ at most 32 cycles, after which later writes to that line wait in replay until
 it has been written out (section 5.7).
 
 An output of other than 128 beats fails the promotion. The entry is then left
-unchanged, F is released and STATUS bit 6 is set. Page B never opened, so no
-host write is lost. The requests that waited re-enter when the slot stops,
-find P still compressed, and request its promotion again.
+unchanged, F is released and STATUS bit 6 is set at the edge at which the
+length check fails. Page B never opened, so no host write is lost. The
+requests that waited re-enter when the slot stops, find P still compressed,
+and request its promotion again.
+
+In release 1.2 the switch of the next promotion that completes clears bit 6
+again, possibly before software has read it. In revision 2 only a register
+write of STATUS with bit 6 at 1 or a core reset clears it (section 14.4). The
+TRM Interface Specification, section 9.3, gives the edges of both revisions.
 
 A run whose every decompression fails is therefore promoted again for as long
 as accesses to P wait, and each attempt takes a frame and a release entry.
 Those accesses fill the replay queue, so ``host_req_ready`` stays low until an
 attempt succeeds or the core is reset. The block does not bound the retries.
 Software must treat STATUS bit 6 as a data fault of the run (the compressed
-page can't be read back) and recover by a core reset (section 2.4).
+page can't be read back) and recover by a core reset (section 2.4), which
+clears the bit in both revisions. It reads ID to know the revision. In
+revision 2 it clears bit 6 by a write of STATUS with bit 6 at 1 once it has
+handled the fault without a core reset, so that the next failure is seen. In
+release 1.2 it cannot clear the bit, and a failure that a later promotion has
+cleared is not seen at all.
 
 A host access to a compressed page cancels a running demotion that has not
 begun writing its run, but only when a free frame and at least two free
@@ -1715,3 +1728,54 @@ cells are excepted from the netlist comparison, with that reason. The own
 checks run again on the ECO's layout, so the SRAM clock offsets and the skew
 are checked with the added clock loads. A spare flop that a fix uses is in
 no scan chain, and the ECO's notes list that loss of coverage.
+
+14.4 Revision 2
+---------------
+
+Revision 2 of the die is release 1.3, a metal-only ECO of release 1.2. It
+changes what clears STATUS bit 6 and the value of ID, and nothing else.
+
+In release 1.2 bit 6 is set at the edge at which a promotion's length check
+fails and cleared at the switch of the next promotion that completes
+(``!demote_q && switch_valid``) or by a core reset. A promotion that fails and
+then succeeds on its retry, or a failed promotion followed by a completed
+manual promotion of another page, clears the bit before software reads it.
+The data fault on which section 5.3 tells software to act then goes unseen.
+In revision 2 the bit is set in the same way and cleared only by a register
+write of STATUS (byte address 0x08) with bit 6 at 1, or by a core reset
+(``rst_n``). A completed promotion no longer clears it. A write with bit 6 at
+0 changes nothing, and every other bit of STATUS stays read-only. A failure
+at the edge of a clear leaves the bit set. ID reads 0x54524D02 instead of
+0x54524D01, so that software can tell a revision 2 die from a release 1.2
+one. The TRM Interface Specification, section 9.3, gives the register
+behaviour that software and the testbench see.
+
+The register of bit 6 stays in the migration unit (``u_migrate``) behind the
+unit's clock gate, and the clear comes from the register unit (``u_regs``).
+The changes are listed below.
+
+- The register unit drives a clear request, the AND of a performed write, its
+  own gate enable, the STATUS address and bit 6 of the write data. The
+  register unit performs a write at the first edge of its gated clock after
+  the synchronized request (edge E), so the request is high in exactly the
+  one cycle that ends at E.
+- The migration unit registers the request on the ungated clock, beside the
+  register of its unit gate enable, and also adds the request to that gate
+  enable. The unit clock therefore runs at edge E+1 even while the engine is
+  idle and its clock is gated.
+- At edge E+1 the registered request clears bit 6. It replaces the switch
+  term of release 1.2 in the bit's next state. A core reset still comes
+  first, and a failure at E+1 sets the bit ahead of the clear.
+- The ID constant of the register unit changes from 0x54524D01 to
+  0x54524D02.
+
+A clear therefore works while the engine is idle and while a migration runs,
+and the clear path stays within the ``clk`` domain.
+
+The change is made on the final layout of release 1.2 by the metal-only form
+of section 14.3, from the ECO's RTL patch, which make applies to a copy of the
+frozen RTL. The new register of the clear is a spare flop. Its clock comes
+from the ungated clock that also clocks the unit's gate enable register,
+rather than from a leaf of the unit's register tree as section 14.3 has it,
+because that tree is stopped whenever the engine is idle and the request
+would be lost.
