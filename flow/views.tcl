@@ -37,10 +37,25 @@ if {$view_set eq "abstract"} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
-        lappend spares [format "%-28s %-22s %9.3f %9.3f %s" [$inst getName] [[$inst getMaster] getName] \
-                            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+        set line [format "%-28s %-22s %9.3f %9.3f %-6s" [$inst getName] [[$inst getMaster] getName] \
+                      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+        # After an ECO the list also says which spares drive a net.
+        if {[info exists ::env(VIEW_SPARE_USE)]} {
+            set use free
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set use "used [[$iterm getNet] getName]"
+                }
+            }
+            append line " $use"
+        }
+        lappend spares [string trimright $line]
     }
-    puts $spare_file [format "%-28s %-22s %9s %9s %s" instance master "x (um)" "y (um)" orient]
+    set title [format "%-28s %-22s %9s %9s %-6s" instance master "x (um)" "y (um)" orient]
+    if {[info exists ::env(VIEW_SPARE_USE)]} {
+        append title " use"
+    }
+    puts $spare_file [string trimright $title]
     puts $spare_file [join [lsort $spares] \n]
     close $spare_file
     puts "views: abstract, netlist, parasitics, functional constraints and [llength $spares] spare cells in $view_dir"

@@ -6,6 +6,7 @@
 
 Draws the standard-cell density, the SRAM macros by group and the signal
 pins by interface, with KLayout's renderer."""
+import os
 import re
 import sys
 
@@ -37,6 +38,7 @@ INTERFACES = [
 
 DENSITY_COLOURS = [0xf2f2f2, 0xd9d9d9, 0xbdbdbd, 0x969696, 0x737373, 0x525252]
 SPARE_COLOUR = 0xd62728
+USED_COLOUR  = 0x1f77ff
 
 
 def lef_sizes(paths):
@@ -168,6 +170,19 @@ def main():
         centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
         spare_shapes.insert(db.DBox(centre_x - 2, centre_y - 2, centre_x + 2, centre_y + 2))
 
+    # Spare cells that an ECO connected, from a spare list with a use column
+    used_path = os.environ.get("PICTURE_USED_SPARES")
+    used_shapes = layer(USED_COLOUR, 0x000000, 1)
+    used = []
+    if used_path:
+        used = [line.split()[0] for line in open(used_path) if " used " in line]
+        if not used:
+            sys.exit(f"block_picture: no used spare in {used_path}")
+        places = {name: (x, y) for name, master, x, y, orient in components}
+        for name in used:
+            x, y = places[name]
+            used_shapes.insert(db.DBox(x - 2.5, y - 2.5, x + 3, y + 3))
+
     # Die outline
     layer(0xffffff, 0x202020, 2, 1).insert(db.DBox(die_x0, die_y0, die_x1, die_y1))
 
@@ -213,7 +228,8 @@ def main():
             ("register port, clocks, resets, scan (south)", middle_x, die_y0 - 9, db.DTrans.R0),
             (caption, middle_x, die_y1 + 21, db.DTrans.R0),
             ("standard-cell density, 0 to 100%", middle_x - 52, die_y0 - 21, db.DTrans.R0),
-            ("spare cluster", middle_x + 86, die_y0 - 21, db.DTrans.R0)):
+            ("spare cluster", middle_x + 86, die_y0 - 21, db.DTrans.R0)) + \
+            ((("spare used by the ECO", middle_x + 86, die_y0 - 29, db.DTrans.R0),) if used else ()):
         label = db.DText(text, db.DTrans(rotation, db.DVector(x, y)))
         label.size = LABEL_UM
         label.halign = db.HAlign.HAlignCenter
@@ -225,6 +241,8 @@ def main():
         x0 = middle_x + 6 + 7 * level
         shapes.insert(db.DBox(x0, die_y0 - 24, x0 + 7, die_y0 - 18))
     spare_shapes.insert(db.DBox(middle_x + 56, die_y0 - 23, middle_x + 60, die_y0 - 19))
+    if used:
+        used_shapes.insert(db.DBox(middle_x + 56, die_y0 - 31, middle_x + 60, die_y0 - 27))
     text_shapes = layer(0x000000, 0x000000)
     for label in labels:
         text_shapes.insert(label)
@@ -249,11 +267,11 @@ def main():
         properties.transparent = False
         view.insert_layer(view.end_layers(), properties)
     margin = 28.0
-    box = db.DBox(die_x0 - margin, die_y0 - margin - 4, die_x1 + margin, die_y1 + margin)
+    box = db.DBox(die_x0 - margin, die_y0 - margin - (12 if used else 4), die_x1 + margin, die_y1 + margin)
     height_px = int(WIDTH_PX * box.height() / box.width())
     view.save_image_with_options(png_path, WIDTH_PX, height_px, 0, 1, 0, box, False)
     print(f"block_picture: {png_path}, {len(macros)} macros, {len(spare_boxes)} spare clusters, "
-          f"{sum(1 for pin in pins if pin['use'] == 'SIGNAL')} signal pins")
+          f"{sum(1 for pin in pins if pin['use'] == 'SIGNAL')} signal pins, {len(used)} used spares")
 
 
 if __name__ == "__main__":
