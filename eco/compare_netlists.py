@@ -16,7 +16,10 @@ Simulation shows a difference but proves no equality: a register reported as
 unchanged was not seen to differ. The proof of the finished ECO against the
 patched synthesis is the sign-off's equivalence check.
 
-Usage: compare_netlists.py OLD.v NEW.v REPORT.txt [--cones]
+Usage: compare_netlists.py OLD.v NEW.v REPORT.txt [--pair NEW_REGISTER=OLD_REGISTER ...]
+
+--pair gives a register of the new netlist the name of its partner, as for
+a spare flop that an ECO took.
 Exit 0 when the comparison ran, 1 when it could not (a cell without a
 function, an unparsed statement, a register driven by nothing).
 """
@@ -85,8 +88,12 @@ def split_bus(text):
     return [text] if text else []
 
 
+PAIRS = {}
+
+
 def register_name(instance):
-    return instance.split('$')[0]
+    name = instance.split('$')[0]
+    return PAIRS.get(name, name)
 
 
 class Netlist:
@@ -205,7 +212,11 @@ class Evaluator:
                             raise SystemExit(f'compare_netlists: {instance} has pin {pins} unconnected')
                         continue
                     v = {p: self.values[connections[p]] for p in pins}
-                    self.values[current] = eval(code) & self.mask
+                    constant = self.functions[kind][pin].strip()
+                    if constant in ('0', '1'):
+                        self.values[current] = self.mask if constant == '1' else 0
+                    else:
+                        self.values[current] = eval(code) & self.mask
             stack.pop()
         return self.values[net]
 
@@ -250,6 +261,14 @@ def main():
         print(__doc__)
         return 1
     old_path, new_path, report_path = sys.argv[1:4]
+    arguments = sys.argv[4:]
+    while arguments:
+        if arguments[0] != '--pair' or len(arguments) < 2 or '=' not in arguments[1]:
+            print(__doc__)
+            return 1
+        new_name, old_name = arguments[1].split('=', 1)
+        PAIRS[new_name] = old_name
+        arguments = arguments[2:]
     functions, outputs = cell_functions()
     old, new = Netlist(old_path, outputs), Netlist(new_path, outputs)
     for netlist, path in ((old, old_path), (new, new_path)):

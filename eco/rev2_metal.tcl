@@ -21,22 +21,27 @@ set log   [open $::env(ECO_CHANGE_LIST) w]
 # STATUS bit 6 clear request (write & STATUS & wdata[6] & unit enable):
 #   _033158_ is NOT(word == STATUS), _003164_ the inverted unit enable of the
 #   register unit, _032986_ NOT(write_access), _003897_ NOT(wdata_q[6]).
-# Registered clear (failed_clear_q): a spare flop on the ungated clock, D at
-#   NOT(clear), so QN carries failed_clear_q.
+# Registered clear (failed_clear_q): a spare flop on the ungated clock. The
+#   flop has only QN, so an inverter restores the register's polarity.
 # Migration unit gate enable: unit_enable_q takes OR(old next state, clear).
 # STATUS bit 6 next state: the AO221 term (NOT demote & switch) becomes
 #   (failed_clear_q & NOT set); _043283_ is NOT(set).
-# ID bits 0 and 1 of the read data: _033152_ is NOT(word == ID), _033165_ the
-#   read value of bit 0, _033186_ the inverted read value of bit 1.
+# ID bits 0 and 1 of the read data: _033152_ is NOT(word == ID), _033185_
+#   NOT(read hit), _033165_ the read value of bit 0, _033186_ the inverted
+#   read value of bit 1 with its hit.
 set plan {
     {clear_select NOR2   {A _033158_ B _003164_}          {Y eco_clear_select}
         {_065275_ u_regs.enable_q$_SDFF_PP1_}}
     {clear_data   NOR2   {A _032986_ B _003897_}          {Y eco_clear_data}
         {_065103_ u_regs.wdata_q[6]$_DFFE_PP_}}
-    {clear        NAND2  {A eco_clear_select B eco_clear_data} {Y eco_clear_n}
+    {clear_n      NAND2  {A eco_clear_select B eco_clear_data} {Y eco_clear_n}
         {<clear_select> <clear_data> _075372_ u_migrate.unit_enable_q$_SDFF_PP1_}}
-    {clear_q      DFFHQN {D eco_clear_n CLK @ungated}     {QN eco_failed_clear_q}
+    {clear        INV    {A eco_clear_n}                  {Y eco_clear}
+        {<clear_n> _075372_}}
+    {clear_q      DFFHQN {D eco_clear CLK @ungated}       {QN eco_failed_clear_q_n}
         {<clear> _075372_}}
+    {clear_q_inv  INV    {A eco_failed_clear_q_n}         {Y eco_failed_clear_q}
+        {<clear_q> _075372_}}
     {enable_old   INV    {A _045491_}                     {Y eco_enable_old_n}
         {_077569_ u_migrate.unit_enable_q$_SDFF_PP1_}}
     {enable       NAND2  {A eco_enable_old_n B eco_clear_n} {Y eco_enable_next}
@@ -45,8 +50,8 @@ set plan {
         {_065282_ _065269_ _065286_}}
     {id_bit0_inv  INV    {A eco_id_bit0_n}                {Y eco_id_bit0}
         {<id_bit0> _065286_}}
-    {id_bit1      NAND2  {A _033186_ B _033152_}          {Y eco_id_bit1}
-        {_065303_ _065269_ _065306_}}
+    {id_bit1      OAI21  {A1 _033152_ A2 _033185_ B _033186_} {Y eco_id_bit1}
+        {_065303_ _065269_ _065302_ _065306_}}
 }
 
 # Existing pins that move to a new net: instance, pin, old net, new net.
@@ -61,6 +66,7 @@ set rewires {
 set spare_masters {
     NOR2   NOR2x1_ASAP7_75t_L
     NAND2  NAND2x1_ASAP7_75t_L
+    OAI21  OAI21x1_ASAP7_75t_L
     INV    INVx2_ASAP7_75t_L
     BUF    BUFx4_ASAP7_75t_L
     DFFHQN DFFHQNx1_ASAP7_75t_R

@@ -47,6 +47,9 @@ if {$view_set eq "abstract"} {
                     set use "used [[$iterm getNet] getName]"
                 }
             }
+            if {[string match TIE* [[$inst getMaster] getName]]} {
+                set use tie
+            }
             append line " $use"
         }
         lappend spares [string trimright $line]

@@ -123,8 +123,8 @@ reason = "the byte offset within a 64 B line and within a 32-bit register is ign
 start  = "build/trm/final/trm.def"
 keep   = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_x04_y04_dffhqn_00"]
-reason = "the ECO reroutes the 29 nets of its plan on M1 to M7 and V1 to V6 and holds M8, M9, V7 and V8; its spare flop becomes a sink of the ungated clock leaf that clocks it"
+except = ["spare_x03_y04_dffhqn_01"]
+reason = "the ECO reroutes the 33 nets of its plan on M1 to M7 and V1 to V6 and holds M8, M9, V7 and V8; its spare flop becomes a sink of the ungated clock leaf that clocks it"
 
 [[goal]]
 figure = "cells_added"
@@ -142,11 +142,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The change's plan touches 29 nets: the new ones, those that gain or lose a
+# The change's plan touches 33 nets: the new ones, those that gain or lose a
 # pin, and the tie nets of the used clusters.
 [[goal]]
 figure = "nets_rerouted"
-max    = 29
+max    = 33
 
 # ------------------------------------------------------------------------------
 # Hand-off views
