@@ -1692,7 +1692,7 @@ meets timing.
 A functional change after release 1.2 is made as an ECO on the final layout
 of release 1.2, which make rebuilds from the frozen RTL and scripts. The
 frozen design's RTL, testbench and scripts stay as they are. The change
-consists of the items below, all under ``eco/NAME/``.
+consists of the items below, all under ``eco/``.
 
 - A patch of the RTL and of the testbench, with the bench case that shows the
   change. Make applies it to a copy of the sources in the build folder, and
@@ -1722,9 +1722,11 @@ Metal only. The change is mapped onto spare cells of the nearest clusters
 to the changed nets. A new register uses a spare flop whose clock pin joins
 the nearest leaf net of its unit's register tree. No cell is added, moved or
 resized, so a timing miss is fixed only with spare buffers and inverters.
-The ``[frozen]`` table keeps the base layers, placement, pins and outline,
-and lists the metal and via layers as those that may change. The used spare
-cells are excepted from the netlist comparison, with that reason. The own
+The ``[frozen]`` table keeps the ports, pins, outline, placement, base
+layers and clock tree. Its layer list holds the metal and via layers that
+the change leaves alone, and its reason names those that change. A used
+spare cell is excepted only where a kept item changes, which for a spare
+flop is the clock tree, with that reason. The own
 checks run again on the ECO's layout, so the SRAM clock offsets and the skew
 are checked with the added clock loads. A spare flop that a fix uses is in
 no scan chain, and the ECO's notes list that loss of coverage.
@@ -1779,3 +1781,109 @@ from the ungated clock that also clocks the unit's gate enable register,
 rather than from a leaf of the unit's register tree as section 14.3 has it,
 because that tree is stopped whenever the engine is idle and the request
 would be lost.
+
+14.5 Revision 2 layout
+----------------------
+
+The patched copy of the RTL synthesizes to 53,458 cells and 18,600
+registers with the release's synthesis script, against 53,342 cells and
+18,599 registers for release 1.2. The two netlists are compared register by
+register by simulating one clock edge of each register, clock gate enable,
+macro input and output from shared random states (29 runs of 2,048
+patterns, unbiased and with drawn biases). The comparison shows a simulated
+difference and proves no equality, so the sign-off's equivalence check
+against the patched synthesis is the proof. It found the changes below.
+
+.. list-table:: Registers that the comparison found
+   :header-rows: 1
+
+   * - Register
+     - Change
+   * - ``u_migrate.failed_clear_q``
+     - new, the registered clear request
+   * - ``u_migrate.promotion_failed_q``
+     - next state, the switch term replaced by the registered clear
+   * - ``u_regs.rdata_core_q[0]``, ``[1]``
+     - next state, ID bits 0 and 1
+
+The change of ``u_migrate.unit_enable_q`` (the clear request added to the
+gate enable) was not seen by the comparison, because it shows only when a
+performed STATUS write with bit 6 at 1 meets an idle unit, about twenty
+register values at once. It is part of the ECO from the RTL patch.
+
+The cones were mapped by hand onto spare cells, with existing nets of the
+release netlist as their inputs, and eleven spare cells of four clusters
+were connected. Each gate took the nearest free spare of its kind to the
+mean place of the cells it joins. The table lists the cones gate by gate.
+
+.. list-table:: Spare cells of revision 2
+   :header-rows: 1
+
+   * - Gate
+     - Function
+     - Spare cell
+     - Distance (um)
+   * - clear select
+     - NOR2 of NOT(word is STATUS) and the inverted register unit enable
+     - ``spare_x04_y04_nor2_12``
+     - 10.1
+   * - clear data
+     - NOR2 of NOT(write access) and NOT(write data bit 6)
+     - ``spare_x06_y03_nor2_12``
+     - 10.8
+   * - clear, inverted
+     - NAND2 of the two
+     - ``spare_x04_y04_nand2_10``
+     - 2.4
+   * - clear
+     - INV
+     - ``spare_x03_y04_inv_09``
+     - 6.1
+   * - ``failed_clear_q``
+     - DFFHQN on the ungated clock leaf ``clknet_leaf_46_clk``
+     - ``spare_x03_y04_dffhqn_01``
+     - 2.8
+   * - ``failed_clear_q`` output
+     - INV, so the register keeps its polarity
+     - ``spare_x03_y04_inv_05``
+     - 0.4
+   * - gate enable, old next state
+     - INV
+     - ``spare_x02_y04_inv_09``
+     - 13.2
+   * - gate enable
+     - NAND2 of that and the inverted clear, to the D pin of
+       ``unit_enable_q``
+     - ``spare_x02_y04_nand2_11``
+     - 9.6
+   * - ID bit 0
+     - NAND2 of the read value and NOT(word is ID)
+     - ``spare_x05_y03_nand2_10``
+     - 5.8
+   * - ID bit 0
+     - INV, to the read data multiplexer
+     - ``spare_x05_y03_inv_04``
+     - 10.3
+   * - ID bit 1
+     - OAI21, the read value with the hit OR (word is ID and hit)
+     - ``spare_x05_y03_oai21_15``
+     - 6.6
+
+Five pins of existing cells move to new nets: the D pin of
+``unit_enable_q``, pins A1 and A2 of the AO221 in the next state of
+``promotion_failed_q`` (now the registered clear and NOT(set), so a failure
+at the clear's edge wins), and pin A1 of the read data AO32 of bits 0 and 1.
+The first plan held the complement in the spare flop and left the hit term
+out of ID bit 1, so that word 0 outside the register window read bit 1 as
+1. The comparison of the ECO's netlist with the patched synthesis showed
+both, and the plan above has neither (no register differs).
+
+The change touches 33 nets: eleven new ones, fourteen existing nets that
+gain or lose a pin (one of them the clock leaf) and the eight tie nets of
+the used clusters. The router takes up each touched
+net whole and routes it again, so the change uses M1 to M7 and V1 to V6
+(thirteen masks), because several of the touched nets are long nets of the
+release with wiring up to M6. M8, M9, V7 and V8 are unchanged. Holding more
+masks needs each touched net's unchanged branches kept and only the new
+branches spliced in, which was not done. No cell is added, removed, moved or
+resized, and filler and tap cells stay in place.

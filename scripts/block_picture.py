@@ -229,7 +229,7 @@ def main():
             (caption, middle_x, die_y1 + 21, db.DTrans.R0),
             ("standard-cell density, 0 to 100%", middle_x - 52, die_y0 - 21, db.DTrans.R0),
             ("spare cluster", middle_x + 86, die_y0 - 21, db.DTrans.R0)) + \
-            ((("spare used by the ECO", middle_x + 86, die_y0 - 29, db.DTrans.R0),) if used else ()):
+            ((("used spare", middle_x + 82, die_y0 - 31, db.DTrans.R0),) if used else ()):
         label = db.DText(text, db.DTrans(rotation, db.DVector(x, y)))
         label.size = LABEL_UM
         label.halign = db.HAlign.HAlignCenter
@@ -242,7 +242,7 @@ def main():
         shapes.insert(db.DBox(x0, die_y0 - 24, x0 + 7, die_y0 - 18))
     spare_shapes.insert(db.DBox(middle_x + 56, die_y0 - 23, middle_x + 60, die_y0 - 19))
     if used:
-        used_shapes.insert(db.DBox(middle_x + 56, die_y0 - 31, middle_x + 60, die_y0 - 27))
+        used_shapes.insert(db.DBox(middle_x + 56, die_y0 - 33, middle_x + 60, die_y0 - 29))
     text_shapes = layer(0x000000, 0x000000)
     for label in labels:
         text_shapes.insert(label)
