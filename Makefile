@@ -290,7 +290,7 @@ REV2_PATCHES  := eco/rtl.patch eco/tb.patch
 REV2_SIM_DIR  := $(REV2)/sim
 START_DIGEST  := eco/start_def.sha256
 
-.PHONY: signoff-rev2 rev2-src rev2-sim rev2-synth rev2-compare rev2-start rev2-start-selftest rev2 rev2-views \
+.PHONY: signoff-rev2 rev2-src rev2-sim rev2-sim-release rev2-synth rev2-compare rev2-start rev2-start-selftest rev2 rev2-views \
         rev2-views-commit rev2-picture rev2-checks
 
 $(REV2)/src.sha: FORCE
@@ -324,6 +324,27 @@ rev2-sim: $(REV2_SIM_DIR)/$(BENCH_TOP)
 	    else echo "FAIL  $$args ($$log)"; failed=1; fi; \
 	done; \
 	echo "rev2-sim: 12 runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$failed
+
+# The patched bench on release 1.2's RTL must fail: it shows the change.
+REV2_OLD_SRC := $(REV2)/release-src
+
+rev2-sim-release: $(REV2)/src.done
+	rm -rf $(REV2_OLD_SRC) $(REV2)/release-sim
+	mkdir -p $(REV2_OLD_SRC) $(REV2)/release-sim
+	cp -r rtl $(REV2_OLD_SRC)/
+	cp -r $(REV2_SRC)/tb $(REV2_OLD_SRC)/
+	$(call verilate,$(BENCH_TOP),$(KIT_CELL_MODELS) $(addprefix $(REV2_OLD_SRC)/,$(RTL_FILES)) \
+	    $(addprefix $(REV2_OLD_SRC)/,$(BENCH_FILES)),$(BENCH_INC),$(REV2)/release-sim)
+	@failed=0; \
+	for run in $(PLUSARGS); do \
+	    args=$${run//%20/ }; \
+	    log=$(REV2)/release-sim/$$(echo $$args | tr -c 'A-Za-z0-9=\n' '_').log; \
+	    status=0; $(REV2)/release-sim/$(BENCH_TOP) $$args +period_ns=1.25 > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
+	    else echo "FAIL  $$args: $$(grep -m 1 'BENCH FAIL' $$log)"; failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "rev2-sim-release: $$failed of 12 runs fail on release 1.2's RTL, as they must"; \
+	else echo "rev2-sim-release: the patched bench passed on release 1.2's RTL"; exit 1; fi
 
 $(REV2)/synth.sha: $(REV2)/src.done FORCE
 	@$(call stamp,$@,$(REV2_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
