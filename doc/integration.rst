@@ -610,6 +610,34 @@ promotion can go unseen, and the write of 0x00000040 is ignored. The TRM
 Interface Specification, section 9.3, gives the edge at which the clear
 takes effect and the outcome of a failure at that edge.
 
+9.1 Hand-off views of revision 2
+--------------------------------
+
+Revision 2's views are kept in ``views/rev2`` beside release 1.2's in
+``views``, written by ``make rev2-views`` from the ECO's final layout (run
+21). The LEF abstract and both SDC files equal release 1.2's apart from
+their first line, so the outline, pins and blockages that the top level
+uses are unchanged. The Liberty models and the SRAM clock reports are
+written from the revision's own extraction; the SRAM clock offsets move by
+0.3 ps at most. The spare cell list has a column that says for each spare
+whether it is free, a tie cell of its cluster, or used and on which net.
+GDS, netlist and SPEF stay in the build folder.
+
+The table gives the revision's main figures beside release 1.2's, from the
+sign-off runs 18 and 21 on the same start layout.
+
+=============================== ================= =================
+Figure                          Release 1.2       Revision 2
+=============================== ================= =================
+setup, func, SS / TT / FF (ps)  +56.3 / +214.7 /  +56.3 / +209.2 /
+                                +299.1            +295.1
+hold, SS / TT / FF (ps)         +38.6 / +23.1 /   +38.8 / +23.3 /
+                                +14.9             +14.8
+power, workload (TT)            101.06 mW         101.06 mW
+IR drop, VDD / VSS              2.15% / 2.12%     2.15% / 2.12%
+spare cells used                0 of 1,936        11 of 1,936
+=============================== ================= =================
+
 10 Estimates and open items
 ===========================
 

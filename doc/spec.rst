@@ -1638,6 +1638,14 @@ Pipeline model, held-line bound of 4         8,051,086  131      no error
   within its time.
 - Chip grid alignment. The IR drop limit is met only with the chip's M8 straps
   aligned to the block as section 9 gives.
+- Masks of revision 2. The metal-only ECO of revision 2 changes M1 to M7 and
+  V1 to V6 (section 14.5), because the router routes each touched net again
+  whole. Keeping the unchanged branches of the touched nets would hold the
+  upper masks; that was not done.
+- Testbench time of revision 2. The sign-off measured 31.0 s for the twelve
+  runs of revision 2 (run 21). One after another on this machine under load
+  they took 46.9 to 47.9 s, and release 1.2's bench 43.6 to 43.7 s, so the
+  budget of 40 s holds only on a quiet machine.
 
 14 Layout flow and ECOs
 =======================
@@ -1812,7 +1820,7 @@ performed STATUS write with bit 6 at 1 meets an idle unit, about twenty
 register values at once. It is part of the ECO from the RTL patch.
 
 The cones were mapped by hand onto spare cells, with existing nets of the
-release netlist as their inputs, and eleven spare cells of four clusters
+release netlist as their inputs, and eleven spare cells of five clusters
 were connected. Each gate took the nearest free spare of its kind to the
 mean place of the cells it joins. The table lists the cones gate by gate.
 
