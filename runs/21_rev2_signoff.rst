@@ -105,5 +105,25 @@ The flow's own timing before and after the ECO:
   was not run; a whole run of both configurations takes about four and a
   half hours here. Release 1.2's sign-off of the same start layout is runs
   18 and 19.
-- The own checks on revision 2's layout ran after this run with
-  ``make rev2-checks`` (run 22's record).
+
+6 Own checks
+============
+
+``make rev2-checks`` ran every own check on revision 2's layout with the
+patched sources (``CHECK_DESIGN`` naming the revision's design file), after
+this run and beside run 22, in 46 minutes. All passed.
+
+.. code-block:: text
+
+   scan_shift_sim: PASS 32 chains, 18591 scan flops, 82 to 598 flops a chain, 256 bits each after fill; outside the chains 8 synchronizer stages and 176 spare flops, of which the ECO took 1: spare_x03_y04_dffhqn_01
+   xcheck: PASS 12 control outputs known over 3752 cycles after reset
+   gate_check: PASS all 8 unit clock gates closed through the 2400-cycle idle window
+   sram_clock_report: PASS offset 13.8 to 50.6 ps over 20 SRAM clock pins at the slow corner
+   sram_clock_report: PASS offset 6.2 to 30.7 ps over 20 SRAM clock pins at the fast corner
+   clock_check: PASS clk skew 65.1 ps insertion 325.1 ps, reg_clk skew 3.1 ps insertion 103.9 ps at the slow corner
+   clock_check: PASS clk skew 40.6 ps insertion 202.6 ps, reg_clk skew 2.3 ps insertion 59.5 ps at the fast corner
+   cell_mix_check: PASS hold buffers 7.92% of cell area, SLVT 0.00% of cells, utilization 60.2%
+   power_ratio: PASS idle 1.3600 mW against full load 24.4000 mW, ratio 5.57% (limit 15%)
+
+Each figure equals release 1.2's of run 18: the ECO moved no clock buffer,
+and the spare flop's clock pin is the only added clock load.

@@ -5,7 +5,7 @@ Run table
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
 flow's report after routing (run 04's hold and the slack of runs 06, 08,
-12 to 15, 18 and 19 are the sign-off's); overflow is
+12 to 15, 18, 19, 21 and 22 are the sign-off's); overflow is
 that of global routing, and DRC counts detailed routing's violations. Area is
 the standard-cell area after synthesis, macros excluded.
 
@@ -31,4 +31,7 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 17    make signoff, d787f88        stopped     n/a     n/a    n/a     37         0         9,547
 18    make signoff, 17278ec        sign-off    +56.3   0      +14.9   37         0         9,547
 19    release 1.2, e1cafcd         sign-off    +56.3   0      +14.9   37         0         9,547
+20    rev. 2 bench on release 1.2  bench       n/a     n/a    n/a     n/a        n/a       n/a
+21    rev. 2 ECO, 92bc9e5          sign-off    +56.3   0      +14.8   n/a        0         9,547
+22    release 1.3, dead1d0         sign-off    +56.3   0      +14.8   n/a        0         9,547
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
