@@ -50,7 +50,7 @@ then passed on revision 2's layout with the patched sources
 (`make rev2-checks`). The release run (run 22), `signoff run
 signoff/trm_rev2.toml --release -j 14` on the same build at commit dead1d0,
 ended SIGNOFF PASS with 31 checks passed, `record` among them (82
-minutes). Release 1.3 is the commit "Release 1.3". CI
+minutes). Release 1.3 is commit 2f431d2 ("Release 1.3"). CI
 (`HOME= bash .ci/run`) passed 13 of 13 steps at commit 10ad509; the later
 commits change only documents, records and the picture.
 
