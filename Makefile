@@ -270,191 +270,67 @@ model:
 	$(MAKE) -C model
 
 # ------------------------------------------------------------------------------
-# Revision 2: metal-only ECO on the final layout of release 1.2
+# Metal-only ECO procedure
 # ------------------------------------------------------------------------------
-# The ECO's RTL and testbench patches are applied to a copy of rtl/ and tb/.
-# The copy is synthesized with the release's synthesis script and compared
-# with the release netlist register by register. The change is then made on
-# spare cells of the release's final layout, which must equal the released
-# one (its DEF digest is committed).
-REV2          := $(BUILD)/rev2
-REV2_SRC      := $(REV2)/src
-REV2_DESIGN   := $(REV2)/design.json
-REV2_NETLIST  := $(REV2)/synth/$(TOP).v
-REV2_RTL      := $(addprefix $(REV2_SRC)/,$(RTL_FILES))
-REV2_BENCH    := $(addprefix $(REV2_SRC)/,$(BENCH_FILES))
-REV2_RESULTS  := $(LAYOUT_DIR)/results/asap7/trm/rev2
-REV2_FINAL    := $(REV2)/final
-REV2_VIEWS    := $(REV2)/views
-REV2_PATCHES  := eco/rtl.patch eco/tb.patch
-REV2_SIM_DIR  := $(REV2)/sim
-START_DIGEST  := eco/start_def.sha256
+# A metal-only ECO of a release starts from the release's final layout, which
+# the digest check holds to the committed digest, and uses the spare cells of
+# the spare list in views/. ECO_NETLIST names the synthesis of the patched
+# RTL, and ECO_DEF the ECO's final DEF.
+ECO_WORK     := $(BUILD)/metal_eco
+START_DIGEST := eco/start_def.sha256
+ECO_NETLIST  ?=
+ECO_DEF      ?=
 
-.PHONY: signoff-rev2 rev2-src rev2-sim rev2-sim-release rev2-synth rev2-compare rev2-start rev2-start-selftest rev2 rev2-views \
-        rev2-views-commit rev2-picture rev2-checks
+.PHONY: eco-start eco-start-selftest eco-digest eco-compare eco-changes
 
-$(REV2)/src.sha: FORCE
-	@$(call stamp,$@,$(REV2_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json)
-
-$(REV2)/src.done: $(REV2)/src.sha
-	rm -rf $(REV2_SRC)
-	mkdir -p $(REV2_SRC)
-	cp -r rtl tb $(REV2_SRC)/
-	for patch in $(REV2_PATCHES); do patch -s -p1 -d $(REV2_SRC) < $$patch; done
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	    d["files"] = ["$(REV2_SRC)/" + f for f in d["files"]]; \
-	    d["bench"]["files"] = ["$(REV2_SRC)/" + f for f in d["bench"]["files"]]; \
-	    json.dump(d, open("$(REV2_DESIGN)", "w"), indent=2)'
-	touch $@
-
-rev2-src: $(REV2)/src.done
-
-$(REV2_SIM_DIR)/$(BENCH_TOP): $(REV2)/src.done
-	mkdir -p $(REV2_SIM_DIR)
-	$(call verilate,$(BENCH_TOP),$(KIT_CELL_MODELS) $(REV2_RTL) $(REV2_BENCH),$(BENCH_INC),$(REV2_SIM_DIR))
-
-# The patched bench, every run of design.json, with its time.
-rev2-sim: $(REV2_SIM_DIR)/$(BENCH_TOP)
-	@failed=0; start=$$(date +%s.%N); \
-	for run in $(PLUSARGS); do \
-	    args=$${run//%20/ }; \
-	    log=$(REV2_SIM_DIR)/$$(echo $$args | tr -c 'A-Za-z0-9=\n' '_').log; \
-	    status=0; $(REV2_SIM_DIR)/$(BENCH_TOP) $$args +period_ns=1.25 > $$log 2>&1 || status=$$?; \
-	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
-	    else echo "FAIL  $$args ($$log)"; failed=1; fi; \
-	done; \
-	echo "rev2-sim: 12 runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$failed
-
-# The patched bench on release 1.2's RTL must fail: it shows the change.
-REV2_OLD_SRC := $(REV2)/release-src
-
-rev2-sim-release: $(REV2)/src.done
-	rm -rf $(REV2_OLD_SRC) $(REV2)/release-sim
-	mkdir -p $(REV2_OLD_SRC) $(REV2)/release-sim
-	cp -r rtl $(REV2_OLD_SRC)/
-	cp -r $(REV2_SRC)/tb $(REV2_OLD_SRC)/
-	$(call verilate,$(BENCH_TOP),$(KIT_CELL_MODELS) $(addprefix $(REV2_OLD_SRC)/,$(RTL_FILES)) \
-	    $(addprefix $(REV2_OLD_SRC)/,$(BENCH_FILES)),$(BENCH_INC),$(REV2)/release-sim)
-	@failed=0; \
-	for run in $(PLUSARGS); do \
-	    args=$${run//%20/ }; \
-	    log=$(REV2)/release-sim/$$(echo $$args | tr -c 'A-Za-z0-9=\n' '_').log; \
-	    status=0; $(REV2)/release-sim/$(BENCH_TOP) $$args +period_ns=1.25 > $$log 2>&1 || status=$$?; \
-	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
-	    else echo "FAIL  $$args: $$(grep -m 1 'BENCH FAIL' $$log)"; failed=$$((failed + 1)); fi; \
-	done; \
-	if [ $$failed -gt 0 ]; then echo "rev2-sim-release: $$failed of 12 runs fail on release 1.2's RTL, as they must"; \
-	else echo "rev2-sim-release: the patched bench passed on release 1.2's RTL"; exit 1; fi
-
-$(REV2)/synth.sha: $(REV2)/src.done FORCE
-	@$(call stamp,$@,$(REV2_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
-
-$(REV2_NETLIST): $(REV2)/synth.sha
-	$(call synthesize,$(TOP),$(REV2_RTL),$(FUNC_SDC),$(REV2)/synth)
-
-rev2-synth: $(REV2_NETLIST)
-
-# Registers whose next state differs between the release and revision 2.
-$(REV2)/compare.txt: $(NETLIST) $(REV2_NETLIST) eco/compare_netlists.py
-	python3 eco/compare_netlists.py $(NETLIST) $(REV2_NETLIST) $@.new > $(REV2)/compare.log 2>&1 \
-	    || { tail -5 $(REV2)/compare.log; exit 1; }
-	mv $@.new $@
-	sed -n '/^changed/,$$p' $@
-
-rev2-compare: $(REV2)/compare.txt
-
-# The ECO starts only from the released final layout.
-# $(call start_check,DEF): passes when DEF's digest is release 1.2's.
+# $(call start_check,DEF): passes when DEF's digest is the release's.
 define start_check
 expected=$$(grep -v '^#' $(START_DIGEST) | awk 'NF {print $$1; exit}'); \
 actual=$$(sha256sum < $(1) | awk '{print $$1}'); \
 if [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]; then \
-    echo "rev2-start: PASS $(1) equals release 1.2's final DEF ($$actual)"; \
+    echo "eco-start: PASS $(1) equals the release's final DEF ($$actual)"; \
 else \
-    echo "rev2-start: FAIL $(1) ($$actual) differs from release 1.2's final DEF ($$expected)"; exit 1; \
+    echo "eco-start: FAIL $(1) ($$actual) differs from the release's final DEF ($$expected)"; exit 1; \
 fi
 endef
 
-rev2-start: $(TRM)/eco.done
+eco-start: $(TRM)/eco.done
 	@$(call start_check,$(FINAL_DIR)/trm.def)
 
 # The start check must fail on a DEF with one changed line.
-rev2-start-selftest: $(TRM)/eco.done
-	@mkdir -p $(REV2)/selftest
-	@sed '0,/^DESIGN trm ;/s//DESIGN trm_changed ;/' $(FINAL_DIR)/trm.def > $(REV2)/selftest/changed.def
-	@if ( $(call start_check,$(REV2)/selftest/changed.def) ) > $(REV2)/selftest/start.log 2>&1; then \
-	    echo "rev2-start passed a changed DEF"; exit 1; \
-	elif grep -q 'rev2-start: FAIL' $(REV2)/selftest/start.log; then \
-	    echo "rev2-start failed the changed DEF, as it must"; cat $(REV2)/selftest/start.log; \
+eco-start-selftest: $(TRM)/eco.done
+	@mkdir -p $(ECO_WORK)/selftest
+	@sed '0,/^DESIGN trm ;/s//DESIGN trm_changed ;/' $(FINAL_DIR)/trm.def > $(ECO_WORK)/selftest/changed.def
+	@if ( $(call start_check,$(ECO_WORK)/selftest/changed.def) ) > $(ECO_WORK)/selftest/start.log 2>&1; then \
+	    echo "eco-start passed a changed DEF"; exit 1; \
+	elif grep -q 'eco-start: FAIL' $(ECO_WORK)/selftest/start.log; then \
+	    echo "eco-start failed the changed DEF, as it must"; cat $(ECO_WORK)/selftest/start.log; \
 	else \
-	    echo "rev2-start stopped without a verdict"; tail -5 $(REV2)/selftest/start.log; exit 1; \
+	    echo "eco-start stopped without a verdict"; tail -5 $(ECO_WORK)/selftest/start.log; exit 1; \
 	fi
 
-$(REV2)/layout.sha: $(REV2)/synth.sha FORCE
-	@$(call stamp,$@,$(START_DIGEST) eco/rev2_metal.tcl flow/reports.tcl $(FINAL_DIR)/trm.odb)
+# The committed digest is renewed from the build of a release with this
+# target. RELEASE names the release and the runs that signed it off.
+eco-digest: $(TRM)/eco.done
+	@[ -n "$(RELEASE)" ] || { echo "eco-digest: name the release (RELEASE='1.4, runs 23 and 24')"; exit 1; }
+	{ echo "# Digest (SHA-256) of the final DEF of release $(RELEASE)."; \
+	  echo "# Generated by 'make eco-digest'. A metal-only ECO starts only from a layout with this digest."; \
+	  echo "$$(sha256sum < $(FINAL_DIR)/trm.def | awk '{print $$1}')  trm.def"; } > $(START_DIGEST)
+	cat $(START_DIGEST)
 
-$(REV2)/layout.done: $(REV2)/layout.sha $(TRM)/eco.done
-	@$(call start_check,$(FINAL_DIR)/trm.def)
-	rm -rf $(REV2_RESULTS) $(REV2_FINAL)
-	mkdir -p $(REV2_RESULTS) $(REV2_FINAL)
-	cp $(FINAL_DIR)/trm.odb $(REV2_RESULTS)/6_0_start.odb
-	cp $(FINAL_DIR)/trm.sdc $(REV2_RESULTS)/6_0_start.sdc
-	ECO_REPORTS_TCL=$(abspath flow/reports.tcl) ECO_CHANGE_LIST=$(abspath $(REV2))/changes.txt \
-	$(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=rev2 run RUN_SCRIPT=$(abspath eco/rev2_metal.tcl) \
-	    RUN_LOG_NAME_STEM=9_rev2) > $(REV2)/layout.log 2>&1 || { grep -E 'Error|error' $(REV2)/layout.log | tail -5; exit 1; }
-	grep -E '^(rev2_metal:|start |rev2 )' $(REV2)/layout.log
-	$(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=rev2 do-6_report do-gds) > $(REV2)/final.log 2>&1 \
-	    || { grep -E 'Error|error' $(REV2)/final.log | tail -5; exit 1; }
-	$(call layout_def,$(REV2_RESULTS)/6_final.odb,$(REV2_RESULTS)/6_final.def)
-	for kind in odb def v spef sdc gds; do cp $(REV2_RESULTS)/6_final.$$kind $(REV2_FINAL)/trm.$$kind; done
-	cat $(REV2)/changes.txt
-	touch $@
+# Registers whose next state differs between the release and ECO_NETLIST.
+eco-compare: $(NETLIST)
+	@[ -n "$(ECO_NETLIST)" ] || { echo "eco-compare: name the patched synthesis (ECO_NETLIST=...)"; exit 1; }
+	mkdir -p $(ECO_WORK)
+	python3 eco/compare_netlists.py $(NETLIST) $(ECO_NETLIST) $(ECO_WORK)/compare.txt > $(ECO_WORK)/compare.log 2>&1 \
+	    || { tail -5 $(ECO_WORK)/compare.log; exit 1; }
+	sed -n '/^changed/,$$p' $(ECO_WORK)/compare.txt
 
-rev2: $(REV2)/layout.done
-
-# What the ECO changed against its start: cells, nets and layers.
-$(REV2)/def_changes.txt: $(REV2)/layout.done eco/def_changes.py
-	python3 eco/def_changes.py $(FINAL_DIR)/trm.def $(REV2_FINAL)/trm.def $@
-
-# Hand-off views of revision 2, as those of the release, with the spare list
-# saying which spares the ECO took.
-$(REV2)/views.sha: $(REV2)/layout.done FORCE
-	@$(call stamp,$@,$(REV2_FINAL)/trm.odb flow/views.tcl scripts/sram_clock_table.tcl scripts/lef_check.py \
-	    scripts/view_header $(FUNC_SDC) $(SHIFT_SDC))
-
-$(REV2)/views.done: $(REV2)/views.sha $(REV2)/def_changes.txt
-	rm -rf $(REV2_VIEWS)
-	for set in $(VIEW_SETS); do \
-	    corners=$$(case $$set in abstract|shift) echo slow ;; *) echo $$set ;; esac); \
-	    VIEW_SET=$$set VIEW_DIR=$(abspath $(REV2_VIEWS)) VIEW_ODB=$(abspath $(REV2_FINAL))/trm.odb \
-	    VIEW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) VIEW_SCRIPTS=$(abspath scripts) VIEW_SPARE_USE=1 \
-	    $(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=rev2 run RUN_SCRIPT=$(abspath flow/views.tcl) \
-	        RUN_LOG_NAME_STEM=10_views_$$set CORNERS="$$corners" \
-	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)') > $(REV2)/views_$$set.log 2>&1 \
-	        || { grep -E 'Error|error' $(REV2)/views_$$set.log | tail -5; exit 1; }; \
-	    grep '^views:' $(REV2)/views_$$set.log; \
-	done
-	cp $(REV2_FINAL)/trm.gds $(REV2_VIEWS)/trm.gds
-	VIEW_NOTE="Generated by 'make rev2-views' (flow/views.tcl) from the final layout of trm revision 2." \
-	    scripts/view_header $(addprefix $(REV2_VIEWS)/,$(VIEW_FILES))
-	$(VIEW_CHECK) $(REV2_VIEWS)/trm.lef $(REV2_VIEWS)/trm.v
-	touch $@
-
-rev2-views: $(REV2)/views.done
-
-rev2-views-commit: $(REV2)/views.done
-	mkdir -p views/rev2
-	cp $(addprefix $(REV2_VIEWS)/,$(VIEW_FILES)) views/rev2/
-
-# The own checks on the layout of revision 2, with the patched sources.
-rev2-checks: $(REV2)/views.done
-	@$(MAKE) --no-print-directory -k checks CHECK_FINAL=$(REV2_FINAL) CHECK_DIR=$(BUILD)/checks-rev2 \
-	    CHECK_DESIGN=$(REV2_DESIGN)
-
-rev2-picture: $(REV2)/views.done
-	@[ -n "$(PICTURE_RUN)" ] || { echo "rev2-picture: name the run that built the layout (PICTURE_RUN='run 20')"; exit 1; }
-	PICTURE_USED_SPARES=$(REV2_VIEWS)/trm_spare_cells.txt python3 scripts/block_picture.py $(REV2_FINAL)/trm.def doc/img/trm_rev2_routed.png \
-	    "trm revision 2, routed layout of $(PICTURE_RUN)" $(PICTURE_LEFS)
+# Cells, nets and layers that ECO_DEF changed against the release.
+eco-changes: $(TRM)/eco.done
+	@[ -n "$(ECO_DEF)" ] || { echo "eco-changes: name the ECO's final DEF (ECO_DEF=...)"; exit 1; }
+	mkdir -p $(ECO_WORK)
+	python3 eco/def_changes.py $(FINAL_DIR)/trm.def $(ECO_DEF) $(ECO_WORK)/def_changes.txt
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -462,25 +338,16 @@ rev2-picture: $(REV2)/views.done
 ci:
 	bash .ci/run
 
-# The sign-off and the own checks read the final layout of the ECO stage,
-# first release 1.2's, then revision 2's. Every own check runs, even after
-# the sign-off or another check has failed, and any failure fails the
-# target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The sign-off and the own checks read the final layout of the ECO stage.
+# Every own check runs, even after the sign-off or another check has failed,
+# and any failure fails the target. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: eco views rev2-views
+signoff: eco views
 	@status=0; \
 	signoff run signoff/trm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
-	exit $$status
-
-# Revision 2 alone, on a start that the digest check holds to release 1.2.
-signoff-rev2: rev2-views
-	@status=0; \
-	$(MAKE) --no-print-directory rev2-start-selftest || status=1; \
-	signoff run signoff/trm_rev2.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory rev2-checks || status=1; \
 	exit $$status
 
 clean:

@@ -225,6 +225,7 @@ module trm #(
   logic                          status_migration_active;
   logic                          status_promotion_held;
   logic                          status_promotion_failed;
+  logic                          status_failed_clear;
   logic                          count_migration_done;
   logic                          count_migration_cancelled;
   logic                          query_valid;
@@ -628,6 +629,7 @@ module trm #(
     .status_migration_active   (status_migration_active),
     .status_promotion_held     (status_promotion_held),
     .status_promotion_failed   (status_promotion_failed),
+    .status_failed_clear       (status_failed_clear),
     .count_migration_done      (count_migration_done),
     .count_migration_cancelled (count_migration_cancelled),
     .query_valid               (query_valid),
@@ -878,6 +880,7 @@ module trm #(
     .status_migration_active   (status_migration_active),
     .status_promotion_held     (status_promotion_held),
     .status_promotion_failed   (status_promotion_failed),
+    .status_failed_clear       (status_failed_clear),
     .status_cmp_abort          (cmp_abort),
     .count_hit                 (count_hit),
     .count_miss                (count_miss),

@@ -48,6 +48,7 @@ module trm_migrate
   output logic         status_migration_active,
   output logic         status_promotion_held,
   output logic         status_promotion_failed,
+  input  logic         status_failed_clear,
   output logic         count_migration_done,
   output logic         count_migration_cancelled,
 
@@ -136,9 +137,13 @@ module trm_migrate
   logic gated_clk;
   logic unit_enable_q;
   logic reset_q;
+  logic failed_clear_q;
 
+  // A clear of STATUS bit 6 from the register unit is registered on the
+  // ungated clock and opens the gate for the edge that applies it.
   always_ff @(posedge clk) begin
-    unit_enable_q <= reset_in | reset_q | block_active;
+    unit_enable_q  <= reset_in | reset_q | block_active | status_failed_clear;
+    failed_clear_q <= status_failed_clear;
   end
 
   trm_clock_gate u_unit_gate (
@@ -1151,7 +1156,7 @@ module trm_migrate
       promotion_failed_q <= 1'b0;
     end else if (!demote_q && state_q == ENGINE_RUN && rx_done_q && !promotion_good) begin
       promotion_failed_q <= 1'b1;
-    end else if (!demote_q && switch_valid) begin
+    end else if (failed_clear_q) begin
       promotion_failed_q <= 1'b0;
     end
   end

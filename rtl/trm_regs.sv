@@ -46,6 +46,7 @@ module trm_regs (
   input  logic        status_promotion_held,
   input  logic        status_promotion_failed,
   input  logic        status_cmp_abort,
+  output logic        status_failed_clear,
 
   input  logic        count_hit,
   input  logic        count_miss,
@@ -77,7 +78,7 @@ module trm_regs (
   localparam logic [4:0] ADDR_MISS_COUNT      = 5'h12;
   localparam logic [4:0] ADDR_MIGRATION_COUNT = 5'h13;
 
-  localparam logic [31:0] ID_VALUE = 32'h54524D01;
+  localparam logic [31:0] ID_VALUE = 32'h54524D02;  // revision 2
 
   // Register port domain
   logic        reg_reset_q;
@@ -317,6 +318,12 @@ module trm_regs (
       endcase
     end
   end
+
+  // STATUS bit 6 is cleared by a write with bit 6 at 1. The request is high
+  // for the one cycle that ends at the gated edge performing the write; the
+  // migration unit registers it on its ungated clock and applies it at the
+  // next edge.
+  assign status_failed_clear = write_access & enable_q & (word == ADDR_STATUS) & wdata_q[6];
 
   // A write returns zero on the read data
   always_ff @(posedge gated_clk) begin

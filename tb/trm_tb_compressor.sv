@@ -33,6 +33,7 @@ module trm_tb_compressor (
   int unsigned output_latency;
   int unsigned output_gap_percent;
   int unsigned extra_output_beats;
+  bit          hold_last;
 
   // ==========================================================================
   // State
@@ -182,6 +183,7 @@ module trm_tb_compressor (
     output_latency = 3;
     output_gap_percent = 0;
     extra_output_beats = 0;
+    hold_last = 1'b0;
     now = 0;
     aborts = 0;
     streams = 0;
@@ -227,8 +229,9 @@ module trm_tb_compressor (
           clear_stream();
         end
       end
-      // The final beat waits for the end of the input, which marks it last.
-      if ((!cmp_rx_valid || cmp_rx_ready === 1'b1) && (pending.size() > 1 || pending.size() == 1 && input_done)
+      // The final beat waits for the end of the input, which marks it last,
+      // and for hold_last to fall.
+      if ((!cmp_rx_valid || cmp_rx_ready === 1'b1) && (pending.size() > 1 || pending.size() == 1 && input_done && !hold_last)
           && pending[0].ready_cycle <= now && !chance(output_gap_percent)) begin
         beat = pending.pop_front();
         cmp_rx_valid <= 1'b1;
