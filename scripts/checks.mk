@@ -2,7 +2,8 @@
 # checks.mk : the project's own checks beside the sign-off
 # ------------------------------------------------------------------------------
 # Included by the top Makefile after tools/checks-tools.mk. Each check prints
-# one PASS or FAIL line with its figure and fails the target on a miss.
+# a PASS or FAIL line for each of its limits, with the figure, and fails the
+# target on a miss.
 
 CHECK_DIR     ?= build/checks
 CHECK_FINAL   ?= build/trm/final
@@ -15,8 +16,8 @@ CHECK_SDC     ?= constraints/trm_func.sdc
 CHECK_LAYOUT   = CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF)
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: check-scan check-x check-gates check-sram-clock check-clock check-cells check-power \
-        checks check-selftest
+.PHONY: check-scan check-x check-gates check-sram-clock check-clock check-cells check-hold-buffers \
+        check-scan-chains check-power checks check-selftest
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -60,11 +61,31 @@ check-cells:
 	grep '^cell_mix_check:' $$log || { echo "cell_mix_check: FAIL no verdict"; tail -5 $$log; status=1; }; \
 	exit $$status
 
+check-hold-buffers:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	    log=$(CHECK_DIR)/hold_buffers_$$corner.log; \
+	    CHECK_CORNER=$$corner $(CHECK_LAYOUT) $(CHECK_OPENROAD) scripts/hold_buffer_report.tcl > $$log 2>&1 || status=1; \
+	    grep '^hold_buffer_report: \(PASS\|FAIL\)' $$log \
+	        || { echo "hold_buffer_report: FAIL no verdict at the $$corner corner"; tail -5 $$log; status=1; }; \
+	done; exit $$status
+
+# Chains, their lengths and their flop-to-flop wire.
+check-scan-chains:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	log=$(CHECK_DIR)/scan_chains.log; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_SDC= CHECK_SPEF= $(CHECK_OPENROAD) scripts/scan_chain_report.tcl > $$log 2>&1 || status=1; \
+	grep '^scan_chain_report: \(PASS\|FAIL\)' $$log || { echo "scan_chain_report: FAIL no verdict"; tail -5 $$log; status=1; }; \
+	exit $$status
+
 check-power:
 	POWER_SIM="$(POWER_SIM)" scripts/power_ratio $(CHECK_DIR)/power $(CHECK_NETLIST) $(CHECK_DEF) \
 	    $(CHECK_SDC) $(CHECK_SPEF)
 
-checks: check-scan check-x check-gates check-sram-clock check-clock check-cells check-power
+checks: check-scan check-scan-chains check-x check-gates check-sram-clock check-clock check-cells check-hold-buffers \
+        check-power
 
 # ------------------------------------------------------------------------------
 # Self test
@@ -106,5 +127,10 @@ check-selftest:
 	$(call must_fail,clock,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/clock_check.tcl)
 	$(call must_fail,clock_missing,CHECK_DEF=tests/cases/none.def $(CHECK_OPENROAD) scripts/clock_check.tcl)
 	$(call must_fail,cells,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/cell_mix_check.tcl)
+	$(call must_fail,hold_buffers,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/hold_buffer_report.tcl)
+	$(call must_fail,hold_buffers_names,$(SELFTEST_LAYOUT) CHECK_HOLD_PATTERNS=hold_fix* $(CHECK_OPENROAD) \
+	    scripts/hold_buffer_report.tcl)
+	$(call must_fail,scan_chains,CHECK_DEF=tests/cases/clock_bad.def $(CHECK_OPENROAD) scripts/scan_chain_report.tcl)
+	$(call must_fail,hold_buffers_missing,CHECK_DEF=tests/cases/none.def $(CHECK_OPENROAD) scripts/hold_buffer_report.tcl)
 	$(call must_fail,power,POWER_SIM="$(POWER_SIM)" scripts/power_ratio $(SELFTEST_DIR)/power \
 	    tests/cases/xcheck_bad_trm.sv tests/cases/clock_bad.def tests/cases/clock_bad.sdc)
