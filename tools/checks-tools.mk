@@ -15,3 +15,7 @@ GATE_SIM    ?= $(SIM4_EXE) sim --top trm_gate_tb --seed 1 --threads 4 \
                --two-state=random:1 --two-state-module trm_epoch -f
 POWER_SIM   ?= $(SIM4_EXE) sim --top trm_power_dump --seed 1 --threads 4 -nospecify \
                --two-state=random:1 --two-state-module trm -f
+
+# $(call route_overflow,LOG): the global route's overflow in tracks, against
+# the adjusted capacity, after the first global route of a layout log.
+route_overflow = sed -nE 's/.*GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks.*/\1/p' $(1) | head -1
