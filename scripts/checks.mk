@@ -17,7 +17,7 @@ CHECK_LAYOUT   = CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHEC
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: check-scan check-x check-gates check-sram-clock check-clock check-cells check-hold-buffers \
-        check-scan-chains check-power checks check-selftest
+        check-scan-chains check-overflow check-power checks check-selftest
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -80,12 +80,26 @@ check-scan-chains:
 	grep '^scan_chain_report: \(PASS\|FAIL\)' $$log || { echo "scan_chain_report: FAIL no verdict"; tail -5 $$log; status=1; }; \
 	exit $$status
 
+# Global route overflow of the layout's route log, against release 1.2's 37
+# tracks.
+ROUTE_LOG    ?= build/trm/route.log
+OVERFLOW_MAX ?= 37
+
+check-overflow:
+	@figure=$$($(call route_overflow,$(ROUTE_LOG)) 2> /dev/null || true); \
+	if [ -z "$$figure" ]; then echo "route_overflow: FAIL no overflow figure in $(ROUTE_LOG)"; exit 1; fi; \
+	if [ "$$figure" -le $(OVERFLOW_MAX) ]; then \
+	    echo "route_overflow: PASS $$figure tracks over the adjusted capacity (limit $(OVERFLOW_MAX))"; \
+	else \
+	    echo "route_overflow: FAIL $$figure tracks over the adjusted capacity (limit $(OVERFLOW_MAX))"; exit 1; \
+	fi
+
 check-power:
 	POWER_SIM="$(POWER_SIM)" scripts/power_ratio $(CHECK_DIR)/power $(CHECK_NETLIST) $(CHECK_DEF) \
 	    $(CHECK_SDC) $(CHECK_SPEF)
 
 checks: check-scan check-scan-chains check-x check-gates check-sram-clock check-clock check-cells check-hold-buffers \
-        check-power
+        check-overflow check-power
 
 # ------------------------------------------------------------------------------
 # Self test
@@ -130,6 +144,8 @@ check-selftest:
 	$(call must_fail,hold_buffers,$(SELFTEST_LAYOUT) $(CHECK_OPENROAD) scripts/hold_buffer_report.tcl)
 	$(call must_fail,hold_buffers_names,$(SELFTEST_LAYOUT) CHECK_HOLD_PATTERNS=hold_fix* $(CHECK_OPENROAD) \
 	    scripts/hold_buffer_report.tcl)
+	$(call must_fail,overflow,$(MAKE) --no-print-directory check-overflow ROUTE_LOG=tools/logs/route_overflow_over.txt)
+	$(call must_fail,overflow_missing,$(MAKE) --no-print-directory check-overflow ROUTE_LOG=tests/cases/none.def)
 	$(call must_fail,scan_chains,CHECK_DEF=tests/cases/clock_bad.def $(CHECK_OPENROAD) scripts/scan_chain_report.tcl)
 	$(call must_fail,hold_buffers_missing,CHECK_DEF=tests/cases/none.def $(CHECK_OPENROAD) scripts/hold_buffer_report.tcl)
 	$(call must_fail,power,POWER_SIM="$(POWER_SIM)" scripts/power_ratio $(SELFTEST_DIR)/power \
