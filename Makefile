@@ -67,7 +67,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/config.mk flow/sdc_check.tcl flo
                     flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/macro_check.tcl \
                     flow/spare_cells.tcl flow/pdn.tcl flow/pdn_check.tcl tools/tools.mk
 PLACE_INPUTS     := $(TRM)/floorplan.sha flow/scan_stitch.tcl flow/place_check.tcl
-CTS_INPUTS       := $(TRM)/place.sha flow/cts.tcl flow/post_cts.tcl flow/reports.tcl
+CTS_INPUTS       := $(TRM)/place.sha flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/reports.tcl
 ROUTE_INPUTS     := $(TRM)/cts.sha flow/global_route.tcl
 FINAL_INPUTS     := $(TRM)/route.sha flow/final_report.tcl
 ECO_INPUTS       := $(TRM)/final.sha flow/eco.tcl

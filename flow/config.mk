@@ -42,6 +42,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Floorplan
 # ------------------------------------------------------------------------------
 export FLOORPLAN_UTILIZATION    = 0.54
+# The core frozen at RTL freeze (die 186.624 x 233.280 um)
+export FLOORPLAN_CORE_SIZE      = 182.304 228.960
 export FLOORPLAN_ASPECT         = 1.25
 export FLOORPLAN_MARGIN         = 2.16
 export FLOORPLAN_EDGE_KEEPOUT   = 15.0
@@ -82,7 +84,14 @@ export SCAN_UNSCANNED      = *stage1_q* *stage2_q*
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY       = 0.60
+# A first stitch by location after global placement gives the scan inputs
+# their constraints; the chains are stitched again on the built clock tree
+# (scan_order.tcl), in bands of SCAN_BAND_HEIGHT um, segments of about
+# SCAN_SEGMENT_FLOPS flops and clock arrival steps of SCAN_ARRIVAL_STEP ps.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_BAND_HEIGHT      = 18.0
+export SCAN_SEGMENT_FLOPS    = 150
+export SCAN_ARRIVAL_STEP     = 4.0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_check.tcl
 
 # ------------------------------------------------------------------------------
@@ -103,14 +112,37 @@ export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_s
                                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
-# The sign-off's extraction read one input port's hold 15.4 ps worse than the
-# flow's repair did at the fast corner (run 04), so hold is repaired to 20 ps.
-export HOLD_SLACK_MARGIN     = 20
+# Setup is repaired to 45 ps, so that the routed layout keeps the 50 ps of
+# the release's goal: global route wires read setup 7 to 11 ps worse than
+# the routed layout's (runs 24 and 25).
+export SETUP_SLACK_MARGIN    = 45
+# Hold is repaired to just under 0 ps after the tree and the global route:
+# with any margin at or above 0 the repair also pads every end that meets
+# hold narrowly, which took 1,855 buffers for 63 failing ends in run 30. The
+# ECO stage then gives each end under 3 ps on the extracted wires a delay
+# cell. Input ports are repaired to 10 ps more after the tree, because the
+# sign-off read their hold 5 ps worse than the flow (run 18; 15.4 ps in run
+# 04, before the ports had buffers of their own).
+export HOLD_SLACK_MARGIN     = -0.5
+export PORT_HOLD_MARGIN      = 10
+export ECO_HOLD_TARGET       = 3
+# The kit's delay cells, which the platform bars, serve the hold repair after
+# the tree.
+export HOLD_DELAY_CELLS      = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SKIP_REPORT_METRICS   = 1
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+# Area and power recovery on the routed layout (eco.tcl) down to 60 ps of
+# setup slack. The nets of the changed cells are routed again, which cost up
+# to 36 ps (run 27), so setup under 55 ps is then repaired back to 60 ps.
+# Recovery after the tree and after the global route gained nothing: the
+# global route's repair sized the cells up again (run 29), and on global
+# route wires the recovery took back its own changes (run 30).
+export RECOVER_POWER_PERCENT = 100
+export RECOVER_SETUP_MARGIN  = 60
+export RECOVER_SETUP_FLOOR   = 55
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 # The cell of the flow's own input buffers
 export PORT_BUFFER_CELL      = BUFx3_ASAP7_75t_L

@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] reports.tcl]
 
 set block [ord::get_db_block]
 
+# The platform's barred cells stay barred: a first recovery here took cells
+# of the xp family, which have no timing arcs at the fast corner (run 27).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
@@ -25,82 +29,146 @@ extract_corners $::env(OBJECTS_DIR)/7_eco_before.spef
 report_corner_slack routed
 
 # A routed layout with no miss at either corner stands as it is, and the
-# later stages read the routed layout (6_final). An endpoint misses below
-# ECO_MISS_SLACK (ps), which is 0 in the flow. A trial of the repair path on
-# a layout that meets timing sets it above the worst slack.
-set miss_slack [expr {[info exists ::env(ECO_MISS_SLACK)] ? $::env(ECO_MISS_SLACK) : 0}]
-set misses 0
-foreach corner {slow fast} {
-    foreach delay {max min} {
-        incr misses [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max $miss_slack \
-                                  -group_path_count 100000 -endpoint_path_count 1]]
+# later stages read the routed layout (6_final). An endpoint misses setup
+# below ECO_MISS_SLACK (ps), which is 0 in the flow, and hold below
+# ECO_HOLD_TARGET (ps). The earlier stages repair hold to just under 0 ps, so
+# that no end that meets hold is padded, and this stage gives each end below
+# the target a delay cell of its own on the extracted wires. A trial of the
+# repair path on a layout that meets timing sets ECO_MISS_SLACK above the
+# worst slack.
+set miss_slack  [expr {[info exists ::env(ECO_MISS_SLACK)] ? $::env(ECO_MISS_SLACK) : 0}]
+set hold_target $::env(ECO_HOLD_TARGET)
+proc failing_ends {delay slack} {
+    set pins {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $slack \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            lappend pins [get_full_name [get_property $path endpoint]]
+        }
     }
+    return [lsort -unique $pins]
 }
-if {$misses == 0} {
+set setup_misses [failing_ends max $miss_slack]
+set hold_misses  [failing_ends min $hold_target]
+# Cells on paths with more setup slack than RECOVER_SETUP_MARGIN (ps) are
+# made smaller or slower for area and power when RECOVER_POWER_PERCENT is
+# above 0.
+set recover [expr {$::env(RECOVER_POWER_PERCENT) > 0}]
+if {![llength $setup_misses] && ![llength $hold_misses] && !$recover} {
     puts "eco: no setup or hold miss at either corner, so the routed layout stands unchanged"
     exit 0
 }
-puts "eco: $misses endpoints miss setup or hold, so the layout is repaired"
+if {[llength $setup_misses] || [llength $hold_misses]} {
+    puts "eco: [llength $setup_misses] endpoints miss setup and [llength $hold_misses] hold, so the layout is repaired"
+}
+if {$recover} {
+    puts "eco: area and power recovery above $::env(RECOVER_SETUP_MARGIN) ps of setup slack, so the layout is repaired"
+}
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Every cell's master and place before the repair, to find what it changed.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Ends that still miss hold get a buffer of their own.
-set hold_cell [lindex $::env(HOLD_BUF_CELL) 0]
-foreach path [find_timing_paths -path_delay min -slack_max $miss_slack -group_path_count 1000 \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
-        -buffer_name eco_hold -net_name eco_hold
-}
-
-# Only new and changed cells move while they are legalized.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
+# Master and place of every cell, to find what a repair changed.
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+    return $cells
 }
 
-# The wires of every net on a new, resized or moved cell are routed again.
-set changed 0
-foreach inst [$block getInsts] {
+proc unchanged {before inst} {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr changed
+    return [expr {[dict exists $before $name] &&
+                  [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+
+# Each end below the hold target gets a delay cell before its pin, in up to
+# three rounds.
+proc hold_delay_cells {target} {
+    set delay_cell [lindex $::env(HOLD_DELAY_CELLS) 0]
+    unset_dont_use [get_lib_cells $delay_cell]
+    set count 0
+    for {set round 0} {$round < 3} {incr round} {
+        set pins [failing_ends min $target]
+        if {![llength $pins]} break
+        foreach pin $pins {
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+                -buffer_name eco_hold -net_name eco_hold
+            incr count
+        }
+        estimate_parasitics -placement
+    }
+    set_dont_use [get_lib_cells $delay_cell]
+    puts "eco: $count delay cells for hold"
+}
+
+# Only new and changed cells move while they are legalized, and the wires of
+# every net on a new, resized or moved cell are routed again.
+proc route_changes {before} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[unchanged $before $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[unchanged $before $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr changed
+            }
+        }
+    }
+    puts "eco: wires of $changed nets taken up"
+    global_route -end_incremental
+    set_thread_count $::env(NUM_CORES)
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 }
-puts "eco: wires of $changed nets taken up"
-global_route -end_incremental
+
+set before [cell_snapshot]
+remove_fillers
+global_route -start_incremental
+if {$recover} {
+    report_design_area
+    repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
+    report_design_area
+}
+if {[llength $setup_misses]} {
+    repair_timing -setup -setup_margin 0 -verbose
+}
+hold_delay_cells $hold_target
+route_changes $before
+
+# The recovery's cells change the wires of their nets, so setup is read again
+# on the new wires and repaired back to the recovery's margin.
+if {$recover} {
+    extract_corners $::env(OBJECTS_DIR)/7_eco_recovered.spef
+    report_corner_slack recovered
+    set late [failing_ends max $::env(RECOVER_SETUP_FLOOR)]
+    set early [failing_ends min 0]
+    if {[llength $late] || [llength $early]} {
+        puts "eco: [llength $late] endpoints under $::env(RECOVER_SETUP_FLOOR) ps of setup and [llength $early] under 0 ps of hold after the recovery"
+        set before [cell_snapshot]
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
+        hold_delay_cells $hold_target
+        route_changes $before
+    }
+}
 
 # ------------------------------------------------------------------------------
-# Detailed route and fill
+# Fill
 # ------------------------------------------------------------------------------
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -57,6 +57,17 @@ for {set tall [expr {$rows - 2}]} {$tall <= $rows + 2} {incr tall} {
     }
 }
 
+# The outline is frozen: FLOORPLAN_CORE_SIZE holds the core of the RTL
+# freeze, and the size derived above from the netlist of this build is only
+# reported beside it. A later netlist must not move pins or macros.
+set derived_width  $width
+set derived_height $height
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)]} {
+    lassign $::env(FLOORPLAN_CORE_SIZE) width height
+    puts [format "outline: derived core %.3f x %.3f um, frozen core %.3f x %.3f um used" \
+              $derived_width $derived_height $width $height]
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
                           [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \

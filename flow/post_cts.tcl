@@ -167,9 +167,30 @@ report_clock_arrivals $::env(REPORTS_DIR)/4_clock_tree.rpt
 puts [exec cat $::env(REPORTS_DIR)/4_clock_tree.rpt]
 
 # ------------------------------------------------------------------------------
+# Scan chains on the built tree
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold is repaired to HOLD_SLACK_MARGIN between registers and macros, and to
+# PORT_HOLD_MARGIN more from the input ports, whose hold the sign-off read
+# 5 ps worse than this flow's repair (release 1.2, run 18). The extra margin
+# is given as a lower minimum input delay, and the constraints are read again
+# afterwards. The kit's delay cells serve hold repair only: they give the
+# most delay for their area, and setup repair must not take them.
+set port_extra [expr {-1.0 * $::env(PORT_HOLD_MARGIN)}]
+set_input_delay {*}$core -min $port_extra [concat $host_in $mem_in $cmp_in]
+set_input_delay {*}$port -min $port_extra $reg_in
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+source $::env(FLOW_SDC)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
