@@ -60,7 +60,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into 32 chains after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched into 32 chains after global placement and stitched again in clock arrival order after the clock tree"
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
@@ -110,6 +110,40 @@ what   = "unread_input"
 names  = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]",
           "host_req_addr[4]", "host_req_addr[5]", "host_req_opcode[1]", "reg_addr[0]", "reg_addr[1]"]
 reason = "the byte offset within a 64 B line and within a 32-bit register is ignored, and host opcode bit 1 is reserved"
+
+# ------------------------------------------------------------------------------
+# Goals of release 1.4
+# ------------------------------------------------------------------------------
+# Release 1.4 recovers area and power of release 1.2 (run 18) and gives no
+# margin away. Hold buffers, standard-cell power at full load and at idle,
+# global route overflow and the SRAM clock window are the own checks'.
+[[goal]]
+figure = "cell_area_um2"           # 5% below release 1.2's 13,235 um2, spare cells included
+max = 12570
+
+[[goal]]
+figure = "power_mw"                # the workload's power, release 1.2: 101.06 mW
+max = 101.06
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"  # functional setup at the slow corner, release 1.2: 0.0563 ns
+min = 0.050
+
+[[goal]]
+figure = "clock_latency_ns"        # insertion delay at the slow corner
+max = 0.341
+
+[[goal]]
+figure = "clock_skew_ns"           # skew at the slow corner
+max = 0.071
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 3.0
+
+[[goal]]
+figure = "router_violations"
+max = 0
 
 # ------------------------------------------------------------------------------
 # Hand-off views
