@@ -14,9 +14,10 @@ engine on its north edge. Software reaches it through a register port on the
 south edge, on a clock of its own. The block is built in ASAP7 for 800 MHz and
 holds 16 SRAM macros. Its behaviour at the ports is given in the TRM
 Interface Specification, and its implementation in the TRM Block
-Specification. Release 1.3 makes revision 2 of the die from the layout of
-release 1.2 by a metal-only ECO, and software tells the two revisions apart
-by ID (section 9).
+Specification. Release 1.4 is a full-layer revision with the function of
+revision 2, which release 1.3 made from the layout of release 1.2 by a
+metal-only ECO. Software tells revision 2 from earlier releases by ID
+(section 9).
 
 This datasheet gives what the chip top level needs to place, supply, clock,
 reset, test and time the block. Unless stated otherwise the figures are those
@@ -585,14 +586,15 @@ crossings inside the block, so it can only be tighter than the layout there.
 9 Revisions and registers
 =========================
 
-Release 1.2 and revision 2 have the same ports, clocks, resets and register
-addresses. Revision 2 is made by a metal-only ECO on the layout of release
-1.2, so it keeps that layout's outline, pins and base layers (TRM Block
-Specification, sections 14.3 and 14.4). The register facts that differ are
-listed below.
+Release 1.4 is a full-layer revision of the block with the function of
+revision 2. Revision 2 was first made as release 1.3, by a metal-only ECO on
+the final layout of release 1.2 (TRM Block Specification, section 14.4).
+Release 1.4 carries that function in its RTL and is laid out afresh, so every
+mask is new. Every release has the same ports, clocks, resets and register
+addresses. The register facts that differ are listed below.
 
 =============== ============================ ==========================================
-Register        Release 1.2                  Revision 2
+Register        Releases 1.0 to 1.2          Releases 1.3 and 1.4
 =============== ============================ ==========================================
 ID (0x00)       0x54524D01                   0x54524D02
 
@@ -601,33 +603,78 @@ bit 6           next completed promotion or  with bit 6 at 1 or by a core reset
                 by a core reset
 =============== ============================ ==========================================
 
-Every other bit of STATUS is read-only in both revisions, and a write of
+Every other bit of STATUS is read-only in every release, and a write of
 STATUS returns 0 on ``reg_rdata`` like any register write. Software reads ID
-to know the revision. In revision 2 it clears bit 6 by writing 0x00000040 to
-STATUS after it has handled the failed promotion. In release 1.2 a later
-completed promotion can clear bit 6 before software reads it, so a failed
-promotion can go unseen, and the write of 0x00000040 is ignored. The TRM
-Interface Specification, section 9.3, gives the edge at which the clear
-takes effect and the outcome of a failure at that edge.
+to know the revision. Releases 1.3 and 1.4 read the same ID, because their
+function is the same. From release 1.3 on, software clears bit 6 by writing
+0x00000040 to STATUS after it has handled the failed promotion. In releases
+up to 1.2 a later completed promotion can clear bit 6 before software reads
+it, so a failed promotion can go unseen, and the write of 0x00000040 is
+ignored. The TRM Interface Specification, section 9.3, gives the edge at
+which the clear takes effect and the outcome of a failure at that edge.
 
-9.1 Hand-off views of revision 2
---------------------------------
+9.1 Hand-off views of release 1.4
+---------------------------------
 
-Revision 2's views are kept in ``views/rev2`` beside release 1.2's in
-``views``, written by ``make rev2-views`` from the ECO's final layout (run
-21). The LEF abstract and both SDC files equal release 1.2's apart from
-their first line, so the outline, pins and blockages that the top level
-uses are unchanged. The Liberty models and the SRAM clock reports are
-written from the revision's own extraction; the SRAM clock offsets move by
-0.3 ps at most. The spare cell list has a column that says for each spare
-whether it is free, a tie cell of its cluster, or used and on which net.
-GDS, netlist and SPEF stay in the build folder.
+The views kept in ``views/`` are those of release 1.4. ``make views`` writes
+them from release 1.4's final layout, and every sign-off compares them with a
+fresh build (section 8). The views of revision 2 (``views/rev2``) are no
+longer on the main line. They stay in the repository at commit 2f431d2,
+which is release 1.3.
 
-The table gives the revision's main figures beside release 1.2's, from the
-sign-off runs 18 and 21 on the same start layout.
+Release 1.4 is laid out afresh, so the chip top level must take it as a new
+macro and verify it again as listed below, even where a view reads as
+release 1.3's.
+
+- Layout. Every mask of the block is new, the base layers included. The
+  merged chip GDS needs DRC and LVS again with release 1.4's GDS and netlist.
+- Abstract and power. The outline, pins, blockages and supply pins of the
+  LEF abstract are checked again against the chip floorplan and the grid of
+  section 3.2, and the IR drop is analysed again at the feed points.
+- Timing. The three timing models, both constraint files, the SPEF and the
+  SRAM clock reports are new. Chip-level timing, the port margins of section
+  7 and the SRAM clock arrival of section 4.2 are checked again with them.
+- Scan. The netlist and the order of the scan chains are those of release
+  1.4's layout, so the test patterns are generated again (section 6).
+- Spare cells. The spare cell list is new and holds for release 1.4 only, so
+  a metal-only ECO plan made on release 1.3's list does not carry over. The
+  logic that release 1.3 built from eleven spare cells is synthesized with
+  the rest of the block, and no spare cell is used.
+
+9.2 Earlier releases
+--------------------
+
+Releases 1.2 and 1.3 are rebuilt from their own commits with the commands
+below, each in a clean checkout with an empty build folder.
+
+======= ======= ================ ===============================================================
+Release Commit  Command          What it builds and signs off
+======= ======= ================ ===============================================================
+1.2     4816b5f ``make signoff`` the layout and views of release 1.2, then the sign-off of
+                                 ``signoff/trm.toml`` and every own check
+
+1.3     2f431d2 ``make signoff`` release 1.2 as above, then revision 2 by the metal-only ECO on
+                                 that final layout, its views in ``build/rev2/views``, and the
+                                 sign-off of ``signoff/trm_rev2.toml`` with every own check on
+                                 revision 2's layout
+======= ======= ================ ===============================================================
+
+At commit 2f431d2 the ECO starts only when the rebuilt final DEF of release
+1.2 has the digest committed with it, so revision 2 is rebuilt on exactly the
+layout that it was made on. The views of release 1.2 are kept in ``views/``
+at commit 4816b5f, and those of revision 2 in ``views/rev2`` at commit
+2f431d2. Revision 2's LEF abstract and both constraint files equal release
+1.2's apart from their first line. Its timing models and SRAM clock reports
+come from its own extraction, and its SRAM clock offsets differ from release
+1.2's by 0.3 ps at most. Its spare cell list says for each spare whether it
+is free, a tie cell of its cluster, or used and on which net.
+
+The main figures of release 1.3 are given below beside release 1.2's, from
+the sign-off runs 18 and 21 on the same start layout.
 
 =============================== ================= =================
-Figure                          Release 1.2       Revision 2
+Figure                          Release 1.2       Release 1.3
+                                (run 18)          (run 21)
 =============================== ================= =================
 setup, func, SS / TT / FF (ps)  +56.3 / +214.7 /  +56.3 / +209.2 /
                                 +299.1            +295.1
@@ -656,6 +703,9 @@ kept in the TRM Block Specification, section 13.
   every own check passed; its release run (run 19) ended SIGNOFF PASS. Run 17, on commit d787f88,
   failed the design check on the bench's 13 runs and was stopped before a
   verdict.
+- Release 1.3 (commit 2f431d2) is revision 2, made from the final layout
+  of release 1.2 by a metal-only ECO, and is signed off by run 21. Its
+  release run (run 22) ended SIGNOFF PASS.
 - Release 1.1 is made from the layout of run 14, which run 15 rebuilt, and
   is signed off. Its release run (run 15) ended SIGNOFF PASS.
 - Release 1.0 (commit 1a2d7c0) is made from the layout of run 12 and is not

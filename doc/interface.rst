@@ -14,9 +14,9 @@ between the regions through a compression engine on its north edge. Software
 configures it and keeps its free lists through a register port on the south
 edge, which runs on its own clock.
 
-This specification covers two revisions of the die, release 1.2 and revision
-2. They differ only in the value of ID and in what clears STATUS bit 6
-(section 9.3), and software tells them apart by reading ID.
+This specification describes revision 2 of the block, which releases 1.3 and
+1.4 implement. Releases up to 1.2 differ from it only in the value of ID and
+in what clears STATUS bit 6 (section 9.3).
 
 On a remap hit the block takes one request per cycle and sends it on 6 cycles
 later. A request that misses waits inside the block while the block fetches
@@ -379,8 +379,8 @@ acknowledgement. A write returns 0 on ``reg_rdata``. The latency varies by a
 cycle, because the request and the acknowledgement each cross two
 synchronizer stages. A read returns the value that the register holds just
 before the ``clk`` edge at which the access is performed, and a write takes
-effect at that edge. The one exception is the clear of STATUS bit 6 in
-revision 2, which takes effect one edge later (section 9.3).
+effect at that edge. The one exception is the clear of STATUS bit 6, which
+takes effect one edge later (section 9.3).
 
 7 Clock, reset and test ports
 =============================
@@ -473,24 +473,24 @@ the 64 B line at ``R*256 + j*64`` holds beats 2\ *j* (bytes 0 to 31) and
 Registers are 32 bits wide at the byte addresses below. ``reg_addr[1:0]`` is
 ignored. An unlisted address, including every address from 0x50 up, reads 0
 and ignores writes. A write-only register reads 0, and a write to a
-read-only register is ignored. STATUS is read-only except for bit 6 in
-revision 2, which is write-one-to-clear (W1C): a write with the bit at 1
-clears it, and a write with the bit at 0 leaves it unchanged. Every register
-is reset by ``rst_n`` to the value given, and none by ``reg_rst_n``. The
-write-only registers hold no readable state and have no reset value.
+read-only register is ignored. STATUS is read-only except for bit 6, which
+is write-one-to-clear (W1C). A write with the bit at 1 clears it, and a write
+with the bit at 0 leaves it unchanged. Every register is reset by ``rst_n``
+to the value given, and none by ``reg_rst_n``. The write-only registers hold
+no readable state and have no reset value.
 
 ======= =============== ====== ========== ==========================================================
 Address Name            Access Reset      Fields
 ======= =============== ====== ========== ==========================================================
-0x00    ID              RO     see fields 0x54524D01 in release 1.2, 0x54524D02 in revision 2
+0x00    ID              RO     0x54524D02 block and revision (0x54524D01 up to release 1.2)
 
 0x04    CTRL            RW     0          [0] auto_migrate, [1] decay_enable
 
 0x08    STATUS          RO     0          [0] ready (init sweep done), [1] migration active, [2]
                                           promotion held (no free frame or release space), [3] frame
                                           list empty, [4] run list empty, [5] release queue not
-                                          empty, [6] promotion failed (RO in release 1.2, W1C in
-                                          revision 2), [7] engine abort (``cmp_abort``)
+                                          empty, [6] promotion failed (W1C), [7] engine abort
+                                          (``cmp_abort``)
 
 0x0C    TABLE_BASE_LO   RW     0          [31:6] table device address bits 31 to 6
 
@@ -538,10 +538,10 @@ Address Name            Access Reset      Fields
 ----------------------
 
 The ready bit of STATUS rises when the init sweep after a core reset is done.
-STATUS bit 6 is set by a failed promotion, and section 9.3 gives what clears
-it in each revision. HIT_COUNT and MISS_COUNT count each host request once, at
-its first lookup, as a hit if its page is cached and a miss otherwise.
-Replays are not counted.
+STATUS bit 6 is set by a failed promotion and cleared by software, as section
+9.3 gives. HIT_COUNT and MISS_COUNT count each host request once, at its
+first lookup, as a hit if its page is cached and a miss otherwise. Replays
+are not counted.
 
 The frame and run free lists hold 8 entries each. A write of FRAME_PUSH_HI
 pushes the frame formed from it and the last FRAME_PUSH_LO value, and
@@ -566,61 +566,65 @@ running migration is never interrupted by a register write.
 TABLE_BASE may be changed only while no host request is in the block. A
 change with requests in flight has no defined outcome.
 
-9.3 STATUS bit 6 and ID in the two revisions
---------------------------------------------
+9.3 STATUS bit 6 and ID
+-----------------------
 
 STATUS bit 6 records that a promotion has failed, which software must treat
-as a data fault of the run (TRM Block Specification, section 5.3). The two
-revisions set it in the same way. They differ in what clears it and in the
-value of ID, as listed below.
+as a data fault of the run (TRM Block Specification, section 5.3). It is set
+at the edge at which a promotion's length check fails (section 5.2), and it
+is cleared only by a write of STATUS with bit 6 at 1 or by a core reset. A
+completed promotion leaves it as it is.
+
+Let E be the ``clk`` edge at which a write of STATUS with ``reg_wdata[6]`` = 1
+is performed (section 6.2). Bit 6 is cleared at edge E+1, unless a failure
+sets it at that same edge, in which case it stays set. A failure at edge E or
+earlier is therefore cleared, and a failure at E+1 or later leaves bit 6 set.
+A read performed at E+1 still returns bit 6 at 1, because it returns the
+value just before its edge. The acknowledgement of the write crosses two
+``reg_clk`` synchronizer stages after E, so a read that is requested after
+the write has been acknowledged is performed after E+1. The clear works in
+the same way whether the engine is idle or a migration is running. A core
+reset clears bit 6 at any time, and a register port reset leaves it
+unchanged (section 10.2).
+
+A write of STATUS with bit 6 at 0 changes nothing, and no write changes any
+other bit of STATUS. Every write of STATUS is acknowledged like any other
+register write and returns 0 on ``reg_rdata``.
+
+Software polls STATUS. Bit 6 at 1 means that at least one promotion has
+failed since the bit was last cleared. Software handles the fault and then
+writes STATUS with bit 6 at 1 (0x00000040) to clear the bit, unless it
+recovers by a core reset, which clears it too. A failure between the read
+that found the bit set and edge E+1 is merged with the failure that was
+read.
+
+ID reads 0x54524D02 from release 1.3 on. Releases 1.0 to 1.2 read
+0x54524D01 and clear bit 6 in another way, as listed below, so software that
+meets both reads ID once after a core reset.
 
 ================ ======================================= =========================================
-Item             Release 1.2                             Revision 2
+Item             Releases 1.0 to 1.2                     Releases 1.3 and 1.4
 ================ ======================================= =========================================
 ID               0x54524D01                              0x54524D02
 
 STATUS bit 6     read-only                               write-one-to-clear
 
-Bit 6 is set     at the edge at which a promotion's      as in release 1.2
-                 length check fails (section 5.2)
+Bit 6 is set     at the edge at which a promotion's      in the same way
+                 length check fails
 
 Bit 6 is cleared at the switch of the next promotion     by a write of STATUS with bit 6 at 1, one
                  that completes (section 11.3), or by a  edge after the write is performed, or by
                  core reset                              a core reset
 ================ ======================================= =========================================
 
-In release 1.2 a failure can be cleared by a later completed promotion before
-software reads STATUS. This happens when the failed promotion is requested
-again and succeeds, or when a manual promotion of another page completes
-after it. The fault then goes unseen, so bit 6 at 0 does not show that no
-promotion has failed. A write of STATUS is ignored.
-
-In revision 2 a completed promotion leaves bit 6 as it is. Let E be the
-``clk`` edge at which a write of STATUS with ``reg_wdata[6]`` = 1 is performed
-(section 6.2). Bit 6 is cleared at edge E+1, unless a failure sets it at that
-same edge, in which case it stays set. A failure at edge E or earlier is
-therefore cleared, and a failure at E+1 or later leaves bit 6 set. A read
-performed at E+1 still returns bit 6 at 1, because it returns the value just
-before its edge. The acknowledgement of the write crosses two ``reg_clk``
-synchronizer stages after E, so a read that is requested after the write has
-been acknowledged is performed after E+1. The clear works in the same way
-whether the engine is idle or a migration is running. A core reset clears
-bit 6 at any time, and a register port reset leaves it unchanged (section
-10.2).
-
-In revision 2 a write of STATUS with bit 6 at 0 changes nothing, and no
-write changes any other bit of STATUS. Every write of STATUS is acknowledged
-like any other register write and returns 0 on ``reg_rdata``.
-
-Software reads ID once after a core reset to tell the revisions apart, and
-polls STATUS. In both revisions bit 6 at 1 means that at least one promotion
-has failed since the bit was last cleared. In revision 2 software handles the
-fault and then writes STATUS with bit 6 at 1 (0x00000040) to clear the bit,
-unless it recovers by a core reset, which clears it too. A failure between
-the read that found the bit set and edge E+1 is merged with the failure that
-was read. In release 1.2 software cannot clear the bit and cannot rely on
-seeing every failure. The same write of 0x00000040 is ignored by release 1.2,
-so one driver sequence serves both revisions.
+In releases up to 1.2 a failure can be cleared by a later completed
+promotion before software reads STATUS. This happens when the failed
+promotion is requested again and succeeds, or when a manual promotion of
+another page completes after it. The fault then goes unseen, so bit 6 at 0
+does not show that no promotion has failed. A failure and the promotion that
+clears the bit never fall on one edge there, because one migration runs at a
+time. A write of STATUS is ignored by those releases, including the write of
+0x00000040, so one driver sequence serves both.
 
 10 Resets
 =========
@@ -892,11 +896,9 @@ active. Across different lines the order is free.
 11.13 Clear of STATUS bit 6 and a failed promotion
 --------------------------------------------------
 
-In revision 2 a clear of STATUS bit 6 and a failed promotion can fall on one
-edge, the edge after the clear's write is performed. The failure wins and the
-bit stays set (section 9.3). In release 1.2 a failure and the completed
-promotion that clears the bit never fall on one edge, because one migration
-runs at a time.
+A clear of STATUS bit 6 and a failed promotion can fall on one edge, the
+edge after the clear's write is performed. The failure wins and the bit stays
+set (section 9.3).
 
 12 Open items
 =============

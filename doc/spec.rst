@@ -19,9 +19,11 @@ clocked at 800 MHz, with 16 SRAM macros. Its size was estimated at about
 the chosen replay depth of 8 (section 11). It has no inner partitions, and
 the chip top level receives it as a hard macro. The ports, registers and the
 outcome of colliding requests are given in the TRM Interface Specification.
-This document covers the implementation. Release 1.3 makes revision 2 of the
-die from the layout of release 1.2 by a metal-only ECO, which changes only
-what clears STATUS bit 6 and the value of ID (section 14.4).
+This document covers the implementation of revision 2, which differs from
+releases up to 1.2 only in what clears STATUS bit 6 and in the value of ID.
+Release 1.3 made revision 2 from the layout of release 1.2 by a metal-only
+ECO (section 14.4), and release 1.4 is a full-layer revision with the same
+function.
 
 The main performance figures are given in the table below. Measured values
 are from the testbench at ``REPLAY_DEPTH`` = 8 (run 09).
@@ -567,10 +569,9 @@ length check fails. Page B never opened, so no host write is lost. The
 requests that waited re-enter when the slot stops, find P still compressed,
 and request its promotion again.
 
-In release 1.2 the switch of the next promotion that completes clears bit 6
-again, possibly before software has read it. In revision 2 only a register
-write of STATUS with bit 6 at 1 or a core reset clears it (section 14.4). The
-TRM Interface Specification, section 9.3, gives the edges of both revisions.
+A completed promotion leaves bit 6 as it is. Only a register write of STATUS
+with bit 6 at 1 or a core reset clears it. The TRM Interface Specification,
+section 9.3, gives the edges, and the other clear of releases up to 1.2.
 
 A run whose every decompression fails is therefore promoted again for as long
 as accesses to P wait, and each attempt takes a frame and a release entry.
@@ -578,11 +579,8 @@ Those accesses fill the replay queue, so ``host_req_ready`` stays low until an
 attempt succeeds or the core is reset. The block does not bound the retries.
 Software must treat STATUS bit 6 as a data fault of the run (the compressed
 page can't be read back) and recover by a core reset (section 2.4), which
-clears the bit in both revisions. It reads ID to know the revision. In
-revision 2 it clears bit 6 by a write of STATUS with bit 6 at 1 once it has
-handled the fault without a core reset, so that the next failure is seen. In
-release 1.2 it cannot clear the bit, and a failure that a later promotion has
-cleared is not seen at all.
+clears the bit. Once it has handled the fault without a core reset, it clears
+bit 6 by a write of STATUS with bit 6 at 1, so that the next failure is seen.
 
 A host access to a compressed page cancels a running demotion that has not
 begun writing its run, but only when a free frame and at least two free
@@ -1594,6 +1592,9 @@ Pipeline model, held-line bound of 4         8,051,086  131      no error
 13.3 Other open items
 ---------------------
 
+Every item below still holds on the main line. Where an item gives a figure,
+it names the run that measured it.
+
 - Line reads answered out of order. The migration budget of section 5.8
   assumes responses in the order of the reads. With a page's first 21 line
   reads answered last first, a quiet demotion takes 221 cycles, against the
@@ -1614,9 +1615,12 @@ Pipeline model, held-line bound of 4         8,051,086  131      no error
 - Global route overflow. Global routing leaves 37 tracks of overflow in front
   of the page buffer pin edges on M6 (run 18; 41 in run 14), which detailed
   routing clears without a violation.
-- Testbench time. The sign-off measured 29.9 s for the twelve runs together
-  (run 18), against the budget of 40 s. Run one after another on an idle core
-  of the same machine they took 38 to 41 s, so the budget has little margin.
+- Testbench time. The testbench is revision 2's, and the sign-off measured
+  31.0 s for its twelve runs together (run 21), against the budget of 40 s.
+  Run one after another on this machine under load they took 46.9 and
+  47.9 s, and release 1.2's bench 43.7 s under the same load (run 20), so
+  the budget holds only on a quiet machine. Release 1.2's bench took 29.9 s
+  in the sign-off (run 18) and 38 to 41 s one after another on an idle core.
   ``merge_cancel`` (about 9 to 12 s) and ``migrate_loaded`` (about 9 s) are
   the longest.
 - Mutants. The testbench caught 25 of 30 mutants over all modules in run 12,
@@ -1638,14 +1642,12 @@ Pipeline model, held-line bound of 4         8,051,086  131      no error
   within its time.
 - Chip grid alignment. The IR drop limit is met only with the chip's M8 straps
   aligned to the block as section 9 gives.
-- Masks of revision 2. The metal-only ECO of revision 2 changes M1 to M7 and
-  V1 to V6 (section 14.5), because the router routes each touched net again
-  whole. Keeping the unchanged branches of the touched nets would hold the
-  upper masks; that was not done.
-- Testbench time of revision 2. The sign-off measured 31.0 s for the twelve
-  runs of revision 2 (run 21). One after another on this machine under load
-  they took 46.9 to 47.9 s, and release 1.2's bench 43.6 to 43.7 s, so the
-  budget of 40 s holds only on a quiet machine.
+- Masks of a metal-only ECO. The router routes each touched net again
+  whole, so a metal-only ECO changes every metal and via layer that those
+  nets use. Revision 2's ECO changed M1 to M7 and V1 to V6 for that reason
+  (section 14.4). Keeping the unchanged branches of the touched nets would
+  hold the upper masks, and the procedure of section 14.3 has no step that
+  does so.
 
 14 Layout flow and ECOs
 =======================
@@ -1697,25 +1699,58 @@ meets timing.
 14.3 ECO procedure
 ------------------
 
-A functional change after release 1.2 is made as an ECO on the final layout
-of release 1.2, which make rebuilds from the frozen RTL and scripts. The
-frozen design's RTL, testbench and scripts stay as they are. The change
-consists of the items below, all under ``eco/``.
+A functional change after release 1.4 is made as an ECO on the final layout
+of release 1.4, which make rebuilds from the frozen RTL and scripts, and on
+the spare cells of that release's spare cell list. The frozen design's RTL,
+testbench and scripts stay as they are. Each ECO adds the items below.
 
-- A patch of the RTL and of the testbench, with the bench case that shows the
-  change. Make applies it to a copy of the sources in the build folder, and
-  the testbench runs on that copy.
-- A script that changes a copy of the final database of release 1.2.
+- A patch of the RTL and of the testbench under ``eco/``, with the bench case
+  that shows the change. Make applies it to a copy of the sources in the
+  build folder, and the testbench runs on that copy. The new case is seen to
+  fail on the frozen RTL.
+- A script under ``eco/`` that changes a copy of the final database of the
+  release.
 - A sign-off configuration of its own that includes the same locked limits,
   names the ECO's netlist, DEF and GDS as its files and the patched RTL as
   its design, holds a ``[frozen]`` table whose start is the release's final
-  DEF, and states the ECO's own targets as goals. ``make signoff`` builds
-  and runs it after the block's own sign-off.
+  DEF, and states the ECO's own targets as goals. The ECO's make targets
+  build and run it in ``make signoff`` after the block's own sign-off.
+
+The steps that every metal-only ECO shares are the make targets below.
+
+==================================== ==========================================================
+Target                               Step
+==================================== ==========================================================
+``make eco-start``                   passes only when the rebuilt final DEF has the digest in
+                                     ``eco/start_def.sha256``
+
+``make eco-start-selftest``          shows that the start check fails on a final DEF with one
+                                     line changed
+
+``make eco-digest RELEASE=...``      writes the digest of the build's final DEF, naming the
+                                     release and its runs
+
+``make eco-compare ECO_NETLIST=...`` lists the registers whose next state differs between the
+                                     release netlist and ``ECO_NETLIST``
+
+``make eco-changes ECO_DEF=...``     lists the cells, nets and layers that ``ECO_DEF`` changes
+                                     against the release's final DEF
+==================================== ==========================================================
+
+The digest is renewed by ``make eco-digest`` on the build of each release,
+so an ECO starts only from the layout that was released.
 
 The change is found by synthesizing the patched copy with the frozen
 synthesis script. Registers keep their RTL names one to one, so the changed
 registers and their fan-in cones are found by comparing the two netlists
-register by register. An ECO can then take one of two forms.
+register by register (``make eco-compare``). The comparison simulates one
+clock edge of each register, clock gate enable and output from shared random
+states. It shows a difference and proves no equality, so a change that shows
+only in a rare state can be missed, as revision 2's gate enable was (section
+14.4). The same comparison is run between the ECO's own netlist and the
+patched synthesis, with each used spare flop paired to its register, and no
+register may differ there. The sign-off's equivalence check against the
+patched synthesis is the proof. An ECO can take one of two forms.
 
 Placement frozen. The changed cones are copied into the database, the new
 cells are placed near their loads and legalized with every other cell
@@ -1728,41 +1763,46 @@ clock tree, and placement with the new cells excepted.
 Metal only. The change is mapped onto spare cells of the nearest clusters
 (section 7.5). A spare's tie connections are taken off and its pins joined
 to the changed nets. A new register uses a spare flop whose clock pin joins
-the nearest leaf net of its unit's register tree. No cell is added, moved or
-resized, so a timing miss is fixed only with spare buffers and inverters.
-The ``[frozen]`` table keeps the ports, pins, outline, placement, base
-layers and clock tree. Its layer list holds the metal and via layers that
-the change leaves alone, and its reason names those that change. A used
-spare cell is excepted only where a kept item changes, which for a spare
-flop is the clock tree, with that reason. The own
-checks run again on the ECO's layout, so the SRAM clock offsets and the skew
-are checked with the added clock loads. A spare flop that a fix uses is in
-no scan chain, and the ECO's notes list that loss of coverage.
+the nearest leaf net of its unit's register tree. A register that must
+capture while its unit's clock is stopped takes a leaf of the ungated clock
+instead, as release 1.3's clear register did (section 14.4). No cell is
+added, moved or resized, so a timing miss is fixed only with spare buffers
+and inverters. The ``[frozen]`` table keeps the ports, pins, outline,
+placement, base layers and clock tree. Its layer list holds the metal and
+via layers that the change leaves alone, and its reason names those that
+change (``make eco-changes``). The router routes each touched net again
+whole, so every layer that a touched net uses changes (section 13.3). A used
+spare cell is excepted only where a kept item changes, which for a spare flop
+is the clock tree, with that reason. The own checks run again on the ECO's
+layout, so the SRAM clock offsets and the skew are checked with the added
+clock loads. A spare flop that a fix uses is in no scan chain, and the ECO's
+notes list that loss of coverage.
 
-14.4 Revision 2
----------------
+14.4 Revision 2 and release 1.3
+-------------------------------
 
-Revision 2 of the die is release 1.3, a metal-only ECO of release 1.2. It
-changes what clears STATUS bit 6 and the value of ID, and nothing else.
+Revision 2 changes what clears STATUS bit 6 and the value of ID, and nothing
+else. Release 1.3 (commit 2f431d2) made it by a metal-only ECO on the final
+layout of release 1.2, and runs 21 and 22 signed it off. Release 1.4 carries
+the same function in its RTL and testbench and is laid out afresh. The
+layout figures of this section are therefore those of release 1.3, kept as
+its record.
 
-In release 1.2 bit 6 is set at the edge at which a promotion's length check
-fails and cleared at the switch of the next promotion that completes
+In releases up to 1.2 bit 6 is set at the edge at which a promotion's length
+check fails and cleared at the switch of the next promotion that completes
 (``!demote_q && switch_valid``) or by a core reset. A promotion that fails and
 then succeeds on its retry, or a failed promotion followed by a completed
 manual promotion of another page, clears the bit before software reads it.
 The data fault on which section 5.3 tells software to act then goes unseen.
 In revision 2 the bit is set in the same way and cleared only by a register
 write of STATUS (byte address 0x08) with bit 6 at 1, or by a core reset
-(``rst_n``). A completed promotion no longer clears it. A write with bit 6 at
-0 changes nothing, and every other bit of STATUS stays read-only. A failure
-at the edge of a clear leaves the bit set. ID reads 0x54524D02 instead of
-0x54524D01, so that software can tell a revision 2 die from a release 1.2
-one. The TRM Interface Specification, section 9.3, gives the register
-behaviour that software and the testbench see.
+(``rst_n``). ID reads 0x54524D02 instead of 0x54524D01. The TRM Interface
+Specification, section 9.3, gives the register behaviour that software and
+the testbench see.
 
 The register of bit 6 stays in the migration unit (``u_migrate``) behind the
 unit's clock gate, and the clear comes from the register unit (``u_regs``).
-The changes are listed below.
+The RTL implements the change as listed below.
 
 - The register unit drives a clear request, the AND of a performed write, its
   own gate enable, the STATUS address and bit 6 of the write data. The
@@ -1782,25 +1822,10 @@ The changes are listed below.
 A clear therefore works while the engine is idle and while a migration runs,
 and the clear path stays within the ``clk`` domain.
 
-The change is made on the final layout of release 1.2 by the metal-only form
-of section 14.3, from the ECO's RTL patch, which make applies to a copy of the
-frozen RTL. The new register of the clear is a spare flop. Its clock comes
-from the ungated clock that also clocks the unit's gate enable register,
-rather than from a leaf of the unit's register tree as section 14.3 has it,
-because that tree is stopped whenever the engine is idle and the request
-would be lost.
-
-14.5 Revision 2 layout
-----------------------
-
-The patched copy of the RTL synthesizes to 53,458 cells and 18,600
+In release 1.3 the patched RTL synthesized to 53,458 cells and 18,600
 registers with the release's synthesis script, against 53,342 cells and
-18,599 registers for release 1.2. The two netlists are compared register by
-register by simulating one clock edge of each register, clock gate enable,
-macro input and output from shared random states (29 runs of 2,048
-patterns, unbiased and with drawn biases). The comparison shows a simulated
-difference and proves no equality, so the sign-off's equivalence check
-against the patched synthesis is the proof. It found the changes below.
+18,599 registers for release 1.2. The register-by-register comparison (29
+runs of 2,048 patterns) found the changes below.
 
 .. list-table:: Registers that the comparison found
    :header-rows: 1
@@ -1814,84 +1839,30 @@ against the patched synthesis is the proof. It found the changes below.
    * - ``u_regs.rdata_core_q[0]``, ``[1]``
      - next state, ID bits 0 and 1
 
-The change of ``u_migrate.unit_enable_q`` (the clear request added to the
-gate enable) was not seen by the comparison, because it shows only when a
-performed STATUS write with bit 6 at 1 meets an idle unit, about twenty
-register values at once. It is part of the ECO from the RTL patch.
+It did not see the change of ``u_migrate.unit_enable_q`` (the clear request
+added to the gate enable), because that shows only when a performed STATUS
+write with bit 6 at 1 meets an idle unit, about twenty register values at
+once. The ECO took that change from the RTL patch.
 
-The cones were mapped by hand onto spare cells, with existing nets of the
-release netlist as their inputs, and eleven spare cells of five clusters
-were connected. Each gate took the nearest free spare of its kind to the
-mean place of the cells it joins. The table lists the cones gate by gate.
+The cones were mapped by hand onto eleven spare cells of five clusters, with
+existing nets of the release netlist as their inputs, and each gate took the
+nearest free spare of its kind. The TRM Block Specification of release 1.3,
+section 14.5, lists them gate by gate. The clear register is a spare flop on
+the ungated clock leaf ``clknet_leaf_46_clk``, not on a leaf of the unit's
+register tree, because that tree is stopped whenever the engine is idle and
+the request would be lost. Five pins of existing cells moved to new nets. The
+first plan held the complement in the spare flop and left the hit term out of
+ID bit 1, so that word 0 outside the register window read bit 1 as 1. The
+comparison of the ECO's netlist with the patched synthesis showed both, and
+the final plan had neither.
 
-.. list-table:: Spare cells of revision 2
-   :header-rows: 1
-
-   * - Gate
-     - Function
-     - Spare cell
-     - Distance (um)
-   * - clear select
-     - NOR2 of NOT(word is STATUS) and the inverted register unit enable
-     - ``spare_x04_y04_nor2_12``
-     - 10.1
-   * - clear data
-     - NOR2 of NOT(write access) and NOT(write data bit 6)
-     - ``spare_x06_y03_nor2_12``
-     - 10.8
-   * - clear, inverted
-     - NAND2 of the two
-     - ``spare_x04_y04_nand2_10``
-     - 2.4
-   * - clear
-     - INV
-     - ``spare_x03_y04_inv_09``
-     - 6.1
-   * - ``failed_clear_q``
-     - DFFHQN on the ungated clock leaf ``clknet_leaf_46_clk``
-     - ``spare_x03_y04_dffhqn_01``
-     - 2.8
-   * - ``failed_clear_q`` output
-     - INV, so the register keeps its polarity
-     - ``spare_x03_y04_inv_05``
-     - 0.4
-   * - gate enable, old next state
-     - INV
-     - ``spare_x02_y04_inv_09``
-     - 13.2
-   * - gate enable
-     - NAND2 of that and the inverted clear, to the D pin of
-       ``unit_enable_q``
-     - ``spare_x02_y04_nand2_11``
-     - 9.6
-   * - ID bit 0
-     - NAND2 of the read value and NOT(word is ID)
-     - ``spare_x05_y03_nand2_10``
-     - 5.8
-   * - ID bit 0
-     - INV, to the read data multiplexer
-     - ``spare_x05_y03_inv_04``
-     - 10.3
-   * - ID bit 1
-     - OAI21, the read value with the hit OR (word is ID and hit)
-     - ``spare_x05_y03_oai21_15``
-     - 6.6
-
-Five pins of existing cells move to new nets: the D pin of
-``unit_enable_q``, pins A1 and A2 of the AO221 in the next state of
-``promotion_failed_q`` (now the registered clear and NOT(set), so a failure
-at the clear's edge wins), and pin A1 of the read data AO32 of bits 0 and 1.
-The first plan held the complement in the spare flop and left the hit term
-out of ID bit 1, so that word 0 outside the register window read bit 1 as
-1. The comparison of the ECO's netlist with the patched synthesis showed
-both, and the plan above has neither (no register differs).
-
-The change touches 33 nets: eleven new ones, fourteen existing nets that
-gain or lose a pin (one of them the clock leaf) and the eight tie nets of
-the used clusters. The router takes up each touched
-net whole and routes it again, so the change uses M1 to M7 and V1 to V6
-(thirteen masks), because several of the touched nets are long nets of the
-release with wiring up to M6. M8, M9, V7 and V8 are unchanged. Holding more
-masks needs each touched net's unchanged branches kept and only the new
-branches spliced in, which was not done. No cell is added, removed, moved or
-resized, and filler and tap cells stay in place.
+The change touched 33 nets: eleven new ones, fourteen existing nets that
+gained or lost a pin (one of them the clock leaf) and the eight tie nets of
+the used clusters. The router took up each touched net whole and routed it
+again, so the change used M1 to M7 and V1 to V6 (thirteen masks), because
+several of the touched nets were long nets of the release with wiring up to
+M6. M8, M9, V7 and V8 were unchanged. No cell was added, removed, moved or
+resized, and filler and tap cells stayed in place. Run 21 ended SIGNOFF PASS
+with 30 checks passed, and its release run (run 22) ended SIGNOFF PASS with
+31 checks passed. The TRM Integration Datasheet, section 9.2, gives the main
+figures of run 21 beside those of release 1.2.
