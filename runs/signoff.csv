@@ -22,26 +22,3 @@ trm,setup_slack_ns,0.056256
 trm,synth_cells,53326
 trm,timed_endpoints,86346
 trm,wire_length_um,936286
-trm_rev2,bench_demotion_cycles,198
-trm_rev2,bench_hit_gbps,51.2
-trm_rev2,bench_hit_latency_cycles,6
-trm_rev2,bench_idle_end_ns,3950
-trm_rev2,bench_idle_start_ns,950
-trm_rev2,bench_load_end_ns,5817.5
-trm_rev2,bench_load_start_ns,1317.5
-trm_rev2,bench_migration_cycles,198
-trm_rev2,bench_migration_loaded_cycles,227
-trm_rev2,bench_promotion_cycles,167
-trm_rev2,cell_area_um2,13235
-trm_rev2,core_area_um2,41740.3
-trm_rev2,die_area_um2,43535.6
-trm_rev2,excepted_endpoints,8252
-trm_rev2,exceptions,14
-trm_rev2,hold_slack_ns,0.014762
-trm_rev2,max_delays_ns,1.25
-trm_rev2,period_ns,1.25
-trm_rev2,power_mw,101.061
-trm_rev2,setup_slack_ns,0.056266
-trm_rev2,synth_cells,53442
-trm_rev2,timed_endpoints,86348
-trm_rev2,wire_length_um,936442
