@@ -891,9 +891,12 @@ On the grid     10,901.0             11,657.2     41,740.3        182.304    228
 =============== ==================== ============ =============== ========== =========== ===========
 
 The core on the grid has an aspect ratio of 1.256, and the die is 186.624 um
-by 233.280 um (43,535.6 um\ :sup:`2`), within the locked die area of 45,988
-um\ :sup:`2`. The flow derives the outline from the netlist at every run
-(``flow/outline.tcl``), so a changed netlist changes it.
+by 233.280 um (43,535.6 um\ :sup:`2`), within the die area goal of 43,536
+um\ :sup:`2` of the limits. The outline is frozen at this core (``FLOORPLAN_CORE_SIZE``),
+and the flow only reports the size that it derives from the netlist beside
+it. Revision 2's netlist (53,458 cells, 10,911.1 um\ :sup:`2`) derives a core
+one site column wider, 182.736 um, which would have moved pins and macros
+and broken the die area goal of 43,536 um\ :sup:`2` (run 24).
 
 7.2 Macro placement
 -------------------
@@ -1314,11 +1317,23 @@ Every flop except the synchronizer flops and the spare flops of section 7.5
 is a scan flop. The spare flops have their inputs tied and stay out of the
 chains, and the scan check lists them apart from the chains. The scan flops are
 swapped in after the floorplan and stitched into 32 chains by location after
-the first global placement. Chain 31 holds the ``reg_clk`` domain and chains 0
-to 30 the ``clk`` domain, so no chain crosses clocks. No chain ends on a
-synchronizer's first stage. Chains 0 to 30 are balanced to within one flop.
-At ``REPLAY_DEPTH`` = 12 the block has 20,527 scan flops, so chains 0 to 30
-hold 659 or 660 flops each and chain 31 holds 82.
+the first global placement, so that the scan inputs are constrained from the
+start. Chain 31 holds the ``reg_clk`` domain and chains 0 to 30 the ``clk``
+domain, so no chain crosses clocks. No chain ends on a synchronizer's first
+stage. Chains 0 to 30 are balanced to within one flop. At ``REPLAY_DEPTH`` = 8
+the block has 18,592 scan flops, so chains 0 to 30 hold 597 or 598 flops each
+and chain 31 holds 82.
+
+From release 1.4 on, the chains are stitched again once the clock tree is
+built, in the order of clock arrival. The ``clk`` flops are laid on a
+serpentine path through bands 18 um tall, the path is cut into 31 chains, and
+each chain into segments of about 150 flops. Within a segment the flops run
+from later to earlier clock arrival, in steps of 4 ps at the slow corner, and
+by nearest neighbour within a step. A shift path then launches no earlier than
+it captures, except where one segment hands over to the next, so shift paths
+meet hold without buffers at most links. The flop-to-flop wire of the chains is
+32,777 um, against 27,186 um for the chains of release 1.2, which ran by
+location alone (runs 23 and 32).
 ``scan_in[31:0]`` is unused and ``scan_out[31:0]`` is driven 0 in the RTL, and
 both are connected when the chains are stitched. Shift runs at 100 MHz on both
 clocks. ``scan_en`` gets its own buffer tree.
@@ -1666,8 +1681,9 @@ Synthesis     RTL, functional constraints              ``build/trm/synth/trm.v``
 Floorplan     synthesized netlist                      ``2_floorplan``: outline, pins, scan flops,
                                                        macros, taps, spare cells, power grid
 Placement     ``2_floorplan``                          ``3_place``, with the scan chains stitched
-Clock tree    ``3_place``                              ``4_cts``, with the macro clock pins placed and
-                                                       timing repaired
+Clock tree    ``3_place``                              ``4_cts``, with the macro clock pins placed, the
+                                                       chains stitched again in clock arrival order
+                                                       and timing repaired
 Routing       ``4_cts``                                ``5_route``
 Final         ``5_route``                              ``6_final`` (database, DEF, netlist, SPEF,
                                                        constraints, GDS)
@@ -1683,18 +1699,32 @@ CI            ``3_place``                              early sign-off, floorplan
 --------------
 
 The ECO stage extracts the routed layout and times it at the slow and the
-fast corner, each with the extracted parasitics read for that corner. With no
-setup or hold miss the routed layout stands, and ``build/trm/final`` holds
-copies of ``6_final``. Otherwise the stage repairs setup and then hold with
-the flow's hold margin, gives each end that still misses hold a buffer of its
-own, legalizes only the new and changed cells, and routes again the nets of
-every new, resized or moved cell. The repaired database then passes the
-flow's final report and GDS merge as a flow variant of its own (``eco``), and
-``build/trm/final`` holds that variant's files. The file
+fast corner, each with the extracted parasitics read for that corner. It then
+recovers area and power and mends the last hold misses, as listed below.
+
+1. Cells on paths with more than 60 ps of setup slack are made smaller or
+   moved to a slower threshold voltage (``RECOVER_SETUP_MARGIN``).
+2. A setup miss under ``ECO_MISS_SLACK`` (in ps, 0 in the flow) is repaired.
+3. Each end under 3 ps of hold (``ECO_HOLD_TARGET``) gets a delay cell of
+   its own, in up to three rounds.
+4. Only the new and changed cells are legalized, and the nets of every new,
+   resized or moved cell are routed again.
+5. The layout is extracted again. An end under 55 ps of setup
+   (``RECOVER_SETUP_FLOOR``) or under 0 ps of hold is repaired back to 60 ps
+   and its nets are routed again.
+
+The earlier stages repair hold to just under 0 ps (``HOLD_SLACK_MARGIN`` of
+-0.5 ps), because at a margin of 0 or more the repair also pads every end
+that meets hold narrowly (run 30), and the input ports to 10 ps more
+(``PORT_HOLD_MARGIN``), because the sign-off reads their hold about 5 ps worse
+than the flow. The kit's delay cells, which the platform bars from the rest of
+the flow, serve the tree stage's hold repair and step 3. The repaired database
+passes the flow's final report and GDS merge as a flow variant of its own
+(``eco``), and ``build/trm/final`` holds that variant's files. The file
 ``build/trm/final/source`` names the stage that the final layout comes from.
-``ECO_MISS_SLACK`` (in ps, 0 in the flow) sets the slack under which an end
-counts as a miss, so that a trial can drive the repair on a layout that
-meets timing.
+In release 1.4 the recovery cut the standard-cell area by 104.5 um2 and the
+standard-cell power at full load by 0.14 mW, and setup at the slow corner fell
+from +104.9 to +53.1 ps before step 5 brought it to +58.3 ps (run 32).
 
 14.3 ECO procedure
 ------------------

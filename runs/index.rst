@@ -5,9 +5,11 @@ Run table
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
 flow's report after routing (run 04's hold and the slack of runs 06, 08,
-12 to 15, 18, 19, 21 and 22 are the sign-off's); overflow is
-that of global routing, and DRC counts detailed routing's violations. Area is
-the standard-cell area after synthesis, macros excluded.
+12 to 15, 18, 19, 21, 22, 37 and 38 are the sign-off's); overflow is
+that of the first global route, and DRC counts detailed routing's
+violations. Area is the standard-cell area after synthesis, macros excluded;
+runs 23 to 38 give the final standard-cell area of the layout instead, the
+figure that release 1.4 recovers.
 
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
 Run   Subject                      Stage       WNS     TNS    Hold    Overflow   DRC       Area (um2)
@@ -34,4 +36,19 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 20    rev. 2 bench on release 1.2  bench       n/a     n/a    n/a     n/a        n/a       n/a
 21    rev. 2 ECO, 92bc9e5          sign-off    +56.3   0      +14.8   n/a        0         9,547
 22    release 1.3, dead1d0         sign-off    +56.3   0      +14.8   n/a        0         9,547
+23    hold and power of 1.2        reports     n/a     n/a    n/a     37         n/a       13,235.0
+24    scan order, hold by class    final       +63.0   0      +8.2    34         0         12,567.9
+25    frozen outline               final       +19.2   0      +8.3    30         0         12,514.7
+26    setup margin 45 ps           final       +95.4   0      +8.7    42         0         12,465.7
+27    routed recovery, 60 ps       ECO         +24.1   0      +7.7    36         0         12,243.7
+28    routed recovery, 100 ps      ECO         +87.5   0      +10.3   36         0         12,464.7
+29    recovery after the tree      final       +69.9   0      +5.1    38         0         12,457.2
+30    recovery on global routes    final       +88.7   0      +9.5    36         0         12,526.6
+31    hold margin -0.5 ps          final       +104.9  0      +5.5    39         0         12,372.1
+32    routed recovery, repaired    ECO         +58.3   0      +4.5    39         0         12,267.6
+33    10 um pin escape strip       route       n/a     n/a    n/a     66         n/a       n/a
+34    placement density 0.56       route       n/a     n/a    n/a     69         n/a       n/a
+35    half-density band            route       n/a     n/a    n/a     65         n/a       n/a
+36    hard pin escape strip        placement   n/a     n/a    n/a     n/a        n/a       n/a
+37    make signoff, 5a03746        sign-off    +58.0   0      +5.1    39         0         12,267.6
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
