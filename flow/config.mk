@@ -111,6 +111,9 @@ export CTS_ARGS              = -sink_clustering_enable -repair_clock_nets -max_s
                                -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leaf buffers of the part of the clk tree that runs at idle (post_cts.tcl)
+export CTS_IDLE_LEAF_FROM    = BUFx12f_ASAP7_75t_L
+export CTS_IDLE_LEAF_CELL    = BUFx8_ASAP7_75t_L
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
 # Setup is repaired to 45 ps, so that the routed layout keeps the 50 ps of
 # the release's goal: global route wires read setup 7 to 11 ps worse than

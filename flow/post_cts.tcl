@@ -56,6 +56,36 @@ proc distance {iterm_a iterm_b} {
 }
 
 # ------------------------------------------------------------------------------
+# Leaf buffers of the free-running tree
+# ------------------------------------------------------------------------------
+# The clk tree above the unit gates, the bank gates on the port's net and the
+# registers without a gate runs at idle as well. The tree builder drives most
+# of its leaf nets with BUFx12f, which takes half as much internal power again
+# as BUFx8 for loads of about 25 fF that BUFx8 drives within the slew aim.
+# Those leaf buffers are downsized. The upper levels keep their cells: smaller
+# ones there took the latest register arrival beyond 341 ps (run 46).
+set idle_leaf_master [[ord::get_db] findMaster $::env(CTS_IDLE_LEAF_CELL)]
+set idle_leaves 0
+foreach net [tree_nets [[$block findBTerm clk] getNet]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne $::env(CTS_IDLE_LEAF_FROM)} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [get_cells [[$iterm getInst] getName]] is_buffer]} {
+            set leaf 0
+        }
+    }
+    if {$leaf} {
+        $inst swapMaster $idle_leaf_master
+        incr idle_leaves
+    }
+}
+puts "post_cts: $idle_leaves leaf buffers of the free-running clk tree downsized to $::env(CTS_IDLE_LEAF_CELL)"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Macro clock pins back on the tree
 # ------------------------------------------------------------------------------
 # A macro clock pin loads a net as much as fifty registers do, so each pin gets
