@@ -51,4 +51,14 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 35    half-density band            route       n/a     n/a    n/a     65         n/a       n/a
 36    hard pin escape strip        placement   n/a     n/a    n/a     n/a        n/a       n/a
 37    make signoff, 5a03746        sign-off    +58.0   0      +5.1    39         0         12,267.6
+38    release run, 594509d         sign-off    +58.0   0      +5.1    39         0         12,267.6
+39    NDR on the idle tree         final       n/a     n/a    n/a     51         n/a       n/a
+40    looser tree slew aim         final       n/a     n/a    n/a     49         n/a       n/a
+41    larger sink clusters         final       n/a     n/a    n/a     40         n/a       n/a
+42    sink buffer load derate      final       n/a     n/a    n/a     39         n/a       n/a
+43    tighter tree slew aim        final       n/a     n/a    n/a     49         n/a       n/a
+44    placement priced for idle    final       n/a     n/a    n/a     51         n/a       n/a
+45    smaller sink clusters        final       n/a     n/a    n/a     33         n/a       n/a
+46    idle tree buffers BUFx8      final       n/a     n/a    n/a     39         n/a       n/a
+47    idle tree leaves BUFx8       ECO         +57.4   0      +3.5    34         0         12,250.2
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========

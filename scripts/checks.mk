@@ -17,7 +17,7 @@ CHECK_LAYOUT   = CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHEC
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 .PHONY: check-scan check-x check-gates check-sram-clock check-clock check-cells check-hold-buffers \
-        check-scan-chains check-overflow check-power checks check-selftest
+        check-scan-chains check-overflow check-power report-idle-clock checks check-selftest
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -93,6 +93,13 @@ check-overflow:
 	else \
 	    echo "route_overflow: FAIL $$figure tracks over the adjusted capacity (limit $(OVERFLOW_MAX))"; exit 1; \
 	fi
+
+# A report without a limit: the clock tree that runs at idle, by cell and sink
+report-idle-clock:
+	@mkdir -p $(CHECK_DIR)/idle_clock
+	CHECK_WORK=$(CHECK_DIR)/idle_clock $(CHECK_LAYOUT) $(CHECK_OPENROAD) scripts/idle_clock_report.tcl \
+	    > $(CHECK_DIR)/idle_clock/report.log 2>&1 || { tail -3 $(CHECK_DIR)/idle_clock/report.log; exit 1; }
+	grep '^idle_clock_report:' $(CHECK_DIR)/idle_clock/report.log
 
 check-power:
 	POWER_SIM="$(POWER_SIM)" scripts/power_ratio $(CHECK_DIR)/power $(CHECK_NETLIST) $(CHECK_DEF) \
