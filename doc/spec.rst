@@ -1114,6 +1114,13 @@ its own. The clock gates take ``scan_en`` as their test enable. The
 register port synchronizers run on the ungated clocks, so a request that
 arrives while a unit is idle is still seen.
 
+At idle only the tree from the port to the unit gates, to the bank gates on
+the port's own net and to the ungated flops still toggles. From release 1.4
+on, its leaf buffers are downsized from BUFx12f to BUFx8 once the tree is
+built, which takes the idle standard-cell power from 1.410 to 1.336 mW
+(runs 39 to 47). Its upper levels keep their cells, because smaller ones
+there delayed the latest flop beyond the insertion delay target.
+
 8.2 Insertion delay
 -------------------
 
@@ -1332,8 +1339,8 @@ from later to earlier clock arrival, in steps of 4 ps at the slow corner, and
 by nearest neighbour within a step. A shift path then launches no earlier than
 it captures, except where one segment hands over to the next, so shift paths
 meet hold without buffers at most links. The flop-to-flop wire of the chains is
-32,777 um, against 27,186 um for the chains of release 1.2, which ran by
-location alone (runs 23 and 32).
+33,472 um (run 48; 32,777 um in run 32), against 27,186 um for the chains of
+release 1.2, which ran by location alone (run 23).
 ``scan_in[31:0]`` is unused and ``scan_out[31:0]`` is driven 0 in the RTL, and
 both are connected when the chains are stitched. Shift runs at 100 MHz on both
 clocks. ``scan_en`` gets its own buffer tree.
@@ -1617,19 +1624,23 @@ it names the run that measured it.
 - Core to die margin. The 2.16 um between core and die is the floorplan's
   own choice and is to be agreed with the chip top level.
 - SRAM clock offsets. Every macro clock pin lies within the window of
-  section 8.3 at both corners (runs 11, 12, 14 and 18), but the lowest offset
-  at the fast corner is 6.2 ps in run 18 (5.0 ps in run 14, 2.5 ps in run
-  12), so a later change of the tree or the routing can take a pin below 0.
-  The first spare cell layout of run 16 did take four pins below 0.
+  section 8.3 at both corners (runs 11, 12, 14, 18 and 48), but the lowest
+  offset at the fast corner is 5.4 ps in run 48 (4.0 ps in run 37, 6.2 ps
+  in run 18, 2.5 ps in run 12), so a later change of the tree or the
+  routing can take a pin below 0. The first spare cell layout of run 16 did
+  take four pins below 0.
 - Setup margin. The spare clusters changed the placement, and the worst setup
   slack of the functional mode at the slow corner fell from +74.2 ps (run 14)
-  to +56.3 ps (run 18).
+  to +56.3 ps (run 18). Release 1.4 repairs setup to 60 ps after its
+  recovery and reads +66.8 ps (run 48).
 - Spare cell reach. The clusters stay out of the macro groups (section 7.5),
   so the logic in the way, heat and buffer channels lies up to 80 um from a
   spare cell, and a metal-only fix there costs up to about 200 ps.
-- Global route overflow. Global routing leaves 37 tracks of overflow in front
-  of the page buffer pin edges on M6 (run 18; 41 in run 14), which detailed
-  routing clears without a violation.
+- Global route overflow. Global routing leaves 34 tracks of overflow in front
+  of the page buffer pin edges on M6 (run 48; 37 in run 18, 41 in run 14),
+  which detailed routing clears without a violation. Changes of the clock
+  tree alone moved it between 33 and 51 tracks (runs 39 to 47), so the
+  target of 37 tracks is met by less than that spread.
 - Testbench time. The testbench is revision 2's, and the sign-off measured
   31.0 s for its twelve runs together (run 21), against the budget of 40 s.
   Run one after another on this machine under load they took 46.9 and
@@ -1681,9 +1692,10 @@ Synthesis     RTL, functional constraints              ``build/trm/synth/trm.v``
 Floorplan     synthesized netlist                      ``2_floorplan``: outline, pins, scan flops,
                                                        macros, taps, spare cells, power grid
 Placement     ``2_floorplan``                          ``3_place``, with the scan chains stitched
-Clock tree    ``3_place``                              ``4_cts``, with the macro clock pins placed, the
-                                                       chains stitched again in clock arrival order
-                                                       and timing repaired
+Clock tree    ``3_place``                              ``4_cts``, with the free-running tree's leaf
+                                                       buffers downsized, the macro clock pins placed,
+                                                       the chains stitched again in clock arrival
+                                                       order and timing repaired
 Routing       ``4_cts``                                ``5_route``
 Final         ``5_route``                              ``6_final`` (database, DEF, netlist, SPEF,
                                                        constraints, GDS)
@@ -1722,9 +1734,10 @@ the flow, serve the tree stage's hold repair and step 3. The repaired database
 passes the flow's final report and GDS merge as a flow variant of its own
 (``eco``), and ``build/trm/final`` holds that variant's files. The file
 ``build/trm/final/source`` names the stage that the final layout comes from.
-In release 1.4 the recovery cut the standard-cell area by 104.5 um2 and the
-standard-cell power at full load by 0.14 mW, and setup at the slow corner fell
-from +104.9 to +53.1 ps before step 5 brought it to +58.3 ps (run 32).
+In release 1.4 the recovery cut the standard-cell area by about 110 um2, and
+setup at the slow corner fell from +86.7 to +53.4 ps before step 5 brought it
+to +57.4 ps (run 48). On run 32's layout, before the leaf buffers of section
+8.1 were downsized, it cut 104.5 um2 and 0.14 mW at full load.
 
 14.3 ECO procedure
 ------------------

@@ -9,16 +9,16 @@ trm,bench_load_start_ns,1317.5
 trm,bench_migration_cycles,198
 trm,bench_migration_loaded_cycles,227
 trm,bench_promotion_cycles,167
-trm,cell_area_um2,12267.6
+trm,cell_area_um2,12250.2
 trm,core_area_um2,41740.3
 trm,die_area_um2,43535.6
 trm,excepted_endpoints,8252
 trm,exceptions,14
-trm,hold_slack_ns,0.005086
+trm,hold_slack_ns,0.005784
 trm,max_delays_ns,1.25
 trm,period_ns,1.25
-trm,power_mw,99.7274
-trm,setup_slack_ns,0.057984
+trm,power_mw,99.6459
+trm,setup_slack_ns,0.066827
 trm,synth_cells,53442
 trm,timed_endpoints,86346
-trm,wire_length_um,943820
+trm,wire_length_um,945319
