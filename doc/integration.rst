@@ -20,27 +20,42 @@ metal-only ECO. Software tells revision 2 from earlier releases by ID
 (section 9).
 
 This datasheet gives what the chip top level needs to place, supply, clock,
-reset, test and time the block. Unless stated otherwise the figures are those
-of run 18 (release 1.2), a ``make signoff`` from a clean checkout of commit
-17278ec with an empty build folder and the locked limits beside it. It
-builds the block through the layout flow, the ECO stage and the hand-off
-views, and then runs the sign-off command and the own checks on that build. The RTL is that of
-the output queue fix (commit f975f1f), unchanged since, and the layout
-differs from that of run 14 by the spare cells of section 2.4. The ECO stage
-found no setup or hold miss and left the routed layout unchanged.
+reset, test and time the block. The figures are those of release 1.4 unless
+stated otherwise, and each names the run that gave it. Release 1.4 is the
+layout of run 48, a ``make signoff`` with ``--record`` from a clean checkout
+of commit aab6901 with an empty build folder and the locked limits beside it.
+It builds the block through the layout flow, the ECO stage and the hand-off
+views, and then runs the sign-off command and the own checks on that build.
+Once the clock tree is built, the layout flow downsizes to BUFx8 the 37
+BUFx12f leaf buffers of the part of the ``clk`` tree that runs at idle, which
+goes from the port to the unit gates, to the 414 bank gates on the port's own
+net and to the 174 registers without a gate (TRM Block Specification, section
+8.1). The ECO stage then recovers area and power on the extracted wires and
+repairs setup back to 60 ps (TRM Block Specification, section 14.2). The final
+DEF of run 48 is byte for byte that of run 47 (SHA-256 93ac132f...), the last
+of runs 39 to 47, which took up the idle power, and its views equal those kept
+in the repository, so runs 47 and 48 describe one layout.
 
-The sign-off of run 18 ended SIGNOFF PASS with 29 checks passed, and every
-own check passed, so release 1.2 is signed off. Its release run on the same build (run 19) ended SIGNOFF PASS with 30 checks passed, ``record`` among them.
+The sign-off of run 48 ended SIGNOFF PASS with 29 checks passed. Its check
+``record`` was not applicable, because with ``--record`` the command writes
+the run's figures into ``runs/signoff.csv`` for a release run to compare with.
+Every own check passed, among them the global route overflow with 34 tracks
+against 37 and the idle standard-cell power with 1.336 mW against 1.36 mW. Run
+49, the release run, is the same command with ``--release`` on the final
+commit of the release, and its result is given in the README and the run
+records.
 
-Run 17, the same command on commit d787f88, built the same layout and the
-same views. Its sign-off failed the design check, because the bench then had
-13 runs and the sign-off admits 12, and the run was stopped before the
-command gave a verdict. Commit 17278ec moved the bench's model cases into its
-backpressure run. Release 1.1 is made from the layout of run 14, a ``make
-signoff`` of commit 2a1d3e3 that ended SIGNOFF PASS with 28 checks passed and
-every own check passed. Run 15 rebuilt that layout with the same figures, and
-its release run ended SIGNOFF PASS with 29 checks passed. The LEF abstract of
-run 18 has the outline, the pins and the supply pins of runs 11 and 14.
+The first candidate of release 1.4 was the layout of runs 37 and 38 (commit
+594509d, final DEF SHA-256 6ced4e77...). Its release run, run 38, ended
+SIGNOFF PASS with 30 checks passed, ``record`` among them, but its own
+checks missed two goals of release 1.4, the global route overflow with 39
+tracks against 37 and the idle standard-cell power with 1.410 mW against
+1.36 mW. That candidate was therefore not released.
+
+Release 1.4 keeps the outline, the pins, the supply pins, the macro places
+and the spare cell places of release 1.2, and its LEF abstract and spare
+cell list are byte for byte those of release 1.2. Everything inside the
+outline is laid out afresh. Earlier releases are described in section 9.2.
 
 2 Outline, pins and layers
 ==========================
@@ -49,21 +64,22 @@ run 18 has the outline, the pins and the supply pins of runs 11 and 14.
 -----------
 
 The block is a rectangle of 186.624 um by 233.280 um (43,535.6
-um\ :sup:`2`), with its origin at the lower left corner (runs 11, 14 and
-18). Its standard-cell core of 182.304 um by 228.960 um lies 2.16 um inside
-the outline on every side. The outline is derived from the synthesized netlist
-(TRM Block Specification, section 7.1), so it changes only with the RTL. The
-2.16 um margin is the block's own choice and is still to be agreed with the
-chip top level. Coordinates in this datasheet are given for the orientation
-N.
+um\ :sup:`2`), with its origin at the lower left corner (runs 11, 14, 18 and
+38). Its standard-cell core of 182.304 um by 228.960 um lies 2.16 um inside
+the outline on every side. The outline was derived from the synthesized
+netlist of release 1.2 and is now frozen (TRM Block Specification, section
+7.1). Revision 2's netlist would derive a core one site column wider, so
+release 1.4 keeps release 1.2's outline. The 2.16 um margin is the block's
+own choice and is still to be agreed with the chip top level. Coordinates in
+this datasheet are given for the orientation N.
 
 2.2 Pins
 --------
 
 Every signal pin lies on the edge of its interface, as listed below for runs
-11, 14 and 18. The counts and layers are those that ``scripts/lef_check.py``
-reads from the LEF abstract, which ``make views`` checks on every build. The
-extent is the span of the pin centres.
+11, 14, 18 and 38. The counts and layers are those that
+``scripts/lef_check.py`` reads from the LEF abstract, which ``make views``
+checks on every build. The extent is the span of the pin centres.
 
 ===== ===================================== ===== =================== ==================================
 Edge  Interfaces                            Pins  Layers              Extent (um)
@@ -85,7 +101,7 @@ South scan inputs and outputs               64    M5                  x = 3.2 to
 The block has 3,023 signal pins. Each pin is a rectangle 0.4 um deep at the
 edge, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7. The clock, reset
 and mode pins stand at the south centre, at the pin centres listed below
-(runs 11, 14 and 18).
+(runs 11, 14, 18 and 38).
 
 ============= ===== =================
 Pin           Layer x (um), south edge
@@ -106,14 +122,15 @@ The LEF abstract blocks each of M1 to M7 over the whole outline, so the chip
 top reaches the block only at its edge pins on M4 to M7 and at its supply
 pins from M8. It has no shape on V7, M8, V8 or M9. The abstract also blocks
 the threshold implant layers (LVTN, LVTP, RVTN, RVTP) over the outline, which
-are no routing layers. The abstract of run 18 (release 1.2) passed this
-check, as did those of runs 11, 12, 14, 16 and 17.
+are no routing layers. The abstract of release 1.4 passed this check in runs
+38 and 48, as those of runs 11, 12, 14 and 16 to 18 did.
 
 2.4 Spare cells
 ---------------
 
 The block carries 88 clusters of spare cells for metal-only ECOs, 1,936 cells
-and 228.4 um\ :sup:`2` in all (1.7% of the standard-cell area). Every
+and 228.4 um\ :sup:`2` in all (1.9% of the standard-cell area of 12,250.2
+um\ :sup:`2`, run 48). The clusters stand where release 1.2 had them. Every
 cluster is the same, on two rows 4.9 um wide, and holds the cells below. All
 inputs, the flops' clock pins included, are tied by the cluster's own tie
 cells, every output is open, and the cells are fixed. Spare cells are in no
@@ -169,8 +186,8 @@ Row   y (um)       Clusters     x of each cluster (um)
 
 The block has one supply net and one ground net, ``VDD`` and ``VSS``. Each
 has 17 straps on M7, 0.544 um wide and 10.8 um apart, which run from
-y = 2.151 um to y = 231.129 um (runs 11, 14 and 18). The straps of one net
-are its pin, and the chip's M8 grid connects to them from above. Their
+y = 2.151 um to y = 231.129 um (runs 11, 14, 18 and 38). The straps of one
+net are its pin, and the chip's M8 grid connects to them from above. Their
 centre lines are given below.
 
 ======= ===== ============================= ======
@@ -202,11 +219,13 @@ Net     M8 strap centre lines       Feed points
 
 ``scripts/feed_points.py`` writes these points from the floorplan into the
 sign-off configuration (``make feed-points``). The floorplans of runs 14 and
-18 give the same points as that of run 11, which are the points above. The
-static drop is checked by the sign-off (check ``ir``) with 2 mW in each of the
-16 SRAM macros, against the limit of 3% per rail. The drop of run 18 at these
-102 feed points a net is given below, with the point of the worst drop in
-block coordinates.
+18 give the same points as that of run 11, which are the points above. The M7
+pins of release 1.4 are those of release 1.2, and the sign-off of run 48 fed
+the grid at the same 102 points a net. The static drop is checked by the
+sign-off (check ``ir``) with 2 mW in each of the 16 SRAM macros, against the
+limit of 3% per rail. The drop of run 48 is given below, with the point of
+the worst drop in block coordinates. Release 1.2 (run 18) and the first
+candidate of release 1.4 (run 38) gave the same figures.
 
 ======= ===== ========= =================================================
 Net     Drop  Drop (mV) Worst point
@@ -228,40 +247,56 @@ testbench's ``workload`` and ``idle`` runs on the final netlist, from a
 random two-state register state, dumps the activity of the window that each
 run states with its ``FIGURE`` lines (``load_start_ns`` to ``load_end_ns``
 and ``idle_start_ns`` to ``idle_end_ns``), and computes the power at the
-typical corner (TT, 0.70 V, 25 C). The results of run 18 are given below.
+typical corner (TT, 0.70 V, 25 C). The results of run 48 are given below,
+and run 47 gave the same figures.
 
 ============= ======================= =================== ================= ============
 Run           Window (ns)             Standard cells (mW) SRAM macros (mW)  Total (mW)
 ============= ======================= =================== ================= ============
-``workload``  1,327.5 to 5,827.5      24.4                45.1              69.5
+``workload``  1,327.5 to 5,827.5      22.93               45.13             68.06
               (3,600 cycles of one
               hit per cycle)
-``idle``      960.0 to 3,960.0        1.36                2.06              3.42
+``idle``      960.0 to 3,960.0        1.336               2.06              3.40
               (2,400 cycles, no
               traffic)
 ============= ======================= =================== ================= ============
 
-On run 18 the idle standard-cell power is 5.57% of the full-load figure,
-against the limit of 15% (run 14: 6.02%). At full load the standard cells
-split into 9.4 mW of clock, 7.1 mW of sequential and 7.8 mW of
-combinational power. At idle 1.16 mW of the 1.36 mW is clock power. The
+On run 48 the idle standard-cell power is 5.83% of the full-load figure,
+against the limit of 15% (release 1.2, run 18: 5.57%). The standard-cell
+power splits as below, in mW. Hold buffers are the cells that hold repair
+inserted, and logic is every other combinational cell.
+
+============= ========== ========= ======= ============
+Run           Clock tree Registers Logic   Hold buffers
+============= ========== ========= ======= ============
+``workload``  9.32       7.15      6.26    0.21
+``idle``      1.144      0.182     0.010   0.000
+============= ========== ========= ======= ============
+
+Release 1.2 (run 23) split into 9.43, 7.13, 6.55 and 1.26 mW at full load and
+1.163, 0.177, 0.012 and 0.003 mW at idle. Release 1.4 meets its goals of
+23.2 mW at full load and 1.36 mW at idle, which is release 1.2's idle
+figure. The first candidate (run 38) drew 1.410 mW at idle, 1.218 mW of it
+in the clock tree, because the part of the tree that runs at idle has more
+buffers than in release 1.2. In release 1.4 the leaf buffers of that part
+are BUFx8 (section 1), which takes the clock tree at idle to 1.144 mW. The
 spare cells add only leakage, since their inputs are tied and their flops
 are not clocked.
 
 The sign-off's own power check (check ``power``) reads the activity of the
 ``workload`` run over its load window of 3,600 cycles (1,317.5 to 5,817.5 ns
-in the sign-off's simulation) at the typical corner. Its figures of run 18
+in the sign-off's simulation) at the typical corner. Its figures of run 48
 are given below.
 
 =============== ========== ==============================================
 Part            Power (mW) Note
 =============== ========== ==============================================
-Standard cells  23.9       9.3 clock, 7.0 sequential, 7.6 combinational
+Standard cells  22.5       9.2 clock, 7.0 sequential, 6.3 combinational
 SRAM macros     77.1       Liberty power and 2 mW a macro
-Total           101.1
+Total           99.6
 =============== ========== ==============================================
 
-On run 18 the standard-cell figure lies 0.5 mW under that of ``make
+On run 48 the standard-cell figure lies 0.4 mW under that of ``make
 check-power``. The macro figure is 32.0 mW above it, which is the 2 mW a
 macro that the sign-off configuration states for the IR drop (section 3.2),
 counted for all 16 macros on top of their Liberty power. Every figure here
@@ -280,20 +315,22 @@ block. The chip's clock tree must deliver each clock to its pin early by the
 block's insertion delay, so that the block's port registers are clocked with
 the chip's registers that they exchange data with. The port budgets count
 from the mean clock arrival at the port registers (section 7), which is the
-figure to balance against. The insertion delays of run 18 are given below in
-ps.
+figure to balance against. The insertion delays of release 1.4 are given
+below in ps. The sinks come from the timing models kept in the repository,
+which run 48 rebuilt equal, and the latest flop and the skew from the clock
+check of run 48.
 
 =========== =========================== === ===== ======= =====
 Clock       Figure                      Run Slow  Typical Fast
 =========== =========================== === ===== ======= =====
-``clk``     earliest sink               18  231.1 178.1   147.2
-``clk``     latest sink                 18  304.1 232.5   191.8
-``clk``     latest flop                 18  325.1         202.6
-``clk``     skew, flops and SRAM pins   18  65.1          40.6
-``reg_clk`` earliest sink               18  72.5  55.5    45.6
-``reg_clk`` latest sink                 18  81.7  62.0    51.1
-``reg_clk`` latest flop                 18  103.9         59.5
-``reg_clk`` skew                        18  3.1           2.3
+``clk``     earliest sink               48  232.0 175.3   142.8
+``clk``     latest sink                 48  307.6 232.3   189.9
+``clk``     latest flop                 48  328.4         200.2
+``clk``     skew, flops and SRAM pins   48  70.7          44.1
+``reg_clk`` earliest sink               48  77.8  59.3    48.2
+``reg_clk`` latest sink                 48  86.9  65.6    53.6
+``reg_clk`` latest flop                 48  107.0         60.5
+``reg_clk`` skew                        48  4.3           3.0
 =========== =========================== === ===== ======= =====
 
 The earliest and latest sink are the minimum and maximum clock tree path of
@@ -302,23 +339,26 @@ chip-level tree builder reads from the model. They are taken without the
 port driver and without OCV. The latest flop and the skew over flops and SRAM
 clock pins come from ``make check-clock``, with a ``BUFx4_ASAP7_75t_R``
 driving each clock pin and the 5% OCV derate, which adds about 20 ps. On runs
-14 and 18 both clocks kept within the specification's limits of 350 ps of insertion
-delay and 80 ps of skew, and on run 18 within the 341 ps and 71 ps that
-release 1.2 was held to. The corners are defined in section 8.
+47 and 48 both clocks kept within the specification's limits of 350 ps of
+insertion delay and 80 ps of skew, and within the 341 ps and 71 ps that
+release 1.4 is held to, as release 1.2 was (run 18: 325.1 ps and 65.1 ps at
+the slow corner). The skew of ``clk`` at the slow corner lies only 0.3 ps
+under 71 ps (first candidate, run 38: 69.5 ps). The corners are defined in
+section 8.
 
 The mean arrival at the port registers is the sign-off's reference for the
 port budgets, and it comes from the sign-off's clock check (check
-``clocks``). It is taken over the 3,707 port registers of ``clk`` and the 81
-of ``reg_clk``. The figures of run 18 are given below in ps, with the largest
+``clocks``). It is taken over the 3,704 port registers of ``clk`` and the 81
+of ``reg_clk``. The figures of run 48 are given below in ps, with the largest
 difference between a port register's arrival and the mean.
 
 =========== ==================== ===== ======= =====
 Clock       Figure               Slow  Typical Fast
 =========== ==================== ===== ======= =====
-``clk``     mean arrival         285.3 213.7   173.8
-``clk``     largest difference   13.4  11.9    10.6
-``reg_clk`` mean arrival         94.1  67.6    53.6
-``reg_clk`` largest difference   1.5   1.7     1.8
+``clk``     mean arrival         280.4 209.8   170.5
+``clk``     largest difference   17.2  15.4    14.3
+``reg_clk`` mean arrival         100.1 71.7    56.4
+``reg_clk`` largest difference   2.0   1.6     1.6
 =========== ==================== ===== ======= =====
 
 4.2 SRAM clock arrival
@@ -340,41 +380,44 @@ corners (``trm_sram_clock_slow.rpt`` and ``trm_sram_clock_fast.rpt``, by
 macros it gives the pin's arrival, the minimum, mean and maximum clock
 arrival of the flops that drive the macro's inputs and of the flops that
 capture its outputs, and the worst setup and hold slack of those paths. The
-heat counter macros have a read and a write clock each. The figures of run
-18 are summarized below by macro group, in ps.
+heat counter macros have a read and a write clock each. The figures of the
+views kept in the repository, which run 48 rebuilt equal, are summarized below
+by macro group, in ps.
 
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 Corner Group          SRAM clock   Driving flops Offset        Capture    Input     Input     Output
                                    mean                        flops mean setup     hold      hold
 ====== ============== ============ ============= ============= ========== ========= ========= =========
-Slow   remap tags     267.9..272.2 297.4         25.2..29.5    293.7..    225.0     146.0     132.9
-                                                               298.8
-Slow   remap entries  256.9..268.7 298.7         30.0..41.8    292.9..    198.2     119.6     130.3
-                                                               296.9
-Slow   heat counters  248.2..279.4 289.9..304.9  20.8..50.6    301.1..    830.7     100.0     114.7
-                                                               308.1
-Slow   page buffer    258.5..277.9 291.6..292.2  13.7..33.6    293.2..    159.1     113.2     123.8
+Slow   remap tags     246.1..266.2 289.5         23.3..43.4    285.4..    127.6     124.0     130.4
+                                                               289.6
+Slow   remap entries  268.8..277.7 291.5         13.8..22.7    284.2..    142.9     114.7     147.1
+                                                               291.0
+Slow   heat counters  250.7..256.0 286.0..305.3  30.6..50.0    301.0..    807.4     96.9      114.4
+                                                               307.8
+Slow   page buffer    262.2..268.6 285.5..287.1  16.9..24.1    288.6..    102.8     114.5     134.7
                                                                296.5
-Fast   remap tags     170.5..175.7 181.9         6.2..11.4     179.7..    682.5     36.4      163.1
-                                                               182.7
-Fast   remap entries  164.8..172.6 182.8         10.2..18.0    179.5..    672.0     24.7      159.9
-                                                               183.3
-Fast   heat counters  156.8..176.8 177.3..191.5  10.7..30.7    189.2..    1,007.9   19.6      146.4
-                                                               192.8
-Fast   page buffer    160.5..170.3 176.5..177.7  6.2..16.5     174.6..    618.7     26.7      156.8
-                                                               178.3
+Fast   remap tags     151.0..157.4 172.5         15.1..21.5    170.5..    628.9     33.5      156.7
+                                                               173.4
+Fast   remap entries  163.4..166.9 173.2         6.3..9.8      169.8..    636.6     24.3      170.0
+                                                               172.8
+Fast   heat counters  156.3..162.2 175.4..189.2  14.0..28.0    184.3..    999.5     13.7      146.8
+                                                               190.5
+Fast   page buffer    162.5..168.1 173.6..174.5  5.5..12.0     173.8..    608.2     22.3      163.3
+                                                               181.5
 ====== ============== ============ ============= ============= ========== ========= ========= =========
 
-The slack columns give the worst path of the group. Every path into and out
-of the macros meets setup and hold at both corners, with at least 19.6 ps of
-hold. Every offset of the table is positive, so every pin meets the lower
-bound of its window. The upper bound needs the latest flop arrival, and the
-SRAM clock check (``make check-sram-clock``), which also applies the port
-driver of the constraints, found on run 18 offsets of 13.8 to 50.6 ps at the
-slow corner and 6.2 to 30.7 ps at the fast corner, against upper bounds of
-56.8 to 71.6 ps and 59.2 to 74.2 ps, so all 20 pins
-lay within their window at both corners. The SRAM views are typical only,
-so every figure of this table is an estimate.
+The slack columns give the worst path of the group. Every path into and out of
+the macros meets setup and hold at both corners, with at least 13.7 ps of hold
+(read clock of ``u_heat.u_bank1``, fast corner). Every offset of the table is
+positive, so every pin meets the lower bound of its window. The upper bound
+needs the latest flop arrival, and the SRAM clock check (``make
+check-sram-clock``), which also applies the port driver of the constraints,
+found on run 48 offsets of 13.8 to 50.0 ps at the slow corner and
+5.4 to 28.0 ps at the fast corner. Against upper bounds of 48.8 to 68.4 ps
+and 57.4 to 73.9 ps, all 20 pins lay within their window at both corners.
+The lowest offset, 5.4 ps at the page buffer, is lower than release 1.2's
+6.2 ps (run 18). The SRAM views are typical only, so every figure of this
+table is an estimate.
 
 5 Resets
 ========
@@ -414,24 +457,29 @@ Specification, section 10.3).
 
 Every flop except the synchronizer flops and the spare flops (section 2.4)
 is a scan flop, and the block has 32 scan chains. Chain *n* runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains of run 18 (release 1.2) are
-listed below, as the placement stage stitched them, 18,591 scan flops in
-all, with chain 31 alone on ``reg_clk``. Runs 11, 12, 14 and 17 had the same
-chains.
+``scan_in[n]`` to ``scan_out[n]``. The chains of release 1.4 are listed below,
+18,592 scan flops in all, with chain 31 alone on ``reg_clk`` (run 48, as runs
+37 and 38). The clock tree stage stitched them again in the order of clock
+arrival, so that most shift paths meet hold without buffers (TRM Block
+Specification, section 10). Their flop-to-flop wire is 33,472 um (run 48),
+against 32,777 um on the first candidate (run 38) and 27,186 um for release
+1.2's chains, which ran by location alone. Release 1.2 had 18,591 scan flops,
+with chains 15 and 30 at 598 flops (run 18).
 
 ============== =========== ============ ===================================
 Chains         Clock       Flops        Output against input
 ============== =========== ============ ===================================
-0 to 14,       ``clk``     597 each     inverted
-16 to 29
-15, 30         ``clk``     598 each     true
+0 to 9,        ``clk``     597 each     inverted
+11 to 19,
+21 to 29
+10, 20, 30     ``clk``     598 each     true
 31             ``reg_clk`` 82           true
 ============== =========== ============ ===================================
 
 The shift test (``make check-scan``, ``scripts/scan_shift_sim``) shifts a
 pattern through every chain of the final netlist, and fails on any plain
 flop outside the chains other than the synchronizer stages and the spare
-flops. On run 18 it passed on all 32 chains and 18,591 scan flops, 82 to
+flops. On run 48 it passed on all 32 chains and 18,592 scan flops, 82 to
 598 flops a chain, with 256 bits shifted through each chain after it was
 filled, and found 8 synchronizer stages and 176 spare flops outside the
 chains. The ASAP7 scan flop has an inverting output
@@ -454,7 +502,7 @@ path runs from an input pin to an output pin. Each interface has an external
 delay budget, counted from the mean clock arrival at the block's port
 registers (section 4.1), so the block's insertion delay cancels against the
 chip's tree. The budgets are given below, with the worst slack of the
-sign-off of run 18 in ps. Setup is at the slow corner and hold at the fast
+sign-off of run 48 in ps. Setup is at the slow corner and hold at the fast
 corner, with a ``BUFx4_ASAP7_75t_R`` driving every input, 4 fF on every
 output, 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV. The scan rows
 are those of the functional mode.
@@ -463,26 +511,31 @@ are those of the functional mode.
 Interface            Clock       External   Input   Input Output  Output
                                  delay      setup   hold  setup   hold
 ==================== =========== ========== ======= ===== ======= ======
-Host                 ``clk``     500        126.1   14.9  317.2   56.9
-Memory               ``clk``     680        63.5    15.4  171.1   61.8
-Compression engine   ``clk``     560        141.6   35.6  215.4   58.3
-Register port        ``reg_clk`` 4,000      5,743.5 20.9  5,746.7 67.4
-Scan, chains 0 to 30 ``clk``     500        421.8   16.4  430.8   50.4
-Scan, chain 31       ``reg_clk`` 4,000      5,813.2 23.2  5,771.6 73.4
+Host                 ``clk``     500        146.6   9.8   228.9   63.0
+Memory               ``clk``     680        75.4    7.2   178.9   56.9
+Compression engine   ``clk``     560        131.6   8.2   214.8   58.5
+Register port        ``reg_clk`` 4,000      5,710.1 15.7  5,722.7 71.4
+Scan, chains 0 to 30 ``clk``     500        298.1   5.8   154.7   78.4
+Scan, chain 31       ``reg_clk`` 4,000      5,807.2 26.8  5,742.5 83.7
 ==================== =========== ========== ======= ===== ======= ======
 
 The minimum external delay is 0 on every port, so the block meets hold for
 data that changes at the chip's own clock edge, counted from the same mean
 arrival. The input slacks are read from the sign-off's table of endpoints.
 ``rst_n`` and ``reg_rst_n`` are bounded to 1.25 ns from the pin to the
-synchronizer and have no hold check. The host input hold slack
-(``host_wr_data[475]``) is also the worst hold slack of the whole block at
-sign-off. The worst setup slack of the block, +56.3 ps at the slow corner,
-lies on a path between two registers inside it. On run 18 the flow's own
-timing after routing, over all paths, gives a worst setup slack of +50.5 ps
-at the slow corner and a worst hold slack of +13.3 ps at the fast corner. On
-its own extraction the ECO stage found +50.5 ps of setup and +12.5 ps of hold
-slack, and nothing to repair.
+synchronizer and have no hold check. The scan input hold slack of chains 0
+to 30 (``scan_in[2]``) is also the worst hold slack of the whole block at
+sign-off, and the worst of the functional inputs is that of the memory
+inputs (``mem_rsp_data[263]``). Release 1.4 repairs hold without the 20 ps
+margin of release 1.2 (TRM Block Specification, section 14.2), so its input
+hold slacks are lower than release 1.2's, whose worst was +14.9 ps (run 18).
+The worst setup slack of the block, +66.8 ps at the slow corner, lies on a
+path between two registers inside it. On its own extraction the ECO stage of
+run 48 found +86.7 ps of setup at the slow corner after routing, and five
+ends under its hold target of 3 ps at the fast corner, the worst at
+-1.2 ps, which it gave delay cells. Its recovery of area and power took
+setup to +53.4 ps, and its repair of two ends brought it back to +57.4 ps,
+with +3.5 ps of hold, as in run 47.
 
 The timing model reproduces the sign-off at the ports once the chip top
 applies its 5% OCV derate to the block's arcs, as it does to any cell. The
@@ -490,40 +543,39 @@ model's clock-to-output delays carry no derate, while its setup and hold
 checks do. ``scripts/model_ports.tcl`` places the model alone in a wrapper,
 gives bit 0 of one data bus of each interface the sign-off's constraints,
 and compares the slack with the sign-off's. It is no part of ``make
-signoff``. It is run by hand on a build whose sign-off has finished, because
-it reads the sign-off's timing tables of the functional mode at the slow and
-fast corners. It was not run on the layout of release 1.2, so the figures
-below are those of run 14, the layout of release 1.1, in ps, as model slack
-less sign-off slack. The views' SPEF of run 18 carries 19.2 fF at
-``cmp_rx_data[0]`` and 16.1 fF at ``mem_rsp_data[0]``, about 1 fF more
-than run 14's, so the margins below are to be taken as approximate for
-release 1.2.
+signoff``. It is run by hand in ``sta`` on a build whose sign-off has
+finished, because it reads the sign-off's timing tables of the functional
+mode at the slow and fast corners. On run 48's build it gave the figures
+below, in ps, as model slack less sign-off slack (run 14 gave at most
++8.9 ps of hold and +1.3 ps of setup on release 1.1's layout).
 
 ==================== ====== ====== ====== ======
 Port                 Slow   Slow   Fast   Fast
                      setup  hold   setup  hold
 ==================== ====== ====== ====== ======
-``host_wr_data[0]``  -1.5   +3.7   -0.5   +1.2
-``mem_rsp_data[0]``  +1.3   +2.8   -0.4   +2.0
-``cmp_rx_data[0]``   -6.0   +8.9   -3.9   +5.7
-``reg_wdata[0]``     -0.5   +2.1   -0.1   +0.8
-``host_rsp_data[0]`` -6.3   +5.9   -3.4   +3.0
-``mem_wr_data[0]``   -4.2   +3.3   -2.1   +1.8
-``cmp_tx_data[0]``   -3.8   +3.5   -2.0   +1.7
-``reg_rdata[0]``     -4.8   +5.2   -2.3   +2.3
+``host_wr_data[0]``  -3.5   +5.3   -1.5   +2.5
+``mem_rsp_data[0]``  -4.1   +7.4   -3.7   +5.1
+``cmp_rx_data[0]``   -9.1   +12.3  -4.8   +6.3
+``reg_wdata[0]``     none   -0.1   none   +0.2
+``host_rsp_data[0]`` -3.7   +3.7   -1.8   +1.6
+``mem_wr_data[0]``   +0.4   -0.3   +0.5   -0.5
+``cmp_tx_data[0]``   +0.3   -0.2   +1.0   -1.0
+``reg_rdata[0]``     -5.2   +6.0   -2.5   +2.8
 ==================== ====== ====== ====== ======
 
-The model lumps the wire between a pin and its input buffer into the pin's
+Neither the model nor the sign-off times a setup path from ``reg_wdata[0]``
+in the functional mode, so the script ends with a FAIL line for that missing
+pair at each corner, and the comparison of that port is hold alone. The model
+lumps the wire between a pin and its input buffer into the pin's
 capacitance. Where that wire is long, as at the compression engine inputs
-(18.2 fF at ``cmp_rx_data[0]`` in the views' SPEF of run 14), the model reads
-hold up to 8.9 ps better than the layout at the slow corner and up to 5.7 ps
-better at the fast corner. The memory inputs carry nearly as much wire
-(15.8 fF at ``mem_rsp_data[0]``) and differ by 2.8 ps at most, and the other
-ports of the table read hold at most 5.9 ps better (``host_rsp_data[0]``,
-slow corner). Setup is read at most 1.3 ps better than the layout
-(``mem_rsp_data[0]``, slow corner). When the chip top times the block's ports
-with the model, it should therefore keep 8.9 ps of hold margin and 1.3 ps of
-setup margin there.
+(22.4 fF at ``cmp_rx_data[0]`` in the views' SPEF of run 48), the model reads
+hold up to 12.3 ps better than the layout at the slow corner and up to 6.3 ps
+better at the fast corner. The memory inputs (16.4 fF at
+``mem_rsp_data[0]``) differ by 7.4 ps at most, and the other ports of the
+table read hold at most 6.0 ps better (``reg_rdata[0]``, slow corner). Setup
+is read at most 1.0 ps better than the layout (``cmp_tx_data[0]``, fast
+corner). When the chip top times the block's ports with the model, it should
+therefore keep 12.3 ps of hold margin and 1.0 ps of setup margin there.
 
 8 Hand-off views and corners
 ============================
@@ -533,14 +585,13 @@ layout, which is the ECO stage's when it repaired anything and the routed
 layout otherwise. Each timing model is written in a session with its corner
 alone loaded, and without the input drivers of the constraints, since the
 chip top times its own drivers. The LEF abstract is then checked by
-``scripts/lef_check.py`` (section 2). The views of release 1.2 (run 18) were
-built this way from the routed layout, which the ECO stage left unchanged.
-The abstract, the three timing models, both constraint files, the SRAM clock
-reports and the spare cell list of the release are also kept in the
-repository under ``views/``, each marked in its first lines as made by
-``make views``, and every sign-off compares them with a fresh build. The
-sign-off of run 18 found the nine files equal to those of its build (check
-``rebuilt``).
+``scripts/lef_check.py`` (section 2). The views of release 1.4 were built
+this way from the ECO stage's layout (section 7). The abstract, the three
+timing models, both constraint files, the SRAM clock reports and the spare
+cell list of the release are also kept in the repository under ``views/``,
+each marked in its first lines as made by ``make views``, and every sign-off
+compares them with a fresh build. The sign-off of run 48 found the nine
+files equal to those of its build (check ``rebuilt``).
 
 ================================ =====================================================
 File                             Content
@@ -562,11 +613,11 @@ File                             Content
 
 The corners are given below. The kit has one set of extraction rules, so one
 SPEF serves every corner. The views' SPEF comes from the layout tool's
-extractor and holds 171.6 pF of wire capacitance on run 18, the sum of its
-net totals. The sign-off extracts afresh from the same rules with the open
-extractor and found 160.5 pF on run 18, so the views' SPEF holds 7.0% more and
-timing on it is the more pessimistic. The timing models and the SRAM
-clock report rest on the views' SPEF.
+extractor and holds 172.8 pF of wire capacitance on run 48, the sum of its net
+totals. The sign-off extracts afresh from the same rules with the open
+extractor and found 161.2 pF on run 48, so the views' SPEF holds 7.2% more and
+timing on it is the more pessimistic. The timing models and the SRAM clock
+report rest on the views' SPEF.
 
 ======== ======= ========= =========== ========================================
 Corner   Process Voltage   Temperature Use
@@ -616,10 +667,16 @@ which the clear takes effect and the outcome of a failure at that edge.
 9.1 Hand-off views of release 1.4
 ---------------------------------
 
-The views kept in ``views/`` are those of release 1.4. ``make views`` writes
-them from release 1.4's final layout, and every sign-off compares them with a
-fresh build (section 8). The views of revision 2 (``views/rev2``) are no
-longer on the main line. They stay in the repository at commit 2f431d2,
+The views kept in ``views/`` are those of release 1.4, from commit 415f088 on.
+``make views`` writes them from release 1.4's final layout, and every sign-off
+compares them with a fresh build (section 8), as run 48 did. The views of the
+first candidate (commit 594509d) differ from them in every file but the LEF
+abstract and the spare cell list. The constraint files differ only in the
+register that their port delays name as reference pin
+(``u_migrate.read_slot_q[0]`` in place of ``u_host.s0_data_q[386]``). A chip
+top that took the first candidate's views must take all the others again, with
+the netlist, the SPEF and the GDS. The views of revision 2 (``views/rev2``)
+are no longer on the main line. They stay in the repository at commit 2f431d2,
 which is release 1.3.
 
 Release 1.4 is laid out afresh, so the chip top level must take it as a new
@@ -628,36 +685,60 @@ release 1.3's.
 
 - Layout. Every mask of the block is new, the base layers included. The
   merged chip GDS needs DRC and LVS again with release 1.4's GDS and netlist.
-- Abstract and power. The outline, pins, blockages and supply pins of the
-  LEF abstract are checked again against the chip floorplan and the grid of
-  section 3.2, and the IR drop is analysed again at the feed points.
+- Abstract and power. The LEF abstract is byte for byte release 1.2's, so
+  the outline, pins, blockages and supply pins still fit the chip floorplan
+  and the grid of section 3.2. The cells and their power are new, so the IR
+  drop is analysed again at the feed points.
 - Timing. The three timing models, both constraint files, the SPEF and the
   SRAM clock reports are new. Chip-level timing, the port margins of section
   7 and the SRAM clock arrival of section 4.2 are checked again with them.
 - Scan. The netlist and the order of the scan chains are those of release
   1.4's layout, so the test patterns are generated again (section 6).
-- Spare cells. The spare cell list is new and holds for release 1.4 only, so
-  a metal-only ECO plan made on release 1.3's list does not carry over. The
-  logic that release 1.3 built from eleven spare cells is synthesized with
-  the rest of the block, and no spare cell is used.
+- Spare cells. The spare cells stand where release 1.2 had them, and the
+  spare cell list is byte for byte release 1.2's, but the nets around them
+  are new. A metal-only ECO plan made on release 1.3's netlist and list
+  therefore does not carry over. The logic that release 1.3 built from
+  eleven spare cells is synthesized with the rest of the block, and no spare
+  cell is used.
 
-9.2 Earlier releases
---------------------
+9.2 Releases
+------------
 
-Releases 1.2 and 1.3 are rebuilt from their own commits with the commands
-below, each in a clean checkout with an empty build folder.
+Releases 1.2 to 1.4 are rebuilt from their own commits with ``make
+signoff``, each in a clean checkout with an empty build folder. The run
+that built and checked each release and its release run are listed below.
 
-======= ======= ================ ===============================================================
-Release Commit  Command          What it builds and signs off
-======= ======= ================ ===============================================================
-1.2     4816b5f ``make signoff`` the layout and views of release 1.2, then the sign-off of
-                                 ``signoff/trm.toml`` and every own check
+======= ======= ====== ===============================================================
+Release Commit  Runs   What ``make signoff`` builds and signs off
+======= ======= ====== ===============================================================
+1.2     4816b5f 18, 19 the layout and views of release 1.2, then the sign-off of
+                       ``signoff/trm.toml`` and every own check
 
-1.3     2f431d2 ``make signoff`` release 1.2 as above, then revision 2 by the metal-only ECO on
-                                 that final layout, its views in ``build/rev2/views``, and the
-                                 sign-off of ``signoff/trm_rev2.toml`` with every own check on
-                                 revision 2's layout
-======= ======= ================ ===============================================================
+1.3     2f431d2 21, 22 release 1.2 as above, then revision 2 by the metal-only ECO on
+                       that final layout, its views in ``build/rev2/views``, and the
+                       sign-off of ``signoff/trm_rev2.toml`` with every own check on
+                       revision 2's layout
+
+1.4     62a646a 48, 49 the layout and views of release 1.4, then the sign-off of
+                       ``signoff/trm.toml`` and every own check
+======= ======= ====== ===============================================================
+
+Release 1.4 was built and checked by run 48, ``make signoff
+SIGNOFF_ARGS="--record -j 14"`` on commit aab6901. Its sign-off ended SIGNOFF
+PASS with 29 checks passed, and every own check passed. The release commit
+62a646a adds the figures that run 48 recorded, the run records, an own report
+and documents, and changes no input of the layout. Run 49, the release run,
+is the same command with ``--release`` from a clean checkout of 62a646a, and
+its result is given in the README and the run records. The final
+DEF of release 1.4 has the digest kept in ``eco/start_def.sha256`` from commit
+415f088 on (SHA-256 93ac132f...), so a later metal-only ECO starts only from
+the released layout (TRM Block Specification, section 14.3).
+
+The first candidate of release 1.4, commit 594509d, was built by run 37
+from commit 5a03746. Its release run, run 38 (``make signoff
+SIGNOFF_ARGS="--release -j 8"``), ended SIGNOFF PASS with 30 checks passed,
+``record`` among them, but its own checks failed on the global route
+overflow and the idle power, as those of run 37 did. It was not released.
 
 At commit 2f431d2 the ECO starts only when the rebuilt final DEF of release
 1.2 has the digest committed with it, so revision 2 is rebuilt on exactly the
@@ -669,21 +750,31 @@ come from its own extraction, and its SRAM clock offsets differ from release
 1.2's by 0.3 ps at most. Its spare cell list says for each spare whether it
 is free, a tie cell of its cluster, or used and on which net.
 
-The main figures of release 1.3 are given below beside release 1.2's, from
-the sign-off runs 18 and 21 on the same start layout.
+Release 1.2 was built by run 18 from commit 17278ec. Run 17, the same
+command on commit d787f88, built the same layout and views, but its
+sign-off failed the design check, because the bench then had 13 runs and
+the sign-off admits 12. Commit 17278ec moved the bench's model cases into
+its backpressure run. Release 1.1 is made from the layout of run 14, a
+``make signoff`` of commit 2a1d3e3 that ended SIGNOFF PASS with 28 checks
+passed. Run 15 rebuilt that layout with the same figures, and its release
+run ended SIGNOFF PASS with 29 checks passed.
 
-=============================== ================= =================
-Figure                          Release 1.2       Release 1.3
-                                (run 18)          (run 21)
-=============================== ================= =================
-setup, func, SS / TT / FF (ps)  +56.3 / +214.7 /  +56.3 / +209.2 /
-                                +299.1            +295.1
-hold, SS / TT / FF (ps)         +38.6 / +23.1 /   +38.8 / +23.3 /
-                                +14.9             +14.8
-power, workload (TT)            101.06 mW         101.06 mW
-IR drop, VDD / VSS              2.15% / 2.12%     2.15% / 2.12%
-spare cells used                0 of 1,936        11 of 1,936
-=============================== ================= =================
+The main figures of the three releases are given below, from the sign-off
+runs 18 and 21 on the same start layout and from run 48 on the layout of
+run 47.
+
+=============================== ================= ================= =================
+Figure                          Release 1.2       Release 1.3       Release 1.4
+                                (run 18)          (run 21)          (run 48)
+=============================== ================= ================= =================
+setup, func, SS / TT / FF (ps)  +56.3 / +214.7 /  +56.3 / +209.2 /  +66.8 / +219.5 /
+                                +299.1            +295.1            +299.2
+hold, SS / TT / FF (ps)         +38.6 / +23.1 /   +38.8 / +23.3 /   +16.1 / +10.5 /
+                                +14.9             +14.8             +5.8
+power, workload (TT)            101.06 mW         101.06 mW         99.65 mW
+IR drop, VDD / VSS              2.15% / 2.12%     2.15% / 2.12%     2.15% / 2.12%
+spare cells used                0 of 1,936        11 of 1,936       0 of 1,936
+=============================== ================= ================= =================
 
 10 Estimates and open items
 ===========================
@@ -698,11 +789,32 @@ without cell delays. The GDS holds no SRAM layout.
 The open items that concern the chip top are listed below. The others are
 kept in the TRM Block Specification, section 13.
 
-- Release 1.2 is made from the layout described here, which run 18 built
-  from commit 17278ec, and is signed off: run 18 ended SIGNOFF PASS and
-  every own check passed; its release run (run 19) ended SIGNOFF PASS. Run 17, on commit d787f88,
-  failed the design check on the bench's 13 runs and was stopped before a
-  verdict.
+- Release 1.4 is made from the layout described here, which run 48 built from
+  commit aab6901. Run 48 ended SIGNOFF PASS with 29 checks passed, and every
+  own check passed. The result of its release run, run 49, is given in the
+  README and the run records. The first candidate (commit 594509d, runs 37 and
+  38) failed the own checks of the global route overflow and the idle power,
+  and was not released.
+- The global route overflow of release 1.4, 34 tracks against release
+  1.2's 37 (run 48), meets its goal by less than the spread of 33 to 51
+  tracks that runs 39 to 47 gave without any change near the pin edges of
+  the page buffer, where it lies. A later change to the clock tree or the
+  placement can take it over 37 again. Detailed routing ends with no
+  violation.
+- Hold margin at the ports. The worst port hold slack of release 1.4 is
+  +5.8 ps at the fast corner (``scan_in[2]`` in functional mode, run 48),
+  and +7.2 ps at a functional input (``mem_rsp_data[263]``), against
+  +14.9 ps in release 1.2 (run 18). On run 48's build the timing model reads
+  hold up to 12.3 ps better than the sign-off at ``cmp_rx_data[0]`` (section
+  7), so the chip top must keep that margin where it times these ports with
+  the model.
+- The lowest SRAM clock offset of release 1.4 is 5.4 ps at the fast
+  corner (run 48), inside its window, whose lower bound is 0 ps.
+- Release 1.2 (commit 4816b5f) is made from the layout that run 18 built from
+  commit 17278ec, and is signed off: run 18 ended SIGNOFF PASS and every own
+  check passed; its release run (run 19) ended SIGNOFF PASS. Run 17, on commit
+  d787f88, failed the design check on the bench's 13 runs and was stopped
+  before a verdict.
 - Release 1.3 (commit 2f431d2) is revision 2, made from the final layout
   of release 1.2 by a metal-only ECO, and is signed off by run 21. Its
   release run (run 22) ended SIGNOFF PASS.
@@ -713,8 +825,8 @@ kept in the TRM Block Specification, section 13.
 - Release 1.0 loses write requests when writes to a demoting page wait in
   replay behind its line reads while ``mem_req_ready`` is held low for long
   (TRM Design Review, W5). The chip top must not hold ``mem_req_ready`` low
-  during a demotion with 1.0. The layouts of runs 14 and 18 carry the fix (a
-  replay enters S1 only with a free entry in the output and write-data
+  during a demotion with 1.0. The layouts of runs 14, 18, 37 and 48 carry the
+  fix (a replay enters S1 only with a free entry in the output and write-data
   queues), and their sign-offs passed.
 - The 2.16 um margin between core and outline is to be agreed with the chip
   top level.

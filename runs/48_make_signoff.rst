@@ -118,3 +118,30 @@ Every own check passed, so release 1.4 meets all of its targets. The full-load
 power splits into clock tree 9.32, registers 7.15, logic 6.26 and hold
 buffers 0.21 mW (run 37: 9.40, 7.14, 6.25 and 0.22), and the idle power into
 1.144, 0.182, 0.010 and 0.000 mW (1.218, 0.182, 0.010 and 0.000).
+
+5 Timing model at the ports
+===========================
+
+After the sign-off, ``scripts/model_ports.tcl`` was run by hand in ``sta`` on
+run 48's build, at the slow and fast corners, with the views' netlist, SPEF
+and models and the sign-off's timing tables. Model slack less sign-off
+slack, in ps:
+
+.. code-block:: text
+
+   port              slow setup  slow hold  fast setup  fast hold
+   host_wr_data[0]   -3.5        +5.3       -1.5        +2.5
+   mem_rsp_data[0]   -4.1        +7.4       -3.7        +5.1
+   cmp_rx_data[0]    -9.1        +12.3      -4.8        +6.3
+   reg_wdata[0]      none        -0.1       none        +0.2
+   host_rsp_data[0]  -3.7        +3.7       -1.8        +1.6
+   mem_wr_data[0]    +0.4        -0.3       +0.5        -0.5
+   cmp_tx_data[0]    +0.3        -0.2       +1.0        -1.0
+   reg_rdata[0]      -5.2        +6.0       -2.5        +2.8
+
+The script ended with ``model_ports: FAIL 1 slacks missing`` at each corner:
+neither the model nor the sign-off has a setup path from ``reg_wdata[0]`` in
+the functional mode (run 14 had one), and the cause was not traced. The model
+reads hold up to 12.3 ps better than the layout at the compression engine
+inputs, against 8.9 ps on release 1.1's layout (run 14), and the TRM
+Integration Datasheet, section 7, gives that margin to the chip top.

@@ -126,9 +126,12 @@ estimates.
   220; the SRAM views are typical only; spare reach inside the macro groups
   is up to 80 um.
 - Mutant survivors: 4 of 30 and 1 of 20, as in release 1.2.
-- The timing model's margins against sign-off slack at the ports (TRM
-  Integration Datasheet, section 7) were last measured on release 1.1's
-  layout (run 14), and not again on release 1.4's.
+- The timing model reads hold at the ports up to 12.3 ps better than the
+  sign-off (`cmp_rx_data[0]`, slow corner; run 48's build), against 8.9 ps on
+  release 1.1's layout, because it lumps the long input wires into the pin
+  capacitance (TRM Integration Datasheet, section 7). Neither the model nor
+  the sign-off times a setup path from `reg_wdata[0]`, so the comparison
+  script ends with a FAIL line for that missing pair.
 
 ## Tools
 
