@@ -41,9 +41,10 @@ The sign-off of run 48 ended SIGNOFF PASS with 29 checks passed. Its check
 the run's figures into ``runs/signoff.csv`` for a release run to compare with.
 Every own check passed, among them the global route overflow with 34 tracks
 against 37 and the idle standard-cell power with 1.336 mW against 1.36 mW. Run
-49, the release run, is the same command with ``--release`` on the final
-commit of the release, and its result is given in the README and the run
-records.
+49, the release run, is the same command with ``--release`` from a clean
+checkout of the release commit 62a646a. It rebuilt the same layout and ended
+SIGNOFF PASS with 30 checks passed, ``record`` among them, and every own
+check passed again.
 
 The first candidate of release 1.4 was the layout of runs 37 and 38 (commit
 594509d, final DEF SHA-256 6ced4e77...). Its release run, run 38, ended
@@ -728,8 +729,9 @@ SIGNOFF_ARGS="--record -j 14"`` on commit aab6901. Its sign-off ended SIGNOFF
 PASS with 29 checks passed, and every own check passed. The release commit
 62a646a adds the figures that run 48 recorded, the run records, an own report
 and documents, and changes no input of the layout. Run 49, the release run,
-is the same command with ``--release`` from a clean checkout of 62a646a, and
-its result is given in the README and the run records. The final
+is the same command with ``--release`` from a clean checkout of 62a646a. It
+ended SIGNOFF PASS with 30 checks passed, ``record`` among them, and every own
+check passed. The final
 DEF of release 1.4 has the digest kept in ``eco/start_def.sha256`` from commit
 415f088 on (SHA-256 93ac132f...), so a later metal-only ECO starts only from
 the released layout (TRM Block Specification, section 14.3).
@@ -791,8 +793,8 @@ kept in the TRM Block Specification, section 13.
 
 - Release 1.4 is made from the layout described here, which run 48 built from
   commit aab6901. Run 48 ended SIGNOFF PASS with 29 checks passed, and every
-  own check passed. The result of its release run, run 49, is given in the
-  README and the run records. The first candidate (commit 594509d, runs 37 and
+  own check passed. Its release run, run 49, ended SIGNOFF PASS with 30
+  checks passed, and every own check passed again. The first candidate (commit 594509d, runs 37 and
   38) failed the own checks of the global route overflow and the idle power,
   and was not released.
 - The global route overflow of release 1.4, 34 tracks against release

@@ -11,8 +11,8 @@ check-hold-buffers``, ``check-power`` and ``check-scan-chains`` were run on
 release 1.2's final layout (the rebuilt layout of runs 18 and 19, whose DEF
 digest is that of the release). The power check ran with release 1.2's own
 testbench, since revision 2's testbench reads the new ID and fails the idle
-run on the old layout. The same reports run on release 1.4's layout in the
-sign-off (run 34).
+run on the old layout. The same reports run on release 1.4's layout with
+every own check of the sign-off target (runs 37, 38 and 48).
 
 2 Hold buffers by endpoint class
 ================================
@@ -69,7 +69,8 @@ Idle            1.354        1.163   0.177     0.012         0.003
 
 The hold buffers take 1.26 mW at full load, 5.2% of the standard-cell power,
 since those on scan paths hang on functional Q nets and toggle with them.
-The clock tree is the largest share and is left as it is in release 1.4.
+The clock tree is the largest share. Release 1.4 downsizes only the leaf
+buffers of its free-running part (runs 39 to 47).
 
 4 Scan chains
 =============

@@ -5,10 +5,10 @@ Run table
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
 flow's report after routing (run 04's hold and the slack of runs 06, 08,
-12 to 15, 18, 19, 21, 22, 37, 38 and 48 are the sign-off's); overflow is
+12 to 15, 18, 19, 21, 22, 37, 38, 48 and 49 are the sign-off's); overflow is
 that of the first global route, and DRC counts detailed routing's
 violations. Area is the standard-cell area after synthesis, macros excluded;
-runs 23 to 48 give the final standard-cell area of the layout instead, the
+runs 23 to 49 give the final standard-cell area of the layout instead, the
 figure that release 1.4 recovers.
 
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========
@@ -62,4 +62,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 46    idle tree buffers BUFx8      final       n/a     n/a    n/a     39         n/a       n/a
 47    idle tree leaves BUFx8       ECO         +57.4   0      +3.5    34         0         12,250.2
 48    make signoff, aab6901        sign-off    +66.8   0      +5.8    34         0         12,250.2
+49    release run, 62a646a         sign-off    +66.8   0      +5.8    34         0         12,250.2
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========

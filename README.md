@@ -45,9 +45,14 @@ the locked limits beside it, rebuilt the block to GDS and ended SIGNOFF PASS
 with 29 checks passed, `goals` among them (12 of 12). Its final DEF equals
 run 47's byte for byte, and the nine committed views rebuilt equal. Every own check
 passed on the same build, so release 1.4 meets every target of the table
-below. The whole target took 71 minutes 51 seconds. The release run (run 49,
-`make signoff SIGNOFF_ARGS="--release -j 14"` from a clean checkout of the
-release commit) follows this commit; its result is in the run records.
+below. The whole target took 71 minutes 51 seconds.
+
+Release 1.4 is commit 62a646a. Its release run (run 49), `make signoff
+SIGNOFF_ARGS="--release -j 14"` from a clean checkout of that commit, ended
+SIGNOFF PASS with 30 checks passed, `record` among them, and every own check
+passed again, in 66 minutes 26 seconds. CI passed at that commit from a
+clean clone with an empty HOME. Later commits change documents and run
+records only.
 
 The first candidate of release 1.4, commit 594509d (runs 37 and 38), passed
 the sign-off, also in its release run, but missed two own targets, the
