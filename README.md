@@ -160,7 +160,7 @@ on the placed DEF, the floorplan and scan check with its bad input, the
 own checks on their bad inputs. The
 main make targets are `synth`, `floorplan`, `place`, `place-report`, `cts`,
 `route`, `final`, `eco`, `views`, `views-commit`, `picture`, `feed-points`, `sim`, `model`, `equiv`,
-`early`, `checks` and `signoff`. `make signoff` rebuilds the block to GDS,
+`early`, `checks`, `report-idle-clock` and `signoff`. `make signoff` rebuilds the block to GDS,
 runs the ECO stage and builds the hand-off views under `build/trm/views`
 (GDS, LEF, netlist, SPEF, SDC, a Liberty model for each corner, the SRAM
 clock reports and the spare cell list), then runs the sign-off command and
