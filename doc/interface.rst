@@ -109,8 +109,10 @@ A read is one transfer on ``host_req``. A write is a transfer on ``host_req``
 and one on ``host_wr`` at the same edge. A write with all 64 byte enables set
 is a full write, and any other is a partial write. Writes are posted and get no
 response. Every read gets exactly one response, with its tag and the line's
-data. Reads of different lines may be answered in any order. Reads and writes
-of one line take effect in host order, so a read returns the data of the last
+data. Reads of different lines may be answered in any order. Two reads of one
+line may also be answered in either order, because one may be served from the
+page buffer while an older one goes to memory. Reads and writes of one line
+take effect in host order, so a read returns the data of the last
 earlier write to its line, merged byte by byte over all earlier writes.
 
 ``host_req_ready`` is a registered credit, whose exact rule is given in the
@@ -216,9 +218,9 @@ Bits  Field Values
 
 14:12 Kind  0 table fetch, 1 migration line read, 2 migration write, 3 table write
 
-11:0  Index Kind 0: the miss status register number, or for the engine's own fetch bit 11 set and
-            bits 10 to 8 the entry's slot ``p[2:0]``. Kinds 1 and 2: the line index in the page or
-            run. Kind 3: 0.
+11:0  Index Kind 0: bits 10 to 8 the entry's slot ``p[2:0]``, and bits 7 to 0 the miss status
+            register number with bit 11 clear, or bit 11 set and bits 7 to 0 zero for the engine's
+            own fetch. Kinds 1 and 2: the line index in the page or run. Kind 3: 0.
 ===== ===== ======================================================================================
 
 The traffic of each kind is described below. F is a frame number, R a chunk
@@ -371,16 +373,17 @@ accepts an access at a ``reg_clk`` edge at which ``reg_req`` is high,
 ``reg_ack`` is low, no access is open, the done level of the previous access
 has fallen and the port is not in reset. It captures the address, the write
 flag and the data at that edge and performs the access exactly once in the
-``clk`` domain. ``reg_ack`` rises about 3 to 4 ``reg_clk`` cycles after the
-accepting edge, with ``reg_rdata`` valid. The requester then drops
+``clk`` domain. With the core running, ``reg_ack`` rises at the third
+``reg_clk`` edge after the accepting edge, with ``reg_rdata`` valid. The
+request crosses two synchronizer stages into the ``clk`` domain, where the
+access is performed within six ``clk`` cycles of the accepting edge, before
+the next ``reg_clk`` edge, and the acknowledgement crosses two stages back. The requester then drops
 ``reg_req``, and ``reg_ack`` falls at the first ``reg_clk`` edge at which the
 block sees ``reg_req`` low. ``reg_rdata`` stays stable until the next
-acknowledgement. A write returns 0 on ``reg_rdata``. The latency varies by a
-cycle, because the request and the acknowledgement each cross two
-synchronizer stages. A read returns the value that the register holds just
-before the ``clk`` edge at which the access is performed, and a write takes
-effect at that edge. The one exception is the clear of STATUS bit 6, which
-takes effect one edge later (section 9.3).
+acknowledgement. A write returns 0 on ``reg_rdata``. A read returns the value
+that the register holds just before the ``clk`` edge at which the access is
+performed, and a write takes effect at that edge. The one exception is the
+clear of STATUS bit 6, which takes effect one edge later (section 9.3).
 
 7 Clock, reset and test ports
 =============================
@@ -451,9 +454,10 @@ compressed page is served only from or after the page's promotion.
 
 The entry of page *p* lies at ``TABLE_BASE + p*8``, little-endian. A table
 fetch reads the whole 64 B line at ``TABLE_BASE + (p >> 3)*64`` and takes
-entry ``p[2:0]`` from it. An entry update writes that line with only its 8 byte
-enables set. The block caches entries write-through, so the table is always
-current except for a change in the output queue, and software may read it.
+entry ``p[2:0]`` from it. Table addresses wrap at 46 bits. An entry update
+writes that line with only its 8 byte enables set. The block caches entries
+write-through, so the table is always current except for a change in the
+output queue, and software may read it.
 
 8.4 Chunk runs
 --------------
@@ -486,11 +490,12 @@ Address Name            Access Reset      Fields
 
 0x04    CTRL            RW     0          [0] auto_migrate, [1] decay_enable
 
-0x08    STATUS          RO     0          [0] ready (init sweep done), [1] migration active, [2]
-                                          promotion held (no free frame or release space), [3] frame
-                                          list empty, [4] run list empty, [5] release queue not
-                                          empty, [6] promotion failed (W1C), [7] engine abort
-                                          (``cmp_abort``)
+0x08    STATUS          RO     0x98, then [0] ready (init sweep done), [1] engine busy (from the
+                               0x19       take of a request, with its table fetch, to the end of its
+                                          migration or its drop), [2] promotion held (no free frame
+                                          or release space), [3] frame list empty, [4] run list
+                                          empty, [5] release queue not empty, [6] promotion failed
+                                          (W1C), [7] engine abort (``cmp_abort``)
 
 0x0C    TABLE_BASE_LO   RW     0          [31:6] table device address bits 31 to 6
 
@@ -537,7 +542,9 @@ Address Name            Access Reset      Fields
 9.2 Register behaviour
 ----------------------
 
-The ready bit of STATUS rises when the init sweep after a core reset is done.
+The ready bit of STATUS rises when the init sweep after a core reset is done,
+and bit 7 falls one edge later, so a read performed at that one edge returns
+both bits at 1 (section 6.2).
 STATUS bit 6 is set by a failed promotion and cleared by software, as section
 9.3 gives. HIT_COUNT and MISS_COUNT count each host request once, at its
 first lookup, as a hit if its page is cached and a miss otherwise. Replays
@@ -563,8 +570,9 @@ page's entry and drops a request for a page in the wrong state: a demotion of
 a compressed or unmapped page, or a promotion of an uncompressed one. A
 running migration is never interrupted by a register write.
 
-TABLE_BASE may be changed only while no host request is in the block. A
-change with requests in flight has no defined outcome.
+TABLE_BASE may be changed only while no host request and no migration is in
+the block (STATUS bit 1 clear). Cached entries are kept. A change at any
+other time has no defined outcome.
 
 9.3 STATUS bit 6 and ID
 -----------------------
@@ -729,7 +737,7 @@ buffer, while any of them is pending, and a younger request that reaches that
 point first goes to replay behind them. A replay issues only after the older
 replays of its page have issued, and replays issue lowest entry index first,
 ahead of host requests not yet accepted. This covers a request that was already in
-the pipeline when the fill of its page landed. Requests to one line therefore
+the pipeline when the fill of its page landed. Requests to one page therefore
 reach memory or the page buffer in host order, and replays of one page keep
 their order. Requests to different pages may pass each other, and their order
 is free.
@@ -891,7 +899,8 @@ Host requests and internal requests share one in-order output queue. While a
 table fetch or a migration request waits, ``host_req_ready`` is low every
 other cycle, so the two alternate. A migration's first memory request leaves
 after every request to its page that was checked before the migration became
-active. Across different lines the order is free.
+active. Across different lines the order of host and migration requests is
+free.
 
 11.13 Clear of STATUS bit 6 and a failed promotion
 --------------------------------------------------
