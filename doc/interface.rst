@@ -466,7 +466,8 @@ Chunk pointers on the run free list are 4 KB aligned (the low 4 bits 0), and
 each run is 16 chunks. A compressed page of *n* chunks occupies chunks R to
 R+\ *n*\-1 of its run. Chunk *c* holds output beats 8\ *c* to 8\ *c*\+7, and
 the 64 B line at ``R*256 + j*64`` holds beats 2\ *j* (bytes 0 to 31) and
-2\ *j*\+1.
+2\ *j*\+1. A demotion writes only the ceil(beats/2) lines that hold output
+beats, and the rest of the last chunk is not written.
 
 9 Registers
 ===========
@@ -811,6 +812,16 @@ halves of its table write, the request on ``mem_req`` and the data on
 two. Software therefore never reads a freed frame or run that the table in
 DRAM still names, even across a core reset.
 
+A cancelled or abandoned demotion releases its run once every line read that
+it issued has been answered and ``cmp_tx_last`` and ``cmp_rx_last`` have
+transferred. While ``host_rsp_ready`` is high, the release queue holds the run
+from the eighth ``clk`` edge after the last of these at the latest. A write
+that cancels the demotion after its stream has ended, while the run is
+written or the entry update is in flight, clears the migration slot at an
+edge (section 11.2). The release queue then holds the run from the fifth edge
+after that one at the latest, later only by the cycles for which a run line
+already read from the page buffer waits to enter the output queue.
+
 11.4 Decay and increment
 ------------------------
 
@@ -859,10 +870,11 @@ write reaches memory first and the front end keeps their order.
 The access waits in replay, and the page's promotion is requested. If the
 running migration is a demotion that has not begun writing its run, it is
 cancelled only when a free frame and at least two free release entries are
-available. Otherwise it runs to its end, and the promotion follows. A
-running promotion of another page is never cancelled. While the access waits
-it holds its replay entry, so enough such accesses hold ``host_req_ready`` low
-until a promotion completes.
+available. The two entries that the demotion reserved count as free, because
+the cancel posts one entry and the promotion needs one. Otherwise it runs to
+its end, and the promotion follows. A running promotion of another page is
+never cancelled. While the access waits it holds its replay entry, so enough
+such accesses hold ``host_req_ready`` low until a promotion completes.
 
 11.9 Manual request and automatic candidate
 -------------------------------------------

@@ -366,11 +366,13 @@ fetch, which reads the 64 B table line holding the page's 8 B entry. The
 request waits in the replay queue, as does every later request to the same
 page. When the entry returns it is written into the victim way at S3, and the
 waiting requests re-enter at S1 ahead of new host requests. The victim is an
-invalid way if the set has one, and otherwise the next way in round-robin
-order. The way that holds the migrating page, found by tag compare at S3, is
-never chosen. The choice takes account of the write of the operation one stage
-ahead. A valid victim that is mapped and uncompressed is offered to the heat
-unit as a demotion candidate query.
+invalid way if the set has one, and otherwise the way named by one
+round-robin pointer that all sets share, which every fill of a page not
+already cached advances. The way that holds the migrating page, found by tag
+compare at S3, is never chosen, and the way after it is taken in its place.
+The choice takes account of the write of the operation one stage ahead. A
+valid victim that is mapped and uncompressed is offered to the heat unit as a
+demotion candidate query.
 
 3.5 Heat counters
 -----------------
@@ -493,8 +495,10 @@ The engine takes its next migration in the order below.
    compressed pages wait in replay, re-enter at the next start, stop or
    switch of a migration, and the first of them to reach S4 after the held
    page is cleared records its page.
-3. In automatic mode (CTRL bit 0), a promotion candidate. A host access to a
-   compressed page whose new count is at least the hot threshold adds the page.
+3. In automatic mode (CTRL bit 0), a promotion candidate. A host access whose
+   first lookup hits the cached entry of a compressed page, with a new count
+   at least the hot threshold, adds the page. An access that misses adds
+   none, and neither does an access to the migrating page.
 4. In automatic mode, a demotion candidate. A remap victim that is mapped and
    uncompressed, is not the migrating page, and has a count under the cold
    threshold adds the page.
@@ -504,11 +508,11 @@ again, and a new page is dropped when the list is full. When the engine takes
 a request it issues exactly one table fetch for the page's entry, and it drops
 a request for a page in the wrong state: a demotion of a compressed or
 unmapped page, or a promotion of an uncompressed one. An unmapped page
-(``mapped`` = 0) therefore cannot be demoted. A migration starts only with
-its destination popped from its free list and its release queue entries
-reserved (two for a demotion, one for a promotion), and only while
-``cmp_abort`` is 0. A promotion that lacks a frame or release space is held,
-and STATUS bit 2 shows it.
+(``mapped`` = 0) therefore cannot be demoted. A dropped request takes nothing
+from the free lists. A migration starts only with its destination popped from
+its free list and its release queue entries reserved (two for a demotion, one
+for a promotion), and only while ``cmp_abort`` is 0. A promotion that lacks a
+frame or release space is held, and STATUS bit 2 shows it.
 
 5.2 Demotion
 ------------
@@ -524,7 +528,8 @@ at macro address *k* >> 1 in the low or high macro by *k*\[0]. Beats past 128
 are an overrun and make the result not fit. After ``cmp_rx_last`` the result
 fits if ceil(beats/8) is at most CHUNK_LIMIT, read at that moment. If it
 fits, the block writes the *n* = ceil(beats/8) chunks to R as 64 B lines
-(4\ *n* lines at ``R*256 + j*64``), switches the entry, writes the table line
+(the ceil(beats/2) lines at ``R*256 + j*64`` that hold output beats, and
+not the rest of the last chunk), switches the entry, writes the table line
 and releases F and the unused chunks. Bytes of the last chunk past the end of
 the engine's output have no defined value. If it does not fit, the demotion is
 abandoned and R is released.
@@ -537,7 +542,11 @@ F. A write that waits in replay for its line holds that line out of the
 compression stream until it has merged. A write to a line already sent to the
 compression engine cancels the demotion, and the slot is deactivated at the
 same edge. A cancel keeps feeding the engine to ``cmp_tx_last``, discards its
-output to ``cmp_rx_last``, writes nothing to R and releases R.
+output to ``cmp_rx_last``, writes nothing to R and releases R. After the
+cancel no further line read is issued, although a read already issued still
+transfers. The rest of the stream is sent from page A without waiting for
+lines, so the beats of lines that have not arrived carry undefined data. The
+TRM Interface Specification, section 11.3, bounds the release of R.
 
 Host writes can hold one line back from its read or its send for at most 32
 cycles, after which the demotion is cancelled (section 5.7).
@@ -546,10 +555,13 @@ cycles, after which the demotion is cancelled (section 5.7).
 -------------
 
 A promotion of page P from run R of *n* chunks into frame F reads the 4\ *n*
-lines of R into page A, streams its 8\ *n* beats for decompression, and
-collects the 128 output beats in page B. Each line of page B is written out to
-F as soon as it is complete, so the write-out overlaps the decompression, and
-the switch follows the last write-out request.
+lines of R into page A in order (*j* = 0 to 4\ *n*\-1), streams its 8\ *n*
+beats for decompression, and collects the 128 output beats in page B. Each
+line of page B is written out to F as soon as it is complete, so the
+write-out overlaps the decompression, and the switch follows the last
+write-out request. An output that ends inside a line (a failing output of an
+odd number of beats) completes that line with zeros in its upper half, and
+the line is written out to F like the others.
 
 Page B serves the page only after the length check, which passes when
 ``cmp_rx_last`` has ended an output of exactly 128 beats. Until then every
@@ -565,9 +577,12 @@ it has been written out (section 5.7).
 
 An output of other than 128 beats fails the promotion. The entry is then left
 unchanged, F is released and STATUS bit 6 is set at the edge at which the
-length check fails. Page B never opened, so no host write is lost. The
-requests that waited re-enter when the slot stops, find P still compressed,
-and request its promotion again.
+length check fails. From that edge no line is read from page B for the
+write-out, so lines that the write-out had not reached are not written to F.
+Line reads and the stream end as after the cancel of a demotion (section
+5.2). Page B never opened, so no host write is lost. The requests that waited
+re-enter when the slot stops, find P still compressed, and request its
+promotion again.
 
 A completed promotion leaves bit 6 as it is. Only a register write of STATUS
 with bit 6 at 1 or a core reset clears it. The TRM Interface Specification,
@@ -584,8 +599,9 @@ bit 6 by a write of STATUS with bit 6 at 1, so that the next failure is seen.
 
 A host access to a compressed page cancels a running demotion that has not
 begun writing its run, but only when a free frame and at least two free
-release entries are available. Otherwise the demotion goes on and the
-promotion follows it.
+release entries are available. The two entries that the demotion reserved
+count as free, because the cancel posts one entry and the promotion needs
+one. Otherwise the demotion goes on and the promotion follows it.
 
 5.4 Switch
 ----------
@@ -648,6 +664,8 @@ Promotion done                  the old run R (count *n*)
 Promotion failed                the new frame F (count 0)
 =============================== ==================================================================
 
+A completed demotion posts the old frame first, then the unused chunks.
+
 5.7 Writes that hold a line
 ---------------------------
 
@@ -679,16 +697,17 @@ arrival, not the writes, set their number. The engine never takes an action
 in a held cycle of it. In the 32nd held cycle of a demotion's line read or
 send, the demotion is cancelled. This cancel needs no free frame or release
 entry, and a demotion is cancelled at most once, by its first cause, with one
-release entry and one count in MIGRATION_COUNT. It then feeds the engine to ``cmp_tx_last``
-without reading further lines, the slot is cleared at the third edge after
-that cycle, the page stays uncompressed with every write in F, and R is
-released whole. In the 32nd held cycle of a promotion's write-out of line
-*l*, line *l* is reserved for the write-out. From the next cycle, S3 treats a
-write to *l* as one whose write-out has read page B but not yet entered the
-output queue, so the write goes to replay and no longer holds the line. The
-writes already in S3 to S6 pass within 4 cycles, the write-out reads the line,
-and the replayed writes merge after it and go to F. A promotion is never
-cancelled by writes, because the host accesses waiting for it need it.
+release entry and one count in MIGRATION_COUNT. It then feeds the engine to
+``cmp_tx_last`` without issuing further line reads (section 5.2), the slot is
+cleared at the third edge after that cycle, the page stays uncompressed with
+every write in F, and R is released whole. In the 32nd held cycle of a
+promotion's write-out of line *l*, line *l* is reserved for the write-out.
+From the next cycle, S3 treats a write to *l* as one whose write-out has read
+page B but not yet entered the output queue, so the write goes to replay and
+no longer holds the line. The writes already in S3 to S6 pass within 4 cycles,
+the write-out reads the line, and the replayed writes merge after it and go to
+F. A promotion is never cancelled by writes, because the host accesses waiting
+for it need it.
 
 The limit of 32 cycles passes a few writes to one line, each of which holds it
 for 4 cycles in S3 to S6. Writes to one line at the highest rate the credit
@@ -717,8 +736,10 @@ Memory request channel  ``mem_req_ready`` and ``mem_wr_ready`` high in every cyc
                         one line of write data can transfer per cycle
 
 Memory read latency     4 to 24 cycles, uniformly random for each read, from the edge at which the read
-                        transfers to the edge at which its response is offered. Responses of different
-                        lines may pass each other, at most one transfers per cycle.
+                        transfers to the edge at which its response is offered. ``mem_rsp_valid`` rises
+                        at that edge, so the response transfers at the next edge at the earliest.
+                        Responses of different lines may pass each other, at most one transfers per
+                        cycle.
 
 Compression engine      One input beat per cycle, output 3 cycles after the input beat that completes
                         it, at most one output beat per cycle, no gaps (TRM Interface Specification,
