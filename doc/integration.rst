@@ -435,11 +435,12 @@ core reset does to every request in flight is given in the TRM Interface
 Specification, section 10.1, and what a register port reset does in section
 10.2. The chip top must meet three rules that those sections set.
 
-1. The write pairing of the DRAM controller front end must be reset whenever
-   ``rst_n`` is asserted. The block keeps no pairing state across a reset,
-   and a write whose request and data halves were split by the reset must be
-   dropped at the front end (TRM Interface Specification, sections 4.2 and
-   10.1).
+1. The DRAM controller front end pairs as usual the write halves that
+   transfer until the block's ports close, three or four ``clk`` edges after
+   ``rst_n`` falls, and drops a half whose partner has not transferred by
+   then. A front end that accepts no transfer while ``rst_n`` is low meets
+   this. The block keeps no pairing state across a reset (TRM Interface
+   Specification, sections 4.2 and 10.1).
 2. The compression engine must obey ``cmp_abort``. It is 1 from a core reset
    until the block is ready again, at least 256 cycles, and while it is 1 the
    engine discards its stream and all output not yet transferred. The engine

@@ -691,11 +691,13 @@ Register access performed before    Acknowledged as normal. Its effect is undone
 the reset asserts
 =================================== ============================================================
 
-Integration rule: the write pairing of the memory front end (section 4.2) must
-be reset with the block's ``rst_n``. The block keeps no pairing state across a
-reset, so a write whose request and data were split by the reset would
-otherwise leave the front end to pair the next write's data with the wrong
-request.
+Integration rule: the front end pairs the write halves (section 4.2) that
+transfer until the block's ports close as usual, and drops a half whose
+partner has not transferred by then. A front end that accepts no transfer
+while ``rst_n`` is low meets this, since the ports then close for it when
+``rst_n`` falls. The block keeps no pairing state across a reset, so a write
+whose request and data were split by the reset would otherwise leave the
+front end to pair the next write's data with the wrong request.
 
 The block toggles its one-bit reset epoch at each core reset and discards a
 response to an internal read that carries the other epoch. An internal read

@@ -160,9 +160,10 @@ Specification, section 4.2), so the ports can close after one half of a write
 has transferred and not the other. The block keeps no pairing state across
 the reset, because such state would be undefined at power-up and the block
 would then offer a stray half-write in its first reset. Integration rule: the
-write pairing of the memory front end must be reset with the block's
-``rst_n``, so that an unpaired half is dropped there. The testbench's memory
-model drops any unpaired half at each core reset in the same way.
+front end pairs the halves that transfer until the block's ports close as
+usual, and drops a half whose partner has not transferred by then (TRM
+Interface Specification, section 10.1). The testbench's memory model drops
+any unpaired half at each core reset in the same way.
 
 2.5 Reset of reg_rst_n alone
 ----------------------------
