@@ -565,10 +565,14 @@ Port                 Slow   Slow   Fast   Fast
 ``reg_rdata[0]``     -5.2   +6.0   -2.5   +2.8
 ==================== ====== ====== ====== ======
 
-Neither the model nor the sign-off times a setup path from ``reg_wdata[0]``
-in the functional mode, so the script ends with a FAIL line for that missing
-pair at each corner, and the comparison of that port is hold alone. The model
-lumps the wire between a pin and its input buffer into the pin's
+The timing model gives ``reg_wdata[0]`` setup and hold arcs to ``reg_clk``.
+The script keys the sign-off's slacks by the start point of each endpoint's
+worst path, and no worst setup path in the sign-off's table starts at
+``reg_wdata[0]``, so the script finds no sign-off setup slack for that port.
+It ends with a FAIL line for that missing pair at each corner, and the
+comparison of that port is hold alone.
+
+The model lumps the wire between a pin and its input buffer into the pin's
 capacitance. Where that wire is long, as at the compression engine inputs
 (22.4 fF at ``cmp_rx_data[0]`` in the views' SPEF of run 48), the model reads
 hold up to 12.3 ps better than the layout at the slow corner and up to 6.3 ps

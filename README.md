@@ -134,9 +134,11 @@ estimates.
 - The timing model reads hold at the ports up to 12.3 ps better than the
   sign-off (`cmp_rx_data[0]`, slow corner; run 48's build), against 8.9 ps on
   release 1.1's layout, because it lumps the long input wires into the pin
-  capacitance (TRM Integration Datasheet, section 7). Neither the model nor
-  the sign-off times a setup path from `reg_wdata[0]`, so the comparison
-  script ends with a FAIL line for that missing pair.
+  capacitance (TRM Integration Datasheet, section 7). The model has setup
+  and hold arcs from `reg_wdata[0]` to `reg_clk`, but the comparison script
+  keys the sign-off's slacks by the start point of each endpoint's worst
+  path, finds no sign-off setup slack for that port, and ends with a FAIL
+  line for the missing pair.
 
 ## Tools
 
