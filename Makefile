@@ -333,21 +333,223 @@ eco-changes: $(TRM)/eco.done
 	python3 eco/def_changes.py $(FINAL_DIR)/trm.def $(ECO_DEF) $(ECO_WORK)/def_changes.txt
 
 # ------------------------------------------------------------------------------
+# Revision 3 (release 1.5): ECO on the final layout of release 1.4
+# ------------------------------------------------------------------------------
+# The RTL and testbench patches are applied to a copy of rtl/ and tb/, which
+# is simulated and synthesized with the release's script. The plan finds the
+# nets of the release layout that the change takes over (eco/rev3_plan.py for
+# the demotion cancel and the fetch withdrawal, eco/cone_plan.py for the two
+# register port flops), and eco/rev3_layout.tcl makes it on a copy of the
+# release's final database, which must equal the released one.
+REV3          := $(BUILD)/rev3
+REV3_SRC      := $(REV3)/src
+REV3_DESIGN   := $(REV3)/design.json
+REV3_NETLIST  := $(REV3)/synth/$(TOP).v
+REV3_RTL      := $(addprefix $(REV3_SRC)/,$(RTL_FILES))
+REV3_BENCH    := $(addprefix $(REV3_SRC)/,$(BENCH_FILES))
+REV3_RESULTS  := $(LAYOUT_DIR)/results/asap7/trm/rev3
+REV3_FINAL    := $(REV3)/final
+REV3_VIEWS    := $(REV3)/views
+REV3_PATCHES  := eco/rev3_rtl.patch eco/rev3_tb.patch
+REV3_SIM_DIR  := $(REV3)/sim
+REV3_PROBE    := $(REV3)/probe
+REV3_REGISTERS := u_regs.request_q,u_regs.ack_q
+
+.PHONY: signoff-rev3 rev3-src rev3-sim rev3-sim-release rev3-synth rev3-plan rev3 rev3-views rev3-views-commit \
+        rev3-picture rev3-checks
+
+$(REV3)/src.sha: FORCE
+	@$(call stamp,$@,$(REV3_PATCHES) $(RTL_FILES) $(BENCH_FILES) design.json)
+
+$(REV3)/src.done: $(REV3)/src.sha
+	rm -rf $(REV3_SRC)
+	mkdir -p $(REV3_SRC)
+	cp -r rtl tb $(REV3_SRC)/
+	for patch in $(REV3_PATCHES); do patch -s -p1 -d $(REV3_SRC) < $$patch; done
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	    d["files"] = ["$(REV3_SRC)/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = ["$(REV3_SRC)/" + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open("$(REV3_DESIGN)", "w"), indent=2)'
+	touch $@
+
+rev3-src: $(REV3)/src.done
+
+$(REV3_SIM_DIR)/$(BENCH_TOP): $(REV3)/src.done
+	mkdir -p $(REV3_SIM_DIR)
+	$(call verilate,$(BENCH_TOP),$(KIT_CELL_MODELS) $(REV3_RTL) $(REV3_BENCH),$(BENCH_INC),$(REV3_SIM_DIR))
+
+# $(call bench_runs,BINARY,LOG DIR): every run of design.json, with its time.
+define bench_runs
+failed=0; start=$$(date +%s.%N); \
+for run in $(PLUSARGS); do \
+    args=$${run//%20/ }; \
+    log=$(2)/$$(echo $$args | tr -c 'A-Za-z0-9=\n' '_').log; \
+    status=0; $(1) $$args +period_ns=1.25 > $$log 2>&1 || status=$$?; \
+    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass  $$args"; \
+    else echo "FAIL  $$args: $$(grep -m 1 'BENCH FAIL' $$log || tail -1 $$log)"; failed=$$((failed + 1)); fi; \
+done; \
+echo "runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"
+endef
+
+# The patched bench, every run of design.json.
+rev3-sim: $(REV3_SIM_DIR)/$(BENCH_TOP)
+	@$(call bench_runs,$(REV3_SIM_DIR)/$(BENCH_TOP),$(REV3_SIM_DIR)); \
+	if [ $$failed -gt 0 ]; then echo "rev3-sim: $$failed runs fail"; exit 1; fi
+
+# The patched bench on release 1.4's RTL must fail: its new cases show the
+# three faults.
+REV3_OLD_SRC := $(REV3)/release-src
+
+rev3-sim-release: $(REV3)/src.done
+	rm -rf $(REV3_OLD_SRC) $(REV3)/release-sim
+	mkdir -p $(REV3_OLD_SRC) $(REV3)/release-sim
+	cp -r rtl $(REV3_OLD_SRC)/
+	cp -r $(REV3_SRC)/tb $(REV3_OLD_SRC)/
+	$(call verilate,$(BENCH_TOP),$(KIT_CELL_MODELS) $(addprefix $(REV3_OLD_SRC)/,$(RTL_FILES)) \
+	    $(addprefix $(REV3_OLD_SRC)/,$(BENCH_FILES)),$(BENCH_INC),$(REV3)/release-sim)
+	@$(call bench_runs,$(REV3)/release-sim/$(BENCH_TOP),$(REV3)/release-sim); \
+	if [ $$failed -gt 0 ]; then echo "rev3-sim-release: $$failed runs fail on release 1.4's RTL, as they must"; \
+	else echo "rev3-sim-release: FAIL the patched bench passed on release 1.4's RTL"; exit 1; fi
+
+$(REV3)/synth.sha: $(REV3)/src.done FORCE
+	@$(call stamp,$@,$(REV3_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+
+$(REV3_NETLIST): $(REV3)/synth.sha
+	$(call synthesize,$(TOP),$(REV3_RTL),$(FUNC_SDC),$(REV3)/synth)
+
+rev3-synth: $(REV3_NETLIST)
+
+# Generic single-bit netlist of the release RTL with the plan's probe wires.
+$(REV3_PROBE)/generic.json: $(RTL_FILES) eco/rev3_probe.patch eco/blackboxes.v
+	rm -rf $(REV3_PROBE)
+	mkdir -p $(REV3_PROBE)
+	cp -r rtl $(REV3_PROBE)/
+	patch -s -p1 -d $(REV3_PROBE) < eco/rev3_probe.patch
+	yosys -q -l $(REV3_PROBE)/yosys.log -p "read_slang --empty-blackboxes --top $(TOP) eco/blackboxes.v \
+	    $(addprefix $(REV3_PROBE)/,$(RTL_FILES)); hierarchy -top $(TOP); proc; flatten; memory_map; opt_clean; \
+	    techmap; opt_clean; write_json $@" > /dev/null
+
+$(REV3)/plan.done: $(REV3_PROBE)/generic.json $(REV3_NETLIST) $(TRM)/eco.done eco/rev3_plan.py eco/cone_plan.py \
+                   eco/compare_netlists.py
+	@$(call start_check,$(FINAL_DIR)/trm.def)
+	python3 eco/rev3_plan.py $(NETLIST) $(REV3_PROBE)/generic.json $(FINAL_DIR)/trm.v $(REV3)/plan_cancel_fetch.txt
+	python3 eco/compare_netlists.py $(NETLIST) $(REV3_NETLIST) $(REV3)/compare.txt > $(REV3)/compare.log 2>&1 \
+	    || { tail -5 $(REV3)/compare.log; exit 1; }
+	python3 eco/cone_plan.py $(NETLIST) $(REV3_NETLIST) $(FINAL_DIR)/trm.v $(REV3)/plan_registers.txt \
+	    $(REV3)/compare.txt --only=$(REV3_REGISTERS)
+	touch $@
+
+rev3-plan: $(REV3)/plan.done
+
+$(REV3)/layout.sha: $(REV3)/plan.done FORCE
+	@$(call stamp,$@,$(START_DIGEST) eco/rev3_layout.tcl flow/reports.tcl flow/config.mk \
+	    $(REV3)/plan_cancel_fetch.txt $(REV3)/plan_registers.txt $(FINAL_DIR)/trm.def)
+
+$(REV3)/layout.done: $(REV3)/layout.sha
+	@$(call start_check,$(FINAL_DIR)/trm.def)
+	rm -rf $(REV3_RESULTS) $(REV3_FINAL)
+	mkdir -p $(REV3_RESULTS) $(REV3_FINAL)
+	cp $(FINAL_DIR)/trm.odb $(REV3_RESULTS)/6_0_start.odb
+	cp $(FINAL_DIR)/trm.sdc $(REV3_RESULTS)/6_0_start.sdc
+	ECO_REPORTS_TCL=$(abspath flow/reports.tcl) ECO_CHANGE_LIST=$(abspath $(REV3))/changes.txt \
+	ECO_PLANS="$(abspath $(REV3))/plan_cancel_fetch.txt $(abspath $(REV3))/plan_registers.txt" \
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=rev3 run RUN_SCRIPT=$(abspath eco/rev3_layout.tcl) \
+	    RUN_LOG_NAME_STEM=9_rev3) > $(REV3)/layout.log 2>&1 || { grep -E 'Error|error' $(REV3)/layout.log | tail -5; exit 1; }
+	grep -E '^(rev3_layout:|start |routed |rev3 )' $(REV3)/layout.log
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=rev3 do-6_report do-gds) > $(REV3)/final.log 2>&1 \
+	    || { grep -E 'Error|error' $(REV3)/final.log | tail -5; exit 1; }
+	$(call layout_def,$(REV3_RESULTS)/6_final.odb,$(REV3_RESULTS)/6_final.def)
+	for kind in odb def v spef sdc gds; do cp $(REV3_RESULTS)/6_final.$$kind $(REV3_FINAL)/trm.$$kind; done
+	grep -E '^(rewire|cell |start cells|nets rerouted|hold delay)' $(REV3)/changes.txt | cut -c1-160
+	touch $@
+
+rev3: $(REV3)/layout.done
+
+# What the ECO changed against its start: cells, nets and layers.
+$(REV3)/def_changes.txt: $(REV3)/layout.done eco/def_changes.py
+	python3 eco/def_changes.py $(FINAL_DIR)/trm.def $(REV3_FINAL)/trm.def $@
+
+# Hand-off views of revision 3, as those of the release.
+$(REV3)/views.sha: $(REV3)/layout.done FORCE
+	@$(call stamp,$@,$(REV3_FINAL)/trm.odb flow/views.tcl scripts/sram_clock_table.tcl scripts/lef_check.py \
+	    scripts/view_header $(FUNC_SDC) $(SHIFT_SDC))
+
+$(REV3)/views.done: $(REV3)/views.sha $(REV3)/def_changes.txt
+	rm -rf $(REV3_VIEWS)
+	for set in $(VIEW_SETS); do \
+	    corners=$$(case $$set in abstract|shift) echo slow ;; *) echo $$set ;; esac); \
+	    VIEW_SET=$$set VIEW_DIR=$(abspath $(REV3_VIEWS)) VIEW_ODB=$(abspath $(REV3_FINAL))/trm.odb \
+	    VIEW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) VIEW_SCRIPTS=$(abspath scripts) \
+	    $(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=rev3 run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	        RUN_LOG_NAME_STEM=10_views_$$set CORNERS="$$corners" \
+	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)') > $(REV3)/views_$$set.log 2>&1 \
+	        || { grep -E 'Error|error' $(REV3)/views_$$set.log | tail -5; exit 1; }; \
+	    grep '^views:' $(REV3)/views_$$set.log; \
+	done
+	cp $(REV3_FINAL)/trm.gds $(REV3_VIEWS)/trm.gds
+	VIEW_NOTE="Generated by 'make rev3-views' (flow/views.tcl) from the final layout of trm revision 3." \
+	    scripts/view_header $(addprefix $(REV3_VIEWS)/,$(VIEW_FILES))
+	$(VIEW_CHECK) $(REV3_VIEWS)/trm.lef $(REV3_VIEWS)/trm.v
+	touch $@
+
+rev3-views: $(REV3)/views.done
+
+rev3-views-commit: $(REV3)/views.done
+	mkdir -p views/rev3
+	cp $(addprefix $(REV3_VIEWS)/,$(VIEW_FILES)) views/rev3/
+
+# The ECO routes only the nets whose pins changed, so its overflow is that
+# of a global route of its final placement, which may not exceed the same
+# route's figure on release 1.4's final placement.
+$(REV3)/overflow.done: $(REV3)/layout.done eco/route_overflow.tcl
+	variant=$$(basename $$(cat $(FINAL_DIR)/source)); \
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=$$variant run RUN_SCRIPT=$(abspath eco/route_overflow.tcl) \
+	    RUN_LOG_NAME_STEM=11_overflow) > $(REV3)/overflow_release.log 2>&1 \
+	    || { grep -E 'Error|error' $(REV3)/overflow_release.log | tail -5; exit 1; }
+	$(call layout,$(LAYOUT_DIR),$(NETLIST),FLOW_VARIANT=rev3 run RUN_SCRIPT=$(abspath eco/route_overflow.tcl) \
+	    RUN_LOG_NAME_STEM=11_overflow) > $(REV3)/overflow.log 2>&1 \
+	    || { grep -E 'Error|error' $(REV3)/overflow.log | tail -5; exit 1; }
+	grep -h 'GRT-9010' $(REV3)/overflow_release.log $(REV3)/overflow.log
+	touch $@
+
+# The own checks on the layout of revision 3, with the patched sources.
+rev3-checks: $(REV3)/views.done $(REV3)/overflow.done
+	@release=$$($(call route_overflow,$(REV3)/overflow_release.log)); \
+	[ -n "$$release" ] || { echo "route_overflow: FAIL no overflow figure in $(REV3)/overflow_release.log"; exit 1; }; \
+	$(MAKE) --no-print-directory -k checks CHECK_FINAL=$(REV3_FINAL) CHECK_DIR=$(BUILD)/checks-rev3 \
+	    CHECK_DESIGN=$(REV3_DESIGN) ROUTE_LOG=$(REV3)/overflow.log OVERFLOW_MAX=$$release
+
+rev3-picture: $(REV3)/views.done
+	@[ -n "$(PICTURE_RUN)" ] || { echo "rev3-picture: name the run that built the layout (PICTURE_RUN='run 50')"; exit 1; }
+	python3 scripts/block_picture.py $(REV3_FINAL)/trm.def doc/img/trm_rev3_routed.png \
+	    "trm revision 3, routed layout of $(PICTURE_RUN)" $(PICTURE_LEFS)
+
+# ------------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 ci:
 	bash .ci/run
 
-# The sign-off and the own checks read the final layout of the ECO stage.
-# Every own check runs, even after the sign-off or another check has failed,
-# and any failure fails the target. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The sign-off and the own checks read the final layout of the ECO stage,
+# first release 1.4's, then revision 3's. Every own check runs, even after the
+# sign-off or another check has failed, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: eco views
+signoff: eco views rev3-views
 	@status=0; \
 	signoff run signoff/trm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory signoff-rev3 || status=1; \
+	exit $$status
+
+# Revision 3 alone, on a start that the digest check holds to release 1.4.
+signoff-rev3: rev3-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco-start-selftest || status=1; \
+	$(MAKE) --no-print-directory rev3-sim-release || status=1; \
+	signoff run signoff/trm_rev3.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory rev3-checks || status=1; \
 	exit $$status
 
 clean:

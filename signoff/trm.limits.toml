@@ -83,6 +83,10 @@ max = 220                          # about 200 cycles
 figure = "bench_promotion_cycles"  # FIGURE promotion_cycles, one 4 KB page, no other traffic
 max = 220                          # about 200 cycles
 
+[[goal]]
+figure = "bench_migration_loaded_cycles"  # FIGURE migration_loaded_cycles, one 4 KB page under full host load
+max = 220                                 # the goal of each direction holds under full host load too
+
 # Outline, fixed at RTL freeze
 
 [[goal]]
