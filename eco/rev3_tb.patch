@@ -1,6 +1,6 @@
 diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
---- a/tb/trm_tb.sv	2026-12-23 03:35:36.381141103 +0000
-+++ b/tb/trm_tb.sv	2026-12-23 03:35:36.384493419 +0000
+--- a/tb/trm_tb.sv	2026-12-23 04:56:05.808494708 +0000
++++ b/tb/trm_tb.sv	2026-12-23 04:56:05.816136457 +0000
 @@ -412,6 +412,32 @@
      end
    end
@@ -42,26 +42,29 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    endtask
  
    // A full write misses on an uncached page. Its table fetch is held until
-@@ -1056,6 +1083,59 @@
+@@ -1056,6 +1083,79 @@
      settle("fill against a read");
    endtask
  
-+  // A read of a promoting page is accepted a few edges after the last output
-+  // beat, so that its miss meets the switch, and table fetches of misses are
-+  // answered after 150 cycles. A miss of another page 80 cycles later must
++  // Promotions with their last engine beat held, under hit traffic to six
++  // other pages. Table fetches of misses are answered after 150 cycles. A
++  // read of the promoting page is offered 3 edges after the last beat is
++  // let go, so that it misses shortly before the switch, and ready on
++  // mem_req is held low from 8 edges after that beat for 0 to 12 cycles, so
++  // that the fetch of the miss reaches memory at various edges around the
++  // fill that the switch allows. A miss of another page 80 cycles later must
 +  // not reuse the register of the first while its fetch is unanswered, and
-+  // the other page's read must go to its own frame.
++  // must go to its own frame.
 +  task automatic fetch_across_switch();
 +    release_t entries[$];
++    bit [33:0] load[$];
 +    bit [33:0] promoted;
 +    bit [33:0] other;
 +    bit [15:0] tag;
 +    bit [15:0] other_tag;
-+    bit [33:0] load[$];
-+    longint mark;
-+    longint started;
++    longint streams_before;
 +
-+    watchdog_cycles = cycle + 30000;
++    watchdog_cycles = cycle + 40000;
 +    for (int i = 0; i < 6; i++) begin
 +      load.push_back(host_page(1300 + i));
 +      setup_page(load[i], frame_number(1300 + i), 3, 32'(1300 + i));
@@ -70,28 +73,45 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
 +    u_memory.miss_fetch_latency = 150;
 +    u_memory.latency_min = 4;
 +    u_memory.latency_max = 12;
-+    for (int offset = 2; offset <= 12; offset++) begin
-+      promoted = host_page(1000 + 16 * offset);
-+      other = host_page(1008 + 16 * offset);
-+      void'(setup_compressed_page(promoted, run_pointer(40 + offset), 102, 32'(1000 + offset)));
-+      setup_page(other, frame_number(1008 + offset), 3, 32'(1008 + offset));
-+      push_frame(frame_number(1000 + offset));
++    for (int stall = 0; stall <= 12; stall++) begin
++      promoted = host_page(1000 + 16 * stall);
++      other = host_page(1008 + 16 * stall);
++      void'(setup_compressed_page(promoted, run_pointer(40 + stall), 102, 32'(1000 + stall)));
++      setup_page(other, frame_number(1500 + stall), 3, 32'(1500 + stall));
++      push_frame(frame_number(1000 + stall));
 +
-+      mark = scoreboard.migrations_switched;
-+      started = cycle;
++      streams_before = u_engine.streams;
++      u_engine.hold_last = 1'b1;
 +      request_migration(promoted, 1'b0);
-+      while (!(rx_last_cycle > started))
++      while (!(u_engine.streams > streams_before && u_engine.input_done && u_engine.pending.size() == 1
++               && !cmp_rx_valid))
 +        @(posedge clk);
 +      start_load(load, 50, 0);
-+      offer_at(rx_last_cycle + offset, promoted, 0, 1'b0, tag);
++      wait_cycles(20);
++
++      @(negedge clk);
++      u_engine.hold_last = 1'b0;
++      fork
++        begin
++          wait_cycles(8);
++          u_memory.request_ready_percent = 0;
++          wait_cycles(stall);
++          u_memory.request_ready_percent = 100;
++        end
++      join_none
++      wait_cycles(3);
++      tag = host_read(promoted, 0);
++      u_host.accept_cycle.delete(tag);
++      while (!u_host.accept_cycle.exists(tag))
++        @(posedge clk);
 +      wait_cycles(80);
 +      other_tag = host_read(other, 5);
 +      stop_load();
 +      wait_host(4000, "reads of two pages with a fetch across a switch");
-+      if (host_request_address[other_tag] != line_address(frame_number(1008 + offset), 5))
-+        scoreboard.fail($sformatf("a read of page %h, missing %0d edges after a switch, went to %h, not its frame %h",
-+                                  other, 80 + offset, host_request_address[other_tag],
-+                                  line_address(frame_number(1008 + offset), 5)));
++      if (host_request_address[other_tag] != line_address(frame_number(1500 + stall), 5))
++        scoreboard.fail($sformatf("a read of page %h, missing 80 cycles after a switch, went to %h, not its frame %h",
++                                  other, host_request_address[other_tag],
++                                  line_address(frame_number(1500 + stall), 5)));
 +      settle("fetch across a switch");
 +      drain_release(entries);
 +    end
@@ -102,7 +122,93 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    // ==========================================================================
    // migrate_quiet: one demotion and one promotion with no other traffic
    // ==========================================================================
-@@ -1754,6 +1834,7 @@
+@@ -1243,13 +1343,84 @@
+ 
+     $display("migrate_loaded: demotion %0d cycles, promotion %0d cycles, %0d host requests",
+              demote_cycles, promote_cycles, u_host.accepted);
+-    $display("FIGURE migration_loaded_cycles %0d", demote_cycles > promote_cycles ? demote_cycles : promote_cycles);
+ 
+     switch_sweep(1'b0, 0);
+     switch_sweep(1'b1, 20);
+     refill_during_demotion();
+     close_buffer_accesses();
+     migrating_page_spacing();
++
++    timed_loaded_migrations(4, demote_cycles, promote_cycles);
++    $display("FIGURE migration_loaded_cycles %0d", demote_cycles > promote_cycles ? demote_cycles : promote_cycles);
++  endtask
++
++  // ==========================================================================
++  // Timed migrations under the full host load
++  // ==========================================================================
++  // One read is offered in every cycle, to a random line of one of twelve
++  // cached pages other than the migrating one. Reads are the worst mix,
++  // because their responses share the memory response channel with the
++  // line reads of a demotion. The memory and engine models keep their
++  // migrate_quiet settings.
++  task automatic loaded_migration(bit [33:0] page, bit demote, output longint cycles);
++    longint offered_before;
++    longint requested;
++    longint window;
++    offered_before = u_host.accepted + u_host.stalled;
++    requested = cycle;
++    timed_migration(page, demote, 20000, cycles);
++    window = cycle - requested;
++    if ((u_host.accepted + u_host.stalled - offered_before) * 10 < window * 9)
++      scoreboard.fail($sformatf("the host load during a timed %s is not full", demote ? "demotion" : "promotion"));
++  endtask
++
++  task automatic timed_loaded_migrations(int rounds, output longint worst_demotion, output longint worst_promotion);
++    bit [33:0] pages[$];
++    bit [33:0] page;
++    release_t entries[$];
++    longint cycles;
++    bit [31:0] counts_before;
++
++    watchdog_cycles = cycle + 20000;
++    read_register(REG_MIGRATION_COUNT, counts_before);
++    page = host_page(600);
++    setup_page(page, frame_number(700), 105, 32'd600);
++    for (int i = 0; i < 12; i++) begin
++      pages.push_back(host_page(611 + i));
++      setup_page(pages[i], frame_number(720 + i), 3, 32'(i + 7000));
++    end
++    warm(pages);
++    warm('{page});
++
++    u_host.gap_percent = 0;
++    load_depth = 3;
++    start_load(pages, 0, 0);
++    worst_demotion = 0;
++    worst_promotion = 0;
++    for (int r = 0; r < rounds; r++) begin
++      push_run(run_pointer(300 + r));
++      loaded_migration(page, 1'b1, cycles);
++      if (cycles > worst_demotion)
++        worst_demotion = cycles;
++      drain_release(entries);
++      if (entries.size() != 2 || entries[0].count * entries[1].count != 0
++          || entries[0].count + entries[1].count != 10)
++        scoreboard.fail("a demotion under load releases other entries than the old frame and ten chunks");
++
++      push_frame(frame_number(701 + r));
++      loaded_migration(page, 1'b0, cycles);
++      if (cycles > worst_promotion)
++        worst_promotion = cycles;
++      drain_release(entries);
++      if (entries.size() != 1 || entries[0].count != 6)
++        scoreboard.fail("a promotion under load releases other entries than its six chunks");
++    end
++    stop_load();
++    settle("timed migrations under load");
++    expect_register(REG_MIGRATION_COUNT, 32'hFFFF_FFFF, counts_before + 32'(2 * rounds),
++                    "after the timed migrations under load");
++    $display("migrate_loaded: under the full host load, worst of %0d demotions %0d cycles, of %0d promotions %0d cycles",
++             rounds, worst_demotion, rounds, worst_promotion);
+   endtask
+ 
+   // ==========================================================================
+@@ -1754,6 +1925,7 @@
      drain_release(entries);
      expect_counts(5, 6, "after the promotion with an early read");
  
@@ -110,7 +216,7 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
      line_response_against_write();
      failed_promotion_write();
      held_demotion_line(0, 59, 23, 19);
-@@ -1771,6 +1852,63 @@
+@@ -1771,6 +1943,63 @@
      writes_at_switch_uncached();
    endtask
  
@@ -174,7 +280,197 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    // Line 0's response of a demotion is held until a full write to line 0 has
    // just been accepted, then released with a delay of 0 to 4 cycles, so it
    // lands while the write is in S1 to S5. The write must end in the page
-@@ -3448,11 +3586,107 @@
+@@ -2799,125 +3028,91 @@
+     drain_release(entries);
+   endtask
+ 
+-  // Model test T5 (TRM Protocol Models, section 5): two partial writes to
+-  // one line in S2 to S4 at the edge of a demotion's switch. The credit never
+-  // accepts two requests to the migrating page two edges apart, so one of
+-  // them must come from replay. The page is not cached, so the first write,
+-  // accepted two edges after the last engine beat, misses and waits for its
+-  // fill. With a read latency of 4 cycles the fill lands before the run
+-  // write ends, and the entry update takes S1 in the cycle in which the last
+-  // run line transfers. Where that cycle is at phase 0, the replay of the
+-  // first write enters S1 one cycle before it and reaches S4 at the switch,
+-  // and a second write accepted at the next edge, 5 edges before the table
+-  // write transfers, is in S2. Both go to replay, find the page compressed
+-  // and must complete through its promotion. The phase of the update varies
+-  // with the order of the line responses, and the engine output is delayed
+-  // by 0 to 3 more cycles in turn, so demotions are repeated, up to twelve,
+-  // until one has its update at phase 0. The others run without writes.
+-  bit     switch_watching;
+-  int     switch_rx_beats;
+-  longint switch_run_line [int];
+-
+-  always @(posedge clk)
+-    if (switch_watching) begin
+-      if (cmp_rx_valid && cmp_rx_ready === 1'b1)
+-        switch_rx_beats++;
+-      if (mem_req_valid === 1'b1 && mem_req_ready && mem_req_tag[16] && mem_req_tag[14:12] == 3'd2)
+-        switch_run_line[int'(mem_req_tag[5:0])] = cycle;
+-    end
+-
++  // Model test T5 (TRM Protocol Models, section 5), on a page whose entry is
++  // not cached. The first partial write, accepted two edges after the last
++  // engine beat, is to a line already sent. It misses, and must cancel the
++  // demotion at S4 all the same, before the entry update, and go to the old
++  // frame after its fill. A second partial write to the same line, offered
++  // at the next edge, follows it into the pipeline while the cancel is
++  // made and must also go to the old frame. The page stays uncompressed,
++  // the run is released whole and no promotion is started. A frame is
++  // pushed so that a demotion that wrongly switches can still complete
++  // through its promotion.
+   task automatic writes_at_switch_uncached();
+     release_t entries[$];
+     bit [33:0] page;
++    bit [33:0] frame;
+     bit [15:0] first_tag;
+     bit [15:0] second_tag;
++    bit [15:0] read_tag;
+     bit [31:0] counts_before;
+     bit [31:0] counts_after;
+     longint mark;
+     longint started;
+     longint fetches_before;
+     longint last_beat;
+-    longint update_cycle;
+-    longint table_write;
+     int unsigned latency_min;
+     int unsigned latency_max;
+-    int unsigned output_latency;
+-    int run_lines;
+-    int tried;
+ 
+     watchdog_cycles = cycle + 20000;
+     latency_min = u_memory.latency_min;
+     latency_max = u_memory.latency_max;
+-    tried = 0;
+-    output_latency = u_engine.output_latency;
+     u_memory.latency_min = 4;
+     u_memory.latency_max = 4;
+-    for (int attempt = 0; attempt < 12 && tried == 0; attempt++) begin
+-      page = host_page(640 + attempt);
+-      setup_page(page, frame_number(740 + attempt), 103, 32'(640 + attempt));
+-      push_run(run_pointer(340 + attempt));
+-      push_frame(frame_number(760 + attempt));
+-      read_register(REG_MIGRATION_COUNT, counts_before);
+-      u_engine.output_latency = output_latency + attempt % 4;
+-      mark = scoreboard.migrations_switched;
+-      started = cycle;
+-      switch_rx_beats = 0;
+-      switch_run_line.delete();
+-      switch_watching = 1'b1;
+-      request_migration(page, 1'b1);
+-      while (!(rx_last_cycle > started))
+-        @(posedge clk);
+-      last_beat = rx_last_cycle;
+-      fetches_before = u_memory.requests_by_kind[0];
+-      offer_at(last_beat + 2, page, 9, 1'b1, first_tag);
+-      run_lines = (switch_rx_beats + 1) / 2;
+-      while (!switch_run_line.exists(run_lines - 3) && scoreboard.migrations_switched == mark
+-             && cycle < last_beat + 200)
+-        @(posedge clk);
+-      update_cycle = switch_run_line.exists(run_lines - 3) ? switch_run_line[run_lines - 3] + 2 : 0;
+-      if (update_cycle == 0 || buffer_phase(update_cycle) != 0) begin
+-        settle("demotion of an uncached page with its update at another phase");
+-        switch_watching = 1'b0;
+-        drain_release(entries);
+-        continue;
+-      end
+-      tried++;
+-      offer_at(update_cycle + 1, page, 9, 1'b1, second_tag);
+-      wait_switch(mark, 4000, "demotion with two partial writes at its switch");
+-      table_write = table_offer_cycle;
+-      switch_watching = 1'b0;
+-      settle("two partial writes in S2 and S4 at a demotion switch");
+-
+-      if (u_host.accept_cycle[first_tag] != last_beat + 2 || u_host.accept_cycle[second_tag] != update_cycle + 1)
+-        scoreboard.fail($sformatf("writes at the switch of an uncached page: accepted at %0d and %0d, planned %0d and %0d",
+-                                  u_host.accept_cycle[first_tag], u_host.accept_cycle[second_tag], last_beat + 2,
+-                                  update_cycle + 1));
+-      else if (table_write != u_host.accept_cycle[second_tag] + 5)
+-        scoreboard.fail($sformatf("writes at the switch of an uncached page: the table write transferred %0d edges after the second write, not 5",
+-                                  table_write - u_host.accept_cycle[second_tag]));
+-      // One fetch for the first write's miss and one for the engine's promotion
+-      if (u_memory.requests_by_kind[0] - fetches_before != 2)
+-        scoreboard.fail($sformatf("writes at the switch of an uncached page: %0d table fetches, not 2",
+-                                  u_memory.requests_by_kind[0] - fetches_before));
+-      if (scoreboard.migrations_switched != mark + 2 || scoreboard.migration_page != page || scoreboard.migration_demote)
+-        scoreboard.fail("the partial writes at the switch of an uncached page did not complete through its promotion");
+-      read_register(REG_MIGRATION_COUNT, counts_after);
+-      if (counts_after[15:0] != counts_before[15:0] + 16'd2 || counts_after[31:16] != counts_before[31:16])
+-        scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a demotion with writes at its switch and the promotion",
+-                                  counts_before, counts_after));
+-      $display("merge_cancel: partial writes to an uncached page in demotion %0d, accepted %0d and %0d edges after the last engine beat, table write %0d edges after the second, %0d switches",
+-               attempt + 1, u_host.accept_cycle[first_tag] - last_beat, u_host.accept_cycle[second_tag] - last_beat,
+-               table_write - u_host.accept_cycle[second_tag], scoreboard.migrations_switched - mark);
+-      drain_release(entries);
+-      void'(host_read(page, 9));
+-      void'(host_read(page, 10));
+-      wait_host(4000, "reads after two partial writes at the switch of an uncached page");
+-    end
++    page = host_page(640);
++    frame = frame_number(740);
++    setup_page(page, frame, 103, 32'd640);
++    push_run(run_pointer(340));
++    push_frame(frame_number(760));
++    read_register(REG_MIGRATION_COUNT, counts_before);
++
++    mark = scoreboard.migrations_switched;
++    started = cycle;
++    request_migration(page, 1'b1);
++    while (!(rx_last_cycle > started))
++      @(posedge clk);
++    last_beat = rx_last_cycle;
++    fetches_before = u_memory.requests_by_kind[0];
++    offer_at(last_beat + 2, page, 9, 1'b1, first_tag);
++    second_tag = host_write(page, 9, 1'b1);
++    wait_status_bit(STATUS_MIGRATING, 1'b0, 4000, "demotion of an uncached page with partial writes after its last beat");
++    wait_host(4000, "partial writes after the last beat of an uncached demoting page");
++    settle("two partial writes to a sent line of an uncached demoting page");
++
++    if (u_host.accept_cycle[first_tag] != last_beat + 2)
++      scoreboard.fail($sformatf("writes after the last beat of an uncached page: the first was accepted at %0d, planned %0d",
++                                u_host.accept_cycle[first_tag], last_beat + 2));
++    if (scoreboard.migrations_switched != mark)
++      scoreboard.fail($sformatf("partial writes to a sent line of an uncached demoting page did not cancel the demotion: %0d switches",
++                                scoreboard.migrations_switched - mark));
++    // One fetch for the first write's miss, and none for a promotion
++    if (u_memory.requests_by_kind[0] - fetches_before != 1)
++      scoreboard.fail($sformatf("writes after the last beat of an uncached page: %0d table fetches, not 1",
++                                u_memory.requests_by_kind[0] - fetches_before));
++    if (host_request_address[first_tag] != line_address(frame, 9)
++        || host_request_address[second_tag] != line_address(frame, 9))
++      scoreboard.fail($sformatf("partial writes that cancel a demotion went to %h and %h, not the old frame %h",
++                                host_request_address[first_tag], host_request_address[second_tag],
++                                line_address(frame, 9)));
++    read_register(REG_MIGRATION_COUNT, counts_after);
++    if (counts_after[15:0] != counts_before[15:0] || counts_after[31:16] != counts_before[31:16] + 16'd1)
++      scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a demotion cancelled by a write that missed",
++                                counts_before, counts_after));
++    drain_release(entries);
++    if (!has_release(entries, run_pointer(340), 16))
++      scoreboard.fail("the demotion cancelled by partial writes that missed did not return its run whole");
++    $display("merge_cancel: partial writes to an uncached page in demotion accepted %0d and %0d edges after the last engine beat, %0d switches",
++             u_host.accept_cycle[first_tag] - last_beat, u_host.accept_cycle[second_tag] - last_beat,
++             scoreboard.migrations_switched - mark);
++
++    read_tag = host_read(page, 9);
++    void'(host_read(page, 10));
++    wait_host(4000, "reads after two partial writes to an uncached page in demotion");
++    if (host_request_address[read_tag] != line_address(frame, 9))
++      scoreboard.fail($sformatf("after the cancel a read of line 9 went to %h, not the old frame",
++                                host_request_address[read_tag]));
+     u_memory.latency_min = latency_min;
+     u_memory.latency_max = latency_max;
+-    u_engine.output_latency = output_latency;
+-    if (tried == 0)
+-      scoreboard.fail("no demotion of an uncached page had its entry update at phase 0");
+   endtask
+ 
+   // ==========================================================================
+@@ -3448,11 +3643,107 @@
        scoreboard.fail($sformatf("write cut by reg_rst_n leaves CHUNK_LIMIT at %h", value));
      scoreboard.chunk_limit = int'(value[3:0]);
      expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS after reg_rst_n");
@@ -283,8 +579,8 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    // while the pin is low is never taken.
    task automatic test_mode_register_reset();
 diff -ruN a/tb/trm_tb_memory.sv b/tb/trm_tb_memory.sv
---- a/tb/trm_tb_memory.sv	2026-12-23 03:35:36.381578162 +0000
-+++ b/tb/trm_tb_memory.sv	2026-12-23 03:35:36.384923726 +0000
+--- a/tb/trm_tb_memory.sv	2026-12-23 04:56:05.808686438 +0000
++++ b/tb/trm_tb_memory.sv	2026-12-23 04:56:05.814041058 +0000
 @@ -34,6 +34,7 @@
    int unsigned latency_min;
    int unsigned latency_max;
@@ -311,8 +607,8 @@ diff -ruN a/tb/trm_tb_memory.sv b/tb/trm_tb_memory.sv
            if (line_ready[line] > ready_cycle)
              ready_cycle = line_ready[line];
 diff -ruN a/tb/trm_tb_register_port.sv b/tb/trm_tb_register_port.sv
---- a/tb/trm_tb_register_port.sv	2026-12-23 03:35:36.381690163 +0000
-+++ b/tb/trm_tb_register_port.sv	2026-12-23 03:35:36.384976034 +0000
+--- a/tb/trm_tb_register_port.sv	2026-12-23 04:56:05.808720992 +0000
++++ b/tb/trm_tb_register_port.sv	2026-12-23 04:56:05.814342984 +0000
 @@ -22,6 +22,7 @@
    localparam int ACK_TIMEOUT = 400;
  
