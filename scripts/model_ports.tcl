@@ -1,14 +1,15 @@
 # ------------------------------------------------------------------------------
 # model_ports.tcl : timing model against sign-off slack at chosen ports
 # ------------------------------------------------------------------------------
-# Run in sta twice a corner, with MODEL_CORNER (slow or fast), SIGNOFF_TSV
-# (the sign-off's sta.tsv of func mode at that corner) and MODEL_WORK (a
-# scratch folder). MODEL_STEP=flat reads the views' netlist, SPEF and the
+# Run in sta three times a corner, with MODEL_CORNER (slow or fast),
+# SIGNOFF_DIR (the sign-off's output folder, build/signoff/trm) and MODEL_WORK
+# (a scratch folder). MODEL_STEP=flat reads the views' netlist, SPEF and the
 # functional constraints (MODEL_VIEWS, MODEL_SDC) and writes the late and
-# early clock arrival at the sign-off's reference pins. MODEL_STEP=model then
-# places the corner's timing model alone in a wrapper and gives it the
-# sign-off's port constraints: the same budgets from the same reference
-# arrivals, the same port driver and load. Slack is in ps.
+# early clock arrival at the sign-off's reference pins. MODEL_STEP=signoff
+# times each port's own worst path on the sign-off's netlist and extraction.
+# MODEL_STEP=model then places the corner's timing model alone in a wrapper
+# and gives it the sign-off's port constraints: the same budgets from the
+# same reference arrivals, the same port driver and load. Slack is in ps.
 
 set corner $::env(MODEL_CORNER)
 set process [dict get {slow SS fast FF typical TT} $corner]
@@ -29,11 +30,10 @@ set ports {
 # ------------------------------------------------------------------------------
 # Sign-off figures
 # ------------------------------------------------------------------------------
-# A data input bit feeds one port register, so the worst slack at endpoints
-# whose worst path starts at the port is the port's own slack.
-set signoff [dict create]
+set signoff_dir $::env(SIGNOFF_DIR)
+set endpoints [dict create]
 set reference_pins [dict create]
-set stream [open $::env(SIGNOFF_TSV)]
+set stream [open $signoff_dir/timing/func/$process/sta.tsv]
 while {[gets $stream line] >= 0} {
     set fields [split $line \t]
     switch [lindex $fields 0] {
@@ -41,25 +41,28 @@ while {[gets $stream line] >= 0} {
             dict set reference_pins [lindex $fields 1] [lindex $fields 2]
         }
         slack {
-            lassign $fields - delay check - value endpoint startpoint
-            set port [expr {[string match *output* $check] ? $endpoint : $startpoint}]
-            set key [list $port $delay]
+            lassign $fields - delay - - value endpoint startpoint
+            set key [list $endpoint $delay]
             set value [expr {1000.0 * $value}]
-            if {![dict exists $signoff $key] || $value < [dict get $signoff $key]} {
-                dict set signoff $key $value
+            if {![dict exists $endpoints $key] || $value < [lindex [dict get $endpoints $key] 0]} {
+                dict set endpoints $key [list $value $startpoint]
             }
         }
     }
 }
 close $stream
 
-set reference_file $::env(MODEL_WORK)/reference_$corner.txt
-file mkdir $::env(MODEL_WORK)
+# Register names hold brackets, which get_pins would read as a pattern.
+proc reference_pin {clock name} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+        puts "model_ports: FAIL reference pin $name of $clock not found"
+        exit 1
+    }
+    return $pin
+}
 
-# ------------------------------------------------------------------------------
-# Reference arrivals in the flat layout
-# ------------------------------------------------------------------------------
-if {$::env(MODEL_STEP) eq "flat"} {
+proc read_kit {platform process} {
     foreach vt {RVT LVT} {
         foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                         OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
@@ -70,6 +73,25 @@ if {$::env(MODEL_STEP) eq "flat"} {
     foreach macro {fakeram7_256x34 fakeram_256x64 fakeregfile_128x64 fakeram7_64x256} {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
+}
+
+proc worst {pin delay} {
+    set path [find_timing_paths [expr {[get_property $pin direction] eq "input" ? "-from" : "-to"}] $pin \
+                  -path_delay $delay -group_path_count 1]
+    if {![llength $path]} {
+        return ""
+    }
+    return [lindex $path 0]
+}
+
+set reference_file $::env(MODEL_WORK)/reference_$corner.txt
+file mkdir $::env(MODEL_WORK)
+
+# ------------------------------------------------------------------------------
+# Reference arrivals in the flat layout
+# ------------------------------------------------------------------------------
+if {$::env(MODEL_STEP) eq "flat"} {
+    read_kit $platform $process
     read_verilog $::env(MODEL_VIEWS)/trm.v
     link_design trm
     set ::clock_tree_built 1
@@ -81,17 +103,78 @@ if {$::env(MODEL_STEP) eq "flat"} {
     report_worst_slack -max
 
     set stream [open $reference_file w]
-    # Register names hold brackets, which get_pins would read as a pattern.
     dict for {clock name} $reference_pins {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pin] != 1} {
-            puts "model_ports: FAIL reference pin $name of $clock not found"
-            exit 1
-        }
+        set pin [reference_pin $clock $name]
         puts $stream [list $clock [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     }
     close $stream
     puts "model_ports: reference arrivals of the $corner corner in $reference_file"
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Own worst paths in the sign-off's timing
+# ------------------------------------------------------------------------------
+# The sign-off records each endpoint's worst path alone, and the worst setup
+# path into the reg_wdata register starts at reg_req, so each port is timed
+# here on the sign-off's netlist and extraction. Its budget is set again from
+# the sign-off's reference pin, which this session's own mean arrival can
+# miss by a few ps.
+set signoff_file $::env(MODEL_WORK)/signoff_$corner.txt
+
+if {$::env(MODEL_STEP) eq "signoff"} {
+    read_kit $platform $process
+    read_verilog $signoff_dir/layout/final.v
+    link_design trm
+    set ::clock_tree_built 1
+
+    # The extraction goes in ahead of the constraints, as in the sign-off,
+    # so the port loads are timed.
+    read_spef $signoff_dir/parasitics/$process.spef
+    read_sdc $::env(MODEL_SDC)
+
+    foreach {bus width direction clock budget} $ports {
+        set pin [reference_pin $clock [dict get $reference_pins $clock]]
+        set wire [get_ports $bus\[0\]]
+        if {$direction eq "in"} {
+            set_input_delay -clock $clock -reference_pin $pin -max $budget $wire
+            set_input_delay -clock $clock -reference_pin $pin -min 0 $wire
+        } else {
+            set_output_delay -clock $clock -reference_pin $pin -max $budget $wire
+            set_output_delay -clock $clock -reference_pin $pin -min 0 $wire
+        }
+    }
+    report_worst_slack -max
+
+    # Where the endpoint's worst path is the port's own, its slack must be the
+    # sign-off's, and it can never be worse than the endpoint's.
+    set stream [open $signoff_file w]
+    foreach {bus width direction clock budget} $ports {
+        set port "$bus\[0\]"
+        foreach delay {max min} {
+            set path [worst [get_ports $port] $delay]
+            if {$path eq ""} {
+                continue
+            }
+            set slack [get_property $path slack]
+            set endpoint [get_full_name [get_property $path endpoint]]
+            set key [list $endpoint $delay]
+            if {![dict exists $endpoints $key]} {
+                puts "model_ports: FAIL $endpoint has no $delay slack in the sign-off"
+                exit 1
+            }
+            lassign [dict get $endpoints $key] recorded startpoint
+            set own [expr {$port in [list $startpoint $endpoint]}]
+            if {$own ? abs($slack - $recorded) > 0.1 : $slack < $recorded - 0.1} {
+                puts [format "model_ports: FAIL %s %s slack %.1f against the sign-off's %.1f at %s" \
+                    $port $delay $slack $recorded $endpoint]
+                exit 1
+            }
+            puts $stream [list $port $delay $slack]
+        }
+    }
+    close $stream
+    puts "model_ports: own port slacks of the $corner corner in $signoff_file"
     exit 0
 }
 
@@ -103,6 +186,14 @@ set stream [open $reference_file]
 while {[gets $stream line] >= 0} {
     lassign $line clock late early
     dict set reference $clock [list $late $early]
+}
+close $stream
+
+set signoff [dict create]
+set stream [open $signoff_file]
+while {[gets $stream line] >= 0} {
+    lassign $line port delay slack
+    dict set signoff [list $port $delay] $slack
 }
 close $stream
 
@@ -158,15 +249,6 @@ foreach {bus width direction clock budget} $ports {
 # ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
-proc worst {pin delay} {
-    set path [find_timing_paths [expr {[get_property $pin direction] eq "input" ? "-from" : "-to"}] $pin \
-                  -path_delay $delay -group_path_count 1]
-    if {![llength $path]} {
-        return ""
-    }
-    return [get_property [lindex $path 0] slack]
-}
-
 puts [format "model_ports: %-16s %-3s %7s | %8s %8s %6s | %8s %8s %6s" \
     $corner "" budget "model" "signoff" "diff" "model" "signoff" "diff"]
 puts [format "model_ports: %-16s %-3s %7s | %8s %8s %6s | %8s %8s %6s" \
@@ -177,7 +259,8 @@ foreach {bus width direction clock budget} $ports {
     set wire [get_ports $port]
     set row [list $port $direction $budget]
     foreach delay {max min} {
-        set model [worst $wire $delay]
+        set path [worst $wire $delay]
+        set model [expr {$path eq "" ? "" : [get_property $path slack]}]
         set key [list $port $delay]
         set reference_slack [expr {[dict exists $signoff $key] ? [dict get $signoff $key] : ""}]
         if {$model eq "" || $reference_slack eq ""} {
