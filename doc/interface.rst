@@ -379,7 +379,9 @@ request crosses two synchronizer stages into the ``clk`` domain, where the
 access is performed within six ``clk`` cycles of the accepting edge, before
 the next ``reg_clk`` edge, and the acknowledgement crosses two stages back. The requester then drops
 ``reg_req``, and ``reg_ack`` falls at the first ``reg_clk`` edge at which the
-block sees ``reg_req`` low. ``reg_rdata`` stays stable until the next
+block sees ``reg_req`` low. The access stays open until that edge, and its
+done level falls only after it, so the next access is accepted later by the
+two stages that the done level crosses. ``reg_rdata`` stays stable until the next
 acknowledgement. A write returns 0 on ``reg_rdata``. A read returns the value
 that the register holds just before the ``clk`` edge at which the access is
 performed, and a write takes effect at that edge. The one exception is the
@@ -708,14 +710,36 @@ flop is not reset, so its value after power-up is arbitrary.
 ------------------------
 
 ``reg_rst_n`` is synchronized in the ``reg_clk`` domain in the same way and
-resets only the register port handshake. ``reg_ack`` falls at the first
-``reg_clk`` edge at which the synchronized reset is high. No access is
-accepted while the reset is high or at the edge after it falls. The registers,
-lists and counters keep their values, and the ``clk`` domain runs on. An
-access captured before the reset is performed at most once, and exactly once
-if the core is running, but it is never acknowledged. A ``reg_req`` that is
-still high after the reset starts a new access. A request raised in the first
-cycle after the reset ends is served normally.
+resets only the register port handshake. The reset counts from the first
+``reg_clk`` edge at which the synchronized reset is high, two edges after the
+pin falls, and ``reg_ack`` falls at that edge. No access is accepted while
+the reset is high or at the edge after it falls. The registers, lists and
+counters keep their values, and the ``clk`` domain runs on. A request raised
+in the first cycle after the reset ends is served normally.
+
+The port samples ``reg_req`` at every ``reg_clk`` edge, in reset too, so it
+tells a request held through the reset from one that was dropped. The
+outcome of an access that meets the reset is given in the table below.
+
+=============================================== ========================================================
+Access at the reset                             Outcome
+=============================================== ========================================================
+acknowledged before the reset counts            complete; if ``reg_req`` is still high after the reset,
+                                                ``reg_ack`` rises again and nothing is performed again
+
+captured, ``reg_req`` held through the reset    performed once, and acknowledged after the reset
+
+captured, ``reg_req`` dropped during the reset  performed at most once, exactly once with the core
+                                                running, and never acknowledged
+
+not captured when the reset counts              not performed; a ``reg_req`` held through the reset is
+                                                accepted after it as a new access
+=============================================== ========================================================
+
+A RELEASE_HI read abandoned by dropping ``reg_req`` may have popped its entry,
+which software then never receives, and an abandoned push may have been made.
+Software that resets the port during an access therefore rebuilds its free
+pools from the table.
 
 10.3 Test mode
 --------------
@@ -761,7 +785,9 @@ write to a line that has arrived but not gone to the compression engine
 merges and goes to the old frame. A write to a line already sent, including
 one sent in the same cycle, goes to the old frame and cancels the demotion,
 and the migration slot is cleared at the same edge, so the page stays
-uncompressed with the write in place.
+uncompressed with the write in place. This holds whether or not the page's
+entry is cached: a write that misses cancels the demotion at the same point
+and goes to the old frame once its table fetch has returned.
 
 During a promotion, no read or write of the page is served and no write
 reaches the new frame until ``cmp_rx_last`` has ended an output of exactly 128
@@ -800,7 +826,12 @@ merge into page B and go to the new frame after it. The promotion completes.
 The remap entry and the redirect state change at one edge. Requests to the
 page that are in the pipeline at that edge are replayed and see the new entry.
 A table fetch for the page that is outstanding at the switch takes the new
-entry when it lands, so a fill never installs the old location. A fill of
+entry when it lands, so a fill never installs the old location. A fetch of
+the page that has not yet entered the output queue at the switch is
+withdrawn and never sent, and its miss status register fills from the new
+entry. A register is freed only by its fill, and a register whose fetch is at
+memory fills only once the fetch has been answered, so one register number is
+never on two reads at memory. A fill of
 another page never evicts the migrating page. The table write of the switch
 enters the in-order output queue in the next cycle, so any later fetch of that
 table line returns the new entry. A fetch sent earlier for another page of the

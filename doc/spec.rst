@@ -19,11 +19,15 @@ clocked at 800 MHz, with 16 SRAM macros. Its size was estimated at about
 the chosen replay depth of 8 (section 11). It has no inner partitions, and
 the chip top level receives it as a hard macro. The ports, registers and the
 outcome of colliding requests are given in the TRM Interface Specification.
-This document covers the implementation of revision 2, which differs from
-releases up to 1.2 only in what clears STATUS bit 6 and in the value of ID.
-Release 1.3 made revision 2 from the layout of release 1.2 by a metal-only
-ECO (section 14.4), and release 1.4 is a full-layer revision with the same
-function.
+This document covers the implementation of revision 3. Revision 2 differs
+from releases up to 1.2 only in what clears STATUS bit 6 and in the value of
+ID. Release 1.3 made it from the layout of release 1.2 by a metal-only ECO
+(section 14.4), and release 1.4 is a full-layer revision with the same
+function. Revision 3 mends three faults of revision 2, a miss status register
+freed while its table fetch was at memory, a demotion not cancelled by a
+write that missed on a sent line and a register access performed twice
+across a register port reset, and release 1.5 makes it by an ECO on the
+layout of release 1.4 (section 14.5).
 
 The main performance figures are given in the table below. Measured values
 are from the testbench at ``REPLAY_DEPTH`` = 8 (run 09).
@@ -40,9 +44,14 @@ Remap-hit latency             6 cycles (limit 7),          accepting edge of ``h
 Redirect decision             within one cycle (S3)        request to the page in migration
 
 Page migration                at most 220 cycles each      one 4 KB page, demotion and promotion with no
-                              (goal), budget 202 and 172   other traffic (section 5.8), and under full host
-                              (section 5.8), measured 198  load
-                              and 167, 227 under load
+                              (goal), budget 202 and 172   other traffic (section 5.8)
+                              (section 5.8), measured 198
+                              and 167
+
+Page migration under load     at most 220 cycles each      one 4 KB page under the full host load of
+                              (goal), measured 251         section 5.8, worst of four demotions and four
+                              (demotion) and 181, goal     promotions
+                              missed
 
 Replay queue depth            ``REPLAY_DEPTH`` = 8         accepted range 8 to 24, even (section 11)
 ============================= ============================ ===============================================
@@ -168,14 +177,14 @@ any unpaired half at each core reset in the same way.
 2.5 Reset of reg_rst_n alone
 ----------------------------
 
-A register port reset clears only the ``reg_clk``-domain handshake flops.
-``reg_ack`` falls at the first ``reg_clk`` edge at which the synchronized
-reset is high. No access is accepted while the reset is high or at the edge
-after it falls. The registers, lists and counters of the ``clk`` domain keep
-their contents, and core traffic is not disturbed. An access captured before
-the reset is performed at most once, and exactly once if the core is running,
-but it is never acknowledged. A requester that still holds ``reg_req`` high
-after the reset starts a new access.
+A register port reset clears only the ``reg_clk``-domain handshake flops but
+the request level, which follows ``reg_req`` from the accepting edge until the
+port sees ``reg_req`` low, in reset too. The registers, lists and counters of
+the ``clk`` domain keep their contents, and core traffic is not disturbed.
+Because the request level survives the reset while ``reg_req`` is held, the
+core's done level does too, so a held access is acknowledged after the reset
+and never taken again as a new access. The outcome of each case is given in
+the TRM Interface Specification, section 10.2.
 
 2.6 After a core reset
 ----------------------
@@ -366,7 +375,11 @@ A miss allocates a miss status register for its page and sends a table
 fetch, which reads the 64 B table line holding the page's 8 B entry. The
 request waits in the replay queue, as does every later request to the same
 page. When the entry returns it is written into the victim way at S3, and the
-waiting requests re-enter at S1 ahead of new host requests. The victim is an
+waiting requests re-enter at S1 ahead of new host requests. A register is freed only
+by its fill. At the switch of its page, a register whose table fetch has not
+yet entered the output queue withdraws it and fills from the new entry, and
+one whose fetch is at memory fills only after the answer, so a register is
+never freed while its fetch is at memory. The victim is an
 invalid way if the set has one, and otherwise the way named by one
 round-robin pointer that all sets share, which every fill of a page not
 already cached advances. The way that holds the migrating page, found by tag
@@ -816,10 +829,9 @@ Figure              Before     Now
 =================== ========== =========
 Demotion, quiet     291        198
 Promotion, quiet    379        167
-Under full load     434        227
 =================== ========== =========
 
-Both directions meet the goal, so the other changes that the budget allows
+The quiet figures meet the goal, so the other changes that the budget allows
 were not made. A direct send of a line that arrives when it is next in the
 stream would save a page A edge per line, which matters only under host
 load, where the engine has two page A edges in four. The engine already takes
@@ -837,6 +849,35 @@ The start wait of rule 5 is kept. It lies before the first line read, so it
 adds 4 cycles to every migration but none to the measured time, and the
 protocol models' finding that rule 4 makes it redundant has not been checked
 against the RTL's arbiter.
+
+The same goal applies under full host load. The ``migrate_loaded`` run measures
+it (``FIGURE migration_loaded_cycles``, the worst of four demotions and four
+promotions) with the memory, engine and test page of ``migrate_quiet`` and the
+host load below. Reads make the worst mix, because their answers share the
+memory response channel with the demotion's line reads: under half reads and
+half full writes the worst demotion took 235 to 241 cycles, and under full
+writes alone 233 to 235.
+
+======================= =============================================================================
+Load figure             Value in ``migrate_loaded``
+======================= =============================================================================
+Rate                    one host request offered in every cycle, from the migration request until the
+                        table write has transferred
+
+Pages                   12 cached, uncompressed host pages, never the migrating page
+
+Mix                     reads of random lines, ``host_rsp_ready`` high in every cycle
+======================= =============================================================================
+
+Revision 3 takes 251 cycles for a demotion and 181 for a promotion under this
+load, so the goal is missed by 31 cycles. Against the quiet demotion, the
+engine's 64 line reads and 24 run writes take every other memory request slot
+(section 5.5), which adds about 63 and 23 cycles, and its line answers wait
+10 to 16 cycles each behind host read answers, which pauses the stream. A
+priority for the engine's requests while a migration runs would take the
+time to about 200 to 210 cycles by estimate, but it would hold the host for
+about 64 cycles at a time and change the sharing rule of section 5.5 (TRM
+Design Review, R10), and it has not been made.
 
 6 Memories
 ==========
@@ -1639,6 +1680,11 @@ Pipeline model, held-line bound of 4         8,051,086  131      no error
 Every item below still holds on the main line. Where an item gives a figure,
 it names the run that measured it.
 
+- Migration time under full host load. Revision 3 takes 251 cycles for a
+  demotion under the full host load of section 5.8, against the goal of 220
+  (run 50), and release 1.4, with its own bench, 227 (run 48). Section 5.8
+  gives the cause and the change that was not made.
+
 - Line reads answered out of order. The migration budget of section 5.8
   assumes responses in the order of the reads. With a page's first 21 line
   reads answered last first, a quiet demotion takes 221 cycles, against the
@@ -1765,8 +1811,8 @@ to +57.4 ps (run 48). On run 32's layout, before the leaf buffers of section
 ------------------
 
 A functional change after release 1.4 is made as an ECO on the final layout
-of release 1.4, which make rebuilds from the frozen RTL and scripts, and on
-the spare cells of that release's spare cell list. The frozen design's RTL,
+of release 1.4, which make rebuilds from the frozen RTL and scripts. A
+metal-only ECO uses the spare cells of that release's spare cell list. The frozen design's RTL,
 testbench and scripts stay as they are. Each ECO adds the items below.
 
 - A patch of the RTL and of the testbench under ``eco/``, with the bench case
@@ -1931,3 +1977,86 @@ resized, and filler and tap cells stayed in place. Run 21 ended SIGNOFF PASS
 with 30 checks passed, and its release run (run 22) ended SIGNOFF PASS with
 31 checks passed. The TRM Integration Datasheet, section 9.2, gives the main
 figures of run 21 beside those of release 1.2.
+
+14.5 Revision 3 and release 1.5
+-------------------------------
+
+Revision 3 mends three faults of revision 2 and changes nothing else. ID
+still reads 0x54524D02. Release 1.5 makes it by an ECO on the final layout
+of release 1.4, in the placement-frozen form of section 14.3, and signs off
+both. The faults and their mends are listed below.
+
+- Miss status register reused while its fetch is at memory. The switch of a
+  page gives a register of that page its new entry, so the register's fill
+  could start before its table fetch had been taken, the fetch was still
+  taken after the fill had started, and the fill then freed the register
+  with the fetch at memory. The next miss took the same register number, and
+  the older answer was installed as the other page's entry, so a write
+  could go to another page's frame. In revision 3 the switch also clears
+  the register's fetch flag (``miss_fetch_q``), so a fetch that has not yet
+  entered the output queue is withdrawn, and one that has is answered before
+  the fill (section 3.4).
+- Demotion not cancelled by a write that misses. The S4 decision sent every
+  request that missed to replay before it looked at the migration slot, so
+  a write to a sent line of a demoting page whose entry was not cached did
+  not cancel the demotion, and the page was compressed and promoted again.
+  In revision 3 such a write raises the cancel as a hit does, waits for its
+  fill and goes to the old frame (``u_remap.cancel_now``); its line is not
+  held, since the cancelled stream no longer waits for lines.
+- Register access performed twice. A port reset cleared the request level
+  while the core performed what it had already seen, and a ``reg_req`` held
+  through the reset was then taken as a new access, so a push or a
+  RELEASE_HI pop could take effect twice. In revision 3 the request level
+  follows ``reg_req`` from the accepting edge until the port sees it low, in
+  reset too (section 2.5).
+
+The change is found and made by the steps below, which ``make rev3`` runs
+on a copy of the release's final database.
+
+1. The patched RTL is synthesized with the release's script. The sign-off's
+   equivalence check compares the ECO's netlist with this synthesis.
+2. The release netlist has no names for its inner nets, so the nets that the
+   change takes over are found by simulation. The release synthesis and
+   Yosys's generic netlist of the release RTL, with probe wires for the
+   switch of each miss register (``eco/rev3_probe.patch``), are driven from
+   the same random values of registers, inputs and macro outputs, in runs
+   that also force the S4 registers of a cancel and the registers of a
+   switch. A net whose values equal a wire's, or their complement, in every
+   run is taken for that wire (``eco/rev3_plan.py``).
+3. The cancel, its three copies in the netlist (one true, two complemented)
+   and the line hold are each driven by a new gate that takes the old
+   driver's output, which moves to a net of its own, so every load keeps its
+   wire. The new term is built from the nets found for ``s4_request``,
+   ``s4_hit``, ``s4_slot`` and ``s4_forced`` and from the S4 registers, with
+   ``s4_forced``, which arrives last, at the last gate. Each fetch flag's
+   data pin takes its old data AND NOT the switch hit. The two register
+   port flops take their new cones from the patched synthesis, cut at
+   registers and ports (``eco/cone_plan.py``).
+4. The 18 new cells are placed at the mean of their neighbours and
+   legalized with every other cell locked, the 49 nets whose pins changed
+   are routed again, and an end left under 55 ps of setup or 3 ps of hold
+   is repaired as in the ECO stage (section 14.2) (``eco/rev3_layout.tcl``).
+
+Run 50 made release 1.5 from a clean checkout. The patched RTL synthesized
+to 53,577 cells and 18,600 registers, against 53,458 and 18,600 for release
+1.4. The plan found every net that it needed, the cancel as one true and two
+complemented nets. The table below gives the change.
+
+=============================== ==========================================================
+Figure                          Run 50
+=============================== ==========================================================
+New cells                       18 (13 for the cancel, line hold and fetch flags, 5 for
+                                the register port flops)
+Pins moved to new nets          10 (4 drivers, 4 fetch flag data pins, 2 register port
+                                flop data pins)
+Nets routed again               49
+Start cells resized             71 by the setup repair, none of them moved but two cells
+                                that legalization shifted by 0.54 and 0.43 um
+Setup, slow corner (ECO's own   +57.4 ps at the start, -38.3 ps after routing (27 ends),
+extraction)                     +59.1 ps after the repair
+Hold, slow and fast corner      +15.8 and +3.5 ps, as at the start
+Final DEF                       SHA-256 359cc36f...
+=============================== ==========================================================
+
+The sign-off figures of release 1.5 stand in the README and the TRM
+Integration Datasheet.
