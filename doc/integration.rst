@@ -14,14 +14,17 @@ engine on its north edge. Software reaches it through a register port on the
 south edge, on a clock of its own. The block is built in ASAP7 for 800 MHz and
 holds 16 SRAM macros. Its behaviour at the ports is given in the TRM
 Interface Specification, and its implementation in the TRM Block
-Specification. Release 1.4 is a full-layer revision with the function of
-revision 2, which release 1.3 made from the layout of release 1.2 by a
-metal-only ECO. Software tells revision 2 from earlier releases by ID
-(section 9).
+Specification. Release 1.5 is revision 3, made by an ECO on the layout of
+release 1.4, which is a full-layer revision with the function of revision 2.
+Revision 3 mends three faults of revision 2 (section 9) and keeps its ID,
+registers, ports, outline and pins. Software tells revision 2 from earlier
+releases by ID.
 
 This datasheet gives what the chip top level needs to place, supply, clock,
 reset, test and time the block. The figures are those of release 1.4 unless
-stated otherwise, and each names the run that gave it. Release 1.4 is the
+stated otherwise, and each names the run that gave it. Release 1.5 changes
+18 cells and 49 nets of release 1.4's layout, and its figures, where they
+differ, are given in section 9.2. Release 1.4 is the
 layout of run 48, a ``make signoff`` with ``--record`` from a clean checkout
 of commit aab6901 with an empty build folder and the locked limits beside it.
 It builds the block through the layout flow, the ECO stage and the hand-off
@@ -450,6 +453,14 @@ Specification, section 10.1, and what a register port reset does in section
    core reset that follows it, because the block tells old responses apart by
    a one-bit reset epoch (TRM Interface Specification, section 10.1).
 
+A register port reset during an access that software abandons by dropping
+``reg_req`` may have performed it, so a RELEASE_HI read may have popped an
+entry that software never receives, and a push may have been made. Software
+that resets the port in the middle of an access rebuilds its free pools from
+the table. A requester that holds ``reg_req`` through the reset gets its
+access performed once and acknowledged after the reset (revision 3, release
+1.5; in earlier releases the held request is taken again as a new access).
+
 In test mode (``test_mode`` = 1) each reset pin asserts its domain's reset
 directly, so the tester controls the resets during scan (TRM Interface
 Specification, section 10.3).
@@ -544,44 +555,38 @@ applies its 5% OCV derate to the block's arcs, as it does to any cell. The
 model's clock-to-output delays carry no derate, while its setup and hold
 checks do. ``scripts/model_ports.tcl`` places the model alone in a wrapper,
 gives bit 0 of one data bus of each interface the sign-off's constraints,
-and compares the slack with the sign-off's. It is no part of ``make
-signoff``. It is run by hand in ``sta`` on a build whose sign-off has
-finished, because it reads the sign-off's timing tables of the functional
-mode at the slow and fast corners. On run 48's build it gave the figures
-below, in ps, as model slack less sign-off slack (run 14 gave at most
-+8.9 ps of hold and +1.3 ps of setup on release 1.1's layout).
+and compares the slack with the sign-off's, where it times each port's own
+worst path on the sign-off's netlist and extraction and checks that figure
+against the sign-off's timing table. It is no part of ``make signoff``. It is
+run by hand in ``sta`` on a build whose sign-off has finished, with the
+sign-off's output folder (``SIGNOFF_DIR``), at the slow and fast corners. On
+revision 3's views and sign-off of run 50 it gave the figures below, in ps,
+as model slack less sign-off slack, with every port paired and no FAIL line
+(on release 1.4's build of run 48, the largest differences were +12.3 ps of
+hold at ``cmp_rx_data[0]`` and +3.1 ps of setup at ``reg_wdata[0]``).
 
 ==================== ====== ====== ====== ======
 Port                 Slow   Slow   Fast   Fast
                      setup  hold   setup  hold
 ==================== ====== ====== ====== ======
-``host_wr_data[0]``  -3.5   +5.3   -1.5   +2.5
-``mem_rsp_data[0]``  -4.1   +7.4   -3.7   +5.1
-``cmp_rx_data[0]``   -9.1   +12.3  -4.8   +6.3
-``reg_wdata[0]``     none   -0.1   none   +0.2
-``host_rsp_data[0]`` -3.7   +3.7   -1.8   +1.6
-``mem_wr_data[0]``   +0.4   -0.3   +0.5   -0.5
-``cmp_tx_data[0]``   +0.3   -0.2   +1.0   -1.0
-``reg_rdata[0]``     -5.2   +6.0   -2.5   +2.8
+``host_wr_data[0]``  -2.6   +4.5   +0.2   +0.9
+``mem_rsp_data[0]``  -3.3   +6.7   -2.0   +3.6
+``cmp_rx_data[0]``   -8.3   +11.6  -3.2   +4.8
+``reg_wdata[0]``     +3.0   -0.1   +1.2   +0.1
+``host_rsp_data[0]`` -4.5   +4.4   -3.5   +3.2
+``mem_wr_data[0]``   -0.5   +0.4   -1.1   +1.1
+``cmp_tx_data[0]``   -0.6   +0.5   -0.6   +0.5
+``reg_rdata[0]``     -5.3   +6.0   -2.5   +2.8
 ==================== ====== ====== ====== ======
 
-The timing model gives ``reg_wdata[0]`` setup and hold arcs to ``reg_clk``.
-The script keys the sign-off's slacks by the start point of each endpoint's
-worst path, and no worst setup path in the sign-off's table starts at
-``reg_wdata[0]``, so the script finds no sign-off setup slack for that port.
-It ends with a FAIL line for that missing pair at each corner, and the
-comparison of that port is hold alone.
-
 The model lumps the wire between a pin and its input buffer into the pin's
-capacitance. Where that wire is long, as at the compression engine inputs
-(22.4 fF at ``cmp_rx_data[0]`` in the views' SPEF of run 48), the model reads
-hold up to 12.3 ps better than the layout at the slow corner and up to 6.3 ps
-better at the fast corner. The memory inputs (16.4 fF at
-``mem_rsp_data[0]``) differ by 7.4 ps at most, and the other ports of the
-table read hold at most 6.0 ps better (``reg_rdata[0]``, slow corner). Setup
-is read at most 1.0 ps better than the layout (``cmp_tx_data[0]``, fast
-corner). When the chip top times the block's ports with the model, it should
-therefore keep 12.3 ps of hold margin and 1.0 ps of setup margin there.
+capacitance. Where that wire is long, as at the compression engine inputs,
+the model reads hold up to 11.6 ps better than the layout at the slow corner
+and up to 4.8 ps better at the fast corner, and release 1.4's layout read up
+to 12.3 ps. Setup is read at most 3.1 ps better than the layout
+(``reg_wdata[0]``, slow corner, releases 1.4 and 1.5), on a 4 ns budget.
+When the chip top times the block's ports with the model, it should
+therefore keep 12.3 ps of hold margin and 3.1 ps of setup margin there.
 
 8 Hand-off views and corners
 ============================
@@ -643,7 +648,15 @@ crossings inside the block, so it can only be tighter than the layout there.
 9 Revisions and registers
 =========================
 
-Release 1.4 is a full-layer revision of the block with the function of
+Release 1.5 is revision 3. It mends three faults of revision 2 without a
+change of the register map: the switch of a page withdraws the table fetch
+of its miss status register that has not yet been queued, so a request never
+goes to another page's location; a write that misses on a sent line of a
+demoting page cancels the demotion; and a register access held through a
+register port reset is performed once and acknowledged after it (section 5,
+and the TRM Interface Specification, sections 10.2, 11.2 and 11.3). ID reads
+0x54524D02 as in releases 1.3 and 1.4, so software cannot tell revision 3 by
+ID. Release 1.4 is a full-layer revision of the block with the function of
 revision 2. Revision 2 was first made as release 1.3, by a metal-only ECO on
 the final layout of release 1.2 (TRM Block Specification, section 14.4).
 Release 1.4 carries that function in its RTL and is laid out afresh, so every
@@ -670,8 +683,18 @@ it, so a failed promotion can go unseen, and the write of 0x00000040 is
 ignored. The TRM Interface Specification, section 9.3, gives the edge at
 which the clear takes effect and the outcome of a failure at that edge.
 
-9.1 Hand-off views of release 1.4
----------------------------------
+9.1 Hand-off views of releases 1.4 and 1.5
+------------------------------------------
+
+The views of release 1.5 are kept in ``views/rev3`` and written by ``make
+rev3-views`` from revision 3's final layout (run 50). Its LEF abstract,
+spare cell list and both constraint files equal release 1.4's but for their
+first line. Its timing models and SRAM clock reports come from its own
+extraction. A chip top that takes release 1.5 takes its GDS, netlist, SPEF
+and the three timing models again, and verifies the merged GDS with DRC and
+LVS, since 18 cells, 49 nets and 71 cell sizes changed. The floorplan, the
+supply pins and the scan chains stay those of release 1.4.
+
 
 The views kept in ``views/`` are those of release 1.4, from commit 415f088 on.
 ``make views`` writes them from release 1.4's final layout, and every sign-off
@@ -710,7 +733,7 @@ release 1.3's.
 9.2 Releases
 ------------
 
-Releases 1.2 to 1.4 are rebuilt from their own commits with ``make
+Releases 1.2 to 1.5 are rebuilt from their own commits with ``make
 signoff``, each in a clean checkout with an empty build folder. The run
 that built and checked each release and its release run are listed below.
 
@@ -727,7 +750,27 @@ Release Commit  Runs   What ``make signoff`` builds and signs off
 
 1.4     62a646a 48, 49 the layout and views of release 1.4, then the sign-off of
                        ``signoff/trm.toml`` and every own check
+
+1.5     REL15   50     release 1.4 as above, then revision 3 by the ECO on that
+                       final layout, its views in ``build/rev3/views``, and the
+                       sign-off of ``signoff/trm_rev3.toml`` with every own check on
+                       revision 3's layout
 ======= ======= ====== ===============================================================
+
+Release 1.5 was built and checked by run 50, ``make signoff
+SIGNOFF_ARGS="--record -j 14"`` from a clean checkout of commit 540e405,
+fast-forwarded during the run to e5b178f, which adds the views of revision 3
+and changes no input of either layout. It rebuilt release 1.4 exactly (the
+start digest held) and revision 3 on its final layout. Both sign-offs ended
+SIGNOFF OPEN on the migration time under full host load alone, a goal that
+joined the specification's limits after release 1.4: release 1.4 with 28
+checks passed and 227 cycles from its own bench, revision 3 with 29 checks
+passed, ``frozen`` and ``equiv`` among them, and 251 cycles. Every own check
+passed on both layouts. No release run was made, because the release bars
+admit no open item, so release 1.5 is not signed off. Revision 3's main
+figures differ from release 1.4's by a few tenths of a picosecond or less:
+setup at the slow corner +66.7 ps, hold at the fast corner +6.0 ps, workload
+power 99.65 mW, standard-cell area 12,252.5 um2 and IR drop 2.15%.
 
 Release 1.4 was built and checked by run 48, ``make signoff
 SIGNOFF_ARGS="--record -j 14"`` on commit aab6901. Its sign-off ended SIGNOFF
@@ -815,6 +858,11 @@ kept in the TRM Block Specification, section 13.
   hold up to 12.3 ps better than the sign-off at ``cmp_rx_data[0]`` (section
   7), so the chip top must keep that margin where it times these ports with
   the model.
+- Migration time under full host load. Release 1.5 takes 251 cycles for a
+  demotion under the load that the TRM Block Specification, section 5.8,
+  defines, against the goal of 220 (run 50), and release 1.4's own bench
+  gives 227 (run 48). The sign-off of both configurations is therefore open
+  on that goal alone, and neither release is signed off with it.
 - The lowest SRAM clock offset of release 1.4 is 5.4 ps at the fast
   corner (run 48), inside its window, whose lower bound is 0 ps.
 - Release 1.2 (commit 4816b5f) is made from the layout that run 18 built from

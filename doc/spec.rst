@@ -50,7 +50,7 @@ Page migration                at most 220 cycles each      one 4 KB page, demoti
 
 Page migration under load     at most 220 cycles each      one 4 KB page under the full host load of
                               (goal), measured 251         section 5.8, worst of four demotions and four
-                              (demotion) and 181, goal     promotions
+                              (demotion) and 181, goal     promotions (run 50)
                               missed
 
 Replay queue depth            ``REPLAY_DEPTH`` = 8         accepted range 8 to 24, even (section 11)
@@ -856,7 +856,8 @@ promotions) with the memory, engine and test page of ``migrate_quiet`` and the
 host load below. Reads make the worst mix, because their answers share the
 memory response channel with the demotion's line reads: under half reads and
 half full writes the worst demotion took 235 to 241 cycles, and under full
-writes alone 233 to 235.
+writes alone 233 to 235, over four seeds each in trials of revision 3's
+bench before run 50.
 
 ======================= =============================================================================
 Load figure             Value in ``migrate_loaded``
@@ -870,7 +871,7 @@ Mix                     reads of random lines, ``host_rsp_ready`` high in every 
 ======================= =============================================================================
 
 Revision 3 takes 251 cycles for a demotion and 181 for a promotion under this
-load, so the goal is missed by 31 cycles. Against the quiet demotion, the
+load (run 50), so the goal is missed by 31 cycles. Against the quiet demotion, the
 engine's 64 line reads and 24 run writes take every other memory request slot
 (section 5.5), which adds about 63 and 23 cycles, and its line answers wait
 10 to 16 cycles each behind host read answers, which pauses the stream. A
