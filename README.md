@@ -58,7 +58,8 @@ specification's limits after release 1.4: release 1.4 with 28 checks passed
 passed, `frozen`, `equiv` and `rtl` among them (251 cycles). Every other
 goal was met, and every own check passed on both layouts. The patched bench
 fails on release 1.4's RTL in the three runs that carry its new cases, as it
-must. No release run was made, since the release bars admit no open item.
+must. Release 1.5 is commit 001d2fc, which records run 50's figures. No
+release run was made, since the release bars admit no open item.
 CI passed 11 of 11 at e5b178f from a clean clone with an empty HOME, in 29
 minutes 41 seconds beside run 50, over the 20-minute aim.
 
