@@ -60,8 +60,10 @@ goal was met, and every own check passed on both layouts. The patched bench
 fails on release 1.4's RTL in the three runs that carry its new cases, as it
 must. Release 1.5 is commit 001d2fc, which records run 50's figures. No
 release run was made, since the release bars admit no open item.
-CI passed 11 of 11 at e5b178f from a clean clone with an empty HOME, in 29
-minutes 41 seconds beside run 50, over the 20-minute aim.
+CI passed 11 of 11 from a clean clone with an empty HOME at e5b178f (29
+minutes 41 seconds, beside run 50) and at commit 9336783 (26 minutes 36
+seconds on an otherwise idle machine), over the 20-minute aim: the patched
+bench's build and runs take about 10 minutes of it.
 
 Release 1.4 (commit 62a646a, runs 48 and 49) stays buildable from its RTL;
 `make signoff` rebuilds it first and runs its sign-off, `signoff/trm.toml`.
