@@ -765,12 +765,12 @@ start digest held) and revision 3 on its final layout. Both sign-offs ended
 SIGNOFF OPEN on the migration time under full host load alone, a goal that
 joined the specification's limits after release 1.4: release 1.4 with 28
 checks passed and 227 cycles from its own bench, revision 3 with 29 checks
-passed, ``frozen`` and ``equiv`` among them, and 251 cycles. Every own check
-passed on both layouts. No release run was made, because the release bars
-admit no open item, so release 1.5 is not signed off. Revision 3's main
-figures differ from release 1.4's by a few tenths of a picosecond or less:
-setup at the slow corner +66.7 ps, hold at the fast corner +6.0 ps, workload
-power 99.65 mW, standard-cell area 12,252.5 um2 and IR drop 2.15%.
+passed, ``frozen`` and ``equiv`` among them, and 251 cycles with one seed.
+Every own check passed on both layouts. No release run was made, because the
+release bars admit no open item, so release 1.5 is not signed off. Revision
+3's main figures differ from release 1.4's by a few tenths of a picosecond or
+less: setup at the slow corner +66.7 ps, hold at the fast corner +6.0 ps,
+workload power 99.65 mW, standard-cell area 12,252.5 um2 and IR drop 2.15%.
 
 Release 1.4 was built and checked by run 48, ``make signoff
 SIGNOFF_ARGS="--record -j 14"`` on commit aab6901. Its sign-off ended SIGNOFF
@@ -860,9 +860,10 @@ kept in the TRM Block Specification, section 13.
   the model.
 - Migration time under full host load. Release 1.5 takes 251 cycles for a
   demotion under the load that the TRM Block Specification, section 5.8,
-  defines, against the goal of 220 (run 50), and release 1.4's own bench
-  gives 227 (run 48). The sign-off of both configurations is therefore open
-  on that goal alone, and neither release is signed off with it.
+  defines, the worst of the ``migrate_loaded`` run with one seed, seed 1,
+  against the goal of 220 (run 50), and release 1.4's own bench gives 227
+  (run 48). The sign-off of both configurations is therefore open on that
+  goal alone, and neither release is signed off with it.
 - The lowest SRAM clock offset of release 1.4 is 5.4 ps at the fast
   corner (run 48), inside its window, whose lower bound is 0 ps.
 - Release 1.2 (commit 4816b5f) is made from the layout that run 18 built from

@@ -50,7 +50,7 @@ Page migration                at most 220 cycles each      one 4 KB page, demoti
 
 Page migration under load     at most 220 cycles each      one 4 KB page under the full host load of
                               (goal), measured 251         section 5.8, worst of four demotions and four
-                              (demotion) and 181, goal     promotions (run 50)
+                              (demotion) and 181, goal     promotions with one seed, seed 1 (run 50)
                               missed
 
 Replay queue depth            ``REPLAY_DEPTH`` = 8         accepted range 8 to 24, even (section 11)
@@ -751,9 +751,13 @@ Memory request channel  ``mem_req_ready`` and ``mem_wr_ready`` high in every cyc
 
 Memory read latency     4 to 24 cycles, uniformly random for each read, from the edge at which the read
                         transfers to the edge at which its response is offered. ``mem_rsp_valid`` rises
-                        at that edge, so the response transfers at the next edge at the earliest.
-                        Responses of different lines may pass each other, at most one transfers per
-                        cycle.
+                        at that edge at the earliest, so the response transfers at the next edge at the
+                        earliest.
+
+Memory response order   Responses of one line are offered in the order of their reads, and at most one
+                        response transfers per cycle. Where several are offered, the one whose read
+                        transferred first is sent with a chance of three in four, and otherwise one of
+                        them at random with equal chance, drawn from the run's seed.
 
 Compression engine      One input beat per cycle, output 3 cycles after the input beat that completes
                         it, at most one output beat per cycle, no gaps (TRM Interface Specification,
@@ -837,27 +841,28 @@ stream would save a page A edge per line, which matters only under host
 load, where the engine has two page A edges in four. The engine already takes
 every buffer edge that no host access uses (section 5.5).
 
-The budget counts responses in the order of their reads, so it is an
-estimate for a front end that reorders them. In the ``migrate_quiet`` run a
-third demotion has line *k* answered 24 - *k* cycles after its read (*k* =
-0 to 20), so the first 21 lines are offered together and line 0 transfers
-last. Line 0 is then answered 45 cycles and the first beat sent 50 cycles
-after the first line read, and the demotion takes 221 cycles, one more than
-the goal.
+The budget counts responses in the order of their reads, so it is an estimate
+for a front end that reorders them. In the ``migrate_quiet`` run a third
+demotion has line *k* answered 24 - *k* cycles after its read (*k* = 0 to 20),
+so the first 21 lines are offered together. In this demotion alone the memory
+sends them newest read first, so line 0 transfers last. Line 0 is then
+answered 45 cycles and the first beat sent 50 cycles after the first line
+read, and the demotion takes 221 cycles, one more than the goal.
 
 The start wait of rule 5 is kept. It lies before the first line read, so it
 adds 4 cycles to every migration but none to the measured time, and the
 protocol models' finding that rule 4 makes it redundant has not been checked
 against the RTL's arbiter.
 
-The same goal applies under full host load. The ``migrate_loaded`` run measures
-it (``FIGURE migration_loaded_cycles``, the worst of four demotions and four
-promotions) with the memory, engine and test page of ``migrate_quiet`` and the
-host load below. Reads make the worst mix, because their answers share the
-memory response channel with the demotion's line reads: under half reads and
-half full writes the worst demotion took 235 to 241 cycles, and under full
-writes alone 233 to 235, over four seeds each in trials of revision 3's
-bench before run 50.
+The same goal applies under full host load. The ``migrate_loaded`` run
+measures it (``FIGURE migration_loaded_cycles``, the worst of four demotions
+and four promotions) with the memory, engine and test page of
+``migrate_quiet`` and the host load below. The sign-off runs it with one seed,
+seed 1, which is the testbench's default. Reads make the worst mix,
+because their answers share the memory response channel with the demotion's
+line reads: under half reads and half full writes the worst demotion took 235
+to 241 cycles, and under full writes alone 233 to 235, over four seeds each in
+trials of revision 3's bench before run 50.
 
 ======================= =============================================================================
 Load figure             Value in ``migrate_loaded``
@@ -871,14 +876,15 @@ Mix                     reads of random lines, ``host_rsp_ready`` high in every 
 ======================= =============================================================================
 
 Revision 3 takes 251 cycles for a demotion and 181 for a promotion under this
-load (run 50), so the goal is missed by 31 cycles. Against the quiet demotion, the
-engine's 64 line reads and 24 run writes take every other memory request slot
-(section 5.5), which adds about 63 and 23 cycles, and its line answers wait
-10 to 16 cycles each behind host read answers, which pauses the stream. A
-priority for the engine's requests while a migration runs would take the
-time to about 200 to 210 cycles by estimate, but it would hold the host for
-about 64 cycles at a time and change the sharing rule of section 5.5 (TRM
-Design Review, R10), and it has not been made.
+load, the worst of the ``migrate_loaded`` run with one seed, seed 1 (run 50),
+so the goal is missed by 31 cycles. Against the quiet demotion, the engine's
+64 line reads and 24 run writes take every other memory request slot (section
+5.5), which adds about 63 and 23 cycles, and its line answers wait 10 to 16
+cycles each behind host read answers, which pauses the stream. A priority for
+the engine's requests while a migration runs would take the time to about 200
+to 210 cycles by estimate, but it would hold the host for about 64 cycles at a
+time and change the sharing rule of section 5.5 (TRM Design Review, R10), and
+it has not been made.
 
 6 Memories
 ==========
@@ -1682,7 +1688,8 @@ Every item below still holds on the main line. Where an item gives a figure,
 it names the run that measured it.
 
 - Migration time under full host load. Revision 3 takes 251 cycles for a
-  demotion under the full host load of section 5.8, against the goal of 220
+  demotion under the full host load of section 5.8, the worst of the
+  ``migrate_loaded`` run with one seed, seed 1, against the goal of 220
   (run 50), and release 1.4, with its own bench, 227 (run 48). Section 5.8
   gives the cause and the change that was not made.
 

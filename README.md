@@ -55,11 +55,11 @@ rebuilt release 1.4 and revision 3. Both sign-offs ended SIGNOFF OPEN on one
 item, the migration time under full host load, a goal that joined the
 specification's limits after release 1.4: release 1.4 with 28 checks passed
 (its own bench gives 227 cycles against 220), revision 3 with 29 checks
-passed, `frozen`, `equiv` and `rtl` among them (251 cycles). Every other
-goal was met, and every own check passed on both layouts. The patched bench
-fails on release 1.4's RTL in the three runs that carry its new cases, as it
-must. Release 1.5 is commit 001d2fc, which records run 50's figures. No
-release run was made, since the release bars admit no open item.
+passed, `frozen`, `equiv` and `rtl` among them (251 cycles, one seed).
+Every other goal was met, and every own check passed on both layouts. The
+patched bench fails on release 1.4's RTL in the three runs that carry its
+new cases, as it must. Release 1.5 is commit 001d2fc, which records run 50's
+figures. No release run was made, since the release bars admit no open item.
 CI passed 11 of 11 from a clean clone with an empty HOME at e5b178f (29
 minutes 41 seconds, beside run 50) and at commit 9336783 (26 minutes 36
 seconds on an otherwise idle machine), over the 20-minute aim: the patched
@@ -99,7 +99,7 @@ the own checks on revision 3's layout).
 | Outline, pins, macros, clock tree, start cells | as release 1.4 | equal to release 1.2 | equal; 2 start cells moved by 0.54 and 0.43 um, 71 resized, 18 added, none removed | sign-off `frozen`, `size`, `rebuilt` |
 | Scan chains | 32, none over 598 flops | 598 longest, 33,472 um; all 32 shift | as release 1.4 | `make check-scan`, `check-scan-chains` |
 | Throughput, latency, quiet migration | 51.2 GB/s, at most 7 cycles, 220 cycles | 51.2 GB/s, 6 cycles, 198/167 | 51.2 GB/s, 6 cycles, 198/167 | sign-off `bench`, `goals` |
-| Migration under full host load | at most 220 cycles | 227 (its own bench's load) | **251** (promotion 181), goal missed | sign-off `goals`, `tb/pending` |
+| Migration under full host load | at most 220 cycles | 227 (its own bench's load) | **251** (promotion 181), one seed, goal missed | sign-off `goals`, `tb/pending` |
 
 The sign-off's own clock figures of run 50, over the registers' mean
 arrivals, are 280.5 ps of latency and 34.4 ps of skew (goals 341 and 71 ps).
@@ -114,10 +114,11 @@ the SRAMs' typical Liberty views, so they are estimates.
 ### Open items
 
 - Migration time under full host load: 251 cycles for a demotion (promotion
-  181) against the goal of 220, under the load that the TRM Block
-  Specification, section 5.8, defines (one read in every cycle to twelve
-  cached pages). The engine has every other memory request slot, so its
-  line reads and run writes go at half rate and its line answers wait
+  181) against the goal of 220, the worst of the `migrate_loaded` run with
+  one seed, seed 1, under the load and the memory's response order that the
+  TRM Block Specification, section 5.8, defines (one read in every cycle to
+  twelve cached pages). The engine has every other memory request slot, so
+  its line reads and run writes go at half rate and its line answers wait
   behind host read answers. A priority for the engine while a migration
   runs would take it to about 200 to 210 cycles by estimate but changes the
   sharing rule of design review finding R10, and it was not made. Release
