@@ -860,9 +860,7 @@ and four promotions) with the memory, engine and test page of
 ``migrate_quiet`` and the host load below. The sign-off runs it with one seed,
 seed 1, which is the testbench's default. Reads make the worst mix,
 because their answers share the memory response channel with the demotion's
-line reads: under half reads and half full writes the worst demotion took 235
-to 241 cycles, and under full writes alone 233 to 235, over four seeds each in
-trials of revision 3's bench before run 50.
+line reads.
 
 ======================= =============================================================================
 Load figure             Value in ``migrate_loaded``

@@ -67,6 +67,11 @@ carry the new cases:
    FAIL  +test=reset_reg: BENCH FAIL a push held through reg_rst_n 0 cycles after reg_req rose is made 2 times and acknowledged 1 times (cycle 2028)
    rev3-sim-release: 3 runs fail on release 1.4's RTL, as they must
 
+Trials of revision 3's bench before the run chose reads as the host load of
+``migrate_loaded``. Under half reads and half full writes the worst demotion
+took 235 to 241 cycles, and under full writes alone 233 to 235, over four
+seeds each. Under reads alone this run measured 251 with seed 1.
+
 The sign-off of ``signoff/trm_rev3.toml`` ended open on the loaded migration
 time alone:
 
