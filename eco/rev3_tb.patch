@@ -1,16 +1,26 @@
 diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
---- a/tb/trm_tb.sv	2026-12-23 04:56:05.808494708 +0000
-+++ b/tb/trm_tb.sv	2026-12-23 04:56:05.816136457 +0000
-@@ -412,6 +412,32 @@
+--- a/tb/trm_tb.sv	2026-12-23 09:08:02.582115002 +0000
++++ b/tb/trm_tb.sv	2026-12-23 09:09:59.007775491 +0000
+@@ -412,6 +412,42 @@
      end
    end
  
-+  // Last address on mem_req of each host tag
++  // Last address and edge on mem_req of each host tag
 +  bit [45:0] host_request_address [bit [15:0]];
++  longint    host_request_cycle [bit [15:0]];
 +
 +  always @(posedge clk)
-+    if (armed && mem_req_valid === 1'b1 && mem_req_ready && !mem_req_tag[16])
++    if (armed && mem_req_valid === 1'b1 && mem_req_ready && !mem_req_tag[16]) begin
 +      host_request_address[mem_req_tag[15:0]] = mem_req_addr;
++      host_request_cycle[mem_req_tag[15:0]] = cycle;
++    end
++
++  // Last read data of each host tag
++  line_t host_response_data [bit [15:0]];
++
++  always @(posedge clk)
++    if (armed && host_rsp_valid === 1'b1 && host_rsp_ready)
++      host_response_data[host_rsp_tag] = host_rsp_data;
 +
 +  // A miss status register is on at most one table fetch at memory. Fetches
 +  // are keyed by epoch and register number, so a fetch left over from before
@@ -34,7 +44,7 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    // ==========================================================================
    // Transfer trace (+trace)
    // ==========================================================================
-@@ -1022,6 +1048,7 @@
+@@ -1022,6 +1058,7 @@
      settle("miss_full");
  
      fill_against_read();
@@ -42,7 +52,7 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    endtask
  
    // A full write misses on an uncached page. Its table fetch is held until
-@@ -1056,6 +1083,79 @@
+@@ -1056,6 +1093,79 @@
      settle("fill against a read");
    endtask
  
@@ -122,7 +132,7 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    // ==========================================================================
    // migrate_quiet: one demotion and one promotion with no other traffic
    // ==========================================================================
-@@ -1243,13 +1343,84 @@
+@@ -1243,13 +1353,84 @@
  
      $display("migrate_loaded: demotion %0d cycles, promotion %0d cycles, %0d host requests",
               demote_cycles, promote_cycles, u_host.accepted);
@@ -208,7 +218,7 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1754,6 +1925,7 @@
+@@ -1754,6 +1935,7 @@
      drain_release(entries);
      expect_counts(5, 6, "after the promotion with an early read");
  
@@ -216,10 +226,13 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
      line_response_against_write();
      failed_promotion_write();
      held_demotion_line(0, 59, 23, 19);
-@@ -1771,6 +1943,63 @@
+@@ -1769,6 +1951,64 @@
+     held_send_meets_cancel();
+     held_read_then_send();
      writes_at_switch_uncached();
-   endtask
- 
++    write_behind_miss_cancel();
++  endtask
++
 +  // A demotion of a page whose entry is not cached, with the table fetches
 +  // of misses answered after 400 cycles. A full write to line 0 after 20
 +  // beats have gone to the engine misses, and must still cancel the
@@ -275,12 +288,10 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
 +    if (host_request_address[read_tag] != line_address(frame_number(780), 0))
 +      scoreboard.fail($sformatf("after the cancel a read of line 0 went to %h, not the old frame",
 +                                host_request_address[read_tag]));
-+  endtask
-+
+   endtask
+ 
    // Line 0's response of a demotion is held until a full write to line 0 has
-   // just been accepted, then released with a delay of 0 to 4 cycles, so it
-   // lands while the write is in S1 to S5. The write must end in the page
-@@ -2799,125 +3028,91 @@
+@@ -2799,125 +3039,196 @@
      drain_release(entries);
    endtask
  
@@ -467,10 +478,115 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
 -    u_engine.output_latency = output_latency;
 -    if (tried == 0)
 -      scoreboard.fail("no demotion of an uncached page had its entry update at phase 0");
++  endtask
++
++  // A demotion of a page whose entry is not cached, with the table fetches
++  // of misses answered after 400 cycles. A read of line 30 misses, and a
++  // full write to line 0, which the stream has sent, is accepted while the
++  // read waits for its fetch. The write must cancel the demotion although
++  // it waits behind the read, and the read and then the write must go to
++  // the old frame once the fetch has returned. A frame is pushed, so a
++  // demotion that wrongly switches ends in a promotion on demand.
++  task automatic write_behind_miss_cancel();
++    release_t entries[$];
++    bit [33:0] page;
++    bit [33:0] frame;
++    bit [15:0] read_tag;
++    bit [15:0] write_tag;
++    bit [15:0] check_tag;
++    line_t written;
++    bit [31:0] counts_before;
++    bit [31:0] counts_after;
++    longint mark;
++    longint started;
++    longint table_writes_before;
++    longint streams_before;
++    longint accepted_before;
++    longint first_read;
++    int beats_at_write;
++
++    watchdog_cycles = cycle + 20000;
++    page = host_page(690);
++    frame = frame_number(790);
++    setup_page(page, frame, 105, 32'd690);
++    push_run(run_pointer(370));
++    push_frame(frame_number(791));
++    read_register(REG_MIGRATION_COUNT, counts_before);
++    u_memory.miss_fetch_latency = 400;
++
++    // Read of line 30, then a full write to line 0
++    mark = scoreboard.migrations_switched;
++    started = scoreboard.migrations_started;
++    table_writes_before = u_memory.requests_by_kind[3];
++    streams_before = u_engine.streams;
++    request_migration(page, 1'b1);
++    while (!(u_engine.streams > streams_before && u_engine.stream_input.size() >= 20))
++      @(posedge clk);
++    first_read = scoreboard.migration_start_cycle;
++    accepted_before = u_host.accepted;
++    read_tag = host_read(page, 30);
++    host_request_address.delete(read_tag);
++    while (u_host.accepted == accepted_before)
++      @(posedge clk);
++    wait_cycles(3);
++    written = random_line();
++    write_tag = u_host.send(line_address(page, 0), 1'b1, written, '1);
++    host_request_address.delete(write_tag);
++    while (u_host.accepted == accepted_before + 1)
++      @(posedge clk);
++    beats_at_write = u_engine.stream_input.size();
++    // The write must meet a sent line 0 and the read still waiting
++    if (beats_at_write < 2 || host_request_address.exists(read_tag) || scoreboard.migrations_switched != mark)
++      scoreboard.fail($sformatf("write behind a missed read: accepted after %0d beats, read out %0d, switches %0d",
++                                beats_at_write, host_request_address.exists(read_tag),
++                                scoreboard.migrations_switched - mark));
++
++    wait_status_bit(STATUS_MIGRATING, 1'b0, 4000, "demotion with a write to a sent line behind a missed read");
++    wait_host(4000, "read and write of an uncached demoting page");
++    u_memory.miss_fetch_latency = 0;
++    settle("write to a sent line behind a missed read");
++
++    if (scoreboard.migrations_switched != mark || u_memory.requests_by_kind[3] != table_writes_before)
++      scoreboard.fail($sformatf("a write to a sent line behind a missed read did not cancel the demotion: %0d switches, %0d table writes",
++                                scoreboard.migrations_switched - mark,
++                                u_memory.requests_by_kind[3] - table_writes_before));
++    if (!host_request_address.exists(read_tag) || !host_request_address.exists(write_tag)
++        || host_request_address[read_tag] != line_address(frame, 30)
++        || host_request_address[write_tag] != line_address(frame, 0))
++      scoreboard.fail($sformatf("the read and the write behind it went to %h and %h, not lines 30 and 0 of the old frame %h",
++                                host_request_address.exists(read_tag) ? host_request_address[read_tag] : 46'd0,
++                                host_request_address.exists(write_tag) ? host_request_address[write_tag] : 46'd0,
++                                frame));
++    else if (host_request_cycle[write_tag] <= host_request_cycle[read_tag])
++      scoreboard.fail($sformatf("the write behind a missed read reached mem_req at %0d, not after the read at %0d",
++                                host_request_cycle[write_tag], host_request_cycle[read_tag]));
++    if (scoreboard.migrations_started != started + 1)
++      scoreboard.fail($sformatf("a demotion cancelled by a write behind a missed read was followed by %0d migrations",
++                                scoreboard.migrations_started - started - 1));
++    read_register(REG_MIGRATION_COUNT, counts_after);
++    if (counts_after[15:0] != counts_before[15:0] || counts_after[31:16] != counts_before[31:16] + 16'd1)
++      scoreboard.fail($sformatf("MIGRATION_COUNT moved from %h to %h over a demotion cancelled by a write behind a missed read",
++                                counts_before, counts_after));
++    drain_release(entries);
++    if (entries.size() != 1 || !has_release(entries, run_pointer(370), 16))
++      scoreboard.fail("the demotion cancelled by a write behind a missed read did not return its run whole and alone");
++    $display("merge_cancel: write behind a missed read accepted %0d and %0d edges after the first line read, %0d beats sent, read and write on mem_req %0d and %0d edges after it",
++             u_host.accept_cycle[read_tag] - first_read, u_host.accept_cycle[write_tag] - first_read, beats_at_write,
++             host_request_cycle.exists(read_tag) ? host_request_cycle[read_tag] - first_read : -1,
++             host_request_cycle.exists(write_tag) ? host_request_cycle[write_tag] - first_read : -1);
++
++    // Written data in the old frame
++    check_tag = host_read(page, 0);
++    host_request_address.delete(check_tag);
++    host_response_data.delete(check_tag);
++    wait_host(4000, "read after a cancel by a write behind a missed read");
++    if (!host_request_address.exists(check_tag) || host_request_address[check_tag] != line_address(frame, 0)
++        || !host_response_data.exists(check_tag) || host_response_data[check_tag] != written)
++      scoreboard.fail("after the cancel by a write behind a missed read, line 0 does not hold the write in the old frame");
    endtask
  
    // ==========================================================================
-@@ -3448,11 +3643,107 @@
+@@ -3448,11 +3759,107 @@
        scoreboard.fail($sformatf("write cut by reg_rst_n leaves CHUNK_LIMIT at %h", value));
      scoreboard.chunk_limit = int'(value[3:0]);
      expect_register(REG_STATUS, 32'h0000_0001, 32'h0000_0001, "STATUS after reg_rst_n");
@@ -579,8 +695,8 @@ diff -ruN a/tb/trm_tb.sv b/tb/trm_tb.sv
    // while the pin is low is never taken.
    task automatic test_mode_register_reset();
 diff -ruN a/tb/trm_tb_memory.sv b/tb/trm_tb_memory.sv
---- a/tb/trm_tb_memory.sv	2026-12-23 04:56:05.808686438 +0000
-+++ b/tb/trm_tb_memory.sv	2026-12-23 04:56:05.814041058 +0000
+--- a/tb/trm_tb_memory.sv	2026-12-23 09:08:02.582361415 +0000
++++ b/tb/trm_tb_memory.sv	2026-12-23 09:08:02.588461884 +0000
 @@ -34,6 +34,7 @@
    int unsigned latency_min;
    int unsigned latency_max;
@@ -607,8 +723,8 @@ diff -ruN a/tb/trm_tb_memory.sv b/tb/trm_tb_memory.sv
            if (line_ready[line] > ready_cycle)
              ready_cycle = line_ready[line];
 diff -ruN a/tb/trm_tb_register_port.sv b/tb/trm_tb_register_port.sv
---- a/tb/trm_tb_register_port.sv	2026-12-23 04:56:05.808720992 +0000
-+++ b/tb/trm_tb_register_port.sv	2026-12-23 04:56:05.814342984 +0000
+--- a/tb/trm_tb_register_port.sv	2026-12-23 09:08:02.582412440 +0000
++++ b/tb/trm_tb_register_port.sv	2026-12-23 09:08:02.588665816 +0000
 @@ -22,6 +22,7 @@
    localparam int ACK_TIMEOUT = 400;
  
