@@ -1,6 +1,6 @@
 diff -ru a/rtl/trm_regs.sv b/rtl/trm_regs.sv
---- a/rtl/trm_regs.sv	2026-12-23 02:51:06.184279597 +0000
-+++ b/rtl/trm_regs.sv	2026-12-23 02:51:06.345705642 +0000
+--- a/rtl/trm_regs.sv	2026-12-23 09:07:06.220326887 +0000
++++ b/rtl/trm_regs.sv	2026-12-23 09:07:06.227751319 +0000
 @@ -181,19 +181,20 @@
    always_ff @(posedge reg_clk) begin
      if (reg_reset_in | reg_reset_q) begin
@@ -29,20 +29,43 @@ diff -ru a/rtl/trm_regs.sv b/rtl/trm_regs.sv
      end
    end
 diff -ru a/rtl/trm_remap.sv b/rtl/trm_remap.sv
---- a/rtl/trm_remap.sv	2026-12-23 02:51:06.184375877 +0000
-+++ b/rtl/trm_remap.sv	2026-12-23 02:51:06.345513562 +0000
-@@ -733,8 +733,10 @@
+--- a/rtl/trm_remap.sv	2026-12-23 09:07:06.220430301 +0000
++++ b/rtl/trm_remap.sv	2026-12-23 09:07:12.317892839 +0000
+@@ -694,6 +694,7 @@
+   logic        demand_now;
+   logic [33:0] memory_frame;
+   logic        cancel_now;
++  logic        sent_write;
+ 
+   assign s4_request = (s4_op_q == OP_REQUEST);
+   assign s4_hit     = |s4_hit_q;
+@@ -721,6 +722,11 @@
+   assign line_ready = s4_slot_promote_q ? ((s4_line_state_q == LINE_IN_B) | (s4_line_state_q == LINE_WRITTEN))
+                                         : (s4_line_state_q == LINE_ARRIVED);
+ 
++  // A write to a sent line of the page in demotion cancels it, whether it
++  // hits, misses or waits behind an older request of its page. Only the
++  // switch of its page at S3 in the same cycle comes first.
++  assign sent_write = s4_slot & ~s4_slot_promote_q & s4_write_q & (s4_line_state_q == LINE_SENT);
++
+   always_comb begin
+     buffer_go    = 1'b0;
+     memory_go    = 1'b0;
+@@ -731,10 +737,12 @@
+     memory_frame = s4_frame;
+     if (s4_request) begin
        if (s4_forced) begin
-         to_replay = 1'b1;
+-        to_replay = 1'b1;
++        to_replay  = 1'b1;
++        cancel_now = sent_write & ~(switch_now & s4_same_as_s3);
        end else if (!s4_hit) begin
-+        // A write to a sent line cancels the demotion, cached entry or not
          to_replay   = 1'b1;
          wait_reason = WAIT_FILL;
-+        cancel_now  = s4_slot & ~s4_slot_promote_q & s4_write_q & (s4_line_state_q == LINE_SENT);
++        cancel_now  = sent_write;
        end else if (s4_slot && !s4_slot_promote_q) begin
          // Demotion: the old frame stays complete, page A mirrors it
          if (!s4_write_q) begin
-@@ -805,7 +807,7 @@
+@@ -805,7 +813,7 @@
    assign s4_memory_write = memory_go & s4_write_q;
  
    // A write to the page in demotion that waits keeps its line out of the stream
@@ -52,8 +75,8 @@ diff -ru a/rtl/trm_remap.sv b/rtl/trm_remap.sv
    assign s4_buffer_op      = buffer_go;
    assign s4_buffer_read    = ~s4_write_q;
 diff -ru a/rtl/trm_replay.sv b/rtl/trm_replay.sv
---- a/rtl/trm_replay.sv	2026-12-23 02:51:06.184493407 +0000
-+++ b/rtl/trm_replay.sv	2026-12-23 03:54:13.212379404 +0000
+--- a/rtl/trm_replay.sv	2026-12-23 09:07:06.220497717 +0000
++++ b/rtl/trm_replay.sv	2026-12-23 09:07:06.228335104 +0000
 @@ -534,11 +534,14 @@
        if (fill_done) begin
          miss_valid_q[fill_done_index] <= 1'b0;
