@@ -432,7 +432,8 @@ $(REV3_PROBE)/generic.json: $(RTL_FILES) eco/rev3_probe.patch eco/blackboxes.v
 $(REV3)/plan.done: $(REV3_PROBE)/generic.json $(REV3_NETLIST) $(TRM)/eco.done eco/rev3_plan.py eco/cone_plan.py \
                    eco/compare_netlists.py
 	@$(call start_check,$(FINAL_DIR)/trm.def)
-	python3 eco/rev3_plan.py $(NETLIST) $(REV3_PROBE)/generic.json $(FINAL_DIR)/trm.v $(REV3)/plan_cancel_fetch.txt
+	python3 eco/rev3_plan.py $(REV3_PROBE)/generic.json $(FINAL_DIR)/trm.v $(REV3_NETLIST) $(REV3)/plan_cancel_fetch.txt \
+	    --skip=$(REV3_REGISTERS)
 	python3 eco/compare_netlists.py $(NETLIST) $(REV3_NETLIST) $(REV3)/compare.txt > $(REV3)/compare.log 2>&1 \
 	    || { tail -5 $(REV3)/compare.log; exit 1; }
 	python3 eco/cone_plan.py $(NETLIST) $(REV3_NETLIST) $(FINAL_DIR)/trm.v $(REV3)/plan_registers.txt \

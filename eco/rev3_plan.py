@@ -5,29 +5,37 @@
 """Plan the logic of revision 3's demotion cancel and fetch withdrawal on the
 final layout of release 1.4.
 
-The release netlist has no names for its inner nets. They are found by
-simulation: the release synthesis (SYNTH) and Yosys's generic netlist of the
+The layout netlist has no names for its inner nets. They are found by
+simulation: the layout netlist (FINAL) and Yosys's generic netlist of the
 release RTL with probe wires (PROBE_JSON) are driven from the same random
 register, input and macro output values, with runs that force the
-registers of a demotion cancel and of a switch, and a net of the synthesis
-whose values equal a wire's (or its complement's) in every run is taken for
-that wire. The plan then reads:
+registers of a demotion cancel, of a switch, and of a switch or fill of the
+page at S4, and a net of the layout whose values equal a wire's (or its
+complement's) in every run is taken for that wire. A buffer or inverter of
+such a net follows it and is left alone. The plan then reads:
 
-- the cancel (u_remap.cancel_now, every net found for it or its
-  complement) becomes the cancel OR a write that misses on a sent line of
-  a demotion, built from the nets found for s4_request, s4_hit, s4_slot and
-  s4_forced and from the S4 registers;
-- the line hold (u_remap.s4_hold_line) is dropped for such a write;
+- the cancel (u_remap.cancel_now) becomes the cancel OR a write to a sent
+  line of a demotion that is not met by the switch of its page at S3,
+  built from the nets found for s4_request, s4_slot, the switch
+  (u_remap.switch_now) and a fill or switch of the request's page
+  (u_remap.probe_event_same) and from the S4 registers; the release's
+  cancel needed a hit and no forced replay, the new one needs neither;
+- the engine's entry update (u_remap.update_valid), which the cancel
+  withholds, and the line hold (u_remap.s4_hold_line) are dropped in the
+  same case;
 - each miss status register's fetch flag (u_replay.miss_fetch_q) clears
   when the switch hits its page (u_replay.probe_switch_hit).
 
 A new cell takes over the net of the driver that it changes, which moves to
-a net of its own, so that every load keeps its wire. The simulation finds
-candidates; the equivalence check of the finished layout against the
-patched synthesis is the proof.
+a net of its own, so that every load keeps its wire. The planned netlist is
+then compared register by register with the patched synthesis (PATCHED) in
+the same runs, leaving out the registers named by --skip, which another
+plan changes. The simulation finds candidates and shows differences; the
+equivalence check of the finished layout against the patched synthesis is
+the proof.
 
-Usage: rev3_plan.py SYNTH.v PROBE_JSON FINAL.v PLAN.txt
-Exit 0 with a plan, 1 when a net is not found or not unique.
+Usage: rev3_plan.py PROBE_JSON FINAL.v PATCHED.v PLAN.txt [--skip=REG,...]
+Exit 0 with a plan, 1 when a net is not found or a register differs.
 """
 import collections, json, os, random, sys
 
@@ -38,8 +46,9 @@ MASK = (1 << WIDTH) - 1
 LIB = '_ASAP7_75t_R'
 
 # Registers forced in the directed runs: a request at S4 that writes a sent
-# line of the page in demotion, and a switch of the page of every miss
-# status register.
+# line of the page in demotion (also behind older requests of its page), a
+# switch of the page of every miss status register, and a switch or a fill
+# at S3 of the page of the request at S4, also while the engine commits.
 CANCEL = {'u_remap.s4_op_q[0]': 1, 'u_remap.s4_op_q[1]': 0, 'u_remap.s4_force_q': 0,
           'u_remap.s4_slot_hit_q': 1, 'u_redirect.slot_active_q': 1, 'u_remap.s4_slot_promote_q': 0,
           'u_remap.s4_write_q': 1, 'u_remap.s4_line_state_q[0]': 1, 'u_remap.s4_line_state_q[1]': 1}
@@ -51,9 +60,19 @@ SWITCH.update({f'u_remap.s3_line_addr_q[{bit}]': 0 for bit in range(6, 40)})
 for miss in range(4):
     SWITCH[f'u_replay.miss_valid_q[{miss}]'] = 1
     SWITCH.update({f'u_replay.miss_page_q[{miss}][{bit}]': 0 for bit in range(34)})
+SAME_PAGE = {f'u_remap.s4_line_addr_q[{bit}]': 0 for bit in range(6, 40)}
+SWITCH_SAME = dict(SWITCH, **SAME_PAGE, **CANCEL)
+FILL_SAME = dict(SWITCH_SAME, **{'u_remap.s3_op_q[0]': 0})
+CANCEL_WAITING = {key: value for key, value in CANCEL.items()
+                  if key != 'u_remap.s4_force_q' and not key.startswith('u_replay.s4_older_q')}
+COMMIT_WAITING = dict(CANCEL_WAITING, **{'u_migrate.state_q[0]': 0, 'u_migrate.state_q[1]': 1,
+                                         'u_migrate.state_q[2]': 1, 'u_migrate.state_q[3]': 0,
+                                         'u_migrate.cancelled_q': 0, 'u_migrate.failed_q': 0})
 RUNS = [(1, 0.5, {}), (2, 0.125, {}), (3, 0.875, {}), (4, 'mixed', {}),
         (5, 'mixed', CANCEL), (6, 'mixed', CANCEL), (7, 0.5, CANCEL),
-        (8, 'mixed', SWITCH), (9, 0.5, SWITCH)]
+        (8, 'mixed', SWITCH), (9, 0.5, SWITCH),
+        (10, 0.5, SWITCH_SAME), (11, 'mixed', SWITCH_SAME), (12, 0.5, FILL_SAME),
+        (13, 0.5, CANCEL_WAITING), (14, 'mixed', CANCEL_WAITING), (15, 0.5, COMMIT_WAITING)]
 
 
 class Forced(Evaluator):
@@ -147,35 +166,54 @@ class Generic:
 
 
 def main():
-    if len(sys.argv) != 5:
+    args = [a for a in sys.argv[1:] if not a.startswith('--skip=')]
+    skip = set()
+    for a in sys.argv[1:]:
+        if a.startswith('--skip='):
+            skip.update(name for name in a[len('--skip='):].split(',') if name)
+    if len(args) != 4:
         print(__doc__)
         return 1
-    synth_path, probe_path, final_path, plan_path = sys.argv[1:]
+    probe_path, final_path, patched_path, plan_path = args
     functions, outputs = cell_functions()
-    synth = Netlist(synth_path, outputs)
     final = Netlist(final_path, outputs)
-    generic = Generic(probe_path, set(synth.registers))
+    patched = Netlist(patched_path, outputs)
+    generic = Generic(probe_path, set(final.registers))
 
     wires = {'cancel': ('u_remap.cancel_now', 0), 'hold': ('u_remap.s4_hold_line', 0),
-             'request': ('u_remap.s4_request', 0), 'hit': ('u_remap.s4_hit', 0),
-             'slot': ('u_remap.s4_slot', 0), 'forced': ('u_remap.s4_forced', 0)}
+             'update': ('u_remap.update_valid', 0), 'request': ('u_remap.s4_request', 0),
+             'slot': ('u_remap.s4_slot', 0), 'switch': ('u_remap.switch_now', 0),
+             'event_same': ('u_remap.probe_event_same', 0)}
     wires.update({f'switch{m}': ('u_replay.probe_switch_hit', m) for m in range(4)})
 
     # Signatures over all runs
-    nets = list(synth.driver)
+    nets = list(final.driver)
     net_values = collections.defaultdict(list)
     wire_values = collections.defaultdict(list)
     for seed, bias, force in RUNS:
         Forced.force = force
-        evaluator = Forced(synth, functions, seed, bias)
+        evaluator = Forced(final, functions, seed, bias)
         for net in nets:
             net_values[net].append(evaluator.net(net))
         bits = [generic.bits(w)[i] for w, i in wires.values()]
-        for key, value in zip(wires, generic.values(Forced(synth, functions, seed, bias), bits)):
+        for key, value in zip(wires, generic.values(Forced(final, functions, seed, bias), bits)):
             wire_values[key].append(value)
     by_value = collections.defaultdict(list)
     for net, values in net_values.items():
         by_value[tuple(values)].append(net)
+
+    def roots(equal, inverse):
+        # A buffer or inverter of a net found for the same wire follows it,
+        # so only the first net of each chain is taken over.
+        both = set(equal) | set(inverse)
+        kept = []
+        for net in equal + inverse:
+            instance, pin = final.driver[net]
+            kind, connections = final.cells[instance]
+            if kind.startswith(('BUF', 'INV', 'HB')) and connections.get('A') in both:
+                continue
+            kept.append(net)
+        return [n for n in equal if n in kept], [n for n in inverse if n in kept]
 
     found = {}
     for key, values in wire_values.items():
@@ -183,33 +221,14 @@ def main():
         if not any(0 < a < WIDTH for a in active):
             print(f'rev3_plan: {wires[key][0]}[{wires[key][1]}] never toggles in the runs ({active})')
             return 1
-        equal = by_value.get(tuple(values), [])
-        inverse = by_value.get(tuple(MASK ^ v for v in values), [])
+        equal = sorted(by_value.get(tuple(values), []))
+        inverse = sorted(by_value.get(tuple(MASK ^ v for v in values), []))
         found[key] = (equal, inverse)
-        print(f'rev3_plan: {key:8s} {wires[key][0]}[{wires[key][1]}] equals {equal or "-"}, '
+        print(f'rev3_plan: {key:10s} {wires[key][0]}[{wires[key][1]}] equals {equal or "-"}, '
               f'complement {inverse or "-"}')
 
-    def layout_net(net):
-        # The layout keeps a net's name on its driver's side through sizing,
-        # buffering and restructuring. A net that it renamed is found by its
-        # driver's name, and a buffer that it removed is looked through.
-        if net in final.driver:
-            return net
-        while True:
-            instance, pin = synth.driver[net]
-            kind, connections = final.cells.get(instance, (None, {}))
-            if kind is not None and pin in connections:
-                return connections[pin]
-            synth_kind, synth_connections = synth.cells[instance]
-            if functions.get(synth_kind, {}).get(pin) != 'A':
-                return None
-            net = synth_connections['A']
-
-    def present(nets):
-        return [layout_net(n) for n in nets if layout_net(n) is not None]
-
     def one(key, inverse=False):
-        nets = present(found[key][1 if inverse else 0])
+        nets = found[key][1 if inverse else 0]
         if not nets:
             raise SystemExit(f'rev3_plan: no layout net for {key}{" complement" if inverse else ""}')
         return nets[0]
@@ -230,24 +249,23 @@ def main():
         # Nets and cells must not share a name in the netlist
         return name.replace('eco_r3_', 'eco_r3_net_')
 
-    # Demotion cancel by a write that misses: request, no hit, slot, not a
-    # promotion, a write, line sent (all early, from S4's registers), and not
-    # forced, which arrives late and so enters at the last gate.
-    gate_a = cell('eco_r3_cancel_a', 'AND4x1', {'A': one('request'), 'B': one('hit', inverse=True),
-                                                 'C': one('slot'), 'D': register_qn('u_remap.s4_slot_promote_q'),
+    # Demotion cancel by a write to a sent line: request, slot, not a
+    # promotion, a write, line sent (all early, from S4's registers), and no
+    # switch of the page at S3, which arrives late and so enters at the last
+    # gate.
+    gate_a = cell('eco_r3_cancel_a', 'AND3x1', {'A': one('request'), 'B': one('slot'),
+                                                 'C': register_qn('u_remap.s4_slot_promote_q'),
                                                  'Y': net_name('eco_r3_cancel_a')})
     gate_b = cell('eco_r3_cancel_b', 'NOR3x1', {'A': register_qn('u_remap.s4_write_q'),
                                                  'B': register_qn('u_remap.s4_line_state_q[0]'),
                                                  'C': register_qn('u_remap.s4_line_state_q[1]'),
                                                  'Y': net_name('eco_r3_cancel_b')})
     early_n = cell('eco_r3_cancel_n', 'NAND2x1', {'A': gate_a, 'B': gate_b, 'Y': net_name('eco_r3_cancel_n')})
-    forced = one('forced')
+    switch_same = cell('eco_r3_switch_same', 'AND2x2', {'A': one('switch'), 'B': one('event_same'),
+                                                         'Y': net_name('eco_r3_switch_same')})
 
-    def take_over(net, index, kind, pins):
-        """A new cell drives the layout net of NET; the old driver moves."""
-        layout = layout_net(net)
-        if layout is None:
-            raise SystemExit(f'rev3_plan: the net {net} is not in the layout')
+    def take_over(layout, index, kind, pins):
+        """A new cell drives the layout net; the old driver moves."""
         instance, pin = final.driver[layout]
         old = net_name(f'eco_r3_old_{index}')
         rewires.append((instance, pin, old))
@@ -260,26 +278,25 @@ def main():
         pins['Y'] = layout
         cell(f'eco_r3_patch_{index}', kind, pins)
 
-    # The cancel is the old cancel OR (early AND NOT forced); its complement
-    # the old complement AND (NOT early OR forced). The line hold is dropped
-    # in the same case.
+    # The cancel becomes the old cancel OR (early AND NOT switch), its
+    # complement the old complement AND (NOT early OR switch). The engine's
+    # entry update, which a cancel withholds, and the line hold become the
+    # old value AND (NOT early OR switch).
+    raises = {'cancel': True, 'update': False, 'hold': False}
     index = 0
-    equal, inverse = found['cancel']
-    if not equal and not inverse:
-        print('rev3_plan: no net for the cancel')
-        return 1
-    for net in equal:
-        take_over(net, index, 'OAI21x1', {'A1': early_n, 'A2': forced, 'B': '@old', 'invert': True})
-        index += 1
-    for net in inverse:
-        take_over(net, index, 'OA21x2', {'A1': early_n, 'A2': forced, 'B': '@old'})
-        index += 1
-    equal, inverse = found['hold']
-    if inverse or len(equal) != 1:
-        print('rev3_plan: the line hold is not one net of its own polarity')
-        return 1
-    take_over(equal[0], index, 'OA21x2', {'A1': early_n, 'A2': forced, 'B': '@old'})
-    index += 1
+    for key, rises in raises.items():
+        equal, inverse = roots(*found[key])
+        if not equal and not inverse:
+            print(f'rev3_plan: no net for {wires[key][0]}')
+            return 1
+        for net in equal:
+            form = ('OAI21x1', {'invert': True}) if rises else ('OA21x2', {})
+            take_over(net, index, form[0], {'A1': early_n, 'A2': switch_same, 'B': '@old', **form[1]})
+            index += 1
+        for net in inverse:
+            form = ('OA21x2', {}) if rises else ('OAI21x1', {'invert': True})
+            take_over(net, index, form[0], {'A1': early_n, 'A2': switch_same, 'B': '@old', **form[1]})
+            index += 1
 
     # Fetch withdrawal: each fetch flag's next state AND NOT the switch hit.
     for miss in range(4):
@@ -289,7 +306,7 @@ def main():
             print(f'rev3_plan: register {name} is not in the layout')
             return 1
         data = final.cells[instance][1]['D']
-        equal, inverse = (present(nets) for nets in found[f'switch{miss}'])
+        equal, inverse = found[f'switch{miss}']
         if inverse:
             switch_n = inverse[0]
         elif equal:
@@ -300,6 +317,35 @@ def main():
             return 1
         rewires.append((instance, 'D', net_name(f'eco_r3_fetch_{miss}')))
         cell(f'eco_r3_fetch_{miss}', 'AND2x2', {'A': data, 'B': switch_n, 'Y': net_name(f'eco_r3_fetch_{miss}')})
+
+    # The planned netlist against the patched synthesis, register by
+    # register, in the same runs. Registers that another plan changes are
+    # left out.
+    for instance, pin, net in rewires:
+        kind, connections = final.cells[instance]
+        old = connections[pin]
+        connections[pin] = net
+        if final.driver.get(old) == (instance, pin):
+            del final.driver[old]
+            final.driver[net] = (instance, pin)
+    for name, kind, pins in cells:
+        final.cells[name] = (kind, dict(pins))
+        final.driver[pins['Y']] = (name, 'Y')
+    names = sorted(n for n in patched.registers if n in final.registers and n.split('[')[0] not in skip)
+    differ = collections.Counter()
+    for seed, bias, force in RUNS:
+        Forced.force = force
+        planned = Forced(final, functions, seed, bias)
+        reference = Forced(patched, functions, seed, bias)
+        for name in names:
+            if planned.next_state(name) != reference.next_state(name):
+                differ[name] += 1
+    print(f'rev3_plan: {len(names)} registers compared with the patched synthesis in {len(RUNS)} runs, '
+          f'{len(differ)} differ')
+    if differ:
+        for name, runs in sorted(differ.items())[:20]:
+            print(f'rev3_plan: differs {name} in {runs} runs')
+        return 1
 
     with open(plan_path, 'w') as plan:
         plan.write('# Generated by eco/rev3_plan.py. Do not edit.\n')

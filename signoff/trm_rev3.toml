@@ -123,15 +123,15 @@ reason = "the byte offset within a 64 B line and within a 32-bit register is ign
 [frozen]
 start  = "build/trm/final/trm.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_055711_", "rebuffer17613"]
-reason = "revision 3 adds its cells beside the release's and routes the nets whose pins changed; the setup repair on the paths that it lengthened resized two cells that legalization then moved by 0.54 and 0.43 um along their rows"
+except = ["rebuffer9346"]
+reason = "revision 3 adds its cells beside the release's and routes the nets whose pins changed; the setup repair on the two paths that it lengthened resized rebuffer9346 from BUFx6f to BUFx12f, which legalization then moved by one row (0.81 um)"
 
 [[goal]]
 figure = "cells_removed"
 max    = 0
 
 [[goal]]
-figure = "cells_added"             # the plan's 18 cells and the repair's buffers
+figure = "cells_added"             # the plans' 19 cells and any repair buffers
 max    = 40
 
 # ------------------------------------------------------------------------------
