@@ -786,8 +786,12 @@ merges and goes to the old frame. A write to a line already sent, including
 one sent in the same cycle, goes to the old frame and cancels the demotion,
 and the migration slot is cleared at the same edge, so the page stays
 uncompressed with the write in place. This holds whether or not the page's
-entry is cached: a write that misses cancels the demotion at the same point
-and goes to the old frame once its table fetch has returned.
+entry is cached, and whether or not an older request to the page waits in
+replay. A write that misses, or that waits behind such a request, cancels the
+demotion at the same point. It goes to the old frame in host order after the
+requests ahead of it, and a write that misses once the page's table fetch has
+returned. Only a switch of the page's entry at the same edge comes first
+(section 11.3).
 
 During a promotion, no read or write of the page is served and no write
 reaches the new frame until ``cmp_rx_last`` has ended an output of exactly 128

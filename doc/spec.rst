@@ -25,7 +25,8 @@ ID. Release 1.3 made it from the layout of release 1.2 by a metal-only ECO
 (section 14.4), and release 1.4 is a full-layer revision with the same
 function. Revision 3 mends three faults of revision 2, a miss status register
 freed while its table fetch was at memory, a demotion not cancelled by a
-write that missed on a sent line and a register access performed twice
+write to a sent line that missed or waited behind an older request of its
+page, and a register access performed twice
 across a register port reset, and release 1.5 makes it by an ECO on the
 layout of release 1.4 (section 14.5).
 
@@ -1691,6 +1692,15 @@ it names the run that measured it.
   (run 50), and release 1.4, with its own bench, 227 (run 48). Section 5.8
   gives the cause and the change that was not made.
 
+- Cancel behind an older request. The ``merge_cancel`` run checks one timing
+  of it, a full write about 28 beats into the stream behind a read of the
+  page whose table fetch takes 400 cycles. Writes after the last beat, short
+  fetch latencies and a write that meets the switch of its page at S3 in the
+  same cycle, which does not cancel, have no directed case, and the two
+  ``random`` runs passed on the RTL before the mend. On release 1.4's RTL the
+  run fails at its earlier case of a write that misses, so the new case is
+  not reached there.
+
 - Line reads answered out of order. The migration budget of section 5.8
   assumes responses in the order of the reads. With a page's first 21 line
   reads answered last first, a quiet demotion takes 221 cycles, against the
@@ -2002,13 +2012,18 @@ both. The faults and their mends are listed below.
   the register's fetch flag (``miss_fetch_q``), so a fetch that has not yet
   entered the output queue is withdrawn, and one that has is answered before
   the fill (section 3.4).
-- Demotion not cancelled by a write that misses. The S4 decision sent every
-  request that missed to replay before it looked at the migration slot, so
-  a write to a sent line of a demoting page whose entry was not cached did
-  not cancel the demotion, and the page was compressed and promoted again.
-  In revision 3 such a write raises the cancel as a hit does, waits for its
-  fill and goes to the old frame (``u_remap.cancel_now``); its line is not
-  held, since the cancelled stream no longer waits for lines.
+- Demotion not cancelled by a write that misses or waits. The S4 decision
+  sent every request that missed, and every request forced to replay (behind
+  an older request of its page, or by a fill of its page), to replay before
+  it looked at the migration slot. A write to a sent line of a demoting page
+  whose entry was not cached, or that waited behind a read of the page still
+  waiting for its table fetch, therefore did not cancel the demotion, and
+  the page was compressed and promoted again. In revision 3 such a write
+  raises the cancel as a hit does (``u_remap.cancel_now``), waits in replay
+  and then goes to the old frame in host order. Only the switch of the page
+  at S3 in the same cycle comes first, since it completes the demotion. The
+  write's line is not held, because the cancelled stream no longer waits for
+  lines.
 - Register access performed twice. A port reset cleared the request level
   while the core performed what it had already seen, and a ``reg_req`` held
   through the reset was then taken as a new access, so a push or a
@@ -2021,47 +2036,56 @@ on a copy of the release's final database.
 
 1. The patched RTL is synthesized with the release's script. The sign-off's
    equivalence check compares the ECO's netlist with this synthesis.
-2. The release netlist has no names for its inner nets, so the nets that the
-   change takes over are found by simulation. The release synthesis and
-   Yosys's generic netlist of the release RTL, with probe wires for the
-   switch of each miss register (``eco/rev3_probe.patch``), are driven from
-   the same random values of registers, inputs and macro outputs, in runs
-   that also force the S4 registers of a cancel and the registers of a
-   switch. A net whose values equal a wire's, or their complement, in every
-   run is taken for that wire (``eco/rev3_plan.py``).
-3. The cancel, its three copies in the netlist (one true, two complemented)
-   and the line hold are each driven by a new gate that takes the old
-   driver's output, which moves to a net of its own, so every load keeps its
-   wire. The new term is built from the nets found for ``s4_request``,
-   ``s4_hit``, ``s4_slot`` and ``s4_forced`` and from the S4 registers, with
-   ``s4_forced``, which arrives last, at the last gate. Each fetch flag's
-   data pin takes its old data AND NOT the switch hit. The two register
-   port flops take their new cones from the patched synthesis, cut at
-   registers and ports (``eco/cone_plan.py``).
-4. The 18 new cells are placed at the mean of their neighbours and
-   legalized with every other cell locked, the 49 nets whose pins changed
+2. The layout netlist has no names for its inner nets, so the nets that the
+   change takes over are found by simulation. The release's final netlist
+   and Yosys's generic netlist of the release RTL, with probe wires for the
+   switch of each miss register and for a fill or switch of the page of the
+   request at S4 (``eco/rev3_probe.patch``), are driven from the same random
+   values of registers, inputs and macro outputs, in runs that also force
+   the S4 registers of a cancel (with and without older requests of the
+   page), the registers of a switch and those of a fill or switch of the
+   request's page. A net whose values equal a wire's, or their complement,
+   in every run is taken for that wire (``eco/rev3_plan.py``). The search
+   reads the layout rather than the synthesis, because the layout's timing
+   repair rebuilt some of the cancel's loads from its inputs.
+3. The cancel and its complement, the engine's entry update, which the
+   cancel withholds, and the line hold are each driven by a new gate that
+   takes the old driver's output, which moves to a net of its own, so every
+   load keeps its wire. A buffer or inverter of such a net follows it. The
+   new term is built from the nets found for ``s4_request``, ``s4_slot``,
+   ``switch_now`` and the fill or switch of the request's page, and from the
+   S4 registers, with the switch of the page, which arrives last, at the
+   last gate. Each fetch flag's data pin takes its old data AND NOT the
+   switch hit. The two register port flops take their new cones from the
+   patched synthesis, cut at registers and ports (``eco/cone_plan.py``).
+   The planned netlist is then compared register by register with the
+   patched synthesis in the same runs, and no register may differ.
+4. The 19 new cells are placed at the mean of their neighbours and
+   legalized with every other cell locked, the 50 nets whose pins changed
    are routed again, and an end left under 55 ps of setup or 3 ps of hold
    is repaired as in the ECO stage (section 14.2) (``eco/rev3_layout.tcl``).
 
-Run 50 made release 1.5 from a clean checkout. The patched RTL synthesized
-to 53,577 cells and 18,600 registers, against 53,458 and 18,600 for release
-1.4. The plan found every net that it needed, the cancel as one true and two
-complemented nets. The table below gives the change.
+Run 51 made release 1.5 from a clean checkout. The patched RTL synthesized
+to 53,359 cells and 18,600 registers, against 53,458 and 18,600 for release
+1.4. The plan found every net that it needed, the cancel as one true and one
+complemented net and the entry update as one complemented net, and the
+planned netlist equalled the patched synthesis in all 18,598 registers
+compared. The table below gives the change.
 
 =============================== ==========================================================
-Figure                          Run 50
+Figure                          Run 51
 =============================== ==========================================================
-New cells                       18 (13 for the cancel, line hold and fetch flags, 5 for
-                                the register port flops)
+New cells                       19 (14 for the cancel, entry update, line hold and fetch
+                                flags, 5 for the register port flops)
 Pins moved to new nets          10 (4 drivers, 4 fetch flag data pins, 2 register port
                                 flop data pins)
-Nets routed again               49
-Start cells resized             71 by the setup repair, none of them moved but two cells
-                                that legalization shifted by 0.54 and 0.43 um
-Setup, slow corner (ECO's own   +57.4 ps at the start, -38.3 ps after routing (27 ends),
-extraction)                     +59.1 ps after the repair
+Nets routed again               50
+Start cells resized             19 by the setup repair, one of them (``rebuffer9346``)
+                                moved by legalization by one row (0.81 um)
+Setup, slow corner (ECO's own   +57.4 ps at the start, -5.4 ps after routing (2 ends),
+extraction)                     +59.2 ps after the repair
 Hold, slow and fast corner      +15.8 and +3.5 ps, as at the start
-Final DEF                       SHA-256 359cc36f...
+Final DEF                       SHA-256 1075241c...
 =============================== ==========================================================
 
 The sign-off figures of release 1.5 stand in the README and the TRM
