@@ -23,7 +23,7 @@ releases by ID.
 This datasheet gives what the chip top level needs to place, supply, clock,
 reset, test and time the block. The figures are those of release 1.4 unless
 stated otherwise, and each names the run that gave it. Release 1.5 changes
-18 cells and 49 nets of release 1.4's layout, and its figures, where they
+19 cells and 50 nets of release 1.4's layout, and its figures, where they
 differ, are given in section 9.2. Release 1.4 is the
 layout of run 48, a ``make signoff`` with ``--record`` from a clean checkout
 of commit aab6901 with an empty build folder and the locked limits beside it.
@@ -560,8 +560,9 @@ worst path on the sign-off's netlist and extraction and checks that figure
 against the sign-off's timing table. It is no part of ``make signoff``. It is
 run by hand in ``sta`` on a build whose sign-off has finished, with the
 sign-off's output folder (``SIGNOFF_DIR``), at the slow and fast corners. On
-revision 3's views and sign-off of run 50 it gave the figures below, in ps,
-as model slack less sign-off slack, with every port paired and no FAIL line
+revision 3's views and sign-off of run 50 (the layout before the wider
+demotion cancel, not compared again on run 51's) it gave the figures below,
+in ps, as model slack less sign-off slack, with every port paired and no FAIL line
 (on release 1.4's build of run 48, the largest differences were +12.3 ps of
 hold at ``cmp_rx_data[0]`` and +3.1 ps of setup at ``reg_wdata[0]``).
 
@@ -651,8 +652,9 @@ crossings inside the block, so it can only be tighter than the layout there.
 Release 1.5 is revision 3. It mends three faults of revision 2 without a
 change of the register map: the switch of a page withdraws the table fetch
 of its miss status register that has not yet been queued, so a request never
-goes to another page's location; a write that misses on a sent line of a
-demoting page cancels the demotion; and a register access held through a
+goes to another page's location; a write to a sent line of a demoting page
+cancels the demotion also when it misses or waits behind an older request
+of its page; and a register access held through a
 register port reset is performed once and acknowledged after it (section 5,
 and the TRM Interface Specification, sections 10.2, 11.2 and 11.3). ID reads
 0x54524D02 as in releases 1.3 and 1.4, so software cannot tell revision 3 by
@@ -687,12 +689,12 @@ which the clear takes effect and the outcome of a failure at that edge.
 ------------------------------------------
 
 The views of release 1.5 are kept in ``views/rev3`` and written by ``make
-rev3-views`` from revision 3's final layout (run 50). Its LEF abstract,
+rev3-views`` from revision 3's final layout (run 51). Its LEF abstract,
 spare cell list and both constraint files equal release 1.4's but for their
 first line. Its timing models and SRAM clock reports come from its own
 extraction. A chip top that takes release 1.5 takes its GDS, netlist, SPEF
 and the three timing models again, and verifies the merged GDS with DRC and
-LVS, since 18 cells, 49 nets and 71 cell sizes changed. The floorplan, the
+LVS, since 19 cells, 50 nets and 19 cell sizes changed. The floorplan, the
 supply pins and the scan chains stay those of release 1.4.
 
 
@@ -751,26 +753,28 @@ Release Commit  Runs   What ``make signoff`` builds and signs off
 1.4     62a646a 48, 49 the layout and views of release 1.4, then the sign-off of
                        ``signoff/trm.toml`` and every own check
 
-1.5     001d2fc 50     release 1.4 as above, then revision 3 by the ECO on that
+1.5     @REL@ 51, 52 release 1.4 as above, then revision 3 by the ECO on that
                        final layout, its views in ``build/rev3/views``, and the
                        sign-off of ``signoff/trm_rev3.toml`` with every own check on
                        revision 3's layout
 ======= ======= ====== ===============================================================
 
-Release 1.5 was built and checked by run 50, ``make signoff
-SIGNOFF_ARGS="--record -j 14"`` from a clean checkout of commit 540e405,
-fast-forwarded during the run to e5b178f, which adds the views of revision 3
-and changes no input of either layout. It rebuilt release 1.4 exactly (the
-start digest held) and revision 3 on its final layout. Both sign-offs ended
-SIGNOFF OPEN on the migration time under full host load alone, a goal that
-joined the specification's limits after release 1.4: release 1.4 with 28
-checks passed and 227 cycles from its own bench, revision 3 with 29 checks
-passed, ``frozen`` and ``equiv`` among them, and 251 cycles with one seed.
-Every own check passed on both layouts. No release run was made, because the
-release bars admit no open item, so release 1.5 is not signed off. Revision
-3's main figures differ from release 1.4's by a few tenths of a picosecond or
-less: setup at the slow corner +66.7 ps, hold at the fast corner +6.0 ps,
-workload power 99.65 mW, standard-cell area 12,252.5 um2 and IR drop 2.15%.
+Release 1.5 was built and checked by run 51, ``make signoff
+SIGNOFF_ARGS="--record -j 14"`` from a clean checkout of commit c605ee1 with
+an empty build folder. It rebuilt release 1.4 exactly (the start digest held)
+and revision 3 on its final layout. Both sign-offs ended SIGNOFF OPEN on the
+migration time under full host load alone, a goal that joined the
+specification's limits after release 1.4: release 1.4 with 28 checks passed
+and 227 cycles from its own bench, revision 3 with 28 checks passed,
+``frozen`` and ``equiv`` among them, and 251 cycles with one seed. Revision
+3's ``rebuilt`` check failed in run 51 because the committed views were still
+those of the previous layout. With run 51's views committed (5ffbaa1), the
+check alone on run 51's build (run 52) passed 9 of 9. Every own check passed
+on both layouts.
+No release run was made, because the release bars admit no open item, so
+release 1.5 is not signed off. Revision 3's main figures are setup at the
+slow corner +66.9 ps, hold at the fast corner +6.1 ps, workload power
+99.65 mW, standard-cell area 12,252.3 um2 and IR drop 2.15%.
 
 Release 1.4 was built and checked by run 48, ``make signoff
 SIGNOFF_ARGS="--record -j 14"`` on commit aab6901. Its sign-off ended SIGNOFF
@@ -861,7 +865,7 @@ kept in the TRM Block Specification, section 13.
 - Migration time under full host load. Release 1.5 takes 251 cycles for a
   demotion under the load that the TRM Block Specification, section 5.8,
   defines, the worst of the ``migrate_loaded`` run with one seed, seed 1,
-  against the goal of 220 (run 50), and release 1.4's own bench gives 227
+  against the goal of 220 (run 51), and release 1.4's own bench gives 227
   (run 48). The sign-off of both configurations is therefore open on that
   goal alone, and neither release is signed off with it.
 - The lowest SRAM clock offset of release 1.4 is 5.4 ps at the fast

@@ -51,7 +51,7 @@ Page migration                at most 220 cycles each      one 4 KB page, demoti
 
 Page migration under load     at most 220 cycles each      one 4 KB page under the full host load of
                               (goal), measured 251         section 5.8, worst of four demotions and four
-                              (demotion) and 181, goal     promotions with one seed, seed 1 (run 50)
+                              (demotion) and 181, goal     promotions with one seed, seed 1 (run 51)
                               missed
 
 Replay queue depth            ``REPLAY_DEPTH`` = 8         accepted range 8 to 24, even (section 11)
@@ -875,7 +875,7 @@ Mix                     reads of random lines, ``host_rsp_ready`` high in every 
 ======================= =============================================================================
 
 Revision 3 takes 251 cycles for a demotion and 181 for a promotion under this
-load, the worst of the ``migrate_loaded`` run with one seed, seed 1 (run 50),
+load, the worst of the ``migrate_loaded`` run with one seed, seed 1 (run 51),
 so the goal is missed by 31 cycles. Against the quiet demotion, the engine's
 64 line reads and 24 run writes take every other memory request slot (section
 5.5), which adds about 63 and 23 cycles, and its line answers wait 10 to 16
@@ -1689,7 +1689,7 @@ it names the run that measured it.
 - Migration time under full host load. Revision 3 takes 251 cycles for a
   demotion under the full host load of section 5.8, the worst of the
   ``migrate_loaded`` run with one seed, seed 1, against the goal of 220
-  (run 50), and release 1.4, with its own bench, 227 (run 48). Section 5.8
+  (run 51), and release 1.4, with its own bench, 227 (run 48). Section 5.8
   gives the cause and the change that was not made.
 
 - Cancel behind an older request. The ``merge_cancel`` run checks one timing
@@ -1700,6 +1700,9 @@ it names the run that measured it.
   ``random`` runs passed on the RTL before the mend. On release 1.4's RTL the
   run fails at its earlier case of a write that misses, so the new case is
   not reached there.
+  The switch exclusion is also a surviving mutant of run 51
+  (``switch_now & s4_same_as_s3`` stuck at 0 is not caught), so it needs a
+  case of its own.
 
 - Line reads answered out of order. The migration budget of section 5.8
   assumes responses in the order of the reads. With a page's first 21 line

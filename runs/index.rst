@@ -5,9 +5,9 @@ Run table
 Each run that decided something has a record beside this table. Slack is at
 the slow corner for setup and the worse corner for hold, in ps, from the
 flow's report after routing (run 04's hold and the slack of runs 06, 08,
-12 to 15, 18, 19, 21, 22, 37, 38 and 48 to 50 are the sign-off's); overflow is
-that of the first global route (run 50's: a global route of revision 3's final
-placement), and DRC counts detailed routing's
+12 to 15, 18, 19, 21, 22, 37, 38 and 48 to 51 are the sign-off's); overflow is
+that of the first global route (runs 50 and 51: a global route of revision 3's
+final placement), and DRC counts detailed routing's
 violations. Area is the standard-cell area after synthesis, macros excluded;
 runs 23 to 49 give the final standard-cell area of the layout instead, the
 figure that release 1.4 recovers.
@@ -65,4 +65,5 @@ Run   Subject                      Stage       WNS     TNS    Hold    Overflow  
 48    make signoff, aab6901        sign-off    +66.8   0      +5.8    34         0         12,250.2
 49    release run, 62a646a         sign-off    +66.8   0      +5.8    34         0         12,250.2
 50    make signoff, rev3 ECO       sign-off    +66.7   0      +6.0    42         0         12,252.5
+51    make signoff, rev3 cancel    sign-off    +66.9   0      +6.1    38         0         12,252.3
 ===== ============================ =========== ======= ====== ======= ========== ========= ===========

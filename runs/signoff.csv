@@ -32,16 +32,16 @@ trm_rev3,bench_load_start_ns,1317.5
 trm_rev3,bench_migration_cycles,198
 trm_rev3,bench_migration_loaded_cycles,251
 trm_rev3,bench_promotion_cycles,167
-trm_rev3,cell_area_um2,12252.5
+trm_rev3,cell_area_um2,12252.3
 trm_rev3,core_area_um2,41740.3
 trm_rev3,die_area_um2,43535.6
 trm_rev3,excepted_endpoints,8256
 trm_rev3,exceptions,14
-trm_rev3,hold_slack_ns,0.005991
+trm_rev3,hold_slack_ns,0.006054
 trm_rev3,max_delays_ns,1.25
 trm_rev3,period_ns,1.25
-trm_rev3,power_mw,99.6477
-trm_rev3,setup_slack_ns,0.066651
-trm_rev3,synth_cells,53561
+trm_rev3,power_mw,99.6471
+trm_rev3,setup_slack_ns,0.066911
+trm_rev3,synth_cells,53343
 trm_rev3,timed_endpoints,86348
-trm_rev3,wire_length_um,945574
+trm_rev3,wire_length_um,945723

@@ -11,9 +11,9 @@ chip top level as GDS, LEF, Liberty, netlist, SPEF and SDC. The block is a
 single level, so its own timing is the flat timing. What the chip top level
 needs is given in the TRM Integration Datasheet.
 
-![Routed block of release 1.5, run 50](doc/img/trm_rev3_routed.png)
+![Routed block of release 1.5, run 51](doc/img/trm_rev3_routed.png)
 
-The picture is the routed layout of release 1.5 (revision 3) from run 50, a
+The picture is the routed layout of release 1.5 (revision 3) from run 51, a
 `make signoff` from a clean checkout, drawn by `scripts/block_picture.py`.
 Grey shading is the standard-cell density and the red squares are the 88
 spare cell clusters. The remap ways stand along the south edge, each a tag
@@ -32,38 +32,42 @@ else (TRM Block Specification, section 14.5):
 - the switch of a page withdraws the table fetch of its miss status register
   that has not yet been queued, so a register is never freed while its fetch
   is at memory, and no request goes to another page's location;
-- a write that misses on a sent line of a demoting page cancels the
-  demotion, as a write that hits does;
+- a write to a sent line of a demoting page cancels the demotion, as a
+  write that hits does, also when it misses or waits behind an older
+  request of its page;
 - a register access held through a register port reset is performed once
   and acknowledged after it, and never taken again as a new access.
 
 `rtl/`, `tb/` and the scripts stay those of release 1.4, which `make` still
 builds. The RTL and testbench changes are patches in `eco/`
 (`rev3_rtl.patch`, `rev3_tb.patch`), applied to a copy in the build. The
-ECO finds the release netlist's nets by simulation (`eco/rev3_plan.py`),
-adds 18 cells beside the release's, routes the 49 nets whose pins changed
-and repairs setup on the paths that it lengthened (`eco/rev3_layout.tcl`).
+ECO finds the nets of release 1.4's layout netlist by simulation and checks
+its plan register by register against the patched synthesis
+(`eco/rev3_plan.py`), adds 19 cells beside the release's, routes the 50 nets
+whose pins changed and repairs setup on the paths that it lengthened
+(`eco/rev3_layout.tcl`).
 Its sign-off configuration is `signoff/trm_rev3.toml`, and its views are
 kept in `views/rev3`. ID still reads 0x54524D02.
 
-The sign-off is **open**, so release 1.5 is not signed off. Run 50, `make
+The sign-off is **open**, so release 1.5 is not signed off. Run 51, `make
 signoff SIGNOFF_ARGS="--record -j 14"` from a clean checkout of commit
-540e405 with an empty build folder and the locked limits beside it (the
-checkout was fast-forwarded during the run to e5b178f, which adds
-`views/rev3` and changes documents and a script that `make` does not run),
-rebuilt release 1.4 and revision 3. Both sign-offs ended SIGNOFF OPEN on one
-item, the migration time under full host load, a goal that joined the
-specification's limits after release 1.4: release 1.4 with 28 checks passed
-(its own bench gives 227 cycles against 220), revision 3 with 29 checks
-passed, `frozen`, `equiv` and `rtl` among them (251 cycles, one seed).
-Every other goal was met, and every own check passed on both layouts. The
-patched bench fails on release 1.4's RTL in the three runs that carry its
-new cases, as it must. Release 1.5 is commit 001d2fc, which records run 50's
-figures. No release run was made, since the release bars admit no open item.
-CI passed 11 of 11 from a clean clone with an empty HOME at e5b178f (29
-minutes 41 seconds, beside run 50) and at commit 9336783 (26 minutes 36
-seconds on an otherwise idle machine), over the 20-minute aim: the patched
-bench's build and runs take about 10 minutes of it.
+c605ee1 with an empty build folder and the locked limits beside it, rebuilt
+release 1.4 exactly and revision 3 on its final layout. Release 1.4's
+sign-off ended SIGNOFF OPEN with 28 checks passed, on one item, the
+migration time under full host load, a goal that joined the specification's
+limits after release 1.4 (its own bench gives 227 cycles against 220).
+Revision 3's ended SIGNOFF FAIL with 28 checks passed, `frozen`, `equiv`,
+`rtl` and `bench` among them, open on the same goal (251 cycles, one seed)
+and failed on `rebuilt`, because the committed views were still those of
+the previous layout. The views were then committed from run 51's build
+(5ffbaa1), and run 52, the `rebuilt` check alone on that build, passed 9 of
+9; the whole sign-off was not run again. Every other goal was met, and
+every own check passed on both layouts. The patched bench fails on release
+1.4's RTL in the three runs that carry the earlier cases, as it must.
+Release 1.5 is commit @REL@, which records run 51's figures. No release run
+was made, since the release bars admit no open item. CI last passed at
+commit 9336783 (26 minutes 36 seconds), over the 20-minute aim; it was not
+run on the commits of release 1.5 before this one.
 
 Release 1.4 (commit 62a646a, runs 48 and 49) stays buildable from its RTL;
 `make signoff` rebuilds it first and runs its sign-off, `signoff/trm.toml`.
@@ -76,39 +80,39 @@ that commit. The TRM Integration Datasheet, section 9, gives the details.
 ### Release 1.5 against release 1.4
 
 The table gives every target of release 1.5 with release 1.4's figure (run
-48) and release 1.5's (run 50: the sign-off of `signoff/trm_rev3.toml` and
+48) and release 1.5's (run 51: the sign-off of `signoff/trm_rev3.toml` and
 the own checks on revision 3's layout).
 
-| Target | Goal | Release 1.4 (run 48) | Release 1.5 (run 50) | Check |
+| Target | Goal | Release 1.4 (run 48) | Release 1.5 (run 51) | Check |
 |---|---|---|---|---|
 | Hold buffers | at most 3.0% of cell area | 1.76% (2,820, 216.0 um2) | 1.76% (2,820, 216.0 um2) | `make check-cells`, `check-hold-buffers` |
-| Standard-cell area | at most 12,570 um2 | 12,250.2 um2 | 12,252.5 um2 | sign-off `goals` |
+| Standard-cell area | at most 12,570 um2 | 12,250.2 um2 | 12,252.3 um2 | sign-off `goals` |
 | Power at full load, standard cells | at most 23.2 mW | 22.93 mW | 22.93 mW | `make check-power` |
 | Power at idle, standard cells | at most 1.36 mW | 1.336 mW | 1.336 mW | `make check-power` |
 | Idle ratio | at most 15% | 5.83% | 5.83% | `make check-power` |
 | Workload power | at most 101.06 mW | 99.65 mW | 99.65 mW | sign-off `goals` |
-| Setup, `func`, slow | at least +50 ps | +66.8 ps (typical +219.5, fast +299.2) | +66.7 ps (typical +219.0, fast +299.4) | sign-off `slack`, `goals` |
-| Setup, `shift` | met | +350.3 ps | +351.1 ps | sign-off `slack` |
-| Hold, both corners | at least 0 | +5.8 ps fast, +16.1 slow | +6.0 ps fast, +17.4 slow | sign-off `slack` |
-| Insertion delay, slow | at most 341 ps | 328.4 ps (fast 200.2) | 328.5 ps (fast 200.3) | `make check-clock`, sign-off `goals` |
+| Setup, `func`, slow | at least +50 ps | +66.8 ps (typical +219.5, fast +299.2) | +66.9 ps (typical +220.0, fast +299.5) | sign-off `slack`, `goals` |
+| Setup, `shift` | met | +350.3 ps | +351.5 ps | sign-off `slack` |
+| Hold, both corners | at least 0 | +5.8 ps fast, +16.1 slow | +6.1 ps fast, +17.3 slow | sign-off `slack` |
+| Insertion delay, slow | at most 341 ps | 328.4 ps (fast 200.2) | 328.4 ps (fast 200.2) | `make check-clock`, sign-off `goals` |
 | Skew, slow | at most 71 ps | 70.7 ps (fast 44.1) | 70.7 ps (fast 44.1) | `make check-clock`, sign-off `goals` |
 | SRAM clock offsets | in the window of section 8.3, both corners | 13.8 to 50.0 ps slow, 5.4 to 28.0 fast | 13.8 to 50.0 ps slow, 5.4 to 28.0 fast | `make check-sram-clock` |
 | Static IR drop | at most 3% | 2.15% | 2.15% | sign-off `ir` |
-| Global route overflow | release 1.4: at most 37 tracks (first global route); release 1.5: at most release 1.4's final placement (43) | 34 | 42 (route of the final placement) | `make check-overflow` |
+| Global route overflow | release 1.4: at most 37 tracks (first global route); release 1.5: at most release 1.4's final placement (43) | 34 | 38 (route of the final placement) | `make check-overflow` |
 | Detailed route violations | 0 | 0 | 0 | sign-off `routing`, `goals` |
-| Outline, pins, macros, clock tree, start cells | as release 1.4 | equal to release 1.2 | equal; 2 start cells moved by 0.54 and 0.43 um, 71 resized, 18 added, none removed | sign-off `frozen`, `size`, `rebuilt` |
+| Outline, pins, macros, clock tree, start cells | as release 1.4 | equal to release 1.2 | equal; 1 start cell moved by one row (0.81 um), 19 resized, 19 added, none removed | sign-off `frozen`, `size`, `rebuilt` |
 | Scan chains | 32, none over 598 flops | 598 longest, 33,472 um; all 32 shift | as release 1.4 | `make check-scan`, `check-scan-chains` |
 | Throughput, latency, quiet migration | 51.2 GB/s, at most 7 cycles, 220 cycles | 51.2 GB/s, 6 cycles, 198/167 | 51.2 GB/s, 6 cycles, 198/167 | sign-off `bench`, `goals` |
 | Migration under full host load | at most 220 cycles | 227 (its own bench's load) | **251** (promotion 181), one seed, goal missed | sign-off `goals`, `tb/pending` |
 
-The sign-off's own clock figures of run 50, over the registers' mean
-arrivals, are 280.5 ps of latency and 34.4 ps of skew (goals 341 and 71 ps).
-Other figures of revision 3 in run 50: 53,561 cells after synthesis without
-the 16 SRAM macros (release 1.4: 53,442), 68,062 placed cells, 208 nets
-routed again by the sign-off's count (the change's 49 and the setup
-repair's), equivalence with the patched synthesis and the RTL check proved,
-DRC and LVS clean, mutants 87% of 30 and 95% of 20, coverage 99.4% of lines
-and 98.5% of branches. Power, IR drop and every path through an SRAM rest on
+The sign-off's own clock figures of run 51, over the registers' mean
+arrivals, are 280.4 ps of latency and 34.4 ps of skew (goals 341 and 71 ps).
+Other figures of revision 3 in run 51: 53,343 cells after synthesis by the
+sign-off's count (release 1.4: 53,442), 68,063 placed cells, 93 nets routed
+again by the sign-off's count (the change's 50 and the setup repair's),
+equivalence with the patched synthesis and the RTL check proved, DRC and LVS
+clean, mutants 87% of 30 and 90% of 20, coverage 99.4% of lines and 98.5% of
+branches. Power, IR drop and every path through an SRAM rest on
 the SRAMs' typical Liberty views, so they are estimates.
 
 ### Open items
@@ -123,8 +127,8 @@ the SRAMs' typical Liberty views, so they are estimates.
   runs would take it to about 200 to 210 cycles by estimate but changes the
   sharing rule of design review finding R10, and it was not made. Release
   1.4's own bench gives 227. Both rows stand in `tb/pending`.
-- Global route overflow: the ECO routes only its 49 nets, so its figure is
-  a global route of the final placement, 42 tracks against 43 for release
+- Global route overflow: the ECO routes only its 50 nets, so its figure is
+  a global route of the final placement, 38 tracks against 43 for release
   1.4's final placement by the same route. Release 1.4's first global route
   gave 34 against the target of 37, and changes of the clock tree alone
   moved that figure between 33 and 51 (runs 39 to 47), at the page buffer
@@ -137,6 +141,15 @@ the SRAMs' typical Liberty views, so they are estimates.
 - Register port turnaround: an access now stays open until `reg_req` is seen
   low, so a new access is accepted later by the two stages that the done
   level crosses (TRM Interface Specification, section 6.2).
+- Mutant survivor 106 of the control set: the switch exclusion of the new
+  cancel (`switch_now & s4_same_as_s3` stuck at 0, trm_remap) is not caught,
+  because no case makes a write meet its page's switch at S3 in the same
+  cycle; it needs a better test.
+- The case of a write behind a missed read (`merge_cancel`) checks one
+  timing; writes after the last beat, short fetch latencies and a write that
+  meets its page's switch in the same cycle have no directed case, and the
+  random runs did not show that fault (TRM Block Specification, section
+  13.3).
 - The fault 1 case of the testbench (`miss_full`) fails on release 1.4's RTL
   in only 3 of its 13 promotions; a change of the random sequence before it
   could move them.
@@ -151,7 +164,8 @@ the SRAMs' typical Liberty views, so they are estimates.
   spare reach inside the macro groups is up to 80 um; metal-only ECOs change
   M1 to M7 (TRM Block Specification, section 13.3).
 - The timing model reads hold at the ports up to 11.6 ps better than the
-  sign-off on release 1.5 (12.3 ps on release 1.4) and setup up to 3.1 ps
+  sign-off on revision 3's layout of run 50, not compared again on run 51's
+  (12.3 ps on release 1.4) and setup up to 3.1 ps
   better (`reg_wdata[0]`), because it lumps the long input wires into the
   pin capacitance; the comparison script now pairs every port (TRM
   Integration Datasheet, section 7).
