@@ -753,7 +753,7 @@ Release Commit  Runs   What ``make signoff`` builds and signs off
 1.4     62a646a 48, 49 the layout and views of release 1.4, then the sign-off of
                        ``signoff/trm.toml`` and every own check
 
-1.5     @REL@ 51, 52 release 1.4 as above, then revision 3 by the ECO on that
+1.5     7f8fa67 51, 52 release 1.4 as above, then revision 3 by the ECO on that
                        final layout, its views in ``build/rev3/views``, and the
                        sign-off of ``signoff/trm_rev3.toml`` with every own check on
                        revision 3's layout

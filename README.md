@@ -64,7 +64,7 @@ the previous layout. The views were then committed from run 51's build
 9; the whole sign-off was not run again. Every other goal was met, and
 every own check passed on both layouts. The patched bench fails on release
 1.4's RTL in the three runs that carry the earlier cases, as it must.
-Release 1.5 is commit @REL@, which records run 51's figures. No release run
+Release 1.5 is commit 7f8fa67, which records run 51's figures. No release run
 was made, since the release bars admit no open item. CI last passed at
 commit 9336783 (26 minutes 36 seconds), over the 20-minute aim; it was not
 run on the commits of release 1.5 before this one.
