@@ -65,9 +65,10 @@ the previous layout. The views were then committed from run 51's build
 every own check passed on both layouts. The patched bench fails on release
 1.4's RTL in the three runs that carry the earlier cases, as it must.
 Release 1.5 is commit 7f8fa67, which records run 51's figures. No release run
-was made, since the release bars admit no open item. CI last passed at
-commit 9336783 (26 minutes 36 seconds), over the 20-minute aim; it was not
-run on the commits of release 1.5 before this one.
+was made, since the release bars admit no open item. CI passed 11 of 11
+from a clean clone with an empty HOME at commit 5edd6cb (24 minutes 1
+second), over the 20-minute aim; the patched bench's build and runs take
+about 9 minutes of it.
 
 Release 1.4 (commit 62a646a, runs 48 and 49) stays buildable from its RTL;
 `make signoff` rebuilds it first and runs its sign-off, `signoff/trm.toml`.
